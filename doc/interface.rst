@@ -1,0 +1,239 @@
+Stronsay-BFT interface
+======================
+
+This is what is seen at the ports and registers of ``stronsay_bft``. The arithmetic behind the
+data ports is in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - compute clock, 120 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - reset of the ``clk`` domain, active low
+   * - ``apb_clk``
+     - 1
+     - in
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - 1
+     - in
+     - async
+     - reset of the APB side, active low
+   * - ``smp_valid``, ``smp_data``
+     - 1, 96
+     - in
+     - ``clk``
+     - samples, channel ``c`` in ``smp_data[12c+11:12c]``
+   * - ``dly_valid``, ``dly_data``
+     - 1, 128
+     - out
+     - ``clk``
+     - delayed notch outputs, channel ``c`` in ``dly_data[16c+15:16c]``
+   * - ``trg_valid``, ``trg_data``
+     - 1, 64
+     - out
+     - ``clk``
+     - trigger record
+   * - ``trg_ready``
+     - 1
+     - in
+     - ``clk``
+     - record taken
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - 1, 1, 1, 12, 32
+     - in
+     - ``apb_clk``
+     - APB3 request
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 32, 1, 1
+     - out
+     - ``apb_clk``
+     - APB3 response
+   * - ``scan_en``, ``scan_mode``
+     - 1, 1
+     - in
+     -
+     - scan controls, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - in, out
+     - ``clk``, chain 7 ``apb_clk``
+     - scan chain ends
+
+Sample and record ports
+-----------------------
+
+A sample is taken in every cycle in which ``smp_valid`` is high. Inputs are never back-pressured.
+``dly_valid`` and ``dly_data`` follow the samples by a fixed number of cycles, and a gap in
+``smp_valid`` appears as the same gap in ``dly_valid``. ``dly_data`` is zero in every cycle in
+which ``dly_valid`` is low, and ``dly_valid`` stays low for the first 1,024 samples after each
+``clk``-domain reset.
+
+A record is transferred at a rising edge of ``clk`` at which ``trg_valid`` and ``trg_ready`` are
+both high. ``trg_data`` holds its record while ``trg_valid`` is high and ``trg_ready`` is low.
+
+APB transfers
+-------------
+
+The APB port follows AMBA APB3 with a 12-bit byte address and 32-bit data. Every transfer is
+extended with ``apb_pready`` low while it crosses into the ``clk`` domain, for about three
+``apb_clk`` and three ``clk`` cycles. ``apb_pslverr`` is raised, and the access has no effect,
+for an address that is not in the map below (including addresses that are not a multiple of 4 and
+beam registers at or above ``NUM_BEAMS``) and for any access while the ``clk`` domain is in reset.
+Writes to read-only registers are ignored without an error. Unused bits read as zero.
+
+The request is a four-phase handshake through two-stage synchronizers. Address, direction and
+write data are held stable until the acknowledge returns, and read data is captured in a holding
+register that is stable until the APB side has taken it. The APB side learns of a ``clk`` reset
+through a reset synchronizer that ``rst_n`` clears asynchronously, so an access in flight when
+``rst_n`` falls completes with ``apb_pslverr`` unless its acknowledge was already taken. An
+access that starts in the first ``apb_clk`` cycle after ``rst_n`` rises completes with
+``apb_pslverr``, and one that starts four or more cycles after is performed. An access that is
+presented while the APB side is in reset is held with ``apb_pready`` low and completes normally
+once that side leaves reset.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5BF7_01\ ``NB``
+     - [31:16] 0x5BF7, [15:8] revision 1, [7:0] ``NUM_BEAMS``
+   * - 0x004
+     - ``NOTCH``
+     - RW
+     - 0x0000_0041
+     - [1:0] ``KSEL`` (k = KSEL + 1), [6:4] ``MU`` (LMS step ``2^MU``), [15:8] ``FREEZE`` one bit
+       per channel
+   * - 0x008
+     - ``XPT``
+     - RW
+     - 0x0000_0004
+     - [3:0] ``SH``, a written value below 2 is stored as 2 and one above 10 as 10
+   * - 0x00C
+     - ``DET``
+     - RW
+     - 0x0020_0A04
+     - [2:0] ``m``, [11:8] ``q``, [21:16] ``F``
+   * - 0x010
+     - ``HOLDOFF``
+     - RW
+     - 0x0000_0400
+     - [15:0] samples of suppressed trigger after a beam is enabled
+   * - 0x014
+     - ``BEAM_EN``
+     - RW
+     - 0
+     - one bit per beam
+   * - 0x018
+     - ``OVERFLOW``
+     - RW
+     - 0
+     - [15:0] records dropped, saturating at 0xFFFF. A write of any value clears it and wins over
+       an increment in the same cycle.
+   * - 0x01C
+     - ``COUNT``
+     - RO
+     - 0
+     - [31:0] samples counted at the record stage since reset
+   * - 0x040 + 4c
+     - ``COEF[c]``
+     - RW
+     - 0
+     - [9:0] notch coefficient ``a`` of channel ``c`` in Q2.8. A read returns the current
+       ``a_reg``.
+   * - 0x060 + 4c
+     - ``DELAY[c]``
+     - RW
+     - 0
+     - [10:0] delay of channel ``c`` in samples, a written value above 1024 is stored as 1024
+   * - 0x080 + 4b
+     - ``SEL[b]``
+     - RW
+     - 0
+     - [3c+2:3c] tap of channel ``c`` for beam ``b``
+   * - 0x0C0 + 4b
+     - ``START[b]``
+     - RW
+     - 0x0000_1000
+     - [23:0] noise level loaded when beam ``b`` is enabled
+   * - 0x100 + 4b
+     - ``NOISE[b]``
+     - RW
+     - 0
+     - [23:0] noise level ``N`` of beam ``b``. A write loads ``A``, ``N`` and ``FN``.
+
+``c`` runs over 0 to 7 and ``b`` over 0 to ``NUM_BEAMS - 1``.
+
+Timing of configuration changes
+-------------------------------
+
+A register write lands in the ``clk`` domain in one cycle, and each stage of the pipeline uses
+the new value from that cycle on. A write that lands while no valid sample is in the pipeline,
+that is after ``smp_valid`` has been low for at least 16 cycles, therefore acts on every stage
+from the next sample on. The testbench makes its mid-traffic configuration changes in such gaps,
+where the model is exact.
+
+Collisions
+----------
+
+Requests that meet on one register or resource have the outcomes below. Two APB accesses never
+overlap, because the port completes one before it accepts the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB write to ``COEF[c]`` and an LMS step of channel ``c`` in the same cycle
+     - The write wins. ``acc`` is the written value times 256 and the step is lost. Adaptation
+       continues from the written value on the next sample unless ``FREEZE`` is set.
+   * - APB write to ``NOISE[b]`` and a noise tracker update of beam ``b`` in the same cycle
+     - The write wins. ``A``, ``N`` and ``FN`` take the written value and the update is lost.
+   * - APB write to ``OVERFLOW`` and a dropped record in the same cycle
+     - The clear wins and the dropped record is not counted.
+   * - Write to ``KSEL``
+     - ``b`` and ``C`` of a sample both use the ``k`` that was in effect when the sample was in
+       the input register.
+   * - Write to ``DELAY[c]`` in mid-traffic
+     - Channel ``c`` of ``dly_data`` is not specified for the next 8 samples and is
+       ``u_c[n - DELAY[c]]`` after them. ``dly_valid`` is not affected.
+   * - Beam enabled in mid-traffic
+     - On the first sample with the new enable, ``A``, ``N`` and ``FN`` are loaded from
+       ``START`` and the trigger is suppressed for ``HOLDOFF`` samples. This happens at every
+       rise of the enable, whether or not the beam was enabled before.
+   * - Write to ``START[b]``
+     - Takes effect at the next rise of the beam's enable only.
+   * - New record with four records stored
+     - The record is dropped and counted, even if a record is transferred in the same cycle.
+   * - New record and a transfer with fewer than four stored
+     - Both take place. With the FIFO empty the new record reaches ``trg_data`` in the next cycle.
+   * - APB access while the ``clk`` domain is in reset
+     - Completes with ``apb_pslverr`` and has no effect.
+   * - APB access while the APB side is in reset
+     - Held with ``apb_pready`` low, then performed once the APB side leaves reset.

@@ -1,0 +1,322 @@
+Stronsay-BFT specification
+==========================
+
+Stronsay-BFT is the beamformed self-trigger of an air-shower radio station chip. It takes eight
+channels of 12-bit samples at 120 MHz from four dual-polarized antennas, removes the strongest
+narrowband carrier from each channel with an adaptive notch, delays the filtered samples for the
+readout buffer, and forms ``NUM_BEAMS`` beams whose power is compared with a tracked noise level.
+A beam that crosses its threshold produces a 64-bit trigger record. The block is a flat hard macro
+in IHP SG13G2 with four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs.
+
+The reference model ``model/sbft_model.py`` implements every rule of this document bit for bit.
+Where the model and this document disagree, both are corrected together.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Drives
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - every SRAM and every register except the APB side of the handshake
+   * - ``apb_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 40 ns
+     - the APB side of the handshake
+
+The block has two modes. In ``func`` the scan controls are low. In ``shift`` both ``scan_en`` and
+``scan_mode`` are high and both clocks run at 25 MHz. ``scan_mode`` takes both internal resets
+straight from their ports and holds every SRAM disabled.
+
+``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` resets the APB side. Both assert
+asynchronously and are released by a two-stage synchronizer in their own domain. Each reset must
+be held low for at least 80 ns (four ``apb_clk`` periods) while both clocks run. That covers the
+synchronizers of both domains and the return of the configuration handshake to idle.
+
+A reset of the ``clk`` domain alone clears the whole data path, the register file, the sample
+counter, the trigger FIFO and the ``clk`` side of the handshake. The SRAM contents are kept, but
+no stale word reaches the port because of the start-up rule of the delay buffer. The first sample
+accepted is the one presented at the third rising edge of ``clk`` after ``rst_n`` rises.
+
+A reset of the APB side alone clears the request, acknowledge and state registers of that side.
+The register file keeps its contents. The address, direction and write-data holding registers and
+the read-data holding register are not reset, so a reset of either domain can never change the
+data of an access that the other domain is still using.
+
+Data path and pipeline
+----------------------
+
+Every channel delivers one sample in each cycle in which ``smp_valid`` is high. Channel ``c``
+occupies ``smp_data[12c+11:12c]``. Samples are indexed ``n = 0, 1, 2 ...`` in order of arrival
+since the last reset. All state (notch, tap lines, integrators, noise trackers, sample counter and
+delay-buffer slot) advances only on valid samples, and valid travels with the data through every
+pipeline stage. A gap in ``smp_valid`` of any length therefore changes no output value, only its
+cycle.
+
+.. list-table:: Register stages, counted from the input register
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - input register at the west edge
+   * - 2
+     - notch numerator ``z``, scaled coefficient ``b``, product ``p``
+   * - 3
+     - notch state ``y`` and 16-bit output ``u``
+   * - 4
+     - 6-bit rounded sample, tap 0 of the tap lines
+   * - 5
+     - beam selection and first two adder levels
+   * - 6
+     - beam sum ``s``
+   * - 7
+     - square
+   * - 8
+     - integrated power ``P``
+   * - 9
+     - trigger flag ``T``, noise tracker
+   * - 10
+     - record fields and partial peak
+   * - 11
+     - FIFO head, drives ``trg_data``
+
+The trigger latency is the number of ``clk`` cycles from the cycle in which a sample is on
+``smp_data`` with ``smp_valid`` high to the first cycle in which its record is on ``trg_data``
+with ``trg_valid`` high, with the FIFO empty. It is 11 cycles, against a limit of 14.
+
+Arithmetic conventions
+~~~~~~~~~~~~~~~~~~~~~~
+
+All values are two's complement unless called unsigned. ``rnd(X, k)`` is ``X`` divided by
+``2^k`` and rounded half up, computed as ``(X + 2^(k-1)) >>> k`` with an arithmetic shift, and
+``rnd(X, 0) = X``. ``sat_w(X)`` clamps ``X`` to the range of a signed ``w``-bit number, and
+``usat_w(X)`` to ``0 ... 2^w - 1``. Every requantization is a ``rnd`` followed by a saturation.
+``sgn(X)`` is the sign bit, so zero counts as positive.
+
+Adaptive notch
+~~~~~~~~~~~~~~
+
+Each channel has a notch ``H(z) = (1 + a z^-1 + z^-2) / (1 + r a z^-1 + r^2 z^-2)`` in direct form
+I. The coefficient ``a`` is 10 bits in Q2.8, so ``a = -2 cos(w0)`` places the zeros at the carrier
+``w0``. The pole radius is ``r = 1 - 2^-k`` with ``k = KSEL + 1`` from 1 to 4.
+
+For sample ``n`` with input ``x[n]`` the notch computes, with ``a_n`` the coefficient defined
+below:
+
+* ``p[n] = rnd(a_n * x[n-1], 8)``, 14 bits. The product is formed one sample ahead.
+* ``w[n] = x[n] + p[n] + x[n-2]``, 14 bits. Its range is -8190 to 8190, so it needs no
+  saturation.
+* ``b_n = rnd(a_n * (2^k - 1), k)``, 10 bits, the scaled coefficient ``r a`` rounded half up.
+* ``C_k = (2^k - 1)^2 * 2^(8 - 2k)``, that is 64, 144, 196 and 225 for ``k`` = 1 to 4. This is
+  ``r^2`` with 8 fraction bits, exactly.
+* ``S[n] = 256 * w[n] - b_n * y[n-1] - C_k * y[n-2]``, exact, with 8 fraction bits.
+* ``y[n] = sat_14(rnd(S[n], 8))``, the 14-bit state.
+* ``u[n] = sat_16(rnd(S[n], 6))``, the 16-bit output with two fraction bits, so one input LSB is
+  4 output LSBs.
+
+``k`` is taken when sample ``n`` is in the input register, so a write to ``KSEL`` acts on ``b``
+and ``C`` on the same sample. The coefficient ``a_n`` is taken one sample earlier, when sample
+``n-1`` is in the input register, and serves both ``p[n]`` and ``b_n``. ``x``, ``y``,
+``p`` and the coefficient history are zero after reset.
+
+The recursion closes in one cycle. ``C_k y[n-2]`` and ``w[n]`` are combined into the registered
+addend ``z[n] = 256 w[n] - C_k y[n-2]`` one cycle ahead. The loop is the product
+``b_n y[n-1]``, a subtraction from ``z``, rounding and saturation. Because ``y[n-2]`` is still in
+the loop register when sample ``n-1`` is being computed, ``z`` takes ``y[n-2]`` from the loop
+register when stage 2 holds a valid sample and from the second state register otherwise.
+
+Coefficient adaptation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient follows the strongest carrier by sign-sign LMS on the numerator output, which is
+the output of the zeros alone. The gradient of ``w[n]^2`` with respect to ``a`` has the sign of
+``w[n] x[n-1]``, and the zeros are independent of the poles, so the null settles on the carrier
+whatever the pole radius. The accumulator ``acc`` is 18 bits with 16 fraction bits, so ``a``
+moves only when the accumulated steps cross half an LSB. ``a = sat_10(rnd(acc, 8))``.
+
+Each valid sample ``n`` in the input register performs one step, in this order of dependence:
+
+* the product for the next sample uses the coefficient register as it was before this step,
+  ``a_(n+1) = a_reg``,
+* ``acc`` moves by ``-2^MU`` when ``sgn(w[n-1]) = sgn(x[n-2])`` and by ``+2^MU`` otherwise,
+  saturated to 18 bits, unless the channel's ``FREEZE`` bit is set,
+* ``a_reg`` becomes ``sat_10(rnd(acc, 8))`` of the new ``acc``.
+
+So the coefficient that forms ``p[n+1]`` and ``b_(n+1)`` contains the steps of every numerator
+output up to ``w[n-2]``. The delay of three samples lets the sign, the step and the rounding each
+take one register stage. At reset ``acc = 0`` and ``a_reg = 0``, which places the null at
+30 MHz. An APB write to ``COEF[c]`` sets ``acc = COEF * 256`` and ``a_reg = COEF`` and wins over
+a step in the same cycle.
+
+One LSB of ``a`` moves the null by about 0.0075 rad at the band edges, so ``k`` is limited to 4,
+where an error of one LSB still leaves about 18 dB of rejection.
+
+Delay buffer
+~~~~~~~~~~~~
+
+The notch outputs ``u`` of each channel are delayed by ``DELAY[c]`` samples, 0 to 1,024. For
+sample ``n`` the delayed output carries ``u_c[n - DELAY[c]]`` in ``dly_data[16c+15:16c]`` for
+every channel. ``dly_valid`` is high for the outputs of samples ``n >= 1024``, so no SRAM word
+that was not written since reset reaches the port. ``dly_data`` is zero in every cycle in which
+``dly_valid`` is low. The output follows the input by a fixed number of cycles for every delay.
+
+Each ``sbft_dbuf`` owns one SRAM and two channels (``A`` and ``B``). A word holds four
+consecutive samples of one channel, and ``addr[8]`` selects the channel, so each channel has 256
+words. A slot counter advances on valid samples and cycles write A, read A, write B, read B, so
+every cycle of the single-port SRAM is used at full rate. Delays shorter than the write path are
+served from the staging registers. SRAM address, data and control come from flip-flops, and
+``A_DOUT`` goes straight to capture flip-flops.
+
+For the 8 valid samples that follow a change of ``DELAY[c]``, counted from the first sample that
+reaches the delay buffer after the change, channel ``c`` of ``dly_data`` is not specified while
+the read-ahead words refill. ``dly_valid`` and the other channels are not affected.
+
+Beam crosspoint
+~~~~~~~~~~~~~~~
+
+Each notch output is scaled and requantized to 6 bits,
+``v_c[n] = sat_6(rnd(u_c[n], SH))``, with ``SH`` the shift in register ``XPT``, from 2 to 10. With
+``SH = 2`` one beam LSB is one ADC count, and each step of ``SH`` doubles it. ``v`` is shifted
+into a tap line of eight samples per channel, tap 0 holding ``v[n]`` and tap ``t`` holding
+``v[n-t]``. Taps older than sample 0 hold zero. Beam ``b`` selects tap ``SEL[b][c]`` of each
+channel and forms the exact 9-bit sum ``s_b[n] = sum over c of v_c[n - SEL[b][c]]``.
+
+Each channel's tap line is kept in two registered copies, each feeding half the beams, so that
+no tap bit drives more than the kit's fanout limit of 8.
+
+Detector
+~~~~~~~~
+
+Each beam has a detector with the registers below. ``m``, ``q``, ``F``, ``HOLDOFF`` and
+``START`` come from the register file and ``e`` is the beam's bit of ``BEAM_EN``. For each valid
+sample, in terms of the register values before the sample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Update on each valid sample
+   * - ``Q2``
+     - 17, unsigned
+     - ``s^2``, when ``e``
+   * - ``P``
+     - 24, unsigned
+     - ``usat_24(P - rnd(P, m) + Q2new)``, when ``e``
+   * - ``E``
+     - 1
+     - ``e``
+   * - ``T``
+     - 1
+     - ``e and E and H = 0 and 8 Pnew > FN``
+   * - ``H``
+     - 16, unsigned
+     - ``HOLDOFF`` on a rise, else ``H - 1`` while ``H > 0``
+   * - ``A``
+     - 40, unsigned
+     - ``START * 2^q`` on a rise, else ``A`` while ``T``, else ``usat_40(A - rnd(A, q) + Pnew)``
+   * - ``N``
+     - 24, unsigned
+     - ``START`` on a rise, else ``N`` while ``T``, else ``usat_24(rnd(A, q))``
+   * - ``FN``
+     - 30, unsigned
+     - ``F * START`` on a rise, else ``FN`` while ``T``, else ``F * N``
+
+A rise is ``e = 1`` and ``E = 0``. ``Q2new`` and ``Pnew`` are the values written on the same
+sample, so ``P`` on sample ``n`` includes ``s[n]^2``. ``T``, ``H``, ``A``, ``N``, ``FN`` and
+``E`` update only while ``e`` or ``E`` is set, so a beam that is disabled keeps its state after
+one last sample that clears ``T`` and ``E``. ``Q2`` and ``P`` hold while ``e`` is low. The beam
+triggers on sample ``n`` when ``T`` written on that sample is 1.
+
+The factor ``F`` is in eighths, so ``8 P > F N`` is ``P > (F / 8) N``. The noise level follows
+the mean of ``P`` with a time constant of ``2^q`` samples. It lags ``P`` by two samples and
+``FN`` by one more, which is immaterial at that time constant and keeps each step to one
+register stage. The accumulator form has no dead band, unlike a rounded step on ``N`` itself.
+
+An APB write to ``NOISE[b]`` loads ``A = value * 2^q``, ``N = value`` and ``FN = F * value`` in
+that cycle and wins over the update of a sample in the same cycle.
+
+Trigger record and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is written on every sample on which at least one beam's ``T`` rises from 0 to 1. It
+holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``trg_data``
+     - Field
+   * - 63:52
+     - beam mask, bit ``b`` set for every beam with ``T = 1`` on that sample, bits at and above
+       ``NUM_BEAMS`` zero
+   * - 51:20
+     - sample count, the index ``n`` of the sample, modulo ``2^32``
+   * - 19:0
+     - peak, ``usat_20(rnd(max P, 4))`` over the beams in the mask
+
+A beam's previous ``T`` for the rise is the value that it had on the previous valid sample. The
+FIFO holds four records, one of them in the head register that drives ``trg_data``. A record is
+transferred in each cycle in which ``trg_valid`` and ``trg_ready`` are both high at the rising
+edge of ``clk``. ``trg_ready`` drives the head load and the read pointer directly. A record
+arriving in a cycle that begins with four records stored is dropped, even if a transfer empties
+a place in that cycle, and ``OVERFLOW`` counts it. A record arriving while the FIFO holds fewer
+than four is stored, also in a cycle with a transfer. ``trg_data`` is zero after reset and is
+meaningful only while ``trg_valid`` is high.
+
+Configuration
+-------------
+
+The block is configured over a 32-bit APB port in the ``apb_clk`` domain, and the register file
+lies in the ``clk`` domain. Each access crosses by a four-phase request and acknowledge through
+two-stage synchronizers. The register map, the handshake as seen at the port and the outcome of
+every collision are in the interface description (``doc/interface.rst``).
+
+Test
+----
+
+Full scan covers every flip-flop in both domains with eight chains, seven in ``clk`` and one in
+``apb_clk``. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, and chain 7 is the
+``apb_clk`` chain. Clock gating uses ``sbft_clock_gate``, a wrapper of sg13g2_slgcp_1 whose test
+enable is ``scan_en``, on every register group with a common enable.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Contents
+   * - ``stronsay_bft``
+     - top
+     - input and output registers, reset synchronizers
+   * - ``sbft_notch``
+     - ``u_notch_0`` to ``u_notch_7``
+     - adaptive notch of one channel
+   * - ``sbft_dbuf``
+     - ``u_dbuf_0`` to ``u_dbuf_3``
+     - delay buffer of channels ``2i`` and ``2i+1`` with its ``sbft_sram`` (``u_sram``)
+   * - ``sbft_xpoint``
+     - ``u_xpoint``
+     - rounding to 6 bits, two copies of the tap lines, beam selection, adder trees
+   * - ``sbft_detector``
+     - ``u_detector_0`` ...
+     - square, leaky integrator, noise tracker, threshold
+   * - ``sbft_trigger``
+     - ``u_trigger``
+     - sample counter, record fields, peak, record FIFO
+   * - ``sbft_apb``
+     - ``u_apb``
+     - APB side, clock-crossing handshake, register file
+   * - ``sbft_sram``, ``sbft_clock_gate``, ``sbft_sync``, ``sbft_reset_sync``
+     - wrappers
+     - SRAM macro, clock gate, two-stage synchronizer, reset synchronizer

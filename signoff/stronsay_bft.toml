@@ -1,0 +1,29 @@
+include = "signoff/stronsay_bft.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/stronsay_bft/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the flow after synthesis; functional mode holds scan_en and scan_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "board resets, asserted asynchronously and released through sbft_reset_sync in each domain"
