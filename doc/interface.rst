@@ -134,7 +134,7 @@ Registers
      - ``XPT``
      - RW
      - 0x0000_0004
-     - [3:0] ``SH``, a written value below 2 is stored as 2 and one above 10 as 10
+     - [3:0] ``SH``, a field value below 2 is stored as 2 and one above 10 as 10
    * - 0x00C
      - ``DET``
      - RW
@@ -171,7 +171,7 @@ Registers
      - ``DELAY[c]``
      - RW
      - 0
-     - [10:0] delay of channel ``c`` in samples, a written value above 1024 is stored as 1024
+     - [10:0] delay of channel ``c`` in samples, a field value above 1024 is stored as 1024
    * - 0x080 + 4b
      - ``SEL[b]``
      - RW

@@ -87,9 +87,10 @@ cycle.
    * - 11
      - FIFO head, drives ``trg_data``
 
-The trigger latency is the number of ``clk`` cycles from the cycle in which a sample is on
-``smp_data`` with ``smp_valid`` high to the first cycle in which its record is on ``trg_data``
-with ``trg_valid`` high, with the FIFO empty. It is 11 cycles, against a limit of 14.
+The trigger latency is counted in ``clk`` cycles from the edge that captures a sample from
+``smp_data`` to the edge that launches its record on ``trg_data``, with the beam taps at zero
+delay and the FIFO empty. It is 10 cycles (edges 1 to 11), against a limit of 14. The delayed
+samples take 6 cycles by the same count, from edge 1 to the output register at edge 7.
 
 Arithmetic conventions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -309,7 +310,7 @@ Units
      - ``u_xpoint``
      - rounding to 6 bits, two copies of the tap lines, beam selection, adder trees
    * - ``sbft_detector``
-     - ``u_detector_0`` ...
+     - ``beam[b].u_detector``
      - square, leaky integrator, noise tracker, threshold
    * - ``sbft_trigger``
      - ``u_trigger``

@@ -9,13 +9,14 @@ module sbft_sram (
 );
 
     // the macro stays disabled in scan mode, so shift never writes or reads it
+    // read enable is tied high, so a write also drives its word onto A_DOUT (write-through)
     wire mem_enable = enable & ~scan_mode;
 
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (mem_enable),
         .A_WEN       (write),
-        .A_REN       (~write),
+        .A_REN       (1'b1),
         .A_ADDR      (addr),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),

@@ -1,0 +1,112 @@
+Stronsay-BFT design review
+==========================
+
+The plan was reviewed before design work against the requirements alone, by working concrete
+cases through it. Each fault that was shown has a row below with the failing case, its severity,
+the fix now in the specification and the test or run that covers it. A second reading of the plan
+added C1 and C2. Faults found by later work are added at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Direct form II at k = 7 on a 5 MHz carrier has a gain of about 240 into the state, so a
+       carrier above 34 LSB saturates the 14-bit state and the notch stops nulling.
+     - serious
+     - Direct form I. The numerator fits 14 bits, and the recursion runs on the output, whose
+       gain stays below 2 for k of 1 or more.
+     - bench run ``test=notch``, full-scale carrier at each k
+   * - R2
+     - One coefficient LSB moves the null by the notch half-width at k = 7, so a coefficient
+       hunting by one LSB leaves 3 dB of rejection.
+     - serious
+     - k limited to 1 to 4, and the LMS integrates into an accumulator with 8 fraction bits below
+       the coefficient.
+     - bench run ``test=notch``, convergence at both band edges and mid-band
+   * - R3
+     - A tracker ``N + rnd((P - N) >> q)`` has a dead band of ``2^(q-1)``. At q = 12 it never
+       leaves 0, the beam triggers, freezes the tracker and stays in trigger.
+     - serious
+     - Accumulator form ``A = A - rnd(A, q) + P`` with ``N = rnd(A, q)``.
+     - bench run ``test=noise``, noise alone at q = 15 and m = 7
+   * - R4
+     - With the LMS frozen, a write to k changed ``c`` at once but left a stale ``b``, moving the
+       poles to a 30 MHz resonance with 36 dB of gain.
+     - serious
+     - ``b`` and ``C`` are formed from the current coefficient and k on every sample.
+     - bench run ``test=config``, write to ``KSEL`` with ``FREEZE`` set, in mid-traffic
+   * - R5
+     - A beam disabled at start missed the start-value load and hold-off, and locked in trigger
+       when enabled later.
+     - serious
+     - Every rise of a beam's enable loads ``A``, ``N`` and ``FN`` from ``START`` and starts the
+       hold-off. The detector's clock-gate enable includes the load and the APB write strobe.
+     - bench run ``test=config``, beam enabled in mid-traffic and after a ``START`` write
+   * - R6
+     - A registered ``trg_ready`` popped one cycle late, so a consumer holding it high took one
+       record twice and lost the next.
+     - serious
+     - ``trg_ready`` drives the head load and read pointer directly, with the FIFO head beside
+       the east pins.
+     - bench run ``test=fifo``, ready random, held high and held low
+   * - R7
+     - Metal1 and Metal5 are both horizontal, so Metal5 straps cannot feed the Metal1 rails, and a
+       coarse Metal5 pitch can miss the SRAM's 38.8 um VDD! band.
+     - serious
+     - Metal1 followpins join vertical TopMetal1 straps by via stacks. A Metal5 macro grid over
+       each SRAM has a VDD strap inside the VDD! band.
+     - sign-off grid and IR checks, floorplan check script (no TopMetal2)
+   * - R8
+     - Equal thirds put the west region at about 60% and the center at 25%.
+     - serious
+     - Regions sized by cell area, register file toward the center, crosspoint region taken from
+       the placed cells.
+     - placement run record with cell density per region
+   * - R9
+     - Output budgets left out clock-to-output and derate.
+     - minor
+     - About 3.5 ns (dly) and 2.7 ns (trg) remain for the wire, so each port is one flip-flop
+       beside its pin.
+     - port timing at every corner in the sign-off run
+   * - R10
+     - The beam step cost was stated as 2,400 cells where the plan's figures give 1,200.
+     - minor
+     - 1,200 cells per beam, and ``NUM_BEAMS`` set from the first synthesis.
+     - first synthesis run record
+   * - R11
+     - Each of the 384 tap bits drove ten multiplexers and the next tap, above the fanout limit
+       of 8.
+     - minor
+     - Two registered copies of each tap line, each feeding half the beams.
+     - sign-off fanout check, crosspoint track usage in the run records
+   * - R12
+     - ``b`` truncated instead of rounded (a = 7, k = 3 gave 7 where 6.125 rounds to 6).
+     - minor
+     - ``b = rnd(a (2^k - 1), k)``, half up.
+     - model unit cases, every bench run through the notch
+   * - R13
+     - Channels A and B of a delay buffer reached the port two cycles apart.
+     - minor
+     - Equalizing registers on channel A.
+     - bench run ``test=delays``, delays 0 to 12 and 1,012 to 1,024 on every channel
+   * - C1
+     - The 6-bit beam sample had no defined scale. Rounding 16 bits to 6 made one beam LSB 256
+       ADC counts, so a 100-count pulse on all channels summed to 0.
+     - serious
+     - Register ``XPT`` holds a right shift ``SH`` of 2 to 10 ahead of the rounding, and
+       ``SH = 2`` makes one beam LSB one ADC count.
+     - bench run ``test=workload`` at ``SH = 4``, ``test=config`` changes ``SH``
+   * - C2
+     - A ``clk`` reset just after the acknowledge reached the first synchronizer stage cleared the
+       read data, and the read completed with zero and no error. An APB reset could clear the
+       address and data while the ``clk`` side used them.
+     - serious
+     - Address, direction, write data and read data holding registers have no reset. The APB side
+       sees a ``clk`` reset through a synchronizer that ``rst_n`` clears at once.
+     - bench run ``test=resets``, each reset in each cycle of an APB transfer

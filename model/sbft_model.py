@@ -1,0 +1,297 @@
+"""Bit-exact reference model of Stronsay-BFT, advanced one valid sample at a time."""
+
+import copy
+
+NUM_BEAMS = 10
+NUM_CHANNELS = 8
+ID_BASE = 0x5BF70100
+
+DBUF_START = 1024
+DBUF_REFILL = 8
+HISTORY = 2048
+
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat(value, width):
+    top = (1 << (width - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def usat(value, width):
+    return max(0, min((1 << width) - 1, value))
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def sgn(value):
+    return 1 if value < 0 else 0
+
+
+class Notch:
+    def __init__(self):
+        self.x1 = 0
+        self.x2 = 0
+        self.y1 = 0
+        self.y2 = 0
+        self.w1 = 0
+        self.acc = 0
+        self.a_reg = 0
+        self.a_next = 0
+        self.saturated = False
+
+    def step(self, x, k, mu, freeze):
+        a = self.a_next
+        p = rnd(a * self.x1, 8)
+        w = x + p + self.x2
+        b = rnd(a * ((1 << k) - 1), k)
+        c = ((1 << k) - 1) ** 2 * (1 << (8 - 2 * k))
+        s = 256 * w - b * self.y1 - c * self.y2
+        y_full = rnd(s, 8)
+        y = sat(y_full, 14)
+        u_full = rnd(s, 6)
+        u = sat(u_full, 16)
+        if y != y_full or u != u_full:
+            self.saturated = True
+
+        # lms step on w[n-1] and x[n-2], coefficient for the next product taken first
+        self.a_next = self.a_reg
+        if not freeze:
+            delta = -(1 << mu) if sgn(self.w1) == sgn(self.x2) else (1 << mu)
+            self.acc = sat(self.acc + delta, 18)
+        self.a_reg = sat(rnd(self.acc, 8), 10)
+
+        self.x2 = self.x1
+        self.x1 = x
+        self.y2 = self.y1
+        self.y1 = y
+        self.w1 = w
+        return u
+
+    def write_coef(self, value):
+        value = signed(value, 10)
+        self.acc = value * 256
+        self.a_reg = value
+
+
+class Detector:
+    def __init__(self):
+        self.q2 = 0
+        self.p = 0
+        self.e = 0
+        self.t = 0
+        self.h = 0
+        self.a = 0
+        self.n = 0
+        self.fn = 0
+
+    def step(self, s, enable, m, q, factor, holdoff, start):
+        if enable:
+            self.q2 = s * s
+            self.p = usat(self.p - rnd(self.p, m) + self.q2, 24)
+        p_new = self.p
+        if enable or self.e:
+            rise = enable and not self.e
+            t_new = 1 if (enable and self.e and self.h == 0 and 8 * p_new > self.fn) else 0
+            if rise:
+                h_new = holdoff
+                a_new = start << q
+                n_new = start
+                fn_new = factor * start
+            else:
+                h_new = self.h - 1 if self.h > 0 else 0
+                if self.t:
+                    a_new, n_new, fn_new = self.a, self.n, self.fn
+                else:
+                    a_new = usat(self.a - rnd(self.a, q) + p_new, 40)
+                    n_new = usat(rnd(self.a, q), 24)
+                    fn_new = factor * self.n
+            self.t = t_new
+            self.h = h_new
+            self.a = a_new
+            self.n = n_new
+            self.fn = fn_new
+            self.e = 1 if enable else 0
+        return self.t, p_new
+
+    def write_noise(self, value, q, factor):
+        self.a = value << q
+        self.n = value
+        self.fn = factor * value
+
+
+class Model:
+    def __init__(self, num_beams=NUM_BEAMS):
+        self.num_beams = num_beams
+        self.reset()
+
+    def reset(self):
+        nb = self.num_beams
+        self.ksel = 1
+        self.mu = 4
+        self.freeze = 0
+        self.shift = 4
+        self.m = 4
+        self.q = 10
+        self.factor = 32
+        self.holdoff = 0x400
+        self.beam_enable = 0
+        self.coef_dummy = None
+        self.delay = [0] * NUM_CHANNELS
+        self.sel = [0] * nb
+        self.start = [0x1000] * nb
+        self.notch = [Notch() for _ in range(NUM_CHANNELS)]
+        self.detector = [Detector() for _ in range(nb)]
+        self.taps = [[0] * 8 for _ in range(NUM_CHANNELS)]
+        self.history = [[0] * HISTORY for _ in range(NUM_CHANNELS)]
+        self.refill = [0] * NUM_CHANNELS
+        self.count = 0
+
+    def clone(self):
+        return copy.deepcopy(self)
+
+    # register file
+    def decode(self, addr):
+        nb = self.num_beams
+        if addr & 3 or addr >= 0x1000:
+            return None
+        fixed = {0x000: 'ID', 0x004: 'NOTCH', 0x008: 'XPT', 0x00C: 'DET', 0x010: 'HOLDOFF',
+                 0x014: 'BEAM_EN', 0x018: 'OVERFLOW', 0x01C: 'COUNT'}
+        if addr in fixed:
+            return fixed[addr], 0
+        for base, name, size in ((0x040, 'COEF', NUM_CHANNELS), (0x060, 'DELAY', NUM_CHANNELS),
+                                 (0x080, 'SEL', nb), (0x0C0, 'START', nb), (0x100, 'NOISE', nb)):
+            index = (addr - base) >> 2
+            if 0 <= index < size:
+                return name, index
+        return None
+
+    def write(self, addr, data):
+        """Returns True for pslverr. OVERFLOW is kept by the testbench."""
+        reg = self.decode(addr)
+        if reg is None:
+            return True
+        name, index = reg
+        data &= 0xFFFFFFFF
+        if name == 'NOTCH':
+            self.ksel = data & 3
+            self.mu = (data >> 4) & 7
+            self.freeze = (data >> 8) & 0xFF
+        elif name == 'XPT':
+            self.shift = min(10, max(2, data & 0xF))
+        elif name == 'DET':
+            self.m = data & 7
+            self.q = (data >> 8) & 0xF
+            self.factor = (data >> 16) & 0x3F
+        elif name == 'HOLDOFF':
+            self.holdoff = data & 0xFFFF
+        elif name == 'BEAM_EN':
+            self.beam_enable = data & ((1 << self.num_beams) - 1)
+        elif name == 'COEF':
+            self.notch[index].write_coef(data & 0x3FF)
+        elif name == 'DELAY':
+            self.delay[index] = min(1024, data & 0x7FF)
+            self.refill[index] = DBUF_REFILL
+        elif name == 'SEL':
+            self.sel[index] = data & 0xFFFFFF
+        elif name == 'START':
+            self.start[index] = data & 0xFFFFFF
+        elif name == 'NOISE':
+            self.detector[index].write_noise(data & 0xFFFFFF, self.q, self.factor)
+        return False
+
+    def read(self, addr):
+        """Returns (data, pslverr); OVERFLOW reads return None for the testbench to fill."""
+        reg = self.decode(addr)
+        if reg is None:
+            return None, True
+        name, index = reg
+        value = {
+            'ID': lambda: ID_BASE | self.num_beams,
+            'NOTCH': lambda: self.ksel | self.mu << 4 | self.freeze << 8,
+            'XPT': lambda: self.shift,
+            'DET': lambda: self.m | self.q << 8 | self.factor << 16,
+            'HOLDOFF': lambda: self.holdoff,
+            'BEAM_EN': lambda: self.beam_enable,
+            'OVERFLOW': lambda: None,
+            'COUNT': lambda: self.count & 0xFFFFFFFF,
+            'COEF': lambda: self.notch[index].a_reg & 0x3FF,
+            'DELAY': lambda: self.delay[index],
+            'SEL': lambda: self.sel[index],
+            'START': lambda: self.start[index],
+            'NOISE': lambda: self.detector[index].n,
+        }[name]()
+        return value, False
+
+    # data path
+    def sample(self, channels):
+        """channels: eight signed 12-bit inputs. Returns (n, dly, dont_care, record, u)."""
+        n = self.count
+        k = self.ksel + 1
+        u = [self.notch[c].step(channels[c], k, self.mu, (self.freeze >> c) & 1)
+             for c in range(NUM_CHANNELS)]
+
+        # delay buffer
+        slot = n % HISTORY
+        dont_care = 0
+        for c in range(NUM_CHANNELS):
+            self.history[c][slot] = u[c]
+            if self.refill[c]:
+                dont_care |= 1 << c
+                self.refill[c] -= 1
+        dly = None
+        if n >= DBUF_START:
+            dly = [self.history[c][(n - self.delay[c]) % HISTORY] for c in range(NUM_CHANNELS)]
+
+        # crosspoint
+        for c in range(NUM_CHANNELS):
+            v = sat(rnd(u[c], self.shift), 6)
+            self.taps[c] = [v] + self.taps[c][:7]
+        sums = []
+        for b in range(self.num_beams):
+            total = 0
+            for c in range(NUM_CHANNELS):
+                total += self.taps[c][(self.sel[b] >> (3 * c)) & 7]
+            sums.append(total)
+
+        # detectors and record
+        rise = False
+        mask = 0
+        peak = 0
+        for b in range(self.num_beams):
+            det = self.detector[b]
+            t_old = det.t
+            t, p = det.step(sums[b], (self.beam_enable >> b) & 1, self.m, self.q, self.factor,
+                            self.holdoff, self.start[b])
+            if t:
+                mask |= 1 << b
+                peak = max(peak, p)
+                if not t_old:
+                    rise = True
+        record = None
+        if rise:
+            record = (mask << 52) | ((n & 0xFFFFFFFF) << 20) | usat(rnd(peak, 4), 20)
+
+        self.count = n + 1
+        return n, dly, dont_care, record, u, sums
+
+
+def pack_samples(channels):
+    word = 0
+    for c, value in enumerate(channels):
+        word |= (value & 0xFFF) << (12 * c)
+    return word
+
+
+def pack_dly(values):
+    word = 0
+    for c, value in enumerate(values):
+        word |= (value & 0xFFFF) << (16 * c)
+    return word

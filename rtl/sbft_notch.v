@@ -1,0 +1,276 @@
+module sbft_notch (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_enable,
+    input  wire        in_valid,
+    input  wire [11:0] in_data,
+    input  wire [1:0]  ksel,
+    input  wire [2:0]  mu,
+    input  wire        freeze,
+    input  wire        coef_write,
+    input  wire [9:0]  coef_wdata,
+    output wire [9:0]  coef,
+    output reg         out_valid,
+    output reg  [15:0] out_data
+);
+
+    // valid pipeline
+    reg stage2_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage2_valid <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            stage2_valid <= in_valid;
+            out_valid <= stage2_valid;
+        end
+    end
+
+    // clock gates
+    wire stage1_clk;
+    wire coef_clk;
+    wire stage2_clk;
+    wire coef_enable = in_valid | coef_write;
+
+    sbft_clock_gate u_gate_stage1 (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (test_enable),
+        .gated_clk   (stage1_clk)
+    );
+
+    sbft_clock_gate u_gate_coef (
+        .clk         (clk),
+        .enable      (coef_enable),
+        .test_enable (test_enable),
+        .gated_clk   (coef_clk)
+    );
+
+    sbft_clock_gate u_gate_stage2 (
+        .clk         (clk),
+        .enable      (stage2_valid),
+        .test_enable (test_enable),
+        .gated_clk   (stage2_clk)
+    );
+
+    // stage 1 and coefficient registers
+    reg signed [11:0] x1;
+    reg signed [11:0] x2;
+    reg signed [13:0] p;
+    reg               w_sign;
+    reg signed [9:0]  a_snap;
+    reg        [23:0] z;
+    reg        [4:0]  booth_one;
+    reg        [4:0]  booth_two;
+    reg        [4:0]  booth_neg;
+    reg signed [17:0] acc;
+    reg signed [9:0]  a_reg;
+
+    // stage 2 registers
+    reg signed [13:0] y1;
+    reg signed [13:0] y2;
+
+    assign coef = a_reg;
+
+    // numerator
+    wire signed [11:0] x = in_data;
+    wire signed [13:0] w = x + p + x2;
+
+    // product for the next sample
+    wire signed [21:0] x_product = a_reg * x;
+    wire signed [21:0] x_rounded = x_product + 22'sd128;
+    wire signed [13:0] p_next = x_rounded[21:8];
+
+    // scaled coefficient, negated
+    // -rnd(a * (2^k - 1), k) is formed directly as (a - a * 2^k + 2^(k-1) - 1) >>> k.
+    wire signed [14:0] a_wide = a_snap;
+    reg  signed [14:0] b_scaled;
+    reg         [9:0]  b_negated;
+
+    always @(*) begin
+        case (ksel)
+            2'd0: begin
+                b_scaled = a_wide - (a_wide <<< 1);
+                b_negated = b_scaled[10:1];
+            end
+            2'd1: begin
+                b_scaled = a_wide - (a_wide <<< 2) + 15'sd1;
+                b_negated = b_scaled[11:2];
+            end
+            2'd2: begin
+                b_scaled = a_wide - (a_wide <<< 3) + 15'sd3;
+                b_negated = b_scaled[12:3];
+            end
+            default: begin
+                b_scaled = a_wide - (a_wide <<< 4) + 15'sd7;
+                b_negated = b_scaled[13:4];
+            end
+        endcase
+    end
+
+    // radix-4 booth digits of -b
+    wire [10:0] b_digits = {b_negated, 1'b0};
+    reg  [4:0]  booth_one_next;
+    reg  [4:0]  booth_two_next;
+    reg  [4:0]  booth_neg_next;
+    integer i;
+
+    always @(*) begin
+        for (i = 0; i < 5; i = i + 1) begin
+            booth_one_next[i] = b_digits[2*i+1] ^ b_digits[2*i];
+            booth_two_next[i] = (b_digits[2*i+2] & ~b_digits[2*i+1] & ~b_digits[2*i]) | (~b_digits[2*i+2] & b_digits[2*i+1] & b_digits[2*i]);
+            booth_neg_next[i] = b_digits[2*i+2] & ~(b_digits[2*i+1] & b_digits[2*i]);
+        end
+    end
+
+    // pole term C_k * y[n-2]
+    wire signed [13:0] y_older = stage2_valid ? y1 : y2;
+    wire [23:0] y_older_wide = {{10{y_older[13]}}, y_older};
+    reg  [23:0] pole_term;
+
+    always @(*) begin
+        case (ksel)
+            2'd0: pole_term = y_older_wide << 6;
+            2'd1: pole_term = (y_older_wide << 7) + (y_older_wide << 4);
+            2'd2: pole_term = (y_older_wide << 7) + (y_older_wide << 6) + (y_older_wide << 2);
+            default: pole_term = (y_older_wide << 8) - (y_older_wide << 5) + y_older_wide;
+        endcase
+    end
+
+    // loop addend
+    // z also carries the +32 of the u rounding, the sign-extension constant of the five partial
+    // products and the negation bit of the top booth digit. The other negation bits sit in free
+    // positions of the partial products, away from the path through the coefficient.
+    wire [23:0] w_scaled = {{2{w[13]}}, w, 8'd0};
+    wire [23:0] z_base = w_scaled - pole_term + 24'hAAC020;
+    wire [23:0] z_next = z_base + {15'd0, booth_neg_next[4], 8'd0};
+
+    always @(posedge stage1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x1 <= 12'sd0;
+            x2 <= 12'sd0;
+            p <= 14'sd0;
+            w_sign <= 1'b0;
+            a_snap <= 10'sd0;
+            z <= 24'd0;
+            booth_one <= 5'd0;
+            booth_two <= 5'd0;
+            booth_neg <= 5'd0;
+        end else begin
+            x1 <= x;
+            x2 <= x1;
+            p <= p_next;
+            w_sign <= w[13];
+            a_snap <= a_reg;
+            z <= z_next;
+            booth_one <= booth_one_next;
+            booth_two <= booth_two_next;
+            booth_neg <= booth_neg_next;
+        end
+    end
+
+    // lms step
+    // a_reg always equals sat_10(rnd(acc, 8)), so the rounded value is formed from acc directly
+    // in parallel with the accumulator and a frozen channel simply holds both registers.
+    wire [17:0] step_size = 18'd1 << mu;
+    wire        step_down = w_sign == x2[11];
+    wire signed [18:0] step = step_down ? -$signed({1'b0, step_size}) : $signed({1'b0, step_size});
+    wire signed [18:0] acc_sum = acc + step;
+    wire signed [18:0] acc_rounded = acc + step + 19'sd128;
+    wire acc_high = acc_sum[18:17] == 2'b01;
+    wire acc_low = acc_sum[18:17] == 2'b10;
+    wire a_high = acc_rounded[18:17] == 2'b01;
+    reg  signed [17:0] acc_next;
+    reg  signed [9:0]  a_next;
+
+    always @(*) begin
+        if (acc_high) begin
+            acc_next = 18'sh1FFFF;
+            a_next = 10'sd511;
+        end else if (acc_low) begin
+            acc_next = 18'sh20000;
+            a_next = -10'sd512;
+        end else begin
+            acc_next = acc_sum[17:0];
+            a_next = a_high ? 10'sd511 : acc_rounded[17:8];
+        end
+    end
+
+    always @(posedge coef_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc <= 18'sd0;
+            a_reg <= 10'sd0;
+        end else if (coef_write) begin
+            acc <= {coef_wdata, 8'd0};
+            a_reg <= coef_wdata;
+        end else if (!freeze) begin
+            acc <= acc_next;
+            a_reg <= a_next;
+        end
+    end
+
+    // partial products of -b * y[n-1]
+    // each row also carries the negation bit of the digit below it
+    wire [14:0] y_single = {y1[13], y1};
+    wire [14:0] y_double = {y1, 1'b0};
+    wire [119:0] partial;
+    genvar digit;
+
+    generate
+        for (digit = 0; digit < 5; digit = digit + 1) begin : g_partial
+            wire [14:0] magnitude = ({15{booth_one[digit]}} & y_single) | ({15{booth_two[digit]}} & y_double);
+            wire [14:0] row = magnitude ^ {15{booth_neg[digit]}};
+            if (digit == 0) begin : g_first
+                assign partial[23:0] = {9'd0, ~row[14], row[13:0]};
+            end else begin : g_other
+                wire [23:0] row_negation = {23'd0, booth_neg[digit-1]};
+                assign partial[24*digit +: 24] = ({9'd0, ~row[14], row[13:0]} << (2 * digit)) | (row_negation << (2 * digit - 2));
+            end
+        end
+    endgenerate
+
+    wire [23:0] row0 = partial[23:0];
+    wire [23:0] row1 = partial[47:24];
+    wire [23:0] row2 = partial[71:48];
+    wire [23:0] row3 = partial[95:72];
+    wire [23:0] row4 = partial[119:96];
+
+    // carry-save tree
+    wire [23:0] sum1a = z ^ row0 ^ row1;
+    wire [23:0] carry1a = ((z & row0) | (z & row1) | (row0 & row1)) << 1;
+    wire [23:0] sum1b = row2 ^ row3 ^ row4;
+    wire [23:0] carry1b = ((row2 & row3) | (row2 & row4) | (row3 & row4)) << 1;
+    wire [23:0] sum2 = sum1a ^ carry1a ^ sum1b;
+    wire [23:0] carry2 = ((sum1a & carry1a) | (sum1a & sum1b) | (carry1a & sum1b)) << 1;
+    wire [23:0] sum3 = sum2 ^ carry2 ^ carry1b;
+    wire [23:0] carry3 = ((sum2 & carry2) | (sum2 & carry1b) | (carry2 & carry1b)) << 1;
+
+    // output rounding, S + 32
+    wire [23:0] u_total = sum3 + carry3;
+    wire [17:0] u_full = u_total[23:6];
+    wire u_overflow = (u_full[17:15] != 3'b000) && (u_full[17:15] != 3'b111);
+    wire [15:0] u_next = u_overflow ? {u_full[17], {15{~u_full[17]}}} : u_full[15:0];
+
+    // state rounding, S + 128
+    // the extra 96 is added in carry-save form so both roundings share the tree
+    wire [23:0] y_sum = sum3 ^ carry3 ^ 24'd96;
+    wire [23:0] y_carry = ((sum3 & carry3) | ((sum3 | carry3) & 24'd96)) << 1;
+    wire [23:0] y_total = y_sum + y_carry;
+    wire [15:0] y_full = y_total[23:8];
+    wire y_overflow = (y_full[15:13] != 3'b000) && (y_full[15:13] != 3'b111);
+    wire [13:0] y_next = y_overflow ? {y_full[15], {13{~y_full[15]}}} : y_full[13:0];
+
+    always @(posedge stage2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            y1 <= 14'sd0;
+            y2 <= 14'sd0;
+            out_data <= 16'd0;
+        end else begin
+            y1 <= y_next;
+            y2 <= y1;
+            out_data <= u_next;
+        end
+    end
+
+endmodule

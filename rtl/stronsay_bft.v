@@ -1,0 +1,417 @@
+module stronsay_bft #(
+    parameter NUM_BEAMS = 10
+) (
+    input  wire         clk,
+    input  wire         apb_clk,
+    input  wire         rst_n,
+    input  wire         apb_rst_n,
+    input  wire         scan_en,
+    input  wire         scan_mode,
+    input  wire [7:0]   scan_in,
+    output wire [7:0]   scan_out,
+
+    input  wire         smp_valid,
+    input  wire [95:0]  smp_data,
+
+    output reg          dly_valid,
+    output reg  [127:0] dly_data,
+
+    output wire         trg_valid,
+    input  wire         trg_ready,
+    output wire [63:0]  trg_data,
+
+    input  wire         apb_psel,
+    input  wire         apb_penable,
+    input  wire         apb_pwrite,
+    input  wire [11:0]  apb_paddr,
+    input  wire [31:0]  apb_pwdata,
+    output wire [31:0]  apb_prdata,
+    output wire         apb_pready,
+    output wire         apb_pslverr
+);
+
+    // scan chains are stitched in the flow
+    assign scan_out = 8'd0;
+
+    // reset synchronizers
+    wire clk_rst_n;
+    wire apb_sync_rst_n;
+    wire clk_ready_apb;
+
+    sbft_reset_sync u_rst_clk (
+        .clk       (clk),
+        .rst_in_n  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_out_n (clk_rst_n)
+    );
+
+    sbft_reset_sync u_rst_apb (
+        .clk       (apb_clk),
+        .rst_in_n  (apb_rst_n),
+        .scan_mode (scan_mode),
+        .rst_out_n (apb_sync_rst_n)
+    );
+
+    sbft_reset_sync u_clk_ready_apb (
+        .clk       (apb_clk),
+        .rst_in_n  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_out_n (clk_ready_apb)
+    );
+
+    // input register
+    reg        sample_valid;
+    reg [95:0] sample_data;
+
+    always @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+            sample_valid <= 1'b0;
+            sample_data <= 96'd0;
+        end else begin
+            sample_valid <= smp_valid;
+            sample_data <= smp_data;
+        end
+    end
+
+    // configuration
+    wire [1:0]              ksel;
+    wire [2:0]              mu;
+    wire [7:0]              freeze;
+    wire [7:0]              coef_write;
+    wire [9:0]              coef_wdata;
+    wire [79:0]             coef;
+    wire [87:0]             delay;
+    wire [3:0]              shift;
+    wire [NUM_BEAMS*24-1:0] sel;
+    wire [2:0]              det_m;
+    wire [3:0]              det_q;
+    wire [5:0]              det_factor;
+    wire [15:0]             holdoff;
+    wire [NUM_BEAMS-1:0]    beam_enable;
+    wire [NUM_BEAMS*24-1:0] start;
+    wire [NUM_BEAMS-1:0]    noise_write;
+    wire [23:0]             noise_wdata;
+    wire [NUM_BEAMS*24-1:0] noise;
+    wire                    overflow_clear;
+    wire [15:0]             overflow;
+    wire [31:0]             count;
+
+    sbft_apb #(
+        .NUM_BEAMS (NUM_BEAMS)
+    ) u_apb (
+        .apb_clk        (apb_clk),
+        .apb_rst_n      (apb_sync_rst_n),
+        .clk            (clk),
+        .rst_n          (clk_rst_n),
+        .clk_ready_apb  (clk_ready_apb),
+        .test_enable    (scan_en),
+        .apb_psel       (apb_psel),
+        .apb_penable    (apb_penable),
+        .apb_pwrite     (apb_pwrite),
+        .apb_paddr      (apb_paddr),
+        .apb_pwdata     (apb_pwdata),
+        .apb_prdata     (apb_prdata),
+        .apb_pready     (apb_pready),
+        .apb_pslverr    (apb_pslverr),
+        .ksel           (ksel),
+        .mu             (mu),
+        .freeze         (freeze),
+        .coef_write     (coef_write),
+        .coef_wdata     (coef_wdata),
+        .coef           (coef),
+        .delay          (delay),
+        .shift          (shift),
+        .sel            (sel),
+        .det_m          (det_m),
+        .det_q          (det_q),
+        .det_factor     (det_factor),
+        .holdoff        (holdoff),
+        .beam_enable    (beam_enable),
+        .start          (start),
+        .noise_write    (noise_write),
+        .noise_wdata    (noise_wdata),
+        .noise          (noise),
+        .overflow_clear (overflow_clear),
+        .overflow       (overflow),
+        .count          (count)
+    );
+
+    // notches
+    wire [7:0]   notch_valid;
+    wire [127:0] notch_data;
+
+    sbft_notch u_notch_0 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .in_valid    (sample_valid),
+        .in_data     (sample_data[11:0]),
+        .ksel        (ksel),
+        .mu          (mu),
+        .freeze      (freeze[0]),
+        .coef_write  (coef_write[0]),
+        .coef_wdata  (coef_wdata),
+        .coef        (coef[9:0]),
+        .out_valid   (notch_valid[0]),
+        .out_data    (notch_data[15:0])
+    );
+
+    sbft_notch u_notch_1 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .in_valid    (sample_valid),
+        .in_data     (sample_data[23:12]),
+        .ksel        (ksel),
+        .mu          (mu),
+        .freeze      (freeze[1]),
+        .coef_write  (coef_write[1]),
+        .coef_wdata  (coef_wdata),
+        .coef        (coef[19:10]),
+        .out_valid   (notch_valid[1]),
+        .out_data    (notch_data[31:16])
+    );
+
+    sbft_notch u_notch_2 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .in_valid    (sample_valid),
+        .in_data     (sample_data[35:24]),
+        .ksel        (ksel),
+        .mu          (mu),
+        .freeze      (freeze[2]),
+        .coef_write  (coef_write[2]),
+        .coef_wdata  (coef_wdata),
+        .coef        (coef[29:20]),
+        .out_valid   (notch_valid[2]),
+        .out_data    (notch_data[47:32])
+    );
+
+    sbft_notch u_notch_3 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .in_valid    (sample_valid),
+        .in_data     (sample_data[47:36]),
+        .ksel        (ksel),
+        .mu          (mu),
+        .freeze      (freeze[3]),
+        .coef_write  (coef_write[3]),
+        .coef_wdata  (coef_wdata),
+        .coef        (coef[39:30]),
+        .out_valid   (notch_valid[3]),
+        .out_data    (notch_data[63:48])
+    );
+
+    sbft_notch u_notch_4 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .in_valid    (sample_valid),
+        .in_data     (sample_data[59:48]),
+        .ksel        (ksel),
+        .mu          (mu),
+        .freeze      (freeze[4]),
+        .coef_write  (coef_write[4]),
+        .coef_wdata  (coef_wdata),
+        .coef        (coef[49:40]),
+        .out_valid   (notch_valid[4]),
+        .out_data    (notch_data[79:64])
+    );
+
+    sbft_notch u_notch_5 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .in_valid    (sample_valid),
+        .in_data     (sample_data[71:60]),
+        .ksel        (ksel),
+        .mu          (mu),
+        .freeze      (freeze[5]),
+        .coef_write  (coef_write[5]),
+        .coef_wdata  (coef_wdata),
+        .coef        (coef[59:50]),
+        .out_valid   (notch_valid[5]),
+        .out_data    (notch_data[95:80])
+    );
+
+    sbft_notch u_notch_6 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .in_valid    (sample_valid),
+        .in_data     (sample_data[83:72]),
+        .ksel        (ksel),
+        .mu          (mu),
+        .freeze      (freeze[6]),
+        .coef_write  (coef_write[6]),
+        .coef_wdata  (coef_wdata),
+        .coef        (coef[69:60]),
+        .out_valid   (notch_valid[6]),
+        .out_data    (notch_data[111:96])
+    );
+
+    sbft_notch u_notch_7 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .in_valid    (sample_valid),
+        .in_data     (sample_data[95:84]),
+        .ksel        (ksel),
+        .mu          (mu),
+        .freeze      (freeze[7]),
+        .coef_write  (coef_write[7]),
+        .coef_wdata  (coef_wdata),
+        .coef        (coef[79:70]),
+        .out_valid   (notch_valid[7]),
+        .out_data    (notch_data[127:112])
+    );
+
+    // every notch carries the same valid, so the copies merge in synthesis
+    wire filtered_valid = &notch_valid;
+
+    // delay buffers
+    wire [3:0]   dbuf_valid;
+    wire [127:0] dbuf_data;
+
+    sbft_dbuf u_dbuf_0 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .scan_mode   (scan_mode),
+        .in_valid    (filtered_valid),
+        .in_data_a   (notch_data[15:0]),
+        .in_data_b   (notch_data[31:16]),
+        .delay_a     (delay[10:0]),
+        .delay_b     (delay[21:11]),
+        .out_valid   (dbuf_valid[0]),
+        .out_data_a  (dbuf_data[15:0]),
+        .out_data_b  (dbuf_data[31:16])
+    );
+
+    sbft_dbuf u_dbuf_1 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .scan_mode   (scan_mode),
+        .in_valid    (filtered_valid),
+        .in_data_a   (notch_data[47:32]),
+        .in_data_b   (notch_data[63:48]),
+        .delay_a     (delay[32:22]),
+        .delay_b     (delay[43:33]),
+        .out_valid   (dbuf_valid[1]),
+        .out_data_a  (dbuf_data[47:32]),
+        .out_data_b  (dbuf_data[63:48])
+    );
+
+    sbft_dbuf u_dbuf_2 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .scan_mode   (scan_mode),
+        .in_valid    (filtered_valid),
+        .in_data_a   (notch_data[79:64]),
+        .in_data_b   (notch_data[95:80]),
+        .delay_a     (delay[54:44]),
+        .delay_b     (delay[65:55]),
+        .out_valid   (dbuf_valid[2]),
+        .out_data_a  (dbuf_data[79:64]),
+        .out_data_b  (dbuf_data[95:80])
+    );
+
+    sbft_dbuf u_dbuf_3 (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .scan_mode   (scan_mode),
+        .in_valid    (filtered_valid),
+        .in_data_a   (notch_data[111:96]),
+        .in_data_b   (notch_data[127:112]),
+        .delay_a     (delay[76:66]),
+        .delay_b     (delay[87:77]),
+        .out_valid   (dbuf_valid[3]),
+        .out_data_a  (dbuf_data[111:96]),
+        .out_data_b  (dbuf_data[127:112])
+    );
+
+    // delayed sample output registers
+    // the delay buffers already hold their data at zero while not valid
+    always @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+            dly_valid <= 1'b0;
+            dly_data <= 128'd0;
+        end else begin
+            dly_valid <= &dbuf_valid;
+            dly_data <= dbuf_data;
+        end
+    end
+
+    // crosspoint
+    wire                   beam_valid;
+    wire [NUM_BEAMS*9-1:0] beam_sum;
+
+    sbft_xpoint #(
+        .NUM_BEAMS (NUM_BEAMS)
+    ) u_xpoint (
+        .clk         (clk),
+        .rst_n       (clk_rst_n),
+        .test_enable (scan_en),
+        .in_valid    (filtered_valid),
+        .in_data     (notch_data),
+        .shift       (shift),
+        .sel         (sel),
+        .out_valid   (beam_valid),
+        .out_sum     (beam_sum)
+    );
+
+    // detectors
+    wire [NUM_BEAMS-1:0]    detector_valid;
+    wire [NUM_BEAMS-1:0]    detector_trig;
+    wire [NUM_BEAMS*24-1:0] detector_power;
+
+    genvar b;
+
+    generate
+        for (b = 0; b < NUM_BEAMS; b = b + 1) begin : beam
+            sbft_detector u_detector (
+                .clk         (clk),
+                .rst_n       (clk_rst_n),
+                .test_enable (scan_en),
+                .in_valid    (beam_valid),
+                .in_sum      (beam_sum[9*b+8:9*b]),
+                .enable      (beam_enable[b]),
+                .m           (det_m),
+                .q           (det_q),
+                .factor      (det_factor),
+                .holdoff     (holdoff),
+                .start       (start[24*b+23:24*b]),
+                .noise_write (noise_write[b]),
+                .noise_wdata (noise_wdata),
+                .noise       (noise[24*b+23:24*b]),
+                .out_valid   (detector_valid[b]),
+                .out_trig    (detector_trig[b]),
+                .out_power   (detector_power[24*b+23:24*b])
+            );
+        end
+    endgenerate
+
+    // trigger records
+    sbft_trigger #(
+        .NUM_BEAMS (NUM_BEAMS)
+    ) u_trigger (
+        .clk            (clk),
+        .rst_n          (clk_rst_n),
+        .test_enable    (scan_en),
+        .in_valid       (&detector_valid),
+        .in_trig        (detector_trig),
+        .in_power       (detector_power),
+        .overflow_clear (overflow_clear),
+        .overflow       (overflow),
+        .count          (count),
+        .trg_valid      (trg_valid),
+        .trg_ready      (trg_ready),
+        .trg_data       (trg_data)
+    );
+
+endmodule

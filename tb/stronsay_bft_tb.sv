@@ -1,0 +1,800 @@
+`timescale 1ns/1ps
+
+module stronsay_bft_tb;
+
+    localparam int MAX_CMD = 32768;
+    localparam int MAX_DLY = 16384;
+    localparam int MAX_TRG = 4096;
+    localparam int MAX_SMP = 65536;
+    localparam int ASYNC_LATE = 28;
+    int trigger_latency = 10;
+    localparam int DBUF_START = 1024;
+
+    localparam int OP_SAMPLE = 0;
+    localparam int OP_GAP = 1;
+    localparam int OP_WRITE = 2;
+    localparam int OP_READ = 3;
+    localparam int OP_AWRITE = 4;
+    localparam int OP_AREAD = 5;
+    localparam int OP_WAIT = 6;
+    localparam int OP_READY = 7;
+    localparam int OP_RESET = 8;
+    localparam int OP_MEASURE = 9;
+    localparam int OP_HEADER = 8'hFE;
+    localparam int OP_END = 8'hFF;
+
+    localparam int RD_ERR = 1;
+    localparam int RD_OVF = 2;
+    localparam int RD_ANYERR = 4;
+    localparam int RD_NODATA = 8;
+    localparam int RD_EITHER = 16;
+
+    localparam int RST_CLK = 1;
+    localparam int RST_APB = 2;
+    localparam int RST_TRAFFIC = 4;
+    localparam int RST_PROBE = 8;
+    localparam int RST_HOLD = 16;
+    localparam int RST_ARMED = 32;
+
+    // ports
+    logic clk = 0;
+    logic apb_clk = 0;
+    logic rst_n = 1;
+    logic apb_rst_n = 1;
+    logic scan_en = 0;
+    logic scan_mode = 0;
+    logic [7:0] scan_in = 0;
+    wire [7:0] scan_out;
+    logic smp_valid = 0;
+    logic [95:0] smp_data = 0;
+    wire dly_valid;
+    wire [127:0] dly_data;
+    wire trg_valid;
+    logic trg_ready = 0;
+    wire [63:0] trg_data;
+    logic apb_psel = 0;
+    logic apb_penable = 0;
+    logic apb_pwrite = 0;
+    logic [11:0] apb_paddr = 0;
+    logic [31:0] apb_pwdata = 0;
+    wire [31:0] apb_prdata;
+    wire apb_pready;
+    wire apb_pslverr;
+
+    stronsay_bft dut (
+        .clk         (clk),
+        .apb_clk     (apb_clk),
+        .rst_n       (rst_n),
+        .apb_rst_n   (apb_rst_n),
+        .scan_en     (scan_en),
+        .scan_mode   (scan_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out),
+        .smp_valid   (smp_valid),
+        .smp_data    (smp_data),
+        .dly_valid   (dly_valid),
+        .dly_data    (dly_data),
+        .trg_valid   (trg_valid),
+        .trg_ready   (trg_ready),
+        .trg_data    (trg_data),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_paddr   (apb_paddr),
+        .apb_pwdata  (apb_pwdata),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr)
+    );
+
+    // vectors
+    logic [167:0] cmd_mem [0:MAX_CMD-1];
+    logic [135:0] dly_mem [0:MAX_DLY-1];
+    logic [63:0] trg_mem [0:MAX_TRG-1];
+    string test_name;
+    int dly_total;
+    int trg_total;
+    int cmd_total;
+    int vector_beams;
+
+    // run state
+    real period_ns = 8.333;
+    int seed = 1;
+    longint cyc = 0;
+    longint apb_cyc = 0;
+    int errors = 0;
+    bit finishing = 0;
+    string first_error = "";
+
+    // per segment sample bookkeeping
+    int nsmp = 0;
+    longint t_in [0:MAX_SMP-1];
+    logic [95:0] in_data [0:MAX_SMP-1];
+    bit dly_match [0:MAX_SMP-1];
+    bit rec_expected [0:MAX_SMP-1];
+    bit rec_good [0:MAX_SMP-1];
+    int seg_dly_base = 0;
+    int seg_dly_end = 0;
+    int dly_ptr = 0;
+    int rec_sched_ptr = 0;
+    int seg_rec_end = 0;
+    longint dly_latency = -1;
+    bit in_reset = 0;
+
+    // shadow of the record fifo
+    int arrival [0:63];
+    int fifo_queue [0:3];
+    int fifo_count = 0;
+    longint head_since = 0;
+    int ovf_min = 0;
+    int ovf_max = 0;
+    int ready_mode = 0;
+    int ready_percent = 50;
+
+    // counters
+    int dly_compared = 0;
+    int dly_dont_care = 0;
+    int rec_received = 0;
+    int rec_dropped = 0;
+    int rec_lost_reset = 0;
+    int dly_lost_reset = 0;
+    int apb_count = 0;
+    int apb_errors_seen = 0;
+    int max_trigger_latency = 0;
+    int resets_done = 0;
+
+    // rejection measurements
+    int meas_count = 0;
+    int meas_label [0:15];
+    int meas_first [0:15];
+    int meas_last [0:15];
+    int meas_min [0:15];
+    bit meas_done [0:15];
+    real meas_in [0:15][0:7];
+    real meas_out [0:15][0:7];
+
+    // apb queue
+    typedef struct {
+        bit write;
+        logic [11:0] addr;
+        logic [31:0] data;
+        logic [31:0] low;
+        logic [31:0] high;
+        int flags;
+        bit in_traffic;
+        int issue;
+        bit abort_on_reset;
+        bit done;
+        bit started;
+        longint start_apb;
+    } access_t;
+    access_t queue [0:63];
+    int queue_head = 0;
+    int queue_tail = 0;
+    bit apb_busy = 0;
+
+    function automatic void error(string message);
+        if (finishing)
+            return;
+        errors++;
+        if (errors == 1)
+            first_error = message;
+        if (errors <= 12)
+            $display("ERROR t=%0t %s", $realtime, message);
+        if (errors >= 40)
+            finish_run();
+    endfunction
+
+    // clocks
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        #1.3;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        #3.71;
+        forever #10.0 apb_clk = ~apb_clk;
+    end
+
+    always @(posedge clk)
+        cyc <= cyc + 1;
+
+    always @(posedge apb_clk)
+        apb_cyc <= apb_cyc + 1;
+
+    // watchdog
+    initial begin
+        #20ms;
+        error("watchdog: run did not finish in 20 ms of simulated time");
+        finish_run();
+    end
+
+    // apb master
+    function automatic int enqueue(bit write, logic [11:0] addr, logic [31:0] data, logic [31:0] low,
+                                   logic [31:0] high, int flags, bit in_traffic, bit abort_on_reset);
+        int slot;
+        slot = queue_tail % 64;
+        queue[slot].write = write;
+        queue[slot].addr = addr;
+        queue[slot].data = data;
+        queue[slot].low = low;
+        queue[slot].high = high;
+        queue[slot].flags = flags;
+        queue[slot].in_traffic = in_traffic;
+        queue[slot].issue = nsmp;
+        queue[slot].abort_on_reset = abort_on_reset;
+        queue[slot].done = 0;
+        queue[slot].started = 0;
+        queue_tail++;
+        if (write && addr == 12'h018)
+            ovf_max = 0;
+        return slot;
+    endfunction
+
+    function automatic void check_access(int slot, logic [31:0] rdata, logic slverr);
+        access_t entry;
+        bit data_ok;
+        entry = queue[slot];
+        if (!(entry.flags & RD_ANYERR) && slverr !== ((entry.flags & RD_ERR) != 0))
+            error($sformatf("apb %s 0x%03h: pslverr %0d, expected %0d", entry.write ? "write" : "read",
+                            entry.addr, slverr, (entry.flags & RD_ERR) != 0));
+        if (entry.write && entry.addr == 12'h018 && !slverr)
+            ovf_min = 0;
+        if (entry.write || (entry.flags & RD_NODATA))
+            return;
+        if (entry.flags & RD_OVF)
+            data_ok = rdata >= ovf_min && rdata <= ovf_max;
+        else if (entry.flags & RD_EITHER)
+            data_ok = rdata == entry.low || rdata == entry.high;
+        else
+            data_ok = rdata >= entry.low && rdata <= entry.high;
+        if (!data_ok || ^rdata === 1'bx) begin
+            if (entry.flags & RD_OVF)
+                error($sformatf("apb read OVERFLOW: 0x%08h, expected %0d to %0d", rdata, ovf_min, ovf_max));
+            else if (entry.low == entry.high)
+                error($sformatf("apb read 0x%03h: 0x%08h, expected 0x%08h", entry.addr, rdata, entry.low));
+            else
+                error($sformatf("apb read 0x%03h: 0x%08h, expected 0x%08h or 0x%08h%s", entry.addr, rdata,
+                                entry.low, entry.high, (entry.flags & RD_EITHER) ? "" : " or between"));
+        end
+    endfunction
+
+    initial begin : apb_master
+        int slot;
+        int waited;
+        bit aborted;
+        forever begin
+            @(posedge apb_clk);
+            if (queue_head != queue_tail) begin
+                slot = queue_head % 64;
+                apb_busy = 1;
+                queue[slot].started = 1;
+                queue[slot].start_apb = apb_cyc;
+                apb_psel <= 1;
+                apb_penable <= 0;
+                apb_pwrite <= queue[slot].write;
+                apb_paddr <= queue[slot].addr;
+                apb_pwdata <= queue[slot].write ? queue[slot].data : $urandom;
+                @(posedge apb_clk);
+                aborted = queue[slot].abort_on_reset && !apb_rst_n;
+                if (!aborted)
+                    apb_penable <= 1;
+                waited = 0;
+                while (!aborted) begin
+                    @(posedge apb_clk);
+                    if (queue[slot].abort_on_reset && !apb_rst_n) begin
+                        aborted = 1;
+                    end else if (apb_pready === 1'b1) begin
+                        check_access(slot, apb_prdata, apb_pslverr);
+                        if (apb_pslverr === 1'b1)
+                            apb_errors_seen++;
+                        break;
+                    end else if (apb_pready !== 1'b0) begin
+                        error($sformatf("apb_pready unknown during access to 0x%03h", queue[slot].addr));
+                    end
+                    waited++;
+                    if (waited > 400) begin
+                        error($sformatf("apb access to 0x%03h never completed", queue[slot].addr));
+                        finish_run();
+                    end
+                end
+                if (queue[slot].in_traffic && nsmp - queue[slot].issue > ASYNC_LATE)
+                    error($sformatf("apb access to 0x%03h in traffic took %0d samples, window is %0d",
+                                    queue[slot].addr, nsmp - queue[slot].issue, ASYNC_LATE));
+                apb_psel <= 0;
+                apb_penable <= 0;
+                apb_count++;
+                queue[slot].done = 1;
+                queue_head++;
+                apb_busy = 0;
+            end
+        end
+    end
+
+    // stimulus helpers
+    task automatic drive_idle();
+        smp_valid <= 0;
+        smp_data <= {$urandom, $urandom, $urandom};
+    endtask
+
+    task automatic drive_garbage();
+        smp_valid <= 1;
+        smp_data <= {$urandom, $urandom, $urandom};
+    endtask
+
+    task automatic drive_sample(logic [95:0] data);
+        smp_valid <= 1;
+        smp_data <= data;
+        if (nsmp >= MAX_SMP) begin
+            error("sample index beyond the bench's arrays");
+            finish_run();
+        end
+        t_in[nsmp] = cyc;
+        in_data[nsmp] = data;
+        dly_match[nsmp] = 0;
+        rec_expected[nsmp] = 0;
+        rec_good[nsmp] = 0;
+        if (rec_sched_ptr < seg_rec_end && trg_mem[rec_sched_ptr][51:20] == nsmp[31:0]) begin
+            rec_expected[nsmp] = 1;
+            arrival[(cyc + trigger_latency) % 64] = rec_sched_ptr;
+            rec_sched_ptr++;
+        end
+        nsmp++;
+    endtask
+
+    task automatic wait_slot(int slot);
+        while (!queue[slot].done) begin
+            @(posedge clk);
+            drive_idle();
+        end
+    endtask
+
+    task automatic wait_apb_idle();
+        while (queue_head != queue_tail || apb_busy) begin
+            @(posedge clk);
+            drive_idle();
+        end
+    endtask
+
+    // clk reset takes every pending output of the old segment with it
+    task automatic flush_segment(int next_dly, int next_rec);
+        int n;
+        for (int p = dly_ptr; p < next_dly; p++) begin
+            n = DBUF_START + p - seg_dly_base;
+            if (n < nsmp && dly_latency >= 0 && t_in[n] + dly_latency < cyc - 2)
+                error($sformatf("delayed output of sample %0d never appeared before the reset", n));
+            if (n < nsmp)
+                dly_lost_reset++;
+        end
+        rec_lost_reset += fifo_count;
+        for (int i = 0; i < 64; i++) begin
+            if (arrival[i] >= 0)
+                rec_lost_reset++;
+            arrival[i] = -1;
+        end
+        fifo_count = 0;
+        dly_ptr = next_dly;
+        seg_dly_base = next_dly;
+        rec_sched_ptr = next_rec;
+        nsmp = 0;
+        ovf_min = 0;
+        ovf_max = 0;
+    endtask
+
+    task automatic set_segment_ends();
+        seg_dly_end = dly_total;
+        seg_rec_end = trg_total;
+    endtask
+
+    // resets
+    bit released = 0;
+
+    task automatic reset_sequence(int flags, int phase, real length_ns, int armed_slot, int next_dly,
+                                  int next_rec);
+        int slot;
+        if (flags & RST_ARMED) begin
+            while (!queue[armed_slot].started)
+                @(posedge apb_clk);
+            while (apb_cyc < queue[armed_slot].start_apb + phase)
+                @(posedge apb_clk);
+            #3.1;
+        end else begin
+            @(posedge clk);
+            #(0.37 * period_ns);
+        end
+        if (flags & RST_CLK) begin
+            rst_n = 0;
+            in_reset = 1;
+            flush_segment(next_dly, next_rec);
+        end
+        if (flags & RST_APB)
+            apb_rst_n = 0;
+        if (flags & RST_HOLD) begin
+            #(length_ns / 2.0);
+            slot = enqueue(0, 12'h000, 0, 32'h5BF7_0100 | vector_beams, 32'h5BF7_0100 | vector_beams, 0, 0, 0);
+            #(length_ns / 2.0);
+        end else begin
+            #(length_ns);
+        end
+        if (flags & RST_CLK) begin
+            rst_n = 1;
+            in_reset = 0;
+        end
+        if (flags & RST_APB)
+            apb_rst_n = 1;
+        if (flags & RST_PROBE) begin
+            if ((flags & RST_CLK) && (flags & RST_APB))
+                slot = enqueue(0, 12'h000, 0, 0, 0, RD_ANYERR | RD_NODATA, 0, 0);
+            else if (flags & RST_CLK)
+                slot = enqueue(0, 12'h000, 0, 0, 0, RD_ERR | RD_NODATA, 0, 0);
+            else
+                slot = enqueue(0, 12'h000, 0, 32'h5BF7_0100 | vector_beams, 32'h5BF7_0100 | vector_beams, 0, 0, 0);
+        end
+        released = 1;
+        resets_done++;
+    endtask
+
+    task automatic do_reset(logic [167:0] command);
+        int flags;
+        int phase;
+        int length;
+        int armed_slot;
+        int next_dly;
+        int next_rec;
+        flags = command[135:128];
+        phase = command[143:136];
+        length = command[159:144];
+        next_dly = command[63:32];
+        next_rec = command[95:64];
+        armed_slot = 0;
+        if (flags & RST_ARMED)
+            armed_slot = enqueue(1, command[11:0], command[127:96], 0, 0, RD_ANYERR | RD_NODATA, 0,
+                                 (flags & RST_APB) != 0);
+        released = 0;
+        fork
+            reset_sequence(flags, phase, real'(length), armed_slot, next_dly, next_rec);
+        join_none
+        if (!(flags & RST_CLK) && !(flags & RST_ARMED) && !(flags & RST_HOLD))
+            return;
+        while (!released) begin
+            @(posedge clk);
+            if ((flags & RST_CLK) && (flags & RST_TRAFFIC))
+                drive_garbage();
+            else
+                drive_idle();
+        end
+        if (flags & RST_CLK) begin
+            @(posedge clk);
+            if (flags & RST_TRAFFIC)
+                drive_garbage();
+            else
+                drive_idle();
+        end
+    endtask
+
+    // output checks
+    function automatic logic [127:0] care_mask(logic [7:0] dont_care);
+        logic [127:0] mask;
+        for (int c = 0; c < 8; c++)
+            mask[16 * c +: 16] = dont_care[c] ? 16'h0000 : 16'hFFFF;
+        return mask;
+    endfunction
+
+    function automatic void measure_sample(int n, logic [127:0] data);
+        real x;
+        real y;
+        for (int i = 0; i < meas_count; i++) begin
+            if (n >= meas_first[i] && n < meas_last[i]) begin
+                for (int c = 0; c < 8; c++) begin
+                    x = real'($signed(in_data[n][12 * c +: 12]));
+                    y = real'($signed(data[16 * c +: 16])) / 4.0;
+                    meas_in[i][c] += x * x;
+                    meas_out[i][c] += y * y;
+                end
+                if (n == meas_last[i] - 1)
+                    report_measure(i);
+            end
+        end
+    endfunction
+
+    function automatic void report_measure(int i);
+        real rejection;
+        real worst;
+        worst = 1000.0;
+        for (int c = 0; c < 8; c++) begin
+            rejection = 10.0 * $log10(meas_in[i][c] / (meas_out[i][c] + 1.0e-9));
+            if (rejection < worst)
+                worst = rejection;
+            $display("REJECTION k=%0d channel %0d %0.1f dB over samples %0d to %0d", meas_label[i], c, rejection,
+                     meas_first[i], meas_last[i] - 1);
+        end
+        $display("REJECTION k=%0d worst %0.1f dB, limit %0.1f dB", meas_label[i], worst, meas_min[i] / 100.0);
+        if (worst < meas_min[i] / 100.0)
+            error($sformatf("rejection at k=%0d is %0.1f dB, below %0.1f dB", meas_label[i], worst,
+                            meas_min[i] / 100.0));
+        meas_done[i] = 1;
+    endfunction
+
+    always @(posedge clk) begin : monitor
+        logic [127:0] mask;
+        logic [135:0] expected;
+        int n;
+        int index;
+        bit pop;
+        longint latency;
+        if (!rst_n) begin
+            if (dly_valid !== 1'b0 || trg_valid !== 1'b0)
+                error("dly_valid or trg_valid high while rst_n is low");
+        end
+
+        // delayed samples
+        if (dly_valid === 1'b1) begin
+            if (dly_ptr >= seg_dly_end) begin
+                error($sformatf("unexpected delayed output 0x%032h", dly_data));
+            end else begin
+                expected = dly_mem[dly_ptr];
+                mask = care_mask(expected[135:128]);
+                n = DBUF_START + dly_ptr - seg_dly_base;
+                if (n >= nsmp) begin
+                    error($sformatf("delayed output for sample %0d before that sample was presented", n));
+                end else begin
+                    latency = cyc - 1 - t_in[n];
+                    if (dly_latency < 0) begin
+                        dly_latency = latency;
+                        $display("INFO delayed output latency %0d cycles from smp_data to dly_data", latency);
+                    end else if (latency != dly_latency) begin
+                        error($sformatf("sample %0d: delayed output latency %0d cycles, earlier %0d", n, latency,
+                                        dly_latency));
+                    end
+                    if ((dly_data & mask) !== (expected[127:0] & mask)) begin
+                        for (int c = 0; c < 8; c++)
+                            if (mask[16 * c] && dly_data[16 * c +: 16] !== expected[16 * c +: 16])
+                                error($sformatf("sample %0d channel %0d: dly_data 0x%04h, expected 0x%04h", n, c,
+                                                dly_data[16 * c +: 16], expected[16 * c +: 16]));
+                    end else begin
+                        dly_match[n] = 1;
+                    end
+                    dly_compared++;
+                    if (expected[135:128] != 0)
+                        dly_dont_care++;
+                    measure_sample(n, dly_data);
+                end
+                dly_ptr++;
+            end
+        end else if (dly_valid !== 1'b0) begin
+            error("dly_valid unknown");
+        end else if (dly_data !== 128'd0) begin
+            error($sformatf("dly_data 0x%032h while dly_valid is low", dly_data));
+        end
+
+        // trigger records against the shadow fifo
+        if (trg_valid !== (fifo_count > 0)) begin
+            if (trg_valid === 1'b1 && fifo_count == 0 && trg_data[51:20] < nsmp)
+                error($sformatf("record of sample %0d on trg_data %0d cycles after its sample, specified %0d",
+                                trg_data[51:20], cyc - 1 - t_in[trg_data[51:20] % MAX_SMP], trigger_latency));
+            else
+                error($sformatf("trg_valid %b with trg_data 0x%016h, expected %0d (records held %0d)", trg_valid,
+                                trg_data, fifo_count > 0, fifo_count));
+        end else if (fifo_count > 0 && trg_data !== trg_mem[fifo_queue[0]]) begin
+            error($sformatf("record of sample %0d: trg_data 0x%016h, expected 0x%016h",
+                            trg_mem[fifo_queue[0]][51:20], trg_data, trg_mem[fifo_queue[0]]));
+            rec_good[trg_mem[fifo_queue[0]][51:20] % MAX_SMP] = 0;
+        end
+        pop = trg_valid === 1'b1 && trg_ready === 1'b1 && fifo_count > 0;
+        if (pop) begin
+            index = fifo_queue[0];
+            n = trg_mem[index][51:20];
+            if (trg_data === trg_mem[index])
+                rec_good[n % MAX_SMP] = 1;
+            latency = head_since - t_in[n % MAX_SMP];
+            if (latency > max_trigger_latency)
+                max_trigger_latency = latency;
+            rec_received++;
+            for (int i = 0; i < 3; i++)
+                fifo_queue[i] = fifo_queue[i + 1];
+            fifo_count--;
+            head_since = cyc;
+        end
+        index = arrival[cyc % 64];
+        arrival[cyc % 64] = -1;
+        if (index >= 0) begin
+            if (fifo_count + (pop ? 1 : 0) == 4) begin
+                rec_dropped++;
+                if (ovf_min < 16'hFFFF)
+                    ovf_min++;
+                if (ovf_max < 16'hFFFF)
+                    ovf_max++;
+                rec_good[trg_mem[index][51:20] % MAX_SMP] = 1;
+            end else begin
+                fifo_queue[fifo_count] = index;
+                if (fifo_count == 0)
+                    head_since = cyc;
+                fifo_count++;
+            end
+        end
+
+        // consumer
+        case (ready_mode)
+            0: trg_ready <= 0;
+            1: trg_ready <= 1;
+            default: trg_ready <= $urandom_range(99) < ready_percent;
+        endcase
+    end
+
+    // end of run
+    function automatic void finish_run();
+        int matched;
+        longint window;
+        if (finishing)
+            return;
+        finishing = 1;
+        $display("SUMMARY test=%s samples %0d dly_compared %0d dly_with_dont_care %0d dly_lost_at_reset %0d",
+                 test_name, nsmp, dly_compared, dly_dont_care, dly_lost_reset);
+        $display("SUMMARY test=%s records_expected %0d received %0d dropped %0d lost_at_reset %0d", test_name,
+                 trg_total, rec_received, rec_dropped, rec_lost_reset);
+        $display("SUMMARY test=%s apb_accesses %0d pslverr_seen %0d resets %0d dly_latency %0d max_trigger_latency %0d",
+                 test_name, apb_count, apb_errors_seen, resets_done, dly_latency, max_trigger_latency);
+        $display("FIGURE cycles %0d", cyc);
+        if (test_name == "workload" && nsmp > DBUF_START) begin
+            matched = 0;
+            for (int n = DBUF_START; n < nsmp; n++)
+                if (dly_match[n] && (!rec_expected[n] || rec_good[n]))
+                    matched++;
+            window = t_in[nsmp - 1] - t_in[DBUF_START] + 1;
+            $display("FIGURE throughput_pct %0.2f", 100.0 * matched / window);
+            $display("FIGURE trigger_latency_cycles %0d", max_trigger_latency);
+            if (matched != window)
+                error($sformatf("workload: %0d of %0d cycles carried a matched sample", matched, window));
+            if (rec_received == 0)
+                error("workload: no trigger record received");
+        end
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+        $finish;
+    endfunction
+
+    // command interpreter
+    initial begin : driver
+        logic [167:0] command;
+        int op;
+        int slot;
+        int flags;
+        int errors_before;
+        string path;
+
+        for (int i = 0; i < 64; i++)
+            arrival[i] = -1;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            $display("BENCH FAIL no +test=NAME given");
+            $finish;
+        end
+        // a different record latency is accepted only for diagnosis, and the run then fails
+        if ($value$plusargs("diagnose_trigger_latency=%d", trigger_latency))
+            error($sformatf("diagnosis only: record latency taken as %0d cycles", trigger_latency));
+        if ($value$plusargs("seed=%d", seed))
+            void'($urandom(seed));
+        for (int i = 0; i < MAX_CMD; i++)
+            cmd_mem[i] = {168{1'b1}};
+        path = {"tests/cases/", test_name, ".cmd.hex"};
+        $readmemh(path, cmd_mem);
+        command = cmd_mem[0];
+        if (command[167:160] !== OP_HEADER) begin
+            $display("BENCH FAIL cannot read the vectors %s", path);
+            $finish;
+        end
+        dly_total = command[159:128];
+        trg_total = command[127:96];
+        vector_beams = command[7:0];
+        cmd_total = command[39:8];
+        if (dly_total > MAX_DLY || trg_total > MAX_TRG || cmd_total + 2 > MAX_CMD) begin
+            $display("BENCH FAIL vectors of %s exceed the bench's arrays", test_name);
+            $finish;
+        end
+        if (dly_total > 0)
+            $readmemh({"tests/cases/", test_name, ".dly.hex"}, dly_mem);
+        if (trg_total > 0)
+            $readmemh({"tests/cases/", test_name, ".trg.hex"}, trg_mem);
+        set_segment_ends();
+        $display("INFO test=%s seed %0d clk period %0.3f ns, %0d commands, %0d delayed samples, %0d records",
+                 test_name, seed, period_ns, cmd_total, dly_total, trg_total);
+
+        // power-on reset of both domains, asserted only after the synchronizers have released once, so that
+        // the internal reset nets fall and clear the registers behind clock gates in simulation as well
+        rst_n = 1;
+        apb_rst_n = 1;
+        #70.4;
+        rst_n = 0;
+        apb_rst_n = 0;
+        #100.3;
+        rst_n = 1;
+        apb_rst_n = 1;
+        repeat (12) @(posedge apb_clk);
+        errors_before = errors;
+        slot = enqueue(0, 12'h000, 0, 32'h5BF7_0100 | vector_beams, 32'h5BF7_0100 | vector_beams, 0, 0, 0);
+        wait_slot(slot);
+        if (errors != errors_before) begin
+            $display("BENCH FAIL ID does not match the vectors' NUM_BEAMS %0d (vectors are generated per NUM_BEAMS)",
+                     vector_beams);
+            $finish;
+        end
+        ready_mode = 1;
+
+        for (int pc = 1; pc <= cmd_total + 1; pc++) begin
+            command = cmd_mem[pc];
+            op = command[167:160];
+            case (op)
+                OP_SAMPLE: begin
+                    @(posedge clk);
+                    drive_sample(command[95:0]);
+                end
+                OP_GAP: begin
+                    repeat (command[159:128]) begin
+                        @(posedge clk);
+                        drive_idle();
+                    end
+                end
+                OP_WRITE, OP_READ: begin
+                    @(posedge clk);
+                    drive_idle();
+                    if (op == OP_WRITE)
+                        slot = enqueue(1, command[139:128], command[127:96], 0, 0, command[0] ? RD_ERR : 0, 0, 0);
+                    else
+                        slot = enqueue(0, command[139:128], 0, command[127:96], command[31:0], command[39:32], 0, 0);
+                    wait_slot(slot);
+                end
+                OP_AWRITE, OP_AREAD: begin
+                    if (op == OP_AWRITE)
+                        slot = enqueue(1, command[139:128], command[127:96], 0, 0, 0, 1, 0);
+                    else
+                        slot = enqueue(0, command[139:128], 0, command[127:96], command[31:0], 0, 1, 0);
+                end
+                OP_WAIT: wait_apb_idle();
+                OP_READY: begin
+                    ready_mode = command[159:128];
+                    ready_percent = command[127:96];
+                end
+                OP_RESET: do_reset(command);
+                OP_MEASURE: begin
+                    meas_label[meas_count] = command[159:128];
+                    meas_first[meas_count] = command[127:96];
+                    meas_last[meas_count] = command[31:0];
+                    meas_min[meas_count] = command[63:32];
+                    meas_done[meas_count] = 0;
+                    for (int c = 0; c < 8; c++) begin
+                        meas_in[meas_count][c] = 0.0;
+                        meas_out[meas_count][c] = 0.0;
+                    end
+                    meas_count++;
+                end
+                OP_END: begin
+                    wait_apb_idle();
+                    repeat (100) begin
+                        @(posedge clk);
+                        drive_idle();
+                    end
+                    if (dly_ptr != seg_dly_end)
+                        error($sformatf("%0d delayed outputs never appeared", seg_dly_end - dly_ptr));
+                    if (fifo_count != 0 || rec_sched_ptr != seg_rec_end)
+                        error($sformatf("records still pending at the end (held %0d, unscheduled %0d)", fifo_count,
+                                        seg_rec_end - rec_sched_ptr));
+                    for (int i = 0; i < meas_count; i++)
+                        if (!meas_done[i])
+                            error($sformatf("rejection measurement k=%0d never completed", meas_label[i]));
+                    finish_run();
+                    break;
+                end
+                default: begin
+                    error($sformatf("unknown command 0x%02h at line %0d", op, pc));
+                    finish_run();
+                end
+            endcase
+        end
+        if (!finishing)
+            error("command list ended without an end command");
+        finish_run();
+    end
+
+endmodule

@@ -1,0 +1,697 @@
+#!/usr/bin/env python3
+"""Writes the testbench vectors NAME.cmd.hex, NAME.dly.hex and NAME.trg.hex into tests/cases."""
+
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
+
+import sbft_model as sm  # noqa: E402
+
+FS_MHZ = 120.0
+ASYNC_EARLY = 12
+ASYNC_LATE = 28
+
+OP_SAMPLE, OP_GAP, OP_WRITE, OP_READ, OP_AWRITE, OP_AREAD, OP_WAIT = 0, 1, 2, 3, 4, 5, 6
+OP_READY, OP_RESET, OP_MEASURE, OP_HEADER = 7, 8, 9, 0xFE
+
+RD_ERR, RD_OVF, RD_ANYERR, RD_NODATA, RD_EITHER = 1, 2, 4, 8, 16
+
+RST_CLK, RST_APB, RST_TRAFFIC, RST_PROBE, RST_HOLD, RST_ARMED = 1, 2, 4, 8, 16, 32
+
+ADDR = {'ID': 0x000, 'NOTCH': 0x004, 'XPT': 0x008, 'DET': 0x00C, 'HOLDOFF': 0x010,
+        'BEAM_EN': 0x014, 'OVERFLOW': 0x018, 'COUNT': 0x01C}
+
+
+def coef_addr(c):
+    return 0x040 + 4 * c
+
+
+def delay_addr(c):
+    return 0x060 + 4 * c
+
+
+def sel_addr(b):
+    return 0x080 + 4 * b
+
+
+def start_addr(b):
+    return 0x0C0 + 4 * b
+
+
+def noise_addr(b):
+    return 0x100 + 4 * b
+
+
+def word(op, a=0, b=0, c=0):
+    return (op << 160) | ((a & 0xFFFFFFFF) << 128) | ((b & 0xFFFFFFFF) << 96) | (c & ((1 << 96) - 1))
+
+
+def coef_of(freq_mhz):
+    return int(round(-2.0 * math.cos(2 * math.pi * freq_mhz / FS_MHZ) * 256))
+
+
+def freq_of(coef):
+    return math.acos(-coef / 512.0) * FS_MHZ / (2 * math.pi)
+
+
+class Source:
+    """Eight channels of IF: band-limited noise, carriers and pulses, 12-bit signed."""
+
+    def __init__(self, rng, noise_rms=3.0):
+        self.rng = rng
+        self.noise_rms = noise_rms
+        self.carriers = [[] for _ in range(8)]
+        self.time = 0
+        self.pending = [dict() for _ in range(8)]
+        self.taps = self.bandpass(31, 5.0, 55.0)
+        gain = math.sqrt(sum(t * t for t in self.taps))
+        self.taps = [t / gain for t in self.taps]
+        self.white = [[0.0] * len(self.taps) for _ in range(8)]
+
+    @staticmethod
+    def bandpass(length, low, high):
+        mid = (length - 1) / 2
+        taps = []
+        for i in range(length):
+            t = i - mid
+            window = 0.54 - 0.46 * math.cos(2 * math.pi * i / (length - 1))
+            hi = 2 * high / FS_MHZ * (1.0 if t == 0 else math.sin(2 * math.pi * high / FS_MHZ * t) / (2 * math.pi * high / FS_MHZ * t))
+            lo = 2 * low / FS_MHZ * (1.0 if t == 0 else math.sin(2 * math.pi * low / FS_MHZ * t) / (2 * math.pi * low / FS_MHZ * t))
+            taps.append((hi - lo) * window)
+        return taps
+
+    def add_carrier(self, channel, freq_mhz, amplitude):
+        self.carriers[channel].append((2 * math.pi * freq_mhz / FS_MHZ, amplitude, self.rng.uniform(0, 2 * math.pi)))
+
+    def clear_carriers(self):
+        self.carriers = [[] for _ in range(8)]
+
+    def pulse(self, offsets, amplitude, delay=2):
+        shape = [0.35, 1.0, -0.85, -0.45, 0.25]
+        for c in range(8):
+            for i, value in enumerate(shape):
+                key = self.time + delay + offsets[c] + i
+                self.pending[c][key] = self.pending[c].get(key, 0.0) + amplitude * value
+
+    def next(self):
+        out = []
+        for c in range(8):
+            self.white[c] = [self.rng.gauss(0.0, 1.0)] + self.white[c][:-1]
+            value = self.noise_rms * sum(t * w for t, w in zip(self.taps, self.white[c]))
+            for omega, amplitude, phase in self.carriers[c]:
+                value += amplitude * math.sin(omega * self.time + phase)
+            value += self.pending[c].pop(self.time, 0.0)
+            out.append(max(-2048, min(2047, int(round(value)))))
+        self.time += 1
+        return out
+
+
+class Case:
+    def __init__(self, name, num_beams, offsets=None):
+        self.name = name
+        self.model = sm.Model(num_beams)
+        self.num_beams = num_beams
+        self.cmds = []
+        self.dly = []
+        self.trg = []
+        self.inputs = []
+        self.pending = {}
+        self.async_count = 0
+        self.offsets = offsets or {}
+        self.read_values = {}
+        self.read_cmds = {}
+        self.saturated = False
+        self.notch_u = []
+        self.sums = []
+
+    # stimulus
+    def emit(self, op, a=0, b=0, c=0):
+        self.cmds.append([op, a, b, c])
+
+    def sample(self, channels):
+        self.apply_pending_model()
+        n = self.model.count
+        for entry in self.pending.pop(n, []):
+            self.cmds.append(entry)
+        n, dly, dont_care, record, u, sums = self.model.sample(channels)
+        self.inputs.append(channels)
+        self.notch_u.append(u)
+        self.sums.append(sums)
+        self.emit(OP_SAMPLE, c=sm.pack_samples(channels))
+        if dly is not None:
+            self.dly.append((dont_care, sm.pack_dly(dly)))
+        if record is not None:
+            self.trg.append(record)
+        return u
+
+    def run(self, source, count):
+        for _ in range(count):
+            self.sample(source.next())
+
+    def gap(self, cycles):
+        self.emit(OP_GAP, cycles)
+
+    def write(self, addr, data):
+        error = self.model.write(addr, data)
+        self.emit(OP_WRITE, addr, data, int(error))
+
+    def read(self, addr, flags=0):
+        value, error = self.model.read(addr)
+        if addr == ADDR['OVERFLOW'] and not error:
+            flags |= RD_OVF
+            value = 0
+        if error:
+            flags |= RD_ERR | RD_NODATA
+            value = 0
+        self.emit(OP_READ, addr, value, value | flags << 32)
+        return value
+
+    def config(self, writes):
+        self.gap(16)
+        for addr, data in writes:
+            self.write(addr, data)
+
+    def wait_apb(self):
+        self.emit(OP_WAIT)
+
+    def ready(self, mode, percent=50):
+        self.emit(OP_READY, mode, percent)
+
+    def measure(self, label, first, last, min_db):
+        self.emit(OP_MEASURE, label, first, last | int(min_db * 100) << 32)
+
+    # accesses in traffic, landing between samples within a window around the issue point
+    def async_access(self, write, addr, data=0):
+        ident = self.async_count
+        self.async_count += 1
+        shift = self.offsets.get(ident, 0)
+        issue = self.model.count
+        land = issue + shift
+        self.pending_model = getattr(self, 'pending_model', {})
+        self.pending_model.setdefault(land, []).append((ident, write, addr, data))
+        cmd = [OP_AWRITE if write else OP_AREAD, addr, data, 0]
+        if not write:
+            self.read_cmds[ident] = cmd
+        self.pending.setdefault(issue, []).append(cmd)
+        return ident
+
+    def apply_pending_model(self):
+        n = self.model.count
+        for ident, write, addr, data in getattr(self, 'pending_model', {}).pop(n, []):
+            if write:
+                self.model.write(addr, data)
+            else:
+                value, _ = self.model.read(addr)
+                self.read_values[ident] = value
+
+    def reset(self, flags, length_ns=80, phase=0, armed_addr=0, armed_data=0):
+        if flags & RST_CLK:
+            self.model.reset()
+        self.emit(OP_RESET, flags | phase << 8 | length_ns << 16, armed_data,
+                  armed_addr | len(self.dly) << 32 | len(self.trg) << 64)
+
+    def finish(self):
+        lines = ['// generated by tests/cases/gen_cases.py, do not edit']
+        header = word(OP_HEADER, len(self.dly), len(self.trg), self.num_beams | len(self.cmds) << 8)
+        lines.append('%042x' % header)
+        for op, a, b, c in self.cmds:
+            lines.append('%x' % word(op, a, b, c))
+        lines.append('%x' % word(0xFF))
+        with open(os.path.join(HERE, self.name + '.cmd.hex'), 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        with open(os.path.join(HERE, self.name + '.dly.hex'), 'w') as handle:
+            handle.write('// generated by tests/cases/gen_cases.py, do not edit\n')
+            handle.write(''.join('%x\n' % (mask << 128 | data) for mask, data in self.dly) or '0\n')
+        with open(os.path.join(HERE, self.name + '.trg.hex'), 'w') as handle:
+            handle.write('// generated by tests/cases/gen_cases.py, do not edit\n')
+            handle.write(''.join('%x\n' % record for record in self.trg) or '0\n')
+        print('%-14s samples %6d  dly %6d  records %4d  commands %6d' %
+              (self.name, self.model.count, len(self.dly), len(self.trg), len(self.cmds)))
+
+
+def build_with_windows(builder, name, num_beams):
+    """Builds a case whose accesses in traffic land at any sample of their window, and checks
+    that every landing gives the same outputs; read expectations become the range seen."""
+    base = builder(Case(name, num_beams))
+    for ident, cmd in base.read_cmds.items():
+        cmd[2] = cmd[3] = base.read_values.get(ident, 0)
+    ranges = {ident: [value, value] for ident, value in base.read_values.items()}
+    for ident in range(base.async_count):
+        for shift in range(-ASYNC_EARLY, ASYNC_LATE + 1):
+            if shift == 0:
+                continue
+            other = builder(Case(name, num_beams, {ident: shift}))
+            if other.dly != base.dly or other.trg != base.trg:
+                raise SystemExit('%s: access %d landing at %+d changes the outputs' % (name, ident, shift))
+            for key, value in other.read_values.items():
+                ranges[key][0] = min(ranges[key][0], value)
+                ranges[key][1] = max(ranges[key][1], value)
+    for ident, cmd in base.read_cmds.items():
+        low, high = ranges.get(ident, [0, 0])
+        if cmd[1] == ADDR['COUNT']:
+            # the count is taken at the record stage, ten edges behind the input register
+            low = max(0, low - 10)
+        cmd[2] = low
+        cmd[3] = high
+    return base, ranges
+
+
+def beam_taps(offsets):
+    word_value = 0
+    for c, offset in enumerate(offsets):
+        word_value |= (7 - offset) << (3 * c)
+    return word_value
+
+
+def beam_offsets(rng, count):
+    table = []
+    for _ in range(count):
+        table.append([rng.randrange(8) for _ in range(8)])
+    return table
+
+
+def detector_setup(case, num_beams, rng, m=2, q=8, factor=32, holdoff=64, start=300):
+    table = beam_offsets(rng, num_beams)
+    writes = [(ADDR['XPT'], 2), (ADDR['DET'], m | q << 8 | factor << 16), (ADDR['HOLDOFF'], holdoff)]
+    for b in range(num_beams):
+        writes.append((sel_addr(b), beam_taps(table[b])))
+        writes.append((start_addr(b), start))
+    case.config(writes)
+    return table
+
+
+# cases
+def case_workload(case):
+    rng = random.Random(101)
+    nb = case.num_beams
+    source = Source(rng)
+    for c in range(8):
+        source.add_carrier(c, rng.uniform(8, 50), rng.uniform(40, 120))
+    table = detector_setup(case, nb, rng)
+    case.config([(ADDR['NOTCH'], 1 | 6 << 4), (ADDR['BEAM_EN'], (1 << nb) - 1)])
+    for i in range(1024 + 4096):
+        if i > 200 and i % 97 == 0:
+            source.pulse(table[rng.randrange(nb)], rng.uniform(18, 40))
+        case.sample(source.next())
+    return case
+
+
+def case_gaps(case):
+    rng = random.Random(202)
+    nb = case.num_beams
+    source = Source(rng)
+    for c in range(8):
+        source.add_carrier(c, rng.uniform(6, 54), rng.uniform(30, 300))
+    table = detector_setup(case, nb, rng, holdoff=40)
+    case.config([(ADDR['NOTCH'], 2 | 5 << 4), (ADDR['BEAM_EN'], (1 << (nb - 2)) - 1)])
+    case.ready(2, 60)
+
+    def traffic(count):
+        for _ in range(count):
+            if rng.random() < 0.2:
+                case.gap(rng.choice([1, 1, 2, 3, 7, 20]))
+            if rng.random() < 0.015:
+                source.pulse(table[rng.randrange(nb)], rng.uniform(18, 40))
+            case.sample(source.next())
+
+    traffic(1300)
+
+    # write to k with the coefficient frozen
+    case.config([(coef_addr(c), rng.randrange(-500, 500) & 0x3FF) for c in range(8)])
+    case.config([(ADDR['NOTCH'], 0 | 3 << 4 | 0xFF << 8)])
+    traffic(200)
+    for ksel in (3, 1, 2, 0, 3):
+        case.config([(ADDR['NOTCH'], ksel | 3 << 4 | 0xFF << 8)])
+        for c in range(8):
+            case.read(coef_addr(c))
+        traffic(150)
+
+    # beam enabled in mid-traffic, and after a start write while disabled
+    case.config([(start_addr(nb - 2), 200), (ADDR['BEAM_EN'], (1 << (nb - 1)) - 1)])
+    traffic(300)
+    case.config([(start_addr(nb - 1), 150)])
+    traffic(100)
+    case.config([(ADDR['BEAM_EN'], (1 << nb) - 1), (ADDR['HOLDOFF'], 8)])
+    traffic(300)
+    case.config([(ADDR['BEAM_EN'], 0x5 & ((1 << nb) - 1))])
+    traffic(150)
+    case.config([(ADDR['BEAM_EN'], (1 << nb) - 1)])
+    for b in range(nb):
+        case.read(noise_addr(b))
+    traffic(300)
+
+    # crosspoint and detector settings
+    case.config([(ADDR['XPT'], 3), (sel_addr(0), 0), (ADDR['DET'], 0 | 5 << 8 | 20 << 16)])
+    traffic(200)
+    case.config([(ADDR['XPT'], 0), (ADDR['NOTCH'], 2 | 7 << 4)])
+    traffic(200)
+    case.config([(ADDR['XPT'], 15), (ADDR['DET'], 7 | 2 << 8 | 63 << 16)])
+    traffic(200)
+    case.gap(16)
+    case.read(ADDR['COUNT'])
+    case.read(ADDR['XPT'])
+    return case
+
+
+def case_delays(case):
+    rng = random.Random(303)
+    source = Source(rng, noise_rms=40.0)
+    values = list(range(0, 13)) + list(range(1012, 1025))
+    case.config([(ADDR['NOTCH'], 0 | 2 << 4)])
+    for c in range(8):
+        case.write(delay_addr(c), values[(3 * c) % len(values)])
+    case.run(source, 1100)
+    for step in range(len(values)):
+        writes = [(delay_addr(c), values[(step + 3 * c + 1) % len(values)]) for c in range(8)]
+        case.config(writes)
+        for c in range(8):
+            case.read(delay_addr(c))
+        for _ in range(40):
+            if rng.random() < 0.1:
+                case.gap(rng.randrange(1, 4))
+            case.sample(source.next())
+    case.config([(delay_addr(0), 2047), (delay_addr(1), 1025)])
+    case.read(delay_addr(0))
+    case.read(delay_addr(1))
+    case.run(source, 40)
+    return case
+
+
+def case_fifo(case):
+    rng = random.Random(404)
+    nb = case.num_beams
+    source = Source(rng)
+    table = detector_setup(case, nb, rng, holdoff=0, m=0, factor=16, start=400)
+    case.config([(ADDR['NOTCH'], 3 | 2 << 4 | 0x0F << 8), (ADDR['BEAM_EN'], (1 << nb) - 1)])
+    case.ready(1)
+
+    def traffic(count, rate):
+        for _ in range(count):
+            if rng.random() < rate:
+                source.pulse(table[rng.randrange(nb)], rng.uniform(20, 40), delay=0)
+            case.sample(source.next())
+
+    traffic(400, 0.05)
+    case.ready(0)
+    traffic(300, 0.08)
+    case.gap(16)
+    case.read(ADDR['OVERFLOW'])
+    case.ready(2, 50)
+    traffic(600, 0.1)
+    case.ready(2, 10)
+    traffic(400, 0.12)
+
+    # overflow clear against increments, ready held low
+    case.ready(0)
+    traffic(100, 0.3)
+    case.async_access(True, ADDR['OVERFLOW'], 0)
+    traffic(60, 0.3)
+    case.wait_apb()
+    case.gap(16)
+    case.read(ADDR['OVERFLOW'])
+    case.ready(1)
+    traffic(200, 0.1)
+    case.config([(ADDR['OVERFLOW'], 0x1234)])
+    case.read(ADDR['OVERFLOW'])
+    case.ready(2, 30)
+    traffic(300, 0.1)
+    case.gap(40)
+    case.read(ADDR['OVERFLOW'])
+    case.read(ADDR['COUNT'])
+    case.ready(1)
+    case.gap(40)
+    return case
+
+
+def case_apb(case):
+    rng = random.Random(505)
+    nb = case.num_beams
+    source = Source(rng)
+    # channels 3 and 6 stay near 30 MHz, where a small coefficient lets a silent input decay to zero
+    freqs = [rng.uniform(6, 54) for _ in range(8)]
+    freqs[3] = 31.0
+    freqs[6] = 28.5
+    for c in range(8):
+        source.add_carrier(c, freqs[c], 200)
+
+    # reset values and the map
+    for addr in list(ADDR.values()) + [coef_addr(c) for c in range(8)] + [delay_addr(c) for c in range(8)]:
+        case.read(addr)
+    for b in range(nb):
+        for addr in (sel_addr(b), start_addr(b), noise_addr(b)):
+            case.read(addr)
+    unmapped = [0x002, 0x001, 0x003, 0x020, 0x03C, 0x0A0 + 4 * 0, sel_addr(nb), start_addr(nb), noise_addr(nb),
+                0x0FC, 0x100 + 4 * 15, 0x140, 0x400, 0xFFC, 0x7F0, 0x045, 0x062]
+    for addr in unmapped:
+        if case.model.decode(addr) is None:
+            case.write(addr, 0xFFFFFFFF)
+            case.read(addr)
+    for b in range(nb, 16):
+        case.read(sel_addr(b))
+        case.read(noise_addr(b))
+    for addr in (ADDR['ID'], ADDR['COUNT']):
+        case.write(addr, 0xA5A5A5A5)
+        case.read(addr)
+    for addr, data in ((ADDR['NOTCH'], 0xFFFFFFFF), (ADDR['XPT'], 1), (ADDR['XPT'], 11), (ADDR['XPT'], 7),
+                       (ADDR['DET'], 0xFFFFFFFF), (ADDR['HOLDOFF'], 0xFFFF0123), (ADDR['BEAM_EN'], 0xFFFFFFFF),
+                       (ADDR['NOTCH'], 0x00005513), (ADDR['DET'], 0x00110305), (ADDR['BEAM_EN'], 0)):
+        case.write(addr, data)
+        case.read(addr)
+    for c in range(8):
+        case.write(coef_addr(c), rng.randrange(1024) | 0xFFFFFC00)
+        case.read(coef_addr(c))
+        case.write(delay_addr(c), rng.randrange(2048) | 0xFFFFF800)
+        case.read(delay_addr(c))
+    for b in range(nb):
+        case.write(sel_addr(b), rng.randrange(1 << 32))
+        case.read(sel_addr(b))
+        case.write(start_addr(b), rng.randrange(1 << 32))
+        case.read(start_addr(b))
+    for c in range(8):
+        case.write(delay_addr(c), 0)
+    table = detector_setup(case, nb, rng, q=12, start=900)
+    case.config([(ADDR['NOTCH'], 0 | 0 << 4), (ADDR['BEAM_EN'], (1 << nb) - 1), (ADDR['HOLDOFF'], 16)])
+    for c in range(8):
+        case.write(coef_addr(c), coef_of(freqs[c]) & 0x3FF)
+
+    case.run(source, 1100)
+
+    # coefficient write against the lms step, on a silent input so the landing sample is invisible
+    zero = [0] * 8
+    for _ in range(40):
+        case.sample(zero)
+    source.clear_carriers()
+    for write, addr, data in ((True, coef_addr(3), 0x155), (True, coef_addr(6), (-300) & 0x3FF),
+                              (False, coef_addr(3), 0), (False, coef_addr(6), 0)):
+        case.async_access(write, addr, data)
+        for _ in range(45):
+            case.sample(zero)
+    case.wait_apb()
+    case.config([(coef_addr(3), 0x155), (coef_addr(6), (-300) & 0x3FF)])
+    case.run(source, 200)
+
+    # noise write against the tracker update
+    case.async_access(True, noise_addr(1), 40000)
+    case.run(source, 45)
+    case.async_access(False, noise_addr(1))
+    case.run(source, 45)
+    case.async_access(False, ADDR['COUNT'])
+    case.run(source, 45)
+    case.wait_apb()
+    case.gap(16)
+    case.read(noise_addr(1))
+    case.read(ADDR['COUNT'])
+    case.run(source, 100)
+    return case
+
+
+def case_notch_carrier(case):
+    rng = random.Random(606)
+    source = Source(rng, noise_rms=0.0)
+    freqs = [5.2, 12.0, 19.5, 27.0, 33.0, 41.0, 48.5, 54.8]
+    coefs = [coef_of(f) for f in freqs]
+    case.config([(ADDR['NOTCH'], 0xFF << 8)] + [(coef_addr(c), coefs[c] & 0x3FF) for c in range(8)])
+    for ksel in range(4):
+        case.config([(ADDR['NOTCH'], ksel | 0xFF << 8)])
+        source.clear_carriers()
+        for c in range(8):
+            # full scale carrier exactly at the null
+            source.carriers[c].append((2 * math.pi * freq_of(coefs[c]) / FS_MHZ, 2047.0, rng.uniform(0, 6.28)))
+        first = case.model.count
+        count = 1100 if ksel == 0 else 400
+        case.run(source, count)
+        window_first = max(first + 100, 1024)
+        case.measure(ksel + 1, window_first, case.model.count, 40)
+    if any(n.saturated for n in case.model.notch):
+        raise SystemExit('notch_carrier: notch state saturated in the model')
+    return case
+
+
+def case_notch_lms(case):
+    rng = random.Random(707)
+    source = Source(rng, noise_rms=3.0)
+    freqs = [5.5, 6.5, 29.0, 31.0, 30.0, 53.5, 54.5, 52.0]
+    for c in range(8):
+        source.add_carrier(c, freqs[c], 600.0)
+    case.rejection = []
+    for ksel in range(4):
+        case.config([(ADDR['NOTCH'], ksel | 7 << 4)] + [(coef_addr(c), 0) for c in range(8)])
+        case.run(source, 1300)
+        case.config([(ADDR['NOTCH'], ksel | 3 << 4)])
+        first = case.model.count
+        case.run(source, 300)
+        case.measure(ksel + 1, first + 50, case.model.count, 15)
+        case.rejection.append(rejection(case, first + 50, case.model.count))
+        for c in range(8):
+            case.read(coef_addr(c))
+    return case
+
+
+def rejection(case, first, last):
+    result = []
+    for c in range(8):
+        power_in = sum(case.inputs[n][c] ** 2 for n in range(first, last))
+        power_out = sum((case.notch_u[n][c] / 4.0) ** 2 for n in range(first, last))
+        result.append(10 * math.log10(power_in / max(power_out, 1e-9)))
+    return result
+
+
+def case_noise(case):
+    rng = random.Random(808)
+    nb = case.num_beams
+    source = Source(rng, noise_rms=3.0)
+    start = 6000
+    detector_setup(case, nb, rng, m=7, q=15, factor=40, holdoff=64, start=start)
+    case.config([(ADDR['NOTCH'], 0xFF << 8), (ADDR['BEAM_EN'], (1 << nb) - 1)])
+    power = [0] * nb
+    for i in range(10000):
+        case.sample(source.next())
+        for b in range(nb):
+            power[b] += case.model.detector[b].p
+        if i == 5000:
+            case.gap(16)
+            for b in range(nb):
+                case.read(noise_addr(b))
+    case.gap(16)
+    for b in range(nb):
+        case.read(noise_addr(b))
+    if case.trg:
+        raise SystemExit('noise: the model triggers on noise')
+    mean_p = [total / 10000.0 for total in power]
+    noise = [case.model.detector[b].n for b in range(nb)]
+    for b in range(nb):
+        # time constant 2^15 samples: after 10,000 samples N must have covered at least 20% of the way
+        if noise[b] - start < 0.2 * (mean_p[b] - start):
+            raise SystemExit('noise: beam %d does not track (N %d, mean P %.0f)' % (b, noise[b], mean_p[b]))
+    return case, noise, mean_p
+
+
+def case_resets(case):
+    rng = random.Random(909)
+    nb = case.num_beams
+    source = Source(rng)
+    for c in range(8):
+        source.add_carrier(c, rng.uniform(6, 54), 100)
+
+    def busy_setup():
+        table = detector_setup(case, nb, rng, holdoff=8, m=1, start=200)
+        case.config([(ADDR['BEAM_EN'], (1 << nb) - 1), (ADDR['NOTCH'], rng.randrange(4) | 5 << 4)]
+                    + [(delay_addr(c), rng.randrange(1025)) for c in range(8)])
+        return table
+
+    def traffic(count, table):
+        for _ in range(count):
+            if rng.random() < 0.03:
+                source.pulse(table[rng.randrange(nb)], rng.uniform(20, 40), delay=0)
+            case.sample(source.next())
+
+    def check_reset_values():
+        for addr in (ADDR['NOTCH'], ADDR['XPT'], ADDR['DET'], ADDR['HOLDOFF'], ADDR['BEAM_EN'],
+                     ADDR['OVERFLOW'], ADDR['COUNT'], coef_addr(5), delay_addr(2), sel_addr(0),
+                     start_addr(nb - 1), noise_addr(0)):
+            case.read(addr)
+
+    # random start state, then each reset alone and both together in mid-traffic
+    table = busy_setup()
+    case.ready(2, 40)
+    traffic(1200, table)
+    case.reset(RST_CLK | RST_TRAFFIC | RST_PROBE, 80)
+    case.ready(1)
+    case.wait_apb()
+    case.gap(16)
+    check_reset_values()
+    table = busy_setup()
+    traffic(1100, table)
+    case.reset(RST_APB | RST_PROBE, 80)
+    traffic(200, table)
+    case.wait_apb()
+    case.gap(16)
+    case.read(ADDR['HOLDOFF'])
+    case.read(delay_addr(3))
+    traffic(100, table)
+    case.reset(RST_CLK | RST_APB | RST_TRAFFIC | RST_PROBE, 80)
+    case.wait_apb()
+    case.gap(16)
+    check_reset_values()
+
+    # access held while the apb side is in reset
+    case.reset(RST_APB | RST_HOLD, 120)
+    case.wait_apb()
+
+    # resets in each cycle of a transfer
+    for phase in range(8):
+        case.gap(16)
+        case.write(ADDR['HOLDOFF'], 0x1111)
+        case.reset(RST_CLK | RST_PROBE | RST_ARMED, 80 + 7 * phase, phase, ADDR['HOLDOFF'], 0x2222 + phase)
+        case.wait_apb()
+        case.gap(16)
+        case.read(ADDR['HOLDOFF'])
+        case.write(ADDR['HOLDOFF'], 0x3333)
+        case.reset(RST_APB | RST_PROBE | RST_ARMED, 80, phase, ADDR['HOLDOFF'], 0x4444 + phase)
+        case.wait_apb()
+        case.gap(16)
+        case.emit(OP_READ, ADDR['HOLDOFF'], 0x3333, 0x4444 + phase | RD_EITHER << 32)
+        case.write(ADDR['HOLDOFF'], 0x3333)
+        case.reset(RST_CLK | RST_APB | RST_ARMED, 80, phase, ADDR['XPT'], 9)
+        case.wait_apb()
+        case.gap(16)
+        case.read(ADDR['XPT'])
+
+    # traffic after the last reset, compared in full
+    table = busy_setup()
+    traffic(1200, table)
+    case.gap(40)
+    case.read(ADDR['COUNT'])
+    return case
+
+
+def main():
+    num_beams = sm.NUM_BEAMS
+    if len(sys.argv) > 1:
+        num_beams = int(sys.argv[1])
+    for name, builder in (('workload', case_workload), ('gaps', case_gaps), ('delays', case_delays),
+                          ('fifo', case_fifo), ('notch_carrier', case_notch_carrier),
+                          ('notch_lms', case_notch_lms), ('resets', case_resets)):
+        case = builder(Case(name, num_beams))
+        case.finish()
+        if name == 'notch_lms':
+            report_lms(case)
+    case, ranges = build_with_windows(case_apb, 'apb', num_beams)
+    case.finish()
+    case, noise, mean_p = case_noise(Case('noise', num_beams))
+    case.finish()
+    for b in range(num_beams):
+        print('noise          beam %d: N from 6000 to %d after 10000 samples, mean P %.0f' % (b, noise[b], mean_p[b]))
+
+
+def report_lms(case):
+    for k, values in enumerate(case.rejection, 1):
+        print('notch_lms      k=%d rejection after convergence %s dB' % (k, ' '.join('%.1f' % v for v in values)))
+
+
+if __name__ == '__main__':
+    main()
