@@ -2,7 +2,7 @@
 
 import copy
 
-NUM_BEAMS = 10
+NUM_BEAMS = 8
 NUM_CHANNELS = 8
 ID_BASE = 0x5BF70100
 

@@ -1,5 +1,5 @@
 module sbft_apb #(
-    parameter NUM_BEAMS = 10
+    parameter NUM_BEAMS = 8
 ) (
     input  wire                      apb_clk,
     input  wire                      apb_rst_n,

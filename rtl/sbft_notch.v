@@ -246,8 +246,33 @@ module sbft_notch (
     wire [23:0] sum3 = sum2 ^ carry2 ^ carry1b;
     wire [23:0] carry3 = ((sum2 & carry2) | (sum2 & carry1b) | (carry2 & carry1b)) << 1;
 
+    // final carry-propagate adder of the loop, sklansky prefix tree
+    function [23:0] prefix_add;
+        input [23:0] left;
+        input [23:0] right;
+        reg   [23:0] generate_bits;
+        reg   [23:0] propagate_bits;
+        integer level;
+        integer position;
+        integer source;
+        begin
+            generate_bits = left & right;
+            propagate_bits = left ^ right;
+            for (level = 0; level < 5; level = level + 1) begin
+                for (position = 0; position < 24; position = position + 1) begin
+                    if ((position >> level) & 1) begin
+                        source = ((position >> level) << level) - 1;
+                        generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[source]);
+                        propagate_bits[position] = propagate_bits[position] & propagate_bits[source];
+                    end
+                end
+            end
+            prefix_add = left ^ right ^ {generate_bits[22:0], 1'b0};
+        end
+    endfunction
+
     // output rounding, S + 32
-    wire [23:0] u_total = sum3 + carry3;
+    wire [23:0] u_total = prefix_add(sum3, carry3);
     wire [17:0] u_full = u_total[23:6];
     wire u_overflow = (u_full[17:15] != 3'b000) && (u_full[17:15] != 3'b111);
     wire [15:0] u_next = u_overflow ? {u_full[17], {15{~u_full[17]}}} : u_full[15:0];
@@ -256,7 +281,7 @@ module sbft_notch (
     // the extra 96 is added in carry-save form so both roundings share the tree
     wire [23:0] y_sum = sum3 ^ carry3 ^ 24'd96;
     wire [23:0] y_carry = ((sum3 & carry3) | ((sum3 | carry3) & 24'd96)) << 1;
-    wire [23:0] y_total = y_sum + y_carry;
+    wire [23:0] y_total = prefix_add(y_sum, y_carry);
     wire [15:0] y_full = y_total[23:8];
     wire y_overflow = (y_full[15:13] != 3'b000) && (y_full[15:13] != 3'b111);
     wire [13:0] y_next = y_overflow ? {y_full[15], {13{~y_full[15]}}} : y_full[13:0];

@@ -1,5 +1,5 @@
 module sbft_regs #(
-    parameter NUM_BEAMS = 10
+    parameter NUM_BEAMS = 8
 ) (
     input  wire                      clk,
     input  wire                      rst_n,

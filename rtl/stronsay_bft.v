@@ -1,5 +1,5 @@
 module stronsay_bft #(
-    parameter NUM_BEAMS = 10
+    parameter NUM_BEAMS = 8
 ) (
     input  wire         clk,
     input  wire         apb_clk,
