@@ -59,7 +59,8 @@
       "+test=notch_carrier",
       "+test=notch_lms",
       "+test=noise",
-      "+test=resets +seed=4"
+      "+test=resets +seed=4",
+      "+test=holdoff"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,6 +59,16 @@ set_input_delay {*}$apb_ports -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_ports -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_ports -min 0.0 [get_ports {scan_out[7]}]
 
+# scan mode is low in every mode but shift, whose own constraints hold it high
+set_case_analysis 0 [get_ports scan_mode]
+
+# scan enable is left free here, so that the flow times and repairs the shift paths too; it is
+# static in each mode, so its tree gets the whole period
+set_input_delay {*}$clk_ports -max 0.0 [get_ports scan_en]
+set_input_delay {*}$clk_ports -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb_ports -max 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_ports -min 0.0 -add_delay [get_ports scan_en]
+
 # the request, acknowledge and the data held for them cross between the clocks; the data is
 # stable until the two-stage synchronizers pass the handshake, so one clk period bounds it
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -1,5 +1,4 @@
 source constraints/flow.sdc
 
-# functional mode holds the scan controls low
+# functional mode holds scan enable low
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]

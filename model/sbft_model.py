@@ -46,6 +46,7 @@ class Notch:
         self.a_reg = 0
         self.a_next = 0
         self.saturated = False
+        self.clips = {'y+': 0, 'y-': 0, 'u+': 0, 'u-': 0}
 
     def step(self, x, k, mu, freeze):
         a = self.a_next
@@ -58,6 +59,10 @@ class Notch:
         y = sat(y_full, 14)
         u_full = rnd(s, 6)
         u = sat(u_full, 16)
+        if y != y_full:
+            self.clips['y+' if y_full > 0 else 'y-'] += 1
+        if u != u_full:
+            self.clips['u+' if u_full > 0 else 'u-'] += 1
         if y != y_full or u != u_full:
             self.saturated = True
 

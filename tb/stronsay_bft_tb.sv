@@ -20,6 +20,7 @@ module stronsay_bft_tb;
     localparam int OP_READY = 7;
     localparam int OP_RESET = 8;
     localparam int OP_MEASURE = 9;
+    localparam int OP_REPEAT = 10;
     localparam int OP_HEADER = 8'hFE;
     localparam int OP_END = 8'hFF;
 
@@ -89,7 +90,7 @@ module stronsay_bft_tb;
 
     // vectors
     logic [167:0] cmd_mem [0:MAX_CMD-1];
-    logic [135:0] dly_mem [0:MAX_DLY-1];
+    logic [167:0] dly_mem [0:MAX_DLY-1];
     logic [63:0] trg_mem [0:MAX_TRG-1];
     string test_name;
     int dly_total;
@@ -113,9 +114,10 @@ module stronsay_bft_tb;
     bit dly_match [0:MAX_SMP-1];
     bit rec_expected [0:MAX_SMP-1];
     bit rec_good [0:MAX_SMP-1];
-    int seg_dly_base = 0;
+    int seg_dly_count = 0;
     int seg_dly_end = 0;
     int dly_ptr = 0;
+    int dly_repeat = 0;
     int rec_sched_ptr = 0;
     int seg_rec_end = 0;
     longint dly_latency = -1;
@@ -134,6 +136,7 @@ module stronsay_bft_tb;
     // counters
     int dly_compared = 0;
     int dly_dont_care = 0;
+    int dly_in_runs = 0;
     int rec_received = 0;
     int rec_dropped = 0;
     int rec_lost_reset = 0;
@@ -360,12 +363,15 @@ module stronsay_bft_tb;
     // clk reset takes every pending output of the old segment with it
     task automatic flush_segment(int next_dly, int next_rec);
         int n;
+        n = DBUF_START + seg_dly_count;
         for (int p = dly_ptr; p < next_dly; p++) begin
-            n = DBUF_START + p - seg_dly_base;
-            if (n < nsmp && dly_latency >= 0 && t_in[n] + dly_latency < cyc - 2)
-                error($sformatf("delayed output of sample %0d never appeared before the reset", n));
-            if (n < nsmp)
-                dly_lost_reset++;
+            for (int r = (p == dly_ptr) ? dly_repeat : 0; r <= int'(dly_mem[p][167:136]); r++) begin
+                if (n < nsmp && dly_latency >= 0 && t_in[n] + dly_latency < cyc - 2)
+                    error($sformatf("delayed output of sample %0d never appeared before the reset", n));
+                if (n < nsmp)
+                    dly_lost_reset++;
+                n++;
+            end
         end
         rec_lost_reset += fifo_count;
         for (int i = 0; i < 64; i++) begin
@@ -375,7 +381,8 @@ module stronsay_bft_tb;
         end
         fifo_count = 0;
         dly_ptr = next_dly;
-        seg_dly_base = next_dly;
+        dly_repeat = 0;
+        seg_dly_count = 0;
         rec_sched_ptr = next_rec;
         nsmp = 0;
         ovf_min = 0;
@@ -518,7 +525,7 @@ module stronsay_bft_tb;
 
     always @(posedge clk) begin : monitor
         logic [127:0] mask;
-        logic [135:0] expected;
+        logic [167:0] expected;
         int n;
         int index;
         bit pop;
@@ -535,7 +542,7 @@ module stronsay_bft_tb;
             end else begin
                 expected = dly_mem[dly_ptr];
                 mask = care_mask(expected[135:128]);
-                n = DBUF_START + dly_ptr - seg_dly_base;
+                n = DBUF_START + seg_dly_count;
                 if (n >= nsmp) begin
                     error($sformatf("delayed output for sample %0d before that sample was presented", n));
                 end else begin
@@ -558,9 +565,19 @@ module stronsay_bft_tb;
                     dly_compared++;
                     if (expected[135:128] != 0)
                         dly_dont_care++;
+                    if (expected[167:136] != 0)
+                        dly_in_runs++;
                     measure_sample(n, dly_data);
                 end
-                dly_ptr++;
+
+                // an entry with a repeat count stands for that many more identical outputs
+                seg_dly_count++;
+                if (dly_repeat >= int'(expected[167:136])) begin
+                    dly_ptr++;
+                    dly_repeat = 0;
+                end else begin
+                    dly_repeat++;
+                end
             end
         end else if (dly_valid !== 1'b0) begin
             error("dly_valid unknown");
@@ -629,8 +646,8 @@ module stronsay_bft_tb;
         if (finishing)
             return;
         finishing = 1;
-        $display("SUMMARY test=%s samples %0d dly_compared %0d dly_with_dont_care %0d dly_lost_at_reset %0d",
-                 test_name, nsmp, dly_compared, dly_dont_care, dly_lost_reset);
+        $display("SUMMARY test=%s samples %0d dly_compared %0d dly_with_dont_care %0d dly_from_runs %0d dly_lost_at_reset %0d",
+                 test_name, nsmp, dly_compared, dly_dont_care, dly_in_runs, dly_lost_reset);
         $display("SUMMARY test=%s records_expected %0d received %0d dropped %0d lost_at_reset %0d", test_name,
                  trg_total, rec_received, rec_dropped, rec_lost_reset);
         $display("SUMMARY test=%s apb_accesses %0d pslverr_seen %0d resets %0d dly_latency %0d max_trigger_latency %0d",
@@ -698,7 +715,7 @@ module stronsay_bft_tb;
         if (trg_total > 0)
             $readmemh({"tests/cases/", test_name, ".trg.hex"}, trg_mem);
         set_segment_ends();
-        $display("INFO test=%s seed %0d clk period %0.3f ns, %0d commands, %0d delayed samples, %0d records",
+        $display("INFO test=%s seed %0d clk period %0.3f ns, %0d commands, %0d delayed-output entries, %0d records",
                  test_name, seed, period_ns, cmd_total, dly_total, trg_total);
 
         // power-on reset of both domains, asserted only after the synchronizers have released once, so that
@@ -752,6 +769,14 @@ module stronsay_bft_tb;
                         slot = enqueue(0, command[139:128], 0, command[127:96], command[31:0], 0, 1, 0);
                 end
                 OP_WAIT: wait_apb_idle();
+                OP_REPEAT: begin
+                    $display("INFO samples %0d to %0d driven from one repeated sample, their delayed outputs compared in runs",
+                             nsmp, nsmp + int'(command[159:128]) - 1);
+                    repeat (command[159:128]) begin
+                        @(posedge clk);
+                        drive_sample(command[95:0]);
+                    end
+                end
                 OP_READY: begin
                     ready_mode = command[159:128];
                     ready_percent = command[127:96];

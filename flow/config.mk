@@ -1,0 +1,65 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = stronsay_bft
+export DESIGN_NICKNAME = stronsay_bft
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 8
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# SDC_FILE is no longer set when the post-CTS hook runs
+export SBFT_SDC_FILE = $(SDC_FILE)
+
+# delay buffer SRAM
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+# the kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a pF library, 0.064 pF being the
+# end of its own load tables, so the flow reads copies with that value (see flow.mk)
+SRAM_LIB_DIR = $(PROJECT_DIR)/build/flow/kit
+export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+# the stock speed script maps this logic slower than the area script, which maps for delay here
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/io.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,110 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set target_utilization 0.48
+set aspect_ratio 1.5
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set halo_x 40.0
+set halo_y 20.0
+set site_width 0.48
+set row_height 3.78
+# margins keep the core on the site and row grid of the die origin
+set margin_x 10.08
+set margin_y 11.34
+
+# standard-cell area of the synthesized netlist
+# synthesis buffers are removed later in this step, every flop becomes its scan twin, and each
+# load of a tie cell gets a tie of its own
+set cell_area 0.0
+set cell_count 0
+set flop_count 0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { $name eq $sram_master } {
+    lappend srams $inst
+    continue
+  }
+  if { [$master isBlock] || [string match sg13g2_buf_* $name] } {
+    continue
+  }
+  set copies 1
+  if { [string match sg13g2_tie* $name] } {
+    set copies 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set copies [expr { max(1, [llength [[$iterm getNet] getITerms]] - 1) }]
+      }
+    }
+  }
+  set scan_master [[$master getLib] findMaster [regsub {^sg13g2_d} $name sg13g2_sd]]
+  if { [string match sg13g2_df* $name] && $scan_master ne "NULL" } {
+    set master $scan_master
+    incr flop_count
+  }
+  set cell_area [expr { $cell_area + $copies * [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  incr cell_count $copies
+}
+if { [llength $srams] != 4 } {
+  utl::error FLW 1 "expected 4 instances of $sram_master, found [llength $srams]"
+}
+
+# outline
+set sram [lindex $srams 0]
+set sram_width [expr { [[$sram getMaster] getWidth] / double($dbu) }]
+set sram_height [expr { [[$sram getMaster] getHeight] / double($dbu) }]
+set sram_area [expr { 4 * ($sram_width + $halo_x) * ($sram_height + $halo_y) }]
+set free_area [expr { $cell_area / $target_utilization }]
+set core_area [expr { $free_area + $sram_area }]
+set core_height [expr { sqrt($core_area / $aspect_ratio) }]
+set core_width [expr { $aspect_ratio * $core_height }]
+set min_width [expr { 2 * ($sram_width + $halo_x) }]
+if { $core_width < $min_width } {
+  set core_width $min_width
+  set core_height [expr { $core_area / $core_width }]
+}
+set core_width [expr { ceil($core_width / $site_width) * $site_width }]
+set core_height [expr { ceil($core_height / $row_height) * $row_height }]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr { $core_x0 + $core_width }]
+set core_y1 [expr { $core_y0 + $core_height }]
+set die_x1 [expr { $core_x1 + $margin_x }]
+set die_y1 [expr { $core_y1 + $margin_y }]
+set utilization [expr { $cell_area / ($core_width * $core_height - $sram_area) }]
+
+puts "outline: $cell_count standard cells ($flop_count flops as scan flops), [format %.0f $cell_area] um2"
+puts "outline: free area [format %.0f $free_area] um2 at $target_utilization, SRAMs with halos [format %.0f $sram_area] um2"
+puts "outline: core [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.3f [expr { $core_width / $core_height }]], utilization [format %.3f $utilization]"
+
+set ::env(CORE_AREA) [list $core_x0 $core_y0 $core_x1 $core_y1]
+set ::env(DIE_AREA) [list 0 0 $die_x1 $die_y1]
+
+# srams in the corners, pins toward the logic band
+# the pins are on the bottom edge of the master, so the north row is R0 and the south row MX
+set sram_places {
+  0 north west R0
+  1 north east R0
+  2 south west MX
+  3 south east MX
+}
+foreach {index row side orient} $sram_places {
+  set inst [$block findInst u_dbuf_${index}.u_sram.u_macro]
+  if { $inst eq "NULL" || [[$inst getMaster] getName] ne $sram_master } {
+    utl::error FLW 2 "u_dbuf_${index}.u_sram.u_macro is not an instance of $sram_master"
+  }
+  set x [expr { $side eq "west" ? $core_x0 : $core_x1 - $sram_width }]
+  set y [expr { $row eq "south" ? $core_y0 : $core_y1 - $sram_height }]
+  $inst setOrient $orient
+  $inst setLocation [expr { round($x * $dbu / 5) * 5 }] [expr { round($y * $dbu / 5) * 5 }]
+  $inst setPlacementStatus FIRM
+  puts "sram: [$inst getName] $orient at ([format %.3f $x], [format %.3f $y])"
+
+  # halo as a hard placement blockage, clipped to the core
+  set box [$inst getBBox]
+  set blockage_x0 [expr { max([$box xMin] - round($halo_x * $dbu), round($core_x0 * $dbu)) }]
+  set blockage_y0 [expr { max([$box yMin] - round($halo_y * $dbu), round($core_y0 * $dbu)) }]
+  set blockage_x1 [expr { min([$box xMax] + round($halo_x * $dbu), round($core_x1 * $dbu)) }]
+  set blockage_y1 [expr { min([$box yMax] + round($halo_y * $dbu), round($core_y1 * $dbu)) }]
+  odb::dbBlockage_create $block $blockage_x0 $blockage_y0 $blockage_x1 $blockage_y1 $inst
+}

@@ -1,0 +1,44 @@
+FLOW_CONFIG := $(abspath flow/config.mk)
+FLOW_WORK := $(abspath build/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/stronsay_bft/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
+FLOW_OPENROAD := openroad -exit -no_init -threads 8
+
+define check_floorplan
+FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+  $(FLOW_OPENROAD) flow/check_floorplan.tcl
+endef
+
+.PHONY: synth floorplan place cts route final place-ci check-floorplan flow-image sram-libs
+
+SRAM_VIEWS := $(addprefix $(FLOW_WORK)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
+
+$(FLOW_WORK)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+sram-libs: $(SRAM_VIEWS)
+
+synth floorplan place cts route: sram-libs
+	$(ORFS) $@
+
+final: sram-libs
+	$(ORFS) finish
+
+# synthesis through global placement, then the placement and floorplan checks
+place-ci: sram-libs
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb SBFT_SDC_FILE=$(abspath constraints/flow.sdc) \
+	  $(FLOW_OPENROAD) flow/check_place.tcl
+	$(call check_floorplan,$(FLOW_RESULTS)/3_3_place_gp.odb)
+
+FLOW_PLACED ?= $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan:
+	$(call check_floorplan,$(FLOW_PLACED))
+
+flow-image:
+	FLOW_ODB=$(FLOW_PLACED) FLOW_DEF=$(FLOW_WORK)/placed.def $(FLOW_OPENROAD) flow/write_def.tcl
+	FLOW_DEF=$(FLOW_WORK)/placed.def FLOW_IMAGE=$(FLOW_WORK)/placed.png klayout -b -r flow/layout_image.py

@@ -1,0 +1,8 @@
+# port budgets count from the mean clock arrival, which the SDC reads from the built tree
+set ::clock_tree_built 1
+source $::env(SBFT_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
