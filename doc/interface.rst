@@ -193,11 +193,12 @@ Registers
 Timing of configuration changes
 -------------------------------
 
-A register write lands in the ``clk`` domain in one cycle, and each stage of the pipeline uses
-the new value from that cycle on. A write that lands while no valid sample is in the pipeline,
-that is after ``smp_valid`` has been low for at least 16 cycles, therefore acts on every stage
-from the next sample on. The testbench makes its mid-traffic configuration changes in such gaps,
-where the model is exact.
+A register write lands in the ``clk`` domain in one cycle. The notches and detectors keep local
+copies of ``KSEL``, ``MU``, ``m``, ``q`` and ``F``, which follow one cycle later, and every other
+stage uses the new value from the cycle in which it lands. A write that lands while no valid sample
+is in the pipeline, that is after ``smp_valid`` has been low for at least 16 cycles, therefore acts
+on every stage from the next sample on. The testbench makes its mid-traffic configuration changes
+in such gaps, where the model is exact.
 
 Collisions
 ----------

@@ -122,8 +122,9 @@ below:
 * ``u[n] = sat_16(rnd(S[n], 6))``, the 16-bit output with two fraction bits, so one input LSB is
   4 output LSBs.
 
-``k`` is taken when sample ``n`` is in the input register, so a write to ``KSEL`` acts on ``b``
-and ``C`` on the same sample. The coefficient ``a_n`` is taken one sample earlier, when sample
+``k`` is taken from the notch's local copy of ``KSEL`` when sample ``n`` is in the input register,
+so a write to ``KSEL`` acts on ``b`` and ``C`` of the same sample. The local copy follows the
+register file one cycle later and keeps the long wire out of the numerator path. The coefficient ``a_n`` is taken one sample earlier, when sample
 ``n-1`` is in the input register, and serves both ``p[n]`` and ``b_n``. ``x``, ``y``,
 ``p`` and the coefficient history are zero after reset.
 

@@ -37,6 +37,24 @@ module sbft_detector (
     wire update_clk;
     wire track_clk;
 
+    // local copies of the settings
+    // they keep the wires from the register file out of the integrator and tracker loops
+    reg [2:0] m_local;
+    reg [3:0] q_local;
+    reg [5:0] factor_local;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_local <= 3'd4;
+            q_local <= 4'd10;
+            factor_local <= 6'd32;
+        end else begin
+            m_local <= m;
+            q_local <= q;
+            factor_local <= factor;
+        end
+    end
+
     // valid pipeline
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -71,7 +89,7 @@ module sbft_detector (
     // leaky integrator
     // rnd(P, m) is (P >> m) plus bit m-1, taken from one shift of {P, 0} and added as the carry.
     // P never exceeds 2^16 * 2^7, so usat_24 is the identity and has no logic.
-    wire [24:0] power_shifted = {power, 1'b0} >> m;
+    wire [24:0] power_shifted = {power, 1'b0} >> m_local;
     wire [23:0] power_next = power + ~power_shifted[24:1] + {7'd0, square} + {23'd0, ~power_shifted[0]};
 
     sbft_clock_gate u_power_gate (
@@ -118,7 +136,7 @@ module sbft_detector (
     // noise tracker
     // A - rnd(A, q) + P with the rounding bit as the carry, as in the integrator.
     // A never exceeds (2^24 - 1) * 2^15, so usat_40 is the identity and has no logic.
-    wire [40:0] accum_shifted = {accum, 1'b0} >> q;
+    wire [40:0] accum_shifted = {accum, 1'b0} >> q_local;
     wire [39:0] accum_next = accum + ~accum_shifted[40:1] + {16'd0, power} + {39'd0, ~accum_shifted[0]};
 
     wire [24:0] level_rounded = {1'b0, accum_shifted[24:1]} + {24'd0, accum_shifted[0]};
@@ -128,9 +146,9 @@ module sbft_detector (
     // loads from a rise or a noise write share the shifter and the multiplier
     wire load = noise_write | (update & rise);
     wire [23:0] load_value = noise_write ? noise_wdata : start;
-    wire [39:0] load_accum = {16'd0, load_value} << q;
+    wire [39:0] load_accum = {16'd0, load_value} << q_local;
     wire [23:0] factor_operand = load ? load_value : level;
-    wire [29:0] threshold_next = factor * factor_operand;
+    wire [29:0] threshold_next = factor_local * factor_operand;
 
     // A, N and FN hold while T is set, so their gate opens only for a load or a tracking step
     sbft_clock_gate u_track_gate (

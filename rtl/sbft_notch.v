@@ -27,6 +27,21 @@ module sbft_notch (
         end
     end
 
+    // local copies of the settings
+    // they keep the wires from the register file out of the numerator and coefficient paths
+    reg [1:0] ksel_local;
+    reg [2:0] mu_local;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ksel_local <= 2'd1;
+            mu_local <= 3'd4;
+        end else begin
+            ksel_local <= ksel;
+            mu_local <= mu;
+        end
+    end
+
     // clock gates
     wire stage1_clk;
     wire coef_clk;
@@ -75,7 +90,7 @@ module sbft_notch (
 
     // numerator
     wire signed [11:0] x = in_data;
-    wire signed [13:0] w = x + p + x2;
+    wire signed [13:0] w = $signed({{2{x[11]}}, x}) + p + $signed({{2{x2[11]}}, x2});
 
     // product for the next sample
     wire signed [21:0] x_product = a_reg * x;
@@ -84,12 +99,12 @@ module sbft_notch (
 
     // scaled coefficient, negated
     // -rnd(a * (2^k - 1), k) is formed directly as (a - a * 2^k + 2^(k-1) - 1) >>> k.
-    wire signed [14:0] a_wide = a_snap;
+    wire signed [14:0] a_wide = {{5{a_snap[9]}}, a_snap};
     reg  signed [14:0] b_scaled;
     reg         [9:0]  b_negated;
 
     always @(*) begin
-        case (ksel)
+        case (ksel_local)
             2'd0: begin
                 b_scaled = a_wide - (a_wide <<< 1);
                 b_negated = b_scaled[10:1];
@@ -130,7 +145,7 @@ module sbft_notch (
     reg  [23:0] pole_term;
 
     always @(*) begin
-        case (ksel)
+        case (ksel_local)
             2'd0: pole_term = y_older_wide << 6;
             2'd1: pole_term = (y_older_wide << 7) + (y_older_wide << 4);
             2'd2: pole_term = (y_older_wide << 7) + (y_older_wide << 6) + (y_older_wide << 2);
@@ -173,7 +188,7 @@ module sbft_notch (
     // lms step
     // a_reg always equals sat_10(rnd(acc, 8)), so the rounded value is formed from acc directly
     // in parallel with the accumulator and a frozen channel simply holds both registers.
-    wire [17:0] step_size = 18'd1 << mu;
+    wire [17:0] step_size = 18'd1 << mu_local;
     wire        step_down = w_sign == x2[11];
     wire signed [18:0] step = step_down ? -$signed({1'b0, step_size}) : $signed({1'b0, step_size});
     wire signed [18:0] acc_sum = acc + step;
@@ -246,33 +261,8 @@ module sbft_notch (
     wire [23:0] sum3 = sum2 ^ carry2 ^ carry1b;
     wire [23:0] carry3 = ((sum2 & carry2) | (sum2 & carry1b) | (carry2 & carry1b)) << 1;
 
-    // final carry-propagate adder of the loop, sklansky prefix tree
-    function [23:0] prefix_add;
-        input [23:0] left;
-        input [23:0] right;
-        reg   [23:0] generate_bits;
-        reg   [23:0] propagate_bits;
-        integer level;
-        integer position;
-        integer source;
-        begin
-            generate_bits = left & right;
-            propagate_bits = left ^ right;
-            for (level = 0; level < 5; level = level + 1) begin
-                for (position = 0; position < 24; position = position + 1) begin
-                    if ((position >> level) & 1) begin
-                        source = ((position >> level) << level) - 1;
-                        generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[source]);
-                        propagate_bits[position] = propagate_bits[position] & propagate_bits[source];
-                    end
-                end
-            end
-            prefix_add = left ^ right ^ {generate_bits[22:0], 1'b0};
-        end
-    endfunction
-
     // output rounding, S + 32
-    wire [23:0] u_total = prefix_add(sum3, carry3);
+    wire [23:0] u_total = sum3 + carry3;
     wire [17:0] u_full = u_total[23:6];
     wire u_overflow = (u_full[17:15] != 3'b000) && (u_full[17:15] != 3'b111);
     wire [15:0] u_next = u_overflow ? {u_full[17], {15{~u_full[17]}}} : u_full[15:0];
@@ -281,7 +271,7 @@ module sbft_notch (
     // the extra 96 is added in carry-save form so both roundings share the tree
     wire [23:0] y_sum = sum3 ^ carry3 ^ 24'd96;
     wire [23:0] y_carry = ((sum3 & carry3) | ((sum3 | carry3) & 24'd96)) << 1;
-    wire [23:0] y_total = prefix_add(y_sum, y_carry);
+    wire [23:0] y_total = y_sum + y_carry;
     wire [15:0] y_full = y_total[23:8];
     wire y_overflow = (y_full[15:13] != 3'b000) && (y_full[15:13] != 3'b111);
     wire [13:0] y_next = y_overflow ? {y_full[15], {13{~y_full[15]}}} : y_full[13:0];
