@@ -21,14 +21,14 @@ added C1 and C2. Faults found by later work are added at the end.
      - serious
      - Direct form I. The numerator fits 14 bits, and the recursion runs on the output, whose
        gain stays below 2 for k of 1 or more.
-     - bench run ``test=notch``, full-scale carrier at each k
+     - bench run ``test=notch_carrier``, full-scale carrier at each k
    * - R2
      - One coefficient LSB moves the null by the notch half-width at k = 7, so a coefficient
        hunting by one LSB leaves 3 dB of rejection.
      - serious
      - k limited to 1 to 4, and the LMS integrates into an accumulator with 8 fraction bits below
        the coefficient.
-     - bench run ``test=notch``, convergence at both band edges and mid-band
+     - bench run ``test=notch_lms``, convergence at both band edges and mid-band
    * - R3
      - A tracker ``N + rnd((P - N) >> q)`` has a dead band of ``2^(q-1)``. At q = 12 it never
        leaves 0, the beam triggers, freezes the tracker and stays in trigger.
@@ -40,21 +40,21 @@ added C1 and C2. Faults found by later work are added at the end.
        poles to a 30 MHz resonance with 36 dB of gain.
      - serious
      - ``b`` and ``C`` are formed from the current coefficient and k on every sample.
-     - bench run ``test=config``, write to ``KSEL`` with ``FREEZE`` set, in mid-traffic
+     - bench run ``test=gaps``, writes to ``KSEL`` with ``FREEZE`` set, in mid-traffic
    * - R5
      - A beam disabled at start missed the start-value load and hold-off, and locked in trigger
        when enabled later.
      - serious
      - Every rise of a beam's enable loads ``A``, ``N`` and ``FN`` from ``START`` and starts the
        hold-off. The detector's clock-gate enable includes the load and the APB write strobe.
-     - bench run ``test=config``, beam enabled in mid-traffic and after a ``START`` write
+     - bench run ``test=gaps``, beams enabled in mid-traffic and after a ``START`` write
    * - R6
      - A registered ``trg_ready`` popped one cycle late, so a consumer holding it high took one
        record twice and lost the next.
      - serious
      - ``trg_ready`` drives the head load and read pointer directly, with the FIFO head beside
        the east pins.
-     - bench run ``test=fifo``, ready random, held high and held low
+     - bench runs ``test=fifo`` and ``test=holdoff``, ready random, held high and held low
    * - R7
      - Metal1 and Metal5 are both horizontal, so Metal5 straps cannot feed the Metal1 rails, and a
        coarse Metal5 pitch can miss the SRAM's 38.8 um VDD! band.
@@ -93,7 +93,8 @@ added C1 and C2. Faults found by later work are added at the end.
    * - R13
      - Channels A and B of a delay buffer reached the port two cycles apart.
      - minor
-     - Equalizing registers on channel A.
+     - Each channel's word is aligned two slots after its read, channel A's waiting in the
+       capture register, and both channels are selected in the same stage.
      - bench run ``test=delays``, delays 0 to 12 and 1,012 to 1,024 on every channel
    * - C1
      - The 6-bit beam sample had no defined scale. Rounding 16 bits to 6 made one beam LSB 256
@@ -101,7 +102,7 @@ added C1 and C2. Faults found by later work are added at the end.
      - serious
      - Register ``XPT`` holds a right shift ``SH`` of 2 to 10 ahead of the rounding, and
        ``SH = 2`` makes one beam LSB one ADC count.
-     - bench run ``test=workload`` at ``SH = 4``, ``test=config`` changes ``SH``
+     - bench run ``test=workload``, and ``test=gaps`` changes ``SH`` and clamps it
    * - C2
      - A ``clk`` reset just after the acknowledge reached the first synchronizer stage cleared the
        read data, and the read completed with zero and no error. An APB reset could clear the

@@ -83,14 +83,18 @@ cycle.
    * - 9
      - trigger flag ``T``, noise tracker
    * - 10
-     - record fields and partial peak
+     - record mask and first level of the peak comparison
    * - 11
+     - rounded peak of each half of the beams
+   * - 12
      - FIFO head, drives ``trg_data``
 
 The trigger latency is counted in ``clk`` cycles from the edge that captures a sample from
 ``smp_data`` to the edge that launches its record on ``trg_data``, with the beam taps at zero
-delay and the FIFO empty. It is 10 cycles (edges 1 to 11), against a limit of 14. The delayed
-samples take 6 cycles by the same count, from edge 1 to the output register at edge 7.
+delay and the FIFO empty. It is 11 cycles (edges 1 to 12), against a limit of 14. The plan had
+10, and one of its three spare cycles went to the peak comparison, which did not fit one cycle
+beside the wires from the detectors. The delayed samples take 6 cycles by the same count, from
+edge 1 to the output register at edge 7.
 
 Arithmetic conventions
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -60,9 +60,14 @@ set sram_places {
 set band_y0 [$core yMin]
 set band_y1 [$core yMax]
 foreach {index row side orient} $sram_places {
-  set name u_dbuf_${index}.u_sram.u_macro
-  set inst [$block findInst $name]
-  if { $inst eq "NULL" || [[$inst getMaster] getName] ne $sram_master } {
+  set name u_dbuf_${index}/u_sram.u_macro
+  set inst NULL
+  foreach candidate [$block getInsts] {
+    if { [[$candidate getMaster] getName] eq $sram_master && [regexp "^u_dbuf_${index}\[./\]u_sram" [$candidate getName]] } {
+      set inst $candidate
+    }
+  }
+  if { $inst eq "NULL" } {
     fail "$name is missing or not a $sram_master"
     continue
   }

@@ -36,6 +36,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
+# flat synthesis merges the equal valid and setting registers of the eight notches, the detectors
+# and the four delay buffers into one flop each, which then spans the die; these modules keep
+# their hierarchy so that every instance keeps its own
+export SYNTH_KEEP_MODULES = sbft_notch sbft_detector sbft_dbuf
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -89,9 +89,15 @@ set sram_places {
   3 south east MX
 }
 foreach {index row side orient} $sram_places {
-  set inst [$block findInst u_dbuf_${index}.u_sram.u_macro]
-  if { $inst eq "NULL" || [[$inst getMaster] getName] ne $sram_master } {
-    utl::error FLW 2 "u_dbuf_${index}.u_sram.u_macro is not an instance of $sram_master"
+  # the delay buffers keep their hierarchy, so the macro is u_dbuf_<i>/u_sram.u_macro
+  set inst NULL
+  foreach sram $srams {
+    if { [regexp "^u_dbuf_${index}\[./\]u_sram" [$sram getName]] } {
+      set inst $sram
+    }
+  }
+  if { $inst eq "NULL" } {
+    utl::error FLW 2 "no $sram_master found under u_dbuf_${index}"
   }
   set x [expr { $side eq "west" ? $core_x0 : $core_x1 - $sram_width }]
   set y [expr { $row eq "south" ? $core_y0 : $core_y1 - $sram_height }]

@@ -42,16 +42,19 @@ module sbft_detector (
     reg [2:0] m_local;
     reg [3:0] q_local;
     reg [5:0] factor_local;
+    reg       enable_local;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             m_local <= 3'd4;
             q_local <= 4'd10;
             factor_local <= 6'd32;
+            enable_local <= 1'b0;
         end else begin
             m_local <= m;
             q_local <= q;
             factor_local <= factor;
+            enable_local <= enable;
         end
     end
 
@@ -74,7 +77,7 @@ module sbft_detector (
 
     sbft_clock_gate u_square_gate (
         .clk         (clk),
-        .enable      (in_valid & enable),
+        .enable      (in_valid & enable_local),
         .test_enable (test_enable),
         .gated_clk   (square_clk)
     );
@@ -94,7 +97,7 @@ module sbft_detector (
 
     sbft_clock_gate u_power_gate (
         .clk         (clk),
-        .enable      (square_valid & enable),
+        .enable      (square_valid & enable_local),
         .test_enable (test_enable),
         .gated_clk   (power_clk)
     );
@@ -107,8 +110,8 @@ module sbft_detector (
     end
 
     // trigger and hold-off
-    wire update = power_valid & (enable | enabled);
-    wire rise = enable & ~enabled;
+    wire update = power_valid & (enable_local | enabled);
+    wire rise = enable_local & ~enabled;
     wire above = {3'b000, power, 3'b000} > threshold;
     wire [15:0] hold_next = rise ? holdoff : hold - {15'd0, |hold};
 
@@ -126,8 +129,8 @@ module sbft_detector (
             hold <= 16'd0;
             power_copy <= 24'd0;
         end else begin
-            enabled <= enable;
-            trig <= enable & enabled & ~(|hold) & above;
+            enabled <= enable_local;
+            trig <= enable_local & enabled & ~(|hold) & above;
             hold <= hold_next;
             power_copy <= power;
         end

@@ -50,17 +50,21 @@ module sbft_regs #(
     );
 
     // four-phase handshake, clk side
+    // a read takes two stages, so the acknowledge rises after the second
     reg access_pending;
+    reg read_pending;
 
-    wire take = request_sync & ~acknowledge & ~access_pending;
+    wire take = request_sync & ~acknowledge & ~access_pending & ~read_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_pending <= 1'b0;
+            read_pending <= 1'b0;
             acknowledge <= 1'b0;
         end else begin
             access_pending <= take;
-            acknowledge <= access_pending | (acknowledge & request_sync);
+            read_pending <= access_pending;
+            acknowledge <= read_pending | (acknowledge & request_sync);
         end
     end
 
@@ -342,20 +346,47 @@ module sbft_regs #(
         endcase
     end
 
+    // first read stage, one value of each table
+    // it keeps the wires from the notches, detectors and trigger apart from the final selection
+    wire read_clk;
+
+    sbft_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (access_pending),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    reg [31:0] read_control;
+    reg [9:0]  read_coef;
+    reg [10:0] read_delay;
+    reg [23:0] read_sel;
+    reg [23:0] read_start;
+    reg [23:0] read_noise;
+
+    always @(posedge read_clk) begin
+        read_control <= control_value;
+        read_coef <= coef[10*channel +: 10];
+        read_delay <= delay[11*channel +: 11];
+        read_sel <= sel_table[24*beam +: 24];
+        read_start <= start_table[24*beam +: 24];
+        read_noise <= noise_table[24*beam +: 24];
+    end
+
     always @(*) begin
         case (page)
             7'd0:
-                read_value = control_value;
+                read_value = read_control;
             7'd2:
-                read_value = {22'd0, coef[10*channel +: 10]};
+                read_value = {22'd0, read_coef};
             7'd3:
-                read_value = {21'd0, delay[11*channel +: 11]};
+                read_value = {21'd0, read_delay};
             7'd4, 7'd5:
-                read_value = {8'd0, sel_table[24*beam +: 24]};
+                read_value = {8'd0, read_sel};
             7'd6, 7'd7:
-                read_value = {8'd0, start_table[24*beam +: 24]};
+                read_value = {8'd0, read_start};
             7'd8, 7'd9:
-                read_value = {8'd0, noise_table[24*beam +: 24]};
+                read_value = {8'd0, read_noise};
             default:
                 read_value = 32'd0;
         endcase
@@ -367,7 +398,7 @@ module sbft_regs #(
 
     sbft_clock_gate u_response_gate (
         .clk         (clk),
-        .enable      (access_pending),
+        .enable      (read_pending),
         .test_enable (test_enable),
         .gated_clk   (response_clk)
     );

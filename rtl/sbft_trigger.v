@@ -15,16 +15,19 @@ module sbft_trigger #(
     output wire [63:0]             trg_data
 );
 
-    // the peak is taken over two halves of the beams at the record stage
+    // the peak is taken over two halves of the beams in two record stages
     localparam LOWER_BEAMS = (NUM_BEAMS + 1) / 2;
     localparam UPPER_BEAMS = NUM_BEAMS - LOWER_BEAMS;
 
+    reg                 pair_stage_valid;
+    reg                 pair_valid;
     reg                 record_stage_valid;
     reg                 record_valid;
     reg [NUM_BEAMS-1:0] last_trig;
+    reg [NUM_BEAMS-1:0] pair_mask;
     reg [NUM_BEAMS-1:0] record_mask;
-    reg [23:0]          record_peak_lower;
-    reg [23:0]          record_peak_upper;
+    reg [19:0]          record_peak_lower;
+    reg [19:0]          record_peak_upper;
     reg [31:0]          sample_count;
     reg [15:0]          overflow_count;
 
@@ -38,6 +41,7 @@ module sbft_trigger #(
     reg [1:0]  stored;
 
     wire trig_clk;
+    wire pair_clk;
     wire record_clk;
     wire count_clk;
     wire overflow_clk;
@@ -68,9 +72,10 @@ module sbft_trigger #(
     end
 
     // partial peaks over the masked beams
+    // the first level of each half is registered with the mask, the rest is rounded in the record stage
     wire [NUM_BEAMS*24-1:0] masked_power;
-    wire [23:0] peak_lower;
-    wire [23:0] peak_upper;
+    wire [19:0] peak_lower;
+    wire [19:0] peak_upper;
 
     generate
         for (b = 0; b < NUM_BEAMS; b = b + 1) begin : mask
@@ -82,8 +87,11 @@ module sbft_trigger #(
             localparam SIZE = (i == 0) ? LOWER_BEAMS : UPPER_BEAMS;
             wire [24*8-1:0] leaf;
             wire [24*4-1:0] level_1;
+            reg  [24*4-1:0] level_1_held;
             wire [24*2-1:0] level_2;
             wire [23:0] peak;
+            wire [20:0] peak_rounded;
+            wire [19:0] peak_field;
 
             for (b = 0; b < 8; b = b + 1) begin : leaves
                 if (b < SIZE) begin : used
@@ -103,10 +111,17 @@ module sbft_trigger #(
                 end
             end
 
+            always @(posedge pair_clk or negedge rst_n) begin
+                if (!rst_n)
+                    level_1_held <= 96'd0;
+                else
+                    level_1_held <= level_1;
+            end
+
             for (b = 0; b < 2; b = b + 1) begin : node_2
-                wire [23:0] left = level_1[48*b+23:48*b];
+                wire [23:0] left = level_1_held[48*b+23:48*b];
                 if (4 * b + 2 < SIZE) begin : pair
-                    wire [23:0] right = level_1[48*b+47:48*b+24];
+                    wire [23:0] right = level_1_held[48*b+47:48*b+24];
                     assign level_2[24*b+23:24*b] = (right > left) ? right : left;
                 end else begin : single
                     assign level_2[24*b+23:24*b] = left;
@@ -118,26 +133,48 @@ module sbft_trigger #(
             end else begin : single
                 assign peak = level_2[23:0];
             end
+
+            // rounding before the last comparison gives the same peak, as rnd is monotonic
+            assign peak_rounded = {1'b0, peak[23:4]} + {20'd0, peak[3]};
+            assign peak_field = peak_rounded[20] ? 20'hfffff : peak_rounded[19:0];
         end
     endgenerate
 
-    assign peak_lower = half[0].peak;
-    assign peak_upper = half[1].peak;
+    assign peak_lower = half[0].peak_field;
+    assign peak_upper = half[1].peak_field;
 
-    // record stage
+    // pair and record stages
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            pair_stage_valid <= 1'b0;
+            pair_valid <= 1'b0;
             record_stage_valid <= 1'b0;
             record_valid <= 1'b0;
         end else begin
-            record_stage_valid <= in_valid;
-            record_valid <= new_record;
+            pair_stage_valid <= in_valid;
+            pair_valid <= new_record;
+            record_stage_valid <= pair_stage_valid;
+            record_valid <= pair_valid;
         end
+    end
+
+    sbft_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (new_record),
+        .test_enable (test_enable),
+        .gated_clk   (pair_clk)
+    );
+
+    always @(posedge pair_clk or negedge rst_n) begin
+        if (!rst_n)
+            pair_mask <= {NUM_BEAMS{1'b0}};
+        else
+            pair_mask <= in_trig;
     end
 
     sbft_clock_gate u_record_gate (
         .clk         (clk),
-        .enable      (new_record),
+        .enable      (pair_valid),
         .test_enable (test_enable),
         .gated_clk   (record_clk)
     );
@@ -145,10 +182,10 @@ module sbft_trigger #(
     always @(posedge record_clk or negedge rst_n) begin
         if (!rst_n) begin
             record_mask <= {NUM_BEAMS{1'b0}};
-            record_peak_lower <= 24'd0;
-            record_peak_upper <= 24'd0;
+            record_peak_lower <= 20'd0;
+            record_peak_upper <= 20'd0;
         end else begin
-            record_mask <= in_trig;
+            record_mask <= pair_mask;
             record_peak_lower <= peak_lower;
             record_peak_upper <= peak_upper;
         end
@@ -171,9 +208,7 @@ module sbft_trigger #(
     end
 
     // record assembly
-    wire [23:0] peak_max = (record_peak_upper > record_peak_lower) ? record_peak_upper : record_peak_lower;
-    wire [20:0] peak_rounded = {1'b0, peak_max[23:4]} + {20'd0, peak_max[3]};
-    wire [19:0] peak_field = peak_rounded[20] ? 20'hfffff : peak_rounded[19:0];
+    wire [19:0] peak_field = (record_peak_upper > record_peak_lower) ? record_peak_upper : record_peak_lower;
     wire [NUM_BEAMS+11:0] mask_padded = {12'd0, record_mask};
     wire [11:0] mask_field = mask_padded[11:0];
     wire [63:0] record = {mask_field, sample_count, peak_field};

@@ -43,6 +43,17 @@ module sbft_xpoint #(
 
     assign out_valid = sum_valid;
 
+    // local copy of the shift
+    // it keeps the wire from the register file out of the rounding path
+    reg [3:0] shift_local;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            shift_local <= 4'd4;
+        else
+            shift_local <= shift;
+    end
+
     generate
         for (c = 0; c < 8; c = c + 1) begin : channel
             wire signed [16:0] doubled;
@@ -58,7 +69,7 @@ module sbft_xpoint #(
 
             // rnd(u, SH) as ((2u >> SH) + 1) >> 1
             assign doubled = {in_data[16*c+15:16*c], 1'b0};
-            assign scaled = doubled >>> shift;
+            assign scaled = doubled >>> shift_local;
             assign incremented = scaled + 17'd1;
             assign rounded = incremented[16:1];
 

@@ -7,7 +7,7 @@ module stronsay_bft_tb;
     localparam int MAX_TRG = 4096;
     localparam int MAX_SMP = 65536;
     localparam int ASYNC_LATE = 28;
-    int trigger_latency = 10;
+    int trigger_latency = 11;
     localparam int DBUF_START = 1024;
 
     localparam int OP_SAMPLE = 0;
