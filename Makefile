@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/stronsay_bft.toml
 PYTHON ?= python3
 
-.PHONY: all vectors bench function early ci signoff clean
+.PHONY: all vectors bench function early ci signoff signoff-run clean
 
 all: ci
 
@@ -16,12 +16,22 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 include flow/flow.mk
+include tests/tests.mk
 
 # constraints and taps of the placed design, every mode and corner
 early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 8
 
-ci: function early
+ci: function xcheck early
+
+# the whole flow to GDS, the sign-off run and the project's own checks of the final layout
+signoff: final
+	$(MAKE) signoff-run
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) scan-check ODB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) check-floorplan FLOW_PLACED=$(FLOW_RESULTS)/6_final.odb
 
 clean:
 	rm -rf build/flow build/signoff

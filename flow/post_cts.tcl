@@ -3,6 +3,12 @@ set ::clock_tree_built 1
 source $::env(SBFT_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup
+
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_buffering
+
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -328,7 +328,6 @@ module sbft_regs #(
     // read multiplexer
     wire [16*24-1:0] sel_table = {{(TABLE_PAD*24){1'b0}}, sel};
     wire [16*24-1:0] start_table = {{(TABLE_PAD*24){1'b0}}, start};
-    wire [16*24-1:0] noise_table = {{(TABLE_PAD*24){1'b0}}, noise};
 
     reg [31:0] control_value;
     reg [31:0] read_value;
@@ -346,7 +345,7 @@ module sbft_regs #(
         endcase
     end
 
-    // first read stage, one value of each table
+    // first read stage, one value of each table and every noise level
     // it keeps the wires from the notches, detectors and trigger apart from the final selection
     wire read_clk;
 
@@ -362,7 +361,7 @@ module sbft_regs #(
     reg [10:0] read_delay;
     reg [23:0] read_sel;
     reg [23:0] read_start;
-    reg [23:0] read_noise;
+    reg [NUM_BEAMS*24-1:0] read_noise;
 
     always @(posedge read_clk) begin
         read_control <= control_value;
@@ -370,8 +369,10 @@ module sbft_regs #(
         read_delay <= delay[11*channel +: 11];
         read_sel <= sel_table[24*beam +: 24];
         read_start <= start_table[24*beam +: 24];
-        read_noise <= noise_table[24*beam +: 24];
+        read_noise <= noise;
     end
+
+    wire [16*24-1:0] read_noise_table = {{(TABLE_PAD*24){1'b0}}, read_noise};
 
     always @(*) begin
         case (page)
@@ -386,7 +387,7 @@ module sbft_regs #(
             7'd6, 7'd7:
                 read_value = {8'd0, read_start};
             7'd8, 7'd9:
-                read_value = {8'd0, read_noise};
+                read_value = {8'd0, read_noise_table[24*beam +: 24]};
             default:
                 read_value = 32'd0;
         endcase

@@ -29,7 +29,7 @@ modes = ["func"]
 reason = "board resets, asserted asynchronously and released through sbft_reset_sync in each domain"
 
 [[timing.macro_pin]]
-name = ["u_dbuf_*.u_sram.u_macro/A_DOUT*"]
+name = ["u_dbuf_*u_sram.u_macro/A_DOUT*"]
 reason = "the kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a pF library, which no net can meet; its own load tables end at 0.064 pF, the value the flow uses"
 
 [[allow]]

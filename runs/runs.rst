@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slack is in ns.
+``-`` marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - 921c6c4, 344d289
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,030,987 at 10 beams, 958,892 at 8
+     - ``01-first-synthesis.rst``
+   * - 02
+     - 049aac4
+     - clock tree
+     - -2.06
+     - -289.6
+     - 0.031
+     - -
+     - -
+     - 1,847,175 with SRAMs
+     - ``02-first-clock-tree.rst``
