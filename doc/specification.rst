@@ -293,6 +293,94 @@ Full scan covers every flip-flop in both domains with eight chains, seven in ``c
 ``apb_clk`` chain. Clock gating uses ``sbft_clock_gate``, a wrapper of sg13g2_slgcp_1 whose test
 enable is ``scan_en``, on every register group with a common enable.
 
+Floorplan
+---------
+
+The core is a rectangle of about 1.5:1. Its area is the standard-cell area divided by 0.48, plus
+the four SRAMs with their keep-out margins. Utilization counts standard cells, scan flip-flops
+included, over the core less the SRAMs and margins. ``flow/floorplan.tcl`` takes the cell area
+from the synthesized netlist, with every flip-flop as its scan twin, and derives the outline. At
+8 beams (run 03) it read 1,113,715 um2 of cells, a free area of 2,320,240 um2 at 0.48 and 696,982
+um2 of SRAMs with margins, for a core of 2,127.84 by 1,421.28 um (aspect 1.497). The outline
+cannot be narrower than two SRAMs side by side with their margins, 1,648.96 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Channels
+     - Place
+     - Orientation
+   * - ``u_dbuf_0/u_sram.u_macro``
+     - 0, 1
+     - north edge, west corner
+     - R0, pins face south
+   * - ``u_dbuf_1/u_sram.u_macro``
+     - 2, 3
+     - north edge, east corner
+     - R0, pins face south
+   * - ``u_dbuf_2/u_sram.u_macro``
+     - 4, 5
+     - south edge, west corner
+     - MX, pins face north
+   * - ``u_dbuf_3/u_sram.u_macro``
+     - 6, 7
+     - south edge, east corner
+     - MX, pins face north
+
+Each SRAM keeps 40 um clear toward its neighbour in the row and 20 um toward the logic band, as
+hard placement blockages. Its signal pins lie on Metal2 along the full pin edge, so its delay
+buffer logic sits in the strip of the band beside it. The logic band between the SRAM rows is
+ordered by data flow from west to east: input registers and notches, then the tap lines, beam
+selection and adder trees, then the detectors, the trigger FIFO and the ``dly_data`` output
+registers. All ports lie on Metal3 within the band. The west edge carries the scan ports at the top,
+``smp_data`` with ``clk``, ``rst_n`` and ``smp_valid`` in the middle, and the APB with its clock,
+reset and the scan controls at the bottom. The east edge carries ``dly_data`` channels 0 to 7 from
+top to bottom with ``dly_valid``, and the trigger ports in the middle.
+
+Signals route on Metal1 to Metal5. Metal1 and Metal5 both run horizontally, so the Metal1
+followpins are fed by via stacks from vertical TopMetal1 straps (4 um wide, 75.6 um pitch), which
+are the block's supply pins. Over each SRAM a horizontal Metal5 grid (3 um straps, 35 um pitch)
+joins the macro's vertical Metal4 supply pins and ties up to TopMetal1, with its first VDD strap
+inside the 38.8 um band of VDD! next to the pin edge. TopMetal2 is left to the chip.
+
+Clocking and timing budget
+--------------------------
+
+``clk`` reaches every SRAM and register of its domain through one tree built by the flow, with
+clock gates as its inner nodes. The SRAMs sit on the macro branch of the tree, which arrives no
+later than the register branch, because ``A_DOUT`` leaves about 0.7 ns at the slow corner and goes
+straight to capture flip-flops. ``apb_clk`` has a small tree of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - clk
+     - apb_clk
+     - shift
+   * - period
+     - 8.333 ns
+     - 20 ns
+     - 40 ns
+   * - setup uncertainty
+     - 0.25 ns
+     - 0.6 ns
+     - 1.2 ns
+   * - hold uncertainty
+     - 0.05 ns
+     - 0.05 ns
+     - 0.05 ns
+
+Derates are 5% early and late on cells and nets. Port budgets count from the mean clock arrival
+at the registers, so the insertion delay cancels except for a port register's distance from the
+mean. An input flip-flop has about 4.5 ns for the path from the west pins. After clock-to-output
+(about 0.5 ns) and derate an output flip-flop has about 3.5 ns (``dly``) or 2.7 ns (``trg``) for
+the wire to the east pins, so each of these ports is one flip-flop beside its pin. ``trg_ready``
+has about 3.2 ns from the pin through the FIFO pop logic to the head register. The crossings
+between ``clk`` and ``apb_clk`` are bounded at one ``clk`` period, because the request, the
+acknowledge and the data held for them pass two-stage synchronizers.
+
 Units
 -----
 

@@ -36,3 +36,41 @@ reason = "the kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a 
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the APB side takes an access on apb_psel and completes it with a registered apb_pready that can only arrive in the access phase, so that an access held through an APB-side reset is taken once that side leaves reset"
+
+# scan data ports keep a budget in functional mode too, where they are ordinary register paths
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.8]
+
+# functional ports keep budgets against the shift clocks
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = "trg_ready"
+modes = ["shift"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = "trg_*"
+modes = ["shift"]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = "dly_*"
+modes = ["shift"]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
