@@ -10,7 +10,7 @@ FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb FLOW_CONFIG=$(FLOW
   $(FLOW_OPENROAD) flow/check_floorplan.tcl
 endef
 
-.PHONY: synth floorplan place cts route final place-ci check-floorplan flow-image sram-libs
+.PHONY: synth floorplan place cts route final place-ci check-floorplan flow-image flow-map sram-libs
 
 SRAM_VIEWS := $(addprefix $(FLOW_WORK)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
 
@@ -38,6 +38,13 @@ FLOW_PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
 check-floorplan:
 	$(call check_floorplan,$(FLOW_PLACED))
+
+# unit map of a placed or later database, with cell area by unit in columns west to east
+FLOW_MAP_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+
+flow-map:
+	FLOW_ODB=$(FLOW_MAP_ODB) FLOW_CELLS=$(FLOW_WORK)/cells.txt $(FLOW_OPENROAD) flow/dump_cells.tcl
+	FLOW_CELLS=$(FLOW_WORK)/cells.txt FLOW_IMAGE=$(FLOW_WORK)/map.png python3 flow/layout_map.py 900
 
 flow-image:
 	FLOW_ODB=$(FLOW_PLACED) FLOW_DEF=$(FLOW_WORK)/placed.def $(FLOW_OPENROAD) flow/write_def.tcl

@@ -37,3 +37,13 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - -
      - 1,847,175 with SRAMs
      - ``02-first-clock-tree.rst``
+   * - 03
+     - e3ca939
+     - clock tree
+     - -0.007
+     - -0.02
+     - 0.030
+     - -
+     - -
+     - 1,900,923 with SRAMs
+     - ``03-placed-timing.rst``
