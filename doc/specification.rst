@@ -300,8 +300,8 @@ The core is a rectangle of about 1.5:1. Its area is the standard-cell area divid
 the four SRAMs with their keep-out margins. Utilization counts standard cells, scan flip-flops
 included, over the core less the SRAMs and margins. ``flow/floorplan.tcl`` takes the cell area
 from the synthesized netlist, with every flip-flop as its scan twin, and derives the outline. At
-8 beams (run 03) it read 1,113,715 um2 of cells, a free area of 2,320,240 um2 at 0.48 and 696,982
-um2 of SRAMs with margins, for a core of 2,127.84 by 1,421.28 um (aspect 1.497). The outline
+8 beams (run 04) it read 1,125,472 um2 of cells, a free area of 2,344,734 um2 at 0.48 and 696,982
+um2 of SRAMs with margins, for a core of 2,136.48 by 1,425.06 um (aspect 1.499). The outline
 cannot be narrower than two SRAMs side by side with their margins, 1,648.96 um.
 
 .. list-table::

@@ -38,6 +38,16 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 1,847,175 with SRAMs
      - ``02-first-clock-tree.rst``
    * - 03
+     - 17b54a5
+     - clock tree
+     - -0.54
+     - -1.48
+     - 0.030
+     - -
+     - -
+     - -
+     - ``03-hierarchy.rst``
+   * - 04
      - e3ca939
      - clock tree
      - -0.007
@@ -46,4 +56,4 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - -
      - -
      - 1,900,923 with SRAMs
-     - ``03-placed-timing.rst``
+     - ``04-placed-timing.rst``

@@ -1,15 +1,15 @@
-Run 03: placement and clock tree within the period
+Run 04: placement and clock tree within the period
 ==================================================
 
 Commit e3ca939 (flow scripts as of that commit), ``make cts`` from a clean build, eight threads.
-This is the first run with the delay buffers, notches and detectors kept as modules in synthesis,
-the extra trigger and read stages, and the rebuffer chains taken out after the post-tree repair.
+It adds the staging of the noise read and takes the rebuffer chains out after the post-tree
+repair (run 03 had the rest of the fixes).
 
 Floorplan (``flow/floorplan.tcl``)::
 
-   outline: 76511 standard cells (7708 flops as scan flops), 1113715 um2
-   outline: free area 2320240 um2 at 0.48, SRAMs with halos 696982 um2
-   outline: core 2127.84 x 1421.28 um, aspect 1.497, utilization 0.479
+   outline: 76792 standard cells (7876 flops as scan flops), 1125472 um2
+   outline: free area 2344734 um2 at 0.48, SRAMs with halos 696982 um2
+   outline: core 2136.48 x 1425.06 um, aspect 1.499, utilization 0.479
 
 Post-tree repair (``4_1_cts.log``)::
 
@@ -32,21 +32,23 @@ Timing of ``4_cts.odb`` at the slow corner, propagated clocks and placement para
    * - Figure
      - Run 02
      - Run 03
+     - Run 04
    * - setup WNS (ns)
      - -2.06
+     - -0.54
      - -0.007
    * - setup TNS (ns)
      - -289.6
+     - -1.48
      - -0.02
    * - failing endpoints
      - 684
+     - 8
      - 5
    * - hold WNS after repair (ns)
      - 0.031
      - 0.030
-   * - standard-cell utilization after the tree
-     - 53%
-     - 56%
+     - 0.030
 
 The slack is within 5% of the period at placement, as the plan requires before routing. The
 remaining paths are the ``NOISE`` write strobe into a detector's threshold product and one
@@ -62,7 +64,7 @@ trigger in the east, the delay buffers beside the SRAM rows::
    u_trigger         0        0        0        0     1237      318     2190     2921    22760
    u_xpoint          0        0    16315    29649    16509        0        0        0        0
 
-The scan shift check (``tests/scan``) passed on this run's ``3_place.odb``: chains of 1,090 flops
+The scan shift check (``tests/scan``) passed on run 03's ``3_place.odb``: chains of 1,090 flops
 (six), 1,089 and 79, 7,708 scan flops, in 284 s.
 
 The layout picture ``runs/layout.png`` is the unit map of ``4_cts.odb``: notches red, delay
