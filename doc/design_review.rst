@@ -111,3 +111,24 @@ added C1 and C2. Faults found by later work are added at the end.
      - Address, direction, write data and read data holding registers have no reset. The APB side
        sees a ``clk`` reset through a synchronizer that ``rst_n`` clears at once.
      - bench run ``test=resets``, each reset in each cycle of an APB transfer
+   * - L1
+     - Flat synthesis merged the equal valid and setting registers of the eight notches, the
+       detectors and the delay buffers into one flop each, so one ``stage2_valid`` selected
+       ``y[n-2]`` in all eight notches across the west half (run 02, -2.06 ns after the tree).
+     - serious
+     - The notch, detector and delay buffer keep their hierarchy in synthesis.
+     - runs 02 to 04
+   * - L2
+     - The kit's SRAM Liberty gives ``A_DOUT`` a ``max_capacitance`` of 6.4e-14 in a pF library,
+       so repair stopped on an unmeetable limit (RSZ-0169).
+     - minor
+     - The flow reads copies with 0.064 pF, the end of the view's own load tables, and sign-off
+       lists the pins under ``[[timing.macro_pin]]``.
+     - flow runs from run 02 on, sign-off electrical check
+   * - L3
+     - The peak comparison over all beams, its rounding and the FIFO load did not fit one stage
+       each beside the wires from the detectors (-0.77 and -0.71 ns in run 02).
+     - minor
+     - One of the three spare cycles of the latency budget went to the trigger, which now takes
+       11 cycles against the limit of 14.
+     - bench run ``test=workload`` (``FIGURE trigger_latency_cycles 11``)

@@ -2,9 +2,12 @@ include = "signoff/stronsay_bft.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/stronsay_bft/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/stronsay_bft/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.gds"
 
 [[mode]]
@@ -74,3 +77,28 @@ name = "apb_p*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "constant_output"
+names = ["trg_data[60]", "trg_data[61]", "trg_data[62]", "trg_data[63]"]
+reason = "mask bits of beams at and above NUM_BEAMS (8) are zero by the record format"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 23"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.u_regs.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-stage sbft_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_address", "u_apb.hold_write", "u_apb.hold_wdata"]
+reason = "held by the APB side from before the request until the acknowledge returns, captured in clk under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_regs.response_data", "u_apb.u_regs.response_error"]
+reason = "held by the clk side from before the acknowledge until the next access, taken in apb_clk under the synchronized acknowledge"
