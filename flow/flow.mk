@@ -10,7 +10,7 @@ FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb FLOW_CONFIG=$(FLOW
   $(FLOW_OPENROAD) flow/check_floorplan.tcl
 endef
 
-.PHONY: synth floorplan place cts route final place-ci check-floorplan flow-image flow-map sram-libs
+.PHONY: synth floorplan place cts route final place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
 
 SRAM_VIEWS := $(addprefix $(FLOW_WORK)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
 
@@ -45,6 +45,17 @@ FLOW_MAP_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 flow-map:
 	FLOW_ODB=$(FLOW_MAP_ODB) FLOW_CELLS=$(FLOW_WORK)/cells.txt $(FLOW_OPENROAD) flow/dump_cells.tcl
 	FLOW_CELLS=$(FLOW_WORK)/cells.txt FLOW_IMAGE=$(FLOW_WORK)/map.png python3 flow/layout_map.py 900
+
+# routed track usage per layer over the crosspoint region
+FLOW_ROUTED ?= $(FLOW_RESULTS)/5_route.odb
+
+xpoint-tracks:
+	FLOW_ODB=$(FLOW_ROUTED) FLOW_REGION=$(FLOW_WORK)/xpoint_region.txt FLOW_DEF=$(FLOW_WORK)/routed.def $(FLOW_OPENROAD) flow/xpoint_tracks.tcl
+	FLOW_REGION=$(FLOW_WORK)/xpoint_region.txt FLOW_DEF=$(FLOW_WORK)/routed.def python3 flow/xpoint_tracks.py
+
+# clock insertion, spread and SRAM clock arrival
+clock-report:
+	FLOW_WORK=$(FLOW_WORK) FLOW_ODB=$(FLOW_ROUTED) $(FLOW_OPENROAD) flow/clock_report.tcl
 
 flow-image:
 	FLOW_ODB=$(FLOW_PLACED) FLOW_DEF=$(FLOW_WORK)/placed.def $(FLOW_OPENROAD) flow/write_def.tcl
