@@ -47,6 +47,7 @@ class Notch:
         self.a_next = 0
         self.saturated = False
         self.clips = {'y+': 0, 'y-': 0, 'u+': 0, 'u-': 0}
+        self.limits = {'acc+': 0, 'acc-': 0, 'a+': 0, 'a-': 0}
 
     def step(self, x, k, mu, freeze):
         a = self.a_next
@@ -67,10 +68,17 @@ class Notch:
             self.saturated = True
 
         # lms step on w[n-1] and x[n-2], coefficient for the next product taken first
+        # limits counts steps that clamp acc, and steps that clamp only a
         self.a_next = self.a_reg
         if not freeze:
             delta = -(1 << mu) if sgn(self.w1) == sgn(self.x2) else (1 << mu)
-            self.acc = sat(self.acc + delta, 18)
+            acc_full = self.acc + delta
+            self.acc = sat(acc_full, 18)
+            a_full = rnd(self.acc, 8)
+            if self.acc != acc_full:
+                self.limits['acc+' if acc_full > 0 else 'acc-'] += 1
+            elif sat(a_full, 10) != a_full:
+                self.limits['a+' if a_full > 0 else 'a-'] += 1
         self.a_reg = sat(rnd(self.acc, 8), 10)
 
         self.x2 = self.x1

@@ -10,6 +10,10 @@ synth = "build/flow/results/ihp-sg13g2/stronsay_bft/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/stronsay_bft/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.gds"
 
+# the extra rules are left to a release, which also leaves them out above 10,000 cells
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -102,3 +106,13 @@ reason = "held by the APB side from before the request until the acknowledge ret
 scheme = "qualified"
 from = ["u_apb.u_regs.response_data", "u_apb.u_regs.response_error"]
 reason = "held by the clk side from before the acknowledge until the next access, taken in apb_clk under the synchronized acknowledge"
+
+[[coverage.exclude]]
+module = "sbft_reset_sync"
+text = ["scan_mode ? rst_in_n : stage2"]
+reason = "scan_mode high is the shift mode, which the functional bench never enters; the arm is simulated on the scan-stitched netlist by the scan shift test in tests/scan, which holds scan_mode high with both resets released"
+
+[[coverage.exclude]]
+module = "sbft_trigger"
+text = ["peak_rounded[20] ? 20'hfffff"]
+reason = "a beam sum lies in -256 to 248, so a square is at most 65,536 and P - rnd(P, m) + 65,536 never exceeds 65,536 * 2^7 - 64 = 8,388,544 for any m from 0 to 7; rnd(P, 4) is then at most 524,284, below 2^20, and bit 20 of the rounded peak is never set"

@@ -580,6 +580,29 @@ def case_notch_carrier(case):
     case.run(source, 200)
     case.clips = [{key: notch.clips[key] - before[c][key] for key in sorted(notch.clips)}
                   for c, notch in enumerate(case.model.notch)]
+
+    # tones at and just below 60 MHz, whose null lies beyond a = 511, drive the lms into the top of acc
+    limits = [dict(n.limits) for n in case.model.notch]
+    source.clear_carriers()
+    tones = [60.0, 59.3, 59.9, 59.5, 60.0, 59.7, 59.4, 59.8]
+    for c in range(8):
+        source.carriers[c].append((2 * math.pi * tones[c] / FS_MHZ, 1500.0, math.pi / 2))
+    case.config([(ADDR['NOTCH'], 1 | 6 << 4)]
+                + [(coef_addr(c), (511, 470, 490, 511, 460, 500, 511, 480)[c]) for c in range(8)])
+    case.run(source, 300)
+    case.gap(16)
+    for c in range(8):
+        case.read(coef_addr(c))
+    case.config([(ADDR['NOTCH'], 3 | 2 << 4)])
+    case.run(source, 200)
+    case.gap(16)
+    for c, notch in enumerate(case.model.notch):
+        case.read(coef_addr(c))
+        missing = [key for key in ('acc+', 'a+') if notch.limits[key] == limits[c][key]]
+        if missing:
+            raise SystemExit('notch_carrier: channel %d never reaches %s' % (c, ' '.join(missing)))
+    case.limits = [{key: notch.limits[key] - limits[c][key] for key in ('acc+', 'a+')}
+                   for c, notch in enumerate(case.model.notch)]
     return case
 
 
@@ -687,7 +710,7 @@ def case_noise(case):
     nb = case.num_beams
     source = Source(rng, noise_rms=3.0)
     start = 6000
-    detector_setup(case, nb, rng, m=7, q=15, factor=40, holdoff=64, start=start)
+    table = detector_setup(case, nb, rng, m=7, q=15, factor=40, holdoff=64, start=start)
     case.config([(ADDR['NOTCH'], 0xFF << 8), (ADDR['BEAM_EN'], (1 << nb) - 1)])
     power = [0] * nb
     for i in range(10000):
@@ -709,6 +732,58 @@ def case_noise(case):
         # time constant 2^15 samples: after 10,000 samples N must have covered at least 20% of the way
         if noise[b] - start < 0.2 * (mean_p[b] - start):
             raise SystemExit('noise: beam %d does not track (N %d, mean P %.0f)' % (b, noise[b], mean_p[b]))
+
+    # levels written at q = 15 set bit 29 of A, which a few tracking steps carry into N
+    levels = [0x6000 + 0x351 * b for b in range(nb)]
+    case.config([(noise_addr(b), levels[b]) for b in range(nb)])
+    case.run(source, 8)
+    case.gap(16)
+    for b in range(nb):
+        if not (case.model.detector[b].a >> 29) & 1:
+            raise SystemExit('noise: beam %d accumulator without bit 29' % b)
+        case.read(noise_addr(b))
+
+    # a level written at q = 15 and tracked at q = 8, where rnd(A, 8) exceeds 24 bits and N saturates
+    case.config([(noise_addr(b), 0xFFFFFF - 0x3579 * b) for b in range(nb)]
+                + [(ADDR['DET'], 7 | 8 << 8 | 40 << 16)])
+    for b in range(nb):
+        case.read(noise_addr(b))
+
+    def traffic(count, every, amplitude):
+        for i in range(count):
+            if i % every == every // 2:
+                source.pulse(table[i // every % nb], amplitude, delay=0)
+            case.sample(source.next())
+
+    records_before = len(case.trg)
+    traffic(300, 50, 40)
+    case.gap(16)
+    for b in range(nb):
+        if case.model.detector[b].n != 0xFFFFFF:
+            raise SystemExit('noise: beam %d not saturated at q = 8' % b)
+        case.read(noise_addr(b))
+    traffic(900, 100, 40)
+    case.run(source, 400)
+    case.gap(16)
+    for b in range(nb):
+        if case.model.detector[b].n == 0xFFFFFF:
+            raise SystemExit('noise: beam %d still saturated after 1,600 samples' % b)
+        case.read(noise_addr(b))
+    saturated_records = len(case.trg) - records_before
+
+    # records return once q and the level are written back
+    case.config([(ADDR['DET'], 7 | 15 << 8 | 40 << 16)] + [(noise_addr(b), noise[b]) for b in range(nb)])
+    traffic(120 * nb, 120, 20)
+    case.gap(16)
+    for b in range(nb):
+        case.read(noise_addr(b))
+    seen = 0
+    for record in case.trg[records_before:]:
+        seen |= record >> 52
+    if saturated_records or seen != (1 << nb) - 1:
+        raise SystemExit('noise: %d records while saturated, beams 0x%x after the level write' %
+                         (saturated_records, seen))
+    case.noise_records = len(case.trg) - records_before
     return case, noise, mean_p
 
 
@@ -806,6 +881,8 @@ def main():
             for c, clips in enumerate(case.clips):
                 print('notch_carrier  channel %d saturated samples %s' %
                       (c, ' '.join('%s %d' % item for item in sorted(clips.items()))))
+            for c, limits in enumerate(case.limits):
+                print('notch_carrier  channel %d lms at the top: acc %d, a %d' % (c, limits['acc+'], limits['a+']))
         if name == 'holdoff':
             first_hold, second_hold, late = case.hold_report
             print('holdoff        pulses held off 0x800: %d, 0x8000: %d; records above 0x8000 %d' %
@@ -816,6 +893,7 @@ def main():
     case.finish()
     case, noise, mean_p = case_noise(Case('noise', num_beams))
     case.finish()
+    print('noise          %d records after the saturated level, none during it' % case.noise_records)
     for b in range(num_beams):
         print('noise          beam %d: N from 6000 to %d after 10000 samples, mean P %.0f' % (b, noise[b], mean_p[b]))
 
