@@ -91,12 +91,15 @@ both high. ``trg_data`` holds its record while ``trg_valid`` is high and ``trg_r
 APB transfers
 -------------
 
-The APB port follows AMBA APB3 with a 12-bit byte address and 32-bit data. Every transfer is
-extended with ``apb_pready`` low while it crosses into the ``clk`` domain, for about three
-``apb_clk`` and three ``clk`` cycles. ``apb_pslverr`` is raised, and the access has no effect,
-for an address that is not in the map below (including addresses that are not a multiple of 4 and
-beam registers at or above ``NUM_BEAMS``) and for any access while the ``clk`` domain is in reset.
-Writes to read-only registers are ignored without an error. Unused bits read as zero.
+The APB port follows AMBA APB3 with a 12-bit byte address and 32-bit data. An access is taken
+when ``apb_psel`` rises and completes with a one-cycle ``apb_pready`` pulse, which can only fall in
+the access phase because every access crosses into the ``clk`` domain and back. That takes six to
+eight ``apb_clk`` cycles from the setup phase, depending on the phase of the two clocks.
+``apb_pslverr`` is raised, and the access has no effect, for an address that is not in the map
+below (including addresses that are not a multiple of 4 and beam registers at or above
+``NUM_BEAMS``) and for any access while the ``clk`` domain is in reset. Writes to read-only
+registers are ignored without an error. Unused bits read as zero, and ``apb_prdata`` is valid
+only on a read that completes without ``apb_pslverr``.
 
 The request is a four-phase handshake through two-stage synchronizers. Address, direction and
 write data are held stable until the acknowledge returns, and read data is captured in a holding
@@ -106,7 +109,9 @@ through a reset synchronizer that ``rst_n`` clears asynchronously, so an access 
 access that starts in the first ``apb_clk`` cycle after ``rst_n`` rises completes with
 ``apb_pslverr``, and one that starts four or more cycles after is performed. An access that is
 presented while the APB side is in reset is held with ``apb_pready`` low and completes normally
-once that side leaves reset.
+once that side leaves reset. A write that is in flight when ``apb_rst_n`` falls may or may not
+take effect, depending on whether the ``clk`` side has already seen its request, and a write that
+the master holds through an APB-side reset may be performed twice.
 
 Registers
 ---------
@@ -193,8 +198,9 @@ Registers
 Timing of configuration changes
 -------------------------------
 
-A register write lands in the ``clk`` domain in one cycle. The notches and detectors keep local
-copies of ``KSEL``, ``MU``, ``m``, ``q`` and ``F``, which follow one cycle later, and every other
+A register write lands in the ``clk`` domain in one cycle. The notches, the crosspoint and the
+detectors keep local copies of ``KSEL``, ``MU``, ``SH``, ``m``, ``q``, ``F`` and each beam's
+enable, which follow one cycle later, and every other
 stage uses the new value from the cycle in which it lands. A write that lands while no valid sample
 is in the pipeline, that is after ``smp_valid`` has been low for at least 16 cycles, therefore acts
 on every stage from the next sample on. The testbench makes its mid-traffic configuration changes
