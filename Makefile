@@ -25,13 +25,15 @@ early: place-ci
 ci: function xcheck early
 
 # the whole flow to GDS, the sign-off run and the project's own checks of the final layout
-signoff: final
+signoff: eco
 	$(MAKE) signoff-run
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) scan-check ODB=$(FLOW_RESULTS)/6_final.odb
-	$(MAKE) check-floorplan FLOW_PLACED=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) scan-check ODB=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) check-floorplan FLOW_PLACED=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) clock-report FLOW_ROUTED=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) xpoint-tracks FLOW_ROUTED=$(ECO_RESULTS)/6_final.odb
 
 clean:
 	rm -rf build/flow build/signoff

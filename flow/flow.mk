@@ -10,7 +10,7 @@ FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb FLOW_CONFIG=$(FLOW
   $(FLOW_OPENROAD) flow/check_floorplan.tcl
 endef
 
-.PHONY: synth floorplan place cts route final place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
+.PHONY: synth floorplan place cts route final eco place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
 
 SRAM_VIEWS := $(addprefix $(FLOW_WORK)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
 
@@ -26,6 +26,16 @@ synth floorplan place cts route: sram-libs
 
 final: sram-libs
 	$(ORFS) finish
+
+# scripted ECO on the routed database, then the final report and GDS of the eco variant
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/eco
+
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	ECO_BASE=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) FLOW_WORK=$(FLOW_WORK) ECO_SDC=$(abspath constraints/flow.sdc) \
+	  ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.06 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(FLOW_OPENROAD) flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # synthesis through global placement, then the placement and floorplan checks
 place-ci: sram-libs

@@ -57,3 +57,13 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - -
      - 1,900,923 with SRAMs
      - ``04-placed-timing.rst``
+   * - 05
+     - 12f3501
+     - GDS, sign-off
+     - -0.886
+     - -6.50
+     - -0.055
+     - 0
+     - 0
+     - 1,320,662 cells, 600,410 SRAMs
+     - ``05-first-full-pass.rst``

@@ -2,13 +2,16 @@ include = "signoff/stronsay_bft.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout after the scripted ECO stage (flow/eco.tcl) is the deliverable; -D variant=base
+# judges the layout before it
 [vars]
+variant = "eco"
 stage = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/stronsay_bft/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/stronsay_bft/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/stronsay_bft/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/stronsay_bft/$variant/6_final.gds"
 
 # the extra rules are left to a release, which also leaves them out above 10,000 cells
 [decks]
