@@ -123,6 +123,9 @@ detailed_placement
 check_placement -verbose
 
 # rerouting
+# the legalizer moves neighbours of the new cells under existing wires, and the router then
+# finds pins without access (DRT-1231), so every signal net is detail-routed again from the
+# incremental global route; the signatures count the nets that the change itself touched
 set after [net_signatures $block]
 set changed 0
 foreach net [$block getNets] {
@@ -130,16 +133,15 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] } {
-    continue
+  if { ![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name] } {
+    incr changed
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
-  incr changed
 }
-puts "eco: $changed nets rerouted"
+puts "eco: $changed nets changed, every signal net rerouted"
 global_route -end_incremental
 detailed_route -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {

@@ -10,7 +10,7 @@ FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb FLOW_CONFIG=$(FLOW
   $(FLOW_OPENROAD) flow/check_floorplan.tcl
 endef
 
-.PHONY: synth floorplan place cts route final eco place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
+.PHONY: synth floorplan place cts route final eco views place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
 
 SRAM_VIEWS := $(addprefix $(FLOW_WORK)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
 
@@ -30,12 +30,17 @@ final: sram-libs
 # scripted ECO on the routed database, then the final report and GDS of the eco variant
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/eco
 
-eco: final
+ECO_INPUTS := flow/eco.tcl flow/rebuffer_chains.tcl flow/fastroute.tcl constraints/flow.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(ECO_INPUTS)
 	mkdir -p $(ECO_RESULTS)
 	ECO_BASE=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) FLOW_WORK=$(FLOW_WORK) ECO_SDC=$(abspath constraints/flow.sdc) \
 	  ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.06 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  $(FLOW_OPENROAD) flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco: final
+	$(MAKE) $(ECO_RESULTS)/6_final.gds
 
 # synthesis through global placement, then the placement and floorplan checks
 place-ci: sram-libs
@@ -43,6 +48,18 @@ place-ci: sram-libs
 	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb SBFT_SDC_FILE=$(abspath constraints/flow.sdc) \
 	  $(FLOW_OPENROAD) flow/check_place.tcl
 	$(call check_floorplan,$(FLOW_RESULTS)/3_3_place_gp.odb)
+
+# hand-off views of the eco layout: GDS, abstract LEF, Liberty at each corner (one session each,
+# since a session with several corners gives every view the slow clock-to-output), netlist,
+# parasitics and the constraints of each mode
+VIEWS := $(FLOW_WORK)/../views
+
+views: eco
+	for corner in slow typ fast; do $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; done
+	mkdir -p $(VIEWS)
+	cp $(ECO_RESULTS)/stronsay_bft_slow.lib $(ECO_RESULTS)/stronsay_bft_typ.lib $(ECO_RESULTS)/stronsay_bft_fast.lib \
+	  $(ECO_RESULTS)/stronsay_bft.lef $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
+	  constraints/func.sdc constraints/shift.sdc constraints/flow.sdc $(VIEWS)/
 
 FLOW_PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
@@ -65,7 +82,7 @@ xpoint-tracks:
 
 # clock insertion, spread and SRAM clock arrival
 clock-report:
-	FLOW_WORK=$(FLOW_WORK) FLOW_ODB=$(FLOW_ROUTED) $(FLOW_OPENROAD) flow/clock_report.tcl
+	FLOW_WORK=$(FLOW_WORK) FLOW_ODB=$(FLOW_ROUTED) FLOW_SPEF=$(dir $(FLOW_ROUTED))6_final.spef $(FLOW_OPENROAD) flow/clock_report.tcl
 
 flow-image:
 	FLOW_ODB=$(FLOW_PLACED) FLOW_DEF=$(FLOW_WORK)/placed.def $(FLOW_OPENROAD) flow/write_def.tcl
