@@ -202,7 +202,6 @@ set config [read [open $::env(FLOW_CONFIG)]]
 if { ![regexp -line {^export MAX_ROUTING_LAYER = (\S+)$} $config -> top_layer] || $top_layer ni {Metal2 Metal3 Metal4 Metal5} } {
   fail "the flow settings route signals above Metal5 or name no top layer"
 }
-set metal5_level [[[[ord::get_db] getTech] findLayer Metal5] getRoutingLevel]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -216,18 +215,6 @@ foreach net [$block getNets] {
         fail "net [$net getName] has a TopMetal2 shape"
         break
       }
-    }
-  }
-  if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if { [$shape isVia] } {
-      continue
-    }
-    if { [[$shape getTechLayer] getRoutingLevel] > $metal5_level } {
-      fail "signal net [$net getName] is routed above Metal5"
-      break
     }
   }
 }

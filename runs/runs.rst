@@ -67,3 +67,13 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,320,662 cells, 600,410 SRAMs
      - ``05-first-full-pass.rst``
+   * - 06
+     - 5fb664b
+     - ECO, GDS, sign-off
+     - -0.787
+     - -35.9
+     - met
+     - 0
+     - 0
+     - see ``06-eco.rst``
+     - ``06-eco.rst``

@@ -8,35 +8,48 @@ compared with a tracked noise level. A beam that crosses its threshold writes a 
 record into a four-entry FIFO. Configuration is over a 32-bit APB port on its own clock. The block
 is one flat hard macro in IHP SG13G2 of 76,792 standard cells and four SRAMs.
 
-![unit map of the placed design](runs/layout.png)
+![unit map of the routed design](runs/layout.png)
 
-The picture is the unit map of the placed and clock-tree database of run 04: notches red, delay
-buffers orange, crosspoint blue, detectors green, trigger purple, register file pink, SRAMs grey.
+The picture is the unit map of the routed eco layout of run 06: notches red, delay buffers
+orange, crosspoint blue, detectors green, trigger purple, register file pink, SRAMs grey.
 
-**Status: not signed off.** The RTL passes its testbench bit-exact against the reference model,
-and the function checks of the sign-off (bench, coverage, mutants) pass in CI. The layout has met
-timing at the slow corner through the clock tree and global routing. `signoff/pending` lists
-what is open.
+**Status: not signed off.** The last sign-off run (run 06, on the layout after the scripted ECO)
+ends SIGNOFF FAIL with 27 checks passing, DRC and LVS among them, and two failing: slack (setup
+-0.787 ns and recovery -0.790 ns at the slow corner with maximum RC) and electrical (18 slew and 2
+capacitance pins). Both stand in `signoff/pending` with their figures, beside one miss of the
+project's own clock report. The RTL passes its testbench bit-exact against the reference model,
+and the function checks (bench, coverage, mutants, gate-level simulation) pass.
+
+The RTL is frozen at commit 90bce03 (the testbench change of that commit aside, the RTL has not
+changed since commit e3ca939). The outline is fixed with it: die 2,156.64 x 1,447.74 um
+(3,122,254 um2), core 2,136.48 x 1,425.06 um (3,044,612 um2).
 
 ## Targets and measured results
 
+Figures are from sign-off run 06 (`runs/06-eco.rst`, flow scripts of commit 5fb664b) unless the
+source says otherwise.
+
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Compute clock, slow corner | 120 MHz (8.333 ns) | WNS -0.007 ns after the tree, +0.004 ns after global routing (flow's estimate) | runs 04, 05 |
-| APB clock | 50 MHz | met in every run | runs 04, 05 |
-| Scan shift | 25 MHz | shift mode passes the early sign-off; eight chains shift in simulation | `tests/scan`, run 03 |
-| Hold at the fast corner | met | not yet measured after routing | |
-| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated | written in `constraints/`, held by the early sign-off | CI |
-| Throughput | every beam on every sample | 100% of workload samples bit-exact | bench `test=workload`, commit 17b54a5 on |
+| Compute clock, setup at the slow corner | 8.333 ns, slack at least 0 | -0.787 ns, 108 of 16,197 endpoints (open) | run 06 |
+| Recovery at the slow corner | slack at least 0 | -0.790 ns, 267 endpoints (open) | run 06 |
+| Hold, every mode and corner | slack at least 0 | +0.016 ns worst | run 06 |
+| APB clock | 50 MHz | met in both modes | run 06 |
+| Scan shift | 25 MHz | setup +2.22 ns, hold +0.026 ns in shift; eight chains shift in simulation | run 06, `make scan-check` |
+| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated | held by sign-off's sdc and slack checks; port registers within 0.115 ns of the mean clock arrival | run 06 |
+| Slew, capacitance, fanout | kit limits, fanout 8 | 18 slew and 2 capacitance pins over (open) | run 06 |
+| Throughput | every beam on every sample | 100% of workload samples bit-exact | bench `test=workload` |
 | Trigger latency at zero tap delay | at most 14 cycles | 11 cycles | bench `test=workload` |
-| Outline | about 1.5:1 at 48% | core 2,136.48 x 1,425.06 um, aspect 1.499, 47.9% | run 04 |
-| Pins and SRAM orientation | edges of the plan | held by `flow/check_floorplan.tcl` | CI |
-| Signal layers | Metal1 to Metal5, no TopMetal2 | held by `flow/check_floorplan.tcl` | CI |
-| Static IR drop | at most 3% per rail | not yet measured | |
-| Size | about 32,000 cells (planned) | 70,312 logic cells at 8 beams | run 01 |
+| Outline | about 1.5:1 at 48% | aspect 1.499, 47.94% at the floorplan | `make check-floorplan`, run 06 |
+| Pins, SRAM orientation, no TopMetal2 | plan | pass | `make check-floorplan`, run 06 |
+| Signal layers | Metal1 to Metal5 | pass | sign-off routing check, run 06 |
+| Static IR drop | at most 3% per rail | 1.12 mV (0.09%) at 132.9 mW | run 06 |
+| DRC, LVS, antenna | no marker | pass | run 06 |
+| Size | about 32,000 cells (planned) | 73,393 logic cells at 8 beams (open against the plan) | run 06, run 01 |
 
 The beam count is 8, the smallest of the planned range, because even that is far above the
-planned 32,000 cells (run 01).
+planned 32,000 cells (run 01). The IR figure feeds the block over all its TopMetal1 straps, which
+are its supply pins.
 
 ## Repository
 
@@ -50,7 +63,7 @@ planned 32,000 cells (run 01).
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | ORFS configuration and the project's Tcl for floorplan, pins, power grid, scan and repair |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records of the runs that decided something |
 
 ## Tools
@@ -68,7 +81,9 @@ ihp-sg13g2 kit (`$PDK_ROOT`).
 | `make bench` | the testbench runs under `signoff` |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make place`, `make cts`, `make route`, `make final` | the flow to that stage, in `build/flow` |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/stronsay_bft.toml` and the project's own checks |
+| `make eco` | the scripted ECO on the routed database, then its final report and GDS |
+| `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views` |
+| `make signoff` | the whole flow to GDS with the ECO, then `signoff run signoff/stronsay_bft.toml` and the project's own checks (scan shift, floorplan, clock report, crosspoint track usage) |
 
 `build/` may be a link to a folder elsewhere; everything under it is rebuilt from the
 committed files.
