@@ -20,8 +20,7 @@ capacitance pins). Both stand in `signoff/pending` with their figures, beside on
 project's own clock report. The RTL passes its testbench bit-exact against the reference model,
 and the function checks (bench, coverage, mutants, gate-level simulation) pass.
 
-The RTL is frozen at commit 90bce03 (the testbench change of that commit aside, the RTL has not
-changed since commit e3ca939). The outline is fixed with it: die 2,156.64 x 1,447.74 um
+The RTL is frozen at commit e3ca939, its last change. The outline is fixed with it: die 2,156.64 x 1,447.74 um
 (3,122,254 um2), core 2,136.48 x 1,425.06 um (3,044,612 um2).
 
 ## Targets and measured results
