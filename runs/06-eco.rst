@@ -53,8 +53,8 @@ The repair was right on the parasitics it read, but the full reroute laid many n
 and the slow corner at maximum RC then missed on the register read and ``NOISE`` write paths and
 on the reset tree, whose ``buf_1`` chains grew longer. The eco layout is kept as the deliverable:
 it misses fewer items and holds hold at every corner, and every miss is listed in
-``signoff/pending``. What is left for the next round: the reset tree at ``buf_4``
-(``flow/reset_tree.tcl``, written and not yet in the flow), a setup margin in the flow's repair
+``signoff/pending``. What is left for the next round: a reset tree of ``buf_4`` cells in
+place of the ``buf_1`` chains, a setup margin in the flow's repair
 after global routing that covers the maximum-RC corner, and an ECO that reroutes only the nets it
 changes, with the unchanged cells locked around legalisation.
 
