@@ -17,7 +17,8 @@ orange, crosspoint blue, detectors green, trigger purple, register file pink, SR
 ends SIGNOFF FAIL with 27 checks passing, DRC and LVS among them, and two failing: slack (setup
 -0.787 ns and recovery -0.790 ns at the slow corner with maximum RC) and electrical (18 slew and 2
 capacitance pins). Both stand in `signoff/pending` with their figures, beside one miss of the
-project's own clock report. The RTL passes its testbench bit-exact against the reference model,
+project's own clock report, and with that list the two checks read OPEN (`signoff run --only
+slack,electrical` on the same layout). The RTL passes its testbench bit-exact against the reference model,
 and the function checks (bench, coverage, mutants, gate-level simulation) pass.
 
 The RTL is frozen at commit e3ca939, its last change. The outline is fixed with it: die 2,156.64 x 1,447.74 um
