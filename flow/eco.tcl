@@ -1,5 +1,5 @@
-# engineering change on the routed database: port buffers, slew and capacitance,
-# then setup and hold with margin, legalised, rerouted only where the netlist or a place changed
+# engineering change on the routed database: port buffers, clock fan-out, slew and capacitance,
+# then setup and hold with margin, legalised and detail-routed again
 set base $::env(ECO_BASE)
 set results $::env(ECO_RESULTS)
 set kit_lib $::env(FLOW_WORK)/kit
