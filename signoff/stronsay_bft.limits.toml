@@ -98,3 +98,8 @@ min = 100
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: die 2,156.64 x 1,447.74 um, 1.5:1 at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3122300
