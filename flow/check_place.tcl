@@ -21,9 +21,18 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 set ::clock_tree_built 0
+utl::teeStringBegin
 source $::env(SBFT_SDC_FILE)
+set sdc_messages [utl::teeStringEnd]
 foreach query $empty_queries {
   lappend failures "constraint matches nothing: $query"
+}
+
+# a query with several patterns matches something when one of them is mistyped
+foreach line [split $sdc_messages "\n"] {
+  if { [regexp {STA-\d+\]? (.* not found)} $line -> message] } {
+    lappend failures "constraint pattern matches nothing: $message"
+  }
 }
 
 # unconstrained endpoints
