@@ -2,15 +2,19 @@ FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/stronsay_bft/base
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
-FLOW_OPENROAD := openroad -exit -no_init -threads 8
+NUM_CORES ?= 8
+
+# the SRAM views are read from this work folder, so that FLOW_WORK can be moved
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(NUM_CORES) SRAM_LIB_DIR=$(FLOW_WORK)/kit
+FLOW_OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
 define check_floorplan
 FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb FLOW_CONFIG=$(FLOW_CONFIG) \
   $(FLOW_OPENROAD) flow/check_floorplan.tcl
 endef
 
-.PHONY: synth floorplan place cts route final eco views place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
+.PHONY: synth floorplan place cts route final eco views place-gp check-place place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
 
 SRAM_VIEWS := $(addprefix $(FLOW_WORK)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
 
@@ -21,39 +25,53 @@ $(FLOW_WORK)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 
 sram-libs: $(SRAM_VIEWS)
 
+# each stage is stamped with a hash of its inputs, and the flow restarts at the first stage whose
+# inputs changed (flow/stamp.sh)
+VIEWS := $(FLOW_WORK)/../views
+ECO_INPUTS := flow/eco.tcl flow/rebuffer_chains.tcl flow/fastroute.tcl constraints/flow.sdc
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.06 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+STAMP = FLOW_WORK=$(FLOW_WORK) VIEWS=$(VIEWS) ECO_INPUTS="$(ECO_INPUTS)" ECO_SETTINGS="$(ECO_SETTINGS)" flow/stamp.sh
+
 synth floorplan place cts route: sram-libs
+	$(STAMP) sync
 	$(ORFS) $@
+	$(STAMP) mark $@
 
 final: sram-libs
+	$(STAMP) sync
 	$(ORFS) finish
+	$(STAMP) mark final
 
 # scripted ECO on the routed database, then the final report and GDS of the eco variant
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/eco
 
-ECO_INPUTS := flow/eco.tcl flow/rebuffer_chains.tcl flow/fastroute.tcl constraints/flow.sdc
-
 $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(ECO_INPUTS)
 	mkdir -p $(ECO_RESULTS)
 	ECO_BASE=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) FLOW_WORK=$(FLOW_WORK) ECO_SDC=$(abspath constraints/flow.sdc) \
-	  ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.06 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  $(FLOW_OPENROAD) flow/eco.tcl
+	  $(ECO_SETTINGS) $(FLOW_OPENROAD) flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 eco: final
+	$(STAMP) sync
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
+	$(STAMP) mark eco
 
 # synthesis through global placement, then the placement and floorplan checks
-place-ci: sram-libs
+place-gp: sram-libs
+	$(STAMP) sync
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(STAMP) mark floorplan
+
+check-place: place-gp
 	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb SBFT_SDC_FILE=$(abspath constraints/flow.sdc) \
 	  $(FLOW_OPENROAD) flow/check_place.tcl
+
+place-ci: check-place
 	$(call check_floorplan,$(FLOW_RESULTS)/3_3_place_gp.odb)
 
 # hand-off views of the eco layout: GDS, abstract LEF, Liberty at each corner (one session each,
 # since a session with several corners gives every view the slow clock-to-output), netlist,
 # parasitics and the constraints of each mode
-VIEWS := $(FLOW_WORK)/../views
-
 views: eco
 	for corner in slow typ fast; do $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; done
 	mkdir -p $(VIEWS)

@@ -1,0 +1,143 @@
+#!/usr/bin/env bash
+set -euo pipefail
+shopt -s nullglob
+cd "$(dirname "$0")/.."
+
+work=$FLOW_WORK
+views=${VIEWS:-$work/../views}
+stamps=$work/stamps
+stages=(synth floorplan place cts route final eco views)
+
+# settings of one stage in flow/config.mk
+# a setting counts from the stage under whose label it stands; settings above the first label go with synthesis
+config_section() {
+    awk -v want="$1" '
+        /^# synthesis$/   { stage = "synth" }
+        /^# floorplan$/   { stage = "floorplan" }
+        /^# placement$/   { stage = "place" }
+        /^# clock tree$/  { stage = "cts" }
+        /^# routing$/     { stage = "route" }
+        /^# finishing$/   { stage = "final" }
+        (stage == "" ? "synth" : stage) == want
+    ' flow/config.mk
+}
+
+# project scripts and constraints named in the given files, and those that they name in turn
+named_files() {
+    local queue=("$@") found=" " name path
+    while [ ${#queue[@]} -gt 0 ]; do
+        for name in $(grep -ohE '[A-Za-z0-9_./-]+\.(tcl|sdc)' "${queue[0]}" | sort -u); do
+            for path in "$name" "flow/${name##*/}" "constraints/${name##*/}"; do
+                if [ -f "$path" ] && [[ $found != *" $path "* ]]; then
+                    found+="$path "
+                    queue+=("$path")
+                    break
+                fi
+            done
+        done
+        queue=("${queue[@]:1}")
+    done
+    echo $found
+}
+
+hash_files() {
+    [ $# -eq 0 ] || sha256sum "$@"
+}
+
+# the inputs of a stage, one hash a line
+manifest() {
+    local stage=$1 section=$stamps/$1.config
+    config_section "$stage" > "$section"
+    case $stage in
+        eco | views) ;;
+        *) echo "$(sha256sum < "$section" | cut -c1-64)  flow/config.mk, $stage settings" ;;
+    esac
+    case $stage in
+        synth)
+            hash_files rtl/*.v
+            (cd "$work" && hash_files kit/*.lib)
+            echo "yosys $(yosys -V)"
+            echo "openroad $(openroad -version)"
+            ;;
+        final)
+            echo "klayout $(klayout -v)"
+            ;;
+        eco)
+            echo "settings $ECO_SETTINGS"
+            hash_files $ECO_INPUTS $(named_files $ECO_INPUTS)
+            ;;
+        views)
+            [ ! -f flow/views.mk ] || hash_files flow/views.mk $(named_files flow/views.mk)
+            ;;
+    esac
+    hash_files $(named_files "$section")
+    rm -f "$section"
+}
+
+# what a stage writes, oldest first
+outputs() {
+    local base=$work/results/ihp-sg13g2/stronsay_bft/base number
+    case $1 in
+        synth)     number=1 ;;
+        floorplan) number=2 ;;
+        place)     number=3 ;;
+        cts)       number=4 ;;
+        route)     number=5 ;;
+        final)     number=6 ;;
+    esac
+    local files=()
+    case $1 in
+        synth) files=("$base"/clock_period.txt "$base"/mem*.json "$work"/reports/ihp-sg13g2/stronsay_bft/base/synth_*) ;;
+        route) files=("$base"/route.guide) ;;
+        eco)   files=("$work"/results/ihp-sg13g2/stronsay_bft/eco/{[0-9]*,eco_*} "$work"/{logs,reports}/ihp-sg13g2/stronsay_bft/eco/*) ;;
+        views) files=("$work"/results/ihp-sg13g2/stronsay_bft/eco/stronsay_bft* "$views"/*) ;;
+    esac
+    if [ -n "${number:-}" ]; then
+        files+=("$work"/{results,logs,reports}/ihp-sg13g2/stronsay_bft/base/${number}_*)
+    fi
+    [ ${#files[@]} -eq 0 ] || ls -1dtr -- "${files[@]}" 2> /dev/null || true
+}
+
+mkdir -p "$stamps"
+case $1 in
+    # keep the stages whose inputs are unchanged, and remove the first changed stage and all after it
+    sync)
+        changed=""
+        kept=""
+        for stage in "${stages[@]}"; do
+            manifest "$stage" > "$stamps/$stage.next"
+            if [ -z "$changed" ] && ! cmp -s "$stamps/$stage.next" "$stamps/$stage"; then
+                changed=$stage
+                if [ -f "$stamps/$stage" ]; then
+                    echo "stamp: $stage inputs changed:"
+                    diff "$stamps/$stage" "$stamps/$stage.next" | sed -n 's/^> [0-9a-f]*  */  /p'
+                else
+                    echo "stamp: $stage has no stamp"
+                fi
+            fi
+            if [ -n "$changed" ]; then
+                removed=$(outputs "$stage")
+                [ -z "$removed" ] || echo "stamp: removing $stage results"
+                rm -rf $removed "$stamps/$stage"
+            else
+                # ORFS goes by dates, so kept results are made newer than a fresh checkout, in stage order
+                outputs "$stage" | xargs -r touch -c
+                kept+=" $stage"
+            fi
+        done
+        echo "stamp: unchanged:${kept:- none}; to build: ${changed:-none}${changed:+ onwards}"
+        ;;
+
+    # the stages up to this one are built from the inputs that sync saw
+    mark)
+        for stage in "${stages[@]}"; do
+            [ ! -f "$stamps/$stage.next" ] || mv "$stamps/$stage.next" "$stamps/$stage"
+            [ "$stage" != "$2" ] || break
+        done
+        ;;
+
+    *)
+        echo "usage: stamp.sh sync | mark STAGE" >&2
+        exit 2
+        ;;
+esac
