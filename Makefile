@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/stronsay_bft.toml
 PYTHON ?= python3
 
-.PHONY: all vectors bench function early ci signoff signoff-run clean
+.PHONY: all vectors bench function early ci signoff signoff-run signoff-command clean
 
 all: ci
 
@@ -13,27 +13,34 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
 
 include flow/flow.mk
 include tests/tests.mk
 
 # constraints and taps of the placed design, every mode and corner
-early: place-ci
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 8
+early: place-gp
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
-ci: function xcheck early
+# every check runs, also after one has failed, and the closing line counts them
+CI_CHECKS := function xcheck check-place "check-floorplan FLOW_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb" early
 
-# the whole flow to GDS, the sign-off run and the project's own checks of the final layout
+ci:
+	tests/run_checks.sh ci $(CI_CHECKS)
+
+# the whole flow to GDS with the ECO, then the sign-off run and the project's own checks of the final layout
+SIGNOFF_CHECKS := signoff-command "scan-check ODB=$(ECO_RESULTS)/6_final.odb" \
+  "check-floorplan FLOW_PLACED=$(ECO_RESULTS)/6_final.odb" "clock-report FLOW_ROUTED=$(ECO_RESULTS)/6_final.odb" \
+  "xpoint-tracks FLOW_ROUTED=$(ECO_RESULTS)/6_final.odb"
+
 signoff: eco
 	$(MAKE) signoff-run
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) scan-check ODB=$(ECO_RESULTS)/6_final.odb
-	$(MAKE) check-floorplan FLOW_PLACED=$(ECO_RESULTS)/6_final.odb
-	$(MAKE) clock-report FLOW_ROUTED=$(ECO_RESULTS)/6_final.odb
-	$(MAKE) xpoint-tracks FLOW_ROUTED=$(ECO_RESULTS)/6_final.odb
+	tests/run_checks.sh signoff $(SIGNOFF_CHECKS)
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 clean:
 	rm -rf build/flow build/signoff
