@@ -33,14 +33,14 @@ ECO_SETTINGS := ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.06 MIN_ROUTING_LAYER=Meta
 STAMP = FLOW_WORK=$(FLOW_WORK) VIEWS=$(VIEWS) ECO_INPUTS="$(ECO_INPUTS)" ECO_SETTINGS="$(ECO_SETTINGS)" flow/stamp.sh
 
 synth floorplan place cts route: sram-libs
-	$(STAMP) sync
+	@$(STAMP) sync
 	$(ORFS) $@
-	$(STAMP) mark $@
+	@$(STAMP) mark $@
 
 final: sram-libs
-	$(STAMP) sync
+	@$(STAMP) sync
 	$(ORFS) finish
-	$(STAMP) mark final
+	@$(STAMP) mark final
 
 # scripted ECO on the routed database, then the final report and GDS of the eco variant
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/eco
@@ -52,15 +52,15 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(ECO_INPUTS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 eco: final
-	$(STAMP) sync
+	@$(STAMP) sync
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
-	$(STAMP) mark eco
+	@$(STAMP) mark eco
 
 # synthesis through global placement, then the placement and floorplan checks
 place-gp: sram-libs
-	$(STAMP) sync
+	@$(STAMP) sync
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(STAMP) mark floorplan
+	@$(STAMP) mark floorplan
 
 check-place: place-gp
 	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb SBFT_SDC_FILE=$(abspath constraints/flow.sdc) \

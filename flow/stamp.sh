@@ -110,7 +110,7 @@ case $1 in
                 changed=$stage
                 if [ -f "$stamps/$stage" ]; then
                     echo "stamp: $stage inputs changed:"
-                    diff "$stamps/$stage" "$stamps/$stage.next" | sed -n 's/^> [0-9a-f]*  */  /p'
+                    diff "$stamps/$stage" "$stamps/$stage.next" | sed -n 's/^> [0-9a-f]*  */  /p' || true
                 else
                     echo "stamp: $stage has no stamp"
                 fi
