@@ -347,10 +347,54 @@ inside the 38.8 um band of VDD! next to the pin edge. TopMetal2 is left to the c
 Clocking and timing budget
 --------------------------
 
-``clk`` reaches every SRAM and register of its domain through one tree built by the flow, with
-clock gates as its inner nodes. The SRAMs sit on the macro branch of the tree, which arrives no
-later than the register branch, because ``A_DOUT`` leaves about 0.7 ns at the slow corner and goes
-straight to capture flip-flops. ``apb_clk`` has a small tree of its own.
+The clock structure is built by ``flow/clock_tree.tcl`` before the flow's tree builder runs. A
+sg13g2_buf_16 at the west ``clk`` pin drives a trunk to the centre of the logic band and an H-tree
+of sg13g2_buf_16 from there, which halves the band four times into 16 taps of about 534 by 250 um.
+Every branch from the centre to a tap has the same wire length and the same number of buffers, and
+no arm is longer than 560 um. The buf_16 is the strongest buffer of the kit, so that its delay
+changes little with the load of a tap. Each ungated flip-flop and each clock gate is moved to the
+nearest tap. Clock gates are first placed at the centroid of their own registers. A tap drives
+two leaf nets, one for its clock gates and one, five buffers longer, for its ungated
+flip-flops, because a gate and its own leaves follow on the first. The tree builder then
+makes the leaves under every tap net and every gated net, with at most 8 sinks a buffer, since
+the kit's fanout limit of 8 also binds clock nets.
+
+Each SRAM clock leaves the nearest tap through one buffer beside its pin, so that it arrives
+before the gated registers that capture ``A_DOUT``. ``A_DOUT`` leaves about 0.7 ns at the slow
+corner and goes straight to those flip-flops, so an SRAM clock that arrives late takes its whole
+delay from that path, while an early one costs only the address and write-data paths, which have
+about 5 ns to spare. ``apb_clk`` has a sg13g2_buf_8 at its west pin that drives the two APB clock
+gates and, three buffers further, the ungated APB flip-flops.
+
+The 5% derates apply to the part of the tree that a launch and a capture register don't share, so
+a setup check loses about a tenth of that part. A mean insertion delay of 2 ns at the slow corner
+therefore costs at most 0.2 ns, and the trunk to the centre of the band is shared by every path.
+Port budgets count from the mean arrival, and sign-off holds every port register within 300 ps of
+it. ``flow/clock_report.tcl`` measures these targets at the slow, typical and fast corners, with
+the wire capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one when it works
+from placement, and fails where the SRAM rule or an SDC clock-path slew limit is broken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Corner
+   * - mean insertion delay of ``clk``
+     - at most 2.0 ns
+     - slow
+   * - skew of ``clk`` over every register
+     - at most 300 ps
+     - every corner
+   * - skew within one of 16 tiles of the core
+     - at most 150 ps
+     - every corner
+   * - clock-pin slew
+     - at most 150 ps (sign-off), and the tree is built to it at the slow corner
+     - typical
+   * - SRAM ``A_CLK`` against its ``A_DOUT`` capture flip-flops
+     - no later than the earliest, and at most 1.0 ns earlier
+     - every corner
 
 .. list-table::
    :header-rows: 1
