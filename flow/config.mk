@@ -52,18 +52,29 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# every estimate times each corner on the parasitics of sign-off (flow/rc.tcl)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rc.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/rc.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rc.tcl
+
 # placement
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/reset_tree.tcl
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# the tree's own trunk and the leaf settings of the tree builder are in flow/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+# on run 05's layout the placement estimate read 0.26 ns better than extraction (-0.63 against -0.89 ns)
+export SETUP_SLACK_MARGIN = 0.2
 
 # finishing
+# extraction as sign-off does it, then timing at both sign-off corners
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_vias.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,7 +1,5 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set target_utilization 0.48
-set aspect_ratio 1.5
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set halo_x 40.0
 set halo_y 20.0
@@ -50,21 +48,14 @@ if { [llength $srams] != 4 } {
 }
 
 # outline
+# the outline was fixed at RTL freeze (commit e3ca939) from that netlist's area at 48% and an
+# aspect of 1.5, so later netlists are placed in the same core
 set sram [lindex $srams 0]
 set sram_width [expr { [[$sram getMaster] getWidth] / double($dbu) }]
 set sram_height [expr { [[$sram getMaster] getHeight] / double($dbu) }]
 set sram_area [expr { 4 * ($sram_width + $halo_x) * ($sram_height + $halo_y) }]
-set free_area [expr { $cell_area / $target_utilization }]
-set core_area [expr { $free_area + $sram_area }]
-set core_height [expr { sqrt($core_area / $aspect_ratio) }]
-set core_width [expr { $aspect_ratio * $core_height }]
-set min_width [expr { 2 * ($sram_width + $halo_x) }]
-if { $core_width < $min_width } {
-  set core_width $min_width
-  set core_height [expr { $core_area / $core_width }]
-}
-set core_width [expr { ceil($core_width / $site_width) * $site_width }]
-set core_height [expr { ceil($core_height / $row_height) * $row_height }]
+set core_width 2136.48
+set core_height 1425.06
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr { $core_x0 + $core_width }]
@@ -74,7 +65,7 @@ set die_y1 [expr { $core_y1 + $margin_y }]
 set utilization [expr { $cell_area / ($core_width * $core_height - $sram_area) }]
 
 puts "outline: $cell_count standard cells ($flop_count flops as scan flops), [format %.0f $cell_area] um2"
-puts "outline: free area [format %.0f $free_area] um2 at $target_utilization, SRAMs with halos [format %.0f $sram_area] um2"
+puts "outline: SRAMs with halos [format %.0f $sram_area] um2"
 puts "outline: core [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.3f [expr { $core_width / $core_height }]], utilization [format %.3f $utilization]"
 
 set ::env(CORE_AREA) [list $core_x0 $core_y0 $core_x1 $core_y1]

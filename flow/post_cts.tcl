@@ -1,6 +1,7 @@
 # port budgets count from the mean clock arrival, which the SDC reads from the built tree
 set ::clock_tree_built 1
 source $::env(SBFT_SDC_FILE)
+source [file join [file dirname [info script]] rc.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper -setup

@@ -169,5 +169,49 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   puts "scan: chain $chain has [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 
-# supply pins of the port buffers added by global placement
+# port buffers
+# the chains were joined to their ports after global placement buffered the ports, so every scan
+# port that still meets a flip-flop directly gets a buffer of its own at the pin
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if { ![string match scan_* $name] || $net eq "NULL" } {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if { ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+      set direct 1
+    }
+  }
+  if { !$direct } {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9]+} $name _ label
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] port_buffer_$label]
+  set port_side [odb::dbNet_create $block port_buffer_net_$label]
+  if { [$bterm getIoType] eq "INPUT" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $port_side
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_side
+  } else {
+    $bterm disconnect
+    $bterm connect $port_side
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_side
+  }
+  set box [$bterm getBBox]
+  set x [expr { min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "scan: $port_buffers port buffers"
+
+# supply pins of the port buffers
 global_connect

@@ -1,0 +1,31 @@
+# final timing at the sign-off corners
+# the extraction is nominal; sign-off scales its capacitance by 1.12 at the slow corner (maximum RC)
+# and by 0.88 at the fast corner (minimum RC), and so do these copies
+set results $::env(RESULTS_DIR)
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set source [open $results/6_final.spef]
+  set target [open $results/6_final_$corner.spef w]
+  set scaled 0
+  while { [gets $source line] >= 0 } {
+    if { !$scaled && $line eq "*C_UNIT 1 PF" } {
+      set line "*C_UNIT $scale PF"
+      set scaled 1
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if { !$scaled } {
+    utl::error FLW 30 "no *C_UNIT 1 PF line in $results/6_final.spef"
+  }
+  read_spef -corner $corner $results/6_final_$corner.spef
+}
+
+set report $::env(REPORTS_DIR)/6_final_corners.rpt
+file delete $report
+foreach {corner kind} {slow max slow min fast max fast min} {
+  puts "final: $corner corner, $kind delay"
+  report_checks -path_delay $kind -scenes $corner -format slack_only
+  report_checks -path_delay $kind -scenes $corner -format slack_only >> $report
+  report_tns -$kind
+}
