@@ -91,10 +91,56 @@ both high. ``trg_data`` holds its record while ``trg_valid`` is high and ``trg_r
 APB transfers
 -------------
 
-The APB port follows AMBA APB3 with a 12-bit byte address and 32-bit data. An access is taken
-when ``apb_psel`` rises and completes with a one-cycle ``apb_pready`` pulse, which can only fall in
-the access phase because every access crosses into the ``clk`` domain and back. That takes six to
-eight ``apb_clk`` cycles from the setup phase, depending on the phase of the two clocks.
+The APB port follows AMBA APB3 with a 12-bit byte address and 32-bit data. The completer takes an
+access only in its access phase, in a cycle in which ``apb_psel`` and ``apb_penable`` are both
+high, and captures address, direction and write data at the end of the first such cycle. A setup
+phase alone is never taken. The access completes with a one-cycle ``apb_pready`` pulse, which is
+high only while ``apb_psel`` and ``apb_penable`` are high, so the access phase is extended by wait
+states until then. Transfers can follow back to back with ``apb_psel`` held high and the setup
+phase of the next transfer in the cycle after ``apb_pready``, and reads and writes can alternate in
+any order.
+
+Every access crosses into the ``clk`` domain and back, so its length depends on both clocks. The
+request is raised at the end of the first cycle of the access phase in which the APB side sees
+the acknowledge of the previous access low. The ``clk`` side sees the request after the second
+rising edge of ``clk`` that follows it, handles the access in the four edges of the table below,
+and raises the acknowledge at the last of them. The APB side sees the acknowledge after the second
+rising edge of ``apb_clk`` that follows it and raises ``apb_pready`` at the third. At 50 and
+120 MHz ``apb_pready`` is therefore high in cycle 7, counting the setup phase as cycle 0. A setup
+phase that directly follows the previous ``apb_pready`` can find the previous acknowledge still
+high and then completes one cycle later, in cycle 8, depending on the phase of the two clocks.
+In silicon each synchronizer can add one cycle of its own clock.
+
+.. list-table:: One access, at 50 and 120 MHz
+   :header-rows: 1
+
+   * - Clock
+     - Cycle
+     - Event
+   * - ``apb_clk``
+     - 0
+     - setup phase
+   * - ``apb_clk``
+     - 1
+     - first cycle of the access phase, access taken at its end and the request raised
+   * - ``clk``
+     - edge 1
+     - access captured, counted from the edge after which the synchronized request is high
+   * - ``clk``
+     - edge 2
+     - a write lands in the register file, a read samples its value
+   * - ``clk``
+     - edge 3
+     - a write to ``COEF[c]`` reaches the notch, a write to ``NOISE[b]`` is registered at the
+       detector, the read value is selected
+   * - ``clk``
+     - edge 4
+     - ``A``, ``N`` and ``FN`` loaded by a write to ``NOISE[b]``, read data held for the APB
+       side, acknowledge raised
+   * - ``apb_clk``
+     - 7
+     - ``apb_pready`` high, with ``apb_prdata`` and ``apb_pslverr``
+
 ``apb_pslverr`` is raised, and the access has no effect, for an address that is not in the map
 below (including addresses that are not a multiple of 4 and beam registers at or above
 ``NUM_BEAMS``) and for any access while the ``clk`` domain is in reset. Writes to read-only
@@ -103,15 +149,39 @@ only on a read that completes without ``apb_pslverr``.
 
 The request is a four-phase handshake through two-stage synchronizers. Address, direction and
 write data are held stable until the acknowledge returns, and read data is captured in a holding
-register that is stable until the APB side has taken it. The APB side learns of a ``clk`` reset
-through a reset synchronizer that ``rst_n`` clears asynchronously, so an access in flight when
-``rst_n`` falls completes with ``apb_pslverr`` unless its acknowledge was already taken. An
-access that starts in the first ``apb_clk`` cycle after ``rst_n`` rises completes with
-``apb_pslverr``, and one that starts four or more cycles after is performed. An access that is
-presented while the APB side is in reset is held with ``apb_pready`` low and completes normally
-once that side leaves reset. A write that is in flight when ``apb_rst_n`` falls may or may not
-take effect, depending on whether the ``clk`` side has already seen its request, and a write that
-the master holds through an APB-side reset may be performed twice.
+register that is stable until the APB side has taken it. Every access, read or write, takes the
+same four ``clk`` edges, so the effect of a write is complete before the write's ``apb_pready``
+and before any later access is taken.
+
+The APB side learns of a ``clk`` reset through a reset synchronizer that ``rst_n`` clears
+asynchronously and that releases after the second rising edge of ``apb_clk`` following the rise of
+``rst_n``. An access that the APB side takes while this synchronizer still shows the reset
+completes with ``apb_pslverr`` and has no effect. So does an access in flight when ``rst_n`` falls,
+unless its acknowledge was already taken. For an access near the end of a ``clk`` reset the
+outcome depends on the cycle of its setup phase, counting as cycle 1 the ``apb_clk`` cycle that
+begins at the first rising edge after ``rst_n`` rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup phase
+     - Outcome
+   * - while ``rst_n`` is low, or cycle 0
+     - completes with ``apb_pslverr`` and has no effect
+   * - cycle 1
+     - performed, or completes with ``apb_pslverr`` and has no effect when the reset synchronizer
+       resolves one cycle late
+   * - cycle 2 or later
+     - performed
+
+An access that is presented while the APB side is in reset is held with ``apb_pready`` low. That
+side leaves reset two ``apb_clk`` edges after ``apb_rst_n`` rises (three when its synchronizer
+resolves late) and takes the held access at the end of the next cycle, with the outcome that the
+rule above gives for that cycle. An access held through both resets released together is therefore
+performed. An access whose setup phase is in the first cycle after ``apb_rst_n`` rises is
+performed and completes in cycle 7 like any other. A write that is in flight when ``apb_rst_n``
+falls may or may not take effect, depending on whether the ``clk`` side has already seen its
+request, and a write that the master holds through an APB-side reset may be performed twice.
 
 Registers
 ---------
@@ -198,13 +268,20 @@ Registers
 Timing of configuration changes
 -------------------------------
 
-A register write lands in the ``clk`` domain in one cycle. The notches, the crosspoint and the
-detectors keep local copies of ``KSEL``, ``MU``, ``SH``, ``m``, ``q``, ``F`` and each beam's
-enable, which follow one cycle later, and every other
-stage uses the new value from the cycle in which it lands. A write that lands while no valid sample
-is in the pipeline, that is after ``smp_valid`` has been low for at least 16 cycles, therefore acts
-on every stage from the next sample on. The testbench makes its mid-traffic configuration changes
-in such gaps, where the model is exact.
+A register write lands in the register file at one ``clk`` edge (edge 2 above). The notches, the
+crosspoint and the detectors keep local copies of ``KSEL``, ``MU``, ``SH``, ``m``, ``q``, ``F`` and
+each beam's enable, which follow one cycle later. A write to ``COEF[c]`` reaches the notch one
+cycle after it lands, and a write to ``NOISE[b]`` loads ``A``, ``N`` and ``FN`` two cycles after it
+lands, with the local ``q`` and ``F``. Every other stage uses the new value from the cycle in which
+it lands. A write that lands while no valid sample is in the pipeline, that is after ``smp_valid``
+has been low for at least 16 cycles, therefore acts on every stage from the next sample on. The
+testbench makes its mid-traffic configuration changes in such gaps, where the model is exact.
+
+A read samples the addressed register at the edge at which a write to it would land (edge 2), and
+the value returned is the one held just before that edge. ``COUNT`` counts a valid sample at the edge at
+which its record would reach ``trg_data`` (edge 12 of the pipeline in the specification), so in
+continuous traffic a read returns the number of samples taken at least 11 cycles before its sample
+edge.
 
 Collisions
 ----------
@@ -220,8 +297,17 @@ overlap, because the port completes one before it accepts the next.
    * - APB write to ``COEF[c]`` and an LMS step of channel ``c`` in the same cycle
      - The write wins. ``acc`` is the written value times 256 and the step is lost. Adaptation
        continues from the written value on the next sample unless ``FREEZE`` is set.
-   * - APB write to ``NOISE[b]`` and a noise tracker update of beam ``b`` in the same cycle
-     - The write wins. ``A``, ``N`` and ``FN`` take the written value and the update is lost.
+   * - APB write to ``NOISE[b]`` and a noise tracker update of beam ``b`` in the cycle of the
+       load, two cycles after the write lands
+     - The write wins. ``A``, ``N`` and ``FN`` take the written value, and the update is lost,
+       also a load from ``START`` at a rise of the enable. ``T``, ``H`` and ``E`` are updated by
+       the sample as usual, ``T`` against the old ``FN``.
+   * - APB read of ``NOISE[b]`` after a write to ``NOISE[b]``
+     - The read returns the written value, or a later tracker value when valid samples have been
+       processed since the load, because the load is complete before the write's ``apb_pready``.
+   * - APB read of ``NOISE[b]``, ``COEF[c]``, ``OVERFLOW`` or ``COUNT`` and an update of that
+       register by the data path at the read's sample edge
+     - The read returns the value before the update, and a later read sees the update.
    * - APB write to ``OVERFLOW`` and a dropped record in the same cycle
      - The clear wins and the dropped record is not counted.
    * - Write to ``KSEL``
@@ -243,4 +329,5 @@ overlap, because the port completes one before it accepts the next.
    * - APB access while the ``clk`` domain is in reset
      - Completes with ``apb_pslverr`` and has no effect.
    * - APB access while the APB side is in reset
-     - Held with ``apb_pready`` low, then performed once the APB side leaves reset.
+     - Held with ``apb_pready`` low, then taken once the APB side leaves reset and performed
+       unless the APB side still sees the ``clk`` domain in reset.

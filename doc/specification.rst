@@ -246,8 +246,12 @@ the mean of ``P`` with a time constant of ``2^q`` samples. It lags ``P`` by two 
 ``FN`` by one more, which is immaterial at that time constant and keeps each step to one
 register stage. The accumulator form has no dead band, unlike a rounded step on ``N`` itself.
 
-An APB write to ``NOISE[b]`` loads ``A = value * 2^q``, ``N = value`` and ``FN = F * value`` in
-that cycle and wins over the update of a sample in the same cycle.
+An APB write to ``NOISE[b]`` reaches the detector as a strobe and a value from the register file,
+which the detector registers before it uses them. One cycle later it loads ``A = value * 2^q``,
+``N = value`` and ``FN = F * value`` with its local ``q`` and ``F``. The load wins over the
+tracker update of a sample in the same cycle and over a load from ``START``, while ``T``, ``H``
+and ``E`` take that sample's update. The local stage keeps the wires from the register file out of
+the cycle of the threshold product.
 
 Trigger record and FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,9 +285,33 @@ Configuration
 -------------
 
 The block is configured over a 32-bit APB port in the ``apb_clk`` domain, and the register file
-lies in the ``clk`` domain. Each access crosses by a four-phase request and acknowledge through
-two-stage synchronizers. The register map, the handshake as seen at the port and the outcome of
-every collision are in the interface description (``doc/interface.rst``).
+lies in the ``clk`` domain. The APB side takes an access in its access phase, when ``apb_psel``
+and ``apb_penable`` are both high, and each access crosses by a four-phase request and acknowledge
+through two-stage synchronizers. The register map, the handshake as seen at the port and the
+outcome of every collision are in the interface description (``doc/interface.rst``).
+
+The ``clk`` side handles every access in the same four cycles, so reads and writes complete alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register file
+   * - 1
+     - address, direction and write data copied from the APB holding registers
+   * - 2
+     - A write reaches its register, or the strobe for ``COEF``, ``NOISE`` or ``OVERFLOW``. A
+       read registers the decoded address and one value of each source group, which are the
+       settings with ``OVERFLOW`` and ``COUNT``, one ``COEF``, ``DELAY``, ``SEL`` and ``START``, and
+       every noise level.
+   * - 3
+     - addressed value selected from the groups
+   * - 4
+     - read data and error held for the APB side, acknowledge raised
+
+The read stages keep the address decode and the wires from the notches, the detectors and the
+trigger unit apart, so that no path crosses the die from the address to the response holding
+register. The detectors register the ``NOISE`` strobe and value at edge 3 and load at edge 4.
 
 Test
 ----

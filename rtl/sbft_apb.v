@@ -55,12 +55,12 @@ module sbft_apb #(
     );
 
     // access control
-    // an access is taken on apb_psel alone, so that an access phase held through an
-    // APB-side reset is taken as soon as that side leaves reset
+    // an access is taken in its access phase, and apb_pready masks the cycle in which the
+    // finished access still holds apb_psel and apb_penable high
     reg busy;
     reg request;
 
-    wire take = apb_psel & ~busy & ~apb_pready;
+    wire take = apb_psel & apb_penable & ~busy & ~apb_pready;
     wire active = take | busy;
     wire abort = active & ~clk_ready_apb;
     wire finish = busy & request & acknowledge_sync & clk_ready_apb;

@@ -136,6 +136,31 @@ module sbft_detector (
         end
     end
 
+    // local copy of a noise write
+    // the write data comes across the die from the register file, so it is registered here
+    // and loads A, N and FN one cycle later instead of reaching the threshold product directly
+    wire       noise_clk;
+    reg        noise_load;
+    reg [23:0] noise_value;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            noise_load <= 1'b0;
+        else
+            noise_load <= noise_write;
+    end
+
+    sbft_clock_gate u_noise_gate (
+        .clk         (clk),
+        .enable      (noise_write),
+        .test_enable (test_enable),
+        .gated_clk   (noise_clk)
+    );
+
+    always @(posedge noise_clk) begin
+        noise_value <= noise_wdata;
+    end
+
     // noise tracker
     // A - rnd(A, q) + P with the rounding bit as the carry, as in the integrator.
     // A never exceeds (2^24 - 1) * 2^15, so usat_40 is the identity and has no logic.
@@ -147,8 +172,8 @@ module sbft_detector (
     wire [23:0] level_next = level_saturate ? 24'hffffff : level_rounded[23:0];
 
     // loads from a rise or a noise write share the shifter and the multiplier
-    wire load = noise_write | (update & rise);
-    wire [23:0] load_value = noise_write ? noise_wdata : start;
+    wire load = noise_load | (update & rise);
+    wire [23:0] load_value = noise_load ? noise_value : start;
     wire [39:0] load_accum = {16'd0, load_value} << q_local;
     wire [23:0] factor_operand = load ? load_value : level;
     wire [29:0] threshold_next = factor_local * factor_operand;

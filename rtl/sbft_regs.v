@@ -50,20 +50,23 @@ module sbft_regs #(
     );
 
     // four-phase handshake, clk side
-    // a read takes two stages, so the acknowledge rises after the second
+    // every access passes the two read stages, so the acknowledge rises after the third
     reg access_pending;
+    reg select_pending;
     reg read_pending;
 
-    wire take = request_sync & ~acknowledge & ~access_pending & ~read_pending;
+    wire take = request_sync & ~acknowledge & ~access_pending & ~select_pending & ~read_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_pending <= 1'b0;
+            select_pending <= 1'b0;
             read_pending <= 1'b0;
             acknowledge <= 1'b0;
         end else begin
             access_pending <= take;
-            read_pending <= access_pending;
+            select_pending <= access_pending;
+            read_pending <= select_pending;
             acknowledge <= read_pending | (acknowledge & request_sync);
         end
     end
@@ -345,8 +348,8 @@ module sbft_regs #(
         endcase
     end
 
-    // first read stage, one value of each table and every noise level
-    // it keeps the wires from the notches, detectors and trigger apart from the final selection
+    // first read stage, one value of each table, every noise level and the decoded address
+    // it keeps the wires from the notches, detectors and trigger apart from the selection
     wire read_clk;
 
     sbft_clock_gate u_read_gate (
@@ -362,6 +365,9 @@ module sbft_regs #(
     reg [23:0] read_sel;
     reg [23:0] read_start;
     reg [NUM_BEAMS*24-1:0] read_noise;
+    reg [6:0]  read_page;
+    reg [3:0]  read_beam;
+    reg        read_error;
 
     always @(posedge read_clk) begin
         read_control <= control_value;
@@ -370,12 +376,16 @@ module sbft_regs #(
         read_sel <= sel_table[24*beam +: 24];
         read_start <= start_table[24*beam +: 24];
         read_noise <= noise;
+        read_page <= page;
+        read_beam <= beam;
+        read_error <= ~mapped;
     end
 
+    // second read stage, the addressed value
     wire [16*24-1:0] read_noise_table = {{(TABLE_PAD*24){1'b0}}, read_noise};
 
     always @(*) begin
-        case (page)
+        case (read_page)
             7'd0:
                 read_value = read_control;
             7'd2:
@@ -387,10 +397,25 @@ module sbft_regs #(
             7'd6, 7'd7:
                 read_value = {8'd0, read_start};
             7'd8, 7'd9:
-                read_value = {8'd0, read_noise_table[24*beam +: 24]};
+                read_value = {8'd0, read_noise_table[24*read_beam +: 24]};
             default:
                 read_value = 32'd0;
         endcase
+    end
+
+    wire select_clk;
+
+    sbft_clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (select_pending),
+        .test_enable (test_enable),
+        .gated_clk   (select_clk)
+    );
+
+    reg [31:0] read_data;
+
+    always @(posedge select_clk) begin
+        read_data <= read_value;
     end
 
     // response holding register
@@ -405,8 +430,8 @@ module sbft_regs #(
     );
 
     always @(posedge response_clk) begin
-        response_data <= read_value;
-        response_error <= ~mapped;
+        response_data <= read_data;
+        response_error <= read_error;
     end
 
 endmodule

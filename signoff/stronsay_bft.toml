@@ -42,11 +42,6 @@ reason = "board resets, asserted asynchronously and released through sbft_reset_
 name = ["u_dbuf_*u_sram.u_macro/A_DOUT*"]
 reason = "the kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a pF library, which no net can meet; its own load tables end at 0.064 pF, the value the flow uses"
 
-[[allow]]
-what = "unread_input"
-names = ["apb_penable"]
-reason = "the APB side takes an access on apb_psel and completes it with a registered apb_pready that can only arrive in the access phase, so that an access held through an APB-side reset is taken once that side leaves reset"
-
 # scan data ports keep a budget in functional mode too, where they are ordinary register paths
 [[timing.port]]
 name = "scan_in*"

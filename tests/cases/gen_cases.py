@@ -264,11 +264,14 @@ class Case:
 
 def build_with_windows(builder, name, num_beams):
     """Builds a case whose accesses in traffic land at any sample of their window, and checks
-    that every landing gives the same outputs; read expectations become the range seen."""
+    that every landing gives the same outputs; read expectations become the range seen, for
+    reads in traffic and for later reads of a value that the landing moves."""
     base = builder(Case(name, num_beams))
     for ident, cmd in base.read_cmds.items():
         cmd[2] = cmd[3] = base.read_values.get(ident, 0)
     ranges = {ident: [value, value] for ident, value in base.read_values.items()}
+    reads = [cmd for cmd in base.cmds if cmd[0] == OP_READ]
+    read_ranges = [[cmd[2], cmd[2]] for cmd in reads]
     for ident in range(base.async_count):
         for shift in range(-ASYNC_EARLY, ASYNC_LATE + 1):
             if shift == 0:
@@ -279,11 +282,22 @@ def build_with_windows(builder, name, num_beams):
             for key, value in other.read_values.items():
                 ranges[key][0] = min(ranges[key][0], value)
                 ranges[key][1] = max(ranges[key][1], value)
+            # the model drops an access that would land before its issue sample
+            if shift < 0:
+                continue
+            other_reads = [cmd for cmd in other.cmds if cmd[0] == OP_READ]
+            for limits, cmd in zip(read_ranges, other_reads):
+                limits[0] = min(limits[0], cmd[2])
+                limits[1] = max(limits[1], cmd[2])
+    for (low, high), cmd in zip(read_ranges, reads):
+        if low != high:
+            cmd[2] = low
+            cmd[3] = high | (cmd[3] >> 32) << 32
     for ident, cmd in base.read_cmds.items():
         low, high = ranges.get(ident, [0, 0])
         if cmd[1] == ADDR['COUNT']:
-            # the count is taken at the record stage, ten edges behind the input register
-            low = max(0, low - 10)
+            # the count moves where a record reaches the FIFO head, eleven edges behind the input register
+            low = max(0, low - 11)
         cmd[2] = low
         cmd[3] = high
     return base, ranges
