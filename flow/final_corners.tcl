@@ -25,6 +25,9 @@ set report $::env(REPORTS_DIR)/6_final_corners.rpt
 file delete $report
 foreach {corner kind} {slow max slow min fast max fast min} {
   puts "final: $corner corner, $kind delay"
+  set channel [open $report a]
+  puts $channel "final: $corner corner, $kind delay"
+  close $channel
   report_checks -path_delay $kind -scenes $corner -format slack_only
   report_checks -path_delay $kind -scenes $corner -format slack_only >> $report
   report_tns -$kind

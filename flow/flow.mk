@@ -28,8 +28,8 @@ sram-libs: $(SRAM_VIEWS)
 # each stage is stamped with a hash of its inputs, and the flow restarts at the first stage whose
 # inputs changed (flow/stamp.sh)
 VIEWS := $(FLOW_WORK)/../views
-ECO_INPUTS := flow/eco.tcl flow/rebuffer_chains.tcl flow/fastroute.tcl constraints/flow.sdc
-ECO_SETTINGS := ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.06 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+ECO_INPUTS := flow/eco.tcl flow/rc.tcl flow/fastroute.tcl constraints/flow.sdc
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 STAMP = FLOW_WORK=$(FLOW_WORK) VIEWS=$(VIEWS) ECO_INPUTS="$(ECO_INPUTS)" ECO_SETTINGS="$(ECO_SETTINGS)" flow/stamp.sh
 
 synth floorplan place cts route: sram-libs
