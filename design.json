@@ -60,7 +60,8 @@
       "+test=notch_lms",
       "+test=noise",
       "+test=resets +seed=4",
-      "+test=holdoff"
+      "+test=holdoff",
+      "+test=apb_transfers +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

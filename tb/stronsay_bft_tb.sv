@@ -9,6 +9,9 @@ module stronsay_bft_tb;
     localparam int ASYNC_LATE = 28;
     int trigger_latency = 11;
     localparam int DBUF_START = 1024;
+    localparam real RESET_NS = 80.0;
+    localparam real APB_PERIOD_NS = 20.0;
+    localparam real DRIVE_NS = 1.0;
 
     localparam int OP_SAMPLE = 0;
     localparam int OP_GAP = 1;
@@ -172,12 +175,27 @@ module stronsay_bft_tb;
         bit abort_on_reset;
         bit done;
         bit started;
+        bit chained;
+        bit back_to_back;
+        bit slverr;
+        logic [31:0] rdata;
         longint start_apb;
+        longint finish_apb;
     } access_t;
     access_t queue [0:63];
     int queue_head = 0;
     int queue_tail = 0;
     bit apb_busy = 0;
+
+    // apb_clk cycle of apb_pready, counting the setup phase as cycle 0, and one cycle later when the setup phase
+    // directly follows the previous apb_pready
+    localparam int PREADY_CYCLE = 7;
+    localparam int ACCESS_SETTLE = 4;
+    int pready_earliest [0:1] = '{1000, 1000};
+    int pready_latest [0:1] = '{0, 0};
+    int access_timed = 0;
+    int apb_back_to_back = 0;
+    longint reset_event_apb = 0;
 
     function automatic void error(string message);
         if (finishing)
@@ -200,7 +218,7 @@ module stronsay_bft_tb;
 
     initial begin
         #3.71;
-        forever #10.0 apb_clk = ~apb_clk;
+        forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
     end
 
     always @(posedge clk)
@@ -232,6 +250,8 @@ module stronsay_bft_tb;
         queue[slot].abort_on_reset = abort_on_reset;
         queue[slot].done = 0;
         queue[slot].started = 0;
+        queue[slot].chained = 0;
+        queue[slot].slverr = 0;
         queue_tail++;
         if (write && addr == 12'h018)
             ovf_max = 0;
@@ -266,26 +286,63 @@ module stronsay_bft_tb;
         end
     endfunction
 
+    always @(rst_n or apb_rst_n)
+        reset_event_apb = apb_cyc;
+
+    // accesses that begin within a few cycles of a reset edge are left out of this check
+    function automatic void check_pready_cycle(int slot);
+        int cycle;
+        int write;
+        if (!rst_n || !apb_rst_n || reset_event_apb + ACCESS_SETTLE > queue[slot].start_apb)
+            return;
+        write = queue[slot].write;
+        cycle = int'(apb_cyc - queue[slot].start_apb) - 1;
+        access_timed++;
+        if (cycle < pready_earliest[write])
+            pready_earliest[write] = cycle;
+        if (cycle > pready_latest[write])
+            pready_latest[write] = cycle;
+        if (cycle < PREADY_CYCLE || cycle > PREADY_CYCLE + queue[slot].back_to_back)
+            error($sformatf("apb %0s 0x%03h: apb_pready in cycle %0d after the setup phase, specified %0d%0s",
+                            write ? "write" : "read", queue[slot].addr, cycle, PREADY_CYCLE,
+                            queue[slot].back_to_back ? $sformatf(" or %0d back to back", PREADY_CYCLE + 1) : ""));
+    endfunction
+
+    // the master drives with blocking assignments 1 ns after each edge, because the simulator runs a nonblocking
+    // assignment in an initial block as a blocking one, and the completer could then take a value at the edge that
+    // launches it
     initial begin : apb_master
         int slot;
         int waited;
         bit aborted;
+        bit chain;
+        bit back_to_back;
+        chain = 0;
         forever begin
-            @(posedge apb_clk);
+            if (!chain)
+                @(posedge apb_clk);
+            back_to_back = chain;
+            chain = 0;
             if (queue_head != queue_tail) begin
                 slot = queue_head % 64;
                 apb_busy = 1;
                 queue[slot].started = 1;
+                queue[slot].back_to_back = back_to_back;
+                if (back_to_back)
+                    apb_back_to_back++;
                 queue[slot].start_apb = apb_cyc;
-                apb_psel <= 1;
-                apb_penable <= 0;
-                apb_pwrite <= queue[slot].write;
-                apb_paddr <= queue[slot].addr;
-                apb_pwdata <= queue[slot].write ? queue[slot].data : $urandom;
+                #(DRIVE_NS);
+                apb_psel = 1;
+                apb_penable = 0;
+                apb_pwrite = queue[slot].write;
+                apb_paddr = queue[slot].addr;
+                apb_pwdata = queue[slot].write ? queue[slot].data : $urandom;
                 @(posedge apb_clk);
                 aborted = queue[slot].abort_on_reset && !apb_rst_n;
-                if (!aborted)
-                    apb_penable <= 1;
+                if (!aborted) begin
+                    #(DRIVE_NS);
+                    apb_penable = 1;
+                end
                 waited = 0;
                 while (!aborted) begin
                     @(posedge apb_clk);
@@ -293,6 +350,10 @@ module stronsay_bft_tb;
                         aborted = 1;
                     end else if (apb_pready === 1'b1) begin
                         check_access(slot, apb_prdata, apb_pslverr);
+                        check_pready_cycle(slot);
+                        queue[slot].finish_apb = apb_cyc;
+                        queue[slot].slverr = apb_pslverr === 1'b1;
+                        queue[slot].rdata = apb_prdata;
                         if (apb_pslverr === 1'b1)
                             apb_errors_seen++;
                         break;
@@ -308,15 +369,27 @@ module stronsay_bft_tb;
                 if (queue[slot].in_traffic && nsmp - queue[slot].issue > ASYNC_LATE)
                     error($sformatf("apb access to 0x%03h in traffic took %0d samples, window is %0d",
                                     queue[slot].addr, nsmp - queue[slot].issue, ASYNC_LATE));
-                apb_psel <= 0;
-                apb_penable <= 0;
                 apb_count++;
                 queue[slot].done = 1;
                 queue_head++;
-                apb_busy = 0;
+
+                // a chained access takes its setup phase in the next cycle, with apb_psel held high
+                chain = !aborted && queue_head != queue_tail && queue[queue_head % 64].chained;
+                if (!chain) begin
+                    #(DRIVE_NS);
+                    apb_psel = 0;
+                    apb_penable = 0;
+                    apb_busy = 0;
+                end
             end
         end
     end
+
+    // completer handshake
+    pready_in_access: assert property (@(posedge apb_clk) disable iff (!powered_up)
+                                       apb_pready |-> apb_psel && apb_penable)
+        else error($sformatf("apb_pready high outside an access phase (apb_psel %b, apb_penable %b)",
+                             $sampled(apb_psel), $sampled(apb_penable)));
 
     // stimulus helpers
     task automatic drive_idle();
@@ -433,14 +506,9 @@ module stronsay_bft_tb;
         end
         if (flags & RST_APB)
             apb_rst_n = 1;
-        if (flags & RST_PROBE) begin
-            if ((flags & RST_CLK) && (flags & RST_APB))
-                slot = enqueue(0, 12'h000, 0, 0, 0, RD_ANYERR | RD_NODATA, 0, 0);
-            else if (flags & RST_CLK)
-                slot = enqueue(0, 12'h000, 0, 0, 0, RD_ERR | RD_NODATA, 0, 0);
-            else
-                slot = enqueue(0, 12'h000, 0, 32'h5BF7_0100 | vector_beams, 32'h5BF7_0100 | vector_beams, 0, 0, 0);
-        end
+        // the probe's setup phase is in the first cycle after the reset or later, so it is performed
+        if (flags & RST_PROBE)
+            slot = enqueue(0, 12'h000, 0, 32'h5BF7_0100 | vector_beams, 32'h5BF7_0100 | vector_beams, 0, 0, 0);
         released = 1;
         resets_done++;
     endtask
@@ -644,6 +712,339 @@ module stronsay_bft_tb;
         endcase
     end
 
+    // register map and field rules, for the sequences that run without vectors
+    logic [31:0] shadow [0:1023];
+
+    function automatic bit register_mapped(logic [11:0] addr);
+        int index;
+        if (addr[1:0] != 2'b00)
+            return 0;
+        index = int'(addr[11:2]);
+        if (index < 8 || (index >= 16 && index < 32))
+            return 1;
+
+        // SEL, START and NOISE pages of 16 words each
+        for (int base = 32; base < 80; base += 16)
+            if (index >= base && index < base + vector_beams)
+                return 1;
+        return 0;
+    endfunction
+
+    function automatic void shadow_reset();
+        for (int i = 0; i < 1024; i++)
+            shadow[i] = 0;
+        shadow[0] = 32'h5BF7_0100 | vector_beams;
+        shadow[1] = 32'h0000_0041;
+        shadow[2] = 32'h0000_0004;
+        shadow[3] = 32'h0020_0A04;
+        shadow[4] = 32'h0000_0400;
+        for (int b = 0; b < vector_beams; b++)
+            shadow[48 + b] = 32'h0000_1000;
+    endfunction
+
+    function automatic void shadow_write(logic [11:0] addr, logic [31:0] data);
+        int index;
+        index = int'(addr[11:2]);
+        case (index)
+            0, 7: ;
+            1: shadow[index] = data & 32'h0000_FF73;
+            2: shadow[index] = data[3:0] < 4'd2 ? 2 : data[3:0] > 4'd10 ? 10 : {28'd0, data[3:0]};
+            3: shadow[index] = data & 32'h003F_0F07;
+            4: shadow[index] = data & 32'h0000_FFFF;
+            5: shadow[index] = data & ((32'd1 << vector_beams) - 1);
+            6: shadow[index] = 0;
+            default: begin
+                if (index < 24)
+                    shadow[index] = data & 32'h0000_03FF;
+                else if (index < 32)
+                    shadow[index] = data[10:0] > 11'd1024 ? 1024 : {21'd0, data[10:0]};
+                else
+                    shadow[index] = data & 32'h00FF_FFFF;
+            end
+        endcase
+    endfunction
+
+    function automatic int queue_write(logic [11:0] addr, logic [31:0] data, bit chained);
+        int slot;
+        bit mapped;
+        mapped = register_mapped(addr);
+        slot = enqueue(1, addr, data, 0, 0, mapped ? 0 : RD_ERR, 0, 0);
+        queue[slot].chained = chained;
+        if (mapped)
+            shadow_write(addr, data);
+        return slot;
+    endfunction
+
+    function automatic int queue_read(logic [11:0] addr, bit chained);
+        int slot;
+        bit mapped;
+        mapped = register_mapped(addr);
+        slot = enqueue(0, addr, 0, mapped ? shadow[addr[11:2]] : 0, mapped ? shadow[addr[11:2]] : 0,
+                       mapped ? 0 : RD_ERR | RD_NODATA, 0, 0);
+        queue[slot].chained = chained;
+        return slot;
+    endfunction
+
+    function automatic logic [11:0] mapped_address();
+        case ($urandom_range(4))
+            0: return 12'(4 * $urandom_range(7));
+            1: return 12'(12'h040 + 4 * $urandom_range(15));
+            2: return 12'(12'h080 + 4 * $urandom_range(vector_beams - 1));
+            3: return 12'(12'h0C0 + 4 * $urandom_range(vector_beams - 1));
+            default: return 12'(12'h100 + 4 * $urandom_range(vector_beams - 1));
+        endcase
+    endfunction
+
+    function automatic logic [11:0] unmapped_address();
+        logic [11:0] addr;
+        do begin
+            case ($urandom_range(3))
+                0: addr = mapped_address() | 12'($urandom_range(1, 3));
+                1: addr = 12'(12'h080 + 12'h040 * $urandom_range(2) + 4 * $urandom_range(vector_beams, 15));
+                2: addr = 12'(12'h020 + 4 * $urandom_range(7));
+                default: addr = 12'($urandom_range(12'h140, 12'hFFF));
+            endcase
+        end while (register_mapped(addr));
+        return addr;
+    endfunction
+
+    function automatic logic [31:0] write_value(logic [11:0] addr);
+        logic [31:0] data;
+        data = $urandom;
+        if (addr >= 12'h060 && addr < 12'h080 && $urandom_range(1))
+            data[10:0] = 11'($urandom_range(1020, 1028));
+        return data;
+    endfunction
+
+    // writes and reads alternating with apb_psel held high, each read after a write mostly of the same register
+    task automatic transfer_burst(int count);
+        logic [11:0] written;
+        logic [11:0] addr;
+        int choice;
+        written = 12'h000;
+        for (int i = 0; i < count; i++) begin
+            choice = $urandom_range(19);
+            if (i % 2 == 0) begin
+                if (choice < 2)
+                    addr = unmapped_address();
+                else if (choice < 3)
+                    addr = $urandom_range(1) ? 12'h000 : 12'h01C;
+                else
+                    addr = mapped_address();
+                void'(queue_write(addr, write_value(addr), i > 0));
+                written = addr;
+            end else begin
+                if (choice < 10)
+                    addr = written;
+                else if (choice < 17)
+                    addr = mapped_address();
+                else
+                    addr = unmapped_address();
+                void'(queue_read(addr, 1));
+            end
+        end
+        wait_apb_idle();
+    endtask
+
+    task automatic read_map();
+        for (int index = 0; index < 80; index++)
+            if (register_mapped(12'(4 * index)))
+                void'(queue_read(12'(4 * index), 1));
+        wait_apb_idle();
+    endtask
+
+    // an access near the end of a reset, its setup phase in apb_clk cycle setup_cycle, where cycle 1 begins at the
+    // first rising edge after the reset ends
+    task automatic reset_probe(bit clk_side, bit apb_side, real lead_ns, int setup_cycle, bit write);
+        access_t entry;
+        logic [31:0] data;
+        int slot;
+        int flags;
+        int cycle;
+        int expected;
+        void'(queue_write(12'h010, $urandom, 0));
+        wait_apb_idle();
+
+        // refused, without effect, when taken before the clk reset has reached the APB side, while an access held
+        // through an APB-side reset is taken only once that side is out of reset
+        flags = clk_side && !apb_side && setup_cycle <= 0 ? RD_ERR | RD_NODATA : 0;
+        data = $urandom;
+
+        // the reset lasts exactly its minimum length and ends lead_ns before an apb_clk edge
+        @(posedge apb_clk);
+        #(APB_PERIOD_NS - lead_ns);
+        if (clk_side) begin
+            rst_n = 0;
+            shadow_reset();
+        end
+        if (apb_side)
+            apb_rst_n = 0;
+        resets_done++;
+        fork
+            begin
+                #(RESET_NS);
+                rst_n = 1;
+                apb_rst_n = 1;
+            end
+        join_none
+
+        // the probe is queued shortly before the edge that begins its setup phase
+        if (setup_cycle <= 0) begin
+            #(RESET_NS + lead_ns - (1 - setup_cycle) * APB_PERIOD_NS - 1.0);
+        end else begin
+            #(RESET_NS);
+            if (setup_cycle > 1) begin
+                repeat (setup_cycle - 1) @(posedge apb_clk);
+                #(DRIVE_NS);
+            end
+        end
+        slot = enqueue(write, 12'h010, data, shadow[4], shadow[4], flags, 0, 0);
+        wait_apb_idle();
+
+        entry = queue[slot];
+        cycle = int'(entry.finish_apb - entry.start_apb) - 1;
+        if (write && !entry.slverr)
+            shadow_write(12'h010, data);
+        $display("INFO reset of %0s ended %0.2f ns before an apb_clk edge, %0s with its setup phase in cycle %0d: %0s, apb_pready in cycle %0d",
+                 clk_side ? (apb_side ? "both" : "clk") : "apb", lead_ns, write ? "write" : "read", setup_cycle,
+                 entry.slverr ? "pslverr" : "performed", cycle);
+
+        // a held access is taken at the end of the cycle after the APB side leaves reset, which is the first access
+        // phase cycle of a setup phase in cycle 1
+        expected = PREADY_CYCLE + (apb_side && setup_cycle < 1 ? 1 - setup_cycle : 0);
+        if (!(flags & RD_ERR) && cycle != expected)
+            error($sformatf("%0s with its setup phase in cycle %0d after a reset of %0s: apb_pready in cycle %0d, specified %0d",
+                            write ? "write" : "read", setup_cycle, clk_side ? (apb_side ? "both" : "clk") : "apb",
+                            cycle, expected));
+
+        // its effect, or none after pslverr
+        void'(queue_read(12'h010, 0));
+    endtask
+
+    // COUNT in continuous traffic, where a read returns the samples counted before its clk edge 2, the fourth clk
+    // edge after the apb_clk edge that raises the request; reads with a clk edge near that apb_clk edge are skipped
+    task automatic count_reads(int reads);
+        longint first_edge;
+        longint edges_before;
+        longint edges_after;
+        int stream;
+        int slot;
+        int expected;
+        int checked;
+        stream = 1000;
+        checked = 0;
+
+        // notches frozen and beams disabled, so that no other register moves with the samples
+        void'(queue_write(12'h004, 32'h0000_FF41, 0));
+        void'(queue_write(12'h014, 32'h0000_0000, 0));
+        wait_apb_idle();
+        @(posedge clk);
+        #(DRIVE_NS);
+        first_edge = cyc;
+        fork
+            begin
+                repeat (stream) begin
+                    smp_valid = 1;
+                    smp_data = {$urandom, $urandom, $urandom};
+                    @(posedge clk);
+                    #(DRIVE_NS);
+                end
+                smp_valid = 0;
+            end
+        join_none
+
+        repeat (reads) begin
+            repeat ($urandom_range(1, 4)) @(posedge apb_clk);
+            #(DRIVE_NS);
+            slot = enqueue(0, 12'h01C, 0, 0, 32'hFFFF_FFFF, 0, 0, 0);
+            #(3.0 * APB_PERIOD_NS - DRIVE_NS - 0.1);
+            edges_before = cyc;
+            #0.2;
+            edges_after = cyc;
+            while (!queue[slot].done)
+                @(posedge apb_clk);
+
+            // a sample taken at edge e is counted at edge e + 11
+            expected = int'(edges_after + 2 - first_edge - trigger_latency + 1);
+            expected = expected < 0 ? 0 : expected > stream ? stream : expected;
+            if (edges_before == edges_after) begin
+                checked++;
+                if (queue[slot].rdata != expected)
+                    error($sformatf("apb read COUNT in traffic: %0d, expected %0d", queue[slot].rdata, expected));
+            end
+        end
+        wait (!smp_valid);
+        repeat (2 * trigger_latency) @(posedge clk);
+        shadow[7] = stream;
+        $display("INFO COUNT read exactly %0d times in continuous traffic", checked);
+        if (checked < reads / 2)
+            error($sformatf("only %0d of %0d COUNT reads were away from a clk edge", checked, reads));
+    endtask
+
+    // each task with delays has one call site and the reset probe runs in a process of its own, because the
+    // simulator copies such a task into every caller and a process of more than about 2,000 generated lines
+    // breaks the bench build
+    task automatic run_transfers();
+        real lead;
+        int probe;
+        int kind;
+        int round;
+        int setup_cycle;
+        shadow_reset();
+        count_reads(32);
+        for (int step = 0; step <= 40; step++) begin
+            if (step % 8 == 0 || step == 40)
+                read_map();
+            if (step == 40)
+                break;
+            transfer_burst(step < 4 ? 40 : 8);
+
+            // mostly the first cycle after each reset, and the cycles around it
+            if (step >= 4) begin
+                probe = step - 4;
+                kind = probe % 3;
+                round = probe / 3;
+                if (kind == 0)
+                    lead = 0.5 + 19.0 * real'($urandom_range(1000)) / 1000.0;
+                case (kind)
+                    0: setup_cycle = round % 2 == 0 ? 1 : round % 3 - 1;
+                    1: setup_cycle = round % 2 == 1 ? 1 : round % 3 - 1;
+                    default: setup_cycle = round % 6 - 1;
+                endcase
+                probe_clk_side = kind != 0;
+                probe_apb_side = kind != 2;
+                probe_lead_ns = lead;
+                probe_setup_cycle = setup_cycle;
+                probe_write = round % 2;
+                probe_request = 1;
+                wait (!probe_request);
+            end
+        end
+    endtask
+
+    // the sequences run in processes of their own, away from the command interpreter
+    bit transfers_go = 0;
+    bit probe_request = 0;
+    bit probe_clk_side;
+    bit probe_apb_side;
+    bit probe_write;
+    real probe_lead_ns;
+    int probe_setup_cycle;
+
+    initial begin : transfers
+        wait (transfers_go);
+        run_transfers();
+        finish_run();
+    end
+
+    initial begin : prober
+        forever begin
+            wait (probe_request);
+            reset_probe(probe_clk_side, probe_apb_side, probe_lead_ns, probe_setup_cycle, probe_write);
+            probe_request = 0;
+        end
+    end
+
     // end of run
     function automatic void finish_run();
         int matched;
@@ -657,6 +1058,9 @@ module stronsay_bft_tb;
                  trg_total, rec_received, rec_dropped, rec_lost_reset);
         $display("SUMMARY test=%s apb_accesses %0d pslverr_seen %0d resets %0d dly_latency %0d max_trigger_latency %0d",
                  test_name, apb_count, apb_errors_seen, resets_done, dly_latency, max_trigger_latency);
+        $display("SUMMARY test=%s apb_back_to_back %0d apb_timed %0d pready_cycle read %0d to %0d write %0d to %0d",
+                 test_name, apb_back_to_back, access_timed, pready_earliest[0], pready_latest[0], pready_earliest[1],
+                 pready_latest[1]);
         $display("FIGURE cycles %0d", cyc);
         if (test_name == "workload" && nsmp > DBUF_START) begin
             matched = 0;
@@ -686,6 +1090,7 @@ module stronsay_bft_tb;
         int flags;
         int errors_before;
         string path;
+        bit built_in;
 
         for (int i = 0; i < 64; i++)
             arrival[i] = -1;
@@ -700,7 +1105,9 @@ module stronsay_bft_tb;
             void'($urandom(seed));
         for (int i = 0; i < MAX_CMD; i++)
             cmd_mem[i] = {168{1'b1}};
-        path = {"tests/cases/", test_name, ".cmd.hex"};
+        // the built-in run takes only NUM_BEAMS from the header of the apb vectors
+        built_in = test_name == "apb_transfers";
+        path = {"tests/cases/", built_in ? "apb" : test_name, ".cmd.hex"};
         $readmemh(path, cmd_mem);
         command = cmd_mem[0];
         if (command[167:160] !== OP_HEADER) begin
@@ -711,6 +1118,11 @@ module stronsay_bft_tb;
         trg_total = command[127:96];
         vector_beams = command[7:0];
         cmd_total = command[39:8];
+        if (built_in) begin
+            dly_total = 0;
+            trg_total = 0;
+            cmd_total = 0;
+        end
         if (dly_total > MAX_DLY || trg_total > MAX_TRG || cmd_total + 2 > MAX_CMD) begin
             $display("BENCH FAIL vectors of %s exceed the bench's arrays", test_name);
             $finish;
@@ -739,13 +1151,18 @@ module stronsay_bft_tb;
         slot = enqueue(0, 12'h000, 0, 32'h5BF7_0100 | vector_beams, 32'h5BF7_0100 | vector_beams, 0, 0, 0);
         wait_slot(slot);
         if (errors != errors_before) begin
-            $display("BENCH FAIL ID does not match the vectors' NUM_BEAMS %0d (vectors are generated per NUM_BEAMS)",
-                     vector_beams);
+            $display("BENCH FAIL first read of ID after power-on: %0s (vectors are generated per NUM_BEAMS, here %0d)",
+                     first_error, vector_beams);
             $finish;
         end
         ready_mode = 1;
 
-        for (int pc = 1; pc <= cmd_total + 1; pc++) begin
+        if (built_in) begin
+            transfers_go = 1;
+            wait (finishing);
+        end
+
+        for (int pc = 1; !built_in && pc <= cmd_total + 1; pc++) begin
             command = cmd_mem[pc];
             op = command[167:160];
             case (op)
