@@ -383,9 +383,43 @@ no arm is longer than 560 um. The buf_16 is the strongest buffer of the kit, so 
 changes little with the load of a tap. Each ungated flip-flop and each clock gate is moved to the
 nearest tap. Clock gates are first placed at the centroid of their own registers. A tap drives
 two leaf nets, one for its clock gates and one, five buffers longer, for its ungated
-flip-flops, because a gate and its own leaves follow on the first. The tree builder then
-makes the leaves under every tap net and every gated net, with at most 8 sinks a buffer, since
-the kit's fanout limit of 8 also binds clock nets.
+flip-flops, because a gate and its own leaves follow on the first. A gate of 100 registers or
+more needs three or more levels of leaves, so it skips the gate net and takes the tap through
+one buffer beside it. The tree builder then makes the leaves under every tap net and every gated
+net, with at most 8 sinks a buffer, since the kit's fanout limit of 8 also binds clock nets.
+
+The tree builder balances each of these nets on its own, so after it ``flow/clock_tree_post.tcl``
+balances them against each other before timing repair. It groups the registers by their clock
+gate or ungated leaf net, measures each group's mean arrival at the slow corner from placement,
+and inserts sg13g2_buf_8 ahead of every group that is more than 0.16 ns earlier than the latest
+one. Where every gate of a tap is early, the tap's gate net is padded once for all of them. On
+the run 05 placement this took 319 buffers and gave the figures below, estimated from placement
+after timing repair. The register-file read gate (293 registers) is the latest group and sets
+the insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at the slow corner
+     - Tree builder alone
+     - Own tree, unbalanced
+     - Own tree, balanced
+   * - Insertion delay min / mean / max
+     - 2.857 / 3.254 / 3.526 ns
+     - 2.170 / 2.532 / 3.149 ns
+     - 2.702 / 2.783 / 2.937 ns
+   * - Skew
+     - 0.669 ns
+     - 0.979 ns
+     - 0.235 ns
+   * - Worst port register from the mean
+     - not measured
+     - -0.330 ns
+     - -0.081 ns
+   * - Hold buffers after repair
+     - not measured
+     - 807
+     - 168
 
 Each SRAM clock leaves the nearest tap through one buffer beside its pin, so that it arrives
 before the gated registers that capture ``A_DOUT``. ``A_DOUT`` leaves about 0.7 ns at the slow
@@ -400,7 +434,8 @@ therefore costs at most 0.2 ns, and the trunk to the centre of the band is share
 Port budgets count from the mean arrival, and sign-off holds every port register within 300 ps of
 it. ``flow/clock_report.tcl`` measures these targets at the slow, typical and fast corners, with
 the wire capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one when it works
-from placement, and fails where the SRAM rule or an SDC clock-path slew limit is broken.
+from placement, and fails where a register on a port path is more than 300 ps from its clock's
+mean, or where the SRAM rule or an SDC clock-path slew limit is broken.
 
 .. list-table::
    :header-rows: 1

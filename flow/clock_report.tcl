@@ -120,6 +120,55 @@ foreach clock {clk apb_clk} {
   }
 }
 
+# registers on port paths within 300 ps of their clock's mean arrival
+# port budgets are set against the mean arrival, so a register far from it spends the budget
+set port_limit 0.300
+set port_registers [dict create]
+set inputs [get_ports {smp_* trg_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in*}]
+foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_property $path endpoint]
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] [get_full_name [get_property $path startpoint]]
+}
+set outputs [get_ports {dly_* trg_valid trg_data* apb_prdata* apb_pready apb_pslverr scan_out*}]
+foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100000] {
+  set pin [get_property $path startpoint]
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] [get_full_name [get_property $path endpoint]]
+}
+foreach clock {clk apb_clk} {
+  set times [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } { continue }
+    get_property $pin arrival_max_rise
+  }]
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  set count 0
+  set worst 0.0
+  set worst_name ""
+  set over 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if { ![dict exists $port_registers $cell] } {
+      continue
+    }
+    incr count
+    set offset [expr { [get_property $pin arrival_max_rise] - $mean }]
+    if { abs($offset) > abs($worst) } {
+      set worst $offset
+      set worst_name "$cell ([dict get $port_registers $cell])"
+    }
+    if { abs($offset) > $port_limit } {
+      incr over
+    }
+  }
+  if { $count == 0 } {
+    puts "clock_report: no port registers on $clock"
+    incr failures
+    continue
+  }
+  puts [format "%-5s ports %-8s %4d registers, mean %.3f ns, worst %+.3f ns at %s, %d beyond %.3f ns" \
+    $corner $clock $count $mean $worst $worst_name $over $port_limit]
+  incr failures $over
+}
+
 # the SRAM clock must arrive no later than the flops that capture A_DOUT
 set srams [get_cells -hierarchical *u_macro]
 if { [llength $srams] != 4 } {

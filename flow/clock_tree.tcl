@@ -104,6 +104,7 @@ if { [llength $srams] != 4 } {
 
 # clock gates beside their loads
 set gated_nets {}
+set gate_loads [dict create]
 set gate_count 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne $gate_master } {
@@ -125,6 +126,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 41 "clock gate [$inst getName] drives no load"
   }
   move_center $inst [expr { $sum_x / $loads }] [expr { $sum_y / $loads }]
+  dict set gate_loads [$inst getName] $loads
   lappend gated_nets [$output getName]
   incr gate_count
 }
@@ -176,8 +178,11 @@ puts "clock tree: [llength $taps] taps, H-tree of [expr { $clock_tree_buffers }]
 
 # sinks on the nearest tap
 # each tap drives two leaf nets, one for the clock gates and one for the ungated flops, and the
-# flop branch is one buffer longer, because a gate and its own leaves follow on the other branch
+# flop branch is five buffers longer, because a gate and its own leaves follow on the other branch;
+# flow/clock_tree_post.tcl pads whichever group then arrives early
 set sram_pins {}
+set deep_gates {}
+set deep_gate_loads 100
 set gate_sinks {}
 set flop_sinks {}
 foreach tap $taps {
@@ -196,7 +201,9 @@ foreach iterm [$clk_net getITerms] {
   }
   lassign [pin_location $iterm] x y
   set index [nearest $taps $x $y]
-  if { $master eq $gate_master } {
+  if { $master eq $gate_master && [dict get $gate_loads [$inst getName]] >= $deep_gate_loads } {
+    lappend deep_gates $iterm
+  } elseif { $master eq $gate_master } {
     lset gate_sinks $index [concat [lindex $gate_sinks $index] [list $iterm]]
   } else {
     lset flop_sinks $index [concat [lindex $flop_sinks $index] [list $iterm]]
@@ -229,6 +236,22 @@ foreach node $nodes {
   puts "clock tree: tap $index at ([format %.0f $x], [format %.0f $y]) um,\
     [llength [lindex $gate_sinks $index]] gates, [llength [lindex $flop_sinks $index]] flops"
   incr index
+}
+
+# deep gated trees on a branch of their own from the nearest tap
+# the tree builder needs three or more levels below a gate of 100 registers or more, so such a gate
+# skips the tap's gate buffer and its tree and takes the tap through one buffer beside it
+set deep_count 0
+foreach iterm $deep_gates {
+  incr deep_count
+  set inst [$iterm getInst]
+  lassign [pin_location $iterm] x y
+  set index [nearest $taps $x $y]
+  set tap_net [lindex $nodes $index 2]
+  $iterm disconnect
+  set net [clock_buffer clk_tap_${index}_deep_$deep_count $trunk_master $x [expr { $y + 4 }] $tap_net]
+  $iterm connect $net
+  puts "clock tree: [$inst getName] with [dict get $gate_loads [$inst getName]] loads from tap $index"
 }
 
 # SRAM clocks on a branch of their own from the nearest tap
