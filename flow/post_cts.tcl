@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] clock_split.tcl]
+source [file join [file dirname [info script]] clock_tree_post.tcl]
+
 # port budgets count from the mean clock arrival, which the SDC reads from the built tree
 set ::clock_tree_built 1
 source $::env(SBFT_SDC_FILE)
