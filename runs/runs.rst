@@ -77,3 +77,13 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - see ``06-eco.rst``
      - ``06-eco.rst``
+   * - 07
+     - 162c258
+     - project checks on copies of run 06
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``07-project-checks.rst``
