@@ -110,7 +110,7 @@ case $1 in
                 changed=$stage
                 if [ -f "$stamps/$stage" ]; then
                     echo "stamp: $stage inputs changed:"
-                    diff "$stamps/$stage" "$stamps/$stage.next" | sed -n 's/^> [0-9a-f]*  */  /p' || true
+                    diff "$stamps/$stage" "$stamps/$stage.next" | sed -n 's/^[<>] \([0-9a-f]\{64\}  \)\{0,1\}/  /p' | sort -u || true
                 else
                     echo "stamp: $stage has no stamp"
                 fi
@@ -130,6 +130,7 @@ case $1 in
 
     # the stages up to this one are built from the inputs that sync saw
     mark)
+        [[ " ${stages[*]} " == *" ${2:-} "* ]] || { echo "stamp: no stage '${2:-}'" >&2; exit 2; }
         for stage in "${stages[@]}"; do
             [ ! -f "$stamps/$stage.next" ] || mv "$stamps/$stage.next" "$stamps/$stage"
             [ "$stage" != "$2" ] || break
