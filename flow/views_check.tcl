@@ -1,0 +1,216 @@
+set views $::env(VIEWS)
+set top $::env(VIEWS_TOP)
+set scenes $::env(VIEWS_SCENES)
+set corners [lmap {corner libraries parasitics} $scenes { set corner }]
+set failures 0
+
+proc fail { message } {
+  puts "views-check: FAIL $message"
+  incr ::failures
+}
+
+# signal pins of one view, pin name to direction
+proc record_pin { view name direction } {
+  dict set ::pins $view $name [string tolower $direction]
+}
+
+# netlist, linked against the cell views of every corner
+read_lef $::env(VIEWS_TECH_LEF)
+foreach lef $::env(VIEWS_CELL_LEFS) {
+  read_lef $lef
+}
+define_corners {*}$corners
+foreach {corner libraries parasitics} $scenes {
+  foreach library $libraries {
+    read_liberty -corner $corner $library
+  }
+}
+read_verilog $views/$top.v
+link_design $top
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  record_pin netlist [$bterm getName] [$bterm getIoType]
+}
+
+# abstract
+read_lef $views/$top.lef
+set master [[ord::get_db] findMaster $top]
+if { $master eq "NULL" } {
+  fail "$top.lef has no macro $top"
+} else {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts "views-check: abstract $top.lef, [expr { [$master getWidth] / double($dbu) }] by [expr { [$master getHeight] / double($dbu) }] um"
+  set supplies {}
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    set layers [lsort -unique [lmap box [concat {*}[lmap mpin [$mterm getMPins] { $mpin getGeometry }]] {
+      [$box getTechLayer] getName
+    }]]
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      dict set supplies $name [$mterm getSigType]
+      if { $layers ne "TopMetal1" } {
+        fail "supply pin $name is on $layers, not TopMetal1 alone"
+      }
+      continue
+    }
+    record_pin abstract $name [$mterm getIoType]
+    if { $layers ne "Metal3" } {
+      fail "pin $name is on $layers, not Metal3 alone"
+    }
+  }
+  if { $supplies ne {VDD POWER VSS GROUND} && $supplies ne {VSS GROUND VDD POWER} } {
+    fail "supply pins are {$supplies}, not VDD (power) and VSS (ground)"
+  }
+  puts "views-check: abstract supply pins [join [lmap {name type} $supplies { string cat $name " (" [string tolower $type] ")" }] {, }] on TopMetal1"
+
+  # every routing layer up to TopMetal1 obstructed, TopMetal2 free
+  set obstructed [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
+  set expected {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+  if { [lsort $obstructed] ne [lsort $expected] } {
+    fail "obstructions on {$obstructed}, expected on {$expected}"
+  }
+  puts "views-check: abstract obstructions on $obstructed"
+}
+
+# timing models
+set model_supplies {}
+foreach corner $corners {
+  set model $views/${top}_$corner.lib
+  read_liberty -corner $corner $model
+  set cells [get_lib_cells -quiet ${top}_$corner/$top]
+  if { [llength $cells] != 1 } {
+    fail "$model has no cell $top in a library ${top}_$corner"
+    continue
+  }
+  set ports [[lindex $cells 0] liberty_port_iterator]
+  while { [$ports has_next] } {
+    set port [$ports next]
+    if { [$port is_pwr_gnd] } {
+      dict lappend model_supplies $corner [get_name $port]
+      continue
+    }
+    if { ![$port is_bus] } {
+      record_pin $corner [get_name $port] [sta::liberty_port_direction $port]
+      continue
+    }
+    set bus_direction [sta::liberty_port_direction $port]
+    set members [$port member_iterator]
+    while { [$members has_next] } {
+      set member [$members next]
+      record_pin $corner [get_name $member] [sta::liberty_port_direction $member]
+      if { [sta::liberty_port_direction $member] ne $bus_direction } {
+        fail "$model: bit [get_name $member] is not $bus_direction like its bus"
+      }
+    }
+    $members finish
+  }
+  $ports finish
+  set model_supply [expr { [dict exists $model_supplies $corner] ? [lsort [dict get $model_supplies $corner]] : {} }]
+  if { $model_supply ne {VDD VSS} } {
+    fail "$model has supply pins {$model_supply}, expected VDD and VSS"
+  }
+}
+
+# pin lists against the netlist
+set views_read [dict keys $pins]
+foreach view {netlist abstract} {
+  if { $view ni $views_read } {
+    fail "no signal pins read from the $view"
+    dict set pins $view {}
+  }
+}
+foreach view [dict keys $pins] {
+  set buses {}
+  set counts {}
+  dict for {name direction} [dict get $pins $view] {
+    dict incr counts $direction
+    if { [regexp {^(.+)\[(\d+)\]$} $name -> bus bit] } {
+      dict lappend buses $bus $bit
+    }
+  }
+  set widths {}
+  dict for {bus bits} $buses {
+    set bits [lsort -integer $bits]
+    set width [llength $bits]
+    if { [lindex $bits end] - [lindex $bits 0] + 1 != $width } {
+      fail "$view: bus $bus has bits {$bits}, not a contiguous range"
+    }
+    dict set widths $bus [lindex $bits end]:[lindex $bits 0]
+  }
+  dict set bus_ranges $view $widths
+  set listed [lmap {bus range} [lsort -stride 2 $widths] { string cat $bus \[ $range \] }]
+  puts "views-check: $view [dict size [dict get $pins $view]] signal pins ($counts), buses [join $listed {, }]"
+}
+set names [lsort -unique [concat {*}[lmap view [dict keys $pins] { dict keys [dict get $pins $view] }]]]
+foreach name $names {
+  set reference [expr { [dict exists $pins netlist $name] ? [dict get $pins netlist $name] : "missing" }]
+  foreach view [dict keys $pins] {
+    set direction [expr { [dict exists $pins $view $name] ? [dict get $pins $view $name] : "missing" }]
+    if { $direction ne $reference } {
+      fail "pin $name is $reference in the netlist and $direction in the $view"
+    }
+  }
+}
+foreach view [dict keys $pins] {
+  if { [lsort -stride 2 [dict get $bus_ranges $view]] ne [lsort -stride 2 [dict get $bus_ranges netlist]] } {
+    fail "$view buses differ from the netlist's"
+  }
+}
+puts "views-check: compared [llength $names] pin names, directions and bus ranges across [join [dict keys $pins] {, }]"
+
+# parasitics of each corner against the netlist
+# each file is read under a name of its own, since the annotation report reads one named set;
+# a driver without a load (an unread input, a clock-tree dummy load) has no wire to annotate
+foreach {corner libraries parasitics} $scenes {
+  set before $failures
+  utl::redirectStringBegin
+  read_spef -name $corner -corner $corner $parasitics
+  report_parasitic_annotation -name $corner -report_unannotated
+  set report [utl::redirectStringEnd]
+  set unloaded 0
+  set listed 0
+  set found ""
+  foreach line [split $report \n] {
+    if { [regexp {^\[(WARNING|ERROR)} $line] } {
+      fail "[file tail $parasitics]: $line"
+    } elseif { [regexp {^Found (\d+) unannotated drivers} $line -> found] } {
+      continue
+    } elseif { [regexp {^ (\S+)$} $line -> driver] } {
+      incr listed
+      set net ""
+      if { [regexp {^(.+)/([^/]+)$} $driver -> instance terminal] && [set inst [$block findInst $instance]] ne "NULL" } {
+        set net [[$inst findITerm $terminal] getNet]
+      } elseif { [set bterm [$block findBTerm $driver]] ne "NULL" } {
+        set net [$bterm getNet]
+      }
+      if { $net eq "" } {
+        fail "[file tail $parasitics]: unannotated driver $driver is not in the netlist"
+        continue
+      }
+      set loads 0
+      if { $net ne "NULL" } {
+        set loads [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+        incr loads [llength [lsearch -all [lmap bterm [$net getBTerms] { $bterm getIoType }] OUTPUT]]
+      }
+      if { $loads > 0 } {
+        fail "[file tail $parasitics]: driver $driver with $loads loads has no parasitics"
+      } else {
+        incr unloaded
+      }
+    } elseif { [regexp {^Found (\d+) partially unannotated} $line -> partial] && $partial > 0 } {
+      fail "[file tail $parasitics]: $partial drivers partially annotated"
+    }
+  }
+  if { $found eq "" || $found != $listed } {
+    fail "[file tail $parasitics]: the annotation report lists $listed drivers against a count of '$found'"
+  }
+  if { $failures == $before } {
+    puts "views-check: [file tail $parasitics] annotates every loaded net ($unloaded drivers without a load)"
+  }
+}
+
+if { $failures > 0 } {
+  puts "views-check: FAIL, faults found: $failures"
+  exit 1
+}
+puts "views-check: PASS"

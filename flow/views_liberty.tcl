@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] views_load.tcl]
+set block [ord::get_db_block]
+set top [$block getName]
+set corner [lindex $corners 0]
+set model $::env(VIEWS_MODEL).written
+
+read_sdc $::env(VIEWS_SDC)
+write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top $model
+
+# supply pins
+# the model writer lists the supply ports as plain inputs, so each becomes a pg_pin on a voltage
+# of its own, at the library's nominal voltage or at zero
+set file [open $model]
+set text [read $file]
+close $file
+if { ![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> volts] } {
+  utl::error FLW 33 "$model has no nom_voltage"
+}
+set voltages {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  switch [$bterm getSigType] {
+    POWER { set type primary_power; set level $volts }
+    GROUND { set type primary_ground; set level 0.0 }
+    default { continue }
+  }
+  set pattern "\n(\\s*)pin\\(\"$name\"\\) \\{\[^\{\}\]*\\}"
+  set count [regsub $pattern $text "\n\\1pg_pin(\"$name\") {\n\\1  voltage_name : $name;\n\\1  pg_type : $type;\n\\1}" text]
+  if { $count != 1 } {
+    utl::error FLW 34 "$model: supply pin $name not found as a plain pin"
+  }
+  append voltages "  voltage_map ($name, $level);\n"
+}
+if { ![regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$voltages" text] } {
+  utl::error FLW 35 "$model: no place for the voltage map"
+}
+set file [open $::env(VIEWS_MODEL) w]
+puts -nonewline $file $text
+close $file
+file delete $model
