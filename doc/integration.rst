@@ -1,51 +1,382 @@
 Stronsay-BFT integration notes
 ==============================
 
-Stronsay-BFT is delivered as one flat hard macro for the station chip. ``make views`` writes the
-hand-off set into ``build/views``:
+Stronsay-BFT is delivered to the station chip as one flat hard macro of 2,156.64 by 1,447.74 um
+in IHP SG13G2, with its four SRAMs inside. It takes the samples and its clocks on the west edge
+and drives the delayed samples and the trigger records from the east edge. Its supply pins are
+TopMetal1 straps, and TopMetal2 is left to the chip.
+
+The block is not signed off. The only routed layout is that of run 06 (``runs/06-eco.rst``), which
+misses setup by 0.787 ns and recovery by 0.790 ns at the slow corner inside the block, and
+``signoff/pending`` lists every open item. Every figure below is taken from run 06 and names its
+source. A release will replace them. The measured figures are collected in the two tables of the
+section Figures, and the pin and strap positions are those of the run 06 abstract.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database of the ECO stage
+(``build/flow/results/ihp-sg13g2/stronsay_bft/eco``) into ``build/views``, and then checks them.
+The rules are in ``flow/views.mk``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``6_final.gds``
-     - layout, with the four SRAM macros merged in
+     - Made by
+   * - ``stronsay_bft.gds``
+     - layout, with the layout of the four SRAMs merged in
+     - the flow's final stage, copied
    * - ``stronsay_bft.lef``
-     - abstract with pins and obstructions
+     - abstract with signal pins on Metal3, supply pins on TopMetal1, and obstructions on
+       Metal1 to TopMetal1 over the whole outline
+     - ``write_abstract_lef -bloat_occupied_layers`` (``flow/views_write.tcl``)
    * - ``stronsay_bft_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written in a session of
-       its own
-   * - ``6_final.v``
-     - final netlist
-   * - ``6_final.spef``
-     - extracted parasitics
-   * - ``func.sdc``, ``shift.sdc``, ``flow.sdc``
-     - constraints of the functional and shift modes, and the implementation constraints
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (the SRAM's fast view is at
+       -55 C)
+     - ``write_timing_model``, one OpenROAD session for each corner (``flow/views_liberty.tcl``)
+   * - ``stronsay_bft.v``
+     - final netlist, flat, without fill cells and supply pins
+     - ``write_verilog`` (``flow/views_write.tcl``)
+   * - ``stronsay_bft_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics with maximum, nominal and minimum capacitance
+     - ``extract_parasitics`` (``flow/views_write.tcl``)
+   * - ``stronsay_bft_func.sdc``, ``stronsay_bft_shift.sdc``
+     - constraints of the functional and scan shift modes
+     - ``write_sdc`` (``flow/views_sdc.tcl``)
 
-Placement
----------
+Each timing model is written in a session that has only its own corner loaded. With several
+corners in one session the writer gives every model the clock-to-output of the slow corner,
+which would hide hold misses at the chip. The supply pins come out of the writer as plain inputs,
+so ``flow/views_liberty.tcl`` turns them into ``pg_pin`` groups with a ``voltage_map``.
 
-The macro is a rectangle of 2,156.64 by 1,447.74 um (run 04 and later). Its pins lie on Metal3 on
-the west and east edges, within the logic band between the SRAM rows. The samples, clocks, resets,
-APB and scan ports are on the west edge, facing the front-end. The delayed samples and the trigger
-record leave on the east edge, toward the readout buffer and the station controller.
+Parasitics
+~~~~~~~~~~
+
+The parasitics are extracted as sign-off extracts them. ``extract_parasitics`` reads the kit's
+``IHP_rcx_patterns.rules`` at its nominal corner, with the resistance of each cut taken from the
+technology LEF (20 ohm for Via1 to Via4, 22 ohm for Cont, 4 ohm for TopVia1 and 2.2 ohm for
+TopVia2), in place of the flow's 2 ohm estimate that the database holds. The nominal file is the
+typical one. The slow and fast files are the same file with its ``*C_UNIT`` line set to 1.12 PF and
+0.88 PF, so that a reader scales every capacitance by 1.12 or 0.88, as sign-off does at those
+corners. Resistance is not scaled. With these files and the project's SDC, the sessions of
+``make views-sdc-check`` give the slacks of the run 06 sign-off (Figures). Every loaded net of
+the netlist is annotated. The only drivers
+without parasitics are the unread inputs (``apb_penable``, ``apb_pwdata[31:24]``) and the dummy
+loads of the clock tree, which drive nothing.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints (``constraints/func.sdc``, which reads ``constraints/flow.sdc``, and
+``constraints/shift.sdc``) count the port budgets from the mean clock arrival at the block's
+registers. They find the register nearest that mean with the sign-off command's SDC helper,
+which the chip team does not have. The handed-over files are therefore written by ``write_sdc``
+from an OpenROAD session on the final database with the project's SDC read, the tree marked as
+built, and the parasitics of all three corners loaded. Each ``set_input_delay`` and
+``set_output_delay`` then names a fixed ``-reference_pin``, the clock pin of the register whose
+arrival is nearest the mean at all three corners, and a timer reads the file alone. The files
+keep every clock, uncertainty, derate, case analysis, load, driving cell and exception, but not
+the comments of the project's SDC, which give the reason for each exception.
+
+Sign-off picks the reference register again for each corner, while a handed-over file has one
+for all corners. ``make views-sdc-check`` measures the effect. For each mode and corner it reads
+the database and the parasitics in a fresh session, once with the project's SDC and once with the
+handed-over SDC alone. It compares the worst setup and hold slack of the whole block, and the
+setup and hold slack at every endpoint of the paths from the inputs and to the outputs, so that
+the budget of each port is compared. It fails on a difference of more than 10 ps or an endpoint
+that only one of the two SDCs times. The largest difference is in the Figures section.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the abstract, the three timing models and the netlist back in one
+OpenROAD session and compares the name and direction of every signal pin and the range of every
+bus. It also checks that the signal pins are on Metal3 alone, that ``VDD`` and ``VSS`` are on
+TopMetal1 alone in the abstract and are ``pg_pin`` groups in the models, that the obstructions
+cover Metal1 to TopMetal1 and nothing lies on TopMetal2, and that each parasitics file annotates
+every loaded net of the netlist. A second session places the abstract in a test top, joins its
+supply pins from TopMetal2 straps and routes every signal pin to a port of the test top, and it
+fails on a pin without an access point, a routing violation or a supply pin left unconnected. A
+last step checks that the GDS has the abstract's outline and four instances of a non-empty SRAM
+cell. The check exits non-zero on any difference and prints each one.
+
+Placement and pins
+------------------
+
+The west edge faces the front-end, and the east edge the readout buffer and the station
+controller. All signal pins are 0.8 by 0.2 um rectangles on Metal3 at the die edge, spread evenly
+over the logic band between the SRAM rows, about 5.1 um apart on the west edge and 6.2 um apart on
+the east edge. The abstract gives each position.
+
+.. list-table:: Pins from north to south (y of the first and last pin in um, run 06 abstract)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - y
+   * - west
+     - Metal3
+     - ``scan_in[0:7]``, ``scan_out[0:7]``
+     - 1,232.60 to 1,155.74
+   * - west
+     - Metal3
+     - ``smp_data[0:47]``
+     - 1,150.70 to 910.46
+   * - west
+     - Metal3
+     - ``smp_valid``, ``clk``, ``rst_n``
+     - 905.42 to 894.92
+   * - west
+     - Metal3
+     - ``smp_data[48:95]``
+     - 889.88 to 649.64
+   * - west
+     - Metal3
+     - ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 644.60 to 624.02
+   * - west
+     - Metal3
+     - ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``
+     - 618.98 to 235.52
+   * - west
+     - Metal3
+     - ``apb_pready``, ``apb_pslverr``, ``scan_en``, ``scan_mode``
+     - 230.48 to 214.94
+   * - east
+     - Metal3
+     - ``dly_data[0:63]``
+     - 1,232.18 to 902.06
+   * - east
+     - Metal3
+     - ``dly_valid``, ``trg_valid``, ``trg_ready``
+     - 896.60 to 886.10
+   * - east
+     - Metal3
+     - ``trg_data[0:63]``
+     - 881.06 to 550.94
+   * - east
+     - Metal3
+     - ``dly_data[64:127]``
+     - 545.48 to 215.36
+   * - over the block
+     - TopMetal1
+     - ``VDD``, ``VSS``
+     - 11.12 to 1,436.62
+
+The port budgets and the loads and drivers that the block was closed with are in the
+specification and in the handed-over SDC. Inputs were timed with an sg13g2_buf_4 as driver, and
+outputs with a load of 10 fF (20 fF on ``trg_valid`` and ``trg_data``). Every port that switches
+has a buffer at the boundary.
 
 Power
 -----
 
-The supply pins are vertical TopMetal1 straps, 4 um wide at a 75.6 um pitch, alternating VDD and
-VSS across the whole block. The chip connects them from TopMetal2, which the block leaves free.
-Sign-off feeds the block over these straps and measured a static drop of 1.13 mV (0.09%) at
-133.1 mW on the sustained workload (run 05), which leaves most of the specification's 3% to the
-chip's own grid.
+The block has one supply, ``VDD`` at 1.2 V, for the cells and the SRAM periphery and array. Its
+pins are 28 ``VDD`` and 28 ``VSS`` vertical straps on TopMetal1, 4.0 um wide, which alternate
+across the block with 33.8 um between neighbours, so each net repeats every 75.6 um. The ``VSS``
+straps start at x = 28.08 um and the ``VDD`` straps at x = 65.88 um (left edges), and they run from
+y = 11.12 to 1,436.62 um, a few of them from 10.71 to 1,437.03 um. Below them the Metal1
+followpins are fed by via stacks, and a Metal5 grid over each SRAM joins its Metal4 supply pins
+(``flow/pdn.tcl``).
 
-Clocks and ports
-----------------
+The block has no shape on TopMetal2 or TopVia2. The chip connects the straps from above with
+horizontal TopMetal2 straps that cross them, with a TopVia2 array at each crossing of a strap of
+the same net, which in OpenROAD is a macro grid with ``add_pdn_connect`` alone::
 
-``clk`` and ``apb_clk`` are asynchronous and each drives its own tree from its west pin. The port
-budgets count from the mean clock arrival at the port registers, which sign-off measured at
-2.71 ns for ``clk`` and 0.84 ns for ``apb_clk`` at the slow corner (run 05). Every port that
-switches has a buffer at the boundary. ``scan_en`` and ``scan_mode`` must be held low in
-functional mode and high while shifting. Resets must be held low for at least 80 ns with both
-clocks running.
+   define_pdn_grid -macro -name stronsay_bft -instances u_stronsay_bft -voltage_domains CORE -halo {0 0 0 0}
+   add_pdn_connect -grid stronsay_bft -layers {TopMetal1 TopMetal2}
+
+The test top of ``make views-check`` does this with 10 um TopMetal2 straps at a 100 um pitch and
+joins every strap of both nets. Where the chip's TopMetal2 lines are wider than 5 um and run side
+by side for more than 50 um, they must be 5 um apart (TM2.bR).
+
+The chip may route over the whole block on TopMetal2, for its supply and for signals. Metal1 to
+TopMetal1 are obstructed over the full width between y = 10.71 and 1,437.03 um.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% on each rail from the chip's supply to the cells.
+The drops of the chip and the block add, so the limit is shared between them. The block takes
+0.5% (6 mV) of each rail, and the chip keeps 2.5% (30 mV) from its supply to the block's
+TopMetal1 pins. Sign-off measures the block's own drop with both nets fed over the whole length
+of their TopMetal1 straps. The chip feeds them only where its TopMetal2 straps cross, and the drop
+along a TopMetal1 strap between two crossings a pitch ``p`` apart is ``j r p^2 / 8``. With the
+strap's share of the run 06 supply current (``j`` = 2.8 uA/um) and 5.25 mohm/um for a 4 um
+TopMetal1 strap, that adds 0.02 mV at a pitch of 100 um and 0.07 mV at 200 um (an estimate). The
+measured drop and the power are in the Figures section, and both fit the block's share with a wide
+margin.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``apb_clk`` are asynchronous and enter on the west edge, each into a tree of its own.
+The port budgets count from the mean clock arrival at the block's registers, so the chip's tree
+should reach the block's ``clk`` pin earlier than its own registers by the block's insertion
+delay, and likewise for ``apb_clk``. The timing models give the insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, and the mean arrival
+at each corner is in the Figures section.
+
+``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` the APB side. Both assert asynchronously and
+are released through a two-stage synchronizer in their own domain, so the chip need not align the
+release with either clock. The block bounds the path from each reset pin to its synchronizers at
+4 ns. The rules are those of the specification:
+
+* Each reset is held low for at least 80 ns (four ``apb_clk`` periods) while both clocks run.
+* Either domain may be reset alone. A ``clk`` reset clears the data path, the register file, the
+  sample counter, the trigger FIFO and the ``clk`` side of the handshake. The SRAM contents are
+  kept but never reach ``dly_data``, which stays invalid for the first 1,024 samples. The first
+  sample taken is the one at the third rising edge of ``clk`` after ``rst_n`` rises.
+* An APB reset alone clears the APB side of the handshake. The register file keeps its contents.
+* An APB access during a ``clk`` reset completes with ``apb_pslverr`` and has no effect. An access
+  presented during an APB reset is held with ``apb_pready`` low and is taken two or three
+  ``apb_clk`` edges after ``apb_rst_n`` rises (``doc/interface.rst`` gives the outcome for each
+  cycle).
+* In shift mode ``scan_mode`` drives the internal resets straight from the ports, so both resets
+  are held high while shifting and never released in mid-shift.
+
+Test
+----
+
+Full scan covers every flip-flop of both domains in eight chains. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``, on one clock and without inversion. The chain lengths are in the
+Figures section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+     - Resets
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 8.333 ns, ``apb_clk`` 20 ns
+     - as above
+   * - scan shift
+     - 1
+     - 1
+     - both 40 ns
+     - held high
+
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``apb_clk``. In shift mode every SRAM is disabled,
+so shifting never writes or reads it, and nothing is added on the ``A_DOUT`` path for test.
+
+The SRAMs' BIST port is not brought out. In ``rtl/sbft_sram.v`` ``A_BIST_CLK``, ``A_BIST_EN``,
+``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` are tied to 0, and ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM`` to all zeros, so the macros' BIST multiplexer always selects the
+functional port. Besides, ``A_DLY`` and ``A_REN`` are tied to 1 and ``A_BM`` to all ones. The
+chip therefore has no direct test access to the SRAM arrays. They are reached only through the
+delay buffer in functional mode, by writing samples and reading them back through ``dly_data``.
+
+Timing models
+-------------
+
+The models are written from the final database with the handed-over ``func`` constraints and the
+parasitics of their own corner. Each timed input carries a setup and a hold value against the
+rising edge of its clock, and each output a clock-to-output delay and slew as a table over the load
+from 1 fF to 0.3 pF. The insertion delays include the block's own clock tree. The models cover:
+
+* the sample, record and APB ports against ``clk`` and ``apb_clk`` in functional mode,
+* ``scan_in`` and ``scan_out``, whose paths are those of shift mode as well,
+* the rising edge of ``rst_n`` and ``apb_rst_n``, with a setup value against the clocks whose
+  synchronizers they reach,
+* the input capacitance of every pin and the insertion delay of both clocks.
+
+They do not cover:
+
+* any path inside the block, so the setup and recovery misses of run 06 do not show in them,
+* shift mode as such, or ``scan_en`` and ``scan_mode``, which are constant in each mode, and
+  ``apb_penable``, which no register reads,
+* on-chip variation, since the writer sets the 5% derates aside, or clock uncertainty, both of
+  which the chip applies to the model's arcs,
+* the dependence of a setup or hold value on the input slew, since each is one number taken with
+  the sg13g2_buf_4 driver of the constraints,
+* power, and the maximum capacitance and slew of the pins.
+
+For timing that the models cannot give, the netlist, the parasitics and the handed-over SDC time
+the block flat at the chip's own corners.
+
+Figures
+-------
+
+.. list-table:: Figures of run 06
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - worst setup and recovery slack inside the block, slow corner, maximum RC
+     - -0.787 ns (108 endpoints) and -0.790 ns (267 endpoints)
+     - run 06 sign-off
+   * - worst hold slack, every mode and corner
+     - +0.016 ns
+     - run 06 sign-off
+   * - port registers from the mean clock arrival, every corner
+     - at most 0.115 ns (``clk``) and 0.030 ns (``apb_clk``)
+     - run 06 sign-off
+   * - project's SDC on the handed-over parasitics, against sign-off
+     - worst of setup and recovery -0.7895 ns (slow), hold +0.0159 ns (fast), both as in
+       sign-off to 0.1 ps
+     - ``make views-sdc-check`` on run 06
+   * - handed-over SDC against the project's SDC, largest slack difference
+     - 0.0016 ns (20,739 endpoint slacks, both modes, three corners)
+     - ``make views-sdc-check`` on run 06
+   * - power on the sustained workload, typical corner, functional mode
+     - 132.9 mW (SRAMs 35.2, clock network 40.8, registers 38.2, logic 18.6, leakage 0.02)
+     - run 06 sign-off
+   * - static IR drop, fed over the TopMetal1 straps
+     - ``VDD`` 1.12 mV (0.094%), ``VSS`` 0.70 mV (0.058%)
+     - run 06 sign-off
+   * - scan chain lengths
+     - chains 0 to 5 1,114 flip-flops, chain 6 1,113 (all ``clk``), chain 7 79 (``apb_clk``)
+     - ``make scan-check`` on run 06
+   * - supply straps joined from TopMetal2 at the test top
+     - 392 TopVia2 arrays on each net
+     - ``make views-check`` on run 06
+
+.. list-table:: Clock insertion delay in ns, run 06 (mean arrival from sign-off, range from ``make views``)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers
+     - Model ``min_clock_tree_path``
+     - Model ``max_clock_tree_path``
+   * - ``clk``
+     - slow
+     - 2.695
+     - 2.534
+     - 2.843
+   * - ``clk``
+     - typical
+     - 1.715
+     - 1.612
+     - 1.811
+   * - ``clk``
+     - fast
+     - 1.179
+     - 1.102
+     - 1.245
+   * - ``apb_clk``
+     - slow
+     - 0.844
+     - 0.814
+     - 0.855
+   * - ``apb_clk``
+     - typical
+     - 0.540
+     - 0.515
+     - 0.551
+   * - ``apb_clk``
+     - fast
+     - 0.363
+     - 0.352
+     - 0.373
+
+The model values are those of the rising edge.
