@@ -71,8 +71,8 @@ Constraints
 
 The project's constraints (``constraints/func.sdc``, which reads ``constraints/flow.sdc``, and
 ``constraints/shift.sdc``) count the port budgets from the mean clock arrival at the block's
-registers. They find the register nearest that mean with the sign-off command's SDC helper,
-which the chip team does not have. The handed-over files are therefore written by ``write_sdc``
+registers. They find the register nearest that mean with ``at_mean_arrival``, a procedure of the
+sign-off command (``/opt/signoff/sdc.tcl``), which the chip team does not have. The handed-over files are therefore written by ``write_sdc``
 from an OpenROAD session on the final database with the project's SDC read, the tree marked as
 built, and the parasitics of all three corners loaded. Each ``set_input_delay`` and
 ``set_output_delay`` then names a fixed ``-reference_pin``, the clock pin of the register whose

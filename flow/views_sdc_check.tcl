@@ -2,13 +2,13 @@ source [file join [file dirname [info script]] views_load.tcl]
 set source $::env(VIEWS_SDC_SOURCE)
 
 # the project's SDC finds its port references once the tree is marked as built; the handed-over
-# SDC is read alone and must not bring in the sign-off helper
+# SDC is read alone and must not bring in the sign-off procedures (at_mean_arrival)
 if { $source eq "project" } {
   set ::clock_tree_built 1
 }
 read_sdc $::env(VIEWS_SDC)
 if { $source ne "project" && [info commands at_mean_arrival] ne "" } {
-  utl::error FLW 32 "$::env(VIEWS_SDC) sources the sign-off helper"
+  utl::error FLW 32 "$::env(VIEWS_SDC) sources the sign-off procedures"
 }
 
 # worst slack over all paths, and at each endpoint of the paths from the inputs and to the outputs
