@@ -93,43 +93,9 @@ puts "eco: $changed_cells new or resized cells, [llength $locked] cells locked"
 write_db $results/6_0_eco_placed.odb
 
 # reroute what changed
-# a new or moved cell can sit against a neighbour whose pin vias stay fixed, and the router then
-# finds no access to its pins (DRT-1231), so the nets of the cells beside each changed cell are
-# routed again as well
-set dbu [$block getDbUnitsPerMicron]
-set bin_size [expr { 10 * $dbu }]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bin [expr { [$box xMin] / $bin_size }]} {$bin <= [$box xMax] / $bin_size} {incr bin} {
-    dict lappend bins [list [$box yMin] $bin] $inst
-  }
-}
-set reach [expr { 2 * $dbu }]
-set neighbour_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name] } {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set bin [expr { ([$box xMin] - $reach) / $bin_size }]} {$bin <= ([$box xMax] + $reach) / $bin_size} {incr bin} {
-    if { ![dict exists $bins [list [$box yMin] $bin]] } {
-      continue
-    }
-    foreach other [dict get $bins [list [$box yMin] $bin]] {
-      set other_box [$other getBBox]
-      if { [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach } {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK} } {
-          dict set neighbour_nets [[$iterm getNet] getName] 1
-        }
-      }
-    }
-  }
-}
+# the access points that the router stored for the old placement are computed again, since moved
+# and resized cells otherwise meet stale ones (DRT-1231)
+pin_access
 
 set rerouted 0
 foreach net [$block getNets] {
@@ -137,7 +103,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq [eco_net_pins $net] && ![dict exists $neighbour_nets $name] } {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq [eco_net_pins $net] } {
     continue
   }
   set wire [$net getWire]
@@ -146,7 +112,7 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
-puts "eco: $rerouted nets to route again, [dict size $neighbour_nets] of them beside changed cells"
+puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {

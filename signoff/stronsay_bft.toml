@@ -13,6 +13,12 @@ synth = "build/flow/results/ihp-sg13g2/stronsay_bft/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/stronsay_bft/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/stronsay_bft/$variant/6_final.gds"
 
+# the ECO (flow/eco.tcl) starts from the routed base layout and may only resize, buffer and swap
+# like pins; its new cells go into free sites and only the nets it touches are routed again
+[frozen]
+start = "build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
+
 # the extra rules are left to a release, which also leaves them out above 10,000 cells
 [decks]
 extra_rules = false
