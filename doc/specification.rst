@@ -39,6 +39,16 @@ asynchronously and are released by a two-stage synchronizer in their own domain.
 be held low for at least 80 ns (four ``apb_clk`` periods) while both clocks run. That covers the
 synchronizers of both domains and the return of the configuration handshake to idle.
 
+The synchronized ``clk`` reset reaches about 5,300 flip-flops. It is distributed by a buffered tree
+that ``flow/reset_tree.tcl`` builds after global placement: the sinks are split by recursive
+bisection into groups of at most 8 (the kit's fanout limit), each group gets a buffer at its
+centroid, and the buffers are grouped the same way up to one sg13g2_buf_16 beside the
+synchronizer. A group that spans more than 100 um gets a buf_8 and one above 400 um a buf_16, so
+that the tree of four or five levels stays within about 3 ns at the slow corner. The release then
+meets recovery within one ``clk`` period, against a budget of 8.333 ns less the clock uncertainty
+and the recovery time. The APB side resets fewer than 64 flip-flops, the size from which the
+script builds a tree, and keeps the flow's buffering.
+
 A reset of the ``clk`` domain alone clears the whole data path, the register file, the sample
 counter, the trigger FIFO and the ``clk`` side of the handshake. The SRAM contents are kept, but
 no stale word reaches the port because of the start-up rule of the delay buffer. The first sample
