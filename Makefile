@@ -16,6 +16,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
 
 include flow/flow.mk
+include flow/views.mk
 include tests/tests.mk
 
 # constraints and taps of the placed design, every mode and corner
@@ -28,8 +29,9 @@ CI_CHECKS := function xcheck check-place "check-floorplan FLOW_PLACED=$(FLOW_RES
 ci:
 	tests/run_checks.sh ci $(CI_CHECKS)
 
-# the whole flow to GDS with the ECO, then the sign-off run and the project's own checks of the final layout
-SIGNOFF_CHECKS := signoff-command "scan-check ODB=$(ECO_RESULTS)/6_final.odb" \
+# the whole flow to GDS with the ECO, then the hand-off views and their checks, the sign-off run and the
+# project's own checks of the final layout
+SIGNOFF_CHECKS := views-write views-check views-sdc-check signoff-command "scan-check ODB=$(ECO_RESULTS)/6_final.odb" \
   "check-floorplan FLOW_PLACED=$(ECO_RESULTS)/6_final.odb" "clock-report FLOW_ROUTED=$(ECO_RESULTS)/6_final.odb" \
   "xpoint-tracks FLOW_ROUTED=$(ECO_RESULTS)/6_final.odb"
 

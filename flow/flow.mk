@@ -14,7 +14,7 @@ FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb FLOW_CONFIG=$(FLOW
   $(FLOW_OPENROAD) flow/check_floorplan.tcl
 endef
 
-.PHONY: synth floorplan place cts route final eco views place-gp check-place place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
+.PHONY: synth floorplan place cts route final eco place-gp check-place place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
 
 SRAM_VIEWS := $(addprefix $(FLOW_WORK)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
 
@@ -27,7 +27,6 @@ sram-libs: $(SRAM_VIEWS)
 
 # each stage is stamped with a hash of its inputs, and the flow restarts at the first stage whose
 # inputs changed (flow/stamp.sh)
-VIEWS := $(FLOW_WORK)/../views
 ECO_INPUTS := flow/eco.tcl flow/rc.tcl flow/fastroute.tcl constraints/flow.sdc
 ECO_SETTINGS := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 STAMP = FLOW_WORK=$(FLOW_WORK) VIEWS=$(VIEWS) ECO_INPUTS="$(ECO_INPUTS)" ECO_SETTINGS="$(ECO_SETTINGS)" flow/stamp.sh
@@ -45,7 +44,8 @@ final: sram-libs
 # scripted ECO on the routed database, then the final report and GDS of the eco variant
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/eco
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(ECO_INPUTS)
+# the ECO's scripts are followed by the stamp, not by their dates
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	ECO_BASE=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) FLOW_WORK=$(FLOW_WORK) ECO_SDC=$(abspath constraints/flow.sdc) \
 	  $(ECO_SETTINGS) $(FLOW_OPENROAD) flow/eco.tcl
@@ -68,16 +68,6 @@ check-place: place-gp
 
 place-ci: check-place
 	$(call check_floorplan,$(FLOW_RESULTS)/3_3_place_gp.odb)
-
-# hand-off views of the eco layout: GDS, abstract LEF, Liberty at each corner (one session each,
-# since a session with several corners gives every view the slow clock-to-output), netlist,
-# parasitics and the constraints of each mode
-views: eco
-	for corner in slow typ fast; do $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; done
-	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/stronsay_bft_slow.lib $(ECO_RESULTS)/stronsay_bft_typ.lib $(ECO_RESULTS)/stronsay_bft_fast.lib \
-	  $(ECO_RESULTS)/stronsay_bft.lef $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
-	  constraints/func.sdc constraints/shift.sdc constraints/flow.sdc $(VIEWS)/
 
 FLOW_PLACED ?= $(FLOW_RESULTS)/3_place.odb
 

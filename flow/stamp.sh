@@ -67,7 +67,7 @@ manifest() {
             hash_files $ECO_INPUTS $(named_files $ECO_INPUTS)
             ;;
         views)
-            [ ! -f flow/views.mk ] || hash_files flow/views.mk $(named_files flow/views.mk)
+            hash_files flow/views.mk constraints/*.sdc $(named_files flow/views.mk)
             ;;
     esac
     hash_files $(named_files "$section")
@@ -89,8 +89,8 @@ outputs() {
     case $1 in
         synth) files=("$base"/clock_period.txt "$base"/mem*.json "$work"/reports/ihp-sg13g2/stronsay_bft/base/synth_*) ;;
         route) files=("$base"/route.guide) ;;
-        eco)   files=("$work"/results/ihp-sg13g2/stronsay_bft/eco/{[0-9]*,eco_*} "$work"/{logs,reports}/ihp-sg13g2/stronsay_bft/eco/*) ;;
-        views) files=("$work"/results/ihp-sg13g2/stronsay_bft/eco/stronsay_bft* "$views"/*) ;;
+        eco)   files=("$work"/{results,logs,reports}/ihp-sg13g2/stronsay_bft/eco/*) ;;
+        views) files=("$views"/*) ;;
     esac
     if [ -n "${number:-}" ]; then
         files+=("$work"/{results,logs,reports}/ihp-sg13g2/stronsay_bft/base/${number}_*)
