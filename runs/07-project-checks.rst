@@ -135,16 +135,20 @@ A work folder built before the stamps has none, so its first stamped run starts 
 Sign-off and CI
 ---------------
 
-``make signoff-run`` now runs the sign-off command and each of the project's checks, also after a
-failure, and closes on a summary. On the copies above, with a missing sign-off configuration to
-stand for a failing sign-off run::
+``make signoff-run`` now builds the hand-off views (``flow/views.mk``), runs their checks, the
+sign-off command and each of the project's checks, also after a failure, and closes on a summary.
+At commit 56dc3b1, on the copies above, with a missing sign-off configuration to stand for a
+failing sign-off run::
 
+   views-write      pass    311 s
+   views-check      pass     59 s
+   views-sdc-check  pass    221 s
    signoff-command  FAIL      1 s
-   scan-check       pass    370 s
-   check-floorplan  pass     18 s
-   clock-report     FAIL    138 s
-   xpoint-tracks    FAIL     12 s
-   signoff: 2 passed, 3 failed
+   scan-check       pass    366 s
+   check-floorplan  pass     12 s
+   clock-report     FAIL    121 s
+   xpoint-tracks    FAIL      9 s
+   signoff: 5 passed, 3 failed
 
 ``.ci/run`` closed on the fixed line ``ci: 4 passed, 0 failed`` whatever its checks did. It now
 closes on the count that ``make ci`` takes from the exit codes. On a clean clone of commit
@@ -187,8 +191,9 @@ That took 685 s (11.4 minutes), within the 20 minutes, so nothing was changed fo
 What went unchecked
 -------------------
 
-The sign-off command itself was not run here, and the hand-off views and their read-back check
-were not yet part of ``make signoff`` at commit 162c258. The clock report's rule that port
+The sign-off command itself was not run here. The views stage is stamped only where its
+``views-write`` target marks the stamp, which ``flow/views.mk`` does not do yet, so every stamped
+flow target removes the views and ``make signoff`` builds them again. The clock report's rule that port
 registers lie within 300 ps of the mean clock arrival was not tried on a bad input, and the
 report was run on a layout with the flow's stock clock tree, since none with the project's tree
 is routed yet. ``flow/eco.tcl`` still sources the kit's track script, so ``make xpoint-tracks``
