@@ -56,7 +56,6 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-source $::env(PLATFORM_DIR)/make_tracks.tcl
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 

@@ -89,8 +89,13 @@ xpoint-tracks:
 	FLOW_REGION=$(FLOW_WORK)/xpoint_region.txt FLOW_DEF=$(FLOW_WORK)/routed.def python3 flow/xpoint_tracks.py
 
 # clock insertion, spread and SRAM clock arrival
+# sign-off's extraction of each corner once it has run, else the flow's one extraction
+SIGNOFF_PARASITICS := $(abspath build/signoff/stronsay_bft/parasitics)
+
 clock-report:
-	FLOW_WORK=$(FLOW_WORK) FLOW_ODB=$(FLOW_ROUTED) FLOW_SPEF=$(dir $(FLOW_ROUTED))6_final.spef $(FLOW_OPENROAD) flow/clock_report.tcl
+	FLOW_WORK=$(FLOW_WORK) FLOW_ODB=$(FLOW_ROUTED) \
+	  $(if $(wildcard $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef),FLOW_SPEF_DIR=$(SIGNOFF_PARASITICS),FLOW_SPEF=$(dir $(FLOW_ROUTED))6_final.spef) \
+	  $(FLOW_OPENROAD) flow/clock_report.tcl
 
 flow-image:
 	FLOW_ODB=$(FLOW_PLACED) FLOW_DEF=$(FLOW_WORK)/placed.def $(FLOW_OPENROAD) flow/write_def.tcl

@@ -41,6 +41,7 @@ views: eco
 	$(VIEWS_MAKE) views-sdc-check
 
 views-write: $(VIEWS_FILES)
+	@$(STAMP) mark views
 
 $(VIEWS)/$(VIEWS_TOP).gds: $(VIEWS_SOURCE)/6_final.gds
 	mkdir -p $(VIEWS)
