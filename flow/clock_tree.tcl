@@ -35,12 +35,13 @@ proc move_center { inst x y } {
 }
 
 # one clock buffer at (x, y) on input_net, returning its new output net
+# the net takes the name with a suffix, since a netlist cannot give a cell and a net one name
 proc clock_buffer { name master x y input_net } {
   global clock_tree_block clock_tree_buffers
   set inst [odb::dbInst_create $clock_tree_block $master $name]
   move_center $inst $x $y
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $clock_tree_block $name]
+  set net [odb::dbNet_create $clock_tree_block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   incr clock_tree_buffers

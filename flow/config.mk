@@ -62,6 +62,10 @@ export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/reset_tree.tcl
+# repair_design here and after global routing keeps slew and capacitance clear of the limits by
+# these margins (%), since the SRAM data inputs (0.595 ns at slow) missed by 17% in run 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # clock tree
 # the tree's own trunk and the leaf settings of the tree builder are in flow/clock_tree.tcl

@@ -92,10 +92,6 @@ puts "eco: $changed_cells new or resized cells, [llength $locked] cells locked"
 write_db $results/6_0_eco_placed.odb
 
 # reroute what changed
-# the access points that the router stored for the old placement are computed again, since moved
-# and resized cells otherwise meet stale ones (DRT-1231)
-pin_access
-
 set rerouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
@@ -113,10 +109,16 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+
+# the access points that the router stored for the old placement are computed again, since moved
+# and resized cells otherwise meet stale ones (DRT-1231)
+if { $rerouted > 0 } {
+  pin_access
   detailed_route -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  }
 }
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
