@@ -41,8 +41,9 @@ signoff: eco
 signoff-run:
 	tests/run_checks.sh signoff $(SIGNOFF_CHECKS)
 
+# the run records its figures in runs/signoff.csv, which is committed with the layout it judged
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record
 
 clean:
 	rm -rf build/flow build/signoff
