@@ -87,3 +87,33 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - -
      - -
      - ``07-project-checks.rst``
+   * - 08
+     - 641673e
+     - global route
+     - +0.165
+     - 0.0
+     - 0.050
+     - 0
+     - -
+     - -
+     - ``08-signoff-parasitics.rst``
+   * - 09
+     - a92ef29, 3a6aa4e
+     - clock tree
+     - +0.201
+     - -
+     - 0.050
+     - -
+     - -
+     - -
+     - ``09-clock-tree.rst``
+   * - 10
+     - e6c4bde
+     - GDS, sign-off (base)
+     - +0.540
+     - 0.0
+     - +0.049
+     - 0
+     - 0
+     - 1,347,900 cells
+     - ``10-new-rtl-base.rst``
