@@ -132,3 +132,24 @@ added C1 and C2. Faults found by later work are added at the end.
      - One of the three spare cycles of the latency budget went to the trigger, which now takes
        11 cycles against the limit of 14.
      - bench run ``test=workload`` (``FIGURE trigger_latency_cycles 11``)
+   * - L4
+     - The register read mux and the ``NOISE`` write data to the eight detectors each crossed the
+       die in one cycle, and missed setup by 0.79 ns at the slow corner with maximum RC (run 06).
+     - serious
+     - The register read takes a second stage (four ``clk`` edges an access) and each detector
+       registers the ``NOISE`` write before it loads, so that loads land two cycles after the
+       write. The APB completer also waits for ``apb_penable``.
+     - runs 10 and 11, bench run ``test=apb_transfers``
+   * - L5
+     - The synchronized ``clk`` reset reached 5,300 flip-flops through chains of ``buf_1`` and
+       ``buf_2`` cells and missed recovery by 0.79 ns (run 06).
+     - serious
+     - A reset tree of fanout 8 is built after placement (``flow/reset_tree.tcl``).
+     - runs 08, 10 and 11, sign-off recovery and removal
+   * - L6
+     - The flow timed the slow corner on nominal RC and 2 ohm vias, while sign-off uses 1.12 times
+       the capacitance and 20 ohm vias, so the flow read -0.33 ns where sign-off read -0.89 ns
+       (run 05).
+     - serious
+     - Every estimate and the final report of the flow use sign-off's scaling and via figure.
+     - runs 08, 10 and 11 (flow and sign-off slack agree)
