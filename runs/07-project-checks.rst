@@ -188,15 +188,45 @@ That took 685 s (11.4 minutes), within the 20 minutes, so nothing was changed fo
      - every stage redone, or a stale stage kept
      - only stages whose inputs changed are redone
 
+Hand-off views
+--------------
+
+``make views-check`` and ``make views-sdc-check`` (``flow/views.mk``) were tried on copies of the
+run 06 views in a scratch folder, one fault each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failing line
+   * - LEF with the pin ``trg_ready`` removed
+     - ``views-check: FAIL pin trg_ready is input in the netlist and missing in the abstract``
+   * - typical Liberty with ``smp_valid`` renamed
+     - ``views-check: FAIL pin smp_valid is input in the netlist and missing in the typ``
+   * - fast SPEF with one net deleted
+     - ``views-check: FAIL stronsay_bft_fast.spef: driver _19050_/Y with 2 loads has no parasitics``
+   * - LEF pin moved inside the obstruction
+     - ``views-check: FAIL routing the test top stopped: DRT-0073``
+   * - GDS with an empty SRAM cell
+     - ``views-check: FAIL RM_IHPSG13_1P_512x64_c2_bm_bist is empty, its layout was not merged``
+   * - handed-over func SDC with one ``smp_data[40]`` budget at 3.4 ns in place of 3.3 ns
+     - ``views-sdc-check: func slow setup inputs sample_data[40]$_DFF_PN0_/D differs by -0.0997 ns``
+
+The first version of the SPEF check passed the file with a missing net, because without
+``-name`` the annotation report read one corner only. It was fixed before it was committed.
+
+Clock report, port registers
+----------------------------
+
+The rule that registers on port paths lie within 300 ps of their clock's mean arrival failed on
+the own clock tree before its balance step (commit a92ef29, run 05 placement): 9 registers over,
+worst -0.330 ns at the slow corner. It passes on the balanced tree.
+
 What went unchecked
 -------------------
 
-The sign-off command itself was not run here. The views stage is stamped only where its
-``views-write`` target marks the stamp, which ``flow/views.mk`` does not do yet, so every stamped
-flow target removes the views and ``make signoff`` builds them again. The clock report's rule that port
-registers lie within 300 ps of the mean clock arrival was not tried on a bad input, and the
-report was run on a layout with the flow's stock clock tree, since none with the project's tree
-is routed yet. ``flow/eco.tcl`` still sources the kit's track script, so ``make xpoint-tracks``
-fails on every eco layout until it sources the project's. The X check holds the inputs idle and
-releases both resets together, and was not tried with one reset alone. ``make ci`` was timed
-without ``../shared/lock``, so the lock check reported nothing to compare.
+The sign-off command itself was not run here. The X check holds the inputs idle and releases
+both resets together, and was not tried with one reset alone. ``make ci`` was timed in a clone
+without the locked-limits folder beside it, so the lock check compared nothing. The views stage
+stamp and the ECO's track grids, both open when these checks were run, were fixed in commit
+9ca2f42.
