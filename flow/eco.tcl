@@ -114,12 +114,11 @@ global_route -end_incremental
 # and resized cells otherwise meet stale ones (DRT-1231)
 if { $rerouted > 0 } {
   pin_access
-  set route_args [list -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
-  for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
-    detailed_route {*}$route_args
+  detailed_route -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   }
-  check_antennas -report_file $results/eco_antennas.log
 }
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
