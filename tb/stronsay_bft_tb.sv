@@ -391,7 +391,7 @@ module stronsay_bft_tb;
         else error($sformatf("apb_pready high outside an access phase (apb_psel %b, apb_penable %b)",
                              $sampled(apb_psel), $sampled(apb_penable)));
 
-    // stimulus helpers
+    // stimulus tasks
     task automatic drive_idle();
         smp_valid <= 0;
         smp_data <= {$urandom, $urandom, $urandom};
