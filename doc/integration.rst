@@ -6,11 +6,21 @@ in IHP SG13G2, with its four SRAMs inside. It takes the samples and its clocks o
 and drives the delayed samples and the trigger records from the east edge. Its supply pins are
 TopMetal1 straps, and TopMetal2 is left to the chip.
 
-The block is not signed off. The only routed layout is that of run 06 (``runs/06-eco.rst``), which
-misses setup by 0.787 ns and recovery by 0.790 ns at the slow corner inside the block, and
-``signoff/pending`` lists every open item. Every figure below is taken from run 06 and names its
-source. A release will replace them. The measured figures are collected in the two tables of the
-section Figures, and the pin and strap positions are those of the run 06 abstract.
+The block is signed off by run 11, a ``make signoff`` from a clean checkout of commit a5792c8. The
+run rebuilt the layout to GDS with its ECO, wrote and checked the hand-off views, and ran the
+sign-off command and the project's own checks on the final database. The sign-off command ended
+with this verdict::
+
+   SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The four checks marked not applicable had nothing to judge. No rebuilt view and no fault is
+listed, no macro is a hardened block of the project, and the figures written to
+``runs/signoff.csv`` were not compared. The views were written and passed their two checks, and
+the project's own checks of the same layout (the scan shift simulation, the floorplan check, the
+clock report and the crosspoint track usage) also passed, so the run closed with
+``signoff: 8 passed, 0 failed``. Every figure below is taken from run 11 and names its source.
+The measured figures are collected in the two tables of the section Figures, and the pin and strap
+positions are those of the run 11 abstract.
 
 Hand-off views
 --------------
@@ -61,10 +71,10 @@ TopVia2), in place of the flow's 2 ohm estimate that the database holds. The nom
 typical one. The slow and fast files are the same file with its ``*C_UNIT`` line set to 1.12 PF and
 0.88 PF, so that a reader scales every capacitance by 1.12 or 0.88, as sign-off does at those
 corners. Resistance is not scaled. With these files and the project's SDC, the sessions of
-``make views-sdc-check`` give the slacks of the run 06 sign-off (Figures). Every loaded net of
-the netlist is annotated. The only drivers
-without parasitics are the unread inputs (``apb_penable``, ``apb_pwdata[31:24]``) and the dummy
-loads of the clock tree, which drive nothing.
+``make views-sdc-check`` give the slacks of the run 11 sign-off (Figures). Every loaded net of
+the netlist is annotated. In run 11 ``make views-check`` found 283 drivers without parasitics in
+each file and checked that none of them drives a load. Among them are the unread inputs
+``apb_pwdata[31:24]``.
 
 Constraints
 ~~~~~~~~~~~
@@ -107,10 +117,10 @@ Placement and pins
 
 The west edge faces the front-end, and the east edge the readout buffer and the station
 controller. All signal pins are 0.8 by 0.2 um rectangles on Metal3 at the die edge, spread evenly
-over the logic band between the SRAM rows, about 5.1 um apart on the west edge and 6.2 um apart on
+over the logic band between the SRAM rows, about 5.1 um apart on the west edge and 5.2 um apart on
 the east edge. The abstract gives each position.
 
-.. list-table:: Pins from north to south (y of the first and last pin in um, run 06 abstract)
+.. list-table:: Pins from north to south (y of the first and last pin in um, run 11 abstract)
    :header-rows: 1
 
    * - Edge
@@ -176,9 +186,10 @@ Power
 
 The block has one supply, ``VDD`` at 1.2 V, for the cells and the SRAM periphery and array. Its
 pins are 28 ``VDD`` and 28 ``VSS`` vertical straps on TopMetal1, 4.0 um wide, which alternate
-across the block with 33.8 um between neighbours, so each net repeats every 75.6 um. The ``VSS``
-straps start at x = 28.08 um and the ``VDD`` straps at x = 65.88 um (left edges), and they run from
-y = 11.12 to 1,436.62 um, a few of them from 10.71 to 1,437.03 um. Below them the Metal1
+across the block with 33.8 um between neighbours, so each net repeats every 75.6 um. In the run 11
+abstract the ``VSS`` straps start at x = 28.08 um and the ``VDD`` straps at x = 65.88 um (left
+edges). They run from y = 11.12 to 1,436.62 um, except that seven ``VSS`` straps start at
+y = 10.71 um and six ``VDD`` straps end at y = 1,437.03 um. Below them the Metal1
 followpins are fed by via stacks, and a Metal5 grid over each SRAM joins its Metal4 supply pins
 (``flow/pdn.tcl``).
 
@@ -205,7 +216,7 @@ The drops of the chip and the block add, so the limit is shared between them. Th
 TopMetal1 pins. Sign-off measures the block's own drop with both nets fed over the whole length
 of their TopMetal1 straps. The chip feeds them only where its TopMetal2 straps cross, and the drop
 along a TopMetal1 strap between two crossings a pitch ``p`` apart is ``j r p^2 / 8``. With the
-strap's share of the run 06 supply current (``j`` = 2.8 uA/um) and 5.25 mohm/um for a 4 um
+strap's share of the run 11 supply current (``j`` = 2.8 uA/um) and 5.25 mohm/um for a 4 um
 TopMetal1 strap, that adds 0.02 mV at a pitch of 100 um and 0.07 mV at 200 um (an estimate). The
 measured drop and the power are in the Figures section, and both fit the block's share with a wide
 margin.
@@ -290,9 +301,10 @@ from 1 fF to 0.3 pF. The insertion delays include the block's own clock tree. Th
 
 They do not cover:
 
-* any path inside the block, so the setup and recovery misses of run 06 do not show in them,
-* shift mode as such, or ``scan_en`` and ``scan_mode``, which are constant in each mode, and
-  ``apb_penable``, which no register reads,
+* any path inside the block, whose slack sign-off gives (Figures),
+* shift mode as such, or ``scan_en`` and ``scan_mode``, which are constant in each mode,
+* ``apb_pwdata[31:24]``, which no register reads, and ``trg_data[63:60]``, the beam mask bits
+  above the eighth beam, which are tied low,
 * on-chip variation, since the writer sets the 5% derates aside, or clock uncertainty, both of
   which the chip applies to the model's arcs,
 * the dependence of a setup or hold value on the input slew, since each is one number taken with
@@ -305,42 +317,42 @@ the block flat at the chip's own corners.
 Figures
 -------
 
-.. list-table:: Figures of run 06
+.. list-table:: Figures of run 11
    :header-rows: 1
 
    * - Quantity
      - Value
      - Source
    * - worst setup and recovery slack inside the block, slow corner, maximum RC
-     - -0.787 ns (108 endpoints) and -0.790 ns (267 endpoints)
-     - run 06 sign-off
+     - +0.514 ns (setup) and +3.422 ns (recovery)
+     - run 11 sign-off
    * - worst hold slack, every mode and corner
-     - +0.016 ns
-     - run 06 sign-off
+     - +0.051 ns (fast corner)
+     - run 11 sign-off
    * - port registers from the mean clock arrival, every corner
-     - at most 0.115 ns (``clk``) and 0.030 ns (``apb_clk``)
-     - run 06 sign-off
+     - at most 0.071 ns (``clk``) and 0.048 ns (``apb_clk``)
+     - run 11 sign-off
    * - project's SDC on the handed-over parasitics, against sign-off
-     - worst of setup and recovery -0.7895 ns (slow), hold +0.0159 ns (fast), both as in
+     - worst of setup and recovery +0.5137 ns (slow), hold +0.0509 ns (fast), both as in
        sign-off to 0.1 ps
-     - ``make views-sdc-check`` on run 06
+     - ``make views-sdc-check`` on run 11
    * - handed-over SDC against the project's SDC, largest slack difference
-     - 0.0016 ns (20,739 endpoint slacks, both modes, three corners)
-     - ``make views-sdc-check`` on run 06
+     - 0.0010 ns (20,718 endpoint slacks, both modes, three corners)
+     - ``make views-sdc-check`` on run 11
    * - power on the sustained workload, typical corner, functional mode
-     - 132.9 mW (SRAMs 35.2, clock network 40.8, registers 38.2, logic 18.6, leakage 0.02)
-     - run 06 sign-off
+     - 134.2 mW (SRAMs 34.8, clock network 43.3, registers 38.3, logic 17.7, leakage 0.02)
+     - run 11 sign-off
    * - static IR drop, fed over the TopMetal1 straps
-     - ``VDD`` 1.12 mV (0.094%), ``VSS`` 0.70 mV (0.058%)
-     - run 06 sign-off
+     - ``VDD`` 0.78 mV (0.065%), ``VSS`` 0.85 mV (0.071%)
+     - run 11 sign-off
    * - scan chain lengths
-     - chains 0 to 5 1,114 flip-flops, chain 6 1,113 (all ``clk``), chain 7 79 (``apb_clk``)
-     - ``make scan-check`` on run 06
+     - chains 0 to 5 1,149 flip-flops, chain 6 1,147 (all ``clk``), chain 7 79 (``apb_clk``)
+     - ``make scan-check`` on run 11
    * - supply straps joined from TopMetal2 at the test top
      - 392 TopVia2 arrays on each net
-     - ``make views-check`` on run 06
+     - ``make views-check`` on run 11
 
-.. list-table:: Clock insertion delay in ns, run 06 (mean arrival from sign-off, range from ``make views``)
+.. list-table:: Clock insertion delay in ns, run 11 (mean arrival from sign-off, range from ``make views``)
    :header-rows: 1
 
    * - Clock
@@ -350,33 +362,35 @@ Figures
      - Model ``max_clock_tree_path``
    * - ``clk``
      - slow
-     - 2.695
-     - 2.534
-     - 2.843
+     - 2.548
+     - 1.256
+     - 2.689
    * - ``clk``
      - typical
-     - 1.715
-     - 1.612
-     - 1.811
+     - 1.636
+     - 0.816
+     - 1.741
    * - ``clk``
      - fast
-     - 1.179
-     - 1.102
-     - 1.245
+     - 1.129
+     - 0.568
+     - 1.207
    * - ``apb_clk``
      - slow
-     - 0.844
-     - 0.814
-     - 0.855
+     - 0.932
+     - 0.884
+     - 0.979
    * - ``apb_clk``
      - typical
-     - 0.540
-     - 0.515
-     - 0.551
+     - 0.593
+     - 0.557
+     - 0.624
    * - ``apb_clk``
      - fast
-     - 0.363
-     - 0.352
+     - 0.402
      - 0.373
+     - 0.423
 
-The model values are those of the rising edge.
+The model values are those of the rising edge. The minimum of ``clk`` is the clock pin of an
+SRAM, which takes its tap through one buffer and so comes about 1.3 ns before the mean at the
+slow corner. The figures leave out the 5% derates, which the chip applies.
