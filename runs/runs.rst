@@ -117,3 +117,13 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,347,900 cells
      - ``10-new-rtl-base.rst``
+   * - 11
+     - a5792c8
+     - ECO, GDS, views, sign-off (release 1.0)
+     - +0.514
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 1,347,830 cells
+     - ``11-release.rst``
