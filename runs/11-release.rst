@@ -18,7 +18,13 @@ took 7,416 s (2 h 04 min) and ended::
    xpoint-tracks    pass      9 s
    signoff: 8 passed, 0 failed
 
-``record`` is not applicable because this run wrote its figures to ``runs/signoff.csv``, which is
+``signoff run signoff/stronsay_bft.toml --release -j 12`` on the same layout followed and took
+1,021 s::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults
+
+In the make run, ``record`` is not applicable because that run wrote its figures to ``runs/signoff.csv``, which is
 committed with this record. The later commits change documents, run records and one comment of
 the testbench, none of them an input of a flow stage.
 

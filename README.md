@@ -17,7 +17,8 @@ crosspoint blue, detectors green, trigger purple, register file pink, SRAMs grey
 `runs/11-release.rst`) built the flow, the scripted ECO and the hand-off views in 2 h 04 min on
 eight cores and ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels,
 faults, record`, and the project's own checks ended `signoff: 8 passed, 0 failed`.
-RELEASE_LINE
+`signoff run signoff/stronsay_bft.toml --release` on the same layout then ended `SIGNOFF PASS
+stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` in 17 minutes.
 `signoff/pending` is gone, because nothing is open.
 
 The outline was fixed at RTL freeze (commit e3ca939): die 2,156.64 x 1,447.74 um (3,122,254 um2),
@@ -81,7 +82,7 @@ ihp-sg13g2 kit (`$PDK_ROOT`).
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 11.4 minutes on 3 cores from a clean checkout of commit 162c258 |
+| `bash .ci/run` | the CI, `make ci`, which took 11.4 minutes on 3 cores from a clean checkout of commit 162c258, and 18.1 minutes at commit b011cac on 3 cores beside a sign-off run |
 | `make ci` | function checks (bench, coverage, mutants), reset X check, flow to global placement with its checks, early sign-off |
 | `make bench` | the testbench runs under `signoff` |
 | `make vectors` | regenerates `tests/cases/` from the model |
