@@ -156,4 +156,25 @@ module sbft_apb #(
         .count           (count)
     );
 
+    // crossing checks
+    // both run at clk, the faster clock, and compare the held data with their value at the clk edge
+    // before, so that a change meets the window as it stood when the data changed and the load that
+    // raises request or acknowledge is not counted
+    // apb_psel keeps out the time before the first access, in which these registers and $past start
+    // at random values
+
+    // held access, from the rise of request until the second stage of the request synchronizer in
+    // u_regs falls, its two stages being request one and two clk edges before, without their reset
+    always @(posedge clk)
+        access_held: assert (!(apb_psel && ($past(request) || $past(request, 2))
+                               && {hold_address, hold_write, hold_wdata} != $past({hold_address, hold_write, hold_wdata})));
+
+    // response, from the rise of acknowledge until acknowledge_sync falls, the first stage holding
+    // acknowledge as it was at the last apb_clk edge, which at 50 and 120 MHz lies within the last
+    // three clk edges
+    always @(posedge clk)
+        response_held: assert (!(apb_psel && ($past(acknowledge) || $past(acknowledge, 2) || $past(acknowledge, 3)
+                                              || $past(acknowledge_sync))
+                                 && {response_data, response_error} != $past({response_data, response_error})));
+
 endmodule
