@@ -61,7 +61,8 @@
       "+test=noise",
       "+test=resets +seed=4",
       "+test=holdoff",
-      "+test=apb_transfers +seed=5"
+      "+test=apb_transfers +seed=5",
+      "+test=apb_resets +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -127,3 +127,13 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,347,830 cells
      - ``11-release.rst``
+   * - 12
+     - 29b07bc
+     - RTL bench, run ``test=apb_resets``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``12-apb-reset-bench.rst``

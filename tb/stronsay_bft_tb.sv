@@ -197,6 +197,17 @@ module stronsay_bft_tb;
     int apb_back_to_back = 0;
     longint reset_event_apb = 0;
 
+    // APB-side resets in mid-access: the cycles from the setup phase to apb_pready, five phase classes of the setup
+    // phase's apb_clk edge against clk (an apb_clk period is 2.4 clk periods), and the cycle of apb_pready of an
+    // access held through the reset
+    localparam int APB_RESET_CYCLES = 8;
+    localparam int APB_RESET_PHASES = 5;
+    localparam int HELD_PREADY_CYCLE = 8;
+    realtime clk_edge_ns = 0.0;
+    int apb_reset_cases = 0;
+    int first_performed = 0;
+    int first_dropped = 0;
+
     function automatic void error(string message);
         if (finishing)
             return;
@@ -223,6 +234,9 @@ module stronsay_bft_tb;
 
     always @(posedge clk)
         cyc <= cyc + 1;
+
+    always @(posedge clk)
+        clk_edge_ns = $realtime;
 
     always @(posedge apb_clk)
         apb_cyc <= apb_cyc + 1;
@@ -921,6 +935,155 @@ module stronsay_bft_tb;
         void'(queue_read(12'h010, 0));
     endtask
 
+    // an APB-side reset alone in apb_clk cycle reset_cycle of a write or read, counting its setup phase as cycle 0,
+    // with the setup phase at an apb_clk edge of phase class phase_class against clk; at the reset the master puts a
+    // different access on the bus and holds it, access phase and all, until apb_pready
+    task automatic apb_reset_case(bit first_write, int reset_cycle, int phase_class);
+        logic [11:0] first_addr;
+        logic [11:0] second_addr;
+        logic [31:0] first_data;
+        logic [31:0] first_old;
+        logic [31:0] first_new;
+        logic [31:0] second_data;
+        bit second_write;
+        realtime edge_ns;
+        real phase_ns;
+        real offset_ns;
+        int edges;
+        int slot;
+
+        // two different registers, the first access's effect worked out in advance
+        first_addr = mapped_address();
+        do
+            second_addr = mapped_address();
+        while (second_addr == first_addr);
+        first_data = write_value(first_addr);
+        second_write = $urandom_range(1);
+        second_data = write_value(second_addr);
+        first_old = shadow[first_addr[11:2]];
+        shadow_write(first_addr, first_data);
+        first_new = shadow[first_addr[11:2]];
+        shadow[first_addr[11:2]] = first_old;
+
+        // setup phase
+        @(posedge apb_clk);
+        while (apb_cyc % APB_RESET_PHASES != phase_class)
+            @(posedge apb_clk);
+        edge_ns = $realtime;
+        phase_ns = edge_ns - clk_edge_ns;
+        #(DRIVE_NS);
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_pwrite = first_write;
+        apb_paddr = first_addr;
+        apb_pwdata = first_write ? first_data : $urandom;
+
+        // access phase up to the cycle of the reset, with apb_pready low at every edge before it
+        for (int cycle = 1; cycle <= reset_cycle; cycle++) begin
+            @(posedge apb_clk);
+            edge_ns = $realtime;
+            if (apb_pready !== 1'b0)
+                error($sformatf("apb %0s 0x%03h: apb_pready %b in cycle %0d, before its reset", first_write ? "write" : "read",
+                                first_addr, apb_pready, cycle - 1));
+            if (cycle == 1) begin
+                #(DRIVE_NS);
+                apb_penable = 1;
+            end
+        end
+
+        // the reset falls at a random time in one fifth of that cycle, a different fifth for each phase class, and lasts
+        // its minimum length
+        offset_ns = 1.5 + 17.0 * (real'((phase_class + reset_cycle + 2 * first_write) % APB_RESET_PHASES)
+                                  + real'($urandom_range(999)) / 1000.0) / APB_RESET_PHASES;
+        #(edge_ns + offset_ns - $realtime);
+        $display("INFO apb reset %0d: %0s 0x%03h, reset %0.2f ns into cycle %0d, setup phase %0.2f ns after a clk edge, then %0s 0x%03h held",
+                 apb_reset_cases, first_write ? "write" : "read", first_addr, offset_ns, reset_cycle, phase_ns,
+                 second_write ? "write" : "read", second_addr);
+        apb_rst_n = 0;
+        apb_pwrite = second_write;
+        apb_paddr = second_addr;
+        apb_pwdata = second_write ? second_data : $urandom;
+        apb_penable = 1;
+        resets_done++;
+        fork
+            begin
+                #(RESET_NS);
+                apb_rst_n = 1;
+            end
+        join_none
+
+        // the held access completes with apb_pready in cycle 8, cycle 1 beginning at the first apb_clk edge after
+        // apb_rst_n rises, and apb_pready is low until then
+        edges = 0;
+        forever begin
+            @(posedge apb_clk);
+            if (apb_rst_n)
+                edges++;
+            if (apb_pready === 1'b1)
+                break;
+            if (apb_pready !== 1'b0)
+                error($sformatf("apb_pready unknown during the held access to 0x%03h", second_addr));
+            if (edges > 4 * HELD_PREADY_CYCLE) begin
+                error($sformatf("held access to 0x%03h never completed", second_addr));
+                break;
+            end
+        end
+        if (edges - 1 != HELD_PREADY_CYCLE)
+            error($sformatf("held %0s 0x%03h: apb_pready in cycle %0d after apb_rst_n rose, specified %0d",
+                            second_write ? "write" : "read", second_addr, edges - 1, HELD_PREADY_CYCLE));
+        if (apb_pslverr !== 1'b0)
+            error($sformatf("held %0s 0x%03h: apb_pslverr %b, expected 0", second_write ? "write" : "read", second_addr,
+                            apb_pslverr));
+        if (!second_write && apb_prdata !== shadow[second_addr[11:2]])
+            error($sformatf("held read 0x%03h: 0x%08h, expected 0x%08h", second_addr, apb_prdata,
+                            shadow[second_addr[11:2]]));
+        #(DRIVE_NS);
+        apb_psel = 0;
+        apb_penable = 0;
+        if (second_write)
+            shadow_write(second_addr, second_data);
+
+        // a write may take effect once its access phase has ended, which is at the end of cycle 1
+        if (first_write && reset_cycle >= 2) begin
+            slot = enqueue(0, first_addr, 0, first_old, first_new, RD_EITHER, 0, 0);
+            wait_apb_idle();
+            if (first_old != first_new && queue[slot].rdata == first_new)
+                first_performed++;
+            else if (first_old != first_new)
+                first_dropped++;
+            shadow[first_addr[11:2]] = queue[slot].rdata == first_new ? first_new : first_old;
+        end else begin
+            void'(queue_read(first_addr, 0));
+        end
+        if (second_write)
+            void'(queue_read(second_addr, 1));
+        wait_apb_idle();
+        apb_reset_cases++;
+    endtask
+
+    // APB-side resets in every cycle of a write and of a read, at each phase class, from random register contents
+    task automatic run_apb_resets();
+        shadow_reset();
+        for (int index = 0; index < 80; index++)
+            if (register_mapped(12'(4 * index)))
+                void'(queue_write(12'(4 * index), write_value(12'(4 * index)), index > 0));
+        wait_apb_idle();
+        read_map();
+        for (int phase_class = 0; phase_class < APB_RESET_PHASES; phase_class++) begin
+            for (int cycle = 0; cycle < APB_RESET_CYCLES; cycle++) begin
+                apb_reset_case(1, cycle, phase_class);
+                apb_reset_case(0, cycle, phase_class);
+            end
+            read_map();
+        end
+        $display("INFO %0d APB-side resets: writes in flight performed %0d, not performed %0d, undecided %0d (same value)",
+                 apb_reset_cases, first_performed, first_dropped,
+                 APB_RESET_PHASES * (APB_RESET_CYCLES - 2) - first_performed - first_dropped);
+        if (apb_reset_cases != 2 * APB_RESET_CYCLES * APB_RESET_PHASES)
+            error($sformatf("%0d APB-side resets done, %0d planned", apb_reset_cases,
+                            2 * APB_RESET_CYCLES * APB_RESET_PHASES));
+    endtask
+
     // COUNT in continuous traffic, where a read returns the samples counted before its clk edge 2, the fourth clk
     // edge after the apb_clk edge that raises the request; reads with a clk edge near that apb_clk edge are skipped
     task automatic count_reads(int reads);
@@ -1045,6 +1208,14 @@ module stronsay_bft_tb;
         end
     end
 
+    bit apb_resets_go = 0;
+
+    initial begin : apb_resets
+        wait (apb_resets_go);
+        run_apb_resets();
+        finish_run();
+    end
+
     // end of run
     function automatic void finish_run();
         int matched;
@@ -1106,7 +1277,7 @@ module stronsay_bft_tb;
         for (int i = 0; i < MAX_CMD; i++)
             cmd_mem[i] = {168{1'b1}};
         // the built-in run takes only NUM_BEAMS from the header of the apb vectors
-        built_in = test_name == "apb_transfers";
+        built_in = test_name == "apb_transfers" || test_name == "apb_resets";
         path = {"tests/cases/", built_in ? "apb" : test_name, ".cmd.hex"};
         $readmemh(path, cmd_mem);
         command = cmd_mem[0];
@@ -1158,7 +1329,8 @@ module stronsay_bft_tb;
         ready_mode = 1;
 
         if (built_in) begin
-            transfers_go = 1;
+            transfers_go = test_name == "apb_transfers";
+            apb_resets_go = test_name == "apb_resets";
             wait (finishing);
         end
 
