@@ -153,3 +153,18 @@ added C1 and C2. Faults found by later work are added at the end.
      - serious
      - Every estimate and the final report of the flow use sign-off's scaling and via figure.
      - runs 08, 10 and 11 (flow and sign-off slack agree)
+   * - L7
+     - After release 1.0, a reading of ``rtl/sbft_apb.v`` against the reset rules found that the
+       enable of the holding registers' clock gate was ``take`` alone. While the APB side was in
+       reset, ``busy`` and ``apb_pready`` were held low, so every ``apb_clk`` edge with
+       ``apb_psel`` and ``apb_penable`` high reloaded address, direction and write data, while the
+       ``clk`` side could still capture a request that its synchronizer had taken before the reset.
+       A write in flight and a different access held through the reset could then reach the
+       register file mixed.
+     - serious
+     - The holding registers load under ``take & apb_rst_n`` (the synchronized APB reset), so that
+       the first load after a reset comes after the ``clk`` side's capture window has closed. The
+       layout of release 1.0 is changed by a functional ECO (``flow/eco_apb.tcl``): an and2 and a
+       buffer, no cell moved.
+     - RTL assertions of both qualified crossings, bench run ``test=apb_resets`` (fails on the 1.0
+       RTL, run 12), run 13 (sign-off of release 1.1)

@@ -153,6 +153,18 @@ register that is stable until the APB side has taken it. Every access, read or w
 same four ``clk`` edges, so the effect of a write is complete before the write's ``apb_pready``
 and before any later access is taken.
 
+The windows in which held data must not change follow from the RTL. The ``clk`` side captures
+address, direction and write data at the ``clk`` edge after its ``take``, which needs the
+synchronized request, the second stage of its request synchronizer; the first stage takes
+``request`` at each ``clk`` edge. So the APB side keeps them unchanged from the rise of ``request``
+until the synchronized request has fallen, while either stage of that synchronizer is high. The
+APB side takes response data and error at the ``apb_clk`` edge of ``finish``, which needs the
+synchronized acknowledge, so the ``clk`` side keeps them unchanged from the rise of ``acknowledge``
+until the APB side's synchronized acknowledge has fallen. Two assertions in ``sbft_apb``,
+``access_held`` and ``response_held``, check these windows in every bench run; since the flow's
+Yosys front end does not read references into child instances, they rebuild the synchronizer stages
+from ``request`` and ``acknowledge`` at the last ``clk`` edges.
+
 The APB side learns of a ``clk`` reset through a reset synchronizer that ``rst_n`` clears
 asynchronously and that releases after the second rising edge of ``apb_clk`` following the rise of
 ``rst_n``. An access that the APB side takes while this synchronizer still shows the reset
@@ -181,7 +193,12 @@ rule above gives for that cycle. An access held through both resets released tog
 performed. An access whose setup phase is in the first cycle after ``apb_rst_n`` rises is
 performed and completes in cycle 7 like any other. A write that is in flight when ``apb_rst_n``
 falls may or may not take effect, depending on whether the ``clk`` side has already seen its
-request, and a write that the master holds through an APB-side reset may be performed twice.
+request. If it takes effect, it does so with its own address and data: the holding registers do not
+load while the APB side is in reset, so an access that the master presents during the reset never
+reaches the ``clk`` side before the APB side has left reset and taken it, and never mixes with the
+access in flight. A write that the master holds through an APB-side reset may therefore be
+performed twice, once as the access in flight and once when it is taken after the reset, each time
+whole.
 
 Registers
 ---------

@@ -57,7 +57,14 @@ accepted is the one presented at the third rising edge of ``clk`` after ``rst_n`
 A reset of the APB side alone clears the request, acknowledge and state registers of that side.
 The register file keeps its contents. The address, direction and write-data holding registers and
 the read-data holding register are not reset, so a reset of either domain can never change the
-data of an access that the other domain is still using.
+data of an access that the other domain is still using. The address, direction and write-data
+holding registers also load only while the synchronized APB reset is released: the reset clears the
+request at once, but the ``clk`` side may still capture a request that the first stage of its
+synchronizer took before, at the second ``clk`` edge after the reset at the latest (16.7 ns), while
+the master may already present another access. The synchronized reset releases two ``apb_clk``
+edges after ``apb_rst_n`` rises, so the first load after a reset comes at the third ``apb_clk``
+edge after ``apb_rst_n`` rises, more than 40 ns after it fell (more than 120 ns with the minimum
+reset), when the ``clk`` side can no longer capture.
 
 Data path and pipeline
 ----------------------

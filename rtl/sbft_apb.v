@@ -81,13 +81,17 @@ module sbft_apb #(
     end
 
     // access holding registers
-    // these are not reset and load only when an access is taken, so that neither reset
-    // can move them while the clk side may still be capturing them
+    // these are not reset and load only when an access is taken outside the reset of the APB
+    // side: a reset clears request at once, but the clk side may still capture a request that
+    // its synchronizer saw before, up to two clk edges later, while the master may present
+    // another access; the synchronized reset releases two apb_clk edges after apb_rst_n rises,
+    // so no load falls into that window
+    wire hold_load = take & apb_rst_n;
     wire hold_clk;
 
     sbft_clock_gate u_hold_gate (
         .clk         (apb_clk),
-        .enable      (take),
+        .enable      (hold_load),
         .test_enable (test_enable),
         .gated_clk   (hold_clk)
     );
