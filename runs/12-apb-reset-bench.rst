@@ -84,3 +84,83 @@ with the fix below, because the ``clk`` side performed the held access under its
 interface allows both outcomes, so in zero-delay simulation only the assertion shows the fault.
 In silicon the capture flip-flops can take part of each access. Seeds 1 to 12 all fail on
 ``access_held`` at the fifth reset, the first write reset in cycle 2.
+
+Fix
+---
+
+The enable of ``u_hold_gate`` is now ``hold_load = take & apb_rst_n``, with ``apb_rst_n`` the
+synchronized APB reset inside ``sbft_apb`` (commit febab3d). The holding registers then load only
+once the APB side has left reset, when the ``clk`` side's request synchronizer has long been
+cleared. The assertions are the same text on both RTLs. The fixed RTL was run with
+``signoff run signoff/stronsay_bft.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function``::
+
+   PASS  bench        16 of 16 items passed, 33 s
+   PASS  coverage     5 of 5 items passed, 34 s
+   PASS  mutants      2 of 2 items passed, 225 s
+           note: survivor 102 (control): rtl/sbft_xpoint.v:32: u_xpoint.sum_valid is never reset
+
+The last lines of the new run::
+
+   INFO 80 APB-side resets: writes in flight performed 25, not performed 1, undecided 4 (same value)
+   SUMMARY test=apb_resets apb_accesses 451 pslverr_seen 0 resets 80 dly_latency -1 max_trigger_latency 0
+   SUMMARY test=apb_resets apb_back_to_back 351 apb_timed 451 pready_cycle read 7 to 8 write 7 to 8
+   FIGURE cycles 12968
+   BENCH PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 RTL with the assertions (29b07bc)
+     - Fixed (febab3d)
+   * - ``test=apb_resets,seed=6``
+     - fails on ``access_held`` at 18,682 ns
+     - ``BENCH PASS``, 108 us simulated in 0.21 s
+   * - ``access_held`` failures in the 80 resets, the run going on past them
+     - 32
+     - 0
+   * - writes in flight that took effect, did not, or left the same value
+     - 23, 3, 4
+     - 25, 1, 4
+   * - seeds 1 to 12
+     - all fail
+     - all pass
+   * - the eleven earlier runs
+     - pass
+     - pass
+   * - lines and branches covered
+     - not run
+     - 100% of 498 and 100% of 199
+   * - mutants caught, all and control
+     - not run
+     - 30 of 30 (one more proved equivalent) and 19 of 20
+   * - simulation time of the twelve runs
+     - not measured
+     - 2.5 s (``rtl_simulation_s``)
+
+The control survivor is the one of release 1.0. The new run adds 0.2 s to the runs of each mutant.
+
+Assertions on bad inputs
+------------------------
+
+``access_held`` fails on the 1.0 RTL as above. ``response_held`` was run on a copy of the fixed
+RTL, not kept, in which ``acknowledge`` rises from ``select_pending``, one ``clk`` edge before the
+response register loads. It failed in runs ``test=apb``, ``test=apb_transfers``,
+``test=apb_resets`` and ``test=workload`` at the first read of ``ID`` after power-on::
+
+   [506000] %Error: sbft_apb.v:177: Assertion failed in stronsay_bft_tb.dut.u_apb.response_held: 'assert' failed.
+
+With the run going on past it, the bench fails the same read at 553.71 ns on ``apb_pready`` in
+cycle 6.
+
+Not checked
+-----------
+
+The flow was not run on the fixed RTL, so synthesis, gate-level simulation, equivalence,
+crossings and timing were not checked. Yosys ``read_verilog -sv`` and ``read_slang`` read the RTL
+with the assertions, and with ``chformal -remove`` both give the cells of the RTL without them.
+Zero-delay simulation cannot show a capture that takes part of each access, only that the data
+change in the window. The terms of ``response_held`` for the two synchronizer stages, after
+``acknowledge`` has fallen, were not seen to fail on their own. Both assertions rely on the clock
+ratio at 50 and 120 MHz (an ``apb_clk`` period lies between one and three ``clk`` periods) and
+judge nothing while ``apb_psel`` is low.
