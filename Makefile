@@ -29,13 +29,15 @@ CI_CHECKS := function xcheck check-place "check-floorplan FLOW_PLACED=$(FLOW_RES
 ci:
 	tests/run_checks.sh ci $(CI_CHECKS)
 
-# the whole flow to GDS with the ECO, then the hand-off views and their checks, the sign-off run and the
-# project's own checks of the final layout
-SIGNOFF_CHECKS := views-write views-check views-sdc-check signoff-command "scan-check ODB=$(ECO_RESULTS)/6_final.odb" \
-  "check-floorplan FLOW_PLACED=$(ECO_RESULTS)/6_final.odb" "clock-report FLOW_ROUTED=$(ECO_RESULTS)/6_final.odb" \
-  "xpoint-tracks FLOW_ROUTED=$(ECO_RESULTS)/6_final.odb"
+# release 1.1: the layout of release 1.0 from its own commit (checked against run 11's), the
+# functional ECO, then the hand-off views and their checks, the sign-off run and the project's own
+# checks of the final layout
+APB_ODB := $(APB_RESULTS)/6_final.odb
+SIGNOFF_CHECKS := release-base-check views-write views-check views-sdc-check signoff-command "scan-check ODB=$(APB_ODB)" \
+  "check-floorplan FLOW_PLACED=$(APB_ODB) FLOORPLAN_ODB=$(RELEASE_BASE_RESULTS)/base/2_1_floorplan.odb" \
+  "clock-report FLOW_ROUTED=$(APB_ODB)" "xpoint-tracks FLOW_ROUTED=$(APB_ODB)" apb-slack
 
-signoff: eco
+signoff: apb
 	$(MAKE) signoff-run
 
 signoff-run:

@@ -9,8 +9,10 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FL
   NUM_CORES=$(NUM_CORES) SRAM_LIB_DIR=$(FLOW_WORK)/kit
 FLOW_OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_1_floorplan.odb
+
 define check_floorplan
-FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOW_CONFIG=$(FLOW_CONFIG) \
   $(FLOW_OPENROAD) flow/check_floorplan.tcl
 endef
 
@@ -27,9 +29,10 @@ sram-libs: $(SRAM_VIEWS)
 
 # each stage is stamped with a hash of its inputs, and the flow restarts at the first stage whose
 # inputs changed (flow/stamp.sh)
-ECO_INPUTS := flow/eco.tcl flow/rc.tcl flow/fastroute.tcl constraints/flow.sdc
+ECO_INPUTS := flow/eco.tcl flow/eco_lib.tcl flow/rc.tcl flow/fastroute.tcl constraints/flow.sdc
 ECO_SETTINGS := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
-STAMP = FLOW_WORK=$(FLOW_WORK) VIEWS=$(VIEWS) ECO_INPUTS="$(ECO_INPUTS)" ECO_SETTINGS="$(ECO_SETTINGS)" flow/stamp.sh
+STAMP = FLOW_WORK=$(FLOW_WORK) VIEWS=$(VIEWS) ECO_INPUTS="$(ECO_INPUTS)" ECO_SETTINGS="$(ECO_SETTINGS)" \
+  APB_INPUTS="$(APB_INPUTS)" RELEASE_BASE_COMMIT=$(RELEASE_BASE_COMMIT) RELEASE_LAYOUT=$(RELEASE_LAYOUT) flow/stamp.sh
 
 synth floorplan place cts route: sram-libs
 	@$(STAMP) sync
@@ -55,6 +58,46 @@ eco: final
 	@$(STAMP) sync
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 	@$(STAMP) mark eco
+
+# release 1.1 is release 1.0's layout with a functional ECO: the layout of release 1.0 is built from
+# that commit's own sources (its base flow and its repair ECO, at NUM_CORES threads), and
+# flow/eco_apb.tcl changes it by query
+RELEASE_BASE_COMMIT := a5792c8c6bf3bf21a03e560c31789c5c686cedac
+RELEASE_BASE := $(abspath build/release-1.0)
+RELEASE_BASE_RESULTS := $(RELEASE_BASE)/src/build/flow/results/ihp-sg13g2/stronsay_bft
+RELEASE_LAYOUT := $(RELEASE_BASE_RESULTS)/eco
+APB_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/apb
+APB_INPUTS := flow/eco_apb.tcl flow/eco_lib.tcl flow/rc.tcl flow/fastroute.tcl constraints/flow.sdc
+
+.PHONY: release-base release-base-check apb apb-slack
+
+release-base:
+	flow/release_base.sh $(RELEASE_BASE_COMMIT) $(RELEASE_BASE) $(NUM_CORES)
+
+# the rebuilt layout of release 1.0 is run 11's: digests of its DEF before and after the repair ECO
+release-base-check:
+	cd $(RELEASE_BASE_RESULTS) && sha256sum --check $(abspath runs/11-release.sha256)
+
+$(APB_RESULTS)/6_final.gds:
+	mkdir -p $(APB_RESULTS)
+	ECO_BASE=$(RELEASE_LAYOUT) ECO_RESULTS=$(APB_RESULTS) FLOW_WORK=$(FLOW_WORK) ECO_SDC=$(abspath constraints/flow.sdc) \
+	  $(ECO_SETTINGS) $(FLOW_OPENROAD) flow/eco_apb.tcl > $(APB_RESULTS)/eco_apb.log || { tail -20 $(APB_RESULTS)/eco_apb.log; exit 1; }
+	grep '^eco:' $(APB_RESULTS)/eco_apb.log
+	$(ORFS) FLOW_VARIANT=apb do-6_report do-gds
+
+# the 1.1 synthesis is the netlist that the functional ECO is proved against
+apb: sram-libs
+	$(MAKE) release-base
+	$(MAKE) synth
+	@$(STAMP) sync
+	$(MAKE) $(APB_RESULTS)/6_final.gds
+	@$(STAMP) mark apb
+
+# slack of apb_clk and of the holding registers' gate enable on sign-off's parasitics
+APB_SLACK_ODB ?= $(APB_RESULTS)/6_final.odb
+
+apb-slack:
+	FLOW_ODB=$(APB_SLACK_ODB) FLOW_SPEF_DIR=$(SIGNOFF_PARASITICS) FLOW_WORK=$(FLOW_WORK) $(FLOW_OPENROAD) flow/apb_slack.tcl
 
 # synthesis through global placement, then the placement and floorplan checks
 place-gp: sram-libs

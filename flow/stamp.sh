@@ -6,7 +6,12 @@ cd "$(dirname "$0")/.."
 work=$FLOW_WORK
 views=${VIEWS:-$work/../views}
 stamps=$work/stamps
-stages=(synth floorplan place cts route final eco views)
+stages=(synth floorplan place cts route final eco apb views)
+
+# the stage that each one is built from: the flow from the RTL runs synth to eco; the functional ECO
+# (apb) starts from the layout of release 1.0, which flow/release_base.sh builds from that commit's
+# own sources and whose digest is among apb's inputs; the views are written from apb's layout
+declare -A upstream=([floorplan]=synth [place]=floorplan [cts]=place [route]=cts [final]=route [eco]=final [views]=apb)
 
 # settings of one stage in flow/config.mk
 # a setting counts from the stage under whose label it stands; settings above the first label go with synthesis
@@ -49,7 +54,7 @@ manifest() {
     local stage=$1 section=$stamps/$1.config
     config_section "$stage" > "$section"
     case $stage in
-        eco | views) ;;
+        eco | apb | views) ;;
         *) echo "$(sha256sum < "$section" | cut -c1-64)  flow/config.mk, $stage settings" ;;
     esac
     case $stage in
@@ -65,6 +70,16 @@ manifest() {
         eco)
             echo "settings $ECO_SETTINGS"
             hash_files $ECO_INPUTS $(named_files $ECO_INPUTS)
+            ;;
+        apb)
+            echo "release $RELEASE_BASE_COMMIT"
+            echo "settings $ECO_SETTINGS"
+            if [ -f "$RELEASE_LAYOUT/6_final.def" ]; then
+                echo "start $(sha256sum < "$RELEASE_LAYOUT/6_final.def" | cut -c1-64)"
+            else
+                echo "start not built"
+            fi
+            hash_files $APB_INPUTS $(named_files $APB_INPUTS)
             ;;
         views)
             hash_files flow/views.mk constraints/*.sdc $(named_files flow/views.mk)
@@ -90,6 +105,7 @@ outputs() {
         synth) files=("$base"/clock_period.txt "$base"/mem*.json "$work"/reports/ihp-sg13g2/stronsay_bft/base/synth_*) ;;
         route) files=("$base"/route.guide) ;;
         eco)   files=("$work"/{results,logs,reports}/ihp-sg13g2/stronsay_bft/eco/*) ;;
+        apb)   files=("$work"/{results,logs,reports}/ihp-sg13g2/stronsay_bft/apb/*) ;;
         views) files=("$views"/*) ;;
     esac
     if [ -n "${number:-}" ]; then
@@ -100,40 +116,44 @@ outputs() {
 
 mkdir -p "$stamps"
 case $1 in
-    # keep the stages whose inputs are unchanged, and remove the first changed stage and all after it
+    # keep the stages whose inputs are unchanged, and remove each changed stage and all built from it
     sync)
-        changed=""
+        declare -A changed=()
         kept=""
+        built=""
         for stage in "${stages[@]}"; do
             manifest "$stage" > "$stamps/$stage.next"
-            if [ -z "$changed" ] && ! cmp -s "$stamps/$stage.next" "$stamps/$stage"; then
-                changed=$stage
+            from=${upstream[$stage]:-}
+            if [ -n "$from" ] && [ -n "${changed[$from]:-}" ]; then
+                changed[$stage]=1
+            elif ! cmp -s "$stamps/$stage.next" "$stamps/$stage"; then
+                changed[$stage]=1
                 if [ -f "$stamps/$stage" ]; then
                     echo "stamp: $stage inputs changed:"
                     diff "$stamps/$stage" "$stamps/$stage.next" | sed -n 's/^[<>] \([0-9a-f]\{64\}  \)\{0,1\}/  /p' | sort -u || true
-                else
-                    echo "stamp: $stage has no stamp"
                 fi
             fi
-            if [ -n "$changed" ]; then
+            if [ -n "${changed[$stage]:-}" ]; then
                 removed=$(outputs "$stage")
                 [ -z "$removed" ] || echo "stamp: removing $stage results"
                 rm -rf $removed "$stamps/$stage"
+                built+=" $stage"
             else
                 # ORFS goes by dates, so kept results are made newer than a fresh checkout, in stage order
                 outputs "$stage" | xargs -r touch -c
                 kept+=" $stage"
             fi
         done
-        echo "stamp: unchanged:${kept:- none}; to build: ${changed:-none}${changed:+ onwards}"
+        echo "stamp: unchanged:${kept:- none}; to build:${built:- none}"
         ;;
 
-    # the stages up to this one are built from the inputs that sync saw
+    # this stage and those that it is built from are built from the inputs that sync saw
     mark)
         [[ " ${stages[*]} " == *" ${2:-} "* ]] || { echo "stamp: no stage '${2:-}'" >&2; exit 2; }
-        for stage in "${stages[@]}"; do
+        stage=$2
+        while [ -n "$stage" ]; do
             [ ! -f "$stamps/$stage.next" ] || mv "$stamps/$stage.next" "$stamps/$stage"
-            [ "$stage" != "$2" ] || break
+            stage=${upstream[$stage]:-}
         done
         ;;
 

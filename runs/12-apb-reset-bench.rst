@@ -25,7 +25,7 @@ falls.
 Failure on the release 1.0 RTL
 ------------------------------
 
-Commit 29b07bc (the release 1.0 RTL with the two assertions) and the bench of this record, run by
+Commit 06c5148 (the release 1.0 RTL with the two assertions) and the bench of this record, run by
 ``signoff run signoff/stronsay_bft.toml --only lock,design,bench -j 4 --out build/signoff/bench``
 with Verilator 5.046 (2026-02-28, conda-forge build 0). The run's own command is
 ``build/signoff/bench/bench/obj/bench +verilator+seed+1 +test=apb_resets +seed=6 +period_ns=8.333``.
@@ -89,7 +89,7 @@ Fix
 ---
 
 The enable of ``u_hold_gate`` is now ``hold_load = take & apb_rst_n``, with ``apb_rst_n`` the
-synchronized APB reset inside ``sbft_apb`` (commit febab3d). The holding registers then load only
+synchronized APB reset inside ``sbft_apb`` (commit aabc6de). The holding registers then load only
 once the APB side has left reset, when the ``clk`` side's request synchronizer has long been
 cleared. The assertions are the same text on both RTLs. The fixed RTL was run with
 ``signoff run signoff/stronsay_bft.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function``::
@@ -111,8 +111,8 @@ The last lines of the new run::
    :header-rows: 1
 
    * - Item
-     - 1.0 RTL with the assertions (29b07bc)
-     - Fixed (febab3d)
+     - 1.0 RTL with the assertions (06c5148)
+     - Fixed (aabc6de)
    * - ``test=apb_resets,seed=6``
      - fails on ``access_held`` at 18,682 ns
      - ``BENCH PASS``, 108 us simulated in 0.21 s

@@ -128,7 +128,7 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 1,347,830 cells
      - ``11-release.rst``
    * - 12
-     - 29b07bc, febab3d
+     - 06c5148, aabc6de
      - RTL bench, run ``test=apb_resets``
      - -
      - -

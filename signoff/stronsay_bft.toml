@@ -2,22 +2,25 @@ include = "signoff/stronsay_bft.limits.toml"
 design = "design.json"
 patience = 4
 
-# the layout after the scripted ECO stage (flow/eco.tcl) is the deliverable; -D variant=base
-# judges the layout before it
+# release 1.1 is the routed layout of release 1.0 with a functional ECO (flow/eco_apb.tcl): the
+# holding registers of the APB side load only outside that side's reset
+# -D layout=FOLDER or start=FOLDER judges another build of either
 [vars]
-variant = "eco"
 stage = "6_final"
+layout = "build/flow/results/ihp-sg13g2/stronsay_bft/apb"
+start = "build/release-1.0/src/build/flow/results/ihp-sg13g2/stronsay_bft/eco"
 
+# synth is the synthesis of the 1.1 RTL, so that equiv proves the ECO netlist against it
 [files]
 synth = "build/flow/results/ihp-sg13g2/stronsay_bft/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/stronsay_bft/$variant/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/stronsay_bft/$variant/6_final.gds"
+odb = "$layout/$stage.odb"
+gds = "$layout/6_final.gds"
 
-# the ECO (flow/eco.tcl) starts from the routed base layout and may only resize, buffer and swap
-# like pins; its new cells go into free sites and only the nets it touches are routed again
+# the start is release 1.0's layout, built from that commit's sources by flow/release_base.sh
 [frozen]
-start = "build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
+start = "$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 changes the logic of sbft_apb (the holding registers' clock-gate enable becomes take & apb_rst_n, an and2 and a buffer that feeds it the synchronized APB reset), so logic is left out for this change; equiv proves the netlist against the synthesis of the 1.1 RTL and rtl against the RTL; every cell of release 1.0 keeps its place, and the new cells go into free sites"
 
 # the extra rules are left to a release, which also leaves them out above 10,000 cells
 [decks]
@@ -104,7 +107,7 @@ reason = "four-phase request and acknowledge, each through a two-stage sbft_sync
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.hold_address", "u_apb.hold_write", "u_apb.hold_wdata"]
-reason = "held by the APB side from before the request until the acknowledge returns, captured in clk under the synchronized request"
+reason = "loaded by the APB side only outside its reset and only when no request is in flight, held from before the request until the acknowledge returns, captured in clk under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
