@@ -6,27 +6,29 @@ in IHP SG13G2, with its four SRAMs inside. It takes the samples and its clocks o
 and drives the delayed samples and the trigger records from the east edge. Its supply pins are
 TopMetal1 straps, and TopMetal2 is left to the chip.
 
-The block is signed off by run 11, a ``make signoff`` from a clean checkout of commit a5792c8. The
-run rebuilt the layout to GDS with its ECO, wrote and checked the hand-off views, and ran the
-sign-off command and the project's own checks on the final database. The sign-off command ended
-with this verdict::
+Release 1.1 is signed off by run 13, a ``make signoff`` from a clean checkout of commit 221029a.
+The run built the layout of release 1.0 from commit a5792c8's own sources and found it equal to
+run 11's, changed it by the functional ECO of the APB completer (an and2 and a buffer, no cell
+moved), wrote and checked the hand-off views, and ran the sign-off command and the project's own
+checks on the final database. The sign-off command ended with this verdict::
 
    SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The four checks marked not applicable had nothing to judge. No rebuilt view and no fault is
 listed, no macro is a hardened block of the project, and the figures written to
 ``runs/signoff.csv`` were not compared. The views were written and passed their two checks, and
-the project's own checks of the same layout (the scan shift simulation, the floorplan check, the
-clock report and the crosspoint track usage) also passed, so the run closed with
-``signoff: 8 passed, 0 failed``. Every figure below is taken from run 11 and names its source.
-The measured figures are collected in the two tables of the section Figures, and the pin and strap
-positions are those of the run 11 abstract.
+the project's own checks of the same layout (the rebuild of release 1.0, the scan shift
+simulation, the floorplan check, the clock report, the crosspoint track usage and the APB slack
+report) also passed, so the run closed with ``signoff: 10 passed, 0 failed``. Every figure below
+is taken from run 13 and names its source. The measured figures are collected in the two tables
+of the section Figures, and the pin and strap positions are those of the run 13 abstract, which
+has the pins of release 1.0.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database of the ECO stage
-(``build/flow/results/ihp-sg13g2/stronsay_bft/eco``) into ``build/views``, and then checks them.
+``make views`` builds the views from the final database of the functional ECO
+(``build/flow/results/ihp-sg13g2/stronsay_bft/apb``) into ``build/views``, and then checks them.
 The rules are in ``flow/views.mk``.
 
 .. list-table::
@@ -71,8 +73,8 @@ TopVia2), in place of the flow's 2 ohm estimate that the database holds. The nom
 typical one. The slow and fast files are the same file with its ``*C_UNIT`` line set to 1.12 PF and
 0.88 PF, so that a reader scales every capacitance by 1.12 or 0.88, as sign-off does at those
 corners. Resistance is not scaled. With these files and the project's SDC, the sessions of
-``make views-sdc-check`` give the slacks of the run 11 sign-off (Figures). Every loaded net of
-the netlist is annotated. In run 11 ``make views-check`` found 283 drivers without parasitics in
+``make views-sdc-check`` give the slacks of the run 13 sign-off (Figures). Every loaded net of
+the netlist is annotated. In run 13 ``make views-check`` found 283 drivers without parasitics in
 each file and checked that none of them drives a load. Among them are the unread inputs
 ``apb_pwdata[31:24]``.
 
@@ -120,7 +122,7 @@ controller. All signal pins are 0.8 by 0.2 um rectangles on Metal3 at the die ed
 over the logic band between the SRAM rows, about 5.1 um apart on the west edge and 5.2 um apart on
 the east edge. The abstract gives each position.
 
-.. list-table:: Pins from north to south (y of the first and last pin in um, run 11 abstract)
+.. list-table:: Pins from north to south (y of the first and last pin in um, run 13 abstract, the same file as run 11's)
    :header-rows: 1
 
    * - Edge
@@ -186,7 +188,7 @@ Power
 
 The block has one supply, ``VDD`` at 1.2 V, for the cells and the SRAM periphery and array. Its
 pins are 28 ``VDD`` and 28 ``VSS`` vertical straps on TopMetal1, 4.0 um wide, which alternate
-across the block with 33.8 um between neighbours, so each net repeats every 75.6 um. In the run 11
+across the block with 33.8 um between neighbours, so each net repeats every 75.6 um. In the run 13
 abstract the ``VSS`` straps start at x = 28.08 um and the ``VDD`` straps at x = 65.88 um (left
 edges). They run from y = 11.12 to 1,436.62 um, except that seven ``VSS`` straps start at
 y = 10.71 um and six ``VDD`` straps end at y = 1,437.03 um. Below them the Metal1
@@ -216,7 +218,7 @@ The drops of the chip and the block add, so the limit is shared between them. Th
 TopMetal1 pins. Sign-off measures the block's own drop with both nets fed over the whole length
 of their TopMetal1 straps. The chip feeds them only where its TopMetal2 straps cross, and the drop
 along a TopMetal1 strap between two crossings a pitch ``p`` apart is ``j r p^2 / 8``. With the
-strap's share of the run 11 supply current (``j`` = 2.8 uA/um) and 5.25 mohm/um for a 4 um
+strap's share of the run 13 supply current (``j`` = 2.8 uA/um) and 5.25 mohm/um for a 4 um
 TopMetal1 strap, that adds 0.02 mV at a pitch of 100 um and 0.07 mV at 200 um (an estimate). The
 measured drop and the power are in the Figures section, and both fit the block's share with a wide
 margin.
@@ -242,6 +244,9 @@ release with either clock. The block bounds the path from each reset pin to its 
   kept but never reach ``dly_data``, which stays invalid for the first 1,024 samples. The first
   sample taken is the one at the third rising edge of ``clk`` after ``rst_n`` rises.
 * An APB reset alone clears the APB side of the handshake. The register file keeps its contents.
+  The holding registers of an access do not load while the APB side is in reset, so an access in
+  flight at an APB reset takes effect whole or not at all, and never mixed with an access that the
+  master presents during the reset.
 * An APB access during a ``clk`` reset completes with ``apb_pslverr`` and has no effect. An access
   presented during an APB reset is held with ``apb_pready`` low and is taken two or three
   ``apb_clk`` edges after ``apb_rst_n`` rises (``doc/interface.rst`` gives the outcome for each
@@ -317,42 +322,42 @@ the block flat at the chip's own corners.
 Figures
 -------
 
-.. list-table:: Figures of run 11
+.. list-table:: Figures of run 13
    :header-rows: 1
 
    * - Quantity
      - Value
      - Source
    * - worst setup and recovery slack inside the block, slow corner, maximum RC
-     - +0.514 ns (setup) and +3.422 ns (recovery)
-     - run 11 sign-off
+     - +0.516 ns (setup) and +3.422 ns (recovery)
+     - run 13 sign-off
    * - worst hold slack, every mode and corner
      - +0.051 ns (fast corner)
-     - run 11 sign-off
+     - run 13 sign-off
    * - port registers from the mean clock arrival, every corner
-     - at most 0.071 ns (``clk``) and 0.048 ns (``apb_clk``)
-     - run 11 sign-off
+     - at most 0.071 ns (``clk``) and 0.050 ns (``apb_clk``)
+     - run 13 sign-off
    * - project's SDC on the handed-over parasitics, against sign-off
-     - worst of setup and recovery +0.5137 ns (slow), hold +0.0509 ns (fast), both as in
+     - worst of setup and recovery +0.5156 ns (slow), hold +0.0510 ns (fast), both as in
        sign-off to 0.1 ps
-     - ``make views-sdc-check`` on run 11
+     - ``make views-sdc-check`` on run 13
    * - handed-over SDC against the project's SDC, largest slack difference
-     - 0.0010 ns (20,718 endpoint slacks, both modes, three corners)
-     - ``make views-sdc-check`` on run 11
+     - 0.0009 ns (20,718 endpoint slacks, both modes, three corners)
+     - ``make views-sdc-check`` on run 13
    * - power on the sustained workload, typical corner, functional mode
      - 134.2 mW (SRAMs 34.8, clock network 43.3, registers 38.3, logic 17.7, leakage 0.02)
-     - run 11 sign-off
+     - run 13 sign-off
    * - static IR drop, fed over the TopMetal1 straps
      - ``VDD`` 0.78 mV (0.065%), ``VSS`` 0.85 mV (0.071%)
-     - run 11 sign-off
+     - run 13 sign-off
    * - scan chain lengths
      - chains 0 to 5 1,149 flip-flops, chain 6 1,147 (all ``clk``), chain 7 79 (``apb_clk``)
-     - ``make scan-check`` on run 11
+     - ``make scan-check`` on run 13
    * - supply straps joined from TopMetal2 at the test top
      - 392 TopVia2 arrays on each net
-     - ``make views-check`` on run 11
+     - ``make views-check`` on run 13
 
-.. list-table:: Clock insertion delay in ns, run 11 (mean arrival from sign-off, range from ``make views``)
+.. list-table:: Clock insertion delay in ns, run 13 (mean arrival from sign-off, range from ``make views``)
    :header-rows: 1
 
    * - Clock
@@ -377,19 +382,19 @@ Figures
      - 1.207
    * - ``apb_clk``
      - slow
-     - 0.932
+     - 0.934
      - 0.884
-     - 0.979
+     - 0.982
    * - ``apb_clk``
      - typical
-     - 0.593
-     - 0.557
-     - 0.624
+     - 0.594
+     - 0.559
+     - 0.627
    * - ``apb_clk``
      - fast
-     - 0.402
+     - 0.403
      - 0.373
-     - 0.423
+     - 0.426
 
 The model values are those of the rising edge. The minimum of ``clk`` is the clock pin of an
 SRAM, which takes its tap through one buffer and so comes about 1.3 ns before the mean at the

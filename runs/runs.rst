@@ -137,3 +137,13 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - -
      - -
      - ``12-apb-reset-bench.rst``
+   * - 13
+     - 221029a
+     - release 1.0 rebuilt, functional ECO, GDS, views, sign-off (release 1.1)
+     - +0.516
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 1,347,849 cells
+     - ``13-release-1.1.rst``
