@@ -105,9 +105,9 @@ the bench case and the assertions that show it. Open, none of them a sign-off it
   `u_dbuf_0`'s clock gates, which the flow's SDC leaves free and times against one `clk` period,
   and one `scan_en` buffer (`fanout27087`) drives 9 loads against the kit's fanout limit of 8.
   Sign-off holds `scan_en` constant in both modes and judges neither.
-- The fix rests on time: the first load after an APB reset comes two `apb_clk` periods after the
-  release of `apb_rst_n` begins to count, while the `clk` side captures at most two `clk` periods
-  after the reset falls. A reset that falls within the aperture of an `apb_clk` edge may still
+- The fix rests on time: the first load after an APB reset comes at the third `apb_clk` edge after
+  `apb_rst_n` rises, more than two `apb_clk` periods after it fell, while the `clk` side captures at
+  most two `clk` periods after the reset falls. A reset that falls within the aperture of an `apb_clk` edge may still
   leave the clock-gate latch metastable for a load of the access being presented, which the `clk`
   side could capture at the earliest two `clk` edges later.
 
