@@ -29,15 +29,15 @@ CI_CHECKS := function xcheck check-place "check-floorplan FLOW_PLACED=$(FLOW_RES
 ci:
 	tests/run_checks.sh ci $(CI_CHECKS)
 
-# release 1.1: the layout of release 1.0 from its own commit (checked against run 11's), the
-# functional ECO, then the hand-off views and their checks, the sign-off run and the project's own
-# checks of the final layout
-APB_ODB := $(APB_RESULTS)/6_final.odb
-SIGNOFF_CHECKS := release-base-check views-write views-check views-sdc-check signoff-command "scan-check ODB=$(APB_ODB)" \
-  "check-floorplan FLOW_PLACED=$(APB_ODB) FLOORPLAN_ODB=$(RELEASE_BASE_RESULTS)/base/2_1_floorplan.odb" \
-  "clock-report FLOW_ROUTED=$(APB_ODB)" "xpoint-tracks FLOW_ROUTED=$(APB_ODB)" apb-slack
+# release 1.2: the layout from synthesis (the flow and its repair ECO) and, beside it, the layout of
+# release 1.0 that sign-off's [frozen] check starts from; then the digests of release 1.0's layout,
+# the hand-off views and their checks, the sign-off run and the project's own checks of the final
+# layout
+ECO_ODB := $(ECO_RESULTS)/6_final.odb
+SIGNOFF_CHECKS := release-base-check views-write views-check views-sdc-check signoff-command "scan-check ODB=$(ECO_ODB)" \
+  "check-floorplan FLOW_PLACED=$(ECO_ODB)" "clock-report FLOW_ROUTED=$(ECO_ODB)" "xpoint-tracks FLOW_ROUTED=$(ECO_ODB)"
 
-signoff: apb
+signoff: layouts
 	$(MAKE) signoff-run
 
 signoff-run:

@@ -1,7 +1,9 @@
 # one openroad session a corner, each run from here with CLOCK_CORNER set
+# CORNER_LIBERTY holds the Liberty files of each corner (flow/flow.mk)
 if { ![info exists ::env(CLOCK_CORNER)] } {
   set failed {}
-  foreach corner {slow typ fast} {
+  set corners [dict keys $::env(CORNER_LIBERTY)]
+  foreach corner $corners {
     set ::env(CLOCK_CORNER) $corner
     if { [catch { exec openroad -exit -no_init -threads 4 [info script] >@ stdout 2>@ stderr } message] } {
       puts "clock_report: $corner corner failed: [lindex [split $message \n] end]"
@@ -13,29 +15,27 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
     puts "clock_report: FAIL at [join $failed {, }]"
     exit 1
   }
-  puts "clock_report: PASS at slow, typ and fast"
+  puts "clock_report: PASS at [join $corners {, }]"
   exit 0
 }
 
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 set corner $::env(CLOCK_CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
-set corners {
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C 1.12}
-  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C typ_1p20V_25C 1.0}
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C 0.88}
+set libraries [dict get $::env(CORNER_LIBERTY) $corner]
+foreach library $libraries {
+  read_liberty $library
 }
-lassign [dict get $corners $corner] cell_view sram_view spef_name capacitance_scale
-
-read_liberty $platform/lib/$cell_view.lib
-read_liberty $::env(FLOW_WORK)/kit/${sram}_$sram_view.lib
 read_db $::env(FLOW_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
 # parasitics of the corner
 # sign-off's extraction of each corner when its folder is given, else the flow's one extraction,
-# else placement estimates with the wire capacitance scaled as sign-off scales it
+# else placement estimates with the wire capacitance scaled as sign-off scales it; sign-off names
+# each extraction after the corner of the cell library
+set spef_name [string map {sg13g2_stdcell_ {}} [file rootname [file tail [lindex $libraries 0]]]]
+set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 if { [info exists ::env(FLOW_SPEF_DIR)] } {
   read_spef $::env(FLOW_SPEF_DIR)/$spef_name.spef
   puts "clock_report: $corner parasitics from $::env(FLOW_SPEF_DIR)/$spef_name.spef"
@@ -80,21 +80,13 @@ proc print_group { corner clock label times } {
 }
 
 # insertion delay and skew of the registers, whole clock, by unit and by tile
+set arrivals [dict create]
 foreach clock {clk apb_clk} {
+  dict set arrivals $clock [register_arrivals $clock]
   set times {}
   set by_unit [dict create]
   set by_tile [dict create]
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if { [[$inst getMaster] isBlock] } {
-      continue
-    }
-    set time [get_property $pin arrival_max_rise]
-    if { $time eq "" } {
-      puts "clock_report: [get_full_name $pin] has no clock arrival"
-      incr failures
-      continue
-    }
+  foreach {pin inst time} [dict get $arrivals $clock] {
     lappend times $time
     set name [get_full_name $pin]
     if { ![regexp {^(u_[a-z]+(_[0-9]+)?|beam\\?\[[0-9]+\\?\])} $name -> unit] } {
@@ -120,6 +112,22 @@ foreach clock {clk apb_clk} {
   }
 }
 
+# mean insertion delay of clk at the slow corner, midway between the early and the late arrival as
+# sign-off measures it; the arrivals above carry the late derate
+set insertion_limit 2.0
+if { $corner eq "slow" && [llength [dict get $arrivals clk]] > 0 } {
+  set late [lmap {pin inst time} [dict get $arrivals clk] { set time }]
+  set early [lmap {pin inst time} [register_arrivals clk arrival_min_rise] { set time }]
+  set insertion [expr { ([tcl::mathop::+ {*}$late] / [llength $late] + [tcl::mathop::+ {*}$early] / [llength $early]) / 2 }]
+  set verdict ok
+  if { $insertion > $insertion_limit } {
+    set verdict OVER
+    incr failures
+  }
+  puts [format "%-5s insertion clk mean %.3f ns between early and late arrival, limit %.3f ns, %s" \
+    $corner $insertion $insertion_limit $verdict]
+}
+
 # registers on port paths within 300 ps of their clock's mean arrival
 # port budgets are set against the mean arrival, so a register far from it spends the budget
 set port_limit 0.300
@@ -135,22 +143,22 @@ foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_
   dict set port_registers [get_full_name [get_cells -of_objects $pin]] [get_full_name [get_property $path endpoint]]
 }
 foreach clock {clk apb_clk} {
-  set times [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } { continue }
-    get_property $pin arrival_max_rise
-  }]
+  set times [lmap {pin inst time} [dict get $arrivals $clock] { set time }]
+  if { [llength $times] == 0 } {
+    continue
+  }
   set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
   set count 0
   set worst 0.0
   set worst_name ""
   set over 0
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+  foreach {pin inst time} [dict get $arrivals $clock] {
     set cell [get_full_name [get_cells -of_objects $pin]]
     if { ![dict exists $port_registers $cell] } {
       continue
     }
     incr count
-    set offset [expr { [get_property $pin arrival_max_rise] - $mean }]
+    set offset [expr { $time - $mean }]
     if { abs($offset) > abs($worst) } {
       set worst $offset
       set worst_name "$cell ([dict get $port_registers $cell])"
@@ -169,7 +177,9 @@ foreach clock {clk apb_clk} {
   incr failures $over
 }
 
-# the SRAM clock must arrive no later than the flops that capture A_DOUT
+# the SRAM clock must arrive no later than the flops that capture A_DOUT, and at most 1 ns before
+# the earliest of them
+set sram_lead_limit 1.0
 set srams [get_cells -hierarchical *u_macro]
 if { [llength $srams] != 4 } {
   puts "clock_report: expected 4 SRAMs, found [llength $srams]"
@@ -199,19 +209,24 @@ foreach sram $srams {
       set frontier $next
     }
   }
-  if { [llength $capture_times] == 0 || $sram_time eq "" } {
+  # an A_CLK that the clock does not reach reads -INF
+  if { [llength $capture_times] == 0 || ![string is double -strict $sram_time] || abs($sram_time) > 1e6 } {
     puts "clock_report: $name has no clock arrival or no capture flops"
     incr failures
     continue
   }
   set earliest [tcl::mathfunc::min {*}$capture_times]
+  set margin [expr { $earliest - $sram_time }]
   set verdict ok
-  if { $sram_time > $earliest } {
+  if { $margin < 0 } {
     set verdict LATE
     incr failures
+  } elseif { $margin > $sram_lead_limit } {
+    set verdict EARLY
+    incr failures
   }
-  puts [format "%-5s sram %-26s A_CLK %.3f ns, capture flops %.3f to %.3f ns, margin %+.3f ns, %d buffers on A_DOUT, %s" \
-    $corner $name $sram_time $earliest [tcl::mathfunc::max {*}$capture_times] [expr { $earliest - $sram_time }] $buffered $verdict]
+  puts [format "%-5s sram %-26s A_CLK %.3f ns, capture flops %.3f to %.3f ns, margin %+.3f ns, limit 0 to %.3f ns, %d buffers on A_DOUT, %s" \
+    $corner $name $sram_time $earliest [tcl::mathfunc::max {*}$capture_times] $margin $sram_lead_limit $buffered $verdict]
 }
 
 # slew at every pin of each clock tree, from the port through buffers and gates to the sinks

@@ -1,6 +1,6 @@
-# procedures shared by the ECO stages on a routed database (flow/eco.tcl, flow/eco_apb.tcl)
-#   eco_read: libraries of both sign-off corners, the database, the constraints and the base
-#     layout's per-corner sign-off parasitics
+# procedures of the ECO on a routed database (flow/eco.tcl)
+#   eco_read: libraries of both sign-off corners, the database, the base layout's per-corner
+#     sign-off parasitics and the constraints
 #   eco_snapshot / eco_legalize / eco_reroute: cells and net pins before the change, legalisation of
 #     new and resized cells with every unchanged cell locked, and routing of the nets whose pins changed
 
@@ -14,13 +14,17 @@ proc eco_read {base sdc} {
   read_liberty -corner fast $cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   read_liberty -corner fast $kit_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
   read_db $base/6_final.odb
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
   source $::env(PLATFORM_DIR)/setRC.tcl
   source [file join [file dirname [info script]] rc.tcl]
   read_spef -corner slow $base/6_final_slow.spef
   read_spef -corner fast $base/6_final_fast.spef
+
+  # parasitics before the constraints, so that each port budget refers to the register that the
+  # extracted clock arrivals put nearest the mean, as sign-off reads it; read first, the constraints
+  # pick it on wires without parasitics
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
 }
 
 # cell and pin signature of every instance, to find what the change touched

@@ -21,14 +21,19 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   read_spef -corner $corner $results/6_final_$corner.spef
 }
 
-set report $::env(REPORTS_DIR)/6_final_corners.rpt
-file delete $report
+# worst slack of each path group into the log and the report, total negative slack into the log
+set report [open $::env(REPORTS_DIR)/6_final_corners.rpt w]
 foreach {corner kind} {slow max slow min fast max fast min} {
-  puts "final: $corner corner, $kind delay"
-  set channel [open $report a]
-  puts $channel "final: $corner corner, $kind delay"
-  close $channel
-  report_checks -path_delay $kind -scenes $corner -format slack_only
-  report_checks -path_delay $kind -scenes $corner -format slack_only >> $report
+  sta::redirect_string_begin
+  set failed [catch { report_checks -path_delay $kind -scenes $corner -format slack_only } message]
+  set slacks [sta::redirect_string_end]
+  if { $failed } {
+    utl::error FLW 36 "report_checks at the $corner corner, $kind delay: $message"
+  }
+  foreach channel [list stdout $report] {
+    puts $channel "final: $corner corner, $kind delay"
+    puts -nonewline $channel $slacks
+  }
   report_tns -$kind
 }
+close $report

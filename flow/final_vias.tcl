@@ -1,6 +1,6 @@
-# via resistance of the technology LEF for the extraction, as sign-off extracts; the platform's
-# setRC.tcl, read with the database, sets a tenth of it
+# via resistance of the technology LEF for the extraction, as sign-off extracts
+source [file join [file dirname [info script]] via_resistance.tcl]
 set tech [ord::get_db_tech]
-foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+foreach {via ohms} $via_ohms {
   [$tech findLayer $via] setResistance $ohms
 }

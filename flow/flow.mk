@@ -18,7 +18,16 @@ endef
 
 .PHONY: synth floorplan place cts route final eco place-gp check-place place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
 
-SRAM_VIEWS := $(addprefix $(FLOW_WORK)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
+# Liberty of each corner that sign-off times, for cells and SRAM, and the same as a Tcl dictionary
+# for the scripts that time the layout
+CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+SRAM_LIBERTY := $(FLOW_WORK)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist
+CORNER_LIBERTY_slow := $(CELL_LIBERTY)_slow_1p08V_125C.lib $(SRAM_LIBERTY)_slow_1p08V_125C.lib
+CORNER_LIBERTY_typ := $(CELL_LIBERTY)_typ_1p20V_25C.lib $(SRAM_LIBERTY)_typ_1p20V_25C.lib
+CORNER_LIBERTY_fast := $(CELL_LIBERTY)_fast_1p32V_m40C.lib $(SRAM_LIBERTY)_fast_1p32V_m55C.lib
+CORNER_LIBERTY := $(foreach corner,slow typ fast,$(corner) {$(CORNER_LIBERTY_$(corner))})
+
+SRAM_VIEWS := $(filter $(SRAM_LIBERTY)_%,$(CORNER_LIBERTY_slow) $(CORNER_LIBERTY_typ) $(CORNER_LIBERTY_fast))
 
 $(FLOW_WORK)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(dir $@)
@@ -32,17 +41,12 @@ sram-libs: $(SRAM_VIEWS)
 ECO_INPUTS := flow/eco.tcl flow/eco_lib.tcl flow/rc.tcl flow/fastroute.tcl constraints/flow.sdc
 ECO_SETTINGS := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 STAMP = FLOW_WORK=$(FLOW_WORK) VIEWS=$(VIEWS) ECO_INPUTS="$(ECO_INPUTS)" ECO_SETTINGS="$(ECO_SETTINGS)" \
-  APB_INPUTS="$(APB_INPUTS)" RELEASE_BASE_COMMIT=$(RELEASE_BASE_COMMIT) RELEASE_LAYOUT=$(RELEASE_LAYOUT) flow/stamp.sh
+  CORNER_LIBERTY="$(CORNER_LIBERTY)" flow/stamp.sh
 
-synth floorplan place cts route: sram-libs
+synth floorplan place cts route final: sram-libs
 	@$(STAMP) sync
 	$(ORFS) $@
 	@$(STAMP) mark $@
-
-final: sram-libs
-	@$(STAMP) sync
-	$(ORFS) finish
-	@$(STAMP) mark final
 
 # scripted ECO on the routed database, then the final report and GDS of the eco variant
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/eco
@@ -59,45 +63,34 @@ eco: final
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 	@$(STAMP) mark eco
 
-# release 1.1 is release 1.0's layout with a functional ECO: the layout of release 1.0 is built from
-# that commit's own sources (its base flow and its repair ECO, at NUM_CORES threads), and
-# flow/eco_apb.tcl changes it by query
+# the layout of release 1.0, built from that commit's own sources (its base flow and its repair
+# ECO), is the start layout of sign-off's [frozen] check; run 11's digests of its DEF were recorded
+# at 8 threads, and the flow repeats exactly only at the same count
 RELEASE_BASE_COMMIT := a5792c8c6bf3bf21a03e560c31789c5c686cedac
+RELEASE_BASE_THREADS := 8
 RELEASE_BASE := $(abspath build/release-1.0)
 RELEASE_BASE_RESULTS := $(RELEASE_BASE)/src/build/flow/results/ihp-sg13g2/stronsay_bft
-RELEASE_LAYOUT := $(RELEASE_BASE_RESULTS)/eco
-APB_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/apb
-APB_INPUTS := flow/eco_apb.tcl flow/eco_lib.tcl flow/rc.tcl flow/fastroute.tcl constraints/flow.sdc
 
-.PHONY: release-base release-base-check apb apb-slack
+.PHONY: release-base release-base-check layouts
 
 release-base:
-	flow/release_base.sh $(RELEASE_BASE_COMMIT) $(RELEASE_BASE) $(NUM_CORES)
+	flow/release_base.sh $(RELEASE_BASE_COMMIT) $(RELEASE_BASE) $(RELEASE_BASE_THREADS)
 
 # the rebuilt layout of release 1.0 is run 11's: digests of its DEF before and after the repair ECO
 release-base-check:
 	cd $(RELEASE_BASE_RESULTS) && sha256sum --check $(abspath runs/11-release.sha256)
 
-$(APB_RESULTS)/6_final.gds:
-	mkdir -p $(APB_RESULTS)
-	ECO_BASE=$(RELEASE_LAYOUT) ECO_RESULTS=$(APB_RESULTS) FLOW_WORK=$(FLOW_WORK) ECO_SDC=$(abspath constraints/flow.sdc) \
-	  $(ECO_SETTINGS) $(FLOW_OPENROAD) flow/eco_apb.tcl > $(APB_RESULTS)/eco_apb.log || { tail -20 $(APB_RESULTS)/eco_apb.log; exit 1; }
-	grep '^eco:' $(APB_RESULTS)/eco_apb.log
-	$(ORFS) FLOW_VARIANT=apb do-6_report do-gds
+# the layout of this release and that of release 1.0 side by side, the second with its log in the
+# build folder; each make runs its own steps in order, since both ECO recipes ask ORFS for the
+# final report and the GDS in one call, and the GDS is streamed from the report's DEF
+RELEASE_BASE_LOG := $(RELEASE_BASE).log
 
-# the 1.1 synthesis is the netlist that the functional ECO is proved against
-apb: sram-libs
-	$(MAKE) release-base
-	$(MAKE) synth
-	@$(STAMP) sync
-	$(MAKE) $(APB_RESULTS)/6_final.gds
-	@$(STAMP) mark apb
-
-# slack of apb_clk and of the holding registers' gate enable on sign-off's parasitics
-APB_SLACK_ODB ?= $(APB_RESULTS)/6_final.odb
-
-apb-slack:
-	FLOW_ODB=$(APB_SLACK_ODB) FLOW_SPEF_DIR=$(SIGNOFF_PARASITICS) FLOW_WORK=$(FLOW_WORK) $(FLOW_OPENROAD) flow/apb_slack.tcl
+layouts:
+	mkdir -p $(dir $(RELEASE_BASE_LOG))
+	$(MAKE) -j 1 release-base > $(RELEASE_BASE_LOG) 2>&1 & base=$$!; \
+	  $(MAKE) -j 1 eco; eco=$$?; \
+	  wait $$base || { tail -20 $(RELEASE_BASE_LOG); exit 1; }; \
+	  exit $$eco
 
 # synthesis through global placement, then the placement and floorplan checks
 place-gp: sram-libs
@@ -136,7 +129,7 @@ xpoint-tracks:
 SIGNOFF_PARASITICS := $(abspath build/signoff/stronsay_bft/parasitics)
 
 clock-report:
-	FLOW_WORK=$(FLOW_WORK) FLOW_ODB=$(FLOW_ROUTED) \
+	CORNER_LIBERTY="$(CORNER_LIBERTY)" FLOW_ODB=$(FLOW_ROUTED) \
 	  $(if $(wildcard $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef),FLOW_SPEF_DIR=$(SIGNOFF_PARASITICS),FLOW_SPEF=$(dir $(FLOW_ROUTED))6_final.spef) \
 	  $(FLOW_OPENROAD) flow/clock_report.tcl
 

@@ -15,8 +15,8 @@ foreach line $rc_lines {
   }
 }
 
-# via resistance of the technology LEF, which sign-off also uses (the platform's figures are a tenth of it)
-set via_ohms {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}
+# via resistance of the technology LEF
+source [file join [file dirname [info script]] via_resistance.tcl]
 foreach {via ohms} $via_ohms {
   foreach corner [dict keys $rc_scale] {
     set_layer_rc -via $via -resistance [expr { $ohms / 1000.0 }] -corner $corner

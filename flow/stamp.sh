@@ -6,12 +6,12 @@ cd "$(dirname "$0")/.."
 work=$FLOW_WORK
 views=${VIEWS:-$work/../views}
 stamps=$work/stamps
-stages=(synth floorplan place cts route final eco apb views)
+stages=(synth floorplan place cts route final eco views)
 
-# the stage that each one is built from: the flow from the RTL runs synth to eco; the functional ECO
-# (apb) starts from the layout of release 1.0, which flow/release_base.sh builds from that commit's
-# own sources and whose digest is among apb's inputs; the views are written from apb's layout
-declare -A upstream=([floorplan]=synth [place]=floorplan [cts]=place [route]=cts [final]=route [eco]=final [views]=apb)
+# the stage that each one is built from: the flow from the RTL runs synth to eco, and the views are
+# written from eco's layout; the layout of release 1.0 is no stage here, since flow/release_base.sh
+# builds it from that commit's own sources with that commit's own stamps
+declare -A upstream=([floorplan]=synth [place]=floorplan [cts]=place [route]=cts [final]=route [eco]=final [views]=eco)
 
 # settings of one stage in flow/config.mk
 # a setting counts from the stage under whose label it stands; settings above the first label go with synthesis
@@ -54,7 +54,7 @@ manifest() {
     local stage=$1 section=$stamps/$1.config
     config_section "$stage" > "$section"
     case $stage in
-        eco | apb | views) ;;
+        eco | views) ;;
         *) echo "$(sha256sum < "$section" | cut -c1-64)  flow/config.mk, $stage settings" ;;
     esac
     case $stage in
@@ -71,17 +71,8 @@ manifest() {
             echo "settings $ECO_SETTINGS"
             hash_files $ECO_INPUTS $(named_files $ECO_INPUTS)
             ;;
-        apb)
-            echo "release $RELEASE_BASE_COMMIT"
-            echo "settings $ECO_SETTINGS"
-            if [ -f "$RELEASE_LAYOUT/6_final.def" ]; then
-                echo "start $(sha256sum < "$RELEASE_LAYOUT/6_final.def" | cut -c1-64)"
-            else
-                echo "start not built"
-            fi
-            hash_files $APB_INPUTS $(named_files $APB_INPUTS)
-            ;;
         views)
+            echo "liberty $(sed 's|[^ {}]*/||g' <<< "$CORNER_LIBERTY")"
             hash_files flow/views.mk constraints/*.sdc $(named_files flow/views.mk)
             ;;
     esac
@@ -105,7 +96,6 @@ outputs() {
         synth) files=("$base"/clock_period.txt "$base"/mem*.json "$work"/reports/ihp-sg13g2/stronsay_bft/base/synth_*) ;;
         route) files=("$base"/route.guide) ;;
         eco)   files=("$work"/{results,logs,reports}/ihp-sg13g2/stronsay_bft/eco/*) ;;
-        apb)   files=("$work"/{results,logs,reports}/ihp-sg13g2/stronsay_bft/apb/*) ;;
         views) files=("$views"/*) ;;
     esac
     if [ -n "${number:-}" ]; then
