@@ -62,8 +62,10 @@ set_output_delay {*}$apb_ports -min 0.0 [get_ports {scan_out[7]}]
 # scan mode is low in every mode but shift, whose own constraints hold it high
 set_case_analysis 0 [get_ports scan_mode]
 
-# scan enable is left free here, so that the flow times and repairs the shift paths too; it is
-# static in each mode, so its tree gets the whole period
+# scan enable is left free here, so that the flow times and repairs its paths as shift mode does.
+# Shift mode gives the tester 10 ns of each 40 ns cycle against both clocks, which leaves the tree
+# far more than these clocks can give, so it is timed with no input delay. Setup is then stricter
+# than in shift mode and hold is the same check.
 set_input_delay {*}$clk_ports -max 0.0 [get_ports scan_en]
 set_input_delay {*}$clk_ports -min 0.0 [get_ports scan_en]
 set_input_delay {*}$apb_ports -max 0.0 -add_delay [get_ports scan_en]

@@ -12,8 +12,7 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
-# shift mode holds the scan controls high
-set_case_analysis 1 [get_ports scan_en]
+# shift mode holds scan_mode high
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation
@@ -39,6 +38,13 @@ set_input_delay {*}$apb_ports -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_ports -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_ports -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_ports -min 0.0 [get_ports {scan_out[7]}]
+
+# scan enable, driven by the tester like scan_in and timed against both shift clocks. Its paths
+# from one clock's budget to the other clock's registers take the bound between the clocks above.
+set_input_delay {*}$clk_ports -max 10.0 [get_ports scan_en]
+set_input_delay {*}$clk_ports -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb_ports -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_ports -min 0.0 -add_delay [get_ports scan_en]
 
 # functional ports keep their functional budgets against the shift clocks
 set sample_inputs [get_ports {smp_valid smp_data[*] trg_ready}]

@@ -168,3 +168,25 @@ added C1 and C2. Faults found by later work are added at the end.
        buffer, no cell moved.
      - RTL assertions of both qualified crossings, bench run ``test=apb_resets`` (fails on the 1.0
        RTL, run 12), run 13 (sign-off of release 1.1)
+   * - L8
+     - After release 1.1, a reading of the constraints found that shift mode held ``scan_en`` high
+       and functional mode held it low by case analysis, so no mode timed the enable network, the
+       SCE pins of 8,274 scan flip-flops and clock gates. Only the flow's SDC left it free, and its
+       repair had built chains of up to 13 buffers. On the release 1.0 layout with the flow's
+       parasitics, one buf_1 drives 8 clock gates and an antenna diode, and the flow's SDC reads
+       -1.205 ns (``clk``) and -0.879 ns (bound between the clocks) to the clock gates of
+       ``u_dbuf_0`` at the slow corner. With ``scan_en`` timed in shift mode, sign-off's timing
+       checks of the release 1.1 layout fail only on another buf_1 of the chains, which drives
+       302.3 fF against its limit of 300 fF at the slow corner. Shift timing itself was met there,
+       by +19.51 ns (setup, slow) and +0.696 ns (hold, fast).
+     - minor
+     - In shift mode ``scan_en`` is an input against both clocks with the budget of ``scan_in``
+       (0 to 10 ns), also listed in the sign-off configuration, and the handed-over shift SDC and
+       new shift-mode timing models carry it. The flow times it with no input delay against the
+       functional clocks. ``flow/reset_tree.tcl`` builds its tree of fanout 8 after global
+       placement, as for the reset, with a trunk from the west port to the root.
+     - sign-off timing in shift mode; ``make views-sdc-check`` (``shift:scan_en``) and
+       ``make views-check``; on the release 1.0 placement with the new tree (placement
+       estimate): 1,189 buffers in 4 levels below the root and a trunk of 3, fanout 8, worst slew
+       0.69 ns, setup +25.03 ns (slow), hold +1.075 ns (fast), to be confirmed on the next routed
+       layout

@@ -44,10 +44,12 @@ The rules are in ``flow/views.mk``.
      - abstract with signal pins on Metal3, supply pins on TopMetal1, and obstructions on
        Metal1 to TopMetal1 over the whole outline
      - ``write_abstract_lef -bloat_occupied_layers`` (``flow/views_write.tcl``)
-   * - ``stronsay_bft_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (the SRAM's fast view is at
-       -55 C)
-     - ``write_timing_model``, one OpenROAD session for each corner (``flow/views_liberty.tcl``)
+   * - ``stronsay_bft_func_slow.lib``, ``_func_typ.lib``, ``_func_fast.lib``,
+       ``stronsay_bft_shift_slow.lib``, ``_shift_typ.lib``, ``_shift_fast.lib``
+     - timing models of the functional and scan shift modes at 1.08 V 125 C, 1.20 V 25 C and
+       1.32 V -40 C (the SRAM's fast view is at -55 C)
+     - ``write_timing_model``, one OpenROAD session for each mode and corner
+       (``flow/views_liberty.tcl``)
    * - ``stronsay_bft.v``
      - final netlist, flat, without fill cells and supply pins
      - ``write_verilog`` (``flow/views_write.tcl``)
@@ -60,8 +62,10 @@ The rules are in ``flow/views.mk``.
 
 Each timing model is written in a session that has only its own corner loaded. With several
 corners in one session the writer gives every model the clock-to-output of the slow corner,
-which would hide hold misses at the chip. The supply pins come out of the writer as plain inputs,
-so ``flow/views_liberty.tcl`` turns them into ``pg_pin`` groups with a ``voltage_map``.
+which would hide hold misses at the chip. A model describes one mode, so each mode has its own
+set, and the library in each file is named after the file (``stronsay_bft_shift_slow``). The
+supply pins come out of the writer as plain inputs, so ``flow/views_liberty.tcl`` turns them into
+``pg_pin`` groups with a ``voltage_map``.
 
 Parasitics
 ~~~~~~~~~~
@@ -92,27 +96,38 @@ arrival is nearest the mean at all three corners, and a timer reads the file alo
 keep every clock, uncertainty, derate, case analysis, load, driving cell and exception, but not
 the comments of the project's SDC, which give the reason for each exception.
 
+In shift mode ``scan_mode`` is held high, and ``scan_en`` is timed as an input against both
+clocks. The tester drives it like ``scan_in``, with an input delay of 0 to 10 ns from each clock's
+mean arrival, so ``stronsay_bft_shift.sdc`` gives ``scan_en`` one ``-max`` and one ``-min`` delay
+for ``clk`` and, by ``-add_delay``, another pair for ``apb_clk``, each with its own reference
+register. A path from the budget of one clock to a register of the other takes the 40 ns bound
+between the clocks. In functional mode ``scan_en`` and ``scan_mode`` are held low.
+
 Sign-off picks the reference register again for each corner, while a handed-over file has one
 for all corners. ``make views-sdc-check`` measures the effect. For each mode and corner it reads
 the database and the parasitics in a fresh session, once with the project's SDC and once with the
 handed-over SDC alone. It compares the worst setup and hold slack of the whole block, and the
 setup and hold slack at every endpoint of the paths from the inputs and to the outputs, so that
-the budget of each port is compared. It fails on a difference of more than 10 ps or an endpoint
-that only one of the two SDCs times. The largest difference is in the Figures section.
+the budget of each port is compared. The paths from ``scan_en`` are also compared as a group of
+their own, which both SDCs of shift mode must time at every corner. It fails on a difference of
+more than 10 ps, an endpoint that only one of the two SDCs times, or a ``scan_en`` group that is
+missing or empty. The largest difference is in the Figures section.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make views-check`` reads the abstract, the three timing models and the netlist back in one
+``make views-check`` reads the abstract, the six timing models and the netlist back in one
 OpenROAD session and compares the name and direction of every signal pin and the range of every
 bus. It also checks that the signal pins are on Metal3 alone, that ``VDD`` and ``VSS`` are on
-TopMetal1 alone in the abstract and are ``pg_pin`` groups in the models, that the obstructions
-cover Metal1 to TopMetal1 and nothing lies on TopMetal2, and that each parasitics file annotates
-every loaded net of the netlist. A second session places the abstract in a test top, joins its
-supply pins from TopMetal2 straps and routes every signal pin to a port of the test top, and it
-fails on a pin without an access point, a routing violation or a supply pin left unconnected. A
-last step checks that the GDS has the abstract's outline and four instances of a non-empty SRAM
-cell. The check exits non-zero on any difference and prints each one.
+TopMetal1 alone in the abstract and are ``pg_pin`` groups in the models, that ``scan_en`` has a
+setup and a hold arc against both clocks in each shift model and no arc in a functional one, that
+the obstructions cover Metal1 to TopMetal1 and nothing lies on TopMetal2, and that each
+parasitics file annotates every loaded net of the netlist. A second session places the abstract
+in a test top, joins its supply pins from TopMetal2 straps and routes every signal pin to a port
+of the test top, and it fails on a pin without an access point, a routing violation or a supply
+pin left unconnected. A last step checks that the GDS has the abstract's outline and four
+instances of a non-empty SRAM cell. The check exits non-zero on any difference and prints each
+one.
 
 Placement and pins
 ------------------
@@ -275,13 +290,16 @@ Figures section.
      - ``clk`` 8.333 ns, ``apb_clk`` 20 ns
      - as above
    * - scan shift
-     - 1
+     - 1, timed as an input
      - 1
      - both 40 ns
      - held high
 
 Chains 0 to 6 shift on ``clk`` and chain 7 on ``apb_clk``. In shift mode every SRAM is disabled,
 so shifting never writes or reads it, and nothing is added on the ``A_DOUT`` path for test.
+``scan_en`` switches between the shift and capture cycles while the clocks run, so the chip must
+drive it within the budget of ``scan_in`` (Constraints), and the shift models give its setup and
+hold values at the block's clock pins.
 
 The SRAMs' BIST port is not brought out. In ``rtl/sbft_sram.v`` ``A_BIST_CLK``, ``A_BIST_EN``,
 ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` are tied to 0, and ``A_BIST_ADDR``,
@@ -293,10 +311,11 @@ delay buffer in functional mode, by writing samples and reading them back throug
 Timing models
 -------------
 
-The models are written from the final database with the handed-over ``func`` constraints and the
-parasitics of their own corner. Each timed input carries a setup and a hold value against the
-rising edge of its clock, and each output a clock-to-output delay and slew as a table over the load
-from 1 fF to 0.3 pF. The insertion delays include the block's own clock tree. The models cover:
+The models are written from the final database with the handed-over constraints of their mode
+and the parasitics of their own corner. Each timed input carries a setup and a hold value against
+the rising edge of its clock, and each output a clock-to-output delay and slew as a table over the
+load from 1 fF to 0.3 pF. The insertion delays include the block's own clock tree. The functional
+models (``stronsay_bft_func_*.lib``) cover:
 
 * the sample, record and APB ports against ``clk`` and ``apb_clk`` in functional mode,
 * ``scan_in`` and ``scan_out``, whose paths are those of shift mode as well,
@@ -304,10 +323,16 @@ from 1 fF to 0.3 pF. The insertion delays include the block's own clock tree. Th
   synchronizers they reach,
 * the input capacitance of every pin and the insertion delay of both clocks.
 
-They do not cover:
+The shift models (``stronsay_bft_shift_*.lib``) are written with both clocks at 40 ns. They
+cover ``scan_en`` with a setup and a hold value against ``clk`` and another pair against
+``apb_clk``, the scan ports of each chain against its clock, and the functional ports against the
+shift clocks, with the budgets that they keep in shift mode.
+
+Neither set covers:
 
 * any path inside the block, whose slack sign-off gives (Figures),
-* shift mode as such, or ``scan_en`` and ``scan_mode``, which are constant in each mode,
+* ``scan_mode``, which is constant in each mode, or ``scan_en`` in functional mode, where it is
+  held low,
 * ``apb_pwdata[31:24]``, which no register reads, and ``trg_data[63:60]``, the beam mask bits
   above the eighth beam, which are tied low,
 * on-chip variation, since the writer sets the 5% derates aside, or clock uncertainty, both of

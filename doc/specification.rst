@@ -338,6 +338,24 @@ Full scan covers every flip-flop in both domains with eight chains, seven in ``c
 ``apb_clk`` chain. Clock gating uses ``sbft_clock_gate``, a wrapper of sg13g2_slgcp_1 whose test
 enable is ``scan_en``, on every register group with a common enable.
 
+``scan_en`` selects the scan input of every flip-flop and opens every clock gate through its test
+enable. In shift mode it is timed as an input against both clocks, since it switches between the
+shift and capture cycles while they run. The tester drives it as it drives ``scan_in``, so it has
+the same budget: an input delay of at most 10 ns and at least 0 ns, counted from each clock's mean
+arrival at the registers. Of the 40 ns shift cycle, after the tester's 10 ns and the setup
+uncertainty of 1.2 ns, 28.8 ns are left for the enable's buffer tree and the setup time at the
+register. Hold is checked with the input delay of 0 ns, so the delay of the tree must also exceed
+the lateness of a register's clock against the mean, plus its hold time and the hold uncertainty
+of 50 ps. A path from the budget of one clock to a register of the other takes the bound of 40 ns
+between the clocks.
+
+``scan_en`` reaches 8,274 pins (release 1.0), the SCE pins of every scan flip-flop and clock gate.
+``flow/reset_tree.tcl`` builds its tree in the same way as the reset tree, after global
+placement: groups of at most 8 by recursive bisection, a buffer at each group's centroid, with
+sg13g2_buf_2 leaves, and sg13g2_buf_8 or buf_16 on groups that span 100 or 400 um. The port is at
+the west edge, so a trunk with an sg13g2_buf_16 every 500 um carries the enable to the root
+buffer at the centroid of the top level.
+
 Floorplan
 ---------
 

@@ -1,4 +1,4 @@
-VIEWS_SOURCE ?= $(APB_RESULTS)
+VIEWS_SOURCE ?= $(ECO_RESULTS)
 VIEWS ?= $(abspath $(FLOW_WORK)/../views)
 VIEWS_WORK ?= $(FLOW_WORK)/views
 VIEWS_TOP := stronsay_bft
@@ -16,26 +16,29 @@ VIEWS_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 # corners as sign-off has them: cell and SRAM views, and the capacitance scale of the extraction
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
-VIEWS_LIBERTY_slow := $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_WORK)/kit/$(VIEWS_SRAM)_slow_1p08V_125C.lib
-VIEWS_LIBERTY_typ := $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FLOW_WORK)/kit/$(VIEWS_SRAM)_typ_1p20V_25C.lib
-VIEWS_LIBERTY_fast := $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FLOW_WORK)/kit/$(VIEWS_SRAM)_fast_1p32V_m55C.lib
+VIEWS_LIBERTY_slow := $(CORNER_LIBERTY_slow)
+VIEWS_LIBERTY_typ := $(CORNER_LIBERTY_typ)
+VIEWS_LIBERTY_fast := $(CORNER_LIBERTY_fast)
 VIEWS_CAPACITANCE_SCALES := slow 1.12 typ 1.0 fast 0.88
 
 # a handed-over SDC may move a port budget by the distance of its one reference register from
 # each corner's mean clock arrival, and no more
 VIEWS_SDC_TOLERANCE := 0.010
+# path groups that both SDCs of a mode must time: the scan enable in shift mode
+VIEWS_SDC_REQUIRED := shift:scan_en
 
 # corner {liberty files} parasitics, for the sessions that time the layout
 views_scene = $(1) {$(VIEWS_LIBERTY_$(1))} $(VIEWS)/$(VIEWS_TOP)_$(1).spef
 VIEWS_ALL_SCENES := $(foreach corner,$(VIEWS_CORNERS),$(call views_scene,$(corner)))
 
 VIEWS_PARASITICS := $(VIEWS_CORNERS:%=$(VIEWS)/$(VIEWS_TOP)_%.spef)
+VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS)/$(VIEWS_TOP)_$(mode)_%.lib))
 VIEWS_FILES := $(VIEWS)/$(VIEWS_TOP).gds $(VIEWS)/$(VIEWS_TOP).lef $(VIEWS)/$(VIEWS_TOP).v $(VIEWS_PARASITICS) \
-  $(VIEWS_MODES:%=$(VIEWS)/$(VIEWS_TOP)_%.sdc) $(VIEWS_CORNERS:%=$(VIEWS)/$(VIEWS_TOP)_%.lib)
+  $(VIEWS_MODES:%=$(VIEWS)/$(VIEWS_TOP)_%.sdc) $(VIEWS_MODELS)
 
 .PHONY: views views-write views-check views-sdc-check
 
-views: apb
+views: eco
 	$(VIEWS_MAKE) -j 2 views-write
 	$(VIEWS_MAKE) views-check
 	$(VIEWS_MAKE) views-sdc-check
@@ -63,12 +66,12 @@ $(VIEWS)/$(VIEWS_TOP)_%.sdc: constraints/%.sdc constraints/flow.sdc $(VIEWS_PARA
 	  VIEWS_SDC=$< VIEWS_HANDOFF_SDC=$@ \
 	  $(call views_session,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
 
-# timing model of a corner in a session of its own, since a session with several corners gives
-# every model the slow clock-to-output
-$(VIEWS)/$(VIEWS_TOP)_%.lib: $(VIEWS)/$(VIEWS_TOP)_func.sdc $(VIEWS)/$(VIEWS_TOP)_%.spef flow/views_liberty.tcl flow/views_load.tcl | sram-libs
+# timing model of a mode and corner (MODE_CORNER.lib) in a session of its own, since a session with
+# several corners gives every model the slow clock-to-output
+$(VIEWS)/$(VIEWS_TOP)_%.lib: $(VIEWS_MODES:%=$(VIEWS)/$(VIEWS_TOP)_%.sdc) $(VIEWS_PARASITICS) flow/views_liberty.tcl flow/views_load.tcl | sram-libs
 	mkdir -p $(VIEWS_WORK)
-	VIEWS_ODB=$(VIEWS_SOURCE)/6_final.odb VIEWS_SCENES="$(call views_scene,$*)" \
-	  VIEWS_SDC=$< VIEWS_MODEL=$@ \
+	VIEWS_ODB=$(VIEWS_SOURCE)/6_final.odb VIEWS_SCENES="$(call views_scene,$(call views_field,$*,2))" \
+	  VIEWS_SDC=$(VIEWS)/$(VIEWS_TOP)_$(call views_field,$*,1).sdc VIEWS_MODEL=$@ \
 	  $(call views_session,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log)
 
 # pins of the abstract, every timing model and the netlist read back in one session, with the
@@ -79,7 +82,7 @@ VIEWS_CELL_LEFS := $(VIEWS_PLATFORM)/lef/sg13g2_stdcell.lef $(VIEWS_PLATFORM)/le
 views-check:
 	mkdir -p $(VIEWS_WORK)
 	VIEWS=$(VIEWS) VIEWS_TOP=$(VIEWS_TOP) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CELL_LEFS="$(VIEWS_CELL_LEFS)" \
-	  VIEWS_SCENES="$(VIEWS_ALL_SCENES)" \
+	  VIEWS_SCENES="$(VIEWS_ALL_SCENES)" VIEWS_MODES="$(VIEWS_MODES)" \
 	  $(VIEWS_OPENROAD) flow/views_check.tcl
 	VIEWS=$(VIEWS) VIEWS_TOP=$(VIEWS_TOP) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CELL_LEFS="$(VIEWS_CELL_LEFS)" \
 	  VIEWS_WORK=$(VIEWS_WORK) VIEWS_TRACKS=$(VIEWS_PLATFORM)/make_tracks.tcl \
@@ -90,13 +93,14 @@ views-check:
 
 # slacks with each handed-over SDC read alone against those with the project's SDC, in a fresh
 # session for each mode, corner and SDC: the worst of the block, and each endpoint of the port paths
+# and of the scan enable
 VIEWS_SDC_CHECKS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
   $(VIEWS_WORK)/sdc_check/$(mode)_$(corner)_project.tsv $(VIEWS_WORK)/sdc_check/$(mode)_$(corner)_handoff.tsv))
 
 views-sdc-check:
 	rm -rf $(VIEWS_WORK)/sdc_check
 	$(VIEWS_MAKE) -j 2 $(VIEWS_SDC_CHECKS)
-	tclsh flow/views_sdc_compare.tcl $(VIEWS_WORK)/sdc_check $(VIEWS_SDC_TOLERANCE)
+	tclsh flow/views_sdc_compare.tcl $(VIEWS_WORK)/sdc_check $(VIEWS_SDC_TOLERANCE) "$(VIEWS_SDC_REQUIRED)"
 
 # mode_corner_source of a figures file, and the SDC of a mode from the project or the hand-off
 views_field = $(word $(2),$(subst _, ,$(1)))

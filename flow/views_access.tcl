@@ -13,7 +13,7 @@ foreach lef $::env(VIEWS_CELL_LEFS) {
   read_lef $lef
 }
 read_lef $views/$top.lef
-read_liberty $views/${top}_slow.lib
+read_liberty $views/${top}_func_slow.lib
 
 # test top with the block placed 200 um from every die edge and each signal pin on a port
 set master [[ord::get_db] findMaster $top]

@@ -72,42 +72,66 @@ if { $master eq "NULL" } {
   puts "views-check: abstract obstructions on $obstructed"
 }
 
-# timing models
+# timing models, one for each mode and corner
+# the models of both modes share a corner and differ in their arcs, which the reader reports for
+# each arc of one that the other lacks
+suppress_message STA 1111
 set model_supplies {}
-foreach corner $corners {
-  set model $views/${top}_$corner.lib
-  read_liberty -corner $corner $model
-  set cells [get_lib_cells -quiet ${top}_$corner/$top]
-  if { [llength $cells] != 1 } {
-    fail "$model has no cell $top in a library ${top}_$corner"
-    continue
-  }
-  set ports [[lindex $cells 0] liberty_port_iterator]
-  while { [$ports has_next] } {
-    set port [$ports next]
-    if { [$port is_pwr_gnd] } {
-      dict lappend model_supplies $corner [get_name $port]
+foreach mode $::env(VIEWS_MODES) {
+  foreach corner $corners {
+    set view ${mode}_$corner
+    set model $views/${top}_$view.lib
+    read_liberty -corner $corner $model
+    set cells [get_lib_cells -quiet ${top}_$view/$top]
+    if { [llength $cells] != 1 } {
+      fail "$model has no cell $top in a library ${top}_$view"
       continue
     }
-    if { ![$port is_bus] } {
-      record_pin $corner [get_name $port] [sta::liberty_port_direction $port]
-      continue
-    }
-    set bus_direction [sta::liberty_port_direction $port]
-    set members [$port member_iterator]
-    while { [$members has_next] } {
-      set member [$members next]
-      record_pin $corner [get_name $member] [sta::liberty_port_direction $member]
-      if { [sta::liberty_port_direction $member] ne $bus_direction } {
-        fail "$model: bit [get_name $member] is not $bus_direction like its bus"
+    set ports [[lindex $cells 0] liberty_port_iterator]
+    while { [$ports has_next] } {
+      set port [$ports next]
+      if { [$port is_pwr_gnd] } {
+        dict lappend model_supplies $view [get_name $port]
+        continue
       }
+      if { ![$port is_bus] } {
+        record_pin $view [get_name $port] [sta::liberty_port_direction $port]
+        continue
+      }
+      set bus_direction [sta::liberty_port_direction $port]
+      set members [$port member_iterator]
+      while { [$members has_next] } {
+        set member [$members next]
+        record_pin $view [get_name $member] [sta::liberty_port_direction $member]
+        if { [sta::liberty_port_direction $member] ne $bus_direction } {
+          fail "$model: bit [get_name $member] is not $bus_direction like its bus"
+        }
+      }
+      $members finish
     }
-    $members finish
-  }
-  $ports finish
-  set model_supply [expr { [dict exists $model_supplies $corner] ? [lsort [dict get $model_supplies $corner]] : {} }]
-  if { $model_supply ne {VDD VSS} } {
-    fail "$model has supply pins {$model_supply}, expected VDD and VSS"
+    $ports finish
+    set model_supply [expr { [dict exists $model_supplies $view] ? [lsort [dict get $model_supplies $view]] : {} }]
+    if { $model_supply ne {VDD VSS} } {
+      fail "$model has supply pins {$model_supply}, expected VDD and VSS"
+    }
+
+    # scan enable arcs, read from the text: setup and hold against both clocks in shift mode, none
+    # in functional mode, which holds it low
+    set file [open $model]
+    set text [read $file]
+    close $file
+    set start [string first {pin("scan_en")} $text]
+    set end [string first {pin(} $text [expr { $start + 1 }]]
+    set arcs [lsort [lmap {match clock type} [regexp -all -inline {related_pin : "([^"]+)";\s*timing_type : (\w+);} \
+      [string range $text $start [expr { $end < 0 ? "end" : $end - 1 }]]] { list $clock $type }]]
+    set expected [dict get {func {} shift {{apb_clk hold_rising} {apb_clk setup_rising} {clk hold_rising} {clk setup_rising}}} $mode]
+    if { $start < 0 } {
+      fail "$model has no pin scan_en"
+    } elseif { $arcs ne $expected } {
+      fail "$model: scan_en arcs {$arcs}, expected {$expected}"
+    } else {
+      puts "views-check: $view scan_en arcs [expr { [llength $arcs] ? [join $arcs {, }] : {none} }]"
+    }
   }
 }
 

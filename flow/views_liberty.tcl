@@ -4,8 +4,9 @@ set top [$block getName]
 set corner [lindex $corners 0]
 set model $::env(VIEWS_MODEL).written
 
+# the library takes the name of the file, TOP_MODE_CORNER
 read_sdc $::env(VIEWS_SDC)
-write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top $model
+write_timing_model -scene $corner -library_name [file rootname [file tail $::env(VIEWS_MODEL)]] -cell_name $top $model
 
 # supply pins
 # the model writer lists the supply ports as plain inputs, so each becomes a pg_pin on a voltage

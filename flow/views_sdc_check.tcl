@@ -11,7 +11,8 @@ if { $source ne "project" && [info commands at_mean_arrival] ne "" } {
   utl::error FLW 32 "$::env(VIEWS_SDC) sources the sign-off procedures"
 }
 
-# worst slack over all paths, and at each endpoint of the paths from the inputs and to the outputs
+# worst slack over all paths, and at each endpoint of the paths from the inputs, to the outputs and
+# from the scan enable
 proc slacks { side args } {
   set found {}
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 {*}$args] {
@@ -30,7 +31,9 @@ foreach {check side} {setup max hold min} {
     sta::time_sta_ui [$path_end slack]
   }]]
   puts $figures [format "%s\tall\t*\t%.4f" $check [lindex $worst 0]]
-  foreach {paths selection} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+  # the scan enable again on its own, which only shift mode times
+  foreach {paths selection} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]] \
+                               scan_en [list -from [get_ports scan_en]]] {
     dict for {endpoint slack} [slacks $side {*}$selection] {
       puts $figures [format "%s\t%s\t%s\t%.4f" $check $paths $endpoint $slack]
     }

@@ -1,4 +1,4 @@
-lassign $argv folder tolerance
+lassign $argv folder tolerance required
 
 # mode_corner_source.tsv, each line: check, paths, endpoint, slack in ns
 set slacks {}
@@ -54,8 +54,42 @@ dict for {key endpoints} $slacks {
   puts [format "%-6s %-5s %-6s %-8s %9d %9s %9s %+10.4f" $mode $corner $check $paths [dict size $endpoints] \
     [dict get $worst project] [dict get $worst handoff] $difference]
 }
+
+# groups that both SDCs must time at every corner of their mode (MODE:PATHS)
+foreach group $required {
+  lassign [split $group :] mode paths
+  set corners [lsort -unique [lmap key [dict keys $slacks] {
+    if { [lindex $key 0] ne $mode } {
+      continue
+    }
+    lindex $key 1
+  }]]
+  if { [llength $corners] == 0 } {
+    puts "views-sdc-check: no figures of mode $mode, which must time $paths"
+    incr failures
+  }
+  foreach corner $corners {
+    foreach check {setup hold} {
+      set timed 0
+      set key [list $mode $corner $check $paths]
+      if { [dict exists $slacks $key] } {
+        dict for {endpoint sources} [dict get $slacks $key] {
+          if { [dict exists $sources project] && [dict exists $sources handoff] } {
+            incr timed
+          }
+        }
+      }
+      if { $timed == 0 } {
+        puts "views-sdc-check: $mode $corner $check has no endpoint of $paths timed by both SDCs"
+        incr failures
+      } else {
+        puts "views-sdc-check: $mode $corner $check times $timed endpoints of $paths with both SDCs"
+      }
+    }
+  }
+}
 if { $failures > 0 } {
-  puts "views-sdc-check: FAIL, $failures slacks missing or more than $tolerance ns apart"
+  puts "views-sdc-check: FAIL, $failures slacks or groups missing, or slacks more than $tolerance ns apart"
   exit 1
 }
 puts "views-sdc-check: PASS, $compared slacks within $tolerance ns, largest difference [format %.4f $largest] ns"

@@ -62,6 +62,13 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 3.8]
 
+# scan enable in shift, driven by the tester like scan_in. The SDC counts this budget from the mean
+# arrival of each shift clock, clk and (by -add_delay) apb_clk.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 # functional ports keep budgets against the shift clocks
 [[timing.port]]
 name = "smp_*"
