@@ -11,9 +11,12 @@ set core_y0 [expr { [$core yMin] / double($dbu) }]
 set core_x1 [expr { [$core xMax] / double($dbu) }]
 set core_y1 [expr { [$core yMax] / double($dbu) }]
 
-# trunk buffers are sg13g2_buf_16, the strongest buffer of the kit, so that the delay of each
-# stage varies little with its load; arms are long because a stage costs more than 500 um of wire
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+# the trunk and H-tree are sg13g2_inv_16, the strongest inverter of the kit, which switches in about
+# half the time of a buffer, so that the taps come 0.3 ns earlier than on sg13g2_buf_16; arms are
+# long because a stage costs more than 500 um of wire
+source [file join [file dirname [info script]] tree_groups.tcl]
+set trunk_master [[ord::get_db] findMaster sg13g2_inv_16]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set apb_master [[ord::get_db] findMaster sg13g2_buf_8]
 set gate_master sg13g2_slgcp_1
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -43,7 +46,11 @@ proc clock_buffer { name master x y input_net } {
   [$inst findITerm A] connect $input_net
   set net [odb::dbNet_create $clock_tree_block ${name}_net]
   $net setSigType CLOCK
-  [$inst findITerm X] connect $net
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      $iterm connect $net
+    }
+  }
   incr clock_tree_buffers
   return $net
 }
@@ -105,7 +112,6 @@ if { [llength $srams] != 4 } {
 
 # clock gates beside their loads
 set gated_nets {}
-set gate_loads [dict create]
 set gate_count 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne $gate_master } {
@@ -127,7 +133,6 @@ foreach inst [$block getInsts] {
     utl::error FLW 41 "clock gate [$inst getName] drives no load"
   }
   move_center $inst [expr { $sum_x / $loads }] [expr { $sum_y / $loads }]
-  dict set gate_loads [$inst getName] $loads
   lappend gated_nets [$output getName]
   incr gate_count
 }
@@ -175,15 +180,35 @@ foreach step $steps {
   set nodes $children
 }
 set taps [lmap node $nodes { lrange $node 0 1 }]
-puts "clock tree: [llength $taps] taps, H-tree of [expr { $clock_tree_buffers }] buffers"
+
+# the trunk and H-tree are inverters, with one more at each tap where the path holds an odd number,
+# because the flow clones an inverter that drives clock sinks, and the nets below a tap must
+# keep their names for the tree builder
+set stages 0
+set net [lindex $nodes 0 2]
+while { [set driver [$net getFirstOutput]] ne "NULL" } {
+  incr stages
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+if { $stages % 2 } {
+  set index 0
+  set nodes [lmap node $nodes {
+    lassign $node x y net
+    set tap_net [clock_buffer clk_h4_$index $trunk_master $x $y $net]
+    incr index
+    list $x $y $tap_net
+  }]
+  incr stages
+}
+puts "clock tree: $stages inverters from the root to each tap"
+puts "clock tree: [llength $taps] taps, H-tree of $clock_tree_buffers cells"
 
 # sinks on the nearest tap
-# each tap drives two leaf nets, one for the clock gates and one for the ungated flops, and the
-# flop branch is five buffers longer, because a gate and its own leaves follow on the other branch;
-# flow/clock_tree_post.tcl pads whichever group then arrives early
+# the clock gates of a tap are split into groups of 8, each driven from the tap by one buffer at
+# its centroid with no tree below, and the ungated flops take the tap through a chain of two
+# buffers, since a gate and its own leaves follow on the other branches; flow/clock_tree_post.tcl
+# pads whichever group then arrives early
 set sram_pins {}
-set deep_gates {}
-set deep_gate_loads 100
 set gate_sinks {}
 set flop_sinks {}
 foreach tap $taps {
@@ -202,31 +227,38 @@ foreach iterm [$clk_net getITerms] {
   }
   lassign [pin_location $iterm] x y
   set index [nearest $taps $x $y]
-  if { $master eq $gate_master && [dict get $gate_loads [$inst getName]] >= $deep_gate_loads } {
-    lappend deep_gates $iterm
-  } elseif { $master eq $gate_master } {
+  if { $master eq $gate_master } {
     lset gate_sinks $index [concat [lindex $gate_sinks $index] [list $iterm]]
   } else {
     lset flop_sinks $index [concat [lindex $flop_sinks $index] [list $iterm]]
   }
 }
-set flop_depth 5
+set flop_depth 2
+set gate_fanout 8
 set leaf_nets {}
 set index 0
 foreach node $nodes {
   lassign $node x y tap_net
-  if { [llength [lindex $gate_sinks $index]] > 0 } {
-    set net [clock_buffer clk_tap_${index}_gates $trunk_master $x $y $tap_net]
-    foreach iterm [lindex $gate_sinks $index] {
+  set points [lmap iterm [lindex $gate_sinks $index] { concat [list $iterm] [tree_location $iterm] }]
+  set group_index 0
+  foreach group [tree_bisect $points $gate_fanout] {
+    if { [llength $group] == 0 } {
+      continue
+    }
+    set group_x [expr { [tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group] * $dbu) }]
+    set group_y [expr { [tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group] * $dbu) }]
+    set net [clock_buffer clk_tap_${index}_gates_$group_index $buffer_master $group_x $group_y $tap_net]
+    foreach point $group {
+      set iterm [lindex $point 0]
       $iterm disconnect
       $iterm connect $net
     }
-    lappend leaf_nets [$net getName]
+    incr group_index
   }
   if { [llength [lindex $flop_sinks $index]] > 0 } {
     set net $tap_net
     for { set i 1 } { $i <= $flop_depth } { incr i } {
-      set net [clock_buffer clk_tap_${index}_flops_$i $trunk_master $x [expr { $y + 4 * $i }] $net]
+      set net [clock_buffer clk_tap_${index}_flops_$i $buffer_master $x [expr { $y + 4 * $i }] $net]
     }
     foreach iterm [lindex $flop_sinks $index] {
       $iterm disconnect
@@ -237,22 +269,6 @@ foreach node $nodes {
   puts "clock tree: tap $index at ([format %.0f $x], [format %.0f $y]) um,\
     [llength [lindex $gate_sinks $index]] gates, [llength [lindex $flop_sinks $index]] flops"
   incr index
-}
-
-# deep gated trees on a branch of their own from the nearest tap
-# the tree builder needs three or more levels below a gate of 100 registers or more, so such a gate
-# skips the tap's gate buffer and its tree and takes the tap through one buffer beside it
-set deep_count 0
-foreach iterm $deep_gates {
-  incr deep_count
-  set inst [$iterm getInst]
-  lassign [pin_location $iterm] x y
-  set index [nearest $taps $x $y]
-  set tap_net [lindex $nodes $index 2]
-  $iterm disconnect
-  set net [clock_buffer clk_tap_${index}_deep_$deep_count $trunk_master $x [expr { $y + 4 }] $tap_net]
-  $iterm connect $net
-  puts "clock tree: [$inst getName] with [dict get $gate_loads [$inst getName]] loads from tap $index"
 }
 
 # SRAM clocks on a branch of their own from the nearest tap
@@ -267,7 +283,7 @@ foreach iterm $sram_pins {
   set tap_net [lindex $nodes $index 2]
   set name clk_sram_[regsub -all {[^0-9]} [lindex [split [$inst getName] /] 0] {}]
   $iterm disconnect
-  set net [clock_buffer $name $trunk_master $x $y $tap_net]
+  set net [clock_buffer $name $buffer_master $x $y $tap_net]
   $iterm connect $net
   puts "clock tree: [$inst getName] A_CLK from tap $index through $name"
 }
@@ -299,9 +315,18 @@ foreach iterm $apb_loads {
 lappend leaf_nets [$apb_root getName] [$apb_flops getName]
 
 global_connect
+
+# the flow clones every clock inverter ahead of the tree builder, which would undo the trunk, so the
+# trunk's inverters are held until flow/post_cts.tcl, after the supply connection
+set trunk_cells [lmap inst [$block getInsts] {
+  expr { [$inst getMaster] eq $trunk_master ? $inst : [continue] }
+}]
+foreach inst $trunk_cells {
+  $inst setDoNotTouch 1
+}
 puts "clock tree: $clock_tree_buffers buffers placed, [llength $leaf_nets] leaf nets and [llength $gated_nets] gated nets to the tree builder"
 
 # leaves by the tree builder, at most 8 sinks a buffer for the kit's fanout limit
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
-  -repair_clock_nets -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -repair_clock_nets -buf_list {sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -clk_nets [join [concat $leaf_nets $gated_nets] " "]]

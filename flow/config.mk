@@ -60,7 +60,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rc.tcl
 # placement
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/reset_tree.tcl
 # repair_design here and after global routing keeps slew and capacitance clear of the limits by
 # these margins (%), since the SRAM data inputs (0.595 ns at slow) missed by 17% in run 10

@@ -16,7 +16,7 @@ FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOW_CONFIG=$(FLOW_CONFIG) \
   $(FLOW_OPENROAD) flow/check_floorplan.tcl
 endef
 
-.PHONY: synth floorplan place cts route final eco place-gp check-place place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report sram-libs
+.PHONY: synth floorplan place cts route final eco place-gp check-place place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report clock-study sram-libs
 
 # Liberty of each corner that sign-off times, for cells and SRAM, and the same as a Tcl dictionary
 # for the scripts that time the layout
@@ -132,6 +132,20 @@ clock-report:
 	CORNER_LIBERTY="$(CORNER_LIBERTY)" FLOW_ODB=$(FLOW_ROUTED) \
 	  $(if $(wildcard $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef),FLOW_SPEF_DIR=$(SIGNOFF_PARASITICS),FLOW_SPEF=$(dir $(FLOW_ROUTED))6_final.spef) \
 	  $(FLOW_OPENROAD) flow/clock_report.tcl
+
+# power of the clock network by part and insertion of each leaf group, from the placement
+# parasitics of a database with its tree and the activity of sign-off's workload run
+CLOCK_STUDY_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_STUDY_ACTIVITY ?= $(abspath build/signoff/stronsay_bft/activity/activity.tcl)
+CLOCK_STUDY := $(FLOW_WORK)/clock_study
+
+clock-study:
+	mkdir -p $(CLOCK_STUDY)
+	for corner in slow typ; do \
+	  STUDY_CORNER=$$corner STUDY_ODB=$(CLOCK_STUDY_ODB) STUDY_ACTIVITY=$(CLOCK_STUDY_ACTIVITY) CORNER_LIBERTY="$(CORNER_LIBERTY)" \
+	    $(FLOW_OPENROAD) flow/clock_study.tcl > $(CLOCK_STUDY)/$$corner.log || { tail -5 $(CLOCK_STUDY)/$$corner.log; exit 1; }; \
+	done
+	grep -h '^study:' $(CLOCK_STUDY)/slow.log $(CLOCK_STUDY)/typ.log
 
 flow-image:
 	FLOW_ODB=$(FLOW_PLACED) FLOW_DEF=$(FLOW_WORK)/placed.def $(FLOW_OPENROAD) flow/write_def.tcl

@@ -6,6 +6,7 @@
 # scan_en reaches every scan flop and clock gate, and repair_design's chains on it broke the
 # fanout and capacitance limits, so it gets a tree of the same kind.
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] tree_groups.tcl]
 set reset_min_sinks 64
 
 proc tree_is_repeater {inst} {
@@ -35,32 +36,6 @@ proc tree_collapse {net} {
     }
   }
   return $loads
-}
-
-proc tree_location {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-# groups of at most fanout sinks, split at the median of the longer side
-proc tree_bisect {points fanout} {
-  if { [llength $points] <= $fanout } {
-    return [list $points]
-  }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  set axis [expr { $width >= $height ? 1 : 2 }]
-  set sorted [lsort -integer -index $axis $points]
-  # split on a multiple of the fanout so that the leaves fill up
-  set groups [expr { ([llength $sorted] + $fanout - 1) / $fanout }]
-  set half [expr { (($groups + 1) / 2) * $fanout }]
-  if { $half >= [llength $sorted] } {
-    set half [expr { [llength $sorted] / 2 }]
-  }
-  return [concat [tree_bisect [lrange $sorted 0 [expr { $half - 1 }]] $fanout] \
-                 [tree_bisect [lrange $sorted $half end] $fanout]]
 }
 
 proc tree_buffer {block master name x y} {

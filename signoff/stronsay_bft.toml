@@ -2,25 +2,38 @@ include = "signoff/stronsay_bft.limits.toml"
 design = "design.json"
 patience = 4
 
-# release 1.1 is the routed layout of release 1.0 with a functional ECO (flow/eco_apb.tcl): the
-# holding registers of the APB side load only outside that side's reset
+# release 1.2 is built from synthesis with a new clock tree; the start of [frozen] is release 1.0's
+# layout, rebuilt from that commit's sources by flow/release_base.sh, whose ports, pins and outline
+# release 1.1 also kept
 # -D layout=FOLDER or start=FOLDER judges another build of either
 [vars]
 stage = "6_final"
-layout = "build/flow/results/ihp-sg13g2/stronsay_bft/apb"
+layout = "build/flow/results/ihp-sg13g2/stronsay_bft/eco"
 start = "build/release-1.0/src/build/flow/results/ihp-sg13g2/stronsay_bft/eco"
 
-# synth is the synthesis of the 1.1 RTL, so that equiv proves the ECO netlist against it
 [files]
 synth = "build/flow/results/ihp-sg13g2/stronsay_bft/base/1_2_yosys.v"
 odb = "$layout/$stage.odb"
 gds = "$layout/6_final.gds"
 
-# the start is release 1.0's layout, built from that commit's sources by flow/release_base.sh
 [frozen]
 start = "$start/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 changes the logic of sbft_apb (the holding registers' clock-gate enable becomes take & apb_rst_n, an and2 and a buffer that feeds it the synchronized APB reset), so logic is left out for this change; equiv proves the netlist against the synthesis of the 1.1 RTL and rtl against the RTL; every cell of release 1.0 keeps its place, and the new cells go into free sites"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is placed and routed again from its synthesis with a new clock tree, and the flow copies large clock gates by position, so clock_tree and placement are left out; logic is left out because the RTL of release 1.1 changed sbft_apb against the start and the gate copies add cells; equiv proves the layout against the synthesis of the 1.2 RTL and rtl against the RTL"
+
+# power and clocking targets of release 1.2: 126 mW on the workload, the clock network 20% below
+# release 1.1's 43.3 mW, and the specification's mean clk insertion at the slow corner
+[[goal]]
+figure = "power_mw"
+max = 126.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 34.6
+
+[[goal]]
+figure = "clock_arrival_clk_func_slow_1p08V_125C_ns"
+max = 2.0
 
 # the extra rules are left to a release, which also leaves them out above 10,000 cells
 [decks]
