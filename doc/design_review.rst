@@ -164,8 +164,8 @@ added C1 and C2. Faults found by later work are added at the end.
      - serious
      - The holding registers load under ``take & apb_rst_n`` (the synchronized APB reset), so that
        the first load after a reset comes after the ``clk`` side's capture window has closed. The
-       layout of release 1.0 is changed by a functional ECO (``flow/eco_apb.tcl``): an and2 and a
-       buffer, no cell moved.
+       layout of release 1.0 is changed by a functional ECO (``flow/eco_apb.tcl`` at commit
+       221029a): an and2 and a buffer, no cell moved.
      - RTL assertions of both qualified crossings, bench run ``test=apb_resets`` (fails on the 1.0
        RTL, run 12), run 13 (sign-off of release 1.1)
    * - L8
@@ -190,3 +190,17 @@ added C1 and C2. Faults found by later work are added at the end.
        estimate): 1,189 buffers in 4 levels below the root and a trunk of 3, fanout 8, worst slew
        0.69 ns, setup +25.03 ns (slow), hold +1.075 ns (fast), to be confirmed on the next routed
        layout
+   * - L9
+     - Release 1.1 missed both targets of the clocking section: a mean ``clk`` insertion of
+       2.55 ns against 2.0 ns, and SRAM clocks 1.26 to 1.28 ns ahead of their capture flip-flops
+       against 1.0 ns. On the 1.0 placement the clock network drew 43.7 mW of 135 mW on the
+       workload, 35.1 mW of it in 2,263 sg13g2_buf_16 leaves. The register-file read gate
+       (304 registers across the die) arrived last at 3.08 ns, and 435 sg13g2_buf_8 padded every
+       other group up to it.
+     - moderate
+     - An inverter trunk and H-tree, clock gates copied by position (at most 64 registers within
+       300 um), one buffer from a tap to each group of 8 gates, sg13g2_buf_8 leaves and a fixed
+       padding target (Clocking and timing budget).
+     - run 14 (study and attempts, ``make clock-study``), ``make clock-report`` with both targets
+       as bounds, sign-off goals on ``power_mw``, ``clock_power_mw`` and the mean ``clk``
+       arrival, run 15 (sign-off of release 1.2)

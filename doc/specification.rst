@@ -410,54 +410,42 @@ inside the 38.8 um band of VDD! next to the pin edge. TopMetal2 is left to the c
 Clocking and timing budget
 --------------------------
 
-The clock structure is built by ``flow/clock_tree.tcl`` before the flow's tree builder runs. A
-sg13g2_buf_16 at the west ``clk`` pin drives a trunk to the centre of the logic band and an H-tree
-of sg13g2_buf_16 from there, which halves the band four times into 16 taps of about 534 by 250 um.
-Every branch from the centre to a tap has the same wire length and the same number of buffers, and
-no arm is longer than 560 um. The buf_16 is the strongest buffer of the kit, so that its delay
-changes little with the load of a tap. Each ungated flip-flop and each clock gate is moved to the
-nearest tap. Clock gates are first placed at the centroid of their own registers. A tap drives
-two leaf nets, one for its clock gates and one, five buffers longer, for its ungated
-flip-flops, because a gate and its own leaves follow on the first. A gate of 100 registers or
-more needs three or more levels of leaves, so it skips the gate net and takes the tap through
-one buffer beside it. The tree builder then makes the leaves under every tap net and every gated
-net, with at most 8 sinks a buffer, since the kit's fanout limit of 8 also binds clock nets.
+The clock structure is built by ``flow/clock_tree.tcl`` before the flow's tree builder runs. An
+sg13g2_inv_16 at the west ``clk`` pin drives a trunk to the centre of the logic band and an H-tree
+of sg13g2_inv_16 from there, which halves the band four times into 16 taps of about 534 by 250 um.
+Every branch from the centre to a tap has the same wire length and the same number of inverters,
+and no arm is longer than 560 um. Where that number is odd, one more inverter stands at each tap.
+The inverter is the strongest of the kit and switches in about half the time of a buffer, so the
+taps are reached 0.25 ns earlier than through sg13g2_buf_16 (1.18 against 1.42 ns at the slow
+corner, placement estimate). The flow clones every clock inverter before its tree builder runs, so
+the trunk's inverters are held (dont_touch) until the tree is built.
+
+A clock gate whose registers number more than 64 or spread over more than 300 um (half perimeter)
+is copied after global placement by ``flow/clock_gate_split.tcl``. Its registers are split by
+bisection into groups within both limits, and each group after the first gets a copy of the gate
+on the same clock, enable and test enable. The register-file read gate (304 registers across the
+die) became six gates this way. Without the split it needed the deepest and longest tree of the
+block, and every other group was padded up to its arrival.
+
+Every clock gate is placed at the centroid of its registers and every gate and ungated flip-flop
+is assigned to the nearest tap. The gates of a tap are split into groups of at most 8, and each
+group is driven from the tap by one sg13g2_buf_16 at its centroid, with no tree in between. The
+ungated flip-flops of a tap take it through two sg13g2_buf_16. The tree builder then makes the
+leaves under every gate and ungated net from sg13g2_buf_8, with at most 8 sinks a buffer, since
+the kit's fanout limit of 8 also binds clock nets.
 
 The tree builder balances each of these nets on its own, so after it ``flow/clock_tree_post.tcl``
 balances them against each other before timing repair. It groups the registers by their clock
 gate or ungated leaf net, measures each group's mean arrival at the slow corner from placement,
-and inserts sg13g2_buf_8 ahead of every group that is more than 0.16 ns earlier than the latest
-one. Where every gate of a tap is early, the tap's gate net is padded once for all of them. On
-the run 05 placement this took 319 buffers and gave the figures below, estimated from placement
-after timing repair. The register-file read gate (293 registers) is the latest group and sets
-the insertion delay.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``clk`` at the slow corner
-     - Tree builder alone
-     - Own tree, unbalanced
-     - Own tree, balanced
-   * - Insertion delay min / mean / max
-     - 2.857 / 3.254 / 3.526 ns
-     - 2.170 / 2.532 / 3.149 ns
-     - 2.702 / 2.783 / 2.937 ns
-   * - Skew
-     - 0.669 ns
-     - 0.979 ns
-     - 0.235 ns
-   * - Worst port register from the mean
-     - not measured
-     - -0.330 ns
-     - -0.081 ns
-   * - Hold buffers after repair
-     - not measured
-     - 807
-     - 168
+takes the latest group as the target, and inserts sg13g2_buf_4 ahead of every group that is more
+than 0.16 ns earlier than the target, until none is. ``make clock-study`` reports the power of
+the tree by part with the workload's activity and the arrival of every group. Run 14 gives the
+study and the attempts that led to this structure.
 
 Each SRAM clock leaves the nearest tap through one buffer beside its pin, so that it arrives
-before the gated registers that capture ``A_DOUT``. ``A_DOUT`` leaves about 0.7 ns at the slow
+before the gated registers that capture ``A_DOUT``. Where it leads them by more than 0.8 ns at
+the slow corner after the balance, ``flow/clock_tree_post.tcl`` pads ``A_CLK`` with sg13g2_buf_8,
+which keeps the lead within the 1.0 ns target below after routing. ``A_DOUT`` leaves about 0.7 ns at the slow
 corner and goes straight to those flip-flops, so an SRAM clock that arrives late takes its whole
 delay from that path, while an early one costs only the address and write-data paths, which have
 about 5 ns to spare. ``apb_clk`` has a sg13g2_buf_8 at its west pin that drives the two APB clock

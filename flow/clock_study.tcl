@@ -119,6 +119,8 @@ foreach inst [$block getInsts] {
   if { $label eq "" } {
     if { [$inst isBlock] } {
       set label sram
+    } elseif { [string match sg13g2_dlygate* $master] } {
+      set label hold-buffer
     } elseif { [string match sg13g2_s*df* $master] || [string match sg13g2_df* $master] || [string match sg13g2_dl* $master] } {
       set label register
     } else {
