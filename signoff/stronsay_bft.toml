@@ -60,6 +60,14 @@ from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "board resets, asserted asynchronously and released through sbft_reset_sync in each domain"
 
+# with scan_en timed in shift mode, the search of that mode also follows the functional paths, and
+# there scan_mode takes both resets straight from their ports past the synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode feeds both internal resets straight from rst_n and apb_rst_n, which the tester holds high for the whole of shifting and never changes in mid-shift, so every register sees them as constant"
+
 [[timing.macro_pin]]
 name = ["u_dbuf_*u_sram.u_macro/A_DOUT*"]
 reason = "the kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a pF library, which no net can meet; its own load tables end at 0.064 pF, the value the flow uses"

@@ -65,7 +65,7 @@ def single_input(cell):
     outputs = [pin for pin, direction in cell.directions.items() if direction == "output"]
     if cell.sequential or len(inputs) != 1 or len(outputs) != 1:
         return None
-    function = cell.functions.get(outputs[0], "").replace(" ", "")
+    function = re.sub(r"[ ()]", "", cell.functions.get(outputs[0], ""))
     if function == inputs[0]:
         return inputs[0], outputs[0], 0
     if function in ("!" + inputs[0], inputs[0] + "'"):
