@@ -188,8 +188,9 @@ added C1 and C2. Faults found by later work are added at the end.
      - sign-off timing in shift mode; ``make views-sdc-check`` (``shift:scan_en``) and
        ``make views-check``; on the release 1.0 placement with the new tree (placement
        estimate): 1,189 buffers in 4 levels below the root and a trunk of 3, fanout 8, worst slew
-       0.69 ns, setup +25.03 ns (slow), hold +1.075 ns (fast), to be confirmed on the next routed
-       layout
+       0.69 ns, setup +25.03 ns (slow), hold +1.075 ns (fast); run 15 (routed, sign-off's
+       parasitics): 1,215 buffers for 8,462 loads, setup +25.11 ns (slow), hold +0.699 ns
+       (fast), and the flow's own final report without a violation
    * - L9
      - Release 1.1 missed both targets of the clocking section: a mean ``clk`` insertion of
        2.55 ns against 2.0 ns, and SRAM clocks 1.26 to 1.28 ns ahead of their capture flip-flops

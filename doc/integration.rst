@@ -6,29 +6,29 @@ in IHP SG13G2, with its four SRAMs inside. It takes the samples and its clocks o
 and drives the delayed samples and the trigger records from the east edge. Its supply pins are
 TopMetal1 straps, and TopMetal2 is left to the chip.
 
-Release 1.1 is signed off by run 13, a ``make signoff`` from a clean checkout of commit 221029a.
-The run built the layout of release 1.0 from commit a5792c8's own sources and found it equal to
-run 11's, changed it by the functional ECO of the APB completer (an and2 and a buffer, no cell
-moved), wrote and checked the hand-off views, and ran the sign-off command and the project's own
-checks on the final database. The sign-off command ended with this verdict::
+Release 1.2 is built from synthesis with a new clock tree. Run 15 ran ``make signoff`` from a
+clean checkout of commit d05c2aa: it built the layout and, beside it, the layout of release 1.0
+from commit a5792c8's own sources, found the latter equal to run 11's, and wrote and checked the
+hand-off views. On those layouts ``make signoff-run`` at commit 31c7daf, which lists the shift
+mode's reset bypass for the crossing check and mends the scan trace (neither an input of a layout
+stage), ended with this verdict::
 
    SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The four checks marked not applicable had nothing to judge. No rebuilt view and no fault is
 listed, no macro is a hardened block of the project, and the figures written to
-``runs/signoff.csv`` were not compared. The views were written and passed their two checks, and
-the project's own checks of the same layout (the rebuild of release 1.0, the scan shift
-simulation, the floorplan check, the clock report, the crosspoint track usage and the APB slack
-report) also passed, so the run closed with ``signoff: 10 passed, 0 failed``. Every figure below
-is taken from run 13 and names its source. The measured figures are collected in the two tables
-of the section Figures, and the pin and strap positions are those of the run 13 abstract, which
-has the pins of release 1.0.
+``runs/signoff.csv`` were not compared. The views passed their two checks, and the project's own
+checks of the same layout (the rebuild of release 1.0, the scan shift simulation, the floorplan
+check, the clock report and the crosspoint track usage) also passed. Every figure below is taken
+from run 15 and names its source. The measured figures are collected in the two tables of the
+section Figures. The abstract of run 15 is byte for byte that of run 13, which had the pins of
+release 1.0, so the pin and strap positions below hold for all three releases.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the final database of the functional ECO
-(``build/flow/results/ihp-sg13g2/stronsay_bft/apb``) into ``build/views``, and then checks them.
+(``build/flow/results/ihp-sg13g2/stronsay_bft/eco``) into ``build/views``, and then checks them.
 The rules are in ``flow/views.mk``.
 
 .. list-table::
@@ -77,8 +77,8 @@ TopVia2), in place of the flow's 2 ohm estimate that the database holds. The nom
 typical one. The slow and fast files are the same file with its ``*C_UNIT`` line set to 1.12 PF and
 0.88 PF, so that a reader scales every capacitance by 1.12 or 0.88, as sign-off does at those
 corners. Resistance is not scaled. With these files and the project's SDC, the sessions of
-``make views-sdc-check`` give the slacks of the run 13 sign-off (Figures). Every loaded net of
-the netlist is annotated. In run 13 ``make views-check`` found 283 drivers without parasitics in
+``make views-sdc-check`` give the slacks of the run 15 sign-off (Figures). Every loaded net of
+the netlist is annotated. In run 15 ``make views-check`` found 170 drivers without parasitics in
 each file and checked that none of them drives a load. Among them are the unread inputs
 ``apb_pwdata[31:24]``.
 
@@ -137,7 +137,7 @@ controller. All signal pins are 0.8 by 0.2 um rectangles on Metal3 at the die ed
 over the logic band between the SRAM rows, about 5.1 um apart on the west edge and 5.2 um apart on
 the east edge. The abstract gives each position.
 
-.. list-table:: Pins from north to south (y of the first and last pin in um, run 13 abstract, the same file as run 11's)
+.. list-table:: Pins from north to south (y of the first and last pin in um, run 15 abstract, the same file as runs 11 and 13)
    :header-rows: 1
 
    * - Edge
@@ -203,7 +203,7 @@ Power
 
 The block has one supply, ``VDD`` at 1.2 V, for the cells and the SRAM periphery and array. Its
 pins are 28 ``VDD`` and 28 ``VSS`` vertical straps on TopMetal1, 4.0 um wide, which alternate
-across the block with 33.8 um between neighbours, so each net repeats every 75.6 um. In the run 13
+across the block with 33.8 um between neighbours, so each net repeats every 75.6 um. In the run 15
 abstract the ``VSS`` straps start at x = 28.08 um and the ``VDD`` straps at x = 65.88 um (left
 edges). They run from y = 11.12 to 1,436.62 um, except that seven ``VSS`` straps start at
 y = 10.71 um and six ``VDD`` straps end at y = 1,437.03 um. Below them the Metal1
@@ -233,8 +233,8 @@ The drops of the chip and the block add, so the limit is shared between them. Th
 TopMetal1 pins. Sign-off measures the block's own drop with both nets fed over the whole length
 of their TopMetal1 straps. The chip feeds them only where its TopMetal2 straps cross, and the drop
 along a TopMetal1 strap between two crossings a pitch ``p`` apart is ``j r p^2 / 8``. With the
-strap's share of the run 13 supply current (``j`` = 2.8 uA/um) and 5.25 mohm/um for a 4 um
-TopMetal1 strap, that adds 0.02 mV at a pitch of 100 um and 0.07 mV at 200 um (an estimate). The
+strap's share of the run 15 supply current (``j`` = 2.4 uA/um) and 5.25 mohm/um for a 4 um
+TopMetal1 strap, that adds 0.02 mV at a pitch of 100 um and 0.06 mV at 200 um (an estimate). The
 measured drop and the power are in the Figures section, and both fit the block's share with a wide
 margin.
 
@@ -347,42 +347,44 @@ the block flat at the chip's own corners.
 Figures
 -------
 
-.. list-table:: Figures of run 13
+.. list-table:: Figures of run 15
    :header-rows: 1
 
    * - Quantity
      - Value
      - Source
    * - worst setup and recovery slack inside the block, slow corner, maximum RC
-     - +0.516 ns (setup) and +3.422 ns (recovery)
-     - run 13 sign-off
+     - +0.627 ns (setup) and +3.444 ns (recovery)
+     - run 15 sign-off
    * - worst hold slack, every mode and corner
      - +0.051 ns (fast corner)
-     - run 13 sign-off
-   * - port registers from the mean clock arrival, every corner
-     - at most 0.071 ns (``clk``) and 0.050 ns (``apb_clk``)
-     - run 13 sign-off
+     - run 15 sign-off
+   * - ``scan_en`` in shift mode, 8,462 endpoints
+     - setup +25.11 ns (slow), hold +0.699 ns (fast)
+     - ``make views-sdc-check`` on run 15
+   * - port registers from the mean clock arrival, functional mode, every corner
+     - at most 0.076 ns (``clk``) and 0.039 ns (``apb_clk``)
+     - run 15 sign-off
    * - project's SDC on the handed-over parasitics, against sign-off
-     - worst of setup and recovery +0.5156 ns (slow), hold +0.0510 ns (fast), both as in
-       sign-off to 0.1 ps
-     - ``make views-sdc-check`` on run 13
+     - setup +0.6266 ns (slow), hold +0.0511 ns (fast), both as in sign-off to 0.1 ps
+     - ``make views-sdc-check`` on run 15
    * - handed-over SDC against the project's SDC, largest slack difference
-     - 0.0009 ns (20,718 endpoint slacks, both modes, three corners)
-     - ``make views-sdc-check`` on run 13
+     - 0.0030 ns (122,310 endpoint slacks, both modes, three corners)
+     - ``make views-sdc-check`` on run 15
    * - power on the sustained workload, typical corner, functional mode
-     - 134.2 mW (SRAMs 34.8, clock network 43.3, registers 38.3, logic 17.7, leakage 0.02)
-     - run 13 sign-off
+     - 115.9 mW (SRAMs 34.8, clock network 25.0, registers 38.3, logic 17.7, leakage 0.02)
+     - run 15 sign-off
    * - static IR drop, fed over the TopMetal1 straps
-     - ``VDD`` 0.78 mV (0.065%), ``VSS`` 0.85 mV (0.071%)
-     - run 13 sign-off
+     - ``VDD`` 0.55 mV (0.046%), ``VSS`` 0.56 mV (0.047%)
+     - run 15 sign-off
    * - scan chain lengths
      - chains 0 to 5 1,149 flip-flops, chain 6 1,147 (all ``clk``), chain 7 79 (``apb_clk``)
-     - ``make scan-check`` on run 13
+     - ``make scan-check`` on run 15
    * - supply straps joined from TopMetal2 at the test top
      - 392 TopVia2 arrays on each net
-     - ``make views-check`` on run 13
+     - ``make views-check`` on run 15
 
-.. list-table:: Clock insertion delay in ns, run 13 (mean arrival from sign-off, range from ``make views``)
+.. list-table:: Clock insertion delay in ns, run 15 (mean arrival from sign-off, range from ``make views``)
    :header-rows: 1
 
    * - Clock
@@ -392,35 +394,35 @@ Figures
      - Model ``max_clock_tree_path``
    * - ``clk``
      - slow
-     - 2.548
-     - 1.256
-     - 2.689
+     - 1.534
+     - 0.958
+     - 1.652
    * - ``clk``
      - typical
-     - 1.636
-     - 0.816
-     - 1.741
+     - 1.008
+     - 0.648
+     - 1.086
    * - ``clk``
      - fast
-     - 1.129
-     - 0.568
-     - 1.207
+     - 0.714
+     - 0.476
+     - 0.770
    * - ``apb_clk``
      - slow
+     - 0.902
+     - 0.863
      - 0.934
-     - 0.884
-     - 0.982
    * - ``apb_clk``
      - typical
-     - 0.594
-     - 0.559
-     - 0.627
+     - 0.565
+     - 0.540
+     - 0.584
    * - ``apb_clk``
      - fast
-     - 0.403
-     - 0.373
-     - 0.426
+     - 0.379
+     - 0.359
+     - 0.393
 
-The model values are those of the rising edge. The minimum of ``clk`` is the clock pin of an
-SRAM, which takes its tap through one buffer and so comes about 1.3 ns before the mean at the
-slow corner. The figures leave out the 5% derates, which the chip applies.
+The model values are those of the rising edge and come from the functional models. The minimum
+of ``clk`` is the clock pin of an SRAM, which takes its tap through one buffer and so comes about
+0.6 ns before the mean at the slow corner. The figures leave out the 5% derates, which the chip applies.

@@ -424,8 +424,8 @@ A clock gate whose registers number more than 64 or spread over more than 300 um
 is copied after global placement by ``flow/clock_gate_split.tcl``. Its registers are split by
 bisection into groups within both limits, and each group after the first gets a copy of the gate
 on the same clock, enable and test enable. The register-file read gate (304 registers across the
-die) became six gates this way. Without the split it needed the deepest and longest tree of the
-block, and every other group was padded up to its arrival.
+die) became 19 gates this way in run 15. Without the split it needed the deepest and longest tree
+of the block, and every other group was padded up to its arrival.
 
 Every clock gate is placed at the centroid of its registers and every gate and ungated flip-flop
 is assigned to the nearest tap. The gates of a tap are split into groups of at most 8, and each
@@ -458,7 +458,8 @@ Port budgets count from the mean arrival, and sign-off holds every port register
 it. ``flow/clock_report.tcl`` measures these targets at the slow, typical and fast corners, with
 the wire capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one when it works
 from placement, and fails where a register on a port path is more than 300 ps from its clock's
-mean, or where the SRAM rule or an SDC clock-path slew limit is broken.
+mean, where the mean ``clk`` insertion at the slow corner is above 2.0 ns, or where the SRAM
+rule or an SDC clock-path slew limit is broken.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOW_CONFIG=$(FLOW_CONFIG) \
   $(FLOW_OPENROAD) flow/check_floorplan.tcl
 endef
 
-.PHONY: synth floorplan place cts route final eco place-gp check-place place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report clock-study sram-libs
+.PHONY: synth floorplan place cts route final eco place-gp check-place place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report clock-study power-parts sram-libs
 
 # Liberty of each corner that sign-off times, for cells and SRAM, and the same as a Tcl dictionary
 # for the scripts that time the layout
@@ -146,6 +146,10 @@ clock-study:
 	    $(FLOW_OPENROAD) flow/clock_study.tcl > $(CLOCK_STUDY)/$$corner.log || { tail -5 $(CLOCK_STUDY)/$$corner.log; exit 1; }; \
 	done
 	grep -h '^study:' $(CLOCK_STUDY)/slow.log $(CLOCK_STUDY)/typ.log
+
+# sign-off's power of every cell, summed by part of the design
+power-parts:
+	python3 flow/power_parts.py $(abspath build/signoff/stronsay_bft/power/instances.tsv)
 
 flow-image:
 	FLOW_ODB=$(FLOW_PLACED) FLOW_DEF=$(FLOW_WORK)/placed.def $(FLOW_OPENROAD) flow/write_def.tcl

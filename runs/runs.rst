@@ -147,3 +147,23 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,347,849 cells
      - ``13-release-1.1.rst``
+   * - 14
+     - 55be370 to 3532ac7
+     - clock tree, study and four attempts on release 1.0's placement
+     - +0.120
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``14-clock-study.rst``
+   * - 15
+     - d05c2aa (layout), 31c7daf (sign-off)
+     - synthesis to GDS, release 1.0 rebuilt, views, sign-off (release 1.2)
+     - +0.627
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 1,291,724 cells
+     - ``15-release-1.2.rst``
