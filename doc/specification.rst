@@ -442,10 +442,10 @@ than 0.16 ns earlier than the target, until none is. ``make clock-study`` report
 the tree by part with the workload's activity and the arrival of every group. Run 14 gives the
 study and the attempts that led to this structure.
 
-Each SRAM clock leaves the nearest tap through one buffer beside its pin, so that it arrives
-before the gated registers that capture ``A_DOUT``. Where it leads them by more than 0.8 ns at
-the slow corner after the balance, ``flow/clock_tree_post.tcl`` pads ``A_CLK`` with sg13g2_buf_8,
-which keeps the lead within the 1.0 ns target below after routing. ``A_DOUT`` leaves about 0.7 ns at the slow
+Each SRAM clock leaves the nearest tap through one buffer beside its pin, so that it arrives before
+the gated registers that capture ``A_DOUT``. Where it leads them by more than 0.8 ns at the slow
+corner after the balance, ``flow/clock_tree_post.tcl`` pads ``A_CLK`` with sg13g2_buf_8, which keeps
+the lead within the 1.0 ns target below after routing. ``A_DOUT`` leaves about 0.7 ns at the slow
 corner and goes straight to those flip-flops, so an SRAM clock that arrives late takes its whole
 delay from that path, while an early one costs only the address and write-data paths, which have
 about 5 ns to spare. ``apb_clk`` has a sg13g2_buf_8 at its west pin that drives the two APB clock
