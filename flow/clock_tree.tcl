@@ -5,6 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_tree_block $block
 set clock_tree_dbu $dbu
 set clock_tree_buffers 0
+set ::clock_trunk_cells {}
 set core [$block getCoreArea]
 set core_x0 [expr { [$core xMin] / double($dbu) }]
 set core_y0 [expr { [$core yMin] / double($dbu) }]
@@ -52,6 +53,9 @@ proc clock_buffer { name master x y input_net } {
     }
   }
   incr clock_tree_buffers
+  if { [string match sg13g2_inv_* [$master getName]] } {
+    lappend ::clock_trunk_cells $name
+  }
   return $net
 }
 
@@ -318,11 +322,8 @@ global_connect
 
 # the flow clones every clock inverter ahead of the tree builder, which would undo the trunk, so the
 # trunk's inverters are held until flow/post_cts.tcl, after the supply connection
-set trunk_cells [lmap inst [$block getInsts] {
-  expr { [$inst getMaster] eq $trunk_master ? $inst : [continue] }
-}]
-foreach inst $trunk_cells {
-  $inst setDoNotTouch 1
+foreach name $::clock_trunk_cells {
+  [$block findInst $name] setDoNotTouch 1
 }
 puts "clock tree: $clock_tree_buffers buffers placed, [llength $leaf_nets] leaf nets and [llength $gated_nets] gated nets to the tree builder"
 

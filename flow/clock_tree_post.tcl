@@ -119,7 +119,6 @@ foreach clock {clk apb_clk} {
     estimate_parasitics -placement
   }
 }
-estimate_parasitics -placement
 puts "clock balance: $pad_total pad buffers"
 
 # SRAM clocks ahead of their capture flops

@@ -1,8 +1,6 @@
 # the trunk's inverters, held through the flow's inverter cloning (flow/clock_tree.tcl)
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [$inst isDoNotTouch] && [[$inst getMaster] getName] eq "sg13g2_inv_16" && [string match clk_* [$inst getName]] } {
-    $inst setDoNotTouch 0
-  }
+foreach name $::clock_trunk_cells {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 0
 }
 
 source [file join [file dirname [info script]] clock_split.tcl]
