@@ -153,3 +153,8 @@ black boxes whose inside the deck does not check.
 
 ``.ci/run`` passed from a fresh clone of 31c7daf with an empty environment (``ci: 5 passed, 0
 failed``, 19.3 minutes on 3 cores beside the sign-off run).
+
+Commit 431202f changes ``flow/clock_tree.tcl``, ``flow/post_cts.tcl`` and
+``flow/clock_tree_post.tcl`` without changing what they build: the clock tree step at seven
+threads on run 15's ``3_place.odb`` wrote a DEF equal to run 15's ``4_1_cts`` (sha256
+5dfcaa9d...).

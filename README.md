@@ -48,8 +48,9 @@ stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` in 17 minutes 
 18). Nothing is open, so the bench's list `tb/pending` does not exist. A `make signoff` from a
 clean checkout of 31c7daf has not been run, so release 1.2 rests on run 15's clean build of
 d05c2aa with the checks of 31c7daf. The later commits change documents, run records, the recorded
-figures (`runs/signoff.csv`), the picture and add `make power-parts`, none of them an input of
-`make signoff`.
+figures (`runs/signoff.csv`) and the picture, and add `make power-parts`. Commit 431202f also
+changes three clock tree scripts (which inverters are held, one parasitics estimate fewer); on
+run 15's placement its clock tree step writes a DEF equal to run 15's.
 
 | Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13) | Release 1.2 (run 15) |
 | --- | --- | --- |
