@@ -42,8 +42,9 @@ The rules are in ``flow/views.mk``.
      - the flow's final stage, copied
    * - ``stronsay_bft.lef``
      - abstract with signal pins on Metal3, supply pins on TopMetal1, and obstructions on
-       Metal1 to TopMetal1 over the whole outline
-     - ``write_abstract_lef -bloat_occupied_layers`` (``flow/views_write.tcl``)
+       Metal1 to TopMetal1 over the whole outline; antenna values on each signal pin
+     - ``write_abstract_lef -bloat_occupied_layers`` (``flow/views_write.tcl``), then the
+       antenna values from the final layout (``flow/views_antenna.py``)
    * - ``stronsay_bft_func_slow.lib``, ``_func_typ.lib``, ``_func_fast.lib``,
        ``stronsay_bft_shift_slow.lib``, ``_shift_typ.lib``, ``_shift_fast.lib``
      - timing models of the functional and scan shift modes at 1.08 V 125 C, 1.20 V 25 C and
@@ -66,6 +67,21 @@ which would hide hold misses at the chip. A model describes one mode, so each mo
 set, and the library in each file is named after the file (``stronsay_bft_shift_slow``). The
 supply pins come out of the writer as plain inputs, so ``flow/views_liberty.tcl`` turns them into
 ``pg_pin`` groups with a ``voltage_map``.
+
+The models are written from the handed-over SDC without its ``set_driving_cell`` commands. The
+writer counts a port's driving cell into the arcs, and the chip adds the delay of its own driver
+on the model's pin capacitance once more. Measured on run 15's layout (fast corner, functional
+mode), the sg13g2_buf_4 on the clock ports made the clock tree paths and the clock-to-output
+26 ps later, which would hide hold misses at the chip's registers behind the outputs, and gave
+the inputs 19 to 20 ps more hold and less setup. The arcs now start at the pins.
+
+``write_abstract_lef`` gives the pins no antenna values, so the chip's router and antenna check
+would see a pin with no gate and no diffusion behind it. ``flow/views_antenna.py`` reads the final
+layout and gives each signal pin the metal area of the block's own wiring of its net, layer by
+layer (``ANTENNAPARTIALMETALAREA``), the gate area of the inputs on the net (``ANTENNAGATEAREA``
+under ``ANTENNAMODEL OXIDE1``) and the diffusion of its driver and of any diode
+(``ANTENNADIFFAREA``). Cut areas are not given. The eight pins that reach no cell
+(``apb_pwdata[31:24]``) get no values.
 
 Parasitics
 ~~~~~~~~~~
@@ -122,7 +138,10 @@ bus. It also checks that the signal pins are on Metal3 alone, that ``VDD`` and `
 TopMetal1 alone in the abstract and are ``pg_pin`` groups in the models, that ``scan_en`` has a
 setup and a hold arc against both clocks in each shift model and no arc in a functional one, that
 the obstructions cover Metal1 to TopMetal1 and nothing lies on TopMetal2, and that each
-parasitics file annotates every loaded net of the netlist. A second session places the abstract
+parasitics file annotates every loaded net of the netlist. It also reads the abstract's text and
+checks that each signal pin whose net reaches a cell in the netlist has its metal area, an input
+its gate area and an output its diffusion, all above zero, and that a pin that reaches no cell
+states none. A second session places the abstract
 in a test top, joins its supply pins from TopMetal2 straps and routes every signal pin to a port
 of the test top, and it fails on a pin without an access point, a routing violation or a supply
 pin left unconnected. A last step checks that the GDS has the abstract's outline and four
@@ -337,8 +356,8 @@ Neither set covers:
   above the eighth beam, which are tied low,
 * on-chip variation, since the writer sets the 5% derates aside, or clock uncertainty, both of
   which the chip applies to the model's arcs,
-* the dependence of a setup or hold value on the input slew, since each is one number taken with
-  the sg13g2_buf_4 driver of the constraints,
+* the dependence of a setup or hold value on the input slew, since each is one number taken at
+  an ideal input transition (the models leave the constraints' driving cells out),
 * power, and the maximum capacitance and slew of the pins.
 
 For timing that the models cannot give, the netlist, the parasitics and the handed-over SDC time

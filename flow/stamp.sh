@@ -27,11 +27,11 @@ config_section() {
     ' flow/config.mk
 }
 
-# project scripts and constraints named in the given files, and those that they name in turn
+# project scripts (Tcl and Python) and constraints named in the given files, and those that they name in turn
 named_files() {
     local queue=("$@") found=" " name path
     while [ ${#queue[@]} -gt 0 ]; do
-        for name in $(grep -ohE '[A-Za-z0-9_./-]+\.(tcl|sdc)' "${queue[0]}" | sort -u); do
+        for name in $(grep -ohE '[A-Za-z0-9_./-]+\.(tcl|sdc|py)' "${queue[0]}" | sort -u); do
             for path in "$name" "flow/${name##*/}" "constraints/${name##*/}"; do
                 if [ -f "$path" ] && [[ $found != *" $path "* ]]; then
                     found+="$path "

@@ -50,13 +50,15 @@ $(VIEWS)/$(VIEWS_TOP).gds: $(VIEWS_SOURCE)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# abstract, netlist and parasitics in one session
-$(VIEWS)/$(VIEWS_TOP).lef $(VIEWS)/$(VIEWS_TOP).v $(VIEWS_PARASITICS) &: $(VIEWS_SOURCE)/6_final.odb flow/views_write.tcl
+# abstract, netlist and parasitics in one session, then the abstract's antenna values in another
+$(VIEWS)/$(VIEWS_TOP).lef $(VIEWS)/$(VIEWS_TOP).v $(VIEWS_PARASITICS) &: $(VIEWS_SOURCE)/6_final.odb flow/views_write.tcl flow/views_antenna.py
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	VIEWS_ODB=$< VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
 	  VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
 	  VIEWS_CAPACITANCE_SCALES="$(VIEWS_CAPACITANCE_SCALES)" \
 	  $(call views_session,flow/views_write.tcl,$(VIEWS_WORK)/write.log)
+	VIEWS_ODB=$< VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef VIEWS_LEF=$(VIEWS)/$(VIEWS_TOP).lef \
+	  $(call views_session,-python flow/views_antenna.py,$(VIEWS_WORK)/antenna.log)
 
 # constraints of a mode, in a session with every corner, so that each port budget refers to the
 # register nearest the mean clock arrival at all corners

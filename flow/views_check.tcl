@@ -233,6 +233,61 @@ foreach {corner libraries parasitics} $scenes {
   }
 }
 
+# antenna values of the abstract's signal pins, read from its text
+# a pin whose net reaches a cell in the netlist has its wiring's metal area, an input the gate area
+# behind it and an output its driver's diffusion; a pin that reaches no cell has none
+set file [open $views/$top.lef]
+set lef [read $file]
+close $file
+# each PIN statement's lines up to its first PORT, by pin name
+set statements {}
+set name ""
+foreach line [split $lef \n] {
+  if { [regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin] } {
+    set name $pin
+    dict set statements $name ""
+  } elseif { $name ne "" && [regexp {^\s*PORT\s*$} $line] } {
+    set name ""
+  } elseif { $name ne "" } {
+    dict append statements $name "$line\n"
+  }
+}
+set with_values 0
+dict for {name body} $statements {
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set connected [expr { [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0 }]
+  set stated [lsort -unique [regexp -all -inline {ANTENNA[A-Z]+} $body]]
+  set expected {}
+  if { $connected } {
+    set expected [dict get {input {ANTENNAGATEAREA ANTENNAMODEL ANTENNAPARTIALMETALAREA} output {ANTENNADIFFAREA ANTENNAPARTIALMETALAREA}} \
+      [string tolower [$bterm getIoType]]]
+  }
+  foreach keyword $expected {
+    if { $keyword ni $stated } {
+      fail "abstract pin $name has no $keyword"
+    }
+  }
+  if { !$connected && [llength $stated] > 0 } {
+    fail "abstract pin $name reaches no cell but states {$stated}"
+  }
+  foreach {match value} [regexp -all -inline {ANTENNA(?:GATE|DIFF|PARTIALMETAL)AREA\s+(\S+)} $body] {
+    if { ![string is double -strict $value] || $value <= 0.0 } {
+      fail "abstract pin $name has an antenna area of $value"
+    }
+  }
+  incr with_values $connected
+}
+set reaching [llength [lsearch -all [lmap bterm [$block getBTerms] {
+  expr { [$bterm getSigType] ni {POWER GROUND} && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0 }
+}] 1]]
+if { $with_values != $reaching } {
+  fail "abstract antenna values read for $with_values pins, the netlist has $reaching pins that reach a cell"
+}
+puts "views-check: abstract antenna values on $with_values pins that reach a cell"
+
 if { $failures > 0 } {
   puts "views-check: FAIL, faults found: $failures"
   exit 1

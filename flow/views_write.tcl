@@ -5,8 +5,9 @@ set top [$block getName]
 
 # abstract
 # every layer that carries a wire or a via landing is obstructed over the whole block, which
-# leaves TopMetal2 to the chip
-write_abstract_lef -bloat_occupied_layers $views/$top.lef
+# leaves TopMetal2 to the chip; flow/views_antenna.py adds the pins' antenna values and writes
+# the handed-over file
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_WORK)/abstract.lef
 
 # netlist without fill
 # masters with supply pins only (fill) have nothing to connect, so they are left out;
