@@ -16,7 +16,7 @@ FLOW_ODB=$(1) FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOW_CONFIG=$(FLOW_CONFIG) \
   $(FLOW_OPENROAD) flow/check_floorplan.tcl
 endef
 
-.PHONY: synth floorplan place cts route final eco place-gp check-place place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report clock-study power-parts sram-libs
+.PHONY: synth floorplan place cts route final eco place-gp check-place place-ci check-floorplan flow-image flow-map xpoint-tracks clock-report clock-study power-parts antenna-strict sram-libs
 
 # Liberty of each corner that sign-off times, for cells and SRAM, and the same as a Tcl dictionary
 # for the scripts that time the layout
@@ -150,6 +150,14 @@ clock-study:
 # sign-off's power of every cell, summed by part of the design
 power-parts:
 	python3 flow/power_parts.py $(abspath build/signoff/stronsay_bft/power/instances.tsv)
+
+# the hand-off GDS against a stricter reading of the kit's antenna deck, which credits a diffusion
+# only from the metal step that joins it to the gate (flow/antenna_strict.py); not part of make
+# signoff, since sign-off judges antennas with the kit's own deck
+ANTENNA_STRICT_THREADS ?= 8
+
+antenna-strict:
+	python3 flow/antenna_strict.py $(VIEWS)/$(VIEWS_TOP).gds $(VIEWS_TOP) $(FLOW_WORK)/antenna_strict $(ANTENNA_STRICT_THREADS)
 
 flow-image:
 	FLOW_ODB=$(FLOW_PLACED) FLOW_DEF=$(FLOW_WORK)/placed.def $(FLOW_OPENROAD) flow/write_def.tcl
