@@ -205,3 +205,19 @@ added C1 and C2. Faults found by later work are added at the end.
      - run 14 (study and attempts, ``make clock-study``), ``make clock-report`` with both targets
        as bounds, sign-off goals on ``power_mw``, ``clock_power_mw`` and the mean ``clk``
        arrival, run 15 (sign-off of release 1.2)
+   * - L10
+     - After run 15, a reading of the hand-off views against the tool notes on timing views and
+       abstracts found two faults. The timing models were written from the handed-over SDC with
+       its sg13g2_buf_4 driving cells, which the model writer counts into every arc while the
+       chip adds its own driver on the model's pin capacitance: the clock paths and every
+       clock-to-output came out 26 to 96 ps late, which would hide hold misses at the chip's
+       registers behind the outputs. The abstract had no antenna values, so the chip's router
+       and antenna check would see no gate and no diffusion behind any pin.
+     - moderate
+     - The models are written without the SDC's driving cells; ``flow/views_antenna.py`` gives
+       each connected signal pin its wiring's metal by layer, its gate area or its driver's
+       diffusion (Hand-off views in ``doc/integration.rst``).
+     - the fast functional model written both ways on run 15's layout (the figures above),
+       ``make views-check`` reading the antenna values back (seen to fail on two broken copies
+       of the abstract: a pin without its gate area, and an unread pin with a value beside a
+       zero area), run 16 (clean ``make signoff`` of release 1.2)

@@ -6,12 +6,10 @@ in IHP SG13G2, with its four SRAMs inside. It takes the samples and its clocks o
 and drives the delayed samples and the trigger records from the east edge. Its supply pins are
 TopMetal1 straps, and TopMetal2 is left to the chip.
 
-Release 1.2 is built from synthesis with a new clock tree. Run 15 ran ``make signoff`` from a
-clean checkout of commit d05c2aa: it built the layout and, beside it, the layout of release 1.0
-from commit a5792c8's own sources, found the latter equal to run 11's, and wrote and checked the
-hand-off views. On those layouts ``make signoff-run`` at commit 31c7daf, which lists the shift
-mode's reset bypass for the crossing check and mends the scan trace (neither an input of a layout
-stage), ended with this verdict::
+Release 1.2 is built from synthesis with a new clock tree. Run 16 ran ``make signoff`` from a
+clean checkout of commit c3fb2d6: it built the layout and, beside it, the layout of release 1.0
+from commit a5792c8's own sources, found the latter equal to run 11's, wrote and checked the
+hand-off views, and ended with this verdict::
 
    SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record
 
@@ -19,10 +17,14 @@ The four checks marked not applicable had nothing to judge. No rebuilt view and 
 listed, no macro is a hardened block of the project, and the figures written to
 ``runs/signoff.csv`` were not compared. The views passed their two checks, and the project's own
 checks of the same layout (the rebuild of release 1.0, the scan shift simulation, the floorplan
-check, the clock report and the crosspoint track usage) also passed. Every figure below is taken
-from run 15 and names its source. The measured figures are collected in the two tables of the
-section Figures. The abstract of run 15 is byte for byte that of run 13, which had the pins of
-release 1.0, so the pin and strap positions below hold for all three releases.
+check, the clock report and the crosspoint track usage) also passed. Run 16's layout is that of
+run 15 (``runs/16-release-1.2-clean.rst``: the DEFs are equal), and sign-off's recorded figures
+came out equal, so the figures below are taken from run 15 where they name it, and from run 16
+for the views that changed. The measured figures are collected in the two tables of the section
+Figures. Without its antenna values, run 16's abstract is byte for byte that of run 15, which was
+that of run 13 with the pins of release 1.0, so the pin and strap positions below hold for all
+three releases. The netlist and both handed-over SDCs are byte for byte those of run 15, the
+parasitics differ only in their date line, and the GDS only in its library's and cells' dates.
 
 Hand-off views
 --------------
@@ -70,10 +72,11 @@ supply pins come out of the writer as plain inputs, so ``flow/views_liberty.tcl`
 
 The models are written from the handed-over SDC without its ``set_driving_cell`` commands. The
 writer counts a port's driving cell into the arcs, and the chip adds the delay of its own driver
-on the model's pin capacitance once more. Measured on run 15's layout (fast corner, functional
-mode), the sg13g2_buf_4 on the clock ports made the clock tree paths and the clock-to-output
-26 ps later, which would hide hold misses at the chip's registers behind the outputs, and gave
-the inputs 19 to 20 ps more hold and less setup. The arcs now start at the pins.
+on the model's pin capacitance once more. On the layout of runs 15 and 16, the sg13g2_buf_4 on
+the clock ports had made the clock tree paths and every clock-to-output 26 to 34 ps late at the
+fast corner and 85 to 96 ps late at the slow one (run 16 against run 15), which would hide hold
+misses at the chip's registers behind the outputs. At the fast corner it had also given the
+inputs 19 to 20 ps more hold and less setup. The arcs now start at the pins.
 
 ``write_abstract_lef`` gives the pins no antenna values, so the chip's router and antenna check
 would see a pin with no gate and no diffusion behind it. ``flow/views_antenna.py`` reads the final
@@ -141,12 +144,23 @@ the obstructions cover Metal1 to TopMetal1 and nothing lies on TopMetal2, and th
 parasitics file annotates every loaded net of the netlist. It also reads the abstract's text and
 checks that each signal pin whose net reaches a cell in the netlist has its metal area, an input
 its gate area and an output its diffusion, all above zero, and that a pin that reaches no cell
-states none. A second session places the abstract
-in a test top, joins its supply pins from TopMetal2 straps and routes every signal pin to a port
-of the test top, and it fails on a pin without an access point, a routing violation or a supply
-pin left unconnected. A last step checks that the GDS has the abstract's outline and four
-instances of a non-empty SRAM cell. The check exits non-zero on any difference and prints each
-one.
+states none. A second session places the abstract in a test top, joins its supply pins from
+TopMetal2 straps and routes every signal pin to a port of the test top, and it fails on a pin
+without an access point, a routing violation or a supply pin left unconnected. A last step checks
+that the GDS has the abstract's outline and four instances of a non-empty SRAM cell. The check
+exits non-zero on any difference and prints each one.
+
+Antennas
+~~~~~~~~
+
+Sign-off judges antennas with the kit's deck, and the layout passes it. That deck credits a gate
+with any diffusion on its net at every metal step, also where only a higher metal joins it.
+``make antenna-strict`` (``flow/antenna_strict.py``) runs a copy of the kit's deck, made in the
+build folder, that credits a diffusion only from the step that joins it. On the layout of runs 15
+and 16 it reports one net: two gates inside ``u_dbuf_0``'s SRAM, on ``A_ADDR[5]`` by their
+position and metal areas, see 30.6 um2 of the block's Metal3 before the Metal4 that joins their
+driver, a cumulative Metal3 ratio of 230.7 against the rule's 200. Release 1.2 keeps this net as
+it is. A chip-level antenna check with the same reading will report it.
 
 Placement and pins
 ------------------
@@ -403,7 +417,7 @@ Figures
      - 392 TopVia2 arrays on each net
      - ``make views-check`` on run 15
 
-.. list-table:: Clock insertion delay in ns, run 15 (mean arrival from sign-off, range from ``make views``)
+.. list-table:: Clock insertion delay in ns, run 16 (mean arrival from sign-off, range from ``make views``)
    :header-rows: 1
 
    * - Clock
@@ -414,34 +428,35 @@ Figures
    * - ``clk``
      - slow
      - 1.534
-     - 0.958
-     - 1.652
+     - 0.862
+     - 1.557
    * - ``clk``
      - typical
      - 1.008
-     - 0.648
-     - 1.086
+     - 0.592
+     - 1.030
    * - ``clk``
      - fast
      - 0.714
-     - 0.476
-     - 0.770
+     - 0.442
+     - 0.736
    * - ``apb_clk``
      - slow
      - 0.902
-     - 0.863
-     - 0.934
+     - 0.778
+     - 0.849
    * - ``apb_clk``
      - typical
      - 0.565
-     - 0.540
-     - 0.584
+     - 0.493
+     - 0.537
    * - ``apb_clk``
      - fast
      - 0.379
-     - 0.359
-     - 0.393
+     - 0.333
+     - 0.367
 
-The model values are those of the rising edge and come from the functional models. The minimum
-of ``clk`` is the clock pin of an SRAM, which takes its tap through one buffer and so comes about
-0.6 ns before the mean at the slow corner. The figures leave out the 5% derates, which the chip applies.
+The model values are those of the rising edge and come from the functional models, which start
+at the pin (Hand-off views). The minimum of ``clk`` is the clock pin of an SRAM, which takes its
+tap through one buffer and so comes well before the mean. The figures leave out the 5% derates,
+which the chip applies.

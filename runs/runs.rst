@@ -115,7 +115,7 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - +0.049
      - 0
      - 0
-     - 1,347,900 cells
+     - 1,347,900
      - ``10-new-rtl-base.rst``
    * - 11
      - a5792c8
@@ -125,7 +125,7 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - +0.051
      - 0
      - 0
-     - 1,347,830 cells
+     - 1,347,830
      - ``11-release.rst``
    * - 12
      - 06c5148, aabc6de
@@ -145,7 +145,7 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - +0.051
      - 0
      - 0
-     - 1,347,849 cells
+     - 1,347,849
      - ``13-release-1.1.rst``
    * - 14
      - 55be370 to 3532ac7
@@ -165,5 +165,15 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - +0.051
      - 0
      - 0
-     - 1,291,724 cells
+     - 1,291,724
      - ``15-release-1.2.rst``
+   * - 16
+     - c3fb2d6
+     - synthesis to GDS from a clean checkout, release 1.0 rebuilt, views, sign-off (release 1.2)
+     - +0.627
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 1,291,724
+     - ``16-release-1.2-clean.rst``

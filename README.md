@@ -10,11 +10,12 @@ is one flat hard macro in IHP SG13G2 of 78,732 cells after synthesis, and four S
 
 ![unit map of the routed design](runs/layout.png)
 
-The picture is the unit map of the final layout of run 15 (release 1.2, `make flow-map`):
+The picture is the unit map of the final layout of run 15 (release 1.2, `make flow-map`), which
+run 16 rebuilt with equal DEFs:
 notches red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file
 pink, SRAMs grey.
 
-**Release 1.2, signed off on the layouts of run 15.** Release 1.2 has the RTL of release 1.1 and a
+**Release 1.2, signed off by run 16 at commit c3fb2d6.** Release 1.2 has the RTL of release 1.1 and a
 new clock tree, and it is placed and routed again from its synthesis. Release 1.1 drew 134.2 mW on
 the sustained workload, 43.3 mW of it in the clock network, and missed both clocking targets of the
 specification, a mean `clk` insertion of at most 2.0 ns at the slow corner (it had 2.55 ns) and SRAM
@@ -31,26 +32,29 @@ of `scan_in` (0 to 10 ns from each clock's mean arrival), where 1.1 held it cons
 modes. It has a tree of its own from `flow/reset_tree.tcl` (1,215 buffers, fanout 8) in place of
 the repair chains, and the hand-off views add shift-mode timing models (L8).
 
-`make signoff` from a clean checkout of commit d05c2aa (run 15, `runs/15-release-1.2.rst`) built
-the layout from synthesis and, beside it, the layout of release 1.0 from commit a5792c8's own
-sources, found the latter equal to run 11's, and wrote the hand-off views. Sign-off then failed
-only `crossings`, and the project's scan shift check failed, both on the two changes of this
-release: the timed scan enable lets the crossing search of shift mode follow the functional
-paths, where `scan_mode` takes both resets straight from their ports, and the scan trace did not
-read the kit's inverter function `!(A)`. Commit 31c7daf lists the shift-mode reset bypass and
-mends the trace. Neither is an input of a layout stage (the flow's stamps report nothing to
-build at 31c7daf), and `make signoff-run` at 31c7daf on the layouts of run 15 ended `SIGNOFF PASS
-stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record`, with `[frozen]`
-(ports, pins, pin order, outline) against the 1.0 layout and `equiv` and `rtl` proved, and the
-project's own checks ended `signoff: 9 passed, 0 failed`. `signoff run
-signoff/stronsay_bft.toml --release -j 12` on the same layout then ended `SIGNOFF PASS
+`make signoff` from a clean checkout of commit c3fb2d6 with an empty build folder (run 16,
+`runs/16-release-1.2-clean.rst`) built the layout from synthesis and, beside it, the layout of
+release 1.0 from commit a5792c8's own sources, found the latter equal to run 11's, wrote the
+hand-off views and ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels,
+faults, record`, with `[frozen]` (ports, pins, pin order, outline) against the 1.0 layout and
+`equiv` and `rtl` proved. The project's own checks ended `signoff: 9 passed, 0 failed`. `signoff
+run signoff/stronsay_bft.toml --release -j 12` on the same layout then ended `SIGNOFF PASS
 stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` in 17 minutes (record 18 of
-18). Nothing is open, so the bench's list `tb/pending` does not exist. A `make signoff` from a
-clean checkout of 31c7daf has not been run, so release 1.2 rests on run 15's clean build of
-d05c2aa with the checks of 31c7daf. The later commits change documents, run records, the recorded
-figures (`runs/signoff.csv`) and the picture, and add `make power-parts`. Commit 431202f also
-changes three clock tree scripts (which inverters are held, one parasitics estimate fewer); on
-run 15's placement its clock tree step writes a DEF equal to run 15's.
+18). Nothing is open, so the bench's list `tb/pending` does not exist.
+
+Run 16's layouts are those of run 15 (`runs/15-release-1.2.rst`), whose DEFs they equal, and
+sign-off's recorded figures (`runs/signoff.csv`) came out byte for byte as run 15's. Run 15 had
+built the same layout from commit d05c2aa; its first sign-off failed `crossings` and the scan
+shift check on this release's own changes, which commit 31c7daf mended (the shift-mode reset
+bypass listed, the scan trace reading the kit's inverter function `!(A)`). Commit c3fb2d6 changes
+two hand-off views against run 15. The timing models are written without the constraints'
+driving cells, which the model writer had counted into every arc, making the clock paths and
+every clock-to-output 26 to 96 ps late (85 to 96 ps at the slow corner), which would hide hold
+misses at the chip. The abstract gains antenna values on its 387 connected signal pins (the
+wiring's metal by layer, the gate area behind an input, the driver's diffusion of an output), so
+that the chip's router and antenna check see what lies behind each pin (`doc/integration.rst`,
+Hand-off views). The later commits add `make antenna-strict`, which is an input of no stage and
+not part of `make signoff`, documents and the run record.
 
 | Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13) | Release 1.2 (run 15) |
 | --- | --- | --- |
@@ -83,7 +87,8 @@ write and the APB access phase were changed after the freeze, for the setup miss
 ## Targets and measured results
 
 Figures are from run 15 (layout of commit d05c2aa, sign-off at commit 31c7daf) unless the source
-says otherwise.
+says otherwise. Run 16 (commit c3fb2d6) rebuilt the same layout and sign-off recorded the same
+figures.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -125,9 +130,15 @@ corner-to-Liberty table for `flow/views.mk` and `flow/clock_report.tcl`, one via
 procedure, `report_checks` once in `flow/final_corners.tcl`, the release 1.0 DEF hashed once, and
 `eco_read` reading parasitics before constraints, which moved the `clk` port reference from a
 register 24 ps from the mean to one 0.1 ps from it). `make apb-slack` and its labels went with
-the APB ECO stage. Open, none of them a sign-off item:
+the APB ECO stage. Closed after run 15: the clean-checkout run of the release commit (run 16), the driving cells
+in the timing models, and the abstract's missing antenna values (L10). Open, none of them a sign-off
+item:
 
-- The clean-checkout run of the release commit (above).
+- A stricter reading of the kit's antenna deck (`make antenna-strict`), which credits a diffusion
+  only from the metal step that joins it, reports one net: two gates inside `u_dbuf_0`'s SRAM, on
+  `A_ADDR[5]` by position and metal area, see 30.6 um2 of Metal3 before the Metal4 that joins
+  their driver, a cumulative Metal3 ratio of 230.7 against 200 (run 15's GDS, equal to run 16's
+  layout). The kit's deck, which sign-off runs, passes it. The layout was not changed for it.
 - Control mutant 102 (`u_xpoint.sum_valid` not reset) survives; killing it needs a reset shorter
   than the specification's minimum.
 - The assertions `access_held` and `response_held` rebuild the synchronizer stages from `$past`
@@ -167,7 +178,7 @@ since it takes release 1.0's sources from commit a5792c8.
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 19.3 minutes on 3 cores from a fresh clone of commit 31c7daf with an empty environment, beside a sign-off run |
+| `bash .ci/run` | the CI, `make ci`, which took 19.9 minutes on 8 cores from a fresh clone of commit 8a470ae with an empty environment, beside a sign-off run |
 | `make ci` | function checks (bench, coverage, mutants), reset X check, flow to global placement with its checks, early sign-off |
 | `make bench` | the testbench runs under `signoff` |
 | `make vectors` | regenerates `tests/cases/` from the model |
@@ -179,7 +190,8 @@ since it takes release 1.0's sources from commit a5792c8.
 | `make clock-study` | power of the clock tree by part with the workload's activity, and the insertion of every leaf group, on a placed database (run 14) |
 | `make clock-report` | insertion, skew, port registers and SRAM clock lead on a routed database, failing on the specification's clocking targets |
 | `make power-parts` | sign-off's power of every cell summed by part of the design |
-| `make signoff` | `make eco` beside `make release-base`, the views, then `signoff run signoff/stronsay_bft.toml --record` and the project's own checks (release 1.0 rebuild, views read-back, handed-over SDC, scan shift, floorplan, clock report, crosspoint track usage); 2 h 06 min on fifteen cores with `NUM_CORES=7` (run 15) |
+| `make antenna-strict` | the hand-off GDS against a stricter reading of the kit's antenna deck, which credits a diffusion only from the metal step that joins it; 60 min at four threads (`ANTENNA_STRICT_THREADS`) under load; fails on release 1.2 (Closed and open) |
+| `make signoff` | `make eco` beside `make release-base`, the views, then `signoff run signoff/stronsay_bft.toml --record` and the project's own checks (release 1.0 rebuild, views read-back, handed-over SDC, scan shift, floorplan, clock report, crosspoint track usage); 2 h 06 min on fifteen cores with `NUM_CORES=7` (run 15), 2 h 39 min in run 16 with other jobs beside it |
 
 `build/` may be a link to a folder elsewhere; everything under it is rebuilt from the
 committed files.
