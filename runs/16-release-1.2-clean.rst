@@ -108,4 +108,10 @@ its driver (``u_dbuf_0/place21334``, 150 um away) only through Metal4, so at the
 gates see Metal1 to Metal3 without a diffusion. The cumulative ratio is 230.7 against the rule's
 200. The kit's deck, which sign-off runs, credits the driver at every step and passes the net.
 The markers on the layers above Metal3 repeat the same sum, since this reading carries it upward.
-The layout was not changed for it in this round.
+The SRAM's LEF gives ``A_ADDR[5]`` a gate area of 0.20085 um2 and 13.93 um2 of its own Metal2, and
+(13.93 + 3.49) / 0.20085 = 86.7 matches the deck's Metal2 ratio of 86.6, with 3.49 um2 the
+route's Metal2. The router's ``check_antennas`` passed the net, as the kit's deck does. The layout
+was not changed for it in this round.
+
+``.ci/run`` passed from a fresh clone of commit 44fb83c with an empty environment (``ci: 5
+passed, 0 failed``, 945 s on eight cores).

@@ -178,7 +178,7 @@ since it takes release 1.0's sources from commit a5792c8.
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 19.9 minutes on 8 cores from a fresh clone of commit 8a470ae with an empty environment, beside a sign-off run |
+| `bash .ci/run` | the CI, `make ci`, which took 15.8 minutes on 8 cores from a fresh clone of commit 44fb83c with an empty environment |
 | `make ci` | function checks (bench, coverage, mutants), reset X check, flow to global placement with its checks, early sign-off |
 | `make bench` | the testbench runs under `signoff` |
 | `make vectors` | regenerates `tests/cases/` from the model |
