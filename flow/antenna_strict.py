@@ -5,12 +5,12 @@
 # diffusion to the gate. Sign-off's antenna check and the router's check_antennas pass such a gate.
 # This reading credits a diffusion only at the steps where the net already reaches it, so a gate
 # that sees Metal1 to Metal3 before the Metal4 that joins its driver is judged without protection
-# at Metal3. The deck is made at run time from the kit's own file, in the build folder, by three
-# substitutions, each of which must match once.
+# at Metal3. The deck is made at run time from the kit's own file, in the build folder, by four
+# substitutions (three to the rule, one to the deck's folder), each of which must match once.
 #
 # Run as: python3 flow/antenna_strict.py GDS TOP WORK THREADS
-# It writes WORK/strict.drc, WORK/antenna.lyrdb and WORK/antenna.log, prints every marker with
-# its ratios and exits 1 if the deck reports any marker, if KLayout fails or if a substitution
+# It writes WORK/strict.drc, WORK/antenna.lyrdb and WORK/antenna.log, prints one line for each
+# marked gate with its rules and ratios, and exits 1 if the deck reports any marker, if KLayout fails or if a substitution
 # does not match.
 import os
 import re

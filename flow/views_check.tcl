@@ -252,13 +252,18 @@ foreach line [split $lef \n] {
     dict append statements $name "$line\n"
   }
 }
+# a signal pin whose net reaches a cell of the netlist
+proc reaches_cell { bterm } {
+  set net [$bterm getNet]
+  expr { [$bterm getSigType] ni {POWER GROUND} && $net ne "NULL" && [llength [$net getITerms]] > 0 }
+}
 set with_values 0
 dict for {name body} $statements {
   set bterm [$block findBTerm $name]
   if { $bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND} } {
     continue
   }
-  set connected [expr { [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0 }]
+  set connected [reaches_cell $bterm]
   set stated [lsort -unique [regexp -all -inline {ANTENNA[A-Z]+} $body]]
   set expected {}
   if { $connected } {
@@ -280,9 +285,7 @@ dict for {name body} $statements {
   }
   incr with_values $connected
 }
-set reaching [llength [lsearch -all [lmap bterm [$block getBTerms] {
-  expr { [$bterm getSigType] ni {POWER GROUND} && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0 }
-}] 1]]
+set reaching [llength [lsearch -all [lmap bterm [$block getBTerms] { reaches_cell $bterm }] 1]]
 if { $with_values != $reaching } {
   fail "abstract antenna values read for $with_values pins, the netlist has $reaching pins that reach a cell"
 }

@@ -37,7 +37,10 @@ Against 31c7daf, where run 15 was judged, commit c3fb2d6 changes the clock tree 
 run 15's DEF) and the views by c3fb2d6; the other commits between them change documents and run
 records and add ``make power-parts``. The commits after c3fb2d6 add ``make antenna-strict`` (in
 ``flow/flow.mk``, an input of no stage and not part of ``make signoff``), documents and this
-record.
+record, and restate the antenna test of ``flow/views_check.tcl`` on one procedure without changing
+what it checks (``make views-check`` passed on run 16's views and failed on a broken abstract as
+before). That file is hashed into the views stage, so ``make signoff`` at a later commit writes the
+views again.
 
 Layout
 ------

@@ -54,7 +54,10 @@ misses at the chip. The abstract gains antenna values on its 387 connected signa
 wiring's metal by layer, the gate area behind an input, the driver's diffusion of an output), so
 that the chip's router and antenna check see what lies behind each pin (`doc/integration.rst`,
 Hand-off views). The later commits add `make antenna-strict`, which is an input of no stage and
-not part of `make signoff`, documents and the run record.
+not part of `make signoff`, documents and the run record. One later commit also puts the antenna
+test of `flow/views_check.tcl` on one shared procedure without changing what it checks (it passed
+on run 16's views and failed on a broken abstract as before); since that file is hashed into the
+views stage, `make signoff` at a later commit writes the views again.
 
 | Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13) | Release 1.2 (run 15) |
 | --- | --- | --- |
