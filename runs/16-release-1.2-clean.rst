@@ -118,3 +118,10 @@ was not changed for it in this round.
 
 ``.ci/run`` passed from a fresh clone of commit 44fb83c with an empty environment (``ci: 5
 passed, 0 failed``, 945 s on eight cores).
+
+Two more ``--release`` runs on the same layout, in the same clone brought to commit e0288fb: as
+committed it ended ``SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels,
+faults`` (18 min); with a ``tb/pending`` row for the stricter antenna reading
+(``antenna-strict:gds:u_dbuf_0/net21333``) it ended ``SIGNOFF FAIL ...: 30 passed; failed: lock``
+(``1 pending rows are not on the locked list``). The row was taken out again, and the item stands
+in the README's open list.

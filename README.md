@@ -142,6 +142,10 @@ item:
   `A_ADDR[5]` by position and metal area, see 30.6 um2 of Metal3 before the Metal4 that joins
   their driver, a cumulative Metal3 ratio of 230.7 against 200 (run 15's GDS, equal to run 16's
   layout). The kit's deck, which sign-off runs, passes it. The layout was not changed for it.
+  It is not in `tb/pending`: the locked list admits rows for sign-off's own items only, and with
+  a project row there (`antenna-strict:gds:u_dbuf_0/net21333`) `--release` at commit e0288fb
+  failed sign-off's `lock` check (`1 pending rows are not on the locked list`), so this list
+  holds it.
 - Control mutant 102 (`u_xpoint.sum_valid` not reset) survives; killing it needs a reset shorter
   than the specification's minimum.
 - The assertions `access_held` and `response_held` rebuild the synchronizer stages from `$past`
