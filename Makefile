@@ -29,15 +29,16 @@ CI_CHECKS := function xcheck check-place "check-floorplan FLOW_PLACED=$(FLOW_RES
 ci:
 	tests/run_checks.sh ci $(CI_CHECKS)
 
-# release 1.2: the layout from synthesis (the flow and its repair ECO) and, beside it, the layout of
-# release 1.0 that sign-off's [frozen] check starts from; then the digests of release 1.0's layout,
-# the hand-off views and their checks, the sign-off run and the project's own checks of the final
-# layout
-ECO_ODB := $(ECO_RESULTS)/6_final.odb
-SIGNOFF_CHECKS := release-base-check views-write views-check views-sdc-check signoff-command "scan-check ODB=$(ECO_ODB)" \
-  "check-floorplan FLOW_PLACED=$(ECO_ODB)" "clock-report FLOW_ROUTED=$(ECO_ODB)" "xpoint-tracks FLOW_ROUTED=$(ECO_ODB)"
+# release 1.3: release 1.2's layout from that commit's own sources, its metal-only ECO, then the
+# sign-off run and the project's own checks of the final layout; the hand-off views with their
+# checks and the stricter antenna reading run beside sign-off, and the clock report follows it,
+# since it reads sign-off's parasitics
+METAL_ODB := $(METAL_RESULTS)/6_final.odb
+SIGNOFF_CHECKS := release-1.2-check "views &" "antenna-strict ANTENNA_STRICT_THREADS=4 &" signoff-command \
+  "scan-check ODB=$(METAL_ODB)" "check-floorplan FLOW_PLACED=$(METAL_ODB) FLOORPLAN_ODB=$(RELEASE_1_2_RESULTS)/base/2_1_floorplan.odb" \
+  "clock-report FLOW_ROUTED=$(METAL_ODB)" "xpoint-tracks FLOW_ROUTED=$(METAL_ODB)"
 
-signoff: layouts
+signoff: metal
 	$(MAKE) signoff-run
 
 signoff-run:

@@ -41,7 +41,7 @@ sram-libs: $(SRAM_VIEWS)
 ECO_INPUTS := flow/eco.tcl flow/eco_lib.tcl flow/rc.tcl flow/fastroute.tcl constraints/flow.sdc
 ECO_SETTINGS := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 STAMP = FLOW_WORK=$(FLOW_WORK) VIEWS=$(VIEWS) ECO_INPUTS="$(ECO_INPUTS)" ECO_SETTINGS="$(ECO_SETTINGS)" \
-  CORNER_LIBERTY="$(CORNER_LIBERTY)" flow/stamp.sh
+  METAL_INPUTS="$(METAL_INPUTS)" METAL_BASE=$(METAL_BASE) CORNER_LIBERTY="$(CORNER_LIBERTY)" flow/stamp.sh
 
 synth floorplan place cts route final: sram-libs
 	@$(STAMP) sync
@@ -63,34 +63,49 @@ eco: final
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 	@$(STAMP) mark eco
 
-# the layout of release 1.0, built from that commit's own sources (its base flow and its repair
-# ECO), is the start layout of sign-off's [frozen] check; run 11's digests of its DEF were recorded
-# at 8 threads, and the flow repeats exactly only at the same count
-RELEASE_BASE_COMMIT := a5792c8c6bf3bf21a03e560c31789c5c686cedac
-RELEASE_BASE_THREADS := 8
-RELEASE_BASE := $(abspath build/release-1.0)
-RELEASE_BASE_RESULTS := $(RELEASE_BASE)/src/build/flow/results/ihp-sg13g2/stronsay_bft
+# released layouts, each built from its own commit's sources (its base flow and its repair ECO) at
+# the thread count of its record, since the flow repeats exactly only at the same count: release
+# 1.0 at 8 threads (run 11) and release 1.2 at 7 (runs 15 and 16)
+RELEASE_1_0_COMMIT := a5792c8c6bf3bf21a03e560c31789c5c686cedac
+RELEASE_1_2_COMMIT := c3fb2d67dadee85fe593bacc935cfff96f5c321b
+RELEASE_1_0 := $(abspath build/release-1.0)
+RELEASE_1_2 := $(abspath build/release-1.2)
+RELEASE_1_0_RESULTS := $(RELEASE_1_0)/src/build/flow/results/ihp-sg13g2/stronsay_bft
+RELEASE_1_2_RESULTS := $(RELEASE_1_2)/src/build/flow/results/ihp-sg13g2/stronsay_bft
 
-.PHONY: release-base release-base-check layouts
+.PHONY: release-1.0 release-1.0-check release-1.2 release-1.2-check metal
 
-release-base:
-	flow/release_base.sh $(RELEASE_BASE_COMMIT) $(RELEASE_BASE) $(RELEASE_BASE_THREADS)
+release-1.0:
+	flow/release_base.sh $(RELEASE_1_0_COMMIT) $(RELEASE_1_0) 8
 
-# the rebuilt layout of release 1.0 is run 11's: digests of its DEF before and after the repair ECO
-release-base-check:
-	cd $(RELEASE_BASE_RESULTS) && sha256sum --check $(abspath runs/11-release.sha256)
+release-1.2:
+	flow/release_base.sh $(RELEASE_1_2_COMMIT) $(RELEASE_1_2) 7
 
-# the layout of this release and that of release 1.0 side by side, the second with its log in the
-# build folder; each make runs its own steps in order, since both ECO recipes ask ORFS for the
-# final report and the GDS in one call, and the GDS is streamed from the report's DEF
-RELEASE_BASE_LOG := $(RELEASE_BASE).log
+# digests of each rebuilt layout's DEFs before and after its repair ECO
+release-1.0-check:
+	cd $(RELEASE_1_0_RESULTS) && sha256sum --check $(abspath runs/11-release.sha256)
 
-layouts:
-	mkdir -p $(dir $(RELEASE_BASE_LOG))
-	$(MAKE) -j 1 release-base > $(RELEASE_BASE_LOG) 2>&1 & base=$$!; \
-	  $(MAKE) -j 1 eco; eco=$$?; \
-	  wait $$base || { tail -20 $(RELEASE_BASE_LOG); exit 1; }; \
-	  exit $$eco
+release-1.2-check:
+	cd $(RELEASE_1_2_RESULTS) && sha256sum --check $(abspath runs/16-release-1.2.sha256)
+
+# release 1.3: a metal-only ECO of release 1.2's layout, then the final report and GDS of the metal
+# variant; the edit and the router's check around it run in sessions of their own, and the stamp
+# follows the base database by its digest
+METAL_BASE := $(RELEASE_1_2_RESULTS)/eco
+METAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/stronsay_bft/metal
+METAL_INPUTS := flow/metal_eco.py flow/metal_eco_check.tcl
+
+$(METAL_RESULTS)/6_final.gds:
+	mkdir -p $(METAL_RESULTS)
+	METAL_BASE=$(METAL_BASE) METAL_RESULTS=$(METAL_RESULTS) $(FLOW_OPENROAD) -python flow/metal_eco.py
+	METAL_RESULTS=$(METAL_RESULTS) $(FLOW_OPENROAD) flow/metal_eco_check.tcl
+	cp $(METAL_BASE)/6_1_fill.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
+
+metal: release-1.2 sram-libs
+	@$(STAMP) sync
+	$(MAKE) $(METAL_RESULTS)/6_final.gds
+	@$(STAMP) mark metal
 
 # synthesis through global placement, then the placement and floorplan checks
 place-gp: sram-libs
@@ -151,13 +166,13 @@ clock-study:
 power-parts:
 	python3 flow/power_parts.py $(abspath build/signoff/stronsay_bft/power/instances.tsv)
 
-# the hand-off GDS against a stricter reading of the kit's antenna deck, which credits a diffusion
-# only from the metal step that joins it to the gate (flow/antenna_strict.py); not part of make
-# signoff, since sign-off judges antennas with the kit's own deck
+# the final GDS against a stricter reading of the kit's antenna deck, which credits a diffusion
+# only from the metal step that joins it to the gate (flow/antenna_strict.py); sign-off's antenna
+# check passes a gate whose driver only a higher metal joins, so make signoff runs this one beside it
 ANTENNA_STRICT_THREADS ?= 8
 
 antenna-strict:
-	python3 flow/antenna_strict.py $(VIEWS)/$(VIEWS_TOP).gds $(VIEWS_TOP) $(FLOW_WORK)/antenna_strict $(ANTENNA_STRICT_THREADS)
+	python3 flow/antenna_strict.py $(VIEWS_SOURCE)/6_final.gds $(VIEWS_TOP) $(FLOW_WORK)/antenna_strict $(ANTENNA_STRICT_THREADS)
 
 flow-image:
 	FLOW_ODB=$(FLOW_PLACED) FLOW_DEF=$(FLOW_WORK)/placed.def $(FLOW_OPENROAD) flow/write_def.tcl

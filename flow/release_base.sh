@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The layout of release 1.0, built from that commit's own sources: its RTL, constraints and flow are
+# The layout of a release, built from its commit's own sources: its RTL, constraints and flow are
 # taken from git into a folder of the build, and that tree's own make builds the base layout and the
 # repair ECO there, at the thread count given (the flow repeats exactly at a fixed count).
 #   flow/release_base.sh COMMIT FOLDER THREADS

@@ -6,12 +6,13 @@ cd "$(dirname "$0")/.."
 work=$FLOW_WORK
 views=${VIEWS:-$work/../views}
 stamps=$work/stamps
-stages=(synth floorplan place cts route final eco views)
+stages=(synth floorplan place cts route final eco metal views)
 
-# the stage that each one is built from: the flow from the RTL runs synth to eco, and the views are
-# written from eco's layout; the layout of release 1.0 is no stage here, since flow/release_base.sh
-# builds it from that commit's own sources with that commit's own stamps
-declare -A upstream=([floorplan]=synth [place]=floorplan [cts]=place [route]=cts [final]=route [eco]=final [views]=eco)
+# the stage that each one is built from: the flow from the RTL runs synth to eco; metal is the ECO of
+# release 1.2's layout, which flow/release_base.sh builds from that commit's own sources with that
+# commit's own stamps, so metal follows that database by its digest; the views are written from
+# metal's layout
+declare -A upstream=([floorplan]=synth [place]=floorplan [cts]=place [route]=cts [final]=route [eco]=final [views]=metal)
 
 # settings of one stage in flow/config.mk
 # a setting counts from the stage under whose label it stands; settings above the first label go with synthesis
@@ -54,7 +55,7 @@ manifest() {
     local stage=$1 section=$stamps/$1.config
     config_section "$stage" > "$section"
     case $stage in
-        eco | views) ;;
+        eco | metal | views) ;;
         *) echo "$(sha256sum < "$section" | cut -c1-64)  flow/config.mk, $stage settings" ;;
     esac
     case $stage in
@@ -70,6 +71,17 @@ manifest() {
         eco)
             echo "settings $ECO_SETTINGS"
             hash_files $ECO_INPUTS $(named_files $ECO_INPUTS)
+            ;;
+        metal)
+            echo "$(config_section final | sha256sum | cut -c1-64)  flow/config.mk, final settings"
+            if [ -f "$METAL_BASE/6_final.odb" ]; then
+                echo "$(sha256sum < "$METAL_BASE/6_final.odb" | cut -c1-64)  release 1.2 database"
+            else
+                echo "no release 1.2 database"
+            fi
+            echo "openroad $(openroad -version)"
+            echo "klayout $(klayout -v)"
+            hash_files $METAL_INPUTS $(named_files $METAL_INPUTS)
             ;;
         views)
             echo "liberty $(sed 's|[^ {}]*/||g' <<< "$CORNER_LIBERTY")"
@@ -96,6 +108,7 @@ outputs() {
         synth) files=("$base"/clock_period.txt "$base"/mem*.json "$work"/reports/ihp-sg13g2/stronsay_bft/base/synth_*) ;;
         route) files=("$base"/route.guide) ;;
         eco)   files=("$work"/{results,logs,reports}/ihp-sg13g2/stronsay_bft/eco/*) ;;
+        metal) files=("$work"/{results,logs,reports}/ihp-sg13g2/stronsay_bft/metal/*) ;;
         views) files=("$views"/*) ;;
     esac
     if [ -n "${number:-}" ]; then

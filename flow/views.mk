@@ -1,4 +1,4 @@
-VIEWS_SOURCE ?= $(ECO_RESULTS)
+VIEWS_SOURCE ?= $(METAL_RESULTS)
 VIEWS ?= $(abspath $(FLOW_WORK)/../views)
 VIEWS_WORK ?= $(FLOW_WORK)/views
 VIEWS_TOP := stronsay_bft
@@ -38,7 +38,7 @@ VIEWS_FILES := $(VIEWS)/$(VIEWS_TOP).gds $(VIEWS)/$(VIEWS_TOP).lef $(VIEWS)/$(VI
 
 .PHONY: views views-write views-check views-sdc-check
 
-views: eco
+views: metal
 	$(VIEWS_MAKE) -j 2 views-write
 	$(VIEWS_MAKE) views-check
 	$(VIEWS_MAKE) views-sdc-check

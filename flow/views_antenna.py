@@ -4,10 +4,11 @@
 # no gate behind it and no diode, and a net that crosses the block's edge could break the antenna
 # rule in the GDS while the chip's check_antennas passes. Each pin here gets, from the final layout:
 #   ANTENNAPARTIALMETALAREA  the block's own wiring of the pin's net, layer by layer (um2)
+#   ANTENNAPARTIALCUTAREA    the cuts of that wiring's vias, cut layer by cut layer (um2)
 #   ANTENNADIFFAREA          the diffusion of the output pins and diodes on the net
 #   ANTENNAGATEAREA          the gate area of the input pins on the net (oxide model OXIDE1)
-# Cut areas are not given (ANTENNAPARTIALCUTAREA). A pin whose net reaches no cell (unread inputs)
-# gets no values, since no gate or diffusion of the block hangs on it.
+# A pin whose net reaches no cell (unread inputs) gets no values, since no gate or diffusion of the
+# block hangs on it.
 #
 # Run as: openroad -exit -no_init -threads 1 -python flow/views_antenna.py
 # with VIEWS_ODB (the final layout), VIEWS_ABSTRACT (the abstract as written) and VIEWS_LEF (the
@@ -30,7 +31,7 @@ def fail(message):
 
 
 def pin_values(bterm):
-    """(metal area by layer, diffusion area, gate area) of the net behind one block pin"""
+    """(metal area by layer, cut area by layer, diffusion area, gate area) of the net behind one block pin"""
     net = bterm.getNet()
     if net is None:
         fail(f"pin {bterm.getName()} has no net")
@@ -46,6 +47,7 @@ def pin_values(bterm):
             for area, _layer in mterm.getDefaultAntennaModel().getGateArea():
                 gate += area
     metal = {}
+    cut = {}
     wire = net.getWire()
     if wire is None:
         fail(f"net {net.getName()} of pin {bterm.getName()} has no routing")
@@ -57,10 +59,15 @@ def pin_values(bterm):
         while paths.getNextShape(shape):
             box = shape.shape
             if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                for via_box in via.getBoxes():
+                    if via_box.getTechLayer().getType() == "CUT":
+                        layer = via_box.getTechLayer().getName()
+                        cut[layer] = cut.get(layer, 0.0) + via_box.getDX() * via_box.getDY() / (dbu * dbu)
                 continue
             layer = box.getTechLayer().getName()
             metal[layer] = metal.get(layer, 0.0) + box.getDX() * box.getDY() / (dbu * dbu)
-    return metal, diffusion, gate
+    return metal, cut, diffusion, gate
 
 
 with open(os.environ["VIEWS_ABSTRACT"]) as source:
@@ -93,13 +100,15 @@ for line in text.splitlines(keepends=True):
             unconnected.append(name)
             lines.append(line)
             continue
-        metal, diffusion, gate = values
+        metal, cut, diffusion, gate = values
         if bterm.getIoType() == "INPUT" and gate <= 0.0:
             fail(f"input pin {name} reaches no gate")
         if bterm.getIoType() == "OUTPUT" and diffusion <= 0.0:
             fail(f"output pin {name} has no driver's diffusion")
         for layer in sorted(metal, key=layer_order.index):
             lines.append(f"{indent}ANTENNAPARTIALMETALAREA {metal[layer]:.4f} LAYER {layer} ;\n")
+        for layer in sorted(cut, key=layer_order.index):
+            lines.append(f"{indent}ANTENNAPARTIALCUTAREA {cut[layer]:.4f} LAYER {layer} ;\n")
         if diffusion > 0.0:
             lines.append(f"{indent}ANTENNADIFFAREA {diffusion:.4f} ;\n")
         if gate > 0.0:

@@ -234,8 +234,8 @@ foreach {corner libraries parasitics} $scenes {
 }
 
 # antenna values of the abstract's signal pins, read from its text
-# a pin whose net reaches a cell in the netlist has its wiring's metal area, an input the gate area
-# behind it and an output its driver's diffusion; a pin that reaches no cell has none
+# a pin whose net reaches a cell in the netlist has its wiring's metal and cut areas, an input the
+# gate area behind it and an output its driver's diffusion; a pin that reaches no cell has none
 set file [open $views/$top.lef]
 set lef [read $file]
 close $file
@@ -267,7 +267,7 @@ dict for {name body} $statements {
   set stated [lsort -unique [regexp -all -inline {ANTENNA[A-Z]+} $body]]
   set expected {}
   if { $connected } {
-    set expected [dict get {input {ANTENNAGATEAREA ANTENNAMODEL ANTENNAPARTIALMETALAREA} output {ANTENNADIFFAREA ANTENNAPARTIALMETALAREA}} \
+    set expected [dict get {input {ANTENNAGATEAREA ANTENNAMODEL ANTENNAPARTIALCUTAREA ANTENNAPARTIALMETALAREA} output {ANTENNADIFFAREA ANTENNAPARTIALCUTAREA ANTENNAPARTIALMETALAREA}} \
       [string tolower [$bterm getIoType]]]
   }
   foreach keyword $expected {
@@ -278,7 +278,7 @@ dict for {name body} $statements {
   if { !$connected && [llength $stated] > 0 } {
     fail "abstract pin $name reaches no cell but states {$stated}"
   }
-  foreach {match value} [regexp -all -inline {ANTENNA(?:GATE|DIFF|PARTIALMETAL)AREA\s+(\S+)} $body] {
+  foreach {match value} [regexp -all -inline {ANTENNA(?:GATE|DIFF|PARTIALMETAL|PARTIALCUT)AREA\s+(\S+)} $body] {
     if { ![string is double -strict $value] || $value <= 0.0 } {
       fail "abstract pin $name has an antenna area of $value"
     }

@@ -2,24 +2,23 @@ include = "signoff/stronsay_bft.limits.toml"
 design = "design.json"
 patience = 4
 
-# release 1.2 is built from synthesis with a new clock tree; the start of [frozen] is release 1.0's
-# layout, rebuilt from that commit's sources by flow/release_base.sh, whose ports, pins and outline
-# release 1.1 also kept
+# release 1.3 is a metal-only ECO of release 1.2's layout, which flow/release_base.sh builds from
+# that commit's own sources; equiv compares the layout with release 1.2's synthesis
 # -D layout=FOLDER or start=FOLDER judges another build of either
 [vars]
 stage = "6_final"
-layout = "build/flow/results/ihp-sg13g2/stronsay_bft/eco"
-start = "build/release-1.0/src/build/flow/results/ihp-sg13g2/stronsay_bft/eco"
+layout = "build/flow/results/ihp-sg13g2/stronsay_bft/metal"
+start = "build/release-1.2/src/build/flow/results/ihp-sg13g2/stronsay_bft"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/stronsay_bft/base/1_2_yosys.v"
+synth = "$start/base/1_2_yosys.v"
 odb = "$layout/$stage.odb"
 gds = "$layout/6_final.gds"
 
 [frozen]
-start = "$start/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is placed and routed again from its synthesis with a new clock tree, and the flow copies large clock gates by position, so clock_tree and placement are left out; logic is left out because the RTL of release 1.1 changed sbft_apb against the start and the gate copies add cells; equiv proves the layout against the synthesis of the 1.2 RTL and rtl against the RTL"
+start = "$start/eco/6_final.odb"
+keep = ["base_layers", "netlist", "logic", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 changes the routing of release 1.2 only, so every cell, connection, place and pin of the start layout is kept"
 
 # power and clocking targets of release 1.2: 126 mW on the workload, the clock network 20% below
 # release 1.1's 43.3 mW, and the specification's mean clk insertion at the slow corner
@@ -35,9 +34,9 @@ max = 34.6
 figure = "clock_arrival_clk_func_slow_1p08V_125C_ns"
 max = 2.0
 
-# the extra rules are left to a release, which also leaves them out above 10,000 cells
+# the kit's extra rules on every run, since a release leaves them out above 10,000 cells
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"
