@@ -93,10 +93,12 @@ layouts:
 	  exit $$eco
 
 # synthesis through global placement, then the placement and floorplan checks
+# the placement stamp is marked on the steps built so far, so a later target keeps
+# 3_3_place_gp.odb and ORFS goes on from it
 place-gp: sram-libs
 	@$(STAMP) sync
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
-	@$(STAMP) mark floorplan
+	@$(STAMP) mark place
 
 check-place: place-gp
 	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb SBFT_SDC_FILE=$(abspath constraints/flow.sdc) \
