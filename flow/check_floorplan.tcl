@@ -229,41 +229,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # scan chains from scan_in[i] to scan_out[i], through buffers that repair may insert
-proc clock_source { iterm } {
-  for { set depth 0 } { $depth < 32 } { incr depth } {
-    set net [$iterm getNet]
-    if { $net eq "NULL" } {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-      }
-    }
-    if { $driver eq "" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    set iterm [$inst findITerm CLK]
-    if { $iterm eq "NULL" } {
-      set inputs {}
-      foreach term [$inst getITerms] {
-        if { [$term isInputSignal] } {
-          lappend inputs $term
-        }
-      }
-      if { [llength $inputs] != 1 } {
-        return ""
-      }
-      set iterm [lindex $inputs 0]
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_source.tcl]
 proc next_in_chain { net } {
   set found {}
   foreach iterm [$net getITerms] {
