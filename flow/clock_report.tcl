@@ -21,7 +21,6 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
 
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 set corner $::env(CLOCK_CORNER)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set libraries [dict get $::env(CORNER_LIBERTY) $corner]
 foreach library $libraries {
   read_liberty $library
@@ -35,7 +34,10 @@ read_sdc constraints/flow.sdc
 # else placement estimates with the wire capacitance scaled as sign-off scales it; sign-off names
 # each extraction after the corner of the cell library
 set spef_name [string map {sg13g2_stdcell_ {}} [file rootname [file tail [lindex $libraries 0]]]]
-set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set rc_corners {}
+source [file join [file dirname [info script]] rc.tcl]
+set capacitance_scale [dict get $rc_scale $corner]
 if { [info exists ::env(FLOW_SPEF_DIR)] } {
   read_spef $::env(FLOW_SPEF_DIR)/$spef_name.spef
   puts "clock_report: $corner parasitics from $::env(FLOW_SPEF_DIR)/$spef_name.spef"
@@ -43,16 +45,8 @@ if { [info exists ::env(FLOW_SPEF_DIR)] } {
   read_spef $::env(FLOW_SPEF)
   puts "clock_report: $corner parasitics from $::env(FLOW_SPEF), one extraction for every corner"
 } else {
-  set rc_file [open $platform/setRC.tcl]
-  foreach line [split [read $rc_file] \n] {
-    if { [regexp {^\s*set_(layer|wire)_rc\s.*-capacitance\s+(\S+)} $line -> kind capacitance] } {
-      set scaled [expr { $capacitance * $capacitance_scale }]
-      eval [string map [list "-capacitance $capacitance" "-capacitance $scaled"] $line]
-    } elseif { [regexp {^\s*set_} $line] } {
-      eval $line
-    }
-  }
-  close $rc_file
+  # the platform's own via resistance, unlike the flow's estimates
+  set_scaled_rc $capacitance_scale {}
   estimate_parasitics -placement
   puts "clock_report: $corner parasitics estimated from placement, wire capacitance x $capacitance_scale"
 }

@@ -1,8 +1,6 @@
 # clock network of a placed database with its tree: insertion of every leaf group at the slow corner
 # and power by part of the tree at the typical corner with the workload's activity
 set corner $::env(STUDY_CORNER)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set capacitance_scale [dict get {slow 1.12 typ 1.0} $corner]
 foreach library [dict get $::env(CORNER_LIBERTY) $corner] {
   read_liberty $library
 }
@@ -12,17 +10,10 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # placement parasitics with sign-off's capacitance scale
-set rc_file [open $platform/setRC.tcl]
-foreach line [split [read $rc_file] \n] {
-  if { [regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head capacitance tail] } {
-    {*}$head[expr { $capacitance * $capacitance_scale }]$tail
-  }
-}
-close $rc_file
-source [file join [file dirname [info script]] via_resistance.tcl]
-foreach {via ohms} $via_ohms {
-  set_layer_rc -via $via -resistance [expr { $ohms / 1000.0 }]
-}
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set rc_corners {}
+source [file join [file dirname [info script]] rc.tcl]
+set_scaled_rc [dict get $rc_scale $corner] $via_ohms
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -1,8 +1,10 @@
 # final timing at the sign-off corners
-# the extraction is nominal; sign-off scales its capacitance by 1.12 at the slow corner (maximum RC)
-# and by 0.88 at the fast corner (minimum RC), and so do these copies
+# the extraction is nominal; these copies scale its capacitance as sign-off does (flow/rc.tcl)
 set results $::env(RESULTS_DIR)
-foreach {corner scale} {slow 1.12 fast 0.88} {
+set rc_corners {}
+source [file join [file dirname [info script]] rc.tcl]
+foreach corner {slow fast} {
+  set scale [dict get $rc_scale $corner]
   set source [open $results/6_final.spef]
   set target [open $results/6_final_$corner.spef w]
   set scaled 0

@@ -13,13 +13,12 @@ VIEWS_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEWS_TECH_LEF := $(VIEWS_PLATFORM)/lef/sg13g2_tech.lef
 VIEWS_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# corners as sign-off has them: cell and SRAM views, and the capacitance scale of the extraction
+# corners as sign-off has them, with their cell and SRAM views (capacitance scales in flow/rc.tcl)
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS_LIBERTY_slow := $(CORNER_LIBERTY_slow)
 VIEWS_LIBERTY_typ := $(CORNER_LIBERTY_typ)
 VIEWS_LIBERTY_fast := $(CORNER_LIBERTY_fast)
-VIEWS_CAPACITANCE_SCALES := slow 1.12 typ 1.0 fast 0.88
 
 # a handed-over SDC may move a port budget by the distance of its one reference register from
 # each corner's mean clock arrival, and no more
@@ -51,11 +50,11 @@ $(VIEWS)/$(VIEWS_TOP).gds: $(VIEWS_SOURCE)/6_final.gds
 	cp $< $@
 
 # abstract, netlist and parasitics in one session, then the abstract's antenna values in another
-$(VIEWS)/$(VIEWS_TOP).lef $(VIEWS)/$(VIEWS_TOP).v $(VIEWS_PARASITICS) &: $(VIEWS_SOURCE)/6_final.odb flow/views_write.tcl flow/views_antenna.py
+$(VIEWS)/$(VIEWS_TOP).lef $(VIEWS)/$(VIEWS_TOP).v $(VIEWS_PARASITICS) &: $(VIEWS_SOURCE)/6_final.odb flow/views_write.tcl flow/rc.tcl flow/views_antenna.py
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	VIEWS_ODB=$< VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
 	  VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
-	  VIEWS_CAPACITANCE_SCALES="$(VIEWS_CAPACITANCE_SCALES)" \
+	  VIEWS_CORNERS="$(VIEWS_CORNERS)" \
 	  $(call views_session,flow/views_write.tcl,$(VIEWS_WORK)/write.log)
 	VIEWS_ODB=$< VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef VIEWS_LEF=$(VIEWS)/$(VIEWS_TOP).lef \
 	  $(call views_session,-python flow/views_antenna.py,$(VIEWS_WORK)/antenna.log)

@@ -52,9 +52,12 @@ set nominal $::env(VIEWS_WORK)/nominal.spef
 write_spef $nominal
 
 # parasitics at each corner
-# sign-off scales the extracted capacitance of the slow and fast corners, and so does the header's
-# C_UNIT here, so every capacitance of the file is read scaled
-foreach {corner scale} $::env(VIEWS_CAPACITANCE_SCALES) {
+# sign-off scales the extracted capacitance of the slow and fast corners (flow/rc.tcl), and so does
+# the header's C_UNIT here, so every capacitance of the file is read scaled
+set rc_corners {}
+source [file join [file dirname [info script]] rc.tcl]
+foreach corner $::env(VIEWS_CORNERS) {
+  set scale [dict get $rc_scale $corner]
   set source [open $nominal]
   set target [open $views/${top}_$corner.spef w]
   set scaled 0
