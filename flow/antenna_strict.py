@@ -19,6 +19,9 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 gds, top, work, threads = sys.argv[1:5]
+# KLayout takes a relative report path from the GDS's folder
+gds = os.path.abspath(gds)
+work = os.path.abspath(work)
 deck_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks")
 
 
