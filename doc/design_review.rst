@@ -221,3 +221,29 @@ added C1 and C2. Faults found by later work are added at the end.
        ``make views-check`` reading the antenna values back (seen to fail on two broken copies
        of the abstract: a pin without its gate area, and an unread pin with a value beside a
        zero area), run 16 (clean ``make signoff`` of release 1.2)
+   * - L11
+     - No run had checked the kit's extra DRC rules (minimum metal areas, via end caps and arrays,
+       contact arrays, latch-up distances, slits). The configuration set
+       ``decks.extra_rules = false``, and a ``--release`` run leaves them out above 10,000 cells,
+       so every run from run 05 on judged the main rules alone, while the README's row for DRC
+       did not say so.
+     - moderate
+     - ``decks.extra_rules = true`` in ``signoff/stronsay_bft.toml``, so that every sign-off run
+       of ``make signoff`` checks the main and the extra rules. Release 1.2's layout showed no
+       marker in any part, so no flow setting was changed.
+     - run 17 (sign-off's DRC with the extra rules on release 1.2's layout, part by part), run 18
+       (``make signoff`` of release 1.3)
+   * - L12
+     - A stricter reading of the kit's antenna deck, which credits a diffusion only from the metal
+       step that joins it, failed release 1.2 on ``u_dbuf_0/net21333``: the gates behind
+       ``A_ADDR[5]`` of ``u_dbuf_0``'s SRAM saw 30.6 um2 of Metal3 on a 143.5 um run before the
+       Metal4 that joins the driver, a cumulative Metal3 ratio of 230.7 against 200. Sign-off's
+       antenna check and the router's ``check_antennas`` pass it, so no repair ran.
+     - moderate
+     - A metal-only ECO (``flow/metal_eco.py``) moves the run to a free Metal5 track 0.84 um
+       above it, with 0.96 and 0.84 um stubs on Metal3 and Metal4 at the pin, so that the Metal5
+       step joins the driver. ``make antenna-strict`` runs beside sign-off in ``make signoff``
+       and fails on any marker.
+     - ``make antenna-strict`` on release 1.2's GDS (10 markers) and on the ECO's (none), the
+       router's check around the new wire in ``flow/metal_eco_check.tcl`` (seen to fail with the
+       Metal5 run moved onto a neighbour's track), run 17, run 18

@@ -6,31 +6,35 @@ in IHP SG13G2, with its four SRAMs inside. It takes the samples and its clocks o
 and drives the delayed samples and the trigger records from the east edge. Its supply pins are
 TopMetal1 straps, and TopMetal2 is left to the chip.
 
-Release 1.2 is built from synthesis with a new clock tree. Run 16 ran ``make signoff`` from a
-clean checkout of commit c3fb2d6: it built the layout and, beside it, the layout of release 1.0
-from commit a5792c8's own sources, found the latter equal to run 11's, wrote and checked the
-hand-off views, and ended with this verdict::
+Release 1.3 is a metal-only change of release 1.2's layout. ``make signoff`` builds release 1.2's
+layout from commit c3fb2d6's own sources, checks its DEFs against run 16's digests, and moves the
+Metal3 run of one net to Metal5 (``flow/metal_eco.py``). Every cell, connection, place and pin of
+release 1.2 is kept, and sign-off's ``[frozen]`` check holds the base layers, netlist, logic,
+clock tree, placement, ports, pins, pin order and outline to it. Run 18 ran ``make signoff``
+from a clean checkout of commit 07f393e, with the kit's extra DRC rules, and ended with this
+verdict::
 
    SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The four checks marked not applicable had nothing to judge. No rebuilt view and no fault is
 listed, no macro is a hardened block of the project, and the figures written to
-``runs/signoff.csv`` were not compared. The views passed their two checks, and the project's own
-checks of the same layout (the rebuild of release 1.0, the scan shift simulation, the floorplan
-check, the clock report and the crosspoint track usage) also passed. Run 16's layout is that of
-run 15 (``runs/16-release-1.2-clean.rst``: the DEFs are equal), and sign-off's recorded figures
-came out equal, so the figures below are taken from run 15 where they name it, and from run 16
-for the views that changed. The measured figures are collected in the two tables of the section
-Figures. Without its antenna values, run 16's abstract is byte for byte that of run 15, which was
-that of run 13 with the pins of release 1.0, so the pin and strap positions below hold for all
-three releases. The netlist and both handed-over SDCs are byte for byte those of run 15, the
-parasitics differ only in their date line, and the GDS only in its library's and cells' dates.
+``runs/signoff.csv`` were not compared. The project's own checks of the same layout passed,
+among them the stricter antenna reading (section Antennas) and the checks of the views.
+
+For the chip, the views of release 1.3 differ from those of release 1.2 as follows. The GDS, DEF
+and parasitics differ in the routing of ``u_dbuf_0/net21333``, an address net inside the block
+that reaches no pin. The abstract gains the cut areas of each pin's wiring
+(``ANTENNAPARTIALCUTAREA``), and is otherwise the same file. The six timing models, both
+handed-over SDCs and the netlist of run 18 are byte for byte those of run 16. The pins,
+straps and outline below therefore hold for releases 1.0 to 1.3, and the figures of release 1.2
+hold for 1.3 where the section Figures names run 15, since sign-off's recorded figures of run 18
+(``runs/signoff.csv``) came out byte for byte as run 15's.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database of the functional ECO
-(``build/flow/results/ihp-sg13g2/stronsay_bft/eco``) into ``build/views``, and then checks them.
+``make views`` builds the views from the final database of the metal ECO
+(``build/flow/results/ihp-sg13g2/stronsay_bft/metal``) into ``build/views``, and then checks them.
 The rules are in ``flow/views.mk``.
 
 .. list-table::
@@ -44,7 +48,8 @@ The rules are in ``flow/views.mk``.
      - the flow's final stage, copied
    * - ``stronsay_bft.lef``
      - abstract with signal pins on Metal3, supply pins on TopMetal1, and obstructions on
-       Metal1 to TopMetal1 over the whole outline; antenna values on each signal pin
+       Metal1 to TopMetal1 over the whole outline; antenna values, cut areas included, on each
+       signal pin
      - ``write_abstract_lef -bloat_occupied_layers`` (``flow/views_write.tcl``), then the
        antenna values from the final layout (``flow/views_antenna.py``)
    * - ``stronsay_bft_func_slow.lib``, ``_func_typ.lib``, ``_func_fast.lib``,
@@ -81,10 +86,11 @@ inputs 19 to 20 ps more hold and less setup. The arcs now start at the pins.
 ``write_abstract_lef`` gives the pins no antenna values, so the chip's router and antenna check
 would see a pin with no gate and no diffusion behind it. ``flow/views_antenna.py`` reads the final
 layout and gives each signal pin the metal area of the block's own wiring of its net, layer by
-layer (``ANTENNAPARTIALMETALAREA``), the gate area of the inputs on the net (``ANTENNAGATEAREA``
-under ``ANTENNAMODEL OXIDE1``) and the diffusion of its driver and of any diode
-(``ANTENNADIFFAREA``). Cut areas are not given. The eight pins that reach no cell
-(``apb_pwdata[31:24]``) get no values.
+layer (``ANTENNAPARTIALMETALAREA``), the cut area of that wiring's vias, cut layer by cut layer
+(``ANTENNAPARTIALCUTAREA``, from release 1.3), the gate area of the inputs on the net
+(``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``) and the diffusion of its driver and of any
+diode (``ANTENNADIFFAREA``). The eight pins that reach no cell (``apb_pwdata[31:24]``) get no
+values.
 
 Parasitics
 ~~~~~~~~~~
@@ -142,9 +148,9 @@ TopMetal1 alone in the abstract and are ``pg_pin`` groups in the models, that ``
 setup and a hold arc against both clocks in each shift model and no arc in a functional one, that
 the obstructions cover Metal1 to TopMetal1 and nothing lies on TopMetal2, and that each
 parasitics file annotates every loaded net of the netlist. It also reads the abstract's text and
-checks that each signal pin whose net reaches a cell in the netlist has its metal area, an input
-its gate area and an output its diffusion, all above zero, and that a pin that reaches no cell
-states none. A second session places the abstract in a test top, joins its supply pins from
+checks that each signal pin whose net reaches a cell in the netlist has its metal and cut areas,
+an input its gate area and an output its diffusion, all above zero, and that a pin that reaches
+no cell states none. A second session places the abstract in a test top, joins its supply pins from
 TopMetal2 straps and routes every signal pin to a port of the test top, and it fails on a pin
 without an access point, a routing violation or a supply pin left unconnected. A last step checks
 that the GDS has the abstract's outline and four instances of a non-empty SRAM cell. The check
@@ -154,13 +160,15 @@ Antennas
 ~~~~~~~~
 
 Sign-off judges antennas with the kit's deck, and the layout passes it. That deck credits a gate
-with any diffusion on its net at every metal step, also where only a higher metal joins it.
-``make antenna-strict`` (``flow/antenna_strict.py``) runs a copy of the kit's deck, made in the
-build folder, that credits a diffusion only from the step that joins it. On the layout of runs 15
-and 16 it reports one net: two gates inside ``u_dbuf_0``'s SRAM, on ``A_ADDR[5]`` by their
-position and metal areas, see 30.6 um2 of the block's Metal3 before the Metal4 that joins their
-driver, a cumulative Metal3 ratio of 230.7 against the rule's 200. Release 1.2 keeps this net as
-it is. A chip-level antenna check with the same reading will report it.
+with any diffusion on its net at every metal step, also where only a higher metal joins it, and
+the router's ``check_antennas`` does the same. ``make antenna-strict``
+(``flow/antenna_strict.py``) runs a copy of the kit's deck, made in the build folder, that credits
+a diffusion only from the step that joins it, and ``make signoff`` runs it beside sign-off. On
+release 1.2 it reported one net, ``u_dbuf_0/net21333`` into ``A_ADDR[5]`` of ``u_dbuf_0``'s SRAM,
+whose gates saw 30.6 um2 of Metal3 before the Metal4 that joins their driver (a cumulative ratio of
+230.7 against 200). Release 1.3 moves that Metal3 run to Metal5, and the reading finds no marker
+(run 17). A chip-level check with the same reading sees the block's pins through the abstract's
+antenna values.
 
 Placement and pins
 ------------------

@@ -177,3 +177,25 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,291,724
      - ``16-release-1.2-clean.rst``
+   * - 17
+     - 204786f, dd758d4
+     - DRC with the extra rules and the stricter antenna reading on release 1.2's layout, the
+       metal ECO and its sign-off
+     - +0.627
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 1,291,724
+     - ``17-metal-eco.rst``
+   * - 18
+     - 07f393e
+     - release 1.2 rebuilt from c3fb2d6, metal ECO, views, sign-off with the extra rules (release
+       1.3) from a clean checkout
+     - +0.627
+     - 0.0
+     - +0.051
+     - 0
+     - 0
+     - 1,291,724
+     - ``18-release-1.3.rst``

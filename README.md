@@ -10,56 +10,64 @@ is one flat hard macro in IHP SG13G2 of 78,732 cells after synthesis, and four S
 
 ![unit map of the routed design](runs/layout.png)
 
-The picture is the unit map of the final layout of run 15 (release 1.2, `make flow-map`), which
-run 16 rebuilt with equal DEFs:
-notches red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file
-pink, SRAMs grey.
+The picture is the unit map of the final layout of run 15 (release 1.2, `make flow-map`). Release
+1.3 keeps every cell of that layout in its place and changes the routing of one net. The notches
+are red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file
+pink and SRAMs grey.
 
-**Release 1.2, signed off by run 16 at commit c3fb2d6.** Release 1.2 has the RTL of release 1.1 and a
-new clock tree, and it is placed and routed again from its synthesis. Release 1.1 drew 134.2 mW on
-the sustained workload, 43.3 mW of it in the clock network, and missed both clocking targets of the
-specification, a mean `clk` insertion of at most 2.0 ns at the slow corner (it had 2.55 ns) and SRAM
-clocks at most 1.0 ns ahead of their capture flip-flops (1.26 to 1.28 ns). The study of run 14 found
-35 mW in 2,263 sg13g2_buf_16 leaves, and a register-file read gate of 304 registers across the die
-that arrived last while 435 pad buffers brought every other group up to it. In 1.2 the trunk and
-H-tree are inverters, clock gates whose registers spread beyond 64 or 300 um are copied by position
-after global placement (188 copies), each group of 8 gates takes its tap through one buffer, and the
-leaves are sg13g2_buf_8 (`doc/specification.rst`, Clocking and timing budget;
-`doc/design_review.rst`, L9).
+**Release 1.3, signed off by run 18 at commit 07f393e.** Release 1.3 is a metal-only change of release 1.2's layout for full physical
+verification. No run before it had checked the kit's extra DRC rules (minimum metal areas, via
+end caps and arrays, contact arrays, latch-up distances, slits): the configuration left them out,
+and `--release` leaves them out above 10,000 cells. Run 17 ran them on release 1.2's layout and
+found no marker in any part (`runs/17-metal-eco.rst`), and they are now part of every sign-off
+run (`decks.extra_rules = true`). A stricter reading of the kit's antenna deck, which credits a
+diffusion only from the metal step that joins it (`make antenna-strict`), failed release 1.2 on
+one net: the gates behind `A_ADDR[5]` of `u_dbuf_0`'s SRAM saw 30.6 um2 of Metal3 before the
+Metal4 that joins their driver, a cumulative ratio of 230.7 against 200. Sign-off's antenna check
+does not see a gate whose driver only a higher metal joins (`signoff help closing`, ihp-sg13g2),
+so `make signoff` now runs the stricter reading beside sign-off as a check of its own, and fails
+on any marker.
 
-The scan enable is now timed in shift mode as an input against both shift clocks, with the budget
-of `scan_in` (0 to 10 ns from each clock's mean arrival), where 1.1 held it constant in both
-modes. It has a tree of its own from `flow/reset_tree.tcl` (1,215 buffers, fanout 8) in place of
-the repair chains, and the hand-off views add shift-mode timing models (L8).
+The metal ECO (`flow/metal_eco.py`, stage `metal`) moves that net's 143.5 um Metal3 run to a free Metal5 track
+0.84 um above it, with short stubs at the pin, so that the gates see their Metal2 and the stubs
+before the Metal5 step joins the driver. The router's checker around the new wire
+(`flow/metal_eco_check.tcl`) finds no marker, and the stricter reading finds none on the new GDS.
+Nothing else in the layout changed: sign-off's `[frozen]` keeps the base layers, netlist, logic,
+clock tree, placement, ports, pins, pin order and outline of release 1.2. The abstract gains the
+cut areas of each pin's wiring (`ANTENNAPARTIALCUTAREA`); the timing models, SDCs and netlist are
+the same files as release 1.2's (`doc/integration.rst`, Hand-off views and Antennas;
+`doc/design_review.rst`, L11 and L12).
 
-`make signoff` from a clean checkout of commit c3fb2d6 with an empty build folder (run 16,
-`runs/16-release-1.2-clean.rst`) built the layout from synthesis and, beside it, the layout of
-release 1.0 from commit a5792c8's own sources, found the latter equal to run 11's, wrote the
-hand-off views and ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels,
-faults, record`, with `[frozen]` (ports, pins, pin order, outline) against the 1.0 layout and
-`equiv` and `rtl` proved. The project's own checks ended `signoff: 9 passed, 0 failed`. `signoff
-run signoff/stronsay_bft.toml --release -j 12` on the same layout then ended `SIGNOFF PASS
-stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` in 17 minutes (record 18 of
-18). Nothing is open, so the bench's list `tb/pending` does not exist.
+`make signoff` from a clean checkout of commit 07f393e with an empty build folder (run 18,
+`runs/18-release-1.3.rst`) built release 1.2's layout from commit c3fb2d6's own sources, found
+both of its DEFs equal to run 16's digests (`runs/16-release-1.2.sha256`), applied the metal ECO
+and ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults,
+record`, with the extra rules run (862 KLayout rules, no marker), `[frozen]` keeping all nine
+kinds against release 1.2 (`nets_rerouted` 1, no cell added, removed, resized or moved), and
+`equiv` and `rtl` proved. The project's own checks ended `signoff: 8 passed, 0 failed`, `make antenna-strict`
+among them with no marker. `signoff run signoff/stronsay_bft.toml --release -j 8` on the same layout
+ended `SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` (record 18
+of 18). Sign-off's recorded figures (`runs/signoff.csv`) came out byte for byte as those of run
+15, so setup (+0.627 ns), hold (+0.051 ns) and power (115.9 mW, 25.0 mW in the clock network) are
+release 1.2's. Nothing is open, so `tb/pending` and `signoff/pending` do not exist.
 
-Run 16's layouts are those of run 15 (`runs/15-release-1.2.rst`), whose DEFs they equal, and
-sign-off's recorded figures (`runs/signoff.csv`) came out byte for byte as run 15's. Run 15 had
-built the same layout from commit d05c2aa; its first sign-off failed `crossings` and the scan
-shift check on this release's own changes, which commit 31c7daf mended (the shift-mode reset
-bypass listed, the scan trace reading the kit's inverter function `!(A)`). Commit c3fb2d6 changes
-two hand-off views against run 15. The timing models are written without the constraints'
-driving cells, which the model writer had counted into every arc, making the clock paths and
-every clock-to-output 26 to 96 ps late (85 to 96 ps at the slow corner), which would hide hold
-misses at the chip. The abstract gains antenna values on its 387 connected signal pins (the
-wiring's metal by layer, the gate area behind an input, the driver's diffusion of an output), so
-that the chip's router and antenna check see what lies behind each pin (`doc/integration.rst`,
-Hand-off views). The later commits add `make antenna-strict`, which is an input of no stage and
-not part of `make signoff`, documents and the run record. One later commit also puts the antenna
-test of `flow/views_check.tcl` on one shared procedure without changing what it checks (it passed
-on run 16's views and failed on a broken abstract as before); since that file is hashed into the
-views stage, `make signoff` at a later commit writes the views again.
+Release 1.2 (commit c3fb2d6, runs 15 and 16) had the RTL of release 1.1 and a new clock tree, and
+was placed and routed again from its synthesis. Release 1.1 drew 134.2 mW on the sustained
+workload, 43.3 mW of it in the clock network, and missed both clocking targets of the
+specification, a mean `clk` insertion of at most 2.0 ns at the slow corner (it had 2.55 ns) and
+SRAM clocks at most 1.0 ns ahead of their capture flip-flops (1.26 to 1.28 ns). The study of run 14
+found 35 mW in 2,263 sg13g2_buf_16 leaves, and a register-file read gate of 304 registers across
+the die that arrived last while 435 pad buffers brought every other group up to it. In 1.2 the
+trunk and H-tree are inverters, clock gates whose registers spread beyond 64 or 300 um are copied
+by position after global placement (188 copies), each group of 8 gates takes its tap through one
+buffer, and the leaves are sg13g2_buf_8 (`doc/specification.rst`, Clocking and timing budget;
+`doc/design_review.rst`, L9). The scan enable is timed in shift mode as an input against both
+shift clocks, with the budget of `scan_in` (0 to 10 ns from each clock's mean arrival). It has a
+tree of its own from `flow/reset_tree.tcl` (1,215 buffers, fanout 8), and the hand-off views have
+shift-mode timing models (L8). The timing models are written without the constraints' driving
+cells, and the abstract has antenna values on its 387 connected signal pins (L10).
 
-| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13) | Release 1.2 (run 15) |
+| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) |
 | --- | --- | --- |
 | total | 134.2 | 115.9 |
 | clock network | 43.3 | 25.0 |
@@ -73,7 +81,7 @@ views stage, `make signoff` at a later commit writes the views again.
 | clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) |
 | clock gates | 0.7 (154) | 1.4 (342) |
 
-| `clk`, slow corner unless stated | Release 1.1 (run 13) | Release 1.2 (run 15) | Target |
+| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Target |
 | --- | --- | --- | --- |
 | mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | at most 2.0 ns |
 | SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0 to 1.0 ns |
@@ -81,41 +89,43 @@ views stage, `make signoff` at a later commit writes the views again.
 | clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | at most 150 ps |
 | port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | at most 0.5 ns |
 
-Releases 1.0 (commit a5792c8, run 11) and 1.1 (commit 221029a, run 13) stay buildable from their
-commits. The outline was fixed at RTL freeze (commit e3ca939): die 2,156.64 x 1,447.74 um
+Releases 1.0 (commit a5792c8, run 11), 1.1 (commit 221029a, run 13) and 1.2 (commit c3fb2d6,
+runs 15 and 16) stay buildable from their commits. The outline was fixed at RTL freeze (commit e3ca939): die 2,156.64 x 1,447.74 um
 (3,122,254 um2), core 2,136.48 x 1,425.06 um (3,044,612 um2). The register read path, the `NOISE`
 write and the APB access phase were changed after the freeze, for the setup misses of run 06
 (`doc/design_review.rst`, L4), and the holding registers' enable for release 1.1 (L7).
 
 ## Targets and measured results
 
-Figures are from run 15 (layout of commit d05c2aa, sign-off at commit 31c7daf) unless the source
-says otherwise. Run 16 (commit c3fb2d6) rebuilt the same layout and sign-off recorded the same
-figures.
+Figures are from run 18 (release 1.3, commit 07f393e) unless the source says otherwise. Its
+sign-off recorded the same figures as run 15 (release 1.2), so the table also holds for that
+release.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Compute clock, setup at the slow corner | 8.333 ns, slack at least 0 | +0.627 ns | sign-off, run 15 |
-| Hold, every mode and corner | slack at least 0 | +0.051 ns worst (fast) | sign-off, run 15 |
-| Recovery and removal, both modes | slack at least 0 | +3.44 ns recovery (slow), +0.56 ns removal (fast) | sign-off, run 15 |
-| APB clock | 50 MHz | met in both modes | sign-off, run 15 |
-| Scan shift | 25 MHz | met, with `scan_en` timed (setup +25.1 ns slow, hold +0.70 ns fast, 8,462 endpoints); eight chains shift 1,213 cycles at 40 ns in simulation | sign-off, `make views-sdc-check`, `make scan-check`, run 15 |
-| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated | held by sign-off's sdc and slack checks; port registers within 0.118 ns of the mean clock arrival | sign-off, run 15 |
-| Slew, capacitance, fanout | kit limits, fanout 8 | met in sign-off and in the flow's own final report | sign-off, `6_finish.rpt`, run 15 |
-| Power on `test=workload` (release 1.2) | at most 126.0 mW, clock network at most 34.6 mW | 115.9 mW, clock network 25.0 mW | sign-off goals, run 15 |
-| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.534 ns | sign-off goal, `make clock-report`, run 15 |
-| SRAM clock ahead of its capture flip-flops (specification) | at most 1.0 ns, never behind | 0.539 to 0.615 ns (slow), 0.233 to 0.257 ns (fast) | `make clock-report`, run 15 |
+| Compute clock, setup at the slow corner | 8.333 ns, slack at least 0 | +0.627 ns | sign-off, run 18 |
+| Hold, every mode and corner | slack at least 0 | +0.051 ns worst (fast) | sign-off, run 18 |
+| Recovery and removal, both modes | slack at least 0 | +3.44 ns recovery (slow), +0.56 ns removal (fast) | sign-off, run 18 |
+| APB clock | 50 MHz | met in both modes | sign-off, run 18 |
+| Scan shift | 25 MHz | met, with `scan_en` timed (setup +25.1 ns slow, hold +0.70 ns fast, 8,462 endpoints); eight chains shift 1,213 cycles at 40 ns in simulation | sign-off, `make views-sdc-check`, `make scan-check`, run 18 |
+| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated | held by sign-off's sdc and slack checks; port registers within 0.118 ns of the mean clock arrival | sign-off, run 18 |
+| Slew, capacitance, fanout | kit limits, fanout 8 | met in sign-off and in the flow's own final report | sign-off, `6_finish.rpt`, run 18 |
+| Power on `test=workload` (release 1.2 goals) | at most 126.0 mW, clock network at most 34.6 mW | 115.9 mW, clock network 25.0 mW | sign-off goals, run 18 |
+| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.534 ns | sign-off goal, `make clock-report`, run 18 |
+| SRAM clock ahead of its capture flip-flops (specification) | at most 1.0 ns, never behind | 0.539 to 0.615 ns (slow), 0.233 to 0.257 ns (fast) | `make clock-report`, run 18 |
 | Throughput | every beam on every sample | 100% of workload samples bit-exact | bench `test=workload` |
 | Trigger latency at zero tap delay | at most 14 cycles | 11 cycles | bench `test=workload` |
 | APB-side reset in mid-access | held data unchanged while the other side may capture it | 80 resets in every cycle of a write and a read, no assertion fails | bench `test=apb_resets` (run 12) |
-| Outline | about 1.5:1 at 48% | aspect 1.499, 48.75% at the floorplan (47.94% at freeze) | `make check-floorplan`, run 15 |
-| Die area | at most 3,122,300 um2 | 3,122,254 um2 | sign-off goal, run 15 |
-| Pins, SRAM orientation, no TopMetal2 | plan, and the ports, pins, pin order and outline of release 1.0 | pass | `make check-floorplan`, sign-off `frozen`, run 15 |
-| Signal layers | Metal1 to Metal5 | pass | sign-off routing check, run 15 |
-| Static IR drop | at most 3% per rail | VDD 0.55 mV (0.046%), VSS 0.56 mV (0.047%) at 115.9 mW | sign-off, run 15 |
-| DRC, LVS, antenna | no marker | pass | sign-off, run 15 |
-| Crosspoint track usage | reported | Metal2 21.6%, Metal3 29.2%, Metal4 17.7%, Metal5 14.5% | `make xpoint-tracks`, run 15 |
-| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 78,732 cells after synthesis, against which `equiv` proves the layout | sign-off, run 15; run 01 |
+| Outline | about 1.5:1 at 48% | aspect 1.499, 48.75% at the floorplan (47.94% at freeze) | `make check-floorplan`, run 18 |
+| Die area | at most 3,122,300 um2 | 3,122,254 um2 | sign-off goal, run 18 |
+| Pins, SRAM orientation, no TopMetal2 | plan, and the ports, pins, pin order and outline of release 1.0 | pass; `[frozen]` keeps release 1.2's base layers, netlist, logic, clock tree, placement, ports, pins, pin order and outline | `make check-floorplan`, sign-off `frozen`, run 18 |
+| Signal layers | Metal1 to Metal5 | pass | sign-off routing check, run 18 |
+| Static IR drop | at most 3% per rail | VDD 0.55 mV (0.046%), VSS 0.56 mV (0.047%) at 115.9 mW | sign-off, run 18 |
+| DRC | no marker | none, with the kit's main and extra rules (862 KLayout rules; the SRAMs are the kit's black boxes, density not checked) | sign-off, run 18 |
+| LVS | no difference | pass | sign-off, run 18 |
+| Antennas | no marker | none in sign-off's check, and none in the stricter reading that credits a diffusion only from the step that joins it (release 1.2: 10 markers on 2 gates) | sign-off, `make antenna-strict`, run 18 |
+| Crosspoint track usage | reported | Metal2 21.6%, Metal3 29.2%, Metal4 17.7%, Metal5 14.5% | `make xpoint-tracks`, run 18 |
+| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 78,732 cells after synthesis, against which `equiv` proves the layout | sign-off, run 18; run 01 |
 
 The beam count is 8, the smallest of the planned range, because the first synthesis (run 01)
 found even that far above the planned 32,000 cells, and the planned size stands corrected to the
@@ -126,26 +136,26 @@ specification is missed.
 
 ### Closed and open
 
-Closed in release 1.2: the clock power and both clocking targets of the specification (L9, runs
-14 and 15), the untimed scan enable, its fanout miss and the flow report's -1.18 and -0.86 ns on
-its paths (L8), shift-mode timing models, and the flow hygiene left from 1.1 (one GDS recipe, one
-corner-to-Liberty table for `flow/views.mk` and `flow/clock_report.tcl`, one via list, one arrival
-procedure, `report_checks` once in `flow/final_corners.tcl`, the release 1.0 DEF hashed once, and
-`eco_read` reading parasitics before constraints, which moved the `clk` port reference from a
-register 24 ps from the mean to one 0.1 ps from it). `make apb-slack` and its labels went with
-the APB ECO stage. Closed after run 15: the clean-checkout run of the release commit (run 16), the driving cells
-in the timing models, and the abstract's missing antenna values (L10). Open, none of them a sign-off
-item:
+Closed in release 1.3: the kit's extra DRC rules, which no run had checked (L11, runs 17 and 18),
+the antenna that the stricter reading found (L12), the missing cut areas of the abstract, and the
+flow hygiene left from 1.2. `make ci` now places once, since `place-gp` marks the placement stage
+(one global placement in a run of 990 s at four threads, against two before). The clock-source
+walk is one procedure in `flow/clock_source.tcl`, which the floorplan check and scan stitching
+both source. The capacitance scales of the corners and the scaled `setRC` figures come from
+`flow/rc.tcl` alone. Before and after these three changes, `make check-floorplan`, `make
+clock-report`, `make clock-study` and the views' abstract, netlist and parasitics gave the same
+results on run 16's layout (the parasitics differ in their date line). Closed in release 1.2:
+the clock power and both clocking targets of the specification (L9), the untimed scan enable
+(L8), shift-mode timing models, the driving cells in the timing models and the abstract's antenna
+values (L10).
 
-- A stricter reading of the kit's antenna deck (`make antenna-strict`), which credits a diffusion
-  only from the metal step that joins it, reports one net: two gates inside `u_dbuf_0`'s SRAM, on
-  `A_ADDR[5]` by position and metal area, see 30.6 um2 of Metal3 before the Metal4 that joins
-  their driver, a cumulative Metal3 ratio of 230.7 against 200 (run 15's GDS, equal to run 16's
-  layout). The kit's deck, which sign-off runs, passes it. The layout was not changed for it.
-  It is not in `tb/pending`: the locked list admits rows for sign-off's own items only, and with
-  a project row there (`antenna-strict:gds:u_dbuf_0/net21333`) `--release` at commit e0288fb
-  failed sign-off's `lock` check (`1 pending rows are not on the locked list`), so this list
-  holds it.
+Open, none of them a sign-off item:
+
+- The metal ECO names its net and coordinates, which were read from release 1.2's DEF. A layout
+  built again from synthesis would route differently, and `make antenna-strict` in `make signoff`
+  would then fail on any such net until an ECO of the same kind handles it. The router's antenna
+  check passes such a net, so its repair does not act on it, and the flow from synthesis was not
+  changed for this.
 - Control mutant 102 (`u_xpoint.sum_valid` not reset) survives; killing it needs a reset shorter
   than the specification's minimum.
 - The assertions `access_held` and `response_held` rebuild the synchronizer stages from `$past`
@@ -156,8 +166,8 @@ item:
 - The shift-mode reset bypass is listed for `crossings` on its reason (scheme `other`), which
   sign-off prints as not verified.
 - No RTL clock gate was added; the study did not look for registers that load unchanged data.
-- The flow's placement stages run twice in `make ci`, since `place-gp` marks only the floorplan
-  stage.
+- The timing models give each setup and hold value at an ideal input transition, since they are
+  written without the SDC's driving cells.
 
 ## Repository
 
@@ -169,7 +179,7 @@ item:
 | `tb/` | self-checking testbench (locked) |
 | `tests/scan/`, `tests/xcheck/` | scan shift simulation of a netlist, four-state reset check of the RTL |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
-| `flow/` | ORFS configuration and the project's Tcl for floorplan, pins, power grid, scan, reset and scan enable trees, clock gate copies, clock tree, repair, the repair ECO, the build of release 1.0's layout from its commit, studies and hand-off views |
+| `flow/` | ORFS configuration and the project's Tcl for floorplan, pins, power grid, scan, reset and scan enable trees, clock gate copies, clock tree, repair, the repair ECO, the metal ECO, the build of a release's layout from its commit, studies and hand-off views |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records of the runs that decided something |
@@ -179,26 +189,27 @@ item:
 The project needs the installed `signoff` command, which is its sign-off, and OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and the
 ihp-sg13g2 kit (`$PDK_ROOT`). `make signoff` also needs git and a clone with its whole history,
-since it takes release 1.0's sources from commit a5792c8.
+since it takes release 1.2's sources from commit c3fb2d6.
 
 ## Commands
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 15.8 minutes on 8 cores from a fresh clone of commit 44fb83c with an empty environment |
+| `bash .ci/run` | the CI, `make ci`, which took 12.7 minutes on seven cores (`taskset -c 8-14`, beside run 18) from a fresh clone of commit eb5c2bd with an empty environment, placing once |
 | `make ci` | function checks (bench, coverage, mutants), reset X check, flow to global placement with its checks, early sign-off |
 | `make bench` | the testbench runs under `signoff` |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make place`, `make cts`, `make route`, `make final` | the flow to that stage, in `build/flow` |
-| `make eco` | the repair ECO on the routed database of the flow, then its final report and GDS in `build/flow/results/ihp-sg13g2/stronsay_bft/eco` (the layout of release 1.2) |
-| `make release-base` | the layout of release 1.0, built from commit a5792c8's own sources in `build/release-1.0` (base flow and repair ECO, eight threads) |
-| `make release-base-check` | compares that layout's DEFs with run 11's digests (`runs/11-release.sha256`) |
-| `make views` | hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode) of the eco layout in `build/views` |
+| `make eco` | the repair ECO on the routed database of the flow, then its final report and GDS in `build/flow/results/ihp-sg13g2/stronsay_bft/eco` (how release 1.2's layout was made) |
+| `make release-1.2`, `make release-1.0` | the layout of that release, built from its commit's own sources (c3fb2d6 at seven threads, a5792c8 at eight) in `build/release-1.2` or `build/release-1.0` |
+| `make release-1.2-check`, `make release-1.0-check` | compares that layout's DEFs with the recorded digests (`runs/16-release-1.2.sha256`, `runs/11-release.sha256`) |
+| `make metal` | `make release-1.2`, then the metal ECO of release 1.3 on its database, the router's check around the new wire, the final report and the GDS in `build/flow/results/ihp-sg13g2/stronsay_bft/metal` |
+| `make views` | hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode) of the metal layout in `build/views`, and their checks |
 | `make clock-study` | power of the clock tree by part with the workload's activity, and the insertion of every leaf group, on a placed database (run 14) |
 | `make clock-report` | insertion, skew, port registers and SRAM clock lead on a routed database, failing on the specification's clocking targets |
 | `make power-parts` | sign-off's power of every cell summed by part of the design |
-| `make antenna-strict` | the hand-off GDS against a stricter reading of the kit's antenna deck, which credits a diffusion only from the metal step that joins it; 60 min at four threads (`ANTENNA_STRICT_THREADS`) under load; fails on release 1.2 (Closed and open) |
-| `make signoff` | `make eco` beside `make release-base`, the views, then `signoff run signoff/stronsay_bft.toml --record` and the project's own checks (release 1.0 rebuild, views read-back, handed-over SDC, scan shift, floorplan, clock report, crosspoint track usage); 2 h 06 min on fifteen cores with `NUM_CORES=7` (run 15), 2 h 39 min in run 16 with other jobs beside it |
+| `make antenna-strict` | the final GDS against a stricter reading of the kit's antenna deck, which credits a diffusion only from the metal step that joins it; 26 minutes at six threads (run 17) |
+| `make signoff` | `make metal`, then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.2 digests, scan shift, floorplan, clock report, crosspoint track usage); 4 h 50 min on fifteen cores with `NUM_CORES=7` in run 18, of which the rebuild of release 1.2 took about 2 h and sign-off 2 h 24 min (its latch-up part of the extra rules alone 2 h 12 min on one thread) |
 
 `build/` may be a link to a folder elsewhere; everything under it is rebuilt from the
 committed files.
