@@ -26,6 +26,10 @@ checks of the final layout gave release 1.2's figures: ``scan shift: PASS 1213 c
 0.615 ns ahead of their capture flip-flops at the slow corner and 0.233 to 0.257 ns at the fast
 one, and crosspoint track usage of 21.6%, 29.2%, 17.7% and 14.5% on Metal2 to Metal5.
 
+The commits after 07f393e make ``flow/antenna_strict.py`` resolve its paths to absolute ones
+(eb5c2bd; ``make`` already passes absolute paths, and the script is an input of no stage) and add
+documents and run records.
+
 Other work shared the machine: the sign-off run of run 17 (four jobs, until 00:14), ``.ci/run``
 at commit eb5c2bd on seven cores for 13 minutes during placement and routing, and from 00:42 the
 ``--release`` run below at eight jobs.
