@@ -19,7 +19,7 @@ DRC with the extra rules on release 1.2
 ---------------------------------------
 
 Sign-off splits the decks into parts, each a KLayout run on the streamed and merged GDS. Every
-part that ended reported no marker:
+part reported no marker:
 
 .. list-table::
    :header-rows: 1

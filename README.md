@@ -15,41 +15,41 @@ The picture is the unit map of the final layout of run 15 (release 1.2, `make fl
 are red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file
 pink and SRAMs grey.
 
-**Release 1.3, signed off by run 18 at commit 07f393e.** Release 1.3 is a metal-only change of release 1.2's layout for full physical
-verification. No run before it had checked the kit's extra DRC rules (minimum metal areas, via
-end caps and arrays, contact arrays, latch-up distances, slits): the configuration left them out,
-and `--release` leaves them out above 10,000 cells. Run 17 ran them on release 1.2's layout and
-found no marker in any part (`runs/17-metal-eco.rst`), and they are now part of every sign-off
-run (`decks.extra_rules = true`). A stricter reading of the kit's antenna deck, which credits a
-diffusion only from the metal step that joins it (`make antenna-strict`), failed release 1.2 on
-one net: the gates behind `A_ADDR[5]` of `u_dbuf_0`'s SRAM saw 30.6 um2 of Metal3 before the
-Metal4 that joins their driver, a cumulative ratio of 230.7 against 200. Sign-off's antenna check
-does not see a gate whose driver only a higher metal joins (`signoff help closing`, ihp-sg13g2),
-so `make signoff` now runs the stricter reading beside sign-off as a check of its own, and fails
-on any marker.
+**Release 1.3, signed off by run 18 at commit 07f393e.** Release 1.3 is a metal-only change of
+release 1.2's layout for full physical verification. No run before it had checked the kit's extra
+DRC rules (minimum metal areas, via end caps and arrays, contact arrays, latch-up distances, slits):
+the configuration left them out, and `--release` leaves them out above 10,000 cells. Run 17 ran them
+on release 1.2's layout and found no marker in any part (`runs/17-metal-eco.rst`), and they are now
+part of every sign-off run (`decks.extra_rules = true`). A stricter reading of the kit's antenna
+deck, which credits a diffusion only from the metal step that joins it (`make antenna-strict`),
+failed release 1.2 on one net: the gates behind `A_ADDR[5]` of `u_dbuf_0`'s SRAM saw 30.6 um2 of
+Metal3 before the Metal4 that joins their driver, a cumulative ratio of 230.7 against 200.
+Sign-off's antenna check does not see a gate whose driver only a higher metal joins (`signoff help
+closing`, ihp-sg13g2), so `make signoff` now runs the stricter reading beside sign-off as a check of
+its own, and fails on any marker.
 
-The metal ECO (`flow/metal_eco.py`, stage `metal`) moves that net's 143.5 um Metal3 run to a free Metal5 track
-0.84 um above it, with short stubs at the pin, so that the gates see their Metal2 and the stubs
-before the Metal5 step joins the driver. The router's checker around the new wire
+The metal ECO (`flow/metal_eco.py`, stage `metal`) moves that net's 143.5 um Metal3 run to a free
+Metal5 track 0.84 um above it, with short stubs at the pin, so that the gates see their Metal2 and
+the stubs before the Metal5 step joins the driver. The router's checker around the new wire
 (`flow/metal_eco_check.tcl`) finds no marker, and the stricter reading finds none on the new GDS.
 Nothing else in the layout changed: sign-off's `[frozen]` keeps the base layers, netlist, logic,
-clock tree, placement, ports, pins, pin order and outline of release 1.2. The abstract gains the
-cut areas of each pin's wiring (`ANTENNAPARTIALCUTAREA`); the timing models, SDCs and netlist are
-the same files as release 1.2's (`doc/integration.rst`, Hand-off views and Antennas;
+clock tree, placement, ports, pins, pin order and outline of release 1.2. The abstract gains the cut
+areas of each pin's wiring (`ANTENNAPARTIALCUTAREA`); the timing models, SDCs and netlist are the
+same files as release 1.2's (`doc/integration.rst`, Hand-off views and Antennas;
 `doc/design_review.rst`, L11 and L12).
 
 `make signoff` from a clean checkout of commit 07f393e with an empty build folder (run 18,
-`runs/18-release-1.3.rst`) built release 1.2's layout from commit c3fb2d6's own sources, found
-both of its DEFs equal to run 16's digests (`runs/16-release-1.2.sha256`), applied the metal ECO
-and ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults,
-record`, with the extra rules run (862 KLayout rules, no marker), `[frozen]` keeping all nine
-kinds against release 1.2 (`nets_rerouted` 1, no cell added, removed, resized or moved), and
-`equiv` and `rtl` proved. The project's own checks ended `signoff: 8 passed, 0 failed`, `make antenna-strict`
-among them with no marker. `signoff run signoff/stronsay_bft.toml --release -j 8` on the same layout
-ended `SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` (record 18
-of 18). Sign-off's recorded figures (`runs/signoff.csv`) came out byte for byte as those of run
-15, so setup (+0.627 ns), hold (+0.051 ns) and power (115.9 mW, 25.0 mW in the clock network) are
-release 1.2's. Nothing is open, so `tb/pending` and `signoff/pending` do not exist.
+`runs/18-release-1.3.rst`) built release 1.2's layout from commit c3fb2d6's own sources, found both
+of its DEFs equal to run 16's digests (`runs/16-release-1.2.sha256`), applied the metal ECO and
+ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record`, with
+the extra rules run (862 KLayout rules, no marker), `[frozen]` keeping all nine kinds against
+release 1.2 (`nets_rerouted` 1, no cell added, removed, resized or moved), and `equiv` and `rtl`
+proved. The project's own checks ended `signoff: 8 passed, 0 failed`, `make antenna-strict` among
+them with no marker. `signoff run signoff/stronsay_bft.toml --release -j 8` on the same layout ended
+`SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` (record 18 of 18).
+Sign-off's recorded figures (`runs/signoff.csv`) came out byte for byte as those of run 15, so setup
+(+0.627 ns), hold (+0.051 ns) and power (115.9 mW, 25.0 mW in the clock network) are release 1.2's.
+Nothing is open, so `tb/pending` and `signoff/pending` do not exist.
 
 Release 1.2 (commit c3fb2d6, runs 15 and 16) had the RTL of release 1.1 and a new clock tree, and
 was placed and routed again from its synthesis. Release 1.1 drew 134.2 mW on the sustained
@@ -90,7 +90,8 @@ cells, and the abstract has antenna values on its 387 connected signal pins (L10
 | port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | at most 0.5 ns |
 
 Releases 1.0 (commit a5792c8, run 11), 1.1 (commit 221029a, run 13) and 1.2 (commit c3fb2d6,
-runs 15 and 16) stay buildable from their commits. The outline was fixed at RTL freeze (commit e3ca939): die 2,156.64 x 1,447.74 um
+runs 15 and 16) stay buildable from their commits. The outline was fixed at RTL freeze (commit
+e3ca939): die 2,156.64 x 1,447.74 um
 (3,122,254 um2), core 2,136.48 x 1,425.06 um (3,044,612 um2). The register read path, the `NOISE`
 write and the APB access phase were changed after the freeze, for the setup misses of run 06
 (`doc/design_review.rst`, L4), and the holding registers' enable for release 1.1 (L7).
