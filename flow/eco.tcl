@@ -18,8 +18,6 @@ global_route -start_incremental
 
 source [file join [file dirname [info script]] clock_split.tcl]
 
-# repair with the margins of the extraction's scatter; timing reads the sign-off parasitics on
-# unchanged nets and the corner-scaled estimate on the new ones
 # The resizer counts the antenna diodes of global routing as fanout and sign-off does not: in
 # run 20 its 12 fanout buffers (sg13g2_buf_1 on long wires) on nets that sign-off passed took
 # setup from +0.150 to -1.30 ns. A net over the Liberty's limit of 8 only through its diodes is
@@ -47,6 +45,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $diode_held] nets over the fanout limit only through antenna diodes held"
+# repair with the margins of the extraction's scatter; timing reads the sign-off parasitics on
+# unchanged nets and the corner-scaled estimate on the new ones
 repair_design -slew_margin 10 -cap_margin 10
 foreach net $diode_held {
   $net setDoNotTouch 0
