@@ -108,6 +108,24 @@ outputs() {
     [ ${#files[@]} -eq 0 ] || ls -1dtr -- "${files[@]}" 2> /dev/null || true
 }
 
+# files on stdin, oldest first, get new dates in the same order: files that had the same date get
+# the same new one, each later date one microsecond more. A plain touch dates files by the kernel's
+# tick (4 ms here), so two files that had one date could come out in either order, and ORFS then
+# built a stage again (run 21: 4_1_cts.odb one tick newer than its copy 4_cts.odb)
+tick=$(date +%s%N)
+retouch() {
+    local file mtime last=""
+    while IFS= read -r file; do
+        [ -e "$file" ] || continue
+        mtime=$(stat -c %.9Y -- "$file")
+        if [ "$mtime" != "$last" ]; then
+            tick=$((tick + 1000))
+            last=$mtime
+        fi
+        touch -c -d "@$((tick / 1000000000)).$(printf %09d $((tick % 1000000000)))" -- "$file"
+    done
+}
+
 mkdir -p "$stamps"
 case $1 in
     # keep the stages whose inputs are unchanged, and remove each changed stage and all built from it
@@ -134,7 +152,7 @@ case $1 in
                 built+=" $stage"
             else
                 # ORFS goes by dates, so kept results are made newer than a fresh checkout, in stage order
-                outputs "$stage" | xargs -r touch -c
+                outputs "$stage" | retouch
                 kept+=" $stage"
             fi
         done
@@ -151,8 +169,14 @@ case $1 in
         done
         ;;
 
+    # new dates for the given files, taken as oldest first (tests/flow/stamp_dates.sh)
+    retouch)
+        shift
+        printf '%s\n' "$@" | retouch
+        ;;
+
     *)
-        echo "usage: stamp.sh sync | mark STAGE" >&2
+        echo "usage: stamp.sh sync | mark STAGE | retouch FILE..." >&2
         exit 2
         ;;
 esac

@@ -1,4 +1,4 @@
-.PHONY: scan-check xcheck detector-equiv
+.PHONY: scan-check xcheck detector-equiv stamp-dates
 
 ODB ?= build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb
 
@@ -13,3 +13,7 @@ xcheck:
 # the detector's carry trees against release 1.3's detector, proved equal
 detector-equiv:
 	tests/equiv/detector_equiv.sh build/tests/equiv
+
+# the dates that the stage stamp gives kept results keep their order
+stamp-dates:
+	tests/flow/stamp_dates.sh
