@@ -272,7 +272,8 @@ added C1 and C2. Faults found by later work are added at the end.
        ``design.json`` at 7.407 ns. A goal ``period_clk_ns`` of at most 7.407 in
        ``signoff/stronsay_bft.toml``.
      - run 19 (sign-off's timing of release 1.3's layout with ``-D clk_period=7.407`` gave
-       ``period_ns=7.407``), sign-off's sdc check and the period goal in the release run
+       ``period_ns=7.407``), sign-off's sdc check and the period goal in the release run (run 21:
+       ``period_clk_ns`` 7.407, pass)
    * - S3
      - The kit's slow-corner ``A_CLK`` to ``A_DOUT`` delay, 6.81 to 6.85 ns with the late derate,
        with a setup of 0.33 to 0.35 ns and 0.25 ns uncertainty leaves the read short of 7.407 ns
@@ -284,14 +285,17 @@ added C1 and C2. Faults found by later work are added at the end.
        the balance, and ``make clock-report`` fails below it after routing.
      - run 19 (``A_DOUT`` slack +0.469 to +0.539 ns at leads of 0.539 to 0.615 ns on release
        1.3's layout), ``make clock-report`` (seen to fail with the floor raised to 0.56 ns on the
-       same layout), the ``A_DOUT`` endpoints and ``make clock-report`` in the release run
+       same layout), the ``A_DOUT`` endpoints and ``make clock-report`` in the release run (run
+       21: leads of 0.546 to 0.632 ns at the slow corner, pass)
    * - S4
      - The outline is kept, and ``make check-floorplan`` fails outside 45 to 51% at the
        floorplan (48.75% in release 1.3), so the synthesized cells can grow by only about
        53,000 um2. Sign-off's size check bounds the synthesized cell count as well.
      - serious
      - Each RTL change gives its area here, and each attempt its utilization in the run table.
-     - ``make check-floorplan`` and sign-off's size check in the release run
+     - ``make check-floorplan`` and sign-off's size check in the release run (run 21: 49.57% on
+       the final layout, 49.8% in the floorplan stage's log; 77,833 cells, buffers and ties aside, against
+       96,000)
    * - S5
      - The locked pending list admits only ``stronsay_bft`` item rows, so a row keyed by a
        project check (``antenna-strict``, ``clock-report``) fails the lock.
@@ -299,7 +303,8 @@ added C1 and C2. Faults found by later work are added at the end.
      - A missed sign-off item is listed in ``tb/pending`` as ``stronsay_bft:CHECK:ITEM``. A missed
        project check is listed in the README's open items and the run record, and the release is
        not marked.
-     - ``signoff lock`` in the release run
+     - ``signoff lock`` in the release run (run 21: the ``lock`` group passed; no item was missed,
+       so ``tb/pending`` does not exist)
    * - L13
      - Run 19 timed release 1.3's layout at 7.407 ns: 71 of the 95 failing endpoints were in the
        detectors, from ``q_local`` through the shifter to ``level`` and ``accum`` (48 cells,
@@ -315,7 +320,8 @@ added C1 and C2. Faults found by later work are added at the end.
        eight, 2.1% of the synthesized area).
      - ``make detector-equiv`` (proved equal to release 1.3's detector over all inputs and
        states; seen to fail with the rounding bit dropped), the locked bench, coverage and
-       mutants (``make function``), the timing of the release run
+       mutants (``make function``), the timing of the release run (run 21: setup +0.149 ns at
+       7.407 ns, on a detector's tracker sum)
    * - L14
      - Run 20's ECO of the first routed 2.0 layout took setup from +0.150 to -1.30 ns and broke a
        capacitance limit. Its ``repair_design`` counted the antenna diodes of global routing as
@@ -325,4 +331,5 @@ added C1 and C2. Faults found by later work are added at the end.
      - serious
      - ``flow/eco.tcl`` holds each net that is over the limit only through its diodes (11 nets)
        while ``repair_design`` runs.
-     - sign-off's timing group on the ECO's database before and after the change (run 20)
+     - sign-off's timing group on the ECO's database before and after the change (run 20), and
+       run 21's sign-off (11 nets held, setup +0.149 ns, every electrical item passed)

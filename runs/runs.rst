@@ -220,3 +220,14 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0 (router)
      - 1,315,639 (the flow's design area less the SRAMs)
      - ``20-135-attempts.rst``
+   * - 21
+     - fce8423
+     - release 2.0 from a clean checkout: synthesis to the ECO and the antenna stage, release 1.0
+       rebuilt beside it, views, sign-off with the extra rules and the project's checks
+     - +0.149
+     - 0.0
+     - +0.038
+     - 0
+     - 0
+     - 1,316,324
+     - ``21-release-2.0.rst``

@@ -1,62 +1,90 @@
 # Stronsay-BFT
 
 Stronsay-BFT is the beamformed self-trigger of an air-shower radio station chip. It takes eight
-channels of 12-bit samples at 120 MHz (release 1.3) or 135 MHz (release 2.0, in progress), removes
-the strongest narrowband carrier from each channel with an adaptive notch, delays the filtered
+channels of 12-bit samples at 135 MHz (release 2.0) or 120 MHz (release 1.3), removes the
+strongest narrowband carrier from each channel with an adaptive notch, delays the filtered
 samples by up to 1,024 samples in four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs for the readout buffer,
 and forms eight beams whose power is compared with a tracked noise level. A beam that crosses its
 threshold writes a 64-bit trigger record into a four-entry FIFO. Configuration is over a 32-bit APB
-port on its own clock. The block is one flat hard macro in IHP SG13G2 of 78,732 cells after
-synthesis in release 1.3 (83,806 in release 2.0's development build of run 20), and four SRAMs.
+port on its own clock. The block is one flat hard macro in IHP SG13G2 of 83,802 cells after
+synthesis in release 2.0 (78,732 in release 1.3), and four SRAMs.
 
 ![unit map of the routed design](runs/layout.png)
 
-The picture is the unit map of the final layout of run 15 (release 1.2, `make flow-map`). Release
-1.3 keeps every cell of that layout in its place and changes the routing of one net. The notches
-are red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file
-pink and SRAMs grey.
+The picture is the unit map of release 2.0's final layout (run 21, the antenna stage's database,
+drawn by `flow/dump_cells.tcl` and `flow/layout_map.py` as `make flow-map` does). The notches are
+red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file pink
+and SRAMs grey.
 
-**Release 2.0, the 135 MHz speed grade, is in progress and not signed off.** It has the same
-function cycle for cycle, the same pins and the same outline as release 1.3, with `clk` at
-7.407 ns. What is done, with the run of each figure:
+**Release 2.0, the 135 MHz speed grade (`clk` at 7.407 ns), signed off by run 21 at commit
+fce8423.** `make signoff` from a clean checkout of that commit with an empty build folder built the
+2.0 layout from synthesis, with release 1.0's layout from commit a5792c8's own sources beside it,
+and ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record`
+with the kit's extra DRC rules (862 KLayout rules, no marker), the locked bench at 7.407 ns, and
+`[frozen]` keeping the ports, pins, pin order and outline of release 1.0 (0 changes in each). The
+project's own checks ended `signoff: 9 passed, 0 failed`, `make antenna-strict` among them with no
+marker and no net named, and the bench at 8.333 ns. Setup +0.149 ns, hold +0.038 ns, power
+129.7 mW on the workload at 135 MHz, 28.4 mW of it in the clock network, mean `clk` insertion
+1.564 ns, SRAM clocks 0.546 to 0.632 ns ahead of their capture flip-flops at the slow corner.
+`signoff run signoff/stronsay_bft.toml --release -j 8` on the same layout ended `SIGNOFF PASS
+stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` (record 18 of 18). The run took 4 h 46 min on fifteen cores (`runs/21-release-2.0.rst`).
 
-- The period is one variable of the SDC (`clk_period`, 7.407 ns), which sign-off's modes can set,
-  and `design.json` gives 7.407 ns, so the bench, gate simulation and the workload's power run at
-  135 MHz. Goals in `signoff/stronsay_bft.toml` bound the period (7.407 ns), power (137 mW) and the
-  clock network's power (29.5 mW).
-- The APB acknowledge has one more `clk` register, so `apb_pready` stays in cycle 7 at both
-  periods (`doc/interface.rst`). Release 1.3's RTL failed all twelve runs of the locked bench at
-  7.407 ns on that alone; the bench now passes at 7.407 ns and, as `make bench-120` in `make ci`,
-  at 8.333 ns.
-- Run 19 timed release 1.3's layout at 7.407 ns with sign-off: 95 failing endpoints, worst
-  -0.299 ns, 71 of them in the detectors, whose rounding increment and tracker sum had become
-  ripple chains (`runs/19-135-study.rst`). The detector now writes both as carry trees held by
-  `keep`, proved equal to release 1.3's detector by `make detector-equiv` (L13). The SRAM read held
-  +0.469 ns or more at leads of 0.539 ns or more, and the specification derives a floor of 0.3 ns
-  on the SRAM clock's lead, which the clock tree stage and `make clock-report` enforce (S3).
-- The stricter antenna class is found and mended by the flow itself (`flow/antenna_find.py`,
-  `flow/antenna_mend.py`, stage `antenna` after the ECO), without naming a net. OpenROAD's antenna
-  check leaves out a macro pin's own Metal2 (`ANTENNAPARTIALMETALAREA`), so it read release 1.2's
-  net into `A_ADDR[5]` at 160 where the strict deck reads 230.7. The finder reads 229.6 and flags
-  gates from 170, and on a copy of release 1.2's layout the mender's 37 diodes left no flagged gate
-  and no marker in the strict deck.
-- Run 20 built the layout at 7.407 ns in a development build of commit 47b1711
-  (`runs/20-135-attempts.rst`). Routed and extracted before its ECO, it passed sign-off's timing
-  group: setup +0.150 ns, hold +0.016 ns, every slack, clock, electrical and constraint item
-  (`signoff run ... --only timing`). The flow's repair after global routing is left out, since
-  it did not end in two attempts and its estimate read setup 0.86 ns worse than extraction. The
-  ECO after it broke setup (-1.30 ns): its `repair_design` buffered nets whose antenna diodes the
-  resizer counts as fanout, which sign-off does not. The ECO now holds those nets during that
-  repair (L14), and its database passed sign-off's timing group again: setup +0.148 ns, hold
-  +0.036 ns. The antenna stage on that database found 46 gates (9 over the deck's 200, all SRAM
-  inputs, up to 255.6) and left none after 50 diodes in two rounds (38 minutes), with the router's
-  checker and `check_antennas` clean; sign-off's timing group on its database passed, setup
-  +0.149 ns and hold +0.038 ns.
+## Release 2.0: what changed and why
 
-Open for release 2.0: the whole sign-off of a 2.0 layout (run 20 ran its timing group only), the
-strict KLayout reading and the views of a 2.0 layout, power at
-135 MHz, and `make signoff` from a clean checkout of the 2.0 commit with `--release`. The targets table below is release 1.3's, at
-120 MHz.
+Release 2.0 is a faster speed grade for stations whose sampling clock runs at 135 MHz. It has the
+same function cycle for cycle, the same pins and the same outline as release 1.3, so the station
+chip takes it without a change of its floorplan; only `clk` changes, to 7.407 ns
+(`doc/integration.rst`).
+
+- The period is one variable of the SDC (`clk_period`, 7.407 ns), which sign-off's modes set, and
+  `design.json` gives 7.407 ns, so the bench, gate simulation, mutants and the workload's power run
+  at 135 MHz. Both crossing bounds follow the period; the reset bound keeps 4 ns, with its reason
+  (S2). Goals in `signoff/stronsay_bft.toml` bound the period (7.407 ns), power (137 mW), the
+  clock network's power (29.5 mW) and the mean `clk` insertion at the slow corner (2.0 ns).
+- The APB acknowledge has one more `clk` register (`response_pending`), so `apb_pready` stays in
+  cycle 7 at both periods and a write still takes effect on the same `clk` edge
+  (`doc/interface.rst`: the acknowledge 44.4 to 51.9 ns after the request at 135 MHz, 50.0 to
+  58.3 ns at 120 MHz). Release 1.3's RTL failed all twelve runs of the locked bench at 7.407 ns on
+  that alone (S1). The bench passes at 7.407 ns in sign-off and at 8.333 ns as `make bench-120`.
+- Study (run 19, `runs/19-135-study.rst`): sign-off timed release 1.3's layout at 7.407 ns and
+  found 95 failing endpoints, worst -0.299 ns, total -6.51 ns. By class: detectors 71 (the
+  rounding increment and the tracker sum had become ripple chains after the shifter), clock-gate
+  enables 8, trigger 7, `trg_ready` 4, register-file read 3, crosspoint 2, none in the notch or at
+  the SRAMs. The SRAM read held +0.469 ns or more at leads of 0.539 ns or more.
+- The detector writes its tracker sum in carry-save form with a Kogge-Stone tree and its rounding
+  as a prefix AND tree, both held by `keep` (L13). `make detector-equiv` proves it equal to
+  release 1.3's detector over all inputs and states; the bench, coverage and mutants pass.
+  Synthesized area 1,685,737 um2 (release 1.2 1,651,264), 49.8% at the floorplan (S4).
+- The specification derives a floor of 0.3 ns on the SRAM clock's lead at the slow corner; the
+  clock tree stage stops below it and `make clock-report` fails below it (S3).
+- The flow's repair after global routing is left out (it did not end in two attempts of run 20,
+  and its estimate read setup 0.86 ns worse than extraction); the ECO repairs the extracted
+  layout, holding the nets that are over the fanout limit only through antenna diodes (L14).
+- The stricter antenna class of release 1.3 is found and mended by the flow itself
+  (`flow/antenna_find.py`, `flow/antenna_mend.py`, stage `antenna` after the ECO), without naming
+  a net. OpenROAD's antenna check leaves out a macro pin's own Metal2
+  (`ANTENNAPARTIALMETALAREA`), so it read release 1.2's net into `A_ADDR[5]` at 160 where the
+  strict deck reads 230.7; the finder reads 229.6 and flags gates from 170. Release 1.3's metal
+  ECO, which named its net, is gone.
+
+Run 21 (`runs/21-release-2.0.rst`) is the release run. The layout's DEFs of the base, ECO and
+antenna stages came out byte for byte as those of run 20's development build of the same
+sources, whose own sign-off (without `--record`) had passed every group but `record`. The ECO held
+11 nets with diodes, added or resized 25 cells and routed 54 nets again. The antenna stage flagged
+46 gates on 44 of 92,766 signal nets (9 of them over the deck's 200, all SRAM address inputs,
+up to 259.4) and left none after 50 diodes in two rounds, with the router's checker clean; the strict
+KLayout reading then found no marker. The views were written from the antenna stage and passed
+their checks (`views-sdc-check`: 122,433 slacks within 0.010 ns of the project's SDC, largest
+difference 0.0021 ns).
+
+One fault of the flow showed in run 21: the views check's stamp sync dated two base results a
+4 ms kernel tick apart in the wrong order, and ORFS routed the base layout again beside sign-off
+(it came out byte for byte the same, and the views were written from the antenna stage as
+planned). Commit f11b72f, after the release commit, gives kept results explicit dates in their
+old order and adds `make stamp-dates` to `make ci`; it changes nothing that `make signoff` builds
+from an empty folder.
+
+## Release 1.3 and earlier
 
 **Release 1.3, signed off by run 18 at commit 07f393e.** Release 1.3 is a metal-only change of
 release 1.2's layout for full physical verification. No run before it had checked the kit's extra
@@ -110,27 +138,27 @@ tree of its own from `flow/reset_tree.tcl` (1,215 buffers, fanout 8), and the ha
 shift-mode timing models (L8). The timing models are written without the constraints' driving
 cells, and the abstract has antenna values on its 387 connected signal pins (L10).
 
-| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) |
-| --- | --- | --- |
-| total | 134.2 | 115.9 |
-| clock network | 43.3 | 25.0 |
-| sequential (flip-flops, clock pins included) | 38.3 | 38.3 |
-| SRAMs | 34.8 | 34.8 |
-| combinational | 17.7 | 17.7 |
-| of it hold buffers | 0.19 (313 cells) | 0.07 (80 cells) |
-| clock leaf buffers (`make power-parts`) | 34.7 (2,263 buf_16) | 19.1 (2,256 buf_8) |
-| clock pad buffers | 3.0 (275) | 0.8 (153) |
-| clock tap buffers | 2.3 (111) | 2.3 (81) |
-| clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) |
-| clock gates | 0.7 (154) | 1.4 (342) |
-
-| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Target |
+| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13, 120 MHz) | Releases 1.2 and 1.3 (runs 15 and 18, 120 MHz) | Release 2.0 (run 21, 135 MHz) |
 | --- | --- | --- | --- |
-| mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | at most 2.0 ns |
-| SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0 to 1.0 ns |
-| skew over every register (sign-off's `clock_skew_ns`) | 0.239 ns | 0.219 ns | at most 0.3 ns |
-| clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | at most 150 ps |
-| port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | at most 0.5 ns |
+| total | 134.2 | 115.9 | 129.7 |
+| clock network | 43.3 | 25.0 | 28.4 |
+| sequential (flip-flops, clock pins included) | 38.3 | 38.3 | 42.6 |
+| SRAMs | 34.8 | 34.8 | 38.7 |
+| combinational | 17.7 | 17.7 | 19.9 |
+| of it hold buffers | 0.19 (313 cells) | 0.07 (80 cells) | 0.08 (80 cells) |
+| clock leaf buffers (`make power-parts`) | 34.7 (2,263 buf_16) | 19.1 (2,256 buf_8) | 21.6 (2,305 buf_8) |
+| clock pad buffers | 3.0 (275) | 0.8 (153) | 1.1 (184) |
+| clock tap buffers | 2.3 (111) | 2.3 (81) | 2.6 (81) |
+| clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) | 1.1 (34 inv_16) |
+| clock gates | 0.7 (154) | 1.4 (342) | 1.5 (347) |
+
+| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Release 2.0 (run 21) | Target |
+| --- | --- | --- | --- | --- |
+| mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | 1.564 ns | at most 2.0 ns |
+| SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0.546 to 0.632 ns | 0 to 1.0 ns (2.0: 0.3 to 1.0 ns) |
+| skew over every register (sign-off's `clock_skew_ns`) | 0.239 ns | 0.219 ns | 0.201 ns | at most 0.3 ns |
+| clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | 69.8 ps | at most 150 ps |
+| port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | 0.109 ns | at most 0.5 ns |
 
 Releases 1.0 (commit a5792c8, run 11), 1.1 (commit 221029a, run 13) and 1.2 (commit c3fb2d6,
 runs 15 and 16) stay buildable from their commits. The outline was fixed at RTL freeze (commit
@@ -141,44 +169,55 @@ write and the APB access phase were changed after the freeze, for the setup miss
 
 ## Targets and measured results
 
-Figures are from run 18 (release 1.3, commit 07f393e) unless the source says otherwise. Its
-sign-off recorded the same figures as run 15 (release 1.2), so the table also holds for that
-release.
+Release 2.0's figures are from run 21 (commit fce8423, `make signoff` from a clean checkout);
+release 1.3's from run 18 (commit 07f393e), whose sign-off recorded the same figures as run 15
+(release 1.2). Limits are release 2.0's; where release 1.3's differed, the row says so.
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| Compute clock, setup at the slow corner | 8.333 ns, slack at least 0 | +0.627 ns | sign-off, run 18 |
-| Hold, every mode and corner | slack at least 0 | +0.051 ns worst (fast) | sign-off, run 18 |
-| Recovery and removal, both modes | slack at least 0 | +3.44 ns recovery (slow), +0.56 ns removal (fast) | sign-off, run 18 |
-| APB clock | 50 MHz | met in both modes | sign-off, run 18 |
-| Scan shift | 25 MHz | met, with `scan_en` timed (setup +25.1 ns slow, hold +0.70 ns fast, 8,462 endpoints); eight chains shift 1,213 cycles at 40 ns in simulation | sign-off, `make views-sdc-check`, `make scan-check`, run 18 |
-| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated | held by sign-off's sdc and slack checks; port registers within 0.118 ns of the mean clock arrival | sign-off, run 18 |
-| Slew, capacitance, fanout | kit limits, fanout 8 | met in sign-off and in the flow's own final report | sign-off, `6_finish.rpt`, run 18 |
-| Power on `test=workload` (release 1.2 goals) | at most 126.0 mW, clock network at most 34.6 mW | 115.9 mW, clock network 25.0 mW | sign-off goals, run 18 |
-| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.534 ns | sign-off goal, `make clock-report`, run 18 |
-| SRAM clock ahead of its capture flip-flops (specification) | at most 1.0 ns, never behind | 0.539 to 0.615 ns (slow), 0.233 to 0.257 ns (fast) | `make clock-report`, run 18 |
-| Throughput | every beam on every sample | 100% of workload samples bit-exact | bench `test=workload` |
-| Trigger latency at zero tap delay | at most 14 cycles | 11 cycles | bench `test=workload` |
-| APB-side reset in mid-access | held data unchanged while the other side may capture it | 80 resets in every cycle of a write and a read, no assertion fails | bench `test=apb_resets` (run 12) |
-| Outline | about 1.5:1 at 48% | aspect 1.499, 48.75% at the floorplan (47.94% at freeze) | `make check-floorplan`, run 18 |
-| Die area | at most 3,122,300 um2 | 3,122,254 um2 | sign-off goal, run 18 |
-| Pins, SRAM orientation, no TopMetal2 | plan, and the ports, pins, pin order and outline of release 1.0 | pass; `[frozen]` keeps release 1.2's base layers, netlist, logic, clock tree, placement, ports, pins, pin order and outline | `make check-floorplan`, sign-off `frozen`, run 18 |
-| Signal layers | Metal1 to Metal5 | pass | sign-off routing check, run 18 |
-| Static IR drop | at most 3% per rail | VDD 0.55 mV (0.046%), VSS 0.56 mV (0.047%) at 115.9 mW | sign-off, run 18 |
-| DRC | no marker | none, with the kit's main and extra rules (862 KLayout rules; the SRAMs are the kit's black boxes, density not checked) | sign-off, run 18 |
-| LVS | no difference | pass | sign-off, run 18 |
-| Antennas | no marker | none in sign-off's check, and none in the stricter reading that credits a diffusion only from the step that joins it (release 1.2: 10 markers on 2 gates) | sign-off, `make antenna-strict`, run 18 |
-| Crosspoint track usage | reported | Metal2 21.6%, Metal3 29.2%, Metal4 17.7%, Metal5 14.5% | `make xpoint-tracks`, run 18 |
-| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 78,732 cells after synthesis, against which `equiv` proves the layout | sign-off, run 18; run 01 |
+| Target | Limit | Release 2.0 (run 21) | Release 1.3 (run 18) | Source |
+| --- | --- | --- | --- | --- |
+| Compute clock, setup at the slow corner | 7.407 ns (1.3: 8.333 ns), slack at least 0 | +0.149 ns | +0.627 ns | sign-off |
+| Hold, every mode and corner | slack at least 0 | +0.038 ns worst (fast) | +0.051 ns worst (fast) | sign-off |
+| Recovery and removal, both modes | slack at least 0 | +3.45 ns recovery (slow), +0.43 ns removal (fast) | +3.44 ns recovery (slow), +0.56 ns removal (fast) | sign-off |
+| Timing exceptions | a reason for each | 15, covering 27,920 endpoints | 15, covering 27,906 endpoints | sign-off `exceptions` |
+| APB clock | 50 MHz | met in both modes | met in both modes | sign-off |
+| Scan shift | 25 MHz | met, with `scan_en` timed (setup +25.34 ns slow, hold +0.677 ns fast, 8,468 endpoints); eight chains shift 1,213 cycles at 40 ns in simulation | met (setup +25.1 ns, hold +0.70 ns, 8,462 endpoints); eight chains shift 1,213 cycles at 40 ns | sign-off, `make views-sdc-check`, `make scan-check` |
+| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated, in ns at both grades | held by sign-off's sdc and slack checks; port registers within 0.109 ns of the mean clock arrival (`port_skew_ns`; 0.072 ns in functional mode) | held; within 0.118 ns | sign-off |
+| Slew, capacitance, fanout | kit limits, fanout 8 | met | met | sign-off |
+| Power on `test=workload`, typical corner | at most 137 mW, clock network at most 29.5 mW (1.3: 126.0 and 34.6 mW at 120 MHz) | 129.7 mW, clock network 28.4 mW, at 135 MHz | 115.9 mW, clock network 25.0 mW, at 120 MHz | sign-off goals |
+| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.564 ns | 1.534 ns | sign-off goal, `make clock-report` |
+| SRAM clock ahead of its capture flip-flops | at least 0.3 ns (2.0, S3) and at most 1.0 ns at the slow corner, never behind | 0.546 to 0.632 ns (slow), 0.234 to 0.265 ns (fast) | 0.539 to 0.615 ns (slow), 0.233 to 0.257 ns (fast) | `make clock-report` |
+| Skew over every register | at most 0.3 ns | 0.201 ns | 0.219 ns | sign-off `clock_skew_ns` |
+| Throughput | every beam on every sample | 100% of workload samples bit-exact | 100% | bench `test=workload` |
+| Trigger latency at zero tap delay | at most 14 cycles | 11 cycles | 11 cycles | bench `test=workload` |
+| APB latency | `apb_pready` in cycle 7 at 7.407 and 8.333 ns | cycle 7 at both; the locked bench passes at both periods | cycle 7 at 8.333 ns | sign-off `bench`, `make bench-120` |
+| Outline and utilization | about 1.5:1; 45 to 51% at the floorplan | aspect 1.499, 49.57% (49.8% in the floorplan stage's log) | aspect 1.499, 48.75% | `make check-floorplan` |
+| Die area | at most 3,122,300 um2 | 3,122,254 um2 | 3,122,254 um2 | sign-off goal |
+| Ports, pins, pin order, outline | those of the released layouts | `[frozen]` against release 1.0: 0 changes in each | `[frozen]` against release 1.2: all nine kinds kept | sign-off `frozen` |
+| Signal layers | Metal1 to Metal5 | pass | pass | sign-off routing check |
+| Static IR drop | at most 3% per rail | VDD 0.748 mV (0.062%), VSS 0.749 mV (0.062%) | VDD 0.55 mV, VSS 0.56 mV | sign-off |
+| DRC | no marker | none, with the kit's main and extra rules (862 KLayout rules; the SRAMs are the kit's black boxes, density not checked) | none, 862 rules | sign-off |
+| LVS | no difference | pass, 390,383 instances, 92,930 nets, 397 ports | pass | sign-off |
+| Antennas | no marker | none in sign-off's check and none in the stricter reading; the antenna stage flagged 46 gates and left none | none in either, after the metal ECO | sign-off, `make antenna-strict`, flow log |
+| Equivalence | the layout against its synthesis, and the RTL | proved (`equiv`, `rtl`) | proved | sign-off |
+| Gate simulation, coverage, mutants | sign-off's bars | pass: 24 gate-level runs, lines and branches 100%, mutants 30 of 30 and control 18 of 20 | pass | sign-off |
+| Crosspoint track usage | reported | Metal2 22.0%, Metal3 30.2%, Metal4 17.0%, Metal5 13.4% | Metal2 21.6%, Metal3 29.2%, Metal4 17.7%, Metal5 14.5% | `make xpoint-tracks` |
+| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 83,802 cells after synthesis, against which `equiv` proves the layout | 78,732 | sign-off; run 01 |
 
 The beam count is 8, the smallest of the planned range, because the first synthesis (run 01)
 found even that far above the planned 32,000 cells, and the planned size stands corrected to the
 measured count. The IR figure feeds the block over all its TopMetal1 straps, which are its supply
-pins. The power and clocking targets of release 1.2 are goals in `signoff/stronsay_bft.toml`,
-beside the locked limits, and `make clock-report` fails where either clocking target of the
-specification is missed.
+pins. The power and clocking targets are goals in `signoff/stronsay_bft.toml`, beside the locked
+limits, and `make clock-report` fails where either clocking target of the specification, or the
+lead floor of release 2.0, is missed.
 
 ### Closed and open
+
+Closed in release 2.0 (run 21): the 135 MHz grade with every sign-off item, goal and project
+check; the APB acknowledge cycle at both periods (S1); the period as one variable (S2); the SRAM
+lead floor (S3); the detector's carry trees (L13); the ECO's fanout repair on diode nets (L14);
+and the stricter antenna class found and mended by the flow without naming a net, in place of
+release 1.3's metal ECO, on a layout from synthesis in a release's `make signoff`. After the
+release commit, the stamp's dating fault of run 21 (commit f11b72f, `make stamp-dates`).
 
 Closed in release 1.3: the kit's extra DRC rules, which no run had checked (L11, runs 17 and 18),
 the antenna that the stricter reading found (L12), the missing cut areas of the abstract, and the
@@ -195,17 +234,18 @@ values (L10).
 
 Open, none of them a sign-off item:
 
-- Release 1.3's metal ECO names its net and coordinates. The flow of release 2.0 replaces it with
-  the antenna stage, which finds such gates from the database and mends them with diodes; it has
-  been run on a copy of release 1.2's layout, not yet in a release's `make signoff`.
-- Release 2.0 (above): timing closure at 7.407 ns, the views at 135 MHz, the clean `make signoff`
-  and `--release`. In run 20 the flow's repair after global routing did not end, so it is left
-  out and the ECO repairs the extracted layout; the notch recursion, the detectors' threshold
-  multiply and the trigger's peak record bound the layout at global routing.
+- The hold margin of release 2.0 is +0.038 ns at the fast corner, on an SRAM data input
+  (`u_dbuf_1/sram_wdata[26]` to `A_DIN[26]`); the ECO's hold margin is 0.05 ns on its own estimate.
+- The flow's repair after global routing is left out (it did not end in run 20); the ECO repairs
+  the extracted layout instead. In run 20 the notch recursion, the detectors' threshold multiply
+  and the trigger's peak record bounded the layout at global routing.
 - The assertion `response_held`'s window holds for a `clk` of 120 or 135 MHz with `apb_clk` at
   50 MHz (three `clk` edges cover one `apb_clk` period); a slower `clk` would need a wider one.
-- Control mutant 102 (`u_xpoint.sum_valid` not reset) survives; killing it needs a reset shorter
-  than the specification's minimum.
+- Two control mutants survive in release 2.0's draw: 103 (`u_xpoint.sum_valid` not reset,
+  release 1.3's 102) and 99 (`u_apb.u_regs.response_pending` not reset, the register of S1).
+  Killing either needs a reset shorter than the specification's minimum of 80 ns with the clocks
+  running, since the first `clk` edge in reset loads each from a register that is reset; no test
+  was added.
 - The assertions `access_held` and `response_held` rebuild the synchronizer stages from `$past`
   values and judge nothing while `apb_psel` is low (run 12).
 - The 1.1 fix rests on time: a reset that falls within the aperture of an `apb_clk` edge may
@@ -224,7 +264,7 @@ Open, none of them a sign-off item:
 | `model/` | bit-exact reference model (Python) |
 | `tests/cases/` | vectors written by `gen_cases.py` from the model |
 | `tb/` | self-checking testbench (locked) |
-| `tests/scan/`, `tests/xcheck/`, `tests/equiv/` | scan shift simulation of a netlist, four-state reset check of the RTL, the detector's proof against release 1.3's |
+| `tests/scan/`, `tests/xcheck/`, `tests/equiv/`, `tests/flow/` | scan shift simulation of a netlist, four-state reset check of the RTL, the detector's proof against release 1.3's, the stage stamp's date order |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | ORFS configuration and the project's Tcl for floorplan, pins, power grid, scan, reset and scan enable trees, clock gate copies, clock tree, repair, the repair ECO, the antenna stage, the build of a release's layout from its commit, studies and hand-off views |
 | `signoff/` | sign-off configuration and locked limits |
@@ -243,9 +283,10 @@ detector from commit 07f393e.
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 14.4 minutes on seven cores (`taskset -c 8-14`, beside run 20) from a fresh clone of commit 80811a6 with an empty environment |
-| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the detector's proof, reset X check, flow to global placement with its checks, early sign-off |
+| `bash .ci/run` | the CI, `make ci`, which took 910 s on seven cores (`taskset -c 8-14`, beside run 21's sign-off) from a fresh clone of commit f11b72f with an empty environment (`ci: 8 passed, 0 failed`) |
+| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off |
 | `make bench-120` | the locked bench at 8.333 ns, through sign-off with `-D design` and `-D clk_period` |
+| `make stamp-dates` | checks that the stage stamp keeps the date order of kept results over 200 rounds (`tests/flow/stamp_dates.sh`) |
 | `make detector-equiv` | proves `rtl/sbft_detector.v` equal to release 1.3's detector (every register and output, over all inputs and states) |
 | `make bench` | the testbench runs under `signoff` |
 | `make vectors` | regenerates `tests/cases/` from the model |
@@ -260,7 +301,7 @@ detector from commit 07f393e.
 | `make clock-report` | insertion, skew, port registers and SRAM clock lead on a routed database, failing on the specification's clocking targets |
 | `make power-parts` | sign-off's power of every cell summed by part of the design |
 | `make antenna-strict` | the final GDS against a stricter reading of the kit's antenna deck, which credits a diffusion only from the metal step that joins it; 26 minutes at six threads (run 17) |
-| `make signoff` | the layout from synthesis through `make antenna` and, beside it, `make release-1.0`; then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.0 digests, the bench at 8.333 ns, scan shift, floorplan, clock report, crosspoint track usage). Release 1.3's `make signoff` (its metal ECO of release 1.2) runs from commit 07f393e; it took 4 h 50 min in run 18 |
+| `make signoff` | the layout from synthesis through `make antenna` and, beside it, `make release-1.0`; then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.0 digests, the bench at 8.333 ns, scan shift, floorplan, clock report, crosspoint track usage). It took 4 h 46 min on fifteen cores in run 21. Release 1.3's `make signoff` (its metal ECO of release 1.2) runs from commit 07f393e; it took 4 h 50 min in run 18 |
 
 `build/` may be a link to a folder elsewhere; everything under it is rebuilt from the
 committed files.
