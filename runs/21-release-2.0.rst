@@ -25,7 +25,8 @@ The whole run took 4 h 46 min (11:15 to 16:00). The two checks that ran beside s
 counted until the others had ended; ``make antenna-strict`` had passed by 15:00 and the views
 check at about 15:20 (section A fault of the flow's stamp).
 
-Before this run, a development build of the same sources (run 20's, at seven threads) had been
+Before this run, run 20's development build (seven threads, its ECO and antenna stage run with
+the scripts of commit 9c0aa51) had been
 signed off without ``--record`` on its antenna stage's layout (``--out`` a folder of its own,
 ``nice -n 19`` beside this run). Every group passed but ``record``, which compared the figures
 with release 1.3's ``runs/signoff.csv``. This run's DEFs of the base, ECO and antenna stages are

@@ -68,8 +68,8 @@ chip takes it without a change of its floorplan; only `clk` changes, to 7.407 ns
   ECO, which named its net, is gone.
 
 Run 21 (`runs/21-release-2.0.rst`) is the release run. The layout's DEFs of the base, ECO and
-antenna stages came out byte for byte as those of run 20's development build of the same
-sources, whose own sign-off (without `--record`) had passed every group but `record`. The ECO held
+antenna stages came out byte for byte as those of run 20's development build (its ECO and
+antenna stage run with the scripts of commit 9c0aa51), whose own sign-off (without `--record`) had passed every group but `record`. The ECO held
 11 nets with diodes, added or resized 25 cells and routed 54 nets again. The antenna stage flagged
 46 gates on 44 of 92,766 signal nets (9 of them over the deck's 200, all SRAM address inputs,
 up to 259.4) and left none after 50 diodes in two rounds, with the router's checker clean; the strict
