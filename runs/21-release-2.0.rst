@@ -25,12 +25,11 @@ The whole run took 4 h 46 min (11:15 to 16:00). The two checks that ran beside s
 counted until the others had ended; ``make antenna-strict`` had passed by 15:00 and the views
 check at about 15:20 (section A fault of the flow's stamp).
 
-Before this run, run 20's development build (seven threads, its ECO and antenna stage run with
-the scripts of commit 9c0aa51) had been
-signed off without ``--record`` on its antenna stage's layout (``--out`` a folder of its own,
-``nice -n 19`` beside this run). Every group passed but ``record``, which compared the figures
-with release 1.3's ``runs/signoff.csv``. This run's DEFs of the base, ECO and antenna stages are
-byte for byte that build's, and so is its netlist.
+Beside this run, from 11:15 to 13:39 at ``nice -n 19`` and four jobs, sign-off judged the antenna
+stage's layout of run 20's development build (seven threads, its ECO and antenna stage run with
+the scripts of commit 9c0aa51), without ``--record`` and with ``--out`` a folder of its own. Every
+group passed but ``record``, which compared the figures with release 1.3's ``runs/signoff.csv``.
+This run's DEFs of the base, ECO and antenna stages are byte for byte that build's, and so is its netlist.
 
 Layout
 ------
