@@ -38,11 +38,10 @@ in the same ``apb_clk`` cycle as in release 1.3 (``doc/interface.rst``), and the
 their values in ns. The block may also run on a 120 MHz ``clk``: the locked bench passes at
 8.333 ns (``make bench-120``), and the longer period gives each setup path inside the block more
 time with the port budgets unchanged in ns, though the 2.0 layout was not signed off at 8.333 ns
-itself. Its layout is
-built from its own synthesis, so every view of release 2.0 is new, and so are the figures of the
-section Figures of run 21: power on the workload 129.7 mW at 135 MHz (115.9 mW for release 1.3 at
-120 MHz), and a static IR drop of 0.75 mV on each rail. Run 21 built it with ``make signoff`` from a
-clean checkout of commit fce8423 and ended with this verdict::
+itself. Its layout is built from its own synthesis, so every view of release 2.0 is new, and so
+are the figures of the section Figures of run 21: power on the workload 129.7 mW at 135 MHz
+(115.9 mW for release 1.3 at 120 MHz), and a static IR drop of 0.75 mV on each rail. Run 21 built
+it with ``make signoff`` from a clean checkout of commit fce8423 and ended with this verdict::
 
    SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record
 
@@ -188,8 +187,8 @@ whose gates saw 30.6 um2 of Metal3 before the Metal4 that joins their driver (a 
 ``flow/antenna_mend.py``) reads each gate's cumulative ratio from the database, a macro pin's own
 metal included, and puts a diode beside every gate over 170. In run 21 it flagged 46 gates on 44
 nets and left none after 50 diodes in two rounds, and the stricter reading found no marker on the
-final GDS. A chip-level check with the same reading sees the block's pins through the abstract's antenna
-values.
+final GDS. A chip-level check with the same reading sees the block's pins through the abstract's
+antenna values.
 
 Placement and pins
 ------------------
