@@ -41,7 +41,8 @@ class Notch:
         self.x2 = 0
         self.y1 = 0
         self.y2 = 0
-        self.w1 = 0
+        self.g1 = 0
+        self.g2 = 0
         self.acc = 0
         self.a_reg = 0
         self.a_next = 0
@@ -67,11 +68,11 @@ class Notch:
         if y != y_full or u != u_full:
             self.saturated = True
 
-        # lms step on w[n-1] and x[n-2], coefficient for the next product taken first
+        # lms step on y[n-2] and g[n-2], coefficient for the next product taken first
         # limits counts steps that clamp acc, and steps that clamp only a
         self.a_next = self.a_reg
         if not freeze:
-            delta = -(1 << mu) if sgn(self.w1) == sgn(self.x2) else (1 << mu)
+            delta = -(1 << mu) if sgn(self.y2) == sgn(self.g1) else (1 << mu)
             acc_full = self.acc + delta
             self.acc = sat(acc_full, 18)
             a_full = rnd(self.acc, 8)
@@ -81,11 +82,15 @@ class Notch:
                 self.limits['a+' if a_full > 0 else 'a-'] += 1
         self.a_reg = sat(rnd(self.acc, 8), 10)
 
+        # gradient regressor g[n-1] = sat_16(x[n-2] - r y[n-2] + r g[n-3]), r = 1 - 2^-k
+        g = sat(self.x2 - self.y2 + (self.y2 >> k) + self.g2 - (self.g2 >> k), 16)
+        self.g2 = self.g1
+        self.g1 = g
+
         self.x2 = self.x1
         self.x1 = x
         self.y2 = self.y1
         self.y1 = y
-        self.w1 = w
         return u
 
     def write_coef(self, value):

@@ -6,6 +6,7 @@ module sbft_apb #(
     input  wire                      clk,
     input  wire                      rst_n,
     input  wire                      clk_ready_apb,
+    input  wire                      apb_running,
     input  wire                      test_enable,
 
     input  wire                      apb_psel,
@@ -45,11 +46,13 @@ module sbft_apb #(
     wire        response_error;
 
     // acknowledge synchronizer
+    // no reset, so that an APB reset changes neither request nor the holding registers' enable
+    // between apb_clk edges
     wire acknowledge_sync;
 
     sbft_sync u_acknowledge_sync (
         .clk   (apb_clk),
-        .rst_n (apb_rst_n),
+        .rst_n (1'b1),
         .d     (acknowledge),
         .q     (acknowledge_sync)
     );
@@ -60,7 +63,7 @@ module sbft_apb #(
     reg busy;
     reg request;
 
-    wire take = apb_psel & apb_penable & ~busy & ~apb_pready;
+    wire take = apb_psel & apb_penable & ~busy & ~apb_pready & apb_running;
     wire active = take | busy;
     wire abort = active & ~clk_ready_apb;
     wire finish = busy & request & acknowledge_sync & clk_ready_apb;
@@ -69,24 +72,26 @@ module sbft_apb #(
     always @(posedge apb_clk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
             busy <= 1'b0;
-            request <= 1'b0;
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
         end else begin
             busy <= active & ~complete;
-            request <= active & clk_ready_apb & ~acknowledge_sync;
             apb_pready <= complete;
             apb_pslverr <= abort | (finish & response_error);
         end
     end
 
+    // request
+    // an APB reset clears it through apb_running, at an apb_clk edge, so that it never pulses
+    // into the clk side and falls at least one apb_clk period before the next load
+    always @(posedge apb_clk)
+        request <= apb_running & active & clk_ready_apb & ~acknowledge_sync;
+
     // access holding registers
-    // these are not reset and load only when an access is taken outside the reset of the APB
-    // side: a reset clears request at once, but the clk side may still capture a request that
-    // its synchronizer saw before, up to two clk edges later, while the master may present
-    // another access; the synchronized reset releases two apb_clk edges after apb_rst_n rises,
-    // so no load falls into that window
-    wire hold_load = take & apb_rst_n;
+    // these are not reset and load at a take while no request is raised. An APB reset clears
+    // busy and apb_pready at once, so take alone could load them while the clk side still
+    // captures the request in flight.
+    wire hold_load = take & ~request;
     wire hold_clk;
 
     sbft_clock_gate u_hold_gate (

@@ -73,7 +73,8 @@ module sbft_notch (
     reg signed [11:0] x1;
     reg signed [11:0] x2;
     reg signed [13:0] p;
-    reg               w_sign;
+    reg signed [15:0] g1;
+    reg signed [15:0] g2;
     reg signed [9:0]  a_snap;
     reg        [23:0] z;
     reg        [4:0]  booth_one;
@@ -153,6 +154,40 @@ module sbft_notch (
         endcase
     end
 
+    // gradient regressor
+    // g = sat_16(x[n-2] - r y[n-2] + r g[n-3]) with r = 1 - 2^-k is x[n-2] through the poles
+    // alone, scaled by 1 - r, so its sign is in phase with y at the null whatever the pole radius
+    wire signed [16:0] x2_long = x2;
+    wire signed [16:0] y_older_long = y_older;
+    wire signed [16:0] g2_long = g2;
+    reg  signed [16:0] y_part;
+    reg  signed [16:0] g_part;
+
+    always @(*) begin
+        case (ksel_local)
+            2'd0: begin
+                y_part = y_older_long >>> 1;
+                g_part = g2_long >>> 1;
+            end
+            2'd1: begin
+                y_part = y_older_long >>> 2;
+                g_part = g2_long >>> 2;
+            end
+            2'd2: begin
+                y_part = y_older_long >>> 3;
+                g_part = g2_long >>> 3;
+            end
+            default: begin
+                y_part = y_older_long >>> 4;
+                g_part = g2_long >>> 4;
+            end
+        endcase
+    end
+
+    wire signed [16:0] g_sum = x2_long - y_older_long + y_part + g2_long - g_part;
+    wire g_overflow = g_sum[16] != g_sum[15];
+    wire signed [15:0] g_next = g_overflow ? {g_sum[16], {15{~g_sum[16]}}} : g_sum[15:0];
+
     // loop addend
     // z also carries the +32 of the u rounding, the sign-extension constant of the five partial
     // products and the negation bit of the top booth digit. The other negation bits sit in free
@@ -166,7 +201,8 @@ module sbft_notch (
             x1 <= 12'sd0;
             x2 <= 12'sd0;
             p <= 14'sd0;
-            w_sign <= 1'b0;
+            g1 <= 16'sd0;
+            g2 <= 16'sd0;
             a_snap <= 10'sd0;
             z <= 24'd0;
             booth_one <= 5'd0;
@@ -176,7 +212,8 @@ module sbft_notch (
             x1 <= x;
             x2 <= x1;
             p <= p_next;
-            w_sign <= w[13];
+            g1 <= g_next;
+            g2 <= g1;
             a_snap <= a_reg;
             z <= z_next;
             booth_one <= booth_one_next;
@@ -189,7 +226,7 @@ module sbft_notch (
     // a_reg always equals sat_10(rnd(acc, 8)), so the rounded value is formed from acc directly
     // in parallel with the accumulator and a frozen channel simply holds both registers.
     wire [17:0] step_size = 18'd1 << mu_local;
-    wire        step_down = w_sign == x2[11];
+    wire        step_down = y_older[13] == g1[15];
     wire signed [18:0] step = step_down ? -$signed({1'b0, step_size}) : $signed({1'b0, step_size});
     wire signed [18:0] acc_sum = acc + step;
     wire signed [18:0] acc_rounded = acc + step + 19'sd128;

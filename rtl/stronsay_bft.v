@@ -52,11 +52,23 @@ module stronsay_bft #(
         .rst_out_n (apb_sync_rst_n)
     );
 
-    sbft_reset_sync u_clk_ready_apb (
-        .clk       (apb_clk),
-        .rst_in_n  (rst_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (clk_ready_apb)
+    // resets as levels on apb_clk
+    // no reset clears these, so that take, request, abort and finish see a reset only at
+    // apb_clk edges
+    wire apb_running;
+
+    sbft_sync u_clk_ready_apb (
+        .clk   (apb_clk),
+        .rst_n (1'b1),
+        .d     (rst_n),
+        .q     (clk_ready_apb)
+    );
+
+    sbft_sync u_apb_running (
+        .clk   (apb_clk),
+        .rst_n (1'b1),
+        .d     (apb_rst_n),
+        .q     (apb_running)
     );
 
     // input register
@@ -104,6 +116,7 @@ module stronsay_bft #(
         .clk            (clk),
         .rst_n          (clk_rst_n),
         .clk_ready_apb  (clk_ready_apb),
+        .apb_running    (apb_running),
         .test_enable    (scan_en),
         .apb_psel       (apb_psel),
         .apb_penable    (apb_penable),
