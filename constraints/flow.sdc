@@ -81,8 +81,9 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
-# resets assert asynchronously and are released through reset synchronizers in each domain; the
-# bound is the reset network's own and does not follow the clk period
+# resets assert asynchronously and are released through reset synchronizers in each domain, and
+# the APB side's access control also samples both as levels through synchronizers; the bound is
+# the reset network's own and does not follow the clk period
 set reset_inputs [get_ports {rst_n apb_rst_n}]
 set_max_delay 4.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

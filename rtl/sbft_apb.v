@@ -46,8 +46,7 @@ module sbft_apb #(
     wire        response_error;
 
     // acknowledge synchronizer
-    // no reset, so that an APB reset changes neither request nor the holding registers' enable
-    // between apb_clk edges
+    // no reset, so that an APB reset does not reach request_seen between apb_clk edges
     wire acknowledge_sync;
 
     sbft_sync u_acknowledge_sync (
@@ -63,7 +62,7 @@ module sbft_apb #(
     reg busy;
     reg request;
 
-    wire take = apb_psel & apb_penable & ~busy & ~apb_pready & apb_running;
+    wire take = apb_psel & apb_penable & ~busy & ~apb_pready;
     wire active = take | busy;
     wire abort = active & ~clk_ready_apb;
     wire finish = busy & request & acknowledge_sync & clk_ready_apb;
@@ -72,26 +71,29 @@ module sbft_apb #(
     always @(posedge apb_clk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
             busy <= 1'b0;
+            request <= 1'b0;
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
         end else begin
             busy <= active & ~complete;
+            request <= active & clk_ready_apb & ~acknowledge_sync;
             apb_pready <= complete;
             apb_pslverr <= abort | (finish & response_error);
         end
     end
 
-    // request
-    // an APB reset clears it through apb_running, at an apb_clk edge, so that it never pulses
-    // into the clk side and falls at least one apb_clk period before the next load
+    // request as the holding registers see it
+    // an APB reset clears request at once, while the clk side may still capture it for two clk
+    // edges; this copy falls only through apb_running, at an apb_clk edge, so no load follows a
+    // fall of request within one apb_clk period
+    reg request_seen;
+
     always @(posedge apb_clk)
-        request <= apb_running & active & clk_ready_apb & ~acknowledge_sync;
+        request_seen <= apb_running & active & clk_ready_apb & ~acknowledge_sync;
 
     // access holding registers
-    // these are not reset and load at a take while no request is raised. An APB reset clears
-    // busy and apb_pready at once, so take alone could load them while the clk side still
-    // captures the request in flight.
-    wire hold_load = take & ~request;
+    // these are not reset and load at a take while request_seen is low
+    wire hold_load = take & ~request_seen;
     wire hold_clk;
 
     sbft_clock_gate u_hold_gate (

@@ -53,8 +53,8 @@ module stronsay_bft #(
     );
 
     // resets as levels on apb_clk
-    // no reset clears these, so that take, request, abort and finish see a reset only at
-    // apb_clk edges
+    // no reset clears these, so that the access control sees a fall of either reset only at an
+    // apb_clk edge
     wire apb_running;
 
     sbft_sync u_clk_ready_apb (

@@ -63,11 +63,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis; functional mode holds scan_en and scan_mode low"
 
+# the APB side's access control takes both resets as levels, at apb_clk edges only
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_clk_ready_apb.stage1"]
+modes = ["func"]
+reason = "the clk reset seen by the APB side's access control, through a two-stage sbft_sync on apb_clk that no reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_rst_n"]
+to = ["u_apb_running.stage1"]
+modes = ["func"]
+reason = "the APB reset seen by the copy of the request that enables the holding registers, through a two-stage sbft_sync on apb_clk that no reset clears"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "board resets, asserted asynchronously and released through sbft_reset_sync in each domain"
+reason = "board resets, asserted asynchronously into the reset synchronizers u_rst_clk and u_rst_apb, which release them in each domain"
 
 # with scan_en timed in shift mode, the search of that mode also follows the functional paths, and
 # there scan_mode takes both resets straight from their ports past the synchronizers
@@ -144,7 +159,7 @@ reason = "four-phase request and acknowledge, each through a two-stage sbft_sync
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.hold_address", "u_apb.hold_write", "u_apb.hold_wdata"]
-reason = "loaded by the APB side only outside its reset and only when no request is in flight, held from before the request until the acknowledge returns, captured in clk under the synchronized request"
+reason = "loaded by the APB side only at a take while the copy of its request is low, held from before the request until the acknowledge returns, captured in clk under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
