@@ -33,7 +33,7 @@ early: place-gp
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
 # every check runs, also after one has failed, and the closing line counts them
-CI_CHECKS := function bench-120 detector-equiv stamp-dates xcheck check-place "check-floorplan FLOW_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb" early
+CI_CHECKS := function bench-120 apb-reset-skew detector-equiv stamp-dates xcheck check-place "check-floorplan FLOW_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb" early
 
 ci:
 	tests/run_checks.sh ci $(CI_CHECKS)
@@ -44,6 +44,7 @@ ci:
 # run beside sign-off, and the clock report follows it, since it reads sign-off's parasitics
 FINAL_ODB := $(ANTENNA_RESULTS)/6_final.odb
 SIGNOFF_CHECKS := release-1.0-check "views &" "antenna-strict ANTENNA_STRICT_THREADS=4 &" signoff-command bench-120 \
+  apb-reset-skew \
   "scan-check ODB=$(FINAL_ODB)" "check-floorplan FLOW_PLACED=$(FINAL_ODB)" \
   "clock-report FLOW_ROUTED=$(FINAL_ODB)" "xpoint-tracks FLOW_ROUTED=$(FINAL_ODB)"
 

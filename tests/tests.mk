@@ -1,4 +1,4 @@
-.PHONY: scan-check xcheck detector-equiv stamp-dates
+.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates
 
 ODB ?= build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb
 
@@ -9,6 +9,12 @@ scan-check:
 # no unknown output after both resets
 xcheck:
 	tests/xcheck/xcheck.sh build/tests/xcheck
+
+APB_LATE_NS ?= 0.5
+
+# a fall of rst_n that reaches apb_pready, apb_pslverr or the read-data gate later than the rest
+apb-reset-skew:
+	tests/apb_reset/apb_reset_skew.sh build/tests/apb_reset $(APB_LATE_NS)
 
 # the detector's carry trees against release 1.3's detector, proved equal
 detector-equiv:

@@ -637,6 +637,37 @@ def case_notch_lms(case):
         case.rejection.append(rejection(case, first + 50, case.model.count))
         for c in range(8):
             case.read(coef_addr(c))
+    return case_notch_pair(case)
+
+
+def case_notch_pair(case):
+    rng = random.Random(717)
+    source = Source(rng, noise_rms=3.0)
+    high = [52.0, 53.5, 51.0, 54.0, 50.5, 52.5, 53.0, 51.5]
+    low = [7.5, 6.0, 8.5, 6.5, 9.0, 7.0, 5.5, 8.0]
+    case.strong = [high[c] if c % 2 == 0 else low[c] for c in range(8)]
+    weak = [low[c] if c % 2 == 0 else high[c] for c in range(8)]
+    for c in range(8):
+        source.add_carrier(c, case.strong[c], 1200.0)
+        source.add_carrier(c, weak[c], 150.0)
+
+    # a carrier 18 dB weaker at the other end of the band, null started at 30 MHz
+    case.config([(ADDR['NOTCH'], 3 | 7 << 4)] + [(coef_addr(c), 0) for c in range(8)])
+    case.run(source, 2600)
+    case.config([(ADDR['NOTCH'], 3 | 3 << 4)])
+    first = case.model.count
+
+    # the weak carrier passes the notch and holds the figure below 18 dB, so 12 dB needs the strong
+    # carrier 13 dB down
+    # the bench sums only outputs that leave after the measure command, which goes ahead of the window
+    case.measure(4, first + 50, first + 400, 12)
+    case.run(source, 400)
+    case.pair_rejection = rejection(case, first + 50, first + 400)
+    case.gap(16)
+    for c in range(8):
+        case.read(coef_addr(c))
+    if max(abs(value) for channels in case.inputs for value in channels) >= 2047:
+        raise SystemExit('%s: input beyond 12 bits' % case.name)
     return case
 
 
@@ -891,6 +922,7 @@ def main():
         case.finish()
         if name == 'notch_lms':
             report_lms(case)
+            report_pair(case)
         if name == 'notch_carrier':
             for c, clips in enumerate(case.clips):
                 print('notch_carrier  channel %d saturated samples %s' %
@@ -915,6 +947,15 @@ def main():
 def report_lms(case):
     for k, values in enumerate(case.rejection, 1):
         print('notch_lms      k=%d rejection after convergence %s dB' % (k, ' '.join('%.1f' % v for v in values)))
+
+
+def report_pair(case):
+    print('notch_lms      pair k=4 rejection after convergence %s dB' %
+          ' '.join('%.1f' % v for v in case.pair_rejection))
+    for c, notch in enumerate(case.model.notch):
+        target = -2.0 * math.cos(2 * math.pi * case.strong[c] / FS_MHZ) * 256
+        print('notch_lms      pair channel %d carrier %.1f MHz coefficient %d, -2 cos(w1) * 256 = %.1f, '
+              'off by %+.1f' % (c, case.strong[c], notch.a_reg, target, notch.a_reg - target))
 
 
 if __name__ == '__main__':
