@@ -315,16 +315,18 @@ are released through a two-stage synchronizer in their own domain, so the chip n
 release with either clock. The block bounds the path from each reset pin to its synchronizers at
 4 ns. The rules are those of the specification:
 
-* Each reset is held low for at least 80 ns (four ``apb_clk`` periods) while both clocks run.
+* Each reset is held low for at least 80 ns (four ``apb_clk`` periods). ``apb_clk`` may stop
+  while no access is in flight. Both clocks run during each reset.
 * Either domain may be reset alone. A ``clk`` reset clears the data path, the register file, the
   sample counter, the trigger FIFO and the ``clk`` side of the handshake. The SRAM contents are
   kept but never reach ``dly_data``, which stays invalid for the first 1,024 samples. The first
   sample taken is the one at the third rising edge of ``clk`` after ``rst_n`` rises.
 * An APB reset alone clears the APB side of the handshake. The register file keeps its contents.
-  The holding registers of an access do not load while the APB side is in reset, so an access in
-  flight at an APB reset takes effect whole or not at all, and never mixed with an access that the
-  master presents during the reset.
-* An APB access during a ``clk`` reset completes with ``apb_pslverr`` and has no effect. An access
+  The holding registers of an access do not load while the ``clk`` side can still capture the
+  request in flight, so an access in flight at an APB reset takes effect whole or not at all, and
+  never mixed with an access that the master presents during the reset.
+* An APB access during a ``clk`` reset completes with ``apb_pslverr`` and has no effect. The APB
+  side sees the reset two or three ``apb_clk`` edges after ``rst_n`` falls. An access
   presented during an APB reset is held with ``apb_pready`` low and is taken two or three
   ``apb_clk`` edges after ``apb_rst_n`` rises (``doc/interface.rst`` gives the outcome for each
   cycle).
@@ -349,7 +351,7 @@ Figures section.
    * - functional
      - 0
      - 0
-     - ``clk`` 8.333 ns, ``apb_clk`` 20 ns
+     - ``clk`` 7.407 ns (8.333 ns at 120 MHz), ``apb_clk`` 20 ns
      - as above
    * - scan shift
      - 1, timed as an input

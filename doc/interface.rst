@@ -155,7 +155,7 @@ only on a read that completes without ``apb_pslverr``.
 The request is a four-phase handshake through two-stage synchronizers. Address, direction and
 write data are held stable until the acknowledge returns, and read data is captured in a holding
 register that is stable until the APB side has taken it. Every access, read or write, takes the
-same four ``clk`` edges, so the effect of a write is complete before the write's ``apb_pready``
+same five ``clk`` edges, so the effect of a write is complete before the write's ``apb_pready``
 and before any later access is taken.
 
 The windows in which held data must not change follow from the RTL. The ``clk`` side captures
@@ -170,11 +170,16 @@ until the APB side's synchronized acknowledge has fallen. Two assertions in ``sb
 Yosys front end does not read references into child instances, they rebuild the synchronizer stages
 from ``request`` and ``acknowledge`` at the last ``clk`` edges.
 
-The APB side learns of a ``clk`` reset through a reset synchronizer that ``rst_n`` clears
-asynchronously and that releases after the second rising edge of ``apb_clk`` following the rise of
-``rst_n``. An access that the APB side takes while this synchronizer still shows the reset
-completes with ``apb_pslverr`` and has no effect. So does an access in flight when ``rst_n`` falls,
-unless its acknowledge was already taken. For an access near the end of a ``clk`` reset the
+The APB side learns of a ``clk`` reset through a two-stage synchronizer on ``apb_clk`` that
+samples ``rst_n`` and that no reset clears. It sees each edge of ``rst_n`` after the second rising
+edge of ``apb_clk`` that follows it, or the third when the synchronizer resolves late. An access
+that the APB side takes while this synchronizer shows the reset completes with ``apb_pslverr`` in
+the next cycle and has no effect. So does an access in flight when ``rst_n`` falls, including one
+taken before the APB side sees the fall, unless the APB side sampled its acknowledge at an
+``apb_clk`` edge before the fall, in which case it completes normally with its read data. An
+access failed by the fall completes with ``apb_pready`` in the third ``apb_clk`` cycle after the
+one in which ``rst_n`` falls, or in the fourth when the synchronizer resolves late. A write among
+these that had already landed acts until the reset, which clears it. For an access near the end of a ``clk`` reset the
 outcome depends on the cycle of its setup phase, counting as cycle 1 the ``apb_clk`` cycle that
 begins at the first rising edge after ``rst_n`` rises:
 
@@ -195,11 +200,13 @@ An access that is presented while the APB side is in reset is held with ``apb_pr
 side leaves reset two ``apb_clk`` edges after ``apb_rst_n`` rises (three when its synchronizer
 resolves late) and takes the held access at the end of the next cycle, with the outcome that the
 rule above gives for that cycle. An access held through both resets released together is therefore
-performed. An access whose setup phase is in the first cycle after ``apb_rst_n`` rises is
-performed and completes in cycle 7 like any other. A write that is in flight when ``apb_rst_n``
-falls may or may not take effect, depending on whether the ``clk`` side has already seen its
-request. If it takes effect, it does so with its own address and data: the holding registers do not
-load while the APB side is in reset, so an access that the master presents during the reset never
+performed. An access whose setup phase is in the first cycle after ``apb_rst_n`` rises, counting
+as the first cycle the one that begins at the first rising edge of ``apb_clk`` after ``apb_rst_n``
+rises, is performed and completes in cycle 7 like any other. A write that is in flight when
+``apb_rst_n`` falls may or may not take effect, depending on whether the ``clk`` side has already
+seen its request. If it takes effect, it does so with its own address and data: the holding registers do not
+load until the ``clk`` side can no longer capture the request in flight, and the request stays low
+while the APB side is in reset, so an access that the master presents during the reset never
 reaches the ``clk`` side before the APB side has left reset and taken it, and never mixes with the
 access in flight. A write that the master holds through an APB-side reset may therefore be
 performed twice, once as the access in flight and once when it is taken after the reset, each time
@@ -296,13 +303,16 @@ each beam's enable, which follow one cycle later. A write to ``COEF[c]`` reaches
 cycle after it lands, and a write to ``NOISE[b]`` loads ``A``, ``N`` and ``FN`` two cycles after it
 lands, with the local ``q`` and ``F``. Every other stage uses the new value from the cycle in which
 it lands. A write that lands while no valid sample is in the pipeline, that is after ``smp_valid``
-has been low for at least 16 cycles, therefore acts on every stage from the next sample on. The
-testbench makes its mid-traffic configuration changes in such gaps, where the model is exact.
+has been low for at least 16 cycles, therefore acts on every stage from the next sample on, except
+that a write to ``COEF[c]`` forms ``p`` and ``b`` from the second sample, since ``a_n`` is taken
+one sample early. A write to ``OVERFLOW`` clears it one cycle after it lands, and the clear wins
+over a drop at that edge. The specification's table of register stages gives the edge at which
+each setting is read. The testbench makes its mid-traffic configuration changes in such gaps, where the model is exact.
 
 A read samples the addressed register at the edge at which a write to it would land (edge 2), and
 the value returned is the one held just before that edge. ``COUNT`` counts a valid sample at the edge at
 which its record would reach ``trg_data`` (edge 12 of the pipeline in the specification), so in
-continuous traffic a read returns the number of samples taken at least 11 cycles before its sample
+continuous traffic a read returns the number of samples taken at least 12 cycles before its sample
 edge.
 
 Collisions
@@ -330,7 +340,7 @@ overlap, because the port completes one before it accepts the next.
    * - APB read of ``NOISE[b]``, ``COEF[c]``, ``OVERFLOW`` or ``COUNT`` and an update of that
        register by the data path at the read's sample edge
      - The read returns the value before the update, and a later read sees the update.
-   * - APB write to ``OVERFLOW`` and a dropped record in the same cycle
+   * - APB write to ``OVERFLOW`` and a dropped record in the cycle of the clear
      - The clear wins and the dropped record is not counted.
    * - Write to ``KSEL``
      - ``b`` and ``C`` of a sample both use the ``k`` that was in effect when the sample was in
@@ -341,7 +351,8 @@ overlap, because the port completes one before it accepts the next.
    * - Beam enabled in mid-traffic
      - On the first sample with the new enable, ``A``, ``N`` and ``FN`` are loaded from
        ``START`` and the trigger is suppressed for ``HOLDOFF`` samples. This happens at every
-       rise of the enable, whether or not the beam was enabled before.
+       rise of the enable, whether or not the beam was enabled before. A rise is seen on a valid
+       sample, so an enable cleared and set again with no valid sample between is no rise.
    * - Write to ``START[b]``
      - Takes effect at the next rise of the beam's enable only.
    * - New record with four records stored

@@ -35,9 +35,17 @@ The block has two modes. In ``func`` the scan controls are low. In ``shift`` bot
 straight from their ports and holds every SRAM disabled.
 
 ``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` resets the APB side. Both assert
-asynchronously and are released by a two-stage synchronizer in their own domain. Each reset must
-be held low for at least 80 ns (four ``apb_clk`` periods) while both clocks run. That covers the
-synchronizers of both domains and the return of the configuration handshake to idle.
+asynchronously and are released by a two-stage synchronizer in their own domain. The APB side's
+access control also takes both resets as levels through two-stage synchronizers on ``apb_clk``
+that no reset clears (``u_clk_ready_apb`` and ``u_apb_running``), so that the completion of an
+access and the enable of the holding registers change only at ``apb_clk`` edges. It sees the fall
+of either reset after the second ``apb_clk`` edge that follows it, or the third when the
+synchronizer resolves late. After a fall of ``rst_n`` it drops the request at the next edge, at
+most 60 ns after the fall.
+
+Each reset must be held low for at least 80 ns (four ``apb_clk`` periods) while both clocks run.
+That covers the synchronizers of both domains and the return of the configuration handshake to
+idle: after a ``clk`` reset the request is low before the ``clk`` side leaves reset.
 
 The synchronized ``clk`` reset reaches about 5,300 flip-flops. It is distributed by a buffered tree
 that ``flow/reset_tree.tcl`` builds after global placement: the sinks are split by recursive
@@ -54,17 +62,18 @@ counter, the trigger FIFO and the ``clk`` side of the handshake. The SRAM conten
 no stale word reaches the port because of the start-up rule of the delay buffer. The first sample
 accepted is the one presented at the third rising edge of ``clk`` after ``rst_n`` rises.
 
-A reset of the APB side alone clears the request, acknowledge and state registers of that side.
-The register file keeps its contents. The address, direction and write-data holding registers and
-the read-data holding register are not reset, so a reset of either domain can never change the
-data of an access that the other domain is still using. The address, direction and write-data
-holding registers also load only while the synchronized APB reset is released: the reset clears the
-request at once, but the ``clk`` side may still capture a request that the first stage of its
-synchronizer took before, at the second ``clk`` edge after the reset at the latest (16.7 ns), while
-the master may already present another access. The synchronized reset releases two ``apb_clk``
-edges after ``apb_rst_n`` rises, so the first load after a reset comes at the third ``apb_clk``
-edge after ``apb_rst_n`` rises, more than 40 ns after it fell (more than 120 ns with the minimum
-reset), when the ``clk`` side can no longer capture.
+A reset of the APB side alone clears the request and state registers of that side. The
+acknowledge synchronizer has no reset and follows the ``clk`` side. The register file keeps its
+contents. The address, direction and write-data holding registers and the read-data holding
+register are not reset, so a reset of either domain can never change the data of an access that
+the other domain is still using. The address, direction and write-data holding registers load at
+a take only while ``request_seen`` is low, a copy of the request that the APB reset does not
+clear and that changes only at ``apb_clk`` edges. The reset clears the request at once, but the
+``clk`` side may still capture a request that the first stage of its synchronizer took before, at
+the second ``clk`` edge after the reset at the latest (16.7 ns), while the master may already
+present another access. The copy falls at the next ``apb_clk`` edge at the earliest, and through
+``u_apb_running`` at the latest, so the next load comes at least one ``apb_clk`` period after the
+request fell, when the ``clk`` side can no longer capture.
 
 Data path and pipeline
 ----------------------
@@ -81,30 +90,47 @@ cycle.
 
    * - Edge
      - Register
+     - Settings read
    * - 1
      - input register at the west edge
+     -
    * - 2
-     - notch numerator ``z``, scaled coefficient ``b``, product ``p``
+     - notch numerator ``z``, scaled coefficient ``b``, product ``p``, regressor ``g``
+     - ``KSEL`` (L), ``MU`` (L), ``FREEZE``
    * - 3
      - notch state ``y`` and 16-bit output ``u``
+     -
    * - 4
      - 6-bit rounded sample, tap 0 of the tap lines
+     - ``SH`` (L), ``DELAY[c]``
    * - 5
      - beam selection and first two adder levels
+     - ``SEL``
    * - 6
      - beam sum ``s``
+     -
    * - 7
      - square
+     - the beam's enable (L)
    * - 8
      - integrated power ``P``
+     - ``m`` (L), the enable (L)
    * - 9
      - trigger flag ``T``, noise tracker
+     - ``q`` (L), ``F`` (L), the enable (L), ``HOLDOFF``, ``START``
    * - 10
      - record mask and first level of the peak comparison
+     -
    * - 11
      - rounded peak of each half of the beams
+     -
    * - 12
      - FIFO head, drives ``trg_data``
+     -
+
+(L) marks a setting read from a local copy, which follows the register file one cycle later. A
+sample takes a setting's new value where that edge follows the write's landing, one cycle later
+for a local copy.
 
 The trigger latency is counted in ``clk`` cycles from the edge that captures a sample from
 ``smp_data`` to the edge that launches its record on ``trg_data``, with the beam taps at zero
@@ -158,28 +184,38 @@ register when stage 2 holds a valid sample and from the second state register ot
 Coefficient adaptation
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The coefficient follows the strongest carrier by sign-sign LMS on the numerator output, which is
-the output of the zeros alone. The gradient of ``w[n]^2`` with respect to ``a`` has the sign of
-``w[n] x[n-1]``, and the zeros are independent of the poles, so the null settles on the carrier
-whatever the pole radius. The accumulator ``acc`` is 18 bits with 16 fraction bits, so ``a``
-moves only when the accumulated steps cross half an LSB. ``a = sat_10(rnd(acc, 8))``.
+The coefficient follows the strongest carrier by sign-sign LMS on the notch state ``y``. The
+regressor is the input through the poles alone, scaled by ``1 - r``,
+
+``g[n] = sat_16(x[n-1] - r y[n-1] + r g[n-2])``,
+
+in which each product ``r v`` is formed exactly as ``v - (v >>> k)``. For a single carrier at
+``w0``, ``y[n]`` is ``g[n]`` times ``(a + 2 cos(w0)) / (1 - r)``, so the sign of their product is
+the sign of the offset from the null and the null settles on the carrier whatever the pole
+radius. The pole resonance makes ``g`` follow the carrier at the null, while the notch
+passes a weaker carrier elsewhere in the band, so with several carriers the null settles on the
+strongest. The accumulator ``acc`` is 18 bits with 16 fraction bits, so ``a`` moves only when the
+accumulated steps cross half an LSB. ``a = sat_10(rnd(acc, 8))``.
 
 Each valid sample ``n`` in the input register performs one step, in this order of dependence:
 
 * the product for the next sample uses the coefficient register as it was before this step,
   ``a_(n+1) = a_reg``,
-* ``acc`` moves by ``-2^MU`` when ``sgn(w[n-1]) = sgn(x[n-2])`` and by ``+2^MU`` otherwise,
+* ``acc`` moves by ``-2^MU`` when ``sgn(y[n-2]) = sgn(g[n-2])`` and by ``+2^MU`` otherwise,
   saturated to 18 bits, unless the channel's ``FREEZE`` bit is set,
-* ``a_reg`` becomes ``sat_10(rnd(acc, 8))`` of the new ``acc``.
+* ``a_reg`` becomes ``sat_10(rnd(acc, 8))`` of the new ``acc``,
+* ``g[n-1]`` is formed with the ``k`` of sample ``n``, whether or not the channel is frozen.
 
-So the coefficient that forms ``p[n+1]`` and ``b_(n+1)`` contains the steps of every numerator
-output up to ``w[n-2]``. The delay of three samples lets the sign, the step and the rounding each
-take one register stage. At reset ``acc = 0`` and ``a_reg = 0``, which places the null at
-30 MHz. An APB write to ``COEF[c]`` sets ``acc = COEF * 256`` and ``a_reg = COEF`` and wins over
-a step in the same cycle.
+So the coefficient that forms ``p[n+1]`` and ``b_(n+1)`` contains the steps of every notch state
+up to ``y[n-3]``. ``y[n-2]`` and ``g[n-2]`` are held in registers while sample ``n`` is in the
+input register, so the step starts from registers, and ``y[n-2]`` is taken under the same rule as
+for ``z``. At reset ``acc``, ``a_reg`` and ``g`` are 0, and ``a = 0`` places the null at ``fs/4``
+(33.75 MHz at 135 MHz, 30 MHz at 120 MHz). An APB write to ``COEF[c]`` sets ``acc = COEF * 256``
+and ``a_reg = COEF`` and wins over a step in the same cycle.
 
-One LSB of ``a`` moves the null by about 0.0075 rad at the band edges, so ``k`` is limited to 4,
-where an error of one LSB still leaves about 18 dB of rejection.
+One LSB of ``a`` moves the null by at most about 0.0085 rad, at the low band edge at 135 MHz
+(0.0075 rad at both edges at 120 MHz), so ``k`` is limited to 4, where an error of one LSB still
+leaves about 18 dB of rejection.
 
 Delay buffer
 ~~~~~~~~~~~~
@@ -259,7 +295,9 @@ one last sample that clears ``T`` and ``E``. ``Q2`` and ``P`` hold while ``e`` i
 triggers on sample ``n`` when ``T`` written on that sample is 1.
 
 The factor ``F`` is in eighths, so ``8 P > F N`` is ``P > (F / 8) N``. The noise level follows
-the mean of ``P`` with a time constant of ``2^q`` samples. It lags ``P`` by two samples and
+the mean of ``P`` with a time constant of ``2^q`` samples while the beam does not trigger. A
+lasting rise of ``P`` above ``(F / 8) N`` therefore keeps the beam triggered, with no further
+record, until ``NOISE[b]`` is written or the enable rises again. The noise level lags ``P`` by two samples and
 ``FN`` by one more, which is immaterial at that time constant and keeps each step to one
 register stage. The accumulator form has no dead band, unlike a rounded step on ``N`` itself.
 
@@ -307,7 +345,7 @@ and ``apb_penable`` are both high, and each access crosses by a four-phase reque
 through two-stage synchronizers. The register map, the handshake as seen at the port and the
 outcome of every collision are in the interface description (``doc/interface.rst``).
 
-The ``clk`` side handles every access in the same four cycles, so reads and writes complete alike.
+The ``clk`` side handles every access in the same five cycles, so reads and writes complete alike.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +362,9 @@ The ``clk`` side handles every access in the same four cycles, so reads and writ
    * - 3
      - addressed value selected from the groups
    * - 4
-     - read data and error held for the APB side, acknowledge raised
+     - read data and error held for the APB side
+   * - 5
+     - acknowledge raised
 
 The read stages keep the address decode and the wires from the notches, the detectors and the
 trigger unit apart, so that no path crosses the die from the address to the response holding
