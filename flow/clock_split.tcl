@@ -4,6 +4,13 @@
 # original
 set block [ord::get_db_block]
 set split_count 0
+
+# names go on from those of an earlier split, since the ECO splits again after the clock tree stage
+set split_index 0
+while { [$block findInst clock_split_$split_index] ne "NULL" } {
+  incr split_index
+}
+
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
     continue
@@ -24,8 +31,8 @@ foreach net [$block getNets] {
   set master [[$driver getInst] getMaster]
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr { $first + 7 }]]
-    set buffer [odb::dbInst_create $block $master clock_split_$split_count]
-    set group_net [odb::dbNet_create $block clock_split_net_$split_count]
+    set buffer [odb::dbInst_create $block $master clock_split_$split_index]
+    set group_net [odb::dbNet_create $block clock_split_net_$split_index]
     $group_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $group_net
@@ -41,6 +48,7 @@ foreach net [$block getNets] {
     $buffer setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
     $buffer setPlacementStatus PLACED
     incr split_count
+    incr split_index
   }
 }
 puts "clock split: $split_count buffers"
