@@ -111,7 +111,9 @@ outputs() {
 # files on stdin, oldest first, get new dates in the same order: files that had the same date get
 # the same new one, each later date one microsecond more. A plain touch dates files by the kernel's
 # tick (4 ms here), so two files that had one date could come out in either order, and ORFS then
-# built a stage again (run 21: 4_1_cts.odb one tick newer than its copy 4_cts.odb)
+# built a stage again (run 21: 4_1_cts.odb one tick newer than its copy 4_cts.odb). Each stage's
+# files are read from a process substitution, not a pipe, since a pipe would run retouch in a
+# subshell and every stage would start again from the same tick (run 22)
 tick=$(date +%s%N)
 retouch() {
     local file mtime last=""
@@ -152,7 +154,7 @@ case $1 in
                 built+=" $stage"
             else
                 # ORFS goes by dates, so kept results are made newer than a fresh checkout, in stage order
-                outputs "$stage" | retouch
+                retouch < <(outputs "$stage")
                 kept+=" $stage"
             fi
         done
@@ -169,10 +171,19 @@ case $1 in
         done
         ;;
 
-    # new dates for the given files, taken as oldest first (tests/flow/stamp_dates.sh)
+    # new dates for the given files, taken as oldest first, one stage at a time as sync does, with
+    # -- between stages (tests/flow/stamp_dates.sh)
     retouch)
         shift
-        printf '%s\n' "$@" | retouch
+        group=()
+        for file in "$@" --; do
+            if [ "$file" = -- ]; then
+                retouch < <([ ${#group[@]} -eq 0 ] || printf '%s\n' "${group[@]}")
+                group=()
+            else
+                group+=("$file")
+            fi
+        done
         ;;
 
     *)

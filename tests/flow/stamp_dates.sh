@@ -2,9 +2,11 @@
 # The dates that flow/stamp.sh gives kept results keep their order: a file that was newer than
 # another stays newer, files of one date keep one date, and all become newer than the checkout.
 # ORFS rebuilds a stage whose input is newer than its result, so an order turned round builds it
-# again. The command under test takes the files oldest first as arguments (default
-# "flow/stamp.sh retouch"). A command that runs touch -c on one file a tick after the other fails
-# with 4_1_cts.odb newer than 4_cts.odb, the order that run 21 found turned round.
+# again. The command under test takes the files oldest first as arguments, one stage at a time
+# with -- between stages, as sync dates them (default "flow/stamp.sh retouch"). A command that
+# runs touch -c on one file a tick after the other fails with 4_1_cts.odb newer than 4_cts.odb,
+# the order that run 21 found turned round, and one that dates each stage from the same start
+# fails with a synthesis result dated with or after a clock tree result (run 22).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 command=${1:-flow/stamp.sh retouch}
@@ -34,8 +36,12 @@ order() {
 }
 before=$(dates | order)
 for round in $(seq "$rounds"); do
-    # oldest first, as flow/stamp.sh lists a stage's outputs
-    mapfile -t files < <(ls -1dtr "$work"/files/*)
+    # oldest first within each stage, as flow/stamp.sh lists a stage's outputs
+    files=()
+    for stage in 1 4 5 6; do
+        mapfile -t -O ${#files[@]} files < <(ls -1dtr "$work"/files/${stage}_*)
+        files+=(--)
+    done
     $command "${files[@]}"
     after=$(dates | order)
     if [ "$after" != "$before" ]; then
