@@ -333,3 +333,29 @@ added C1 and C2. Faults found by later work are added at the end.
        while ``repair_design`` runs.
      - sign-off's timing group on the ECO's database before and after the change (run 20), and
        run 21's sign-off (11 nets held, setup +0.149 ns, every electrical item passed)
+   * - L15
+     - After release 2.0, two carriers 18 dB apart at opposite ends of the band at k = 4: the LMS
+       took the sign of the numerator output ``w``, which passes the weaker carrier with a gain of
+       several times unity, so the null settled between the carriers, 3 to 26 LSB off the
+       stronger one, and the bench measured 0.8 dB on the worst channel.
+     - serious
+     - The step takes the sign of ``y[n-2]`` against the regressor ``g``, the input through the
+       poles alone, which is in phase with ``y`` at the null for every pole radius and follows
+       the carrier at the null (specification, Coefficient adaptation).
+     - the two-carrier phase of bench run ``test=notch_lms`` (fails on the 2.0 RTL and model,
+       17.3 dB or more after the mend, limit 12 dB), and the phases of single carriers at each k
+   * - L16
+     - After release 2.0, a fall of ``rst_n`` 0.06 ns ahead of an ``apb_clk`` edge during a read:
+       ``clk_ready_apb``, cleared asynchronously by ``rst_n``, reached the D inputs of
+       ``apb_pready`` and ``apb_pslverr`` through different logic, and in a simulation with the
+       kit's cell models the read ended with ``apb_pready``, no ``apb_pslverr`` and the previous
+       read's data. The synchronized APB reset was the enable term of the holding registers'
+       clock gate in the same way (L7).
+     - serious
+     - Both resets reach the access control as levels through two-stage synchronizers that no
+       reset clears (``u_clk_ready_apb``, ``u_apb_running``), and so does the acknowledge. The
+       holding registers load while ``request_seen`` is low, a copy of the request without reset
+       that falls only at ``apb_clk`` edges.
+     - ``make apb-reset-skew`` (42 of 240 cases fail on the 2.0 RTL, all pass after the mend),
+       bench runs ``test=apb_resets`` and ``test=resets``, sign-off's ``crossings`` with the two
+       new synchronizers

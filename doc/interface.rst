@@ -170,17 +170,17 @@ until the APB side's synchronized acknowledge has fallen. Two assertions in ``sb
 Yosys front end does not read references into child instances, they rebuild the synchronizer stages
 from ``request`` and ``acknowledge`` at the last ``clk`` edges.
 
-The APB side learns of a ``clk`` reset through a two-stage synchronizer on ``apb_clk`` that
-samples ``rst_n`` and that no reset clears. It sees each edge of ``rst_n`` after the second rising
-edge of ``apb_clk`` that follows it, or the third when the synchronizer resolves late. An access
-that the APB side takes while this synchronizer shows the reset completes with ``apb_pslverr`` in
-the next cycle and has no effect. So does an access in flight when ``rst_n`` falls, including one
-taken before the APB side sees the fall, unless the APB side sampled its acknowledge at an
-``apb_clk`` edge before the fall, in which case it completes normally with its read data. An
-access failed by the fall completes with ``apb_pready`` in the third ``apb_clk`` cycle after the
-one in which ``rst_n`` falls, or in the fourth when the synchronizer resolves late. A write among
-these that had already landed acts until the reset, which clears it. For an access near the end of a ``clk`` reset the
-outcome depends on the cycle of its setup phase, counting as cycle 1 the ``apb_clk`` cycle that
+The APB side learns of a ``clk`` reset through a two-stage synchronizer on ``apb_clk`` that samples
+``rst_n`` and that no reset clears. It sees each edge of ``rst_n`` after the second rising edge of
+``apb_clk`` that follows it, or the third when the synchronizer resolves late. An access that the
+APB side takes while this synchronizer shows the reset completes with ``apb_pslverr`` in the next
+cycle and has no effect. So does an access in flight when ``rst_n`` falls, including one taken
+before the APB side sees the fall, unless the APB side sampled its acknowledge at an ``apb_clk``
+edge before the fall, in which case it completes normally with its read data. An access failed by
+the fall completes with ``apb_pready`` in the third ``apb_clk`` cycle after the one in which
+``rst_n`` falls, or in the fourth when the synchronizer resolves late. A write among these that had
+already landed acts until the reset, which clears it. For an access near the end of a ``clk`` reset
+the outcome depends on the cycle of its setup phase, counting as cycle 1 the ``apb_clk`` cycle that
 begins at the first rising edge after ``rst_n`` rises:
 
 .. list-table::
@@ -200,17 +200,17 @@ An access that is presented while the APB side is in reset is held with ``apb_pr
 side leaves reset two ``apb_clk`` edges after ``apb_rst_n`` rises (three when its synchronizer
 resolves late) and takes the held access at the end of the next cycle, with the outcome that the
 rule above gives for that cycle. An access held through both resets released together is therefore
-performed. An access whose setup phase is in the first cycle after ``apb_rst_n`` rises, counting
-as the first cycle the one that begins at the first rising edge of ``apb_clk`` after ``apb_rst_n``
+performed. An access whose setup phase is in the first cycle after ``apb_rst_n`` rises, counting as
+the first cycle the one that begins at the first rising edge of ``apb_clk`` after ``apb_rst_n``
 rises, is performed and completes in cycle 7 like any other. A write that is in flight when
 ``apb_rst_n`` falls may or may not take effect, depending on whether the ``clk`` side has already
-seen its request. If it takes effect, it does so with its own address and data: the holding registers do not
-load until the ``clk`` side can no longer capture the request in flight, and the request stays low
-while the APB side is in reset, so an access that the master presents during the reset never
-reaches the ``clk`` side before the APB side has left reset and taken it, and never mixes with the
-access in flight. A write that the master holds through an APB-side reset may therefore be
-performed twice, once as the access in flight and once when it is taken after the reset, each time
-whole.
+seen its request. If it takes effect, it does so with its own address and data: the holding
+registers do not load until the ``clk`` side can no longer capture the request in flight, and the
+request stays low while the APB side is in reset, so an access that the master presents during the
+reset never reaches the ``clk`` side before the APB side has left reset and taken it, and never
+mixes with the access in flight. A write that the master holds through an APB-side reset may
+therefore be performed twice, once as the access in flight and once when it is taken after the
+reset, each time whole.
 
 Registers
 ---------

@@ -294,12 +294,12 @@ sample, so ``P`` on sample ``n`` includes ``s[n]^2``. ``T``, ``H``, ``A``, ``N``
 one last sample that clears ``T`` and ``E``. ``Q2`` and ``P`` hold while ``e`` is low. The beam
 triggers on sample ``n`` when ``T`` written on that sample is 1.
 
-The factor ``F`` is in eighths, so ``8 P > F N`` is ``P > (F / 8) N``. The noise level follows
-the mean of ``P`` with a time constant of ``2^q`` samples while the beam does not trigger. A
-lasting rise of ``P`` above ``(F / 8) N`` therefore keeps the beam triggered, with no further
-record, until ``NOISE[b]`` is written or the enable rises again. The noise level lags ``P`` by two samples and
-``FN`` by one more, which is immaterial at that time constant and keeps each step to one
-register stage. The accumulator form has no dead band, unlike a rounded step on ``N`` itself.
+The factor ``F`` is in eighths, so ``8 P > F N`` is ``P > (F / 8) N``. The noise level follows the
+mean of ``P`` with a time constant of ``2^q`` samples while the beam does not trigger. A lasting
+rise of ``P`` above ``(F / 8) N`` therefore keeps the beam triggered, with no further record, until
+``NOISE[b]`` is written or the enable rises again. The noise level lags ``P`` by two samples and
+``FN`` by one more, which is immaterial at that time constant and keeps each step to one register
+stage. The accumulator form has no dead band, unlike a rounded step on ``N`` itself.
 
 An APB write to ``NOISE[b]`` reaches the detector as a strobe and a value from the register file,
 which the detector registers before it uses them. One cycle later it loads ``A = value * 2^q``,
