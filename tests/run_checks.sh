@@ -3,25 +3,38 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # each argument is a make target with its variables; every one runs, also after a failure
-# a check that ends in '&' runs beside the others, with its output in build/checks, and is counted
-# once all have ended
+# a check that ends in '&' runs beside the others, and is counted once all have ended; the output
+# of each check is kept in build/checks
 name=$1
 shift
 passed=0
 failed=0
+missed=0
 summary=()
 background=()
 mkdir -p build/checks
 
+# listed misses: a check that fails with exactly the FAIL lines listed for it in tests/misses.txt
+# counts as a listed miss, and one that is listed but passes, or fails otherwise, counts as failed
+listed_failures() {
+    sed -n "s/^$1 | //p" tests/misses.txt
+}
+
 count() {
-    local check=$1 status=$2 seconds=$3 result=pass
-    if [ "$status" -eq 0 ]; then
+    local check=$1 status=$2 seconds=$3 log=$4 result=pass target=${1%% *} listed found
+    listed=$(listed_failures "$target")
+    if [ "$status" -eq 0 ] && [ -z "$listed" ]; then
         passed=$((passed + 1))
+    elif [ "$status" -ne 0 ] && [ -n "$listed" ] \
+        && found=$(grep 'FAIL' "$log" | sort -u) && [ "$found" = "$(sort -u <<< "$listed")" ]; then
+        result=MISS
+        missed=$((missed + 1))
     else
         result=FAIL
         failed=$((failed + 1))
+        [ -z "$listed" ] || echo "$target: listed in tests/misses.txt, but it did not fail with exactly the lines listed"
     fi
-    summary+=("$(printf '%-16s %-4s %6d s' "${check%% *}" "$result" "$seconds")")
+    summary+=("$(printf '%-16s %-4s %6d s' "$target" "$result" "$seconds")")
 }
 
 for check in "$@"; do
@@ -35,8 +48,9 @@ for check in "$@"; do
         echo "started $check beside the others, output in $log"
         continue
     fi
-    make --no-print-directory $check
-    count "$check" $? $((SECONDS - started))
+    log=build/checks/${check%% *}.log
+    make --no-print-directory $check 2>&1 | tee "$log"
+    count "$check" "${PIPESTATUS[0]}" $((SECONDS - started)) "$log"
 done
 
 for job in "${background[@]}"; do
@@ -45,10 +59,10 @@ for job in "${background[@]}"; do
     status=$?
     echo "--- $check (output of $log)"
     tail -30 "$log"
-    count "$check" $status $((SECONDS - started))
+    count "$check" $status $((SECONDS - started)) "$log"
 done
 
 echo
 printf '%s\n' "${summary[@]}"
-echo "$name: $passed passed, $failed failed"
+echo "$name: $passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]
