@@ -359,3 +359,14 @@ added C1 and C2. Faults found by later work are added at the end.
      - ``make apb-reset-skew`` (42 of 240 cases fail on the 2.0 RTL, all pass after the mend),
        bench runs ``test=apb_resets`` and ``test=resets``, sign-off's ``crossings`` with the two
        new synchronizers
+   * - L17
+     - The regressor of L15 takes the notch from 40,556 to 47,948 um2 in the flow's synthesis, so
+       the synthesized cells grow by 59,000 um2 against the 28,000 um2 that S4 left after release
+       2.0, and ``make check-floorplan`` reads 52.04% at the floorplan of run 22 against 51%.
+     - serious
+     - None within the outline, which is kept for the station chip: an 8-bit regressor on inputs
+       shifted by 3 still synthesized to 45,622 um2 a notch (about 51.5%). The miss is listed in
+       ``tests/misses.txt`` with the check's exact line. Run 22 routed the block with no
+       overflow at global routing and no violation left by the detailed router.
+     - ``make check-floorplan`` in ``make ci`` and ``make signoff`` (a listed miss while it fails
+       with exactly the listed line), run 22
