@@ -14,25 +14,35 @@ summary=()
 background=()
 mkdir -p build/checks
 
-# listed misses: a check that fails with exactly the FAIL lines listed for it in tests/misses.txt
-# counts as a listed miss, and one that is listed but passes, or fails otherwise, counts as failed
-listed_failures() {
+# listed misses: a check that fails, prints every line listed for it in tests/misses.txt and no
+# FAIL line that is not listed counts as a listed miss; one that is listed but passes, or fails
+# otherwise, counts as failed
+listed_lines() {
     sed -n "s/^$1 | //p" tests/misses.txt
 }
 
+as_listed() {
+    local log=$1 listed=$2 line
+    while IFS= read -r line; do
+        grep -Fxq -- "$line" "$log" || return 1
+    done <<< "$listed"
+    while IFS= read -r line; do
+        grep -Fxq -- "$line" <<< "$listed" || return 1
+    done < <(grep 'FAIL' "$log")
+}
+
 count() {
-    local check=$1 status=$2 seconds=$3 log=$4 result=pass target=${1%% *} listed found
-    listed=$(listed_failures "$target")
+    local check=$1 status=$2 seconds=$3 log=$4 result=pass target=${1%% *} listed
+    listed=$(listed_lines "$target")
     if [ "$status" -eq 0 ] && [ -z "$listed" ]; then
         passed=$((passed + 1))
-    elif [ "$status" -ne 0 ] && [ -n "$listed" ] \
-        && found=$(grep 'FAIL' "$log" | sort -u) && [ "$found" = "$(sort -u <<< "$listed")" ]; then
+    elif [ "$status" -ne 0 ] && [ -n "$listed" ] && as_listed "$log" "$listed"; then
         result=MISS
         missed=$((missed + 1))
     else
         result=FAIL
         failed=$((failed + 1))
-        [ -z "$listed" ] || echo "$target: listed in tests/misses.txt, but it did not fail with exactly the lines listed"
+        [ -z "$listed" ] || echo "$target: listed in tests/misses.txt, but it did not fail with the lines listed"
     fi
     summary+=("$(printf '%-16s %-4s %6d s' "$target" "$result" "$seconds")")
 }
