@@ -370,3 +370,14 @@ added C1 and C2. Faults found by later work are added at the end.
        overflow at global routing and no violation left by the detailed router.
      - ``make check-floorplan`` in ``make ci`` and ``make signoff`` (a listed miss while it fails
        with exactly the listed line), run 22
+   * - L18
+     - ``make ci`` on release 2.1: the D inputs of ``u_clk_ready_apb.stage1`` and
+       ``u_apb_running.stage1`` come straight from ``rst_n`` and ``apb_rst_n``, and the SDC's
+       ``set_max_delay -from`` the reset ports gives OpenSTA no clocked launch there, so
+       ``check-place`` finds two unconstrained endpoints.
+     - minor
+     - Open. The constraint belongs in ``constraints/flow.sdc``, an input of synthesis, so it waits
+       for the next layout run; sign-off's ``constrained``, ``sdc`` and ``crossings`` groups pass
+       both endpoints in run 22.
+     - ``check-place`` in ``make ci``, a listed miss in ``tests/misses.txt`` with both endpoint
+       names
