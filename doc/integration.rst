@@ -38,10 +38,16 @@ in the same ``apb_clk`` cycle as in release 1.3 (``doc/interface.rst``), and the
 their values in ns. The block may also run on a 120 MHz ``clk``: the locked bench passes at
 8.333 ns (``make bench-120``), and the longer period gives each setup path inside the block more
 time with the port budgets unchanged in ns, though the 2.0 layout was not signed off at 8.333 ns
-itself. Its layout is built from its own synthesis, so every view of release 2.0 is new, and so
-are the figures of the section Figures of run 21: power on the workload 129.7 mW at 135 MHz
-(115.9 mW for release 1.3 at 120 MHz), and a static IR drop of 0.75 mV on each rail. Run 21 built
-it with ``make signoff`` from a clean checkout of commit fce8423 and ended with this verdict::
+itself. Run 21 built release 2.0 with ``make signoff`` from a clean checkout of commit fce8423.
+
+Release 2.1 keeps release 2.0's grade, pins and outline and mends two faults of its RTL: the
+notch now settles on the strongest of several carriers, and the APB side sees a ``clk`` reset
+through a synchronizer that no reset clears. For the chip, an access that a ``clk`` reset fails
+now completes with ``apb_pslverr`` two ``apb_clk`` cycles later than in release 2.0
+(``doc/interface.rst``, APB transfers). Its layout is built from its own synthesis, so every view
+is new, and so are the figures of the section Figures of run 22: power on the workload 135.1 mW
+at 135 MHz (129.7 mW for release 2.0), and a static IR drop of at most 1.12 mV. Run 22 ended
+with this verdict::
 
    SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record
 
@@ -183,10 +189,10 @@ a diffusion only from the step that joins it, and ``make signoff`` runs it besid
 release 1.2 it reported one net, ``u_dbuf_0/net21333`` into ``A_ADDR[5]`` of ``u_dbuf_0``'s SRAM,
 whose gates saw 30.6 um2 of Metal3 before the Metal4 that joins their driver (a cumulative ratio of
 230.7 against 200). Release 1.3 moves that Metal3 run to Metal5, and the reading finds no marker
-(run 17). Release 2.0 has no such hand edit: the flow's antenna stage (``flow/antenna_find.py``,
+(run 17). Releases 2.0 and 2.1 have no such hand edit: the flow's antenna stage (``flow/antenna_find.py``,
 ``flow/antenna_mend.py``) reads each gate's cumulative ratio from the database, a macro pin's own
-metal included, and puts a diode beside every gate over 170. In run 21 it flagged 46 gates on 44
-nets and left none after 50 diodes in two rounds, and the stricter reading found no marker on the
+metal included, and puts a diode beside every gate over 170. In run 22 it flagged 25 gates on 23
+nets and left none after 27 diodes in two rounds, and the stricter reading found no marker on the
 final GDS. A chip-level check with the same reading sees the block's pins through the abstract's
 antenna values.
 
@@ -296,7 +302,7 @@ of their TopMetal1 straps. The chip feeds them only where its TopMetal2 straps c
 along a TopMetal1 strap between two crossings a pitch ``p`` apart is ``j r p^2 / 8``. With the
 strap's share of the run 15 supply current (``j`` = 2.4 uA/um) and 5.25 mohm/um for a 4 um
 TopMetal1 strap, that adds 0.02 mV at a pitch of 100 um and 0.06 mV at 200 um (an estimate). At
-release 2.0's 129.7 mW (run 21) the current is about 12% higher, 2.7 uA/um, and the same estimate
+release 2.1's 135.1 mW (run 22) the current is about 17% higher, 2.8 uA/um, and the same estimate
 gives 0.02 and 0.07 mV. The measured drop and the power are in the Figures section, and both fit
 the block's share with a wide margin.
 
@@ -411,44 +417,45 @@ the block flat at the chip's own corners.
 Figures
 -------
 
-.. list-table:: Figures of run 21 (release 2.0, ``clk`` at 7.407 ns)
+.. list-table:: Figures of run 22 (release 2.1, ``clk`` at 7.407 ns)
    :header-rows: 1
 
    * - Quantity
      - Value
      - Source
    * - worst setup and recovery slack inside the block, slow corner, maximum RC
-     - +0.149 ns (setup) and +3.446 ns (recovery)
-     - run 21 sign-off
+     - +0.134 ns (setup) and +3.490 ns (recovery)
+     - run 22 sign-off
    * - worst hold slack, every mode and corner
-     - +0.038 ns (fast corner)
-     - run 21 sign-off
-   * - ``scan_en`` in shift mode, 8,468 endpoints
-     - setup +25.34 ns (slow), hold +0.677 ns (fast)
-     - ``make views-sdc-check`` on run 21
+     - +0.049 ns (fast corner)
+     - run 22 sign-off
+   * - ``scan_en`` in shift mode, 8,718 endpoints
+     - setup +25.45 ns (slow), hold +0.679 ns (fast)
+     - ``make views-sdc-check`` on run 22
    * - port registers from the mean clock arrival, functional mode, every corner
-     - at most 0.072 ns (``clk``) and 0.044 ns (``apb_clk``)
-     - run 21 sign-off
+     - at most 0.096 ns (``clk``) and 0.059 ns (``apb_clk``)
+     - run 22 sign-off
    * - project's SDC on the handed-over parasitics, against sign-off
-     - setup +0.1485 ns (slow), hold +0.0378 ns (fast), both as in sign-off to 0.1 ps
-     - ``make views-sdc-check`` on run 21
+     - setup +0.1341 ns (slow), hold +0.0491 ns (fast), both as in sign-off to 0.1 ps
+     - ``make views-sdc-check`` on run 22
    * - handed-over SDC against the project's SDC, largest slack difference
-     - 0.0021 ns (122,433 endpoint slacks, both modes, three corners)
-     - ``make views-sdc-check`` on run 21
+     - 0.0012 ns (126,126 endpoint slacks, both modes, three corners)
+     - ``make views-sdc-check`` on run 22
    * - power on the sustained workload at 135 MHz, typical corner, functional mode
-     - 129.7 mW (SRAMs 38.7, clock network 28.4, registers 42.6, logic 19.9, leakage 0.02)
-     - run 21 sign-off
+     - 135.1 mW (SRAMs 38.7, clock network 29.1, registers 44.8, logic 22.5, leakage 0.02)
+     - run 22 sign-off
    * - static IR drop, fed over the TopMetal1 straps
-     - ``VDD`` 0.748 mV (0.062%), ``VSS`` 0.749 mV (0.062%)
-     - run 21 sign-off
+     - ``VDD`` 1.12 mV (0.093%), ``VSS`` 0.654 mV (0.055%)
+     - run 22 sign-off
    * - scan chain lengths
-     - chains 0 to 5 1,149 flip-flops, chain 6 1,148 (all ``clk``), chain 7 79 (``apb_clk``)
-     - ``make scan-check`` on run 21
+     - chains 0 to 5 1,185 flip-flops, chain 6 1,180 (all ``clk``), chain 7 82 (``apb_clk``)
+     - ``make scan-check`` on run 22
    * - supply straps joined from TopMetal2 at the test top
-     - 392 TopVia2 arrays on each net
-     - ``make views-check`` on run 21
+     - 392 via arrays on each net
+     - ``make views-check`` on run 22
 
-.. list-table:: Clock insertion delay in ns, run 21 (mean arrival from sign-off, range from ``make views``)
+.. list-table:: Clock insertion delay in ns, run 22 (mean arrival from sign-off; the smallest
+   ``min_clock_tree_path`` and largest ``max_clock_tree_path`` of the functional models)
    :header-rows: 1
 
    * - Clock
@@ -458,34 +465,36 @@ Figures
      - Model ``max_clock_tree_path``
    * - ``clk``
      - slow
-     - 1.564
-     - 0.885
-     - 1.562
+     - 1.556
+     - 0.841
+     - 1.615
    * - ``clk``
      - typical
-     - 1.029
-     - 0.607
-     - 1.032
+     - 1.024
+     - 0.580
+     - 1.067
    * - ``clk``
      - fast
-     - 0.729
-     - 0.451
-     - 0.735
+     - 0.725
+     - 0.433
+     - 0.755
    * - ``apb_clk``
      - slow
-     - 0.910
-     - 0.780
-     - 0.862
+     - 0.979
+     - 0.773
+     - 0.931
    * - ``apb_clk``
      - typical
-     - 0.569
-     - 0.492
-     - 0.545
+     - 0.609
+     - 0.494
+     - 0.599
    * - ``apb_clk``
      - fast
-     - 0.381
+     - 0.403
      - 0.332
-     - 0.371
+     - 0.404
+
+The same tables for release 2.0 (run 21) are in this file as of commit 6523a21.
 
 The tables of run 15 and 16 below hold for releases 1.2 and 1.3 at 120 MHz.
 

@@ -231,3 +231,14 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,316,324
      - ``21-release-2.0.rst``
+   * - 22
+     - 87e6cf1, then 9e94db2 from the ECO
+     - release 2.1 from a clean checkout: synthesis to the ECO and the antenna stage, release 1.0
+       rebuilt beside it, views, sign-off with the extra rules and the project's checks
+     - +0.134
+     - 0.0
+     - +0.049
+     - 0
+     - 0
+     - 1,381,197
+     - ``22-release-2.1.rst``

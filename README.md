@@ -1,23 +1,91 @@
 # Stronsay-BFT
 
 Stronsay-BFT is the beamformed self-trigger of an air-shower radio station chip. It takes eight
-channels of 12-bit samples at 135 MHz (release 2.0) or 120 MHz (release 1.3), removes the
+channels of 12-bit samples at 135 MHz (releases 2.1 and 2.0) or 120 MHz (release 1.3), removes the
 strongest narrowband carrier from each channel with an adaptive notch, delays the filtered
 samples by up to 1,024 samples in four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs for the readout buffer,
 and forms eight beams whose power is compared with a tracked noise level. A beam that crosses its
 threshold writes a 64-bit trigger record into a four-entry FIFO. Configuration is over a 32-bit APB
-port on its own clock. The block is one flat hard macro in IHP SG13G2 of 83,802 cells after
-synthesis in release 2.0 (78,732 in release 1.3), and four SRAMs.
+port on its own clock. The block is one flat hard macro in IHP SG13G2 of 89,117 cells after
+synthesis in release 2.1 (83,802 in release 2.0, 78,732 in release 1.3), and four SRAMs.
 
 ![unit map of the routed design](runs/layout.png)
 
-The picture is the unit map of release 2.0's final layout (run 21, the antenna stage's database,
+The picture is the unit map of release 2.1's final layout (run 22, the antenna stage's database,
 drawn by `flow/dump_cells.tcl` and `flow/layout_map.py` as `make flow-map` does). The notches are
 red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file pink
 and SRAMs grey.
 
-**Release 2.0, the 135 MHz speed grade (`clk` at 7.407 ns), signed off by run 21 at commit
-fce8423.** `make signoff` from a clean checkout of that commit with an empty build folder built the
+**Release 2.1, the 135 MHz speed grade with two faults of release 2.0's RTL mended, signed off by run 22; marked at commit 6523a21.**
+
+Run 22 (`runs/22-release-2.1.rst`) built the layout from synthesis with `make signoff NUM_CORES=7`
+in a clean clone with an empty build folder, and release 1.0's layout from commit a5792c8's own
+sources beside it. Its ECO stopped on a fault of the flow, and a second fault showed when it was
+restarted; both were mended (commits 6ab9e1d and 9e94db2), and the run went on from the ECO in the
+same folder. The clock tree stage, built again at a later commit, came out byte for byte the same.
+Sign-off ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults,
+record`, with the kit's extra DRC rules (862 KLayout rules, no marker), the locked bench at 7.407
+ns, `equiv` and `rtl` proved, LVS clean, and `[frozen]` keeping the ports, pins, pin order and
+outline of release 1.0 (0 changes in each). Setup held +0.134 ns and hold +0.049 ns, and every goal
+held: power 135.1 mW on the workload at 135 MHz (goal 137), 29.1 mW of it in the clock network (goal
+29.5), mean `clk` insertion 1.556 ns (goal 2.0). The project's own checks ended `signoff: 9 passed,
+0 failed, 1 listed misses`: `make antenna-strict` found no marker, the views and the bench at 8.333
+ns passed, and `make check-floorplan` read 52.04% against its 51%, the target that this release
+misses (see below). `signoff run signoff/stronsay_bft.toml --release -j 8` on the same layout then
+ended `SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` (record 18 of
+18). The commits after 6523a21 change documents and run records only.
+
+## Release 2.1: what changed and why
+
+Release 2.1 mends two faults in release 2.0's RTL at the same speed grade, pins and outline, and
+is laid out again from synthesis.
+
+- The notch did not settle on the strongest carrier when a weaker one was present. The
+  sign-sign LMS took the sign of the numerator output `w`, the output of the zeros alone, which
+  passes a carrier elsewhere in the band with a gain of several times unity, so with two
+  carriers the minimum of its power lay between them. With two carriers 18 dB apart at opposite
+  ends of the band at k = 4, release 2.0 settled 3 to 26 LSB off the strong one, and the bench
+  measured 0.8 dB of rejection on the worst channel. The step now takes the sign of the notch
+  state `y[n-2]` against a regressor `g`, the input through the poles alone
+  (`g[n] = sat_16(x[n-1] - r y[n-1] + r g[n-2])`), which is in phase with `y` at the null for
+  every pole radius and follows the carrier at the null (`doc/specification.rst`, Coefficient
+  adaptation). The same case now settles within 0.8 LSB and measures 17.3 dB or more, against a
+  ceiling of about 17.6 dB that the weak carrier sets (design review L15). The recursion through
+  `y` is unchanged, and every other function keeps its cycle.
+- A fall of `rst_n` near an `apb_clk` edge could end a read with `apb_pready`, no `apb_pslverr`
+  and the previous read's data. `clk_ready_apb` came from a reset synchronizer that `rst_n`
+  clears at once, and reached the D inputs of `apb_pready` and `apb_pslverr` through different
+  logic; the synchronized APB reset was the enable term of the holding registers' clock gate in
+  the same way. Both resets now reach the access control as levels through two-stage
+  synchronizers that no reset clears (`u_clk_ready_apb`, `u_apb_running`), and so does the
+  acknowledge. The holding registers load while `request_seen` is low, a copy of the request
+  without reset that falls only at `apb_clk` edges, so no load follows a request cleared by the
+  APB reset within one `apb_clk` period. An access failed by a `clk` reset now completes in the
+  third `apb_clk` cycle after the fall of `rst_n` (`doc/interface.rst`, APB transfers; design
+  review L16).
+- Tests: the two-carrier phase at the end of `test=notch_lms` (the bench takes at most 12 runs),
+  and `make apb-reset-skew`, which delays one D input or the read-data gate's enable of a
+  synthesized netlist by 0.5 ns and sweeps the fall of `rst_n` around every `apb_clk` edge of a
+  read; 42 of its 240 cases fail on release 2.0's RTL and all pass on 2.1's.
+- The regressor costs area. The notch synthesizes to 47,948 um2 in the flow (40,556 in release
+  2.0), 59,000 um2 more over eight channels against the 28,000 um2 that release 2.0 had left, and
+  the floorplan's utilization is 52.04% against the budget of 45 to 51% (design review S4). An
+  8-bit regressor on inputs shifted by 3 still synthesized to 45,622 um2 a notch (about 51.5%).
+  The outline is kept for the station chip, so this target is missed: `make check-floorplan`
+  keeps its bound and stands as a listed miss in `tests/misses.txt` (L17), which
+  `tests/run_checks.sh` counts as such only while the check fails with exactly the listed line.
+- Two faults of the flow showed in run 22 and are mended: the ECO's clock split reused the names
+  of the clock tree stage's split buffers (commit 6ab9e1d), and the stage stamp dated every kept
+  stage from the same tick, so that ORFS would have built the layout again from the floorplan
+  (commit 9e94db2, `make stamp-dates` now dates stage by stage).
+- The documents correct twelve statements that were false for release 2.0 or left a rule to the
+  reader, among them the five `clk` edges of an access, the settings that each pipeline stage
+  reads, and the figures of the null at 135 MHz.
+
+## Release 2.0: what changed and why
+
+Release 2.0, the 135 MHz speed grade (`clk` at 7.407 ns), was signed off by run 21 at commit
+fce8423. `make signoff` from a clean checkout of that commit with an empty build folder built the
 2.0 layout from synthesis, with release 1.0's layout from commit a5792c8's own sources beside it,
 and ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record`
 with the kit's extra DRC rules (862 KLayout rules, no marker), the locked bench at 7.407 ns, and
@@ -28,8 +96,6 @@ marker and no net named, and the bench at 8.333 ns. Setup +0.149 ns, hold +0.038
 1.564 ns, SRAM clocks 0.546 to 0.632 ns ahead of their capture flip-flops at the slow corner.
 `signoff run signoff/stronsay_bft.toml --release -j 8` on the same layout ended `SIGNOFF PASS
 stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` (record 18 of 18). The run took 4 h 46 min on fifteen cores (`runs/21-release-2.0.rst`).
-
-## Release 2.0: what changed and why
 
 Release 2.0 is a faster speed grade for stations whose sampling clock runs at 135 MHz. It has the
 same function cycle for cycle, the same pins and the same outline as release 1.3, so the station
@@ -81,8 +147,9 @@ One fault of the flow showed in run 21: the views check's stamp sync dated two b
 4 ms kernel tick apart in the wrong order, and ORFS routed the base layout again beside sign-off
 (it came out byte for byte the same, and the views were written from the antenna stage as
 planned). Commit f11b72f, after the release commit, gives kept results explicit dates in their
-old order and adds `make stamp-dates` to `make ci`; it changes nothing that `make signoff` builds
-from an empty folder.
+old order within each stage and adds `make stamp-dates` to `make ci`; it changes nothing that
+`make signoff` builds from an empty folder. Run 22 found that it still dated each stage from the
+same start, which commit 9e94db2 mends.
 
 ## Release 1.3 and earlier
 
@@ -138,27 +205,27 @@ tree of its own from `flow/reset_tree.tcl` (1,215 buffers, fanout 8), and the ha
 shift-mode timing models (L8). The timing models are written without the constraints' driving
 cells, and the abstract has antenna values on its 387 connected signal pins (L10).
 
-| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13, 120 MHz) | Releases 1.2 and 1.3 (runs 15 and 18, 120 MHz) | Release 2.0 (run 21, 135 MHz) |
-| --- | --- | --- | --- |
-| total | 134.2 | 115.9 | 129.7 |
-| clock network | 43.3 | 25.0 | 28.4 |
-| sequential (flip-flops, clock pins included) | 38.3 | 38.3 | 42.6 |
-| SRAMs | 34.8 | 34.8 | 38.7 |
-| combinational | 17.7 | 17.7 | 19.9 |
-| of it hold buffers | 0.19 (313 cells) | 0.07 (80 cells) | 0.08 (80 cells) |
-| clock leaf buffers (`make power-parts`) | 34.7 (2,263 buf_16) | 19.1 (2,256 buf_8) | 21.6 (2,305 buf_8) |
-| clock pad buffers | 3.0 (275) | 0.8 (153) | 1.1 (184) |
-| clock tap buffers | 2.3 (111) | 2.3 (81) | 2.6 (81) |
-| clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) | 1.1 (34 inv_16) |
-| clock gates | 0.7 (154) | 1.4 (342) | 1.5 (347) |
-
-| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Release 2.0 (run 21) | Target |
+| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13, 120 MHz) | Releases 1.2 and 1.3 (runs 15 and 18, 120 MHz) | Release 2.0 (run 21, 135 MHz) | Release 2.1 (run 22, 135 MHz) |
 | --- | --- | --- | --- | --- |
-| mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | 1.564 ns | at most 2.0 ns |
-| SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0.546 to 0.632 ns | 0 to 1.0 ns (2.0: 0.3 to 1.0 ns) |
-| skew over every register (sign-off's `clock_skew_ns`) | 0.239 ns | 0.219 ns | 0.201 ns | at most 0.3 ns |
-| clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | 69.8 ps | at most 150 ps |
-| port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | 0.109 ns | at most 0.5 ns |
+| total | 134.2 | 115.9 | 129.7 | 135.1 |
+| clock network | 43.3 | 25.0 | 28.4 | 29.1 |
+| sequential (flip-flops, clock pins included) | 38.3 | 38.3 | 42.6 | 44.8 |
+| SRAMs | 34.8 | 34.8 | 38.7 | 38.7 |
+| combinational | 17.7 | 17.7 | 19.9 | 22.5 |
+| of it hold buffers | 0.19 (313 cells) | 0.07 (80 cells) | 0.08 (80 cells) | 0.07 (70 cells) |
+| clock leaf buffers (`make power-parts`) | 34.7 (2,263 buf_16) | 19.1 (2,256 buf_8) | 21.6 (2,305 buf_8) | 21.7 (2,286 buf_8) |
+| clock pad buffers | 3.0 (275) | 0.8 (153) | 1.1 (184) | 1.4 (231) |
+| clock tap buffers | 2.3 (111) | 2.3 (81) | 2.6 (81) | 2.7 (84) |
+| clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) |
+| clock gates | 0.7 (154) | 1.4 (342) | 1.5 (347) | 1.6 (346) |
+
+| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Release 2.0 (run 21) | Release 2.1 (run 22) | Target |
+| --- | --- | --- | --- | --- | --- |
+| mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | 1.564 ns | 1.556 ns | at most 2.0 ns |
+| SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0.546 to 0.632 ns | 0.581 to 0.590 ns | 0 to 1.0 ns (2.0: 0.3 to 1.0 ns) |
+| skew over every register (sign-off's `clock_skew_ns`) | 0.239 ns | 0.219 ns | 0.201 ns | 0.251 ns | at most 0.3 ns |
+| clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | 69.8 ps | 63.9 ps | at most 150 ps |
+| port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | 0.109 ns | 0.153 ns | at most 0.5 ns |
 
 Releases 1.0 (commit a5792c8, run 11), 1.1 (commit 221029a, run 13) and 1.2 (commit c3fb2d6,
 runs 15 and 16) stay buildable from their commits. The outline was fixed at RTL freeze (commit
@@ -169,39 +236,39 @@ write and the APB access phase were changed after the freeze, for the setup miss
 
 ## Targets and measured results
 
-Release 2.0's figures are from run 21 (commit fce8423, `make signoff` from a clean checkout);
-release 1.3's from run 18 (commit 07f393e), whose sign-off recorded the same figures as run 15
-(release 1.2). Limits are release 2.0's; where release 1.3's differed, the row says so.
+Release 2.1's figures are from run 22 (`make signoff` from a clean checkout, completed from the
+ECO at commit 9e94db2), release 2.0's from run 21 (commit fce8423). Limits are release 2.1's,
+which are release 2.0's.
 
-| Target | Limit | Release 2.0 (run 21) | Release 1.3 (run 18) | Source |
+| Target | Limit | Release 2.1 (run 22) | Release 2.0 (run 21) | Source |
 | --- | --- | --- | --- | --- |
-| Compute clock, setup at the slow corner | 7.407 ns (1.3: 8.333 ns), slack at least 0 | +0.149 ns | +0.627 ns | sign-off |
-| Hold, every mode and corner | slack at least 0 | +0.038 ns worst (fast) | +0.051 ns worst (fast) | sign-off |
-| Recovery and removal, both modes | slack at least 0 | +3.45 ns recovery (slow), +0.43 ns removal (fast) | +3.44 ns recovery (slow), +0.56 ns removal (fast) | sign-off |
-| Timing exceptions | a reason for each | 15, covering 27,920 endpoints | 15, covering 27,906 endpoints | sign-off `exceptions` |
+| Compute clock, setup at the slow corner | 7.407 ns, slack at least 0 | +0.134 ns (`u_notch_5/stage2_valid` to `z[18]`) | +0.149 ns | sign-off |
+| Hold, every mode and corner | slack at least 0 | +0.049 ns worst (fast) | +0.038 ns worst (fast) | sign-off |
+| Recovery and removal, both modes | slack at least 0 | +3.49 ns recovery (slow), +0.38 ns removal (fast) | +3.45 ns recovery (slow), +0.43 ns removal (fast) | sign-off |
+| Timing exceptions | a reason for each | 15, covering 28,904 endpoints | 15, covering 27,920 endpoints | sign-off `exceptions` |
 | APB clock | 50 MHz | met in both modes | met in both modes | sign-off |
-| Scan shift | 25 MHz | met, with `scan_en` timed (setup +25.34 ns slow, hold +0.677 ns fast, 8,468 endpoints); eight chains shift 1,213 cycles at 40 ns in simulation | met (setup +25.1 ns, hold +0.70 ns, 8,462 endpoints); eight chains shift 1,213 cycles at 40 ns | sign-off, `make views-sdc-check`, `make scan-check` |
-| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated, in ns at both grades | held by sign-off's sdc and slack checks; port registers within 0.109 ns of the mean clock arrival (`port_skew_ns`; 0.072 ns in functional mode) | held; within 0.118 ns | sign-off |
+| Scan shift | 25 MHz | met, with `scan_en` timed (setup +25.45 ns slow, hold +0.679 ns fast, 8,718 endpoints); eight chains shift 1,249 cycles at 40 ns in simulation | met, with `scan_en` timed (setup +25.34 ns slow, hold +0.677 ns fast, 8,468 endpoints); eight chains shift 1,213 cycles at 40 ns in simulation | sign-off, `make views-sdc-check`, `make scan-check` |
+| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated, in ns at both grades | held by sign-off's sdc and slack checks; port registers within 0.153 ns of the mean clock arrival (`port_skew_ns`; 0.096 ns in functional mode) | held by sign-off's sdc and slack checks; port registers within 0.109 ns of the mean clock arrival (`port_skew_ns`; 0.072 ns in functional mode) | sign-off |
 | Slew, capacitance, fanout | kit limits, fanout 8 | met | met | sign-off |
-| Power on `test=workload`, typical corner | at most 137 mW, clock network at most 29.5 mW (1.3: 126.0 and 34.6 mW at 120 MHz) | 129.7 mW, clock network 28.4 mW, at 135 MHz | 115.9 mW, clock network 25.0 mW, at 120 MHz | sign-off goals |
-| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.564 ns | 1.534 ns | sign-off goal, `make clock-report` |
-| SRAM clock ahead of its capture flip-flops | at least 0.3 ns (2.0, S3) and at most 1.0 ns at the slow corner, never behind | 0.546 to 0.632 ns (slow), 0.234 to 0.265 ns (fast) | 0.539 to 0.615 ns (slow), 0.233 to 0.257 ns (fast) | `make clock-report` |
-| Skew over every register | at most 0.3 ns | 0.201 ns | 0.219 ns | sign-off `clock_skew_ns` |
-| Throughput | every beam on every sample | 100% of workload samples bit-exact | 100% | bench `test=workload` |
+| Power on `test=workload`, typical corner | at most 137 mW, clock network at most 29.5 mW | 135.1 mW, clock network 29.1 mW, at 135 MHz | 129.7 mW, clock network 28.4 mW, at 135 MHz | sign-off goals |
+| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.556 ns | 1.564 ns | sign-off goal, `make clock-report` |
+| SRAM clock ahead of its capture flip-flops | at least 0.3 ns (2.0, S3) and at most 1.0 ns at the slow corner, never behind | 0.581 to 0.590 ns (slow), 0.244 to 0.248 ns (fast) | 0.546 to 0.632 ns (slow), 0.234 to 0.265 ns (fast) | `make clock-report` |
+| Skew over every register | at most 0.3 ns | 0.251 ns | 0.201 ns | sign-off `clock_skew_ns` |
+| Throughput | every beam on every sample | 100% of workload samples bit-exact | 100% of workload samples bit-exact | bench `test=workload` |
 | Trigger latency at zero tap delay | at most 14 cycles | 11 cycles | 11 cycles | bench `test=workload` |
-| APB latency | `apb_pready` in cycle 7 at 7.407 and 8.333 ns | cycle 7 at both; the locked bench passes at both periods | cycle 7 at 8.333 ns | sign-off `bench`, `make bench-120` |
-| Outline and utilization | about 1.5:1; 45 to 51% at the floorplan | aspect 1.499, 49.57% (49.8% in the floorplan stage's log) | aspect 1.499, 48.75% | `make check-floorplan` |
+| APB latency | `apb_pready` in cycle 7 at 7.407 and 8.333 ns | cycle 7 at both; the locked bench passes at both periods | cycle 7 at both; the locked bench passes at both periods | sign-off `bench`, `make bench-120` |
+| Outline and utilization | about 1.5:1; 45 to 51% at the floorplan | aspect 1.499, 52.04% (52.3% in the floorplan stage's log): missed, a listed miss (L17) | aspect 1.499, 49.57% (49.8% in the floorplan stage's log) | `make check-floorplan` |
 | Die area | at most 3,122,300 um2 | 3,122,254 um2 | 3,122,254 um2 | sign-off goal |
-| Ports, pins, pin order, outline | those of the released layouts | `[frozen]` against release 1.0: 0 changes in each | `[frozen]` against release 1.2: all nine kinds kept | sign-off `frozen` |
+| Ports, pins, pin order, outline | those of the released layouts | `[frozen]` against release 1.0: 0 changes in each | `[frozen]` against release 1.0: 0 changes in each | sign-off `frozen` |
 | Signal layers | Metal1 to Metal5 | pass | pass | sign-off routing check |
-| Static IR drop | at most 3% per rail | VDD 0.748 mV (0.062%), VSS 0.749 mV (0.062%) | VDD 0.55 mV, VSS 0.56 mV | sign-off |
-| DRC | no marker | none, with the kit's main and extra rules (862 KLayout rules; the SRAMs are the kit's black boxes, density not checked) | none, 862 rules | sign-off |
-| LVS | no difference | pass, 390,383 instances, 92,930 nets, 397 ports | pass | sign-off |
-| Antennas | no marker | none in sign-off's check and none in the stricter reading; the antenna stage flagged 46 gates and left none | none in either, after the metal ECO | sign-off, `make antenna-strict`, flow log |
-| Equivalence | the layout against its synthesis, and the RTL | proved (`equiv`, `rtl`) | proved | sign-off |
-| Gate simulation, coverage, mutants | sign-off's bars | pass: 24 gate-level runs, lines and branches 100%, mutants 30 of 30 and control 18 of 20 | pass | sign-off |
-| Crosspoint track usage | reported | Metal2 22.0%, Metal3 30.2%, Metal4 17.0%, Metal5 13.4% | Metal2 21.6%, Metal3 29.2%, Metal4 17.7%, Metal5 14.5% | `make xpoint-tracks` |
-| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 83,802 cells after synthesis, against which `equiv` proves the layout | 78,732 | sign-off; run 01 |
+| Static IR drop | at most 3% per rail | VDD 1.12 mV (0.093%), VSS 0.654 mV (0.055%) | VDD 0.748 mV (0.062%), VSS 0.749 mV (0.062%) | sign-off |
+| DRC | no marker | none, with the kit's main and extra rules (862 KLayout rules) | none, with the kit's main and extra rules (862 KLayout rules; the SRAMs are the kit's black boxes, density not checked) | sign-off |
+| LVS | no difference | pass, 378,772 instances, 98,440 nets, 397 ports | pass, 390,383 instances, 92,930 nets, 397 ports | sign-off |
+| Antennas | no marker | none in sign-off's check and none in the stricter reading; the antenna stage flagged 25 gates and left none | none in sign-off's check and none in the stricter reading; the antenna stage flagged 46 gates and left none | sign-off, `make antenna-strict`, flow log |
+| Equivalence | the layout against its synthesis, and the RTL | proved (`equiv`, `rtl`) | proved (`equiv`, `rtl`) | sign-off |
+| Gate simulation, coverage, mutants | sign-off's bars | pass: 24 gate-level runs, lines 100% and branches 99.5%, mutants 30 of 30 and control 18 of 20 | pass: 24 gate-level runs, lines and branches 100%, mutants 30 of 30 and control 18 of 20 | sign-off |
+| Crosspoint track usage | reported | Metal2 21.8%, Metal3 29.8%, Metal4 18.5%, Metal5 14.7% | Metal2 22.0%, Metal3 30.2%, Metal4 17.0%, Metal5 13.4% | `make xpoint-tracks` |
+| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 89,117 cells after synthesis, against which `equiv` proves the layout | 83,802 cells after synthesis, against which `equiv` proves the layout | sign-off; run 01 |
 
 The beam count is 8, the smallest of the planned range, because the first synthesis (run 01)
 found even that far above the planned 32,000 cells, and the planned size stands corrected to the
@@ -211,6 +278,12 @@ limits, and `make clock-report` fails where either clocking target of the specif
 lead floor of release 2.0, is missed.
 
 ### Closed and open
+
+Closed in release 2.1 (run 22): the notch's settling between two carriers (L15) and the `clk`
+reset that reached `apb_pready` and `apb_pslverr` through different logic, with the holding
+registers' enable (L16), each with a test that fails on release 2.0's RTL; twelve statements of
+the documents; and two faults of the flow that run 22 found (the ECO's clock split names, commit
+6ab9e1d, and the stage stamp's dates, commit 9e94db2).
 
 Closed in release 2.0 (run 21): the 135 MHz grade with every sign-off item, goal and project
 check; the APB acknowledge cycle at both periods (S1); the period as one variable (S2); the SRAM
@@ -234,27 +307,45 @@ values (L10).
 
 Open, none of them a sign-off item:
 
-- The hold margin of release 2.0 is +0.038 ns at the fast corner, on an SRAM data input
-  (`u_dbuf_1/sram_wdata[26]` to `A_DIN[26]`); the ECO's hold margin is 0.05 ns on its own estimate.
+- Utilization at the floorplan is 52.04% against the budget of 45 to 51% (S4), since the notch's
+  regressor adds 59,000 um2 to the kept outline (L17). `make check-floorplan` is a listed miss
+  in `tests/misses.txt`.
+- The flow's SDC leaves the D inputs of `u_clk_ready_apb.stage1` and `u_apb_running.stage1`,
+  which come straight from the reset ports, without a timing check, so `check-place` in `make ci`
+  finds two unconstrained endpoints (L18). The constraint belongs in `constraints/flow.sdc`, an
+  input of synthesis, and waits for the next layout run; `check-place` is a listed miss with both
+  names.
+- The APB reset still clears `busy` and `apb_pready` at once, so `take`, and with it the holding
+  registers' enable, can change between `apb_clk` edges during an APB reset. A load then comes
+  only while `request_seen` is low, when the `clk` side can no longer capture a request. This
+  rests on reading the RTL: `make apb-reset-skew` skews the `clk` reset on reads only, and no
+  test skews the APB reset.
+- The phases of `test=notch_lms` before the two-carrier one, and `test=notch_carrier`, emit their
+  measurement after the samples of its window, and the bench sums only the outputs that leave
+  after it reads the command, so each of those figures covers the last 8 samples of its window.
+  The two-carrier phase emits its measurement ahead of its window.
+- The hold margin is +0.049 ns at the fast corner, on an SRAM address input
+  (`u_dbuf_0/sram_addr[7]` to `A_ADDR[7]`); the ECO's hold margin is 0.05 ns on its own estimate.
+- The bench never reaches the regressor's saturation (`rtl/sbft_notch.v`, the overflow arm of
+  `g_next`, the one branch that sign-off's coverage lists as not taken), so the RTL's saturation
+  of `g` is not compared with the model.
 - The flow's repair after global routing is left out (it did not end in run 20); the ECO repairs
-  the extracted layout instead. In run 20 the notch recursion, the detectors' threshold multiply
-  and the trigger's peak record bounded the layout at global routing.
+  the extracted layout instead.
 - The assertion `response_held`'s window holds for a `clk` of 120 or 135 MHz with `apb_clk` at
   50 MHz (three `clk` edges cover one `apb_clk` period); a slower `clk` would need a wider one.
-- Two control mutants survive in release 2.0's draw: 103 (`u_xpoint.sum_valid` not reset,
-  release 1.3's 102) and 99 (`u_apb.u_regs.response_pending` not reset, the register of S1).
-  Killing either needs a reset shorter than the specification's minimum of 80 ns with the clocks
-  running, since the first `clk` edge in reset loads each from a register that is reset; no test
-  was added.
+- Two control mutants survive in release 2.1's draw: 102 (`u_xpoint.sum_valid` not reset, 103
+  in release 2.0's) and 99 (`u_apb.u_regs.response_pending` not reset). Killing either needs a
+  reset shorter than the specification's minimum of 80 ns with the clocks running, since the
+  first `clk` edge in reset loads each from a register that is reset; no test was added.
 - The assertions `access_held` and `response_held` rebuild the synchronizer stages from `$past`
   values and judge nothing while `apb_psel` is low (run 12).
-- The 1.1 fix rests on time: a reset that falls within the aperture of an `apb_clk` edge may
-  leave the clock-gate latch metastable for a load of the access being presented.
 - The shift-mode reset bypass is listed for `crossings` on its reason (scheme `other`), which
   sign-off prints as not verified.
 - No RTL clock gate was added; the study did not look for registers that load unchanged data.
 - The timing models give each setup and hold value at an ideal input transition, since they are
   written without the SDC's driving cells.
+- Release 2.1's layout was not signed off at 8.333 ns; the bench runs at that period as
+  `make bench-120`. Releases 2.0 and 1.3 were not rebuilt in run 22.
 
 ## Repository
 
@@ -264,7 +355,8 @@ Open, none of them a sign-off item:
 | `model/` | bit-exact reference model (Python) |
 | `tests/cases/` | vectors written by `gen_cases.py` from the model |
 | `tb/` | self-checking testbench (locked) |
-| `tests/scan/`, `tests/xcheck/`, `tests/equiv/`, `tests/flow/` | scan shift simulation of a netlist, four-state reset check of the RTL, the detector's proof against release 1.3's, the stage stamp's date order |
+| `tests/scan/`, `tests/xcheck/`, `tests/equiv/`, `tests/flow/`, `tests/apb_reset/` | scan shift simulation of a netlist, four-state reset check of the RTL, the detector's proof against release 1.3's, the stage stamp's date order, a `clk` reset skewed at the APB side's flip-flops |
+| `tests/run_checks.sh`, `tests/misses.txt` | the runner of `make ci` and `make signoff`'s checks, and the listed misses with the lines that each must print |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | ORFS configuration and the project's Tcl for floorplan, pins, power grid, scan, reset and scan enable trees, clock gate copies, clock tree, repair, the repair ECO, the antenna stage, the build of a release's layout from its commit, studies and hand-off views |
 | `signoff/` | sign-off configuration and locked limits |
@@ -283,10 +375,11 @@ detector from commit 07f393e.
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 910 s on seven cores (`taskset -c 8-14`, beside run 21's sign-off) from a fresh clone of commit f11b72f with an empty environment (`ci: 8 passed, 0 failed`) |
-| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off |
+| `bash .ci/run` | the CI, `make ci`, which took 896 s on seven cores (`taskset -c 8-14`, beside run 22's sign-off) from a fresh clone of commit 6523a21 with an empty environment (`ci: 7 passed, 0 failed, 2 listed misses`, the misses being `check-place` and `check-floorplan`) |
+| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
+| `make apb-reset-skew` | the RTL synthesized to Yosys's cells, with the D input of `apb_pslverr` or `apb_pready`, or the read-data gate's enable, 0.5 ns late (`APB_LATE_NS`), and a fall of `rst_n` swept around each `apb_clk` edge of a read in flight; 240 cases |
 | `make bench-120` | the locked bench at 8.333 ns, through sign-off with `-D design` and `-D clk_period` |
-| `make stamp-dates` | checks that the stage stamp keeps the date order of kept results over 200 rounds (`tests/flow/stamp_dates.sh`) |
+| `make stamp-dates` | checks that the stage stamp keeps the date order of kept results, stage by stage as its sync dates them, over 200 rounds (`tests/flow/stamp_dates.sh`) |
 | `make detector-equiv` | proves `rtl/sbft_detector.v` equal to release 1.3's detector (every register and output, over all inputs and states) |
 | `make bench` | the testbench runs under `signoff` |
 | `make vectors` | regenerates `tests/cases/` from the model |
@@ -301,7 +394,7 @@ detector from commit 07f393e.
 | `make clock-report` | insertion, skew, port registers and SRAM clock lead on a routed database, failing on the specification's clocking targets |
 | `make power-parts` | sign-off's power of every cell summed by part of the design |
 | `make antenna-strict` | the final GDS against a stricter reading of the kit's antenna deck, which credits a diffusion only from the metal step that joins it; 26 minutes at six threads (run 17) |
-| `make signoff` | the layout from synthesis through `make antenna` and, beside it, `make release-1.0`; then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.0 digests, the bench at 8.333 ns, scan shift, floorplan, clock report, crosspoint track usage). It took 4 h 46 min on fifteen cores in run 21. Release 1.3's `make signoff` (its metal ECO of release 1.2) runs from commit 07f393e; it took 4 h 50 min in run 18 |
+| `make signoff` | the layout from synthesis through `make antenna` and, beside it, `make release-1.0`; then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.0 digests, the bench at 8.333 ns, the APB reset skew test, scan shift, floorplan, clock report, crosspoint track usage). It took 4 h 46 min on fifteen cores in run 21; in run 22 the layout took 1 h 18 min to the final report and 1 h 7 min through the ECO and antenna stage, and sign-off with the checks 1 h 48 min. Release 1.3's `make signoff` (its metal ECO of release 1.2) runs from commit 07f393e; it took 4 h 50 min in run 18 |
 
 `build/` may be a link to a folder elsewhere; everything under it is rebuilt from the
 committed files.
