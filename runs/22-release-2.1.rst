@@ -15,9 +15,9 @@ in the same folder from the ECO.
 Two faults of the flow
 ----------------------
 
-The ECO stopped at once::
+The ECO stopped at once, after its report of the base layout::
 
-   clock split: ...
+   clkbuf_2_3__f_clk_tap_5_flops_2_net/X      8      9        (VIOLATED)
    Error: eco.tcl, 19 invalid command name "NULL"
 
 ``flow/clock_split.tcl`` numbered its buffers from ``clock_split_0`` in both places that source it.
@@ -56,8 +56,8 @@ the final report 6.4 min; the ECO's pin access 201 s and detailed routing 647 s;
 stage's two rounds and its final report. Release 1.0's layout was rebuilt beside it at eight
 threads, and ``make release-1.0-check`` found both of its DEFs equal to the recorded digests.
 
-* Synthesis: 89,117 cells by sign-off's count, 1,744,705 um2 with the SRAMs (release 2.0: 83,802 cells,
-  1,685,737 um2). Each notch is 47,948 um2 (40,556 in release 2.0).
+* Synthesis: 89,117 cells by sign-off's count, 1,744,705 um2 with the SRAMs (release 2.0:
+  83,802 cells, 1,685,737 um2). Each notch is 47,948 um2 (40,556 in release 2.0).
 * Floorplan: utilization 52.3% in the floorplan stage's estimate and 52.04% by
   ``make check-floorplan``, against its bound of 51% (release 2.0: 49.8% and 49.57%). This is the
   miss of design review L17.
