@@ -36,12 +36,12 @@ straight from their ports and holds every SRAM disabled.
 
 ``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` resets the APB side. Both assert
 asynchronously and are released by a two-stage synchronizer in their own domain. The APB side's
-access control also takes both resets as levels through two-stage synchronizers on ``apb_clk``
-that no reset clears (``u_clk_ready_apb`` and ``u_apb_running``), so that the completion of an
-access and the enable of the holding registers change only at ``apb_clk`` edges. It sees the fall
-of either reset after the second ``apb_clk`` edge that follows it, or the third when the
-synchronizer resolves late. After a fall of ``rst_n`` it drops the request at the next edge, at
-most 60 ns after the fall.
+access control also takes both resets as levels through two-stage synchronizers on ``apb_clk`` that
+no reset clears (``u_clk_ready_apb`` and ``u_apb_running``), so that a ``clk`` reset reaches the
+completion of an access, and an APB reset the copy of the request that enables the holding
+registers, only at ``apb_clk`` edges. It sees the fall of either reset after the second ``apb_clk``
+edge that follows it, or the third when the synchronizer resolves late. After a fall of ``rst_n`` it
+drops the request at the next edge, at most 60 ns after the fall.
 
 Each reset must be held low for at least 80 ns (four ``apb_clk`` periods) while both clocks run.
 That covers the synchronizers of both domains and the return of the configuration handshake to
