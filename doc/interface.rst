@@ -299,15 +299,16 @@ Timing of configuration changes
 
 A register write lands in the register file at one ``clk`` edge (edge 2 above). The notches, the
 crosspoint and the detectors keep local copies of ``KSEL``, ``MU``, ``SH``, ``m``, ``q``, ``F`` and
-each beam's enable, which follow one cycle later. A write to ``COEF[c]`` reaches the notch one
-cycle after it lands, and a write to ``NOISE[b]`` loads ``A``, ``N`` and ``FN`` two cycles after it
-lands, with the local ``q`` and ``F``. Every other stage uses the new value from the cycle in which
-it lands. A write that lands while no valid sample is in the pipeline, that is after ``smp_valid``
-has been low for at least 16 cycles, therefore acts on every stage from the next sample on, except
-that a write to ``COEF[c]`` forms ``p`` and ``b`` from the second sample, since ``a_n`` is taken
-one sample early. A write to ``OVERFLOW`` clears it one cycle after it lands, and the clear wins
-over a drop at that edge. The specification's table of register stages gives the edge at which
-each setting is read. The testbench makes its mid-traffic configuration changes in such gaps, where the model is exact.
+each beam's enable, which follow one cycle later. A write to ``COEF[c]`` reaches the notch one cycle
+after it lands, and a write to ``NOISE[b]`` loads ``A``, ``N`` and ``FN`` two cycles after it lands,
+with the local ``q`` and ``F``. Every other stage uses the new value from the cycle in which it
+lands. A write that lands while no valid sample is in the pipeline, that is after ``smp_valid`` has
+been low for at least 16 cycles, therefore acts on every stage from the next sample on, except that
+a write to ``COEF[c]`` forms ``p`` and ``b`` from the second sample, since ``a_n`` is taken one
+sample early. A write to ``OVERFLOW`` clears it one cycle after it lands, and the clear wins over a
+drop at that edge. The specification's table of register stages gives the edge at which each setting
+is read. The testbench makes its mid-traffic configuration changes in such gaps, where the model is
+exact.
 
 A read samples the addressed register at the edge at which a write to it would land (edge 2), and
 the value returned is the one held just before that edge. ``COUNT`` counts a valid sample at the edge at
