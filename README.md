@@ -375,7 +375,7 @@ detector from commit 07f393e.
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 896 s on seven cores (`taskset -c 8-14`, beside run 22's sign-off) from a fresh clone of commit 6523a21 with an empty environment (`ci: 7 passed, 0 failed, 2 listed misses`, the misses being `check-place` and `check-floorplan`) |
+| `bash .ci/run` | the CI, `make ci`, which took 778 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit 821b073 with an empty environment (`ci: 7 passed, 0 failed, 2 listed misses`, the misses being `check-place` and `check-floorplan`) |
 | `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
 | `make apb-reset-skew` | the RTL synthesized to Yosys's cells, with the D input of `apb_pslverr` or `apb_pready`, or the read-data gate's enable, 0.5 ns late (`APB_LATE_NS`), and a fall of `rst_n` swept around each `apb_clk` edge of a read in flight; 240 cases |
 | `make bench-120` | the locked bench at 8.333 ns, through sign-off with `-D design` and `-D clk_period` |
