@@ -83,7 +83,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # resets assert asynchronously and are released through reset synchronizers in each domain, and
 # the APB side's access control also samples both as levels through synchronizers; the bound is
-# the reset network's own and does not follow the clk period
+# the reset network's own and does not follow the clk period. The arrival on apb_clk only gives
+# the synchronizers' data inputs a launch clock, and the bound replaces every check from the pins.
 set reset_inputs [get_ports {rst_n apb_rst_n}]
+set_input_delay -clock apb_clk 0.0 $reset_inputs
 set_max_delay 4.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -62,5 +62,6 @@ set_output_delay {*}$apb_ports -min 0.0 $apb_outputs
 
 # scan mode feeds the resets straight from their ports, which stay high while shifting
 set reset_inputs [get_ports {rst_n apb_rst_n}]
+set_input_delay -clock apb_clk 0.0 $reset_inputs
 set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -10,6 +10,10 @@ DBUF_START = 1024
 DBUF_REFILL = 8
 HISTORY = 2048
 
+# acquisition ticks: a shared phase gains 2^MU a sample and ticks on each carry out of 15 bits
+ACQUIRE_PHASE = 1 << 15
+ACQUIRE_TICKS = 15
+
 
 def rnd(value, shift):
     if shift == 0:
@@ -43,14 +47,16 @@ class Notch:
         self.y2 = 0
         self.g1 = 0
         self.g2 = 0
+        self.w1 = 0
+        self.acquire_count = 0
         self.acc = 0
         self.a_reg = 0
         self.a_next = 0
         self.saturated = False
         self.clips = {'y+': 0, 'y-': 0, 'u+': 0, 'u-': 0}
-        self.limits = {'acc+': 0, 'acc-': 0, 'a+': 0, 'a-': 0}
+        self.limits = {'acc+': 0, 'acc-': 0}
 
-    def step(self, x, k, mu, freeze):
+    def step(self, x, k, mu, freeze, tick):
         a = self.a_next
         p = rnd(a * self.x1, 8)
         w = x + p + self.x2
@@ -68,22 +74,27 @@ class Notch:
         if y != y_full or u != u_full:
             self.saturated = True
 
-        # lms step on y[n-2] and g[n-2], coefficient for the next product taken first
-        # limits counts steps that clamp acc, and steps that clamp only a
+        # lms step, coefficient for the next product taken first
+        # acquisition on w[n-1] and x[n-2], then tracking on y[n-2] and g[n-2]
+        # limits counts steps that clamp acc
         self.a_next = self.a_reg
         if not freeze:
-            delta = -(1 << mu) if sgn(self.y2) == sgn(self.g1) else (1 << mu)
+            if self.acquire_count < ACQUIRE_TICKS:
+                down = sgn(self.w1) == sgn(self.x2)
+                if tick:
+                    self.acquire_count += 1
+            else:
+                down = sgn(self.y2) == sgn(self.g1)
+            delta = -(1 << mu) if down else (1 << mu)
             acc_full = self.acc + delta
             self.acc = sat(acc_full, 18)
-            a_full = rnd(self.acc, 8)
             if self.acc != acc_full:
                 self.limits['acc+' if acc_full > 0 else 'acc-'] += 1
-            elif sat(a_full, 10) != a_full:
-                self.limits['a+' if a_full > 0 else 'a-'] += 1
-        self.a_reg = sat(rnd(self.acc, 8), 10)
+        self.a_reg = self.acc >> 8
 
-        # gradient regressor g[n-1] = sat_16(x[n-2] - r y[n-2] + r g[n-3]), r = 1 - 2^-k
-        g = sat(self.x2 - self.y2 + (self.y2 >> k) + self.g2 - (self.g2 >> k), 16)
+        # gradient regressor g[n-1] = sat_12(x[n-2] - r (sat_12(y[n-2]) - g[n-3])), r = 1 - 2^-k
+        error = sat(self.y2, 12) - self.g2
+        g = sat(self.x2 - error + (error >> k), 12)
         self.g2 = self.g1
         self.g1 = g
 
@@ -91,12 +102,14 @@ class Notch:
         self.x1 = x
         self.y2 = self.y1
         self.y1 = y
+        self.w1 = w
         return u
 
     def write_coef(self, value):
         value = signed(value, 10)
         self.acc = value * 256
         self.a_reg = value
+        self.acquire_count = 0
 
 
 class Detector:
@@ -170,6 +183,7 @@ class Model:
         self.taps = [[0] * 8 for _ in range(NUM_CHANNELS)]
         self.history = [[0] * HISTORY for _ in range(NUM_CHANNELS)]
         self.refill = [0] * NUM_CHANNELS
+        self.acquire_phase = 0
         self.count = 0
 
     def clone(self):
@@ -253,7 +267,10 @@ class Model:
         """channels: eight signed 12-bit inputs. Returns (n, dly, dont_care, record, u)."""
         n = self.count
         k = self.ksel + 1
-        u = [self.notch[c].step(channels[c], k, self.mu, (self.freeze >> c) & 1)
+        phase = self.acquire_phase + (1 << self.mu)
+        tick = phase >= ACQUIRE_PHASE
+        self.acquire_phase = phase % ACQUIRE_PHASE
+        u = [self.notch[c].step(channels[c], k, self.mu, (self.freeze >> c) & 1, tick)
              for c in range(NUM_CHANNELS)]
 
         # delay buffer

@@ -7,6 +7,7 @@ module sbft_notch (
     input  wire [1:0]  ksel,
     input  wire [2:0]  mu,
     input  wire        freeze,
+    input  wire        acquire_tick,
     input  wire        coef_write,
     input  wire [9:0]  coef_wdata,
     output wire [9:0]  coef,
@@ -73,28 +74,31 @@ module sbft_notch (
     reg signed [11:0] x1;
     reg signed [11:0] x2;
     reg signed [13:0] p;
-    reg signed [15:0] g1;
-    reg signed [15:0] g2;
+    reg signed [11:0] g1;
+    reg signed [11:0] g2;
+    reg               w_sign;
     reg signed [9:0]  a_snap;
     reg        [23:0] z;
     reg        [4:0]  booth_one;
     reg        [4:0]  booth_two;
     reg        [4:0]  booth_neg;
     reg signed [17:0] acc;
-    reg signed [9:0]  a_reg;
 
     // stage 2 registers
     reg signed [13:0] y1;
     reg signed [13:0] y2;
 
-    assign coef = a_reg;
+    // the coefficient is the accumulator's integer part
+    wire signed [9:0] a = acc[17:8];
+
+    assign coef = a;
 
     // numerator
     wire signed [11:0] x = in_data;
     wire signed [13:0] w = $signed({{2{x[11]}}, x}) + p + $signed({{2{x2[11]}}, x2});
 
     // product for the next sample
-    wire signed [21:0] x_product = a_reg * x;
+    wire signed [21:0] x_product = a * x;
     wire signed [21:0] x_rounded = x_product + 22'sd128;
     wire signed [13:0] p_next = x_rounded[21:8];
 
@@ -155,38 +159,25 @@ module sbft_notch (
     end
 
     // gradient regressor
-    // g = sat_16(x[n-2] - r y[n-2] + r g[n-3]) with r = 1 - 2^-k is x[n-2] through the poles
+    // g = sat_12(x[n-2] - r (sat_12(y[n-2]) - g[n-3])) with r = 1 - 2^-k is x[n-2] through the poles
     // alone, scaled by 1 - r, so its sign is in phase with y at the null whatever the pole radius
-    wire signed [16:0] x2_long = x2;
-    wire signed [16:0] y_older_long = y_older;
-    wire signed [16:0] g2_long = g2;
-    reg  signed [16:0] y_part;
-    reg  signed [16:0] g_part;
+    wire y_high = y_older[13:11] != 3'b000 && y_older[13:11] != 3'b111;
+    wire signed [11:0] y_short = y_high ? {y_older[13], {11{~y_older[13]}}} : y_older[11:0];
+    wire signed [12:0] g_error = y_short - g2;
+    reg  signed [12:0] g_part;
 
     always @(*) begin
         case (ksel_local)
-            2'd0: begin
-                y_part = y_older_long >>> 1;
-                g_part = g2_long >>> 1;
-            end
-            2'd1: begin
-                y_part = y_older_long >>> 2;
-                g_part = g2_long >>> 2;
-            end
-            2'd2: begin
-                y_part = y_older_long >>> 3;
-                g_part = g2_long >>> 3;
-            end
-            default: begin
-                y_part = y_older_long >>> 4;
-                g_part = g2_long >>> 4;
-            end
+            2'd0: g_part = g_error >>> 1;
+            2'd1: g_part = g_error >>> 2;
+            2'd2: g_part = g_error >>> 3;
+            default: g_part = g_error >>> 4;
         endcase
     end
 
-    wire signed [16:0] g_sum = x2_long - y_older_long + y_part + g2_long - g_part;
-    wire g_overflow = g_sum[16] != g_sum[15];
-    wire signed [15:0] g_next = g_overflow ? {g_sum[16], {15{~g_sum[16]}}} : g_sum[15:0];
+    wire signed [13:0] g_sum = x2 - g_error + g_part;
+    wire g_overflow = g_sum[13:11] != 3'b000 && g_sum[13:11] != 3'b111;
+    wire signed [11:0] g_next = g_overflow ? {g_sum[13], {11{~g_sum[13]}}} : g_sum[11:0];
 
     // loop addend
     // z also carries the +32 of the u rounding, the sign-extension constant of the five partial
@@ -201,8 +192,9 @@ module sbft_notch (
             x1 <= 12'sd0;
             x2 <= 12'sd0;
             p <= 14'sd0;
-            g1 <= 16'sd0;
-            g2 <= 16'sd0;
+            g1 <= 12'sd0;
+            g2 <= 12'sd0;
+            w_sign <= 1'b0;
             a_snap <= 10'sd0;
             z <= 24'd0;
             booth_one <= 5'd0;
@@ -214,7 +206,8 @@ module sbft_notch (
             p <= p_next;
             g1 <= g_next;
             g2 <= g1;
-            a_snap <= a_reg;
+            w_sign <= w[13];
+            a_snap <= a;
             z <= z_next;
             booth_one <= booth_one_next;
             booth_two <= booth_two_next;
@@ -223,42 +216,30 @@ module sbft_notch (
     end
 
     // lms step
-    // a_reg always equals sat_10(rnd(acc, 8)), so the rounded value is formed from acc directly
-    // in parallel with the accumulator and a frozen channel simply holds both registers.
+    // acquisition on the numerator output, then tracking on the notch state; the numerator rule
+    // has one equilibrium, near the strongest carrier, and the state rule then settles exactly on
+    // whichever carrier the null has reached
+    reg  [3:0]  acquire_count;
+    wire        acquiring = acquire_count != 4'd15;
+    wire        step_down = acquiring ? w_sign == x2[11] : y_older[13] == g1[11];
     wire [17:0] step_size = 18'd1 << mu_local;
-    wire        step_down = y_older[13] == g1[15];
     wire signed [18:0] step = step_down ? -$signed({1'b0, step_size}) : $signed({1'b0, step_size});
     wire signed [18:0] acc_sum = acc + step;
-    wire signed [18:0] acc_rounded = acc + step + 19'sd128;
     wire acc_high = acc_sum[18:17] == 2'b01;
     wire acc_low = acc_sum[18:17] == 2'b10;
-    wire a_high = acc_rounded[18:17] == 2'b01;
-    reg  signed [17:0] acc_next;
-    reg  signed [9:0]  a_next;
-
-    always @(*) begin
-        if (acc_high) begin
-            acc_next = 18'sh1FFFF;
-            a_next = 10'sd511;
-        end else if (acc_low) begin
-            acc_next = 18'sh20000;
-            a_next = -10'sd512;
-        end else begin
-            acc_next = acc_sum[17:0];
-            a_next = a_high ? 10'sd511 : acc_rounded[17:8];
-        end
-    end
+    wire signed [17:0] acc_next = acc_high ? 18'sh1FFFF : acc_low ? 18'sh20000 : acc_sum[17:0];
 
     always @(posedge coef_clk or negedge rst_n) begin
         if (!rst_n) begin
             acc <= 18'sd0;
-            a_reg <= 10'sd0;
+            acquire_count <= 4'd0;
         end else if (coef_write) begin
             acc <= {coef_wdata, 8'd0};
-            a_reg <= coef_wdata;
+            acquire_count <= 4'd0;
         end else if (!freeze) begin
             acc <= acc_next;
-            a_reg <= a_next;
+            if (acquire_tick && acquiring)
+                acquire_count <= acquire_count + 4'd1;
         end
     end
 

@@ -149,136 +149,163 @@ module stronsay_bft #(
         .count          (count)
     );
 
+    // acquisition ticks
+    // the phase gains 2^MU a sample, so each notch's acquisition spans the same travel of its
+    // accumulator at every MU
+    reg  [2:0]  acquire_mu;
+    reg  [14:0] acquire_phase;
+    wire [15:0] acquire_next = {1'b0, acquire_phase} + (16'd1 << acquire_mu);
+    wire        acquire_tick = sample_valid & acquire_next[15];
+
+    always @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+            acquire_mu <= 3'd4;
+            acquire_phase <= 15'd0;
+        end else begin
+            acquire_mu <= mu;
+            if (sample_valid)
+                acquire_phase <= acquire_next[14:0];
+        end
+    end
+
     // notches
     wire [7:0]   notch_valid;
     wire [127:0] notch_data;
 
     sbft_notch u_notch_0 (
-        .clk         (clk),
-        .rst_n       (clk_rst_n),
-        .test_enable (scan_en),
-        .in_valid    (sample_valid),
-        .in_data     (sample_data[11:0]),
-        .ksel        (ksel),
-        .mu          (mu),
-        .freeze      (freeze[0]),
-        .coef_write  (coef_write[0]),
-        .coef_wdata  (coef_wdata),
-        .coef        (coef[9:0]),
-        .out_valid   (notch_valid[0]),
-        .out_data    (notch_data[15:0])
+        .clk          (clk),
+        .rst_n        (clk_rst_n),
+        .test_enable  (scan_en),
+        .in_valid     (sample_valid),
+        .in_data      (sample_data[11:0]),
+        .ksel         (ksel),
+        .mu           (mu),
+        .acquire_tick (acquire_tick),
+        .freeze       (freeze[0]),
+        .coef_write   (coef_write[0]),
+        .coef_wdata   (coef_wdata),
+        .coef         (coef[9:0]),
+        .out_valid    (notch_valid[0]),
+        .out_data     (notch_data[15:0])
     );
 
     sbft_notch u_notch_1 (
-        .clk         (clk),
-        .rst_n       (clk_rst_n),
-        .test_enable (scan_en),
-        .in_valid    (sample_valid),
-        .in_data     (sample_data[23:12]),
-        .ksel        (ksel),
-        .mu          (mu),
-        .freeze      (freeze[1]),
-        .coef_write  (coef_write[1]),
-        .coef_wdata  (coef_wdata),
-        .coef        (coef[19:10]),
-        .out_valid   (notch_valid[1]),
-        .out_data    (notch_data[31:16])
+        .clk          (clk),
+        .rst_n        (clk_rst_n),
+        .test_enable  (scan_en),
+        .in_valid     (sample_valid),
+        .in_data      (sample_data[23:12]),
+        .ksel         (ksel),
+        .mu           (mu),
+        .acquire_tick (acquire_tick),
+        .freeze       (freeze[1]),
+        .coef_write   (coef_write[1]),
+        .coef_wdata   (coef_wdata),
+        .coef         (coef[19:10]),
+        .out_valid    (notch_valid[1]),
+        .out_data     (notch_data[31:16])
     );
 
     sbft_notch u_notch_2 (
-        .clk         (clk),
-        .rst_n       (clk_rst_n),
-        .test_enable (scan_en),
-        .in_valid    (sample_valid),
-        .in_data     (sample_data[35:24]),
-        .ksel        (ksel),
-        .mu          (mu),
-        .freeze      (freeze[2]),
-        .coef_write  (coef_write[2]),
-        .coef_wdata  (coef_wdata),
-        .coef        (coef[29:20]),
-        .out_valid   (notch_valid[2]),
-        .out_data    (notch_data[47:32])
+        .clk          (clk),
+        .rst_n        (clk_rst_n),
+        .test_enable  (scan_en),
+        .in_valid     (sample_valid),
+        .in_data      (sample_data[35:24]),
+        .ksel         (ksel),
+        .mu           (mu),
+        .acquire_tick (acquire_tick),
+        .freeze       (freeze[2]),
+        .coef_write   (coef_write[2]),
+        .coef_wdata   (coef_wdata),
+        .coef         (coef[29:20]),
+        .out_valid    (notch_valid[2]),
+        .out_data     (notch_data[47:32])
     );
 
     sbft_notch u_notch_3 (
-        .clk         (clk),
-        .rst_n       (clk_rst_n),
-        .test_enable (scan_en),
-        .in_valid    (sample_valid),
-        .in_data     (sample_data[47:36]),
-        .ksel        (ksel),
-        .mu          (mu),
-        .freeze      (freeze[3]),
-        .coef_write  (coef_write[3]),
-        .coef_wdata  (coef_wdata),
-        .coef        (coef[39:30]),
-        .out_valid   (notch_valid[3]),
-        .out_data    (notch_data[63:48])
+        .clk          (clk),
+        .rst_n        (clk_rst_n),
+        .test_enable  (scan_en),
+        .in_valid     (sample_valid),
+        .in_data      (sample_data[47:36]),
+        .ksel         (ksel),
+        .mu           (mu),
+        .acquire_tick (acquire_tick),
+        .freeze       (freeze[3]),
+        .coef_write   (coef_write[3]),
+        .coef_wdata   (coef_wdata),
+        .coef         (coef[39:30]),
+        .out_valid    (notch_valid[3]),
+        .out_data     (notch_data[63:48])
     );
 
     sbft_notch u_notch_4 (
-        .clk         (clk),
-        .rst_n       (clk_rst_n),
-        .test_enable (scan_en),
-        .in_valid    (sample_valid),
-        .in_data     (sample_data[59:48]),
-        .ksel        (ksel),
-        .mu          (mu),
-        .freeze      (freeze[4]),
-        .coef_write  (coef_write[4]),
-        .coef_wdata  (coef_wdata),
-        .coef        (coef[49:40]),
-        .out_valid   (notch_valid[4]),
-        .out_data    (notch_data[79:64])
+        .clk          (clk),
+        .rst_n        (clk_rst_n),
+        .test_enable  (scan_en),
+        .in_valid     (sample_valid),
+        .in_data      (sample_data[59:48]),
+        .ksel         (ksel),
+        .mu           (mu),
+        .acquire_tick (acquire_tick),
+        .freeze       (freeze[4]),
+        .coef_write   (coef_write[4]),
+        .coef_wdata   (coef_wdata),
+        .coef         (coef[49:40]),
+        .out_valid    (notch_valid[4]),
+        .out_data     (notch_data[79:64])
     );
 
     sbft_notch u_notch_5 (
-        .clk         (clk),
-        .rst_n       (clk_rst_n),
-        .test_enable (scan_en),
-        .in_valid    (sample_valid),
-        .in_data     (sample_data[71:60]),
-        .ksel        (ksel),
-        .mu          (mu),
-        .freeze      (freeze[5]),
-        .coef_write  (coef_write[5]),
-        .coef_wdata  (coef_wdata),
-        .coef        (coef[59:50]),
-        .out_valid   (notch_valid[5]),
-        .out_data    (notch_data[95:80])
+        .clk          (clk),
+        .rst_n        (clk_rst_n),
+        .test_enable  (scan_en),
+        .in_valid     (sample_valid),
+        .in_data      (sample_data[71:60]),
+        .ksel         (ksel),
+        .mu           (mu),
+        .acquire_tick (acquire_tick),
+        .freeze       (freeze[5]),
+        .coef_write   (coef_write[5]),
+        .coef_wdata   (coef_wdata),
+        .coef         (coef[59:50]),
+        .out_valid    (notch_valid[5]),
+        .out_data     (notch_data[95:80])
     );
 
     sbft_notch u_notch_6 (
-        .clk         (clk),
-        .rst_n       (clk_rst_n),
-        .test_enable (scan_en),
-        .in_valid    (sample_valid),
-        .in_data     (sample_data[83:72]),
-        .ksel        (ksel),
-        .mu          (mu),
-        .freeze      (freeze[6]),
-        .coef_write  (coef_write[6]),
-        .coef_wdata  (coef_wdata),
-        .coef        (coef[69:60]),
-        .out_valid   (notch_valid[6]),
-        .out_data    (notch_data[111:96])
+        .clk          (clk),
+        .rst_n        (clk_rst_n),
+        .test_enable  (scan_en),
+        .in_valid     (sample_valid),
+        .in_data      (sample_data[83:72]),
+        .ksel         (ksel),
+        .mu           (mu),
+        .acquire_tick (acquire_tick),
+        .freeze       (freeze[6]),
+        .coef_write   (coef_write[6]),
+        .coef_wdata   (coef_wdata),
+        .coef         (coef[69:60]),
+        .out_valid    (notch_valid[6]),
+        .out_data     (notch_data[111:96])
     );
 
     sbft_notch u_notch_7 (
-        .clk         (clk),
-        .rst_n       (clk_rst_n),
-        .test_enable (scan_en),
-        .in_valid    (sample_valid),
-        .in_data     (sample_data[95:84]),
-        .ksel        (ksel),
-        .mu          (mu),
-        .freeze      (freeze[7]),
-        .coef_write  (coef_write[7]),
-        .coef_wdata  (coef_wdata),
-        .coef        (coef[79:70]),
-        .out_valid   (notch_valid[7]),
-        .out_data    (notch_data[127:112])
+        .clk          (clk),
+        .rst_n        (clk_rst_n),
+        .test_enable  (scan_en),
+        .in_valid     (sample_valid),
+        .in_data      (sample_data[95:84]),
+        .ksel         (ksel),
+        .mu           (mu),
+        .acquire_tick (acquire_tick),
+        .freeze       (freeze[7]),
+        .coef_write   (coef_write[7]),
+        .coef_wdata   (coef_wdata),
+        .coef         (coef[79:70]),
+        .out_valid    (notch_valid[7]),
+        .out_data     (notch_data[127:112])
     );
 
     // every notch carries the same valid, so the copies merge in synthesis

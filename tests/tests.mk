@@ -1,4 +1,4 @@
-.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates
+.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates notch-sweep
 
 ODB ?= build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb
 
@@ -23,3 +23,9 @@ detector-equiv:
 # the dates that the stage stamp gives kept results keep their order
 stamp-dates:
 	tests/flow/stamp_dates.sh
+
+SWEEP_PAIRS ?= 20
+
+# random carrier pairs 6 dB apart through the reference model's notch at every k
+notch-sweep:
+	$(PYTHON) tests/notch/sweep.py --pairs $(SWEEP_PAIRS) --jobs 2

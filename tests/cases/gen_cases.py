@@ -209,7 +209,10 @@ class Case:
     def ready(self, mode, percent=50):
         self.emit(OP_READY, mode, percent)
 
+    # the bench sums only outputs that leave after the command, so it goes ahead of the window
     def measure(self, label, first, last, min_db):
+        if first < self.model.count:
+            raise SystemExit('%s: measure command after the start of its window' % self.name)
         self.emit(OP_MEASURE, label, first, last | int(min_db * 100) << 32)
 
     # accesses in traffic, landing between samples within a window around the issue point
@@ -566,9 +569,8 @@ def case_notch_carrier(case):
             source.carriers[c].append((2 * math.pi * freq_of(coefs[c]) / FS_MHZ, 2047.0, rng.uniform(0, 6.28)))
         first = case.model.count
         count = 1100 if ksel == 0 else 400
+        case.measure(ksel + 1, max(first + 100, 1024), first + count, 40)
         case.run(source, count)
-        window_first = max(first + 100, 1024)
-        case.measure(ksel + 1, window_first, case.model.count, 40)
     if any(n.saturated for n in case.model.notch):
         raise SystemExit('notch_carrier: notch state saturated in the model')
 
@@ -612,12 +614,12 @@ def case_notch_carrier(case):
     case.gap(16)
     for c, notch in enumerate(case.model.notch):
         case.read(coef_addr(c))
-        missing = [key for key in ('acc+', 'a+') if notch.limits[key] == limits[c][key]]
+        missing = [key for key in ('acc+',) if notch.limits[key] == limits[c][key]]
         if missing:
             raise SystemExit('notch_carrier: channel %d never reaches %s' % (c, ' '.join(missing)))
-    case.limits = [{key: notch.limits[key] - limits[c][key] for key in ('acc+', 'a+')}
+    case.limits = [{key: notch.limits[key] - limits[c][key] for key in ('acc+',)}
                    for c, notch in enumerate(case.model.notch)]
-    return case
+    return case_notch_near(case)
 
 
 def case_notch_lms(case):
@@ -632,8 +634,8 @@ def case_notch_lms(case):
         case.run(source, 1300)
         case.config([(ADDR['NOTCH'], ksel | 3 << 4)])
         first = case.model.count
+        case.measure(ksel + 1, first + 50, first + 300, 15)
         case.run(source, 300)
-        case.measure(ksel + 1, first + 50, case.model.count, 15)
         case.rejection.append(rejection(case, first + 50, case.model.count))
         for c in range(8):
             case.read(coef_addr(c))
@@ -651,23 +653,61 @@ def case_notch_pair(case):
         source.add_carrier(c, case.strong[c], 1200.0)
         source.add_carrier(c, weak[c], 150.0)
 
-    # a carrier 18 dB weaker at the other end of the band, null started at 30 MHz
+    # a carrier 18 dB weaker at the other end of the band, null started at 30 MHz; the acquisition
+    # takes up to 3840 samples at MU 7
     case.config([(ADDR['NOTCH'], 3 | 7 << 4)] + [(coef_addr(c), 0) for c in range(8)])
-    case.run(source, 2600)
+    case.run(source, 5000)
     case.config([(ADDR['NOTCH'], 3 | 3 << 4)])
     first = case.model.count
 
     # the weak carrier passes the notch and holds the figure below 18 dB, so 12 dB needs the strong
     # carrier 13 dB down
-    # the bench sums only outputs that leave after the measure command, which goes ahead of the window
     case.measure(4, first + 50, first + 400, 12)
     case.run(source, 400)
     case.pair_rejection = rejection(case, first + 50, first + 400)
+    case.pair_strong = list(case.strong)
+    case.pair_coef = [notch.a_reg for notch in case.model.notch]
     case.gap(16)
     for c in range(8):
         case.read(coef_addr(c))
     if max(abs(value) for channels in case.inputs for value in channels) >= 2047:
         raise SystemExit('%s: input beyond 12 bits' % case.name)
+    return case
+
+
+def case_notch_near(case):
+    rng = random.Random(727)
+    source = Source(rng, noise_rms=8.0)
+    case.strong = [7.9, 46.0, 12.5, 52.3, 4.4, 43.1, 16.8, 55.6]
+    weak = [30.97, 29.3, 30.6, 29.05, 30.2, 29.7, 30.85, 29.5]
+    for c in range(8):
+        source.add_carrier(c, case.strong[c], 1200.0)
+        source.add_carrier(c, weak[c], 600.0)
+
+    # a carrier 6 dB weaker within 1 MHz of the null's start at 30 MHz and the stronger one 12 MHz
+    # or more away; the acquisition takes up to 7680 samples at MU 6, and MU 3 then narrows the
+    # coefficient's dither
+    case.config([(ADDR['NOTCH'], 3 | 6 << 4)] + [(coef_addr(c), 0) for c in range(8)])
+    case.run(source, 8500)
+    case.config([(ADDR['NOTCH'], 3 | 3 << 4)])
+    case.run(source, 1500)
+    case.gap(16)
+    for c in range(8):
+        case.read(coef_addr(c))
+
+    # the coefficients frozen and the weak carriers gone, so that the bench's power figure is the
+    # strong carrier's own rejection
+    case.config([(ADDR['NOTCH'], 3 | 3 << 4 | 0xFF << 8)])
+    source.clear_carriers()
+    for c in range(8):
+        source.add_carrier(c, case.strong[c], 1200.0)
+    case.run(source, 300)
+    first = case.model.count
+    case.measure(4, first, first + 1024, 18)
+    case.run(source, 1024)
+    case.near_rejection = rejection(case, first, first + 1024)
+    case.near_coef = [notch.a_reg for notch in case.model.notch]
+    case.config([(ADDR['NOTCH'], 3 | 3 << 4)])
     return case
 
 
@@ -924,11 +964,12 @@ def main():
             report_lms(case)
             report_pair(case)
         if name == 'notch_carrier':
+            report_near(case)
             for c, clips in enumerate(case.clips):
                 print('notch_carrier  channel %d saturated samples %s' %
                       (c, ' '.join('%s %d' % item for item in sorted(clips.items()))))
             for c, limits in enumerate(case.limits):
-                print('notch_carrier  channel %d lms at the top: acc %d, a %d' % (c, limits['acc+'], limits['a+']))
+                print('notch_carrier  channel %d lms at the top of acc: %d steps' % (c, limits['acc+']))
         if name == 'holdoff':
             first_hold, second_hold, late = case.hold_report
             print('holdoff        pulses held off 0x800: %d, 0x8000: %d; records above 0x8000 %d' %
@@ -952,10 +993,19 @@ def report_lms(case):
 def report_pair(case):
     print('notch_lms      pair k=4 rejection after convergence %s dB' %
           ' '.join('%.1f' % v for v in case.pair_rejection))
-    for c, notch in enumerate(case.model.notch):
-        target = -2.0 * math.cos(2 * math.pi * case.strong[c] / FS_MHZ) * 256
+    for c, coef in enumerate(case.pair_coef):
+        target = -2.0 * math.cos(2 * math.pi * case.pair_strong[c] / FS_MHZ) * 256
         print('notch_lms      pair channel %d carrier %.1f MHz coefficient %d, -2 cos(w1) * 256 = %.1f, '
-              'off by %+.1f' % (c, case.strong[c], notch.a_reg, target, notch.a_reg - target))
+              'off by %+.1f' % (c, case.pair_strong[c], coef, target, coef - target))
+
+
+def report_near(case):
+    print('notch_carrier  near k=4 rejection of the strong carrier %s dB' %
+          ' '.join('%.1f' % v for v in case.near_rejection))
+    for c, coef in enumerate(case.near_coef):
+        target = -2.0 * math.cos(2 * math.pi * case.strong[c] / FS_MHZ) * 256
+        print('notch_carrier  near channel %d carrier %.1f MHz coefficient %d, -2 cos(w1) * 256 = %.1f, '
+              'off by %+.1f' % (c, case.strong[c], coef, target, coef - target))
 
 
 if __name__ == '__main__':

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Two carriers through one notch of the reference model: where the null settles, and how far the
+stronger carrier is rejected there, for random carrier pairs at every k and from several starts.
+
+    tests/notch/sweep.py [--pairs N] [--jobs J]
+
+The stronger carrier (1200 counts) and the weaker one (600 counts, 6 dB down) lie anywhere in the
+band from 5 to 55 MHz and at least 4 MHz apart, with noise of 8 counts rms. The null starts at the
+reset value, at the weaker carrier and at the band edge away from the stronger one. After 40,000
+samples at MU 5 the coefficient is frozen, the weaker carrier removed, and the stronger carrier's
+rejection measured over 2048 samples. The run fails when a null settles nearer the weaker carrier.
+"""
+
+import argparse
+import math
+import multiprocessing
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
+
+import sbft_model as sm  # noqa: E402
+
+SAMPLES = 40000
+WINDOW = 2048
+SETTLE = 300
+MU = 5
+
+
+def coefficient(freq, fs):
+    return -2.0 * math.cos(2 * math.pi * freq / fs) * 256
+
+
+def one_case(args):
+    fs, k, strong, weak, start, seed = args
+    rng = random.Random(seed)
+    phases = [rng.uniform(0, 2 * math.pi) for _ in range(3)]
+    notch = sm.Notch()
+    notch.write_coef(start & 0x3FF)
+    phase = 0
+
+    def source(n, with_weak):
+        value = 1200.0 * math.sin(2 * math.pi * strong / fs * n + phases[0])
+        if with_weak:
+            value += 600.0 * math.sin(2 * math.pi * weak / fs * n + phases[1])
+        value += rng.gauss(0.0, 8.0)
+        return max(-2048, min(2047, int(round(value))))
+
+    for n in range(SAMPLES):
+        phase += 1 << MU
+        tick = phase >= sm.ACQUIRE_PHASE
+        phase %= sm.ACQUIRE_PHASE
+        notch.step(source(n, True), k, MU, 0, tick)
+    settled = notch.a_reg
+    power_in = 0.0
+    power_out = 0.0
+    for n in range(SAMPLES, SAMPLES + SETTLE + WINDOW):
+        x = source(n, False)
+        u = notch.step(x, k, MU, 1, False)
+        if n >= SAMPLES + SETTLE:
+            power_in += x * x
+            power_out += (u / 4.0) ** 2
+    rejection = 10 * math.log10(power_in / max(power_out, 1e-9))
+    return fs, k, strong, weak, start, settled, rejection
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--pairs', type=int, default=40)
+    parser.add_argument('--jobs', type=int, default=4)
+    options = parser.parse_args()
+
+    rng = random.Random(2027)
+    cases = []
+    for fs in (120.0, 135.0):
+        pairs = []
+        while len(pairs) < options.pairs:
+            strong, weak = (rng.uniform(5.0, 55.0) for _ in range(2))
+            if abs(strong - weak) >= 4.0:
+                pairs.append((strong, weak))
+        for k in (1, 2, 3, 4):
+            for index, (strong, weak) in enumerate(pairs):
+                edge = -512 if strong > fs / 4 else 511
+                for start in (0, int(round(coefficient(weak, fs))), edge):
+                    cases.append((fs, k, strong, weak, max(-512, min(511, start)), index))
+    with multiprocessing.Pool(options.jobs) as pool:
+        results = pool.map(one_case, cases, chunksize=4)
+
+    failed = False
+    for fs in (120.0, 135.0):
+        for k in (1, 2, 3, 4):
+            rows = [r for r in results if r[0] == fs and r[1] == k]
+            worst = min(rows, key=lambda r: r[6])
+            errors = [abs(r[5] - coefficient(r[2], fs)) for r in rows]
+            nearer = sum(abs(r[5] - coefficient(r[2], fs)) < abs(r[5] - coefficient(r[3], fs)) for r in rows)
+            median = sorted(r[6] for r in rows)[len(rows) // 2]
+            print('sweep: %5.1f MHz k=%d  %3d runs  rejection worst %5.1f dB, median %5.1f dB  coefficient off by '
+                  'at most %5.1f LSB  nearer the stronger carrier in %d' %
+                  (fs, k, len(rows), worst[6], median, max(errors), nearer))
+            print('sweep:                worst at %.2f MHz with %.2f MHz, start %d, coefficient %d against %.1f' %
+                  (worst[2], worst[3], worst[4], worst[5], coefficient(worst[2], fs)))
+            below = sum(r[6] < 18.0 for r in rows)
+            print('sweep:                %d runs leave the stronger carrier less than 18 dB down' % below)
+            if nearer != len(rows):
+                failed = True
+    print('sweep: %s' % ('FAIL, a null settled nearer the weaker carrier' if failed else 'PASS'))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
