@@ -343,7 +343,8 @@ added C1 and C2. Faults found by later work are added at the end.
        poles alone, which is in phase with ``y`` at the null for every pole radius and follows
        the carrier at the null (specification, Coefficient adaptation).
      - the two-carrier phase of bench run ``test=notch_lms`` (fails on the 2.0 RTL and model,
-       17.3 dB or more after the mend, limit 12 dB), and the phases of single carriers at each k
+       15.9 dB or more on the present RTL, limit 12 dB), and the phases of single carriers at
+       each k
    * - L16
      - After release 2.0, a fall of ``rst_n`` 0.06 ns ahead of an ``apb_clk`` edge during a read:
        ``clk_ready_apb``, cleared asynchronously by ``rst_n``, reached the D inputs of
@@ -364,20 +365,33 @@ added C1 and C2. Faults found by later work are added at the end.
        the synthesized cells grow by 59,000 um2 against the 28,000 um2 that S4 left after release
        2.0, and ``make check-floorplan`` reads 52.04% at the floorplan of run 22 against 51%.
      - serious
-     - None within the outline, which is kept for the station chip: an 8-bit regressor on inputs
-       shifted by 3 still synthesized to 45,622 um2 a notch (about 51.5%). The miss is listed in
-       ``tests/misses.txt`` with the check's exact line. Run 22 routed the block with no
-       overflow at global routing and no violation left by the detailed router.
-     - ``make check-floorplan`` in ``make ci`` and ``make signoff`` (a listed miss while it fails
-       with exactly the listed line), run 22
+     - The regressor is 12 bits on a 12-bit copy of ``y`` with one shifter, and the coefficient is
+       the accumulator's integer part, which removes the coefficient register and its rounding
+       adder. A 10-bit regressor also fitted but moved the null 3 LSB off a carrier at 6 MHz
+       (L19).
+     - ``make check-floorplan`` in ``make ci`` and ``make signoff``, run 23
    * - L18
      - ``make ci`` on release 2.1: the D inputs of ``u_clk_ready_apb.stage1`` and
        ``u_apb_running.stage1`` come straight from ``rst_n`` and ``apb_rst_n``, and the SDC's
        ``set_max_delay -from`` the reset ports gives OpenSTA no clocked launch there, so
        ``check-place`` finds two unconstrained endpoints.
      - minor
-     - Open. The constraint belongs in ``constraints/flow.sdc``, an input of synthesis, so it waits
-       for the next layout run; sign-off's ``constrained``, ``sdc`` and ``crossings`` groups pass
-       both endpoints in run 22.
-     - ``check-place`` in ``make ci``, a listed miss in ``tests/misses.txt`` with both endpoint
-       names
+     - The reset pins have an input delay of 0 on ``apb_clk`` in ``constraints/flow.sdc`` and
+       ``constraints/shift.sdc``, which gives those paths a launch clock; the 4 ns (10 ns in shift)
+       bound from the pins still replaces every check on them.
+     - ``check-place`` in ``make ci``, sign-off's ``constrained``, ``sdc`` and ``crossings`` groups,
+       run 23
+   * - L19
+     - After release 2.1, 1200 counts 12 MHz or more from ``fs/4`` with 600 counts within 1 MHz of
+       it at k = 4, from ``a = 0``: the tracking rule of L15 holds whichever carrier the null sits
+       on, so the null stayed on the weaker carrier (coefficients -9 to 40) and the stronger one
+       left at +0.5 dB.
+     - serious
+     - After reset and every ``COEF`` write the step first takes the sign of ``w[n-1]`` against
+       ``x[n-2]``, whose one equilibrium lies nearest the strongest carrier, for 14 to 15 times
+       ``2^(15 - MU)`` samples, and tracking follows (specification, Coefficient adaptation).
+       The sign products still pull tracking towards a 6 dB weaker carrier, by up to 7 LSB at
+       k = 4 and 52 LSB at k = 1.
+     - the two-carrier case at the end of bench run ``test=notch_carrier`` (-0.5 dB on the 2.1 RTL
+       and model, 22.5 dB after the mend, limit 18 dB), ``make notch-sweep`` (fails with the
+       acquisition switched off), run 23

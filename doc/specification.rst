@@ -41,7 +41,8 @@ no reset clears (``u_clk_ready_apb`` and ``u_apb_running``), so that a ``clk`` r
 completion of an access, and an APB reset the copy of the request that enables the holding
 registers, only at ``apb_clk`` edges. It sees the fall of either reset after the second ``apb_clk``
 edge that follows it, or the third when the synchronizer resolves late. After a fall of ``rst_n`` it
-drops the request at the next edge, at most 60 ns after the fall.
+drops the request at the next edge, at most 60 ns after the fall, or 80 ns when the synchronizer
+resolves late.
 
 Each reset must be held low for at least 80 ns (four ``apb_clk`` periods) while both clocks run.
 That covers the synchronizers of both domains and the return of the configuration handshake to
@@ -95,7 +96,8 @@ cycle.
      - input register at the west edge
      -
    * - 2
-     - notch numerator ``z``, scaled coefficient ``b``, product ``p``, regressor ``g``
+     - notch numerator ``z``, scaled coefficient ``b``, product ``p``, regressor ``g``, shared
+       acquisition phase
      - ``KSEL`` (L), ``MU`` (L), ``FREEZE``
    * - 3
      - notch state ``y`` and 16-bit output ``u``
@@ -184,38 +186,61 @@ register when stage 2 holds a valid sample and from the second state register ot
 Coefficient adaptation
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The coefficient follows the strongest carrier by sign-sign LMS on the notch state ``y``. The
-regressor is the input through the poles alone, scaled by ``1 - r``,
+The coefficient follows the strongest carrier by sign-sign LMS in two phases, acquisition and then
+tracking. The accumulator ``acc`` is 18 bits with 8 fraction bits below the coefficient, and the
+coefficient is its integer part, ``a = acc >>> 8``, so ``a`` moves when the accumulated steps cross
+an integer.
 
-``g[n] = sat_16(x[n-1] - r y[n-1] + r g[n-2])``,
+Acquisition takes the sign of the numerator output against the input. For a single carrier at
+``w0``, ``w[n-1]`` is ``x[n-2]`` times ``a + 2 cos(w0)``, so the null settles on the carrier. With
+several carriers the rule has one equilibrium wherever the coefficient starts, between the carriers
+and nearest the strongest, since the numerator passes the others with a gain of up to 4.
+
+Tracking takes the sign of the notch state against a regressor ``g``, the input through the poles
+alone, scaled by ``1 - r``,
+
+``g[n] = sat_12(x[n-1] - r (sat_12(y[n-1]) - g[n-2]))``,
 
 in which each product ``r v`` is formed exactly as ``v - (v >>> k)``. For a single carrier at
-``w0``, ``y[n]`` is ``g[n]`` times ``(a + 2 cos(w0)) / (1 - r)``, so the sign of their product is
-the sign of the offset from the null and the null settles on the carrier whatever the pole
-radius. The pole resonance makes ``g`` follow the carrier at the null, while the notch
-passes a weaker carrier elsewhere in the band, so with several carriers the null settles on the
-strongest. The accumulator ``acc`` is 18 bits with 16 fraction bits, so ``a`` moves only when the
-accumulated steps cross half an LSB. ``a = sat_10(rnd(acc, 8))``.
+``w0``, ``y[n]`` is ``g[n]`` times ``(a + 2 cos(w0)) / (1 - r)``, so the sign of their product is the
+sign of the offset from the null and the null settles on the carrier whatever the pole radius. The
+pole resonance makes ``g`` follow the carrier at the null, so tracking holds whichever carrier the
+null has reached and, after acquisition, settles on the strongest.
+
+Acquisition starts at reset and at every APB write to ``COEF[c]``, and ends at the fifteenth tick
+that the channel takes while not frozen. The ticks come from a phase register shared by the eight
+channels, which gains ``2^MU`` with each valid sample and ticks at each carry out of its 15 bits.
+Acquisition therefore lasts 14 to 15 times ``2^(15 - MU)`` unfrozen samples (7,168 to 7,680 at
+``MU`` = 6), in which ``acc`` can travel about twice its range. The phase is 0 after reset and is
+never restarted.
 
 Each valid sample ``n`` in the input register performs one step, in this order of dependence:
 
-* the product for the next sample uses the coefficient register as it was before this step,
-  ``a_(n+1) = a_reg``,
-* ``acc`` moves by ``-2^MU`` when ``sgn(y[n-2]) = sgn(g[n-2])`` and by ``+2^MU`` otherwise,
-  saturated to 18 bits, unless the channel's ``FREEZE`` bit is set,
-* ``a_reg`` becomes ``sat_10(rnd(acc, 8))`` of the new ``acc``,
+* the product for the next sample uses the coefficient as it was before this step,
+  ``a_(n+1) = acc >>> 8``,
+* ``acc`` moves by ``-2^MU`` when the two signs are equal and by ``+2^MU`` otherwise, saturated to
+  18 bits, unless the channel's ``FREEZE`` bit is set. The signs are ``sgn(w[n-1])`` and
+  ``sgn(x[n-2])`` in acquisition and ``sgn(y[n-2])`` and ``sgn(g[n-2])`` in tracking,
+* a tick at sample ``n`` counts towards the end of acquisition unless ``FREEZE`` is set,
 * ``g[n-1]`` is formed with the ``k`` of sample ``n``, whether or not the channel is frozen.
 
-So the coefficient that forms ``p[n+1]`` and ``b_(n+1)`` contains the steps of every notch state
-up to ``y[n-3]``. ``y[n-2]`` and ``g[n-2]`` are held in registers while sample ``n`` is in the
-input register, so the step starts from registers, and ``y[n-2]`` is taken under the same rule as
-for ``z``. At reset ``acc``, ``a_reg`` and ``g`` are 0, and ``a = 0`` places the null at ``fs/4``
-(33.75 MHz at 135 MHz, 30 MHz at 120 MHz). An APB write to ``COEF[c]`` sets ``acc = COEF * 256``
-and ``a_reg = COEF`` and wins over a step in the same cycle.
+So the coefficient that forms ``p[n+1]`` and ``b_(n+1)`` contains the steps of every sample up to
+``n-1``, whose tracking step used ``y[n-3]``. ``w[n-1]``, ``y[n-2]`` and ``g[n-2]`` are held in registers while sample ``n`` is in the input
+register, so the step starts from registers, and ``y[n-2]`` is taken under the same rule as for
+``z``. At reset ``acc``, ``g`` and the tick count are 0, and ``a = 0`` places the null at ``fs/4``
+(33.75 MHz at 135 MHz, 30 MHz at 120 MHz). An APB write to ``COEF[c]`` sets ``acc = COEF * 256``,
+restarts acquisition and wins over a step in the same cycle.
 
 One LSB of ``a`` moves the null by at most about 0.0085 rad, at the low band edge at 135 MHz
 (0.0075 rad at both edges at 120 MHz), so ``k`` is limited to 4, where an error of one LSB still
 leaves about 18 dB of rejection.
+
+A second carrier still pulls the tracking equilibrium towards itself through the sign products.
+With 1200 and 600 counts (6 dB apart) anywhere from 5 to 55 MHz and at least 4 MHz apart,
+``tests/notch/sweep.py --pairs 60`` found every null nearer the stronger carrier, at every ``k`` and
+from the reset value, the weaker carrier and the far band edge alike. The offset from the stronger
+carrier was at most 7 LSB at ``k`` = 4 and 52 LSB at ``k`` = 1, and the stronger carrier left at
+least 12.2 dB and 11.0 dB down (medians 28.8 and 14.1 dB).
 
 Delay buffer
 ~~~~~~~~~~~~
