@@ -15,22 +15,41 @@ foreach clock {clk apb_clk} {
 set written $::env(VIEWS_HANDOFF_SDC).written
 write_sdc -no_timestamp $written
 
-# every port budget must name its reference register
+# every port budget must name its reference register; an input delay without one is allowed only
+# on a port that a set_max_delay -ignore_clock_latency bounds from the port itself (the reset pins,
+# whose input delay only gives the path a launch clock)
 set source [open $written]
 set text [read $source]
 close $source
+set bounded {}
+foreach command [split [string map [list "\\\n" " "] $text] \n] {
+  if { [regexp {^set_max_delay -ignore_clock_latency} $command]
+       && [regexp {\-from (\[list .*?\]\]|\[get_ports \{[^\}]+\}\])} $command -> from] } {
+    foreach {-> port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+      lappend bounded $port
+    }
+  }
+}
 set references {}
+set unreferenced {}
 foreach line [split $text \n] {
   if { ![regexp {^set_(input|output)_delay} $line] } {
     continue
   }
-  if { ![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin] } {
+  if { [regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin] } {
+    dict incr references $pin
+  } elseif { [regexp {^set_input_delay .*\[get_ports \{([^\}]+)\}\]$} $line -> port]
+             && $port in $bounded } {
+    lappend unreferenced $port
+  } else {
     utl::error FLW 31 "port budget without a reference register: $line"
   }
-  dict incr references $pin
 }
 dict for {pin count} $references {
   puts "views: $count port budgets refer to $pin"
+}
+foreach port [lsort $unreferenced] {
+  puts "views: input delay on $port without a reference register, bounded by set_max_delay from the port"
 }
 
 # handed-over file
