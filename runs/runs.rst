@@ -242,3 +242,15 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,381,197
      - ``22-release-2.1.rst``
+   * - 23
+     - 04817e7 (views at f0cc5f8)
+     - release 2.2 from a clean checkout: synthesis to the ECO and the antenna stage, release 1.0
+       rebuilt beside it, sign-off with the extra rules and the project's checks; the views again
+       at f0cc5f8, and sign-off's record once more on the same layout
+     - +0.164
+     - 0.0
+     - +0.050
+     - 0
+     - 0
+     - 1,362,302
+     - ``23-release-2.2.rst``
