@@ -44,12 +44,26 @@ Release 2.1 keeps release 2.0's grade, pins and outline and mends two faults of 
 notch now settles on the strongest of several carriers, and the APB side sees a ``clk`` reset
 through a synchronizer that no reset clears. For the chip, an access that a ``clk`` reset fails
 now completes with ``apb_pslverr`` two ``apb_clk`` cycles later than in release 2.0
-(``doc/interface.rst``, APB transfers). Its layout is built from its own synthesis, so every view
-is new, and so are the figures of the section Figures of run 22: power on the workload 135.1 mW
-at 135 MHz (129.7 mW for release 2.0), and a static IR drop of at most 1.12 mV. Run 22 ended
+(``doc/interface.rst``, APB transfers). Its layout was built from its own synthesis, so every view
+was new, and so were its figures (run 22): power on the workload 135.1 mW at 135 MHz (129.7 mW
+for release 2.0), and a static IR drop of at most 1.12 mV. Run 22 ended
 with this verdict::
 
    SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 2.2 keeps the grade, pins and outline again. Its notch acquires on the numerator output
+after reset and after every ``COEF`` write before it tracks, so that a weaker carrier near the
+null's start no longer holds it, and a ``COEF`` read returns the accumulator's integer part
+(``doc/specification.rst``, Coefficient adaptation). The reset pins now have an input delay of 0
+on ``apb_clk`` in the handed-over SDC (section Constraints). The layout is built from its own
+synthesis, so every view is new; its figures are in the section Figures (run 23). Run 23 ran
+``make signoff`` from a clean checkout of commit 04817e7, and sign-off ended with this verdict::
+
+   SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The views of release 2.2 were written by the script of commit f0cc5f8, a later commit than the
+layout's, since the script of 04817e7 stopped on the reset pins' input delay
+(``runs/23-release-2.2.rst``).
 
 Hand-off views
 --------------
@@ -135,13 +149,17 @@ Constraints
 The project's constraints (``constraints/func.sdc``, which reads ``constraints/flow.sdc``, and
 ``constraints/shift.sdc``) count the port budgets from the mean clock arrival at the block's
 registers. They find the register nearest that mean with ``at_mean_arrival``, a procedure of the
-sign-off command (``/opt/signoff/sdc.tcl``), which the chip team does not have. The handed-over files are therefore written by ``write_sdc``
-from an OpenROAD session on the final database with the project's SDC read, the tree marked as
-built, and the parasitics of all three corners loaded. Each ``set_input_delay`` and
-``set_output_delay`` then names a fixed ``-reference_pin``, the clock pin of the register whose
-arrival is nearest the mean at all three corners, and a timer reads the file alone. The files
-keep every clock, uncertainty, derate, case analysis, load, driving cell and exception, but not
-the comments of the project's SDC, which give the reason for each exception.
+sign-off command (``/opt/signoff/sdc.tcl``), which the chip team does not have. The handed-over
+files are therefore written by ``write_sdc`` from an OpenROAD session on the final database with the
+project's SDC read, the tree marked as built, and the parasitics of all three corners loaded. Each
+``set_input_delay`` and ``set_output_delay`` then names a fixed ``-reference_pin``, the clock pin of
+the register whose arrival is nearest the mean at all three corners, and a timer reads the file
+alone. The reset pins are the one exception: each has an input delay of 0 on ``apb_clk`` without a
+reference register, which only gives the paths to the level synchronizers a launch clock, and the
+``set_max_delay`` of 4 ns (10 ns in shift mode) from the pins replaces every check on them.
+``flow/views_sdc.tcl`` stops on any other input or output delay without a reference. The files keep
+every clock, uncertainty, derate, case analysis, load, driving cell and exception, but not the
+comments of the project's SDC, which give the reason for each exception.
 
 In shift mode ``scan_mode`` is held high, and ``scan_en`` is timed as an input against both
 clocks. The tester drives it like ``scan_in``, with an input delay of 0 to 10 ns from each clock's
@@ -191,9 +209,10 @@ whose gates saw 30.6 um2 of Metal3 before the Metal4 that joins their driver (a 
 230.7 against 200). Release 1.3 moves that Metal3 run to Metal5, and the reading finds no marker
 (run 17). Releases 2.0 and 2.1 have no such hand edit: the flow's antenna stage (``flow/antenna_find.py``,
 ``flow/antenna_mend.py``) reads each gate's cumulative ratio from the database, a macro pin's own
-metal included, and puts a diode beside every gate over 170. In run 22 it flagged 25 gates on 23
-nets and left none after 27 diodes in two rounds, and the stricter reading found no marker on the
-final GDS. A chip-level check with the same reading sees the block's pins through the abstract's
+metal included, and puts a diode beside every gate over 170. In run 23 it flagged 51 gates on 48
+nets, one of them over the deck's 200 (208.1 at an SRAM address input), and left none after 66
+diodes in three rounds (run 22: 25 gates on 23 nets, 27 diodes in two rounds), and the stricter
+reading found no marker on the final GDS. A chip-level check with the same reading sees the block's pins through the abstract's
 antenna values.
 
 Placement and pins
@@ -302,7 +321,7 @@ of their TopMetal1 straps. The chip feeds them only where its TopMetal2 straps c
 along a TopMetal1 strap between two crossings a pitch ``p`` apart is ``j r p^2 / 8``. With the
 strap's share of the run 15 supply current (``j`` = 2.4 uA/um) and 5.25 mohm/um for a 4 um
 TopMetal1 strap, that adds 0.02 mV at a pitch of 100 um and 0.06 mV at 200 um (an estimate). At
-release 2.1's 135.1 mW (run 22) the current is about 17% higher, 2.8 uA/um, and the same estimate
+release 2.2's 133.8 mW (run 23) the current is about 15% higher, 2.8 uA/um, and the same estimate
 gives 0.02 and 0.07 mV. The measured drop and the power are in the Figures section, and both fit
 the block's share with a wide margin.
 
@@ -417,44 +436,44 @@ the block flat at the chip's own corners.
 Figures
 -------
 
-.. list-table:: Figures of run 22 (release 2.1, ``clk`` at 7.407 ns)
+.. list-table:: Figures of run 23 (release 2.2, ``clk`` at 7.407 ns)
    :header-rows: 1
 
    * - Quantity
      - Value
      - Source
    * - worst setup and recovery slack inside the block, slow corner, maximum RC
-     - +0.134 ns (setup) and +3.490 ns (recovery)
-     - run 22 sign-off
+     - +0.164 ns (setup) and +3.430 ns (recovery)
+     - run 23 sign-off
    * - worst hold slack, every mode and corner
-     - +0.049 ns (fast corner)
-     - run 22 sign-off
-   * - ``scan_en`` in shift mode, 8,718 endpoints
-     - setup +25.45 ns (slow), hold +0.679 ns (fast)
-     - ``make views-sdc-check`` on run 22
+     - +0.050 ns (fast corner)
+     - run 23 sign-off
+   * - ``scan_en`` in shift mode, 8,635 endpoints
+     - setup +25.26 ns (slow), hold +0.705 ns (fast)
+     - ``make views-sdc-check`` on run 23
    * - port registers from the mean clock arrival, functional mode, every corner
-     - at most 0.096 ns (``clk``) and 0.059 ns (``apb_clk``)
-     - run 22 sign-off
+     - at most 0.081 ns (``clk``) and 0.058 ns (``apb_clk``)
+     - run 23 sign-off
    * - project's SDC on the handed-over parasitics, against sign-off
-     - setup +0.1341 ns (slow), hold +0.0491 ns (fast), both as in sign-off to 0.1 ps
-     - ``make views-sdc-check`` on run 22
+     - setup +0.1638 ns (slow), hold +0.0502 ns (fast), both as in sign-off to 0.1 ps
+     - ``make views-sdc-check`` on run 23
    * - handed-over SDC against the project's SDC, largest slack difference
-     - 0.0012 ns (126,126 endpoint slacks, both modes, three corners)
-     - ``make views-sdc-check`` on run 22
+     - 0.0009 ns (124,878 endpoint slacks, both modes, three corners)
+     - ``make views-sdc-check`` on run 23
    * - power on the sustained workload at 135 MHz, typical corner, functional mode
-     - 135.1 mW (SRAMs 38.7, clock network 29.1, registers 44.8, logic 22.5, leakage 0.02)
-     - run 22 sign-off
+     - 133.8 mW (SRAMs 38.7, clock network 28.8, registers 44.0, logic 22.3, leakage 0.02)
+     - run 23 sign-off
    * - static IR drop, fed over the TopMetal1 straps
-     - ``VDD`` 1.12 mV (0.093%), ``VSS`` 0.654 mV (0.055%)
-     - run 22 sign-off
+     - ``VDD`` 0.85 mV (0.071%), ``VSS`` 0.913 mV (0.076%)
+     - run 23 sign-off
    * - scan chain lengths
-     - chains 0 to 5 1,185 flip-flops, chain 6 1,180 (all ``clk``), chain 7 82 (``apb_clk``)
-     - ``make scan-check`` on run 22
+     - chains 0 to 6 1,172 flip-flops (all ``clk``), chain 7 82 (``apb_clk``)
+     - ``make scan-check`` on run 23
    * - supply straps joined from TopMetal2 at the test top
      - 392 via arrays on each net
-     - ``make views-check`` on run 22
+     - ``make views-check`` on run 23
 
-.. list-table:: Clock insertion delay in ns, run 22 (mean arrival from sign-off; the smallest
+.. list-table:: Clock insertion delay in ns, run 23 (mean arrival from sign-off; the smallest
    ``min_clock_tree_path`` and largest ``max_clock_tree_path`` of the functional models)
    :header-rows: 1
 
@@ -465,35 +484,36 @@ Figures
      - Model ``max_clock_tree_path``
    * - ``clk``
      - slow
-     - 1.556
-     - 0.841
-     - 1.615
+     - 1.549
+     - 0.853
+     - 1.557
    * - ``clk``
      - typical
-     - 1.024
-     - 0.580
-     - 1.067
+     - 1.021
+     - 0.588
+     - 1.030
    * - ``clk``
      - fast
-     - 0.725
-     - 0.433
-     - 0.755
+     - 0.724
+     - 0.441
+     - 0.734
    * - ``apb_clk``
      - slow
-     - 0.979
-     - 0.773
-     - 0.931
+     - 0.919
+     - 0.756
+     - 0.934
    * - ``apb_clk``
      - typical
-     - 0.609
-     - 0.494
-     - 0.599
+     - 0.572
+     - 0.479
+     - 0.600
    * - ``apb_clk``
      - fast
-     - 0.403
-     - 0.332
+     - 0.380
+     - 0.320
      - 0.404
 
+The same tables for release 2.1 (run 22) are in this file as of commit f0cc5f8.
 The same tables for release 2.0 (run 21) are in this file as of commit 6523a21.
 
 The tables of run 15 and 16 below hold for releases 1.2 and 1.3 at 120 MHz.

@@ -1,26 +1,79 @@
 # Stronsay-BFT
 
 Stronsay-BFT is the beamformed self-trigger of an air-shower radio station chip. It takes eight
-channels of 12-bit samples at 135 MHz (releases 2.1 and 2.0) or 120 MHz (release 1.3), removes the
+channels of 12-bit samples at 135 MHz (releases 2.2, 2.1 and 2.0) or 120 MHz (release 1.3), removes the
 strongest narrowband carrier from each channel with an adaptive notch, delays the filtered
 samples by up to 1,024 samples in four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs for the readout buffer,
 and forms eight beams whose power is compared with a tracked noise level. A beam that crosses its
 threshold writes a 64-bit trigger record into a four-entry FIFO. Configuration is over a 32-bit APB
-port on its own clock. The block is one flat hard macro in IHP SG13G2 of 89,117 cells after
-synthesis in release 2.1 (83,802 in release 2.0, 78,732 in release 1.3), and four SRAMs.
+port on its own clock. The block is one flat hard macro in IHP SG13G2 of 85,817 cells after
+synthesis in release 2.2 (89,117 in release 2.1, 83,802 in release 2.0, 78,732 in release 1.3),
+and four SRAMs.
 
 ![unit map of the routed design](runs/layout.png)
 
-The picture is the unit map of release 2.1's final layout (run 22, the antenna stage's database,
+The picture is the unit map of release 2.2's final layout (run 23, the antenna stage's database,
 drawn by `flow/dump_cells.tcl` and `flow/layout_map.py` as `make flow-map` does). The notches are
 red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file pink
 and SRAMs grey.
 
-**Release 2.1, the 135 MHz speed grade with two faults of release 2.0's RTL mended, signed off by run 22; marked at commit 6523a21.**
+**Release 2.2, the 135 MHz speed grade with the notch's adaptation mended and the floorplan back within its budget, signed off by run 23; marked at commit 04817e7.**
 
-Run 22 (`runs/22-release-2.1.rst`) built the layout from synthesis with `make signoff NUM_CORES=7`
-in a clean clone with an empty build folder, and release 1.0's layout from commit a5792c8's own
-sources beside it. Its ECO stopped on a fault of the flow, and a second fault showed when it was
+Run 23 (`runs/23-release-2.2.rst`) built the layout from synthesis with `make signoff NUM_CORES=7`
+in a fresh clone of commit 04817e7 with an empty build folder, and release 1.0's layout from commit
+a5792c8's own sources beside it, without a stop. Sign-off ended `SIGNOFF PASS stronsay_bft: 30
+passed; not applicable: rebuilt, levels, faults, record` with the kit's extra DRC rules (862 KLayout
+rules, no marker), the locked bench at 7.407 ns, and `[frozen]` keeping the ports, pins, pin order
+and outline of release 1.0 (0 changes in each). Setup held +0.164 ns and hold +0.050 ns, and every
+goal held: power 133.8 mW on the workload at 135 MHz (goal 137), 28.8 mW of it in the clock network
+(goal 29.5), mean `clk` insertion 1.549 ns (goal 2.0). `make check-floorplan` read 50.73% against
+its bound of 51%. Of the project's own checks (`signoff: 9 passed, 1 failed, 0 listed misses`), the
+views failed: `flow/views_sdc.tcl` stopped on the reset pins' new input delay, which has no
+reference register. Commit f0cc5f8 lets the script accept such a delay only on a port that a
+`set_max_delay` from the port bounds, and `make views` on the same layout then passed its checks.
+The views of release 2.2 therefore come from that later script. The clone of run 23 was lost between
+sessions, with its `runs/signoff.csv`; a second sign-off run with `--record` on the same layout gave
+the same verdict and figures, and `signoff run signoff/stronsay_bft.toml --release -j 8` on the same
+layout then ended `SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults`
+(record 18 of 18). The commits after 04817e7 change documents, run records and the views script
+only.
+
+## Release 2.2: what changed and why
+
+Release 2.2 mends a fault of release 2.1's notch adaptation and brings the floorplan back within
+its utilization budget, at the same speed grade, pins and outline, and is laid out again from
+synthesis.
+
+- A weaker carrier near the null's starting point held the notch. Release 2.1's rule, the sign of
+  the notch state `y[n-2]` against the regressor `g`, has an equilibrium at every carrier, since
+  `g` follows the carrier at the null; so with 1200 counts 12 MHz or more from `fs/4` and 600
+  counts within 1 MHz of it at k = 4, the coefficient stayed near the weaker carrier from `a = 0`
+  and the stronger one left at +0.5 dB. After reset and after every `COEF` write each channel now
+  first acquires on the sign of the numerator output `w[n-1]` against `x[n-2]` (release 2.0's
+  rule, whose one equilibrium lies nearest the strongest carrier), for fifteen ticks of a phase
+  that the eight channels share (14 to 15 times `2^(15 - MU)` unfrozen samples), and then tracks on
+  2.1's rule (`doc/specification.rst`, Coefficient adaptation; design review L19). The bench's new
+  case at the end of `test=notch_carrier`, the input above on all eight channels, measures the
+  stronger carrier's own rejection at 22.5 dB or more (limit 18 dB); on release 2.1's RTL and model
+  it measures -0.5 dB and fails. `make notch-sweep` runs random pairs 6 dB apart through the
+  model's notch at every k from three starting points and fails when a null settles nearer the
+  weaker carrier; with the acquisition switched off in a copy of the model it fails.
+- The floorplan is back within the budget of 45 to 51% (S4): 50.73% at the floorplan of run 23,
+  against 52.04% in release 2.1. The regressor is 12 bits, `sat_12(x[n-2] - r (sat_12(y[n-2]) -
+  g[n-3]))` with one shifter, and the coefficient is the accumulator's integer part (`acc >>> 8`),
+  which removes the coefficient register and its rounding adder (L17). A 10-bit regressor also
+  fitted (50.96%) but its saturation moved the null 3 LSB off a 1200-count carrier at 6 MHz.
+- The reset pins have an input delay of 0 on `apb_clk` in `constraints/flow.sdc` and
+  `constraints/shift.sdc`, so the data inputs of the two level synchronizers have a launch clock
+  under the 4 ns bound from the pins (10 ns in shift), and `check-place` passes (L18).
+- Every measurement command of the bench's notch runs now goes ahead of its window, and the
+  vector generator stops if one does not, so each figure sums its whole window.
+
+## Release 2.1: what changed and why
+
+Release 2.1 was signed off by run 22 at commit 6523a21. Run 22 (`runs/22-release-2.1.rst`) built
+the layout from synthesis with `make signoff NUM_CORES=7` in a clean clone with an empty build
+folder, and release 1.0's layout from commit a5792c8's own sources beside it. Its ECO stopped on a fault of the flow, and a second fault showed when it was
 restarted; both were mended (commits 6ab9e1d and 9e94db2), and the run went on from the ECO in the
 same folder. The clock tree stage, built again at a later commit, came out byte for byte the same.
 Sign-off ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults,
@@ -30,12 +83,10 @@ outline of release 1.0 (0 changes in each). Setup held +0.134 ns and hold +0.049
 held: power 135.1 mW on the workload at 135 MHz (goal 137), 29.1 mW of it in the clock network (goal
 29.5), mean `clk` insertion 1.556 ns (goal 2.0). The project's own checks ended `signoff: 9 passed,
 0 failed, 1 listed misses`: `make antenna-strict` found no marker, the views and the bench at 8.333
-ns passed, and `make check-floorplan` read 52.04% against its 51%, the target that this release
-misses (see below). `signoff run signoff/stronsay_bft.toml --release -j 8` on the same layout then
+ns passed, and `make check-floorplan` read 52.04% against its 51%, the target that release 2.1
+missed (see below). `signoff run signoff/stronsay_bft.toml --release -j 8` on the same layout then
 ended `SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults` (record 18 of
-18). The commits after 6523a21 change documents and run records only.
-
-## Release 2.1: what changed and why
+18). Until release 2.2, the commits after 6523a21 changed documents and run records only.
 
 Release 2.1 mends two faults in release 2.0's RTL at the same speed grade, pins and outline, and
 is laid out again from synthesis.
@@ -71,9 +122,8 @@ is laid out again from synthesis.
   2.0), 59,000 um2 more over eight channels against the 28,000 um2 that release 2.0 had left, and
   the floorplan's utilization is 52.04% against the budget of 45 to 51% (design review S4). An
   8-bit regressor on inputs shifted by 3 still synthesized to 45,622 um2 a notch (about 51.5%).
-  The outline is kept for the station chip, so this target is missed: `make check-floorplan`
-  keeps its bound and stands as a listed miss in `tests/misses.txt` (L17), which
-  `tests/run_checks.sh` counts as such only while the check fails with exactly the listed line.
+  The outline is kept for the station chip, so release 2.1 missed this target, and
+  `make check-floorplan` was a listed miss (L17); release 2.2 meets it.
 - Two faults of the flow showed in run 22 and are mended: the ECO's clock split reused the names
   of the clock tree stage's split buffers (commit 6ab9e1d), and the stage stamp dated every kept
   stage from the same tick, so that ORFS would have built the layout again from the floorplan
@@ -205,27 +255,27 @@ tree of its own from `flow/reset_tree.tcl` (1,215 buffers, fanout 8), and the ha
 shift-mode timing models (L8). The timing models are written without the constraints' driving
 cells, and the abstract has antenna values on its 387 connected signal pins (L10).
 
-| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13, 120 MHz) | Releases 1.2 and 1.3 (runs 15 and 18, 120 MHz) | Release 2.0 (run 21, 135 MHz) | Release 2.1 (run 22, 135 MHz) |
-| --- | --- | --- | --- | --- |
-| total | 134.2 | 115.9 | 129.7 | 135.1 |
-| clock network | 43.3 | 25.0 | 28.4 | 29.1 |
-| sequential (flip-flops, clock pins included) | 38.3 | 38.3 | 42.6 | 44.8 |
-| SRAMs | 34.8 | 34.8 | 38.7 | 38.7 |
-| combinational | 17.7 | 17.7 | 19.9 | 22.5 |
-| of it hold buffers | 0.19 (313 cells) | 0.07 (80 cells) | 0.08 (80 cells) | 0.07 (70 cells) |
-| clock leaf buffers (`make power-parts`) | 34.7 (2,263 buf_16) | 19.1 (2,256 buf_8) | 21.6 (2,305 buf_8) | 21.7 (2,286 buf_8) |
-| clock pad buffers | 3.0 (275) | 0.8 (153) | 1.1 (184) | 1.4 (231) |
-| clock tap buffers | 2.3 (111) | 2.3 (81) | 2.6 (81) | 2.7 (84) |
-| clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) |
-| clock gates | 0.7 (154) | 1.4 (342) | 1.5 (347) | 1.6 (346) |
-
-| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Release 2.0 (run 21) | Release 2.1 (run 22) | Target |
+| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13, 120 MHz) | Releases 1.2 and 1.3 (runs 15 and 18, 120 MHz) | Release 2.0 (run 21, 135 MHz) | Release 2.1 (run 22, 135 MHz) | Release 2.2 (run 23, 135 MHz) |
 | --- | --- | --- | --- | --- | --- |
-| mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | 1.564 ns | 1.556 ns | at most 2.0 ns |
-| SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0.546 to 0.632 ns | 0.581 to 0.590 ns | 0 to 1.0 ns (2.0: 0.3 to 1.0 ns) |
-| skew over every register (sign-off's `clock_skew_ns`) | 0.239 ns | 0.219 ns | 0.201 ns | 0.251 ns | at most 0.3 ns |
-| clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | 69.8 ps | 63.9 ps | at most 150 ps |
-| port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | 0.109 ns | 0.153 ns | at most 0.5 ns |
+| total | 134.2 | 115.9 | 129.7 | 135.1 | 133.8 |
+| clock network | 43.3 | 25.0 | 28.4 | 29.1 | 28.8 |
+| sequential (flip-flops, clock pins included) | 38.3 | 38.3 | 42.6 | 44.8 | 44.0 |
+| SRAMs | 34.8 | 34.8 | 38.7 | 38.7 | 38.7 |
+| combinational | 17.7 | 17.7 | 19.9 | 22.5 | 22.3 |
+| of it hold buffers | 0.19 (313 cells) | 0.07 (80 cells) | 0.08 (80 cells) | 0.07 (70 cells) | 0.08 (73 cells) |
+| clock leaf buffers (`make power-parts`) | 34.7 (2,263 buf_16) | 19.1 (2,256 buf_8) | 21.6 (2,305 buf_8) | 21.7 (2,286 buf_8) | 21.9 (2,293 buf_8) |
+| clock pad buffers | 3.0 (275) | 0.8 (153) | 1.1 (184) | 1.4 (231) | 1.1 (173) |
+| clock tap buffers | 2.3 (111) | 2.3 (81) | 2.6 (81) | 2.7 (84) | 2.7 (83) |
+| clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) |
+| clock gates | 0.7 (154) | 1.4 (342) | 1.5 (347) | 1.6 (346) | 1.6 (349) |
+
+| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Release 2.0 (run 21) | Release 2.1 (run 22) | Release 2.2 (run 23) | Target |
+| --- | --- | --- | --- | --- | --- | --- |
+| mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | 1.564 ns | 1.556 ns | 1.549 ns | at most 2.0 ns |
+| SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0.546 to 0.632 ns | 0.581 to 0.590 ns | 0.593 to 0.624 ns | 0 to 1.0 ns (2.0: 0.3 to 1.0 ns) |
+| skew over every register (sign-off's `clock_skew_ns`) | 0.239 ns | 0.219 ns | 0.201 ns | 0.251 ns | 0.225 ns | at most 0.3 ns |
+| clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | 69.8 ps | 63.9 ps | 69.1 ps | at most 150 ps |
+| port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | 0.109 ns | 0.153 ns | 0.123 ns | at most 0.5 ns |
 
 Releases 1.0 (commit a5792c8, run 11), 1.1 (commit 221029a, run 13) and 1.2 (commit c3fb2d6,
 runs 15 and 16) stay buildable from their commits. The outline was fixed at RTL freeze (commit
@@ -236,39 +286,40 @@ write and the APB access phase were changed after the freeze, for the setup miss
 
 ## Targets and measured results
 
-Release 2.1's figures are from run 22 (`make signoff` from a clean checkout, completed from the
-ECO at commit 9e94db2), release 2.0's from run 21 (commit fce8423). Limits are release 2.1's,
-which are release 2.0's.
+Release 2.2's figures are from run 23 (`make signoff` from a clean checkout of commit 04817e7),
+release 2.1's from run 22 (completed from the ECO at commit 9e94db2). Limits are release 2.2's,
+which are those of releases 2.1 and 2.0. Release 2.0's column (run 21) is in this file as of commit
+f0cc5f8.
 
-| Target | Limit | Release 2.1 (run 22) | Release 2.0 (run 21) | Source |
+| Target | Limit | Release 2.2 (run 23) | Release 2.1 (run 22) | Source |
 | --- | --- | --- | --- | --- |
-| Compute clock, setup at the slow corner | 7.407 ns, slack at least 0 | +0.134 ns (`u_notch_5/stage2_valid` to `z[18]`) | +0.149 ns | sign-off |
-| Hold, every mode and corner | slack at least 0 | +0.049 ns worst (fast) | +0.038 ns worst (fast) | sign-off |
-| Recovery and removal, both modes | slack at least 0 | +3.49 ns recovery (slow), +0.38 ns removal (fast) | +3.45 ns recovery (slow), +0.43 ns removal (fast) | sign-off |
-| Timing exceptions | a reason for each | 15, covering 28,904 endpoints | 15, covering 27,920 endpoints | sign-off `exceptions` |
+| Compute clock, setup at the slow corner | 7.407 ns, slack at least 0 | +0.164 ns (`u_notch_1/stage2_valid` to `g1[0]`) | +0.134 ns (`u_notch_5/stage2_valid` to `z[18]`) | sign-off |
+| Hold, every mode and corner | slack at least 0 | +0.050 ns worst (fast) | +0.049 ns worst (fast) | sign-off |
+| Recovery and removal, both modes | slack at least 0 | +3.43 ns recovery (slow), +0.46 ns removal (fast) | +3.49 ns recovery (slow), +0.38 ns removal (fast) | sign-off |
+| Timing exceptions | a reason for each | 15, covering 39,474 endpoints | 15, covering 28,904 endpoints | sign-off `exceptions` |
 | APB clock | 50 MHz | met in both modes | met in both modes | sign-off |
-| Scan shift | 25 MHz | met, with `scan_en` timed (setup +25.45 ns slow, hold +0.679 ns fast, 8,718 endpoints); eight chains shift 1,249 cycles at 40 ns in simulation | met, with `scan_en` timed (setup +25.34 ns slow, hold +0.677 ns fast, 8,468 endpoints); eight chains shift 1,213 cycles at 40 ns in simulation | sign-off, `make views-sdc-check`, `make scan-check` |
-| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated, in ns at both grades | held by sign-off's sdc and slack checks; port registers within 0.153 ns of the mean clock arrival (`port_skew_ns`; 0.096 ns in functional mode) | held by sign-off's sdc and slack checks; port registers within 0.109 ns of the mean clock arrival (`port_skew_ns`; 0.072 ns in functional mode) | sign-off |
+| Scan shift | 25 MHz | met, with `scan_en` timed (setup +25.26 ns slow, hold +0.705 ns fast, 8,635 endpoints); eight chains shift 1,236 cycles at 40 ns in simulation | met, with `scan_en` timed (setup +25.45 ns slow, hold +0.679 ns fast, 8,718 endpoints); eight chains shift 1,249 cycles at 40 ns in simulation | sign-off, `make views-sdc-check`, `make scan-check` |
+| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated, in ns at both grades | held by sign-off's sdc and slack checks; port registers within 0.123 ns of the mean clock arrival (`port_skew_ns`; 0.081 ns in functional mode) | held by sign-off's sdc and slack checks; port registers within 0.153 ns of the mean clock arrival (`port_skew_ns`; 0.096 ns in functional mode) | sign-off |
 | Slew, capacitance, fanout | kit limits, fanout 8 | met | met | sign-off |
-| Power on `test=workload`, typical corner | at most 137 mW, clock network at most 29.5 mW | 135.1 mW, clock network 29.1 mW, at 135 MHz | 129.7 mW, clock network 28.4 mW, at 135 MHz | sign-off goals |
-| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.556 ns | 1.564 ns | sign-off goal, `make clock-report` |
-| SRAM clock ahead of its capture flip-flops | at least 0.3 ns (2.0, S3) and at most 1.0 ns at the slow corner, never behind | 0.581 to 0.590 ns (slow), 0.244 to 0.248 ns (fast) | 0.546 to 0.632 ns (slow), 0.234 to 0.265 ns (fast) | `make clock-report` |
-| Skew over every register | at most 0.3 ns | 0.251 ns | 0.201 ns | sign-off `clock_skew_ns` |
+| Power on `test=workload`, typical corner | at most 137 mW, clock network at most 29.5 mW | 133.8 mW, clock network 28.8 mW, at 135 MHz | 135.1 mW, clock network 29.1 mW, at 135 MHz | sign-off goals |
+| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.549 ns | 1.556 ns | sign-off goal, `make clock-report` |
+| SRAM clock ahead of its capture flip-flops | at least 0.3 ns (2.0, S3) and at most 1.0 ns at the slow corner, never behind | 0.593 to 0.624 ns (slow), 0.238 to 0.263 ns (fast) | 0.581 to 0.590 ns (slow), 0.244 to 0.248 ns (fast) | `make clock-report` |
+| Skew over every register | at most 0.3 ns | 0.225 ns | 0.251 ns | sign-off `clock_skew_ns` |
 | Throughput | every beam on every sample | 100% of workload samples bit-exact | 100% of workload samples bit-exact | bench `test=workload` |
 | Trigger latency at zero tap delay | at most 14 cycles | 11 cycles | 11 cycles | bench `test=workload` |
 | APB latency | `apb_pready` in cycle 7 at 7.407 and 8.333 ns | cycle 7 at both; the locked bench passes at both periods | cycle 7 at both; the locked bench passes at both periods | sign-off `bench`, `make bench-120` |
-| Outline and utilization | about 1.5:1; 45 to 51% at the floorplan | aspect 1.499, 52.04% (52.3% in the floorplan stage's log): missed, a listed miss (L17) | aspect 1.499, 49.57% (49.8% in the floorplan stage's log) | `make check-floorplan` |
+| Outline and utilization | about 1.5:1; 45 to 51% at the floorplan | aspect 1.499, 50.73% (0.510 in the floorplan stage's log) | aspect 1.499, 52.04% (52.3% in the floorplan stage's log): missed (L17) | `make check-floorplan` |
 | Die area | at most 3,122,300 um2 | 3,122,254 um2 | 3,122,254 um2 | sign-off goal |
 | Ports, pins, pin order, outline | those of the released layouts | `[frozen]` against release 1.0: 0 changes in each | `[frozen]` against release 1.0: 0 changes in each | sign-off `frozen` |
 | Signal layers | Metal1 to Metal5 | pass | pass | sign-off routing check |
-| Static IR drop | at most 3% per rail | VDD 1.12 mV (0.093%), VSS 0.654 mV (0.055%) | VDD 0.748 mV (0.062%), VSS 0.749 mV (0.062%) | sign-off |
-| DRC | no marker | none, with the kit's main and extra rules (862 KLayout rules) | none, with the kit's main and extra rules (862 KLayout rules; the SRAMs are the kit's black boxes, density not checked) | sign-off |
-| LVS | no difference | pass, 378,772 instances, 98,440 nets, 397 ports | pass, 390,383 instances, 92,930 nets, 397 ports | sign-off |
-| Antennas | no marker | none in sign-off's check and none in the stricter reading; the antenna stage flagged 25 gates and left none | none in sign-off's check and none in the stricter reading; the antenna stage flagged 46 gates and left none | sign-off, `make antenna-strict`, flow log |
+| Static IR drop | at most 3% per rail | VDD 0.85 mV (0.071%), VSS 0.913 mV (0.076%) | VDD 1.12 mV (0.093%), VSS 0.654 mV (0.055%) | sign-off |
+| DRC | no marker | none, with the kit's main and extra rules (862 KLayout rules) | none, with the kit's main and extra rules (862 KLayout rules) | sign-off |
+| LVS | no difference | pass, 382,265 instances, 96,769 nets, 397 ports | pass, 378,772 instances, 98,440 nets, 397 ports | sign-off |
+| Antennas | no marker | none in sign-off's check and none in the stricter reading; the antenna stage flagged 51 gates and left none | none in sign-off's check and none in the stricter reading; the antenna stage flagged 25 gates and left none | sign-off, `make antenna-strict`, flow log |
 | Equivalence | the layout against its synthesis, and the RTL | proved (`equiv`, `rtl`) | proved (`equiv`, `rtl`) | sign-off |
-| Gate simulation, coverage, mutants | sign-off's bars | pass: 24 gate-level runs, lines 100% and branches 99.5%, mutants 30 of 30 and control 18 of 20 | pass: 24 gate-level runs, lines and branches 100%, mutants 30 of 30 and control 18 of 20 | sign-off |
-| Crosspoint track usage | reported | Metal2 21.8%, Metal3 29.8%, Metal4 18.5%, Metal5 14.7% | Metal2 22.0%, Metal3 30.2%, Metal4 17.0%, Metal5 13.4% | `make xpoint-tracks` |
-| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 89,117 cells after synthesis, against which `equiv` proves the layout | 83,802 cells after synthesis, against which `equiv` proves the layout | sign-off; run 01 |
+| Gate simulation, coverage, mutants | sign-off's bars | pass: 24 gate-level runs, lines and branches 100%, mutants 30 of 30 and control 18 of 20 | pass: 24 gate-level runs, lines 100% and branches 99.5%, mutants 30 of 30 and control 18 of 20 | sign-off |
+| Crosspoint track usage | reported | Metal2 22.1%, Metal3 30.3%, Metal4 17.6%, Metal5 16.9% | Metal2 21.8%, Metal3 29.8%, Metal4 18.5%, Metal5 14.7% | `make xpoint-tracks` |
+| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 85,817 cells after synthesis, against which `equiv` proves the layout | 89,117 cells after synthesis, against which `equiv` proves the layout | sign-off; run 01 |
 
 The beam count is 8, the smallest of the planned range, because the first synthesis (run 01)
 found even that far above the planned 32,000 cells, and the planned size stands corrected to the
@@ -278,6 +329,14 @@ limits, and `make clock-report` fails where either clocking target of the specif
 lead floor of release 2.0, is missed.
 
 ### Closed and open
+
+Closed in release 2.2 (run 23): a weaker carrier near the null's start that held the notch (L19),
+with a bench case that fails on release 2.1's RTL and model and `make notch-sweep`; the
+floorplan's utilization, 50.73% within 45 to 51% (S4, L17), with `make check-floorplan` no longer
+a listed miss; the reset pins' paths to the two level synchronizers, now timed under their 4 ns
+bound, so that `check-place` passes (L18); the bench's notch figures, which now sum their whole
+windows; and the regressor's saturation, which the bench now reaches and compares with the model.
+After the layout commit, the views script's stop on the reset pins' input delay (commit f0cc5f8).
 
 Closed in release 2.1 (run 22): the notch's settling between two carriers (L15) and the `clk`
 reset that reached `apb_pready` and `apb_pslverr` through different logic, with the holding
@@ -307,33 +366,23 @@ values (L10).
 
 Open, none of them a sign-off item:
 
-- Utilization at the floorplan is 52.04% against the budget of 45 to 51% (S4), since the notch's
-  regressor adds 59,000 um2 to the kept outline (L17). `make check-floorplan` is a listed miss
-  in `tests/misses.txt`.
-- The flow's SDC leaves the D inputs of `u_clk_ready_apb.stage1` and `u_apb_running.stage1`,
-  which come straight from the reset ports, without a timing check, so `check-place` in `make ci`
-  finds two unconstrained endpoints (L18). The constraint belongs in `constraints/flow.sdc`, an
-  input of synthesis, and waits for the next layout run; `check-place` is a listed miss with both
-  names.
+- A second carrier still pulls the tracking equilibrium towards itself through the sign products
+  (L19). With two carriers 6 dB apart, `tests/notch/sweep.py --pairs 60` found every null nearer
+  the stronger carrier, but up to 7 LSB off it at k = 4 and 52 LSB at k = 1, where the stronger
+  carrier left 12.2 dB and 11.0 dB down at worst (medians 28.8 and 14.1 dB). The specification
+  gives these figures; no limit binds them.
 - The APB reset still clears `busy` and `apb_pready` at once, so `take`, and with it the holding
   registers' enable, can change between `apb_clk` edges during an APB reset. A load then comes
   only while `request_seen` is low, when the `clk` side can no longer capture a request. This
   rests on reading the RTL: `make apb-reset-skew` skews the `clk` reset on reads only, and no
   test skews the APB reset.
-- The phases of `test=notch_lms` before the two-carrier one, and `test=notch_carrier`, emit their
-  measurement after the samples of its window, and the bench sums only the outputs that leave
-  after it reads the command, so each of those figures covers the last 8 samples of its window.
-  The two-carrier phase emits its measurement ahead of its window.
-- The hold margin is +0.049 ns at the fast corner, on an SRAM address input
-  (`u_dbuf_0/sram_addr[7]` to `A_ADDR[7]`); the ECO's hold margin is 0.05 ns on its own estimate.
-- The bench never reaches the regressor's saturation (`rtl/sbft_notch.v`, the overflow arm of
-  `g_next`, the one branch that sign-off's coverage lists as not taken), so the RTL's saturation
-  of `g` is not compared with the model.
+- The hold margin is +0.050 ns at the fast corner, from `scan_in[7]` to the scan input of
+  `u_rst_apb.stage1`; the ECO's hold margin is 0.05 ns on its own estimate.
 - The flow's repair after global routing is left out (it did not end in run 20); the ECO repairs
   the extracted layout instead.
 - The assertion `response_held`'s window holds for a `clk` of 120 or 135 MHz with `apb_clk` at
   50 MHz (three `clk` edges cover one `apb_clk` period); a slower `clk` would need a wider one.
-- Two control mutants survive in release 2.1's draw: 102 (`u_xpoint.sum_valid` not reset, 103
+- Two control mutants survive in release 2.2's draw: 102 (`u_xpoint.sum_valid` not reset, 103
   in release 2.0's) and 99 (`u_apb.u_regs.response_pending` not reset). Killing either needs a
   reset shorter than the specification's minimum of 80 ns with the clocks running, since the
   first `clk` edge in reset loads each from a register that is reset; no test was added.
@@ -344,8 +393,8 @@ Open, none of them a sign-off item:
 - No RTL clock gate was added; the study did not look for registers that load unchanged data.
 - The timing models give each setup and hold value at an ideal input transition, since they are
   written without the SDC's driving cells.
-- Release 2.1's layout was not signed off at 8.333 ns; the bench runs at that period as
-  `make bench-120`. Releases 2.0 and 1.3 were not rebuilt in run 22.
+- Release 2.2's layout was not signed off at 8.333 ns; the bench runs at that period as
+  `make bench-120`. Releases 2.1, 2.0 and 1.3 were not rebuilt in run 23.
 
 ## Repository
 
@@ -355,7 +404,7 @@ Open, none of them a sign-off item:
 | `model/` | bit-exact reference model (Python) |
 | `tests/cases/` | vectors written by `gen_cases.py` from the model |
 | `tb/` | self-checking testbench (locked) |
-| `tests/scan/`, `tests/xcheck/`, `tests/equiv/`, `tests/flow/`, `tests/apb_reset/` | scan shift simulation of a netlist, four-state reset check of the RTL, the detector's proof against release 1.3's, the stage stamp's date order, a `clk` reset skewed at the APB side's flip-flops |
+| `tests/scan/`, `tests/xcheck/`, `tests/equiv/`, `tests/flow/`, `tests/apb_reset/`, `tests/notch/` | scan shift simulation of a netlist, four-state reset check of the RTL, the detector's proof against release 1.3's, the stage stamp's date order, a `clk` reset skewed at the APB side's flip-flops, the model's notch on random pairs of carriers |
 | `tests/run_checks.sh`, `tests/misses.txt` | the runner of `make ci` and `make signoff`'s checks, and the listed misses with the lines that each must print |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | ORFS configuration and the project's Tcl for floorplan, pins, power grid, scan, reset and scan enable trees, clock gate copies, clock tree, repair, the repair ECO, the antenna stage, the build of a release's layout from its commit, studies and hand-off views |
@@ -375,8 +424,9 @@ detector from commit 07f393e.
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 778 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit 821b073 with an empty environment (`ci: 7 passed, 0 failed, 2 listed misses`, the misses being `check-place` and `check-floorplan`) |
-| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
+| `bash .ci/run` | the CI, `make ci`, which took 861 s on seven cores (`taskset -c 8-14`, beside run 23's antenna stage) from a fresh clone of commit 2018903 with an empty environment (`ci: 10 passed, 0 failed, 0 listed misses`) |
+| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the notch sweep, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
+| `make notch-sweep` | random pairs of carriers 6 dB apart (`SWEEP_PAIRS`, 20 in `make ci`) through the model's notch at every k, from the reset value, the weaker carrier and the far band edge, failing when a null settles nearer the weaker carrier |
 | `make apb-reset-skew` | the RTL synthesized to Yosys's cells, with the D input of `apb_pslverr` or `apb_pready`, or the read-data gate's enable, 0.5 ns late (`APB_LATE_NS`), and a fall of `rst_n` swept around each `apb_clk` edge of a read in flight; 240 cases |
 | `make bench-120` | the locked bench at 8.333 ns, through sign-off with `-D design` and `-D clk_period` |
 | `make stamp-dates` | checks that the stage stamp keeps the date order of kept results, stage by stage as its sync dates them, over 200 rounds (`tests/flow/stamp_dates.sh`) |
@@ -394,7 +444,7 @@ detector from commit 07f393e.
 | `make clock-report` | insertion, skew, port registers and SRAM clock lead on a routed database, failing on the specification's clocking targets |
 | `make power-parts` | sign-off's power of every cell summed by part of the design |
 | `make antenna-strict` | the final GDS against a stricter reading of the kit's antenna deck, which credits a diffusion only from the metal step that joins it; 26 minutes at six threads (run 17) |
-| `make signoff` | the layout from synthesis through `make antenna` and, beside it, `make release-1.0`; then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.0 digests, the bench at 8.333 ns, the APB reset skew test, scan shift, floorplan, clock report, crosspoint track usage). It took 4 h 46 min on fifteen cores in run 21; in run 22 the layout took 1 h 18 min to the final report and 1 h 7 min through the ECO and antenna stage, and sign-off with the checks 1 h 48 min. Release 1.3's `make signoff` (its metal ECO of release 1.2) runs from commit 07f393e; it took 4 h 50 min in run 18 |
+| `make signoff` | the layout from synthesis through `make antenna` and, beside it, `make release-1.0`; then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.0 digests, the bench at 8.333 ns, the APB reset skew test, scan shift, floorplan, clock report, crosspoint track usage). It took 4 h 38 min on fifteen cores in run 23: the layout 2 h 27 min through the ECO and antenna stage (about 1 h 12 min of it to the base stages' final report), and sign-off with the checks 2 h 11 min. Release 1.3's `make signoff` (its metal ECO of release 1.2) runs from commit 07f393e; it took 4 h 50 min in run 18 |
 
 `build/` may be a link to a folder elsewhere; everything under it is rebuilt from the
 committed files.
