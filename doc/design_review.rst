@@ -390,8 +390,40 @@ added C1 and C2. Faults found by later work are added at the end.
      - After reset and every ``COEF`` write the step first takes the sign of ``w[n-1]`` against
        ``x[n-2]``, whose one equilibrium lies nearest the strongest carrier, for 14 to 15 times
        ``2^(15 - MU)`` samples, and tracking follows (specification, Coefficient adaptation).
-       The sign products still pull tracking towards a 6 dB weaker carrier, by up to 7 LSB at
-       k = 4 and 52 LSB at k = 1.
+       The sign products still pull tracking towards a 6 dB weaker carrier; the specification
+       bounds the offset (L21).
      - the two-carrier case at the end of bench run ``test=notch_carrier`` (-0.5 dB on the 2.1 RTL
        and model, 22.5 dB after the mend, limit 18 dB), ``make notch-sweep`` (fails with the
        acquisition switched off), run 23
+   * - L20
+     - After release 2.2, 600 counts alone until the null has settled on them, then 1200 counts
+       at least 8 MHz away beside them (or the carrier at the null falling 12 dB under the other):
+       tracking holds whichever carrier the null has reached, so the null stayed on the weaker
+       carrier and the new strongest one left at +0.5 dB.
+     - serious
+     - A check shared by the eight channels sums the acquisition rule's votes of one tracking
+       channel at a time over 256 samples and starts acquisition again where more than three
+       quarters of them lean one way, as they do with the null on the weaker carrier
+       (specification, Coefficient adaptation).
+     - the follow case at the end of bench run ``test=delays`` (-0.5 dB on every channel with the
+       2.2 model, 21.0 dB or more after the mend, limit 18 dB), ``make notch-follow`` (42 of 128
+       nulls stay nearer the weaker carrier with the 2.2 model, none after the mend)
+   * - L21
+     - The specification's two-carrier figures were one sweep's findings, not bounds: with
+       1200 counts at 11.45 MHz and 600 at 33.75 MHz (``fs/4``) at 135 MHz, k = 4 and MU 5, the
+       coefficient of the mended model averaged 0.2 to 5.1 LSB off the stronger carrier over three
+       noise draws, which left it at -39.4 to -10.0 dB with the coefficient adapting.
+     - minor
+     - The specification bounds the offset at each k and the rejection with the coefficient
+       frozen, and states that the bounds rest on the sweep's draws.
+     - ``make notch-sweep``, which fails where a bound is exceeded (seen to fail with bounds of 8
+       LSB and 10 dB at k = 4)
+   * - L22
+     - The coefficient was the accumulator's integer part, ``acc >>> 8``, and each product
+       ``r v`` of the regressor was ``v - (v >>> k)``: two requantizations that truncate, against
+       the rule that every requantization rounds half up and saturates.
+     - minor
+     - ``acc`` holds the coefficient plus one half, so ``a = acc >>> 8`` rounds it half up, and
+       ``r v = v - rnd(v, k)``.
+     - bench runs (the model forms both as specified and the bench compares every output and
+       ``COEF`` read)

@@ -270,7 +270,8 @@ Registers
      - RW
      - 0
      - [9:0] notch coefficient ``a`` of channel ``c`` in Q2.8. A read returns the current
-       ``acc >>> 8``, and a write restarts the channel's acquisition.
+       ``acc >>> 8``, ``acc`` holding the coefficient plus one half, and a write restarts the
+       channel's acquisition.
    * - 0x060 + 4c
      - ``DELAY[c]``
      - RW
@@ -328,8 +329,8 @@ overlap, because the port completes one before it accepts the next.
    * - Requests
      - Outcome
    * - APB write to ``COEF[c]`` and an LMS step of channel ``c`` in the same cycle
-     - The write wins. ``acc`` is the written value times 256, the step is lost and acquisition
-       starts again. Adaptation continues from the written value on the next sample unless
+     - The write wins. ``acc`` is the written value times 256 plus 128, the step and any restart by the
+       shared check are lost, and acquisition starts again. Adaptation continues from the written value on the next sample unless
        ``FREEZE`` is set.
    * - APB write to ``NOISE[b]`` and a noise tracker update of beam ``b`` in the cycle of the
        load, two cycles after the write lands

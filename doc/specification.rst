@@ -97,7 +97,7 @@ cycle.
      -
    * - 2
      - notch numerator ``z``, scaled coefficient ``b``, product ``p``, regressor ``g``, shared
-       acquisition phase
+       acquisition phase, tick counts, the check's count and sum
      - ``KSEL`` (L), ``MU`` (L), ``FREEZE``
    * - 3
      - notch state ``y`` and 16-bit output ``u``
@@ -187,9 +187,10 @@ Coefficient adaptation
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The coefficient follows the strongest carrier by sign-sign LMS in two phases, acquisition and then
-tracking. The accumulator ``acc`` is 18 bits with 8 fraction bits below the coefficient, and the
-coefficient is its integer part, ``a = acc >>> 8``, so ``a`` moves when the accumulated steps cross
-an integer.
+tracking, and a check shared by the eight channels starts acquisition again when the null lies on
+a carrier weaker than another. The accumulator ``acc`` is 18 bits with 8 fraction bits below the
+coefficient and holds the accumulated coefficient plus one half, so that the coefficient
+``a = acc >>> 8`` is the accumulated value rounded half up, ``rnd(acc - 128, 8)``.
 
 Acquisition takes the sign of the numerator output against the input. For a single carrier at
 ``w0``, ``w[n-1]`` is ``x[n-2]`` times ``a + 2 cos(w0)``, so the null settles on the carrier. With
@@ -201,18 +202,42 @@ alone, scaled by ``1 - r``,
 
 ``g[n] = sat_12(x[n-1] - r (sat_12(y[n-1]) - g[n-2]))``,
 
-in which each product ``r v`` is formed exactly as ``v - (v >>> k)``. For a single carrier at
-``w0``, ``y[n]`` is ``g[n]`` times ``(a + 2 cos(w0)) / (1 - r)``, so the sign of their product is the
-sign of the offset from the null and the null settles on the carrier whatever the pole radius. The
-pole resonance makes ``g`` follow the carrier at the null, so tracking holds whichever carrier the
-null has reached and, after acquisition, settles on the strongest.
+in which each product ``r v`` is formed as ``v - rnd(v, k)``. For a single carrier at ``w0``,
+``y[n]`` is ``g[n]`` times ``(a + 2 cos(w0)) / (1 - r)``, so the sign of their product is the sign of
+the offset from the null and the null settles on the carrier whatever the pole radius. The pole
+resonance makes ``g`` follow the carrier at the null, so tracking holds whichever carrier the null
+has reached: it settles on the strongest after acquisition, and it needs the check to leave a
+carrier that has ceased to be the strongest.
 
-Acquisition starts at reset and at every APB write to ``COEF[c]``, and ends at the fifteenth tick
-that the channel takes while not frozen. The ticks come from a phase register shared by the eight
-channels, which gains ``2^MU`` with each valid sample and ticks at each carry out of its 15 bits.
-Acquisition therefore lasts 14 to 15 times ``2^(15 - MU)`` unfrozen samples (7,168 to 7,680 at
-``MU`` = 6), in which ``acc`` can travel about twice its range. The phase is 0 after reset and is
-never restarted.
+A tick count of each channel, 5 bits, is 0 after reset, after every APB write to ``COEF[c]`` and
+after a restart by the check. It counts the ticks that the channel takes while not frozen and stops
+at 23. The channel acquires while the count is below 15 and tracks from 15 on, so acquisition ends
+at the fifteenth tick and tracking has run for eight ticks before the check may restart it. The
+ticks come from a phase register shared by the eight channels, which gains ``2^MU`` with each valid
+sample and ticks at each carry out of its 15 bits. Acquisition therefore lasts 14 to 15 times
+``2^(15 - MU)`` unfrozen samples (7,168 to 7,680 at ``MU`` = 6), in which ``acc`` can travel about
+twice its range. The phase is 0 after reset and is never restarted.
+
+The check reads the acquisition rule's vote of each sample, +1 where ``sgn(w[n-1])`` equals
+``sgn(x[n-2])`` (a step down) and -1 otherwise, in tracking as in acquisition. It looks at one
+channel in each window of 256 valid samples, channel 0 to 7 in turn, from an 11-bit sample count
+that is 0 after reset: the channel is bits 10 to 8 of the count and the sample's place in the window
+bits 7 to 0. It sums the channel's 256 votes of the window, and at the window's last sample it
+restarts the channel when the sum lies above 128 or below -128, its tick count was 23 at the
+window's first sample and is 23 at the last, and ``FREEZE`` is clear at both. A restart sets the
+tick count to 0 and leaves ``acc`` as it is, so acquisition runs again from the present coefficient.
+
+``w[n-1]`` is ``x[n-2]`` times ``a + 2 cos(w)`` for each carrier at ``w``, in phase with it, so with
+the null on one of two carriers ``sgn(w[n-1])`` follows the other one, or its inverse. The votes
+then lean one way only at the samples where that carrier outweighs the one at the null in
+``x[n-2]``, and split evenly elsewhere. With the null on the stronger of two carriers 6 dB apart
+that is about a fifth of the samples, and the sum lies near 50 in size; with the null on the weaker
+one it is about four fifths, and the sum passes 128. The votes do not depend on
+``k``. A single carrier at the null leaves ``w`` to the noise, whose votes cancel. After a change of
+the strongest carrier the channel is restarted within 2,304 samples of its count reaching 23 or of
+the change, whichever is later, and the null then settles on the new carrier. A channel whose votes
+lean one way without a carrier, on noise alone with the null away from ``fs/4`` for example, acquires
+again each time its count reaches 23.
 
 Each valid sample ``n`` in the input register performs one step, in this order of dependence:
 
@@ -220,27 +245,37 @@ Each valid sample ``n`` in the input register performs one step, in this order o
   ``a_(n+1) = acc >>> 8``,
 * ``acc`` moves by ``-2^MU`` when the two signs are equal and by ``+2^MU`` otherwise, saturated to
   18 bits, unless the channel's ``FREEZE`` bit is set. The signs are ``sgn(w[n-1])`` and
-  ``sgn(x[n-2])`` in acquisition and ``sgn(y[n-2])`` and ``sgn(g[n-2])`` in tracking,
-* a tick at sample ``n`` counts towards the end of acquisition unless ``FREEZE`` is set,
+  ``sgn(x[n-2])`` in acquisition and ``sgn(y[n-2])`` and ``sgn(g[n-2])`` in tracking, chosen by the
+  tick count before this sample,
+* unless ``FREEZE`` is set, a restart at sample ``n`` sets the tick count to 0, and otherwise a tick
+  at sample ``n`` adds 1 to a count below 23,
+* the check adds the vote of sample ``n`` of the channel in its window, and a restart that it
+  decides at sample ``n`` acts in the step of sample ``n``,
 * ``g[n-1]`` is formed with the ``k`` of sample ``n``, whether or not the channel is frozen.
 
 So the coefficient that forms ``p[n+1]`` and ``b_(n+1)`` contains the steps of every sample up to
-``n-1``, whose tracking step used ``y[n-3]``. ``w[n-1]``, ``y[n-2]`` and ``g[n-2]`` are held in registers while sample ``n`` is in the input
-register, so the step starts from registers, and ``y[n-2]`` is taken under the same rule as for
-``z``. At reset ``acc``, ``g`` and the tick count are 0, and ``a = 0`` places the null at ``fs/4``
-(33.75 MHz at 135 MHz, 30 MHz at 120 MHz). An APB write to ``COEF[c]`` sets ``acc = COEF * 256``,
-restarts acquisition and wins over a step in the same cycle.
+``n-1``, whose tracking step used ``y[n-3]``. ``w[n-1]``, ``y[n-2]`` and ``g[n-2]`` are held in
+registers while sample ``n`` is in the input register, so the step starts from registers, and
+``y[n-2]`` is taken under the same rule as for ``z``. At reset ``acc`` is 128 and ``g``, the tick
+counts and the check's count and sum are 0, and ``a = 0`` places the null at ``fs/4`` (33.75 MHz
+at 135 MHz, 30 MHz at 120 MHz). An APB write to ``COEF[c]`` sets ``acc = COEF * 256 + 128`` and the
+tick count to 0, and wins over a step and a restart in the same cycle.
 
 One LSB of ``a`` moves the null by at most about 0.0085 rad, at the low band edge at 135 MHz
 (0.0075 rad at both edges at 120 MHz), so ``k`` is limited to 4, where an error of one LSB still
 leaves about 18 dB of rejection.
 
 A second carrier still pulls the tracking equilibrium towards itself through the sign products.
-With 1200 and 600 counts (6 dB apart) anywhere from 5 to 55 MHz and at least 4 MHz apart,
-``tests/notch/sweep.py --pairs 60`` found every null nearer the stronger carrier, at every ``k`` and
-from the reset value, the weaker carrier and the far band edge alike. The offset from the stronger
-carrier was at most 7 LSB at ``k`` = 4 and 52 LSB at ``k`` = 1, and the stronger carrier left at
-least 12.2 dB and 11.0 dB down (medians 28.8 and 14.1 dB).
+For two carriers of 1200 and 600 counts (6 dB apart) with noise of 8 counts rms, anywhere from 5 to
+55 MHz and at least 4 MHz apart, the block is held to these bounds: after 40,000 samples at
+``MU`` = 5, with the coefficient adapting, the null lies nearer the stronger carrier and the
+coefficient within 80, 48, 24 and 14 LSB of the stronger carrier's at ``k`` = 1, 2, 3 and 4, and
+with the coefficient then frozen the stronger carrier leaves at least 6 dB down. The bounds are not
+derived: ``tests/notch/sweep.py`` checks them on random pairs, a fifth of them with the weaker
+carrier within 0.01 MHz of ``fs/4``, from the reset value, the weaker carrier and the far band edge,
+and fails where one is exceeded. With 60 pairs and seeds 2027 and 5 the largest offsets were 68.3,
+41.6, 21.8 and 12.1 LSB and the lowest rejection 7.5 dB; the weaker carrier at ``fs/4``, where the
+null starts, gives the largest offsets.
 
 Delay buffer
 ~~~~~~~~~~~~

@@ -13,6 +13,11 @@ HISTORY = 2048
 # acquisition ticks: a shared phase gains 2^MU a sample and ticks on each carry out of 15 bits
 ACQUIRE_PHASE = 1 << 15
 ACQUIRE_TICKS = 15
+# ticks after which a tracking channel may be checked, and the check's window in samples; one
+# channel is checked in each window, in turn
+CHECK_TICKS = 23
+CHECK_WINDOW = 256
+CHECK_LIMIT = 128
 
 
 def rnd(value, shift):
@@ -49,14 +54,19 @@ class Notch:
         self.g2 = 0
         self.w1 = 0
         self.acquire_count = 0
-        self.acc = 0
+        # acc holds the accumulated coefficient plus one half, so that acc >> 8 rounds it half up
+        self.acc = 128
         self.a_reg = 0
         self.a_next = 0
         self.saturated = False
         self.clips = {'y+': 0, 'y-': 0, 'u+': 0, 'u-': 0}
         self.limits = {'acc+': 0, 'acc-': 0}
 
-    def step(self, x, k, mu, freeze, tick):
+    def check_vote(self):
+        """The acquisition rule's vote at this sample, +1 for a step down and -1 for a step up."""
+        return 1 if sgn(self.w1) == sgn(self.x2) else -1
+
+    def step(self, x, k, mu, freeze, tick, restart=False):
         a = self.a_next
         p = rnd(a * self.x1, 8)
         w = x + p + self.x2
@@ -75,16 +85,18 @@ class Notch:
             self.saturated = True
 
         # lms step, coefficient for the next product taken first
-        # acquisition on w[n-1] and x[n-2], then tracking on y[n-2] and g[n-2]
-        # limits counts steps that clamp acc
+        # acquisition on w[n-1] and x[n-2], then tracking on y[n-2] and g[n-2]; a restart from the
+        # shared check starts acquisition again; limits counts steps that clamp acc
         self.a_next = self.a_reg
         if not freeze:
             if self.acquire_count < ACQUIRE_TICKS:
                 down = sgn(self.w1) == sgn(self.x2)
-                if tick:
-                    self.acquire_count += 1
             else:
                 down = sgn(self.y2) == sgn(self.g1)
+            if restart:
+                self.acquire_count = 0
+            elif tick and self.acquire_count < CHECK_TICKS:
+                self.acquire_count += 1
             delta = -(1 << mu) if down else (1 << mu)
             acc_full = self.acc + delta
             self.acc = sat(acc_full, 18)
@@ -92,9 +104,10 @@ class Notch:
                 self.limits['acc+' if acc_full > 0 else 'acc-'] += 1
         self.a_reg = self.acc >> 8
 
-        # gradient regressor g[n-1] = sat_12(x[n-2] - r (sat_12(y[n-2]) - g[n-3])), r = 1 - 2^-k
+        # gradient regressor g[n-1] = sat_12(x[n-2] - r (sat_12(y[n-2]) - g[n-3])), r = 1 - 2^-k,
+        # with r e = e - rnd(e, k)
         error = sat(self.y2, 12) - self.g2
-        g = sat(self.x2 - error + (error >> k), 12)
+        g = sat(self.x2 - error + rnd(error, k), 12)
         self.g2 = self.g1
         self.g1 = g
 
@@ -107,7 +120,7 @@ class Notch:
 
     def write_coef(self, value):
         value = signed(value, 10)
-        self.acc = value * 256
+        self.acc = value * 256 + 128
         self.a_reg = value
         self.acquire_count = 0
 
@@ -184,6 +197,10 @@ class Model:
         self.history = [[0] * HISTORY for _ in range(NUM_CHANNELS)]
         self.refill = [0] * NUM_CHANNELS
         self.acquire_phase = 0
+        self.check_phase = 0
+        self.check_sum = 0
+        self.check_ok = False
+        self.restarts = [0] * NUM_CHANNELS
         self.count = 0
 
     def clone(self):
@@ -270,7 +287,24 @@ class Model:
         phase = self.acquire_phase + (1 << self.mu)
         tick = phase >= ACQUIRE_PHASE
         self.acquire_phase = phase % ACQUIRE_PHASE
-        u = [self.notch[c].step(channels[c], k, self.mu, (self.freeze >> c) & 1, tick)
+        # shared check: one tracking channel a window, restarted when the acquisition rule's votes
+        # lean one way in more than three quarters of the window, which they do when the null
+        # lies on a carrier weaker than another
+        checked = self.check_phase // CHECK_WINDOW
+        index = self.check_phase % CHECK_WINDOW
+        notch = self.notch[checked]
+        total = (0 if index == 0 else self.check_sum) + notch.check_vote()
+        settled = notch.acquire_count == CHECK_TICKS and not (self.freeze >> checked) & 1
+        restart = [False] * NUM_CHANNELS
+        if index == CHECK_WINDOW - 1 and self.check_ok and settled and abs(total) > CHECK_LIMIT:
+            restart[checked] = True
+            self.restarts[checked] += 1
+        if index == 0:
+            self.check_ok = settled
+        self.check_sum = total
+        self.check_phase = (self.check_phase + 1) % (NUM_CHANNELS * CHECK_WINDOW)
+
+        u = [self.notch[c].step(channels[c], k, self.mu, (self.freeze >> c) & 1, tick, restart[c])
              for c in range(NUM_CHANNELS)]
 
         # delay buffer

@@ -8,9 +8,12 @@ module sbft_notch (
     input  wire [2:0]  mu,
     input  wire        freeze,
     input  wire        acquire_tick,
+    input  wire        restart,
     input  wire        coef_write,
     input  wire [9:0]  coef_wdata,
     output wire [9:0]  coef,
+    output wire        count_full,
+    output wire        vote,
     output reg         out_valid,
     output reg  [15:0] out_data
 );
@@ -88,7 +91,8 @@ module sbft_notch (
     reg signed [13:0] y1;
     reg signed [13:0] y2;
 
-    // the coefficient is the accumulator's integer part
+    // the accumulator holds the coefficient plus one half, so its integer part is the coefficient
+    // rounded half up
     wire signed [9:0] a = acc[17:8];
 
     assign coef = a;
@@ -165,17 +169,32 @@ module sbft_notch (
     wire signed [11:0] y_short = y_high ? {y_older[13], {11{~y_older[13]}}} : y_older[11:0];
     wire signed [12:0] g_error = y_short - g2;
     reg  signed [12:0] g_part;
+    reg                g_round;
 
+    // r e is formed as e - rnd(e, k), and rnd(e, k) as (e >>> k) plus bit k-1 of e, which enters
+    // the sum as a carry
     always @(*) begin
         case (ksel_local)
-            2'd0: g_part = g_error >>> 1;
-            2'd1: g_part = g_error >>> 2;
-            2'd2: g_part = g_error >>> 3;
-            default: g_part = g_error >>> 4;
+            2'd0: begin
+                g_part = g_error >>> 1;
+                g_round = g_error[0];
+            end
+            2'd1: begin
+                g_part = g_error >>> 2;
+                g_round = g_error[1];
+            end
+            2'd2: begin
+                g_part = g_error >>> 3;
+                g_round = g_error[2];
+            end
+            default: begin
+                g_part = g_error >>> 4;
+                g_round = g_error[3];
+            end
         endcase
     end
 
-    wire signed [13:0] g_sum = x2 - g_error + g_part;
+    wire signed [13:0] g_sum = x2 - g_error + g_part + $signed({13'd0, g_round});
     wire g_overflow = g_sum[13:11] != 3'b000 && g_sum[13:11] != 3'b111;
     wire signed [11:0] g_next = g_overflow ? {g_sum[13], {11{~g_sum[13]}}} : g_sum[11:0];
 
@@ -219,9 +238,11 @@ module sbft_notch (
     // acquisition on the numerator output, then tracking on the notch state; the numerator rule
     // has one equilibrium, near the strongest carrier, and the state rule then settles exactly on
     // whichever carrier the null has reached
-    reg  [3:0]  acquire_count;
-    wire        acquiring = acquire_count != 4'd15;
-    wire        step_down = acquiring ? w_sign == x2[11] : y_older[13] == g1[11];
+    // the tick count goes on to 23 in tracking, where the shared check may restart acquisition
+    // from the acquisition rule's votes, which are formed on every sample
+    reg  [4:0]  tick_count;
+    wire        acquiring = tick_count < 5'd15;
+    wire        step_down = acquiring ? vote : y_older[13] == g1[11];
     wire [17:0] step_size = 18'd1 << mu_local;
     wire signed [18:0] step = step_down ? -$signed({1'b0, step_size}) : $signed({1'b0, step_size});
     wire signed [18:0] acc_sum = acc + step;
@@ -229,17 +250,24 @@ module sbft_notch (
     wire acc_low = acc_sum[18:17] == 2'b10;
     wire signed [17:0] acc_next = acc_high ? 18'sh1FFFF : acc_low ? 18'sh20000 : acc_sum[17:0];
 
+    assign vote = w_sign == x2[11];
+    assign count_full = tick_count == 5'd23;
+
+    // restart can stay high between valid samples, when coef_clk runs only for a coefficient
+    // write, which wins
     always @(posedge coef_clk or negedge rst_n) begin
         if (!rst_n) begin
-            acc <= 18'sd0;
-            acquire_count <= 4'd0;
+            acc <= 18'sd128;
+            tick_count <= 5'd0;
         end else if (coef_write) begin
-            acc <= {coef_wdata, 8'd0};
-            acquire_count <= 4'd0;
+            acc <= {coef_wdata, 8'h80};
+            tick_count <= 5'd0;
         end else if (!freeze) begin
             acc <= acc_next;
-            if (acquire_tick && acquiring)
-                acquire_count <= acquire_count + 4'd1;
+            if (restart)
+                tick_count <= 5'd0;
+            else if (acquire_tick && !count_full)
+                tick_count <= tick_count + 5'd1;
         end
     end
 

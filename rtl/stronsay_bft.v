@@ -171,6 +171,9 @@ module stronsay_bft #(
     // notches
     wire [7:0]   notch_valid;
     wire [127:0] notch_data;
+    wire [7:0]   notch_full;
+    wire [7:0]   notch_vote;
+    wire [7:0]   restart;
 
     sbft_notch u_notch_0 (
         .clk          (clk),
@@ -181,10 +184,13 @@ module stronsay_bft #(
         .ksel         (ksel),
         .mu           (mu),
         .acquire_tick (acquire_tick),
+        .restart      (restart[0]),
         .freeze       (freeze[0]),
         .coef_write   (coef_write[0]),
         .coef_wdata   (coef_wdata),
         .coef         (coef[9:0]),
+        .count_full   (notch_full[0]),
+        .vote         (notch_vote[0]),
         .out_valid    (notch_valid[0]),
         .out_data     (notch_data[15:0])
     );
@@ -198,10 +204,13 @@ module stronsay_bft #(
         .ksel         (ksel),
         .mu           (mu),
         .acquire_tick (acquire_tick),
+        .restart      (restart[1]),
         .freeze       (freeze[1]),
         .coef_write   (coef_write[1]),
         .coef_wdata   (coef_wdata),
         .coef         (coef[19:10]),
+        .count_full   (notch_full[1]),
+        .vote         (notch_vote[1]),
         .out_valid    (notch_valid[1]),
         .out_data     (notch_data[31:16])
     );
@@ -215,10 +224,13 @@ module stronsay_bft #(
         .ksel         (ksel),
         .mu           (mu),
         .acquire_tick (acquire_tick),
+        .restart      (restart[2]),
         .freeze       (freeze[2]),
         .coef_write   (coef_write[2]),
         .coef_wdata   (coef_wdata),
         .coef         (coef[29:20]),
+        .count_full   (notch_full[2]),
+        .vote         (notch_vote[2]),
         .out_valid    (notch_valid[2]),
         .out_data     (notch_data[47:32])
     );
@@ -232,10 +244,13 @@ module stronsay_bft #(
         .ksel         (ksel),
         .mu           (mu),
         .acquire_tick (acquire_tick),
+        .restart      (restart[3]),
         .freeze       (freeze[3]),
         .coef_write   (coef_write[3]),
         .coef_wdata   (coef_wdata),
         .coef         (coef[39:30]),
+        .count_full   (notch_full[3]),
+        .vote         (notch_vote[3]),
         .out_valid    (notch_valid[3]),
         .out_data     (notch_data[63:48])
     );
@@ -249,10 +264,13 @@ module stronsay_bft #(
         .ksel         (ksel),
         .mu           (mu),
         .acquire_tick (acquire_tick),
+        .restart      (restart[4]),
         .freeze       (freeze[4]),
         .coef_write   (coef_write[4]),
         .coef_wdata   (coef_wdata),
         .coef         (coef[49:40]),
+        .count_full   (notch_full[4]),
+        .vote         (notch_vote[4]),
         .out_valid    (notch_valid[4]),
         .out_data     (notch_data[79:64])
     );
@@ -266,10 +284,13 @@ module stronsay_bft #(
         .ksel         (ksel),
         .mu           (mu),
         .acquire_tick (acquire_tick),
+        .restart      (restart[5]),
         .freeze       (freeze[5]),
         .coef_write   (coef_write[5]),
         .coef_wdata   (coef_wdata),
         .coef         (coef[59:50]),
+        .count_full   (notch_full[5]),
+        .vote         (notch_vote[5]),
         .out_valid    (notch_valid[5]),
         .out_data     (notch_data[95:80])
     );
@@ -283,10 +304,13 @@ module stronsay_bft #(
         .ksel         (ksel),
         .mu           (mu),
         .acquire_tick (acquire_tick),
+        .restart      (restart[6]),
         .freeze       (freeze[6]),
         .coef_write   (coef_write[6]),
         .coef_wdata   (coef_wdata),
         .coef         (coef[69:60]),
+        .count_full   (notch_full[6]),
+        .vote         (notch_vote[6]),
         .out_valid    (notch_valid[6]),
         .out_data     (notch_data[111:96])
     );
@@ -300,13 +324,65 @@ module stronsay_bft #(
         .ksel         (ksel),
         .mu           (mu),
         .acquire_tick (acquire_tick),
+        .restart      (restart[7]),
         .freeze       (freeze[7]),
         .coef_write   (coef_write[7]),
         .coef_wdata   (coef_wdata),
         .coef         (coef[79:70]),
+        .count_full   (notch_full[7]),
+        .vote         (notch_vote[7]),
         .out_valid    (notch_valid[7]),
         .out_data     (notch_data[127:112])
     );
+
+    // notch check
+    // the check reads the vote and count that the lms step of the same sample reads, and its
+    // restart acts on that step's count update
+    wire check_clk;
+
+    sbft_clock_gate u_gate_check (
+        .clk         (clk),
+        .enable      (sample_valid),
+        .test_enable (scan_en),
+        .gated_clk   (check_clk)
+    );
+
+    reg  [10:0] check_phase;
+    reg  [7:0]  check_count;
+    reg         check_ok;
+    wire [2:0]  check_channel = check_phase[10:8];
+    wire        check_first = check_phase[7:0] == 8'd0;
+    wire        check_last = &check_phase[7:0];
+
+    // channel under check
+    wire check_vote = notch_vote[check_channel];
+    wire check_settled = notch_full[check_channel] & ~freeze[check_channel];
+
+    // step-down votes in the window
+    // the votes are counted rather than summed as +1 and -1, since over the 256 votes of a window
+    // |sum| > 128 is a count above 192 or below 64. A count of 256 arises only at the last sample,
+    // which the next window clears, so the register keeps 8 bits.
+    wire [7:0] check_base = check_first ? 8'd0 : check_count;
+    wire [8:0] check_total = check_base + check_vote;
+
+    // decision
+    wire check_over = check_total > 9'd192 || check_total < 9'd64;
+    wire check_restart = check_last & check_ok & check_settled & check_over;
+
+    assign restart = {7'd0, check_restart} << check_channel;
+
+    always @(posedge check_clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+            check_phase <= 11'd0;
+            check_count <= 8'd0;
+            check_ok <= 1'b0;
+        end else begin
+            check_phase <= check_phase + 11'd1;
+            check_count <= check_total[7:0];
+            if (check_first)
+                check_ok <= check_settled;
+        end
+    end
 
     // every notch carries the same valid, so the copies merge in synthesis
     wire filtered_valid = &notch_valid;

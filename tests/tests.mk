@@ -1,4 +1,4 @@
-.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates notch-sweep
+.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates notch-sweep notch-follow
 
 ODB ?= build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb
 
@@ -29,3 +29,8 @@ SWEEP_PAIRS ?= 20
 # random carrier pairs 6 dB apart through the reference model's notch at every k
 notch-sweep:
 	$(PYTHON) tests/notch/sweep.py --pairs $(SWEEP_PAIRS) --jobs 2
+
+# the strongest carrier changing after the null has settled, through the reference model's eight
+# notches with the shared check, at every k and both sampling rates
+notch-follow:
+	$(PYTHON) tests/notch/follow.py --jobs 2

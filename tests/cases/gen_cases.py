@@ -424,7 +424,8 @@ def case_delays(case):
     case.read(delay_addr(0))
     case.read(delay_addr(1))
     case.run(source, 40)
-    return case
+    # the bench's arrays and its count of runs leave room for the follow case here
+    return case_notch_follow(case)
 
 
 def case_fifo(case):
@@ -617,7 +618,21 @@ def case_notch_carrier(case):
         missing = [key for key in ('acc+',) if notch.limits[key] == limits[c][key]]
         if missing:
             raise SystemExit('notch_carrier: channel %d never reaches %s' % (c, ' '.join(missing)))
-    case.limits = [{key: notch.limits[key] - limits[c][key] for key in ('acc+',)}
+    # tones just above DC, whose null lies below a = -512, drive the lms into the bottom of acc
+    bottom = [dict(n.limits) for n in case.model.notch]
+    source.clear_carriers()
+    tones = [0.3, 0.2, 0.4, 0.25, 0.5, 0.3, 0.35, 0.45]
+    for c in range(8):
+        source.carriers[c].append((2 * math.pi * tones[c] / FS_MHZ, 1500.0, math.pi / 2))
+    case.config([(ADDR['NOTCH'], 1 | 6 << 4)]
+                + [(coef_addr(c), (-512, -500, -505, -512, -502, -508, -512, -506)[c] & 0x3FF) for c in range(8)])
+    case.run(source, 300)
+    case.gap(16)
+    for c, notch in enumerate(case.model.notch):
+        case.read(coef_addr(c))
+        if notch.limits['acc-'] == bottom[c]['acc-']:
+            raise SystemExit('notch_carrier: channel %d never reaches acc-' % c)
+    case.limits = [{key: notch.limits[key] - limits[c][key] for key in ('acc+', 'acc-')}
                    for c, notch in enumerate(case.model.notch)]
     return case_notch_near(case)
 
@@ -670,6 +685,71 @@ def case_notch_pair(case):
     case.gap(16)
     for c in range(8):
         case.read(coef_addr(c))
+
+    # tracking goes on at k = 3, 2 and 1, so that the regressor's product at each k reaches the
+    # coefficient
+    for ksel in (2, 1, 0):
+        case.config([(ADDR['NOTCH'], ksel | 5 << 4)])
+        case.run(source, 400)
+    for notch in case.model.notch:
+        if notch.acquire_count < sm.ACQUIRE_TICKS:
+            raise SystemExit('notch_pair: a channel is not tracking at the end')
+    if max(abs(value) for channels in case.inputs for value in channels) >= 2047:
+        raise SystemExit('%s: input beyond 12 bits' % case.name)
+    return case
+
+
+def case_notch_follow(case):
+    rng = random.Random(737)
+    source = Source(rng, noise_rms=8.0)
+    first_carrier = [30.2, 10.5, 47.0, 20.0, 40.5, 14.0, 52.0, 25.5]
+    case.follow_strong = [8.0, 44.0, 18.5, 50.5, 9.5, 36.0, 22.0, 53.0]
+    for c in range(8):
+        source.add_carrier(c, first_carrier[c], 600.0)
+
+    # 600 counts alone until the null has settled on them and the channel tracks, then a carrier of
+    # 1200 counts at least 8 MHz away beside them, before the tick count reaches the check's 23
+    # (5,888 samples at MU 7), so that the first check of each channel decides; the shared check
+    # restarts acquisition within 2,304 samples of the count's 23rd tick, acquisition takes up to
+    # 3,840, and MU 3 then narrows the coefficient's dither
+    # the delays at 0, so that the bench measures the outputs of the window itself; the COEF
+    # writes land where the 256 samples between the 22nd and 23rd ticks after them are channel 2's
+    # window of the check, so that a check from the 22nd tick on would restart channel 2 one round
+    # of 2,048 samples early
+    case.config([(ADDR['NOTCH'], 3 | 7 << 4)] + [(delay_addr(c), 0) for c in range(8)])
+    case.run(source, 768)
+    case.config([(coef_addr(c), 0) for c in range(8)])
+    case.run(source, 4300)
+    for c, notch in enumerate(case.model.notch):
+        if not sm.ACQUIRE_TICKS <= notch.acquire_count < sm.CHECK_TICKS - 1:
+            raise SystemExit('delays follow: channel %d is not tracking ahead of the check before the change' % c)
+        if abs(notch.a_reg - coef_of(first_carrier[c])) > 8:
+            raise SystemExit('delays follow: channel %d has not settled on its first carrier' % c)
+    case.follow_before = [notch.a_reg for notch in case.model.notch]
+    restarts = list(case.model.restarts)
+    for c in range(8):
+        source.add_carrier(c, case.follow_strong[c], 1200.0)
+    case.run(source, 8300)
+    case.config([(ADDR['NOTCH'], 3 | 3 << 4)])
+    case.run(source, 400)
+    case.gap(16)
+    for c in range(8):
+        case.read(coef_addr(c))
+    case.follow_restarts = [case.model.restarts[c] - restarts[c] for c in range(8)]
+
+    # the coefficients frozen and the first carriers gone, so that the bench's power figure is the
+    # new strongest carrier's own rejection
+    case.config([(ADDR['NOTCH'], 3 | 3 << 4 | 0xFF << 8)])
+    source.clear_carriers()
+    for c in range(8):
+        source.add_carrier(c, case.follow_strong[c], 1200.0)
+    case.run(source, 200)
+    first = case.model.count
+    case.measure(4, first, first + 1024, 18)
+    case.run(source, 1024)
+    case.follow_rejection = rejection(case, first, first + 1024)
+    case.follow_coef = [notch.a_reg for notch in case.model.notch]
+    case.config([(ADDR['NOTCH'], 3 | 3 << 4)])
     if max(abs(value) for channels in case.inputs for value in channels) >= 2047:
         raise SystemExit('%s: input beyond 12 bits' % case.name)
     return case
@@ -963,13 +1043,16 @@ def main():
         if name == 'notch_lms':
             report_lms(case)
             report_pair(case)
+        if name == 'delays':
+            report_follow(case)
         if name == 'notch_carrier':
             report_near(case)
             for c, clips in enumerate(case.clips):
                 print('notch_carrier  channel %d saturated samples %s' %
                       (c, ' '.join('%s %d' % item for item in sorted(clips.items()))))
             for c, limits in enumerate(case.limits):
-                print('notch_carrier  channel %d lms at the top of acc: %d steps' % (c, limits['acc+']))
+                print('notch_carrier  channel %d lms at the top of acc: %d steps, at the bottom: %d steps' %
+                      (c, limits['acc+'], limits['acc-']))
         if name == 'holdoff':
             first_hold, second_hold, late = case.hold_report
             print('holdoff        pulses held off 0x800: %d, 0x8000: %d; records above 0x8000 %d' %
@@ -997,6 +1080,17 @@ def report_pair(case):
         target = -2.0 * math.cos(2 * math.pi * case.pair_strong[c] / FS_MHZ) * 256
         print('notch_lms      pair channel %d carrier %.1f MHz coefficient %d, -2 cos(w1) * 256 = %.1f, '
               'off by %+.1f' % (c, case.pair_strong[c], coef, target, coef - target))
+
+
+def report_follow(case):
+    print('delays         follow k=4 rejection of the new strongest carrier %s dB' %
+          ' '.join('%.1f' % v for v in case.follow_rejection))
+    for c, coef in enumerate(case.follow_coef):
+        target = -2.0 * math.cos(2 * math.pi * case.follow_strong[c] / FS_MHZ) * 256
+        print('delays         follow channel %d carrier %.1f MHz coefficient %d before the change %d, '
+              '-2 cos(w1) * 256 = %.1f, off by %+.1f, restarts %d' %
+              (c, case.follow_strong[c], coef, case.follow_before[c], target, coef - target,
+               case.follow_restarts[c]))
 
 
 def report_near(case):

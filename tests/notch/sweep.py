@@ -8,7 +8,9 @@ The stronger carrier (1200 counts) and the weaker one (600 counts, 6 dB down) li
 band from 5 to 55 MHz and at least 4 MHz apart, with noise of 8 counts rms. The null starts at the
 reset value, at the weaker carrier and at the band edge away from the stronger one. After 40,000
 samples at MU 5 the coefficient is frozen, the weaker carrier removed, and the stronger carrier's
-rejection measured over 2048 samples. The run fails when a null settles nearer the weaker carrier.
+rejection measured over 2048 samples. A quarter as many pairs again put the weaker carrier within
+0.01 MHz of fs/4. The run fails when a null settles nearer the weaker carrier, off the stronger
+carrier's coefficient by more than OFFSET_BOUND, or leaves it less than REJECTION_BOUND down.
 """
 
 import argparse
@@ -24,6 +26,10 @@ sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
 import sbft_model as sm  # noqa: E402
 
 SAMPLES = 40000
+# the specification's bounds: the coefficient's offset from the stronger carrier's after SAMPLES
+# samples of adaptation at each k, and the stronger carrier's rejection with that coefficient frozen
+OFFSET_BOUND = {1: 80, 2: 48, 3: 24, 4: 14}
+REJECTION_BOUND = 6.0
 WINDOW = 2048
 SETTLE = 300
 MU = 5
@@ -70,9 +76,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--pairs', type=int, default=40)
     parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--seed', type=int, default=2027)
     options = parser.parse_args()
 
-    rng = random.Random(2027)
+    rng = random.Random(options.seed)
     cases = []
     for fs in (120.0, 135.0):
         pairs = []
@@ -80,6 +87,14 @@ def main():
             strong, weak = (rng.uniform(5.0, 55.0) for _ in range(2))
             if abs(strong - weak) >= 4.0:
                 pairs.append((strong, weak))
+        # the weaker carrier within 0.01 MHz of fs/4, where the null starts, and the stronger one
+        # anywhere at least 4 MHz from it
+        near = []
+        while len(near) < max(options.pairs // 4, 1):
+            strong, weak = rng.uniform(5.0, 55.0), fs / 4 + rng.uniform(-0.01, 0.01)
+            if abs(strong - weak) >= 4.0:
+                near.append((strong, weak))
+        pairs += near
         for k in (1, 2, 3, 4):
             for index, (strong, weak) in enumerate(pairs):
                 edge = -512 if strong > fs / 4 else 511
@@ -103,9 +118,13 @@ def main():
                   (worst[2], worst[3], worst[4], worst[5], coefficient(worst[2], fs)))
             below = sum(r[6] < 18.0 for r in rows)
             print('sweep:                %d runs leave the stronger carrier less than 18 dB down' % below)
-            if nearer != len(rows):
+            over = sum(abs(r[5] - coefficient(r[2], fs)) > OFFSET_BOUND[k] for r in rows)
+            weak = sum(r[6] < REJECTION_BOUND for r in rows)
+            print('sweep:                %d runs off by more than %d LSB, %d runs under %.0f dB' %
+                  (over, OFFSET_BOUND[k], weak, REJECTION_BOUND))
+            if nearer != len(rows) or over or weak:
                 failed = True
-    print('sweep: %s' % ('FAIL, a null settled nearer the weaker carrier' if failed else 'PASS'))
+    print('sweep: %s' % ('FAIL, a null settled nearer the weaker carrier or outside a bound' if failed else 'PASS'))
     return 1 if failed else 0
 
 

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""A change of the strongest carrier after the null has settled, through the reference model's
+eight notches with the shared check, at every k and both sampling rates.
+
+    tests/notch/follow.py [--jobs J] [--seed S]
+
+Case A: 600 counts at f2 alone, then from sample 40,000 on 1200 counts at f1 beside it. Case B:
+1200 counts at f2 and 600 at f1, then from sample 40,000 on 300 counts at f2. In both the carrier
+at f1 is the strongest after the change. f1 and f2 lie anywhere from 6 to 54 MHz, at least 8 MHz
+apart, with noise of 8 counts rms; MU 5, COEF written 0 at the start, FREEZE 0. Each of the eight
+channels has a pair of its own. At sample 100,000 the run reads each coefficient and measures the
+carrier at f1 in the output (u / 4) over the last 4,096 samples, with the coefficient adapting.
+The run fails when a null lies nearer f2 than f1 at sample 100,000.
+"""
+
+import argparse
+import math
+import multiprocessing
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
+
+import sbft_model as sm  # noqa: E402
+
+CHANGE = 40000
+TOTAL = 100000
+WINDOW = 4096
+MU = 5
+
+
+def coefficient(freq, fs):
+    return -2.0 * math.cos(2 * math.pi * freq / fs) * 256
+
+
+def amplitude(values, freq, fs):
+    re = sum(v * math.cos(2 * math.pi * freq / fs * n) for n, v in enumerate(values))
+    im = sum(v * math.sin(2 * math.pi * freq / fs * n) for n, v in enumerate(values))
+    return 2.0 * math.hypot(re, im) / len(values)
+
+
+def one_run(args):
+    fs, k, case, seed = args
+    rng = random.Random(seed)
+    pairs = []
+    while len(pairs) < sm.NUM_CHANNELS:
+        f1, f2 = rng.uniform(6.0, 54.0), rng.uniform(6.0, 54.0)
+        if abs(f1 - f2) >= 8.0:
+            pairs.append((f1, f2, rng.uniform(0, 2 * math.pi), rng.uniform(0, 2 * math.pi)))
+    model = sm.Model()
+    model.ksel = k - 1
+    model.mu = MU
+    model.freeze = 0
+    for c in range(sm.NUM_CHANNELS):
+        model.notch[c].write_coef(0)
+    outputs = [[] for _ in range(sm.NUM_CHANNELS)]
+    at_change = None
+    for n in range(TOTAL):
+        if case == 'A':
+            amp1, amp2 = (0.0, 600.0) if n < CHANGE else (1200.0, 600.0)
+        else:
+            amp1, amp2 = (600.0, 1200.0) if n < CHANGE else (600.0, 300.0)
+        channels = []
+        for f1, f2, p1, p2 in pairs:
+            value = (amp1 * math.sin(2 * math.pi * f1 / fs * n + p1)
+                     + amp2 * math.sin(2 * math.pi * f2 / fs * n + p2) + rng.gauss(0.0, 8.0))
+            channels.append(max(-2048, min(2047, int(round(value)))))
+        if n == CHANGE:
+            at_change = [notch.a_reg for notch in model.notch]
+        u = model.sample(channels)[4]
+        if n >= TOTAL - WINDOW:
+            for c in range(sm.NUM_CHANNELS):
+                outputs[c].append(u[c] / 4.0)
+    rows = []
+    for c, (f1, f2, _, _) in enumerate(pairs):
+        final = model.notch[c].a_reg
+        left = amplitude(outputs[c], f1, fs)
+        level = 1200.0 if case == 'A' else 600.0
+        nearer = abs(final - coefficient(f1, fs)) < abs(final - coefficient(f2, fs))
+        rows.append((fs, k, case, c, f1, f2, at_change[c], final, coefficient(f1, fs),
+                     20 * math.log10(max(left, 1e-6) / level), getattr(model, 'restarts', [0] * 8)[c], nearer))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--seed', type=int, default=2028)
+    options = parser.parse_args()
+    runs = []
+    for fs in (135.0, 120.0):
+        for k in (1, 2, 3, 4):
+            for case in 'AB':
+                runs.append((fs, k, case, options.seed * 1000 + int(fs) * 10 + k * 2 + (case == 'B')))
+    with multiprocessing.Pool(options.jobs) as pool:
+        results = [row for rows in pool.map(one_run, runs) for row in rows]
+    failed = 0
+    for fs in (135.0, 120.0):
+        for k in (1, 2, 3, 4):
+            for case in 'AB':
+                rows = [r for r in results if r[0] == fs and r[1] == k and r[2] == case]
+                worst = max(rows, key=lambda r: r[9])
+                off = sum(not r[11] for r in rows)
+                failed += off
+                print('follow: %5.1f MHz k=%d case %s  %d of %d nulls nearer the new strongest carrier, '
+                      'its level worst %+6.1f dB, median %+6.1f dB, restarts %s' %
+                      (fs, k, case, len(rows) - off, len(rows), worst[9],
+                       sorted(r[9] for r in rows)[len(rows) // 2], ' '.join(str(r[10]) for r in rows)))
+                print('follow:                         worst channel %d: %.2f MHz (needs %.1f) with %.2f MHz, '
+                      'coefficient %d at the change and %d at the end' %
+                      (worst[3], worst[4], worst[8], worst[5], worst[6], worst[7]))
+    print('follow: %s' % ('FAIL, %d nulls stayed nearer the weaker carrier' % failed if failed else 'PASS'))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
