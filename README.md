@@ -35,8 +35,55 @@ The views of release 2.2 therefore come from that later script. The clone of run
 sessions, with its `runs/signoff.csv`; a second sign-off run with `--record` on the same layout gave
 the same verdict and figures, and `signoff run signoff/stronsay_bft.toml --release -j 8` on the same
 layout then ended `SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults`
-(record 18 of 18). The commits after 04817e7 change documents, run records and the views script
-only.
+(record 18 of 18). Commit f0cc5f8 mends the views script; the notch change below (commit
+f5210d4), after the release, is not laid out.
+
+## After release 2.2: the notch follows a change of the strongest carrier (not laid out)
+
+The RTL, model, specification and tests of commit f5210d4 change the notch's adaptation for the
+next release. This change has not been laid out or signed off: the layout, views and figures of
+this README's targets are release 2.2's, from commit 04817e7.
+
+- Tracking holds whichever carrier the null has reached, so when a carrier twice as strong
+  appeared after the null had settled on another, or the carrier at the null fell 12 dB, the
+  null stayed where it was and the new strongest carrier left at +0.5 dB (design review L20). A
+  check shared by the eight channels now sums the acquisition rule's votes, `sgn(w[n-1])` against
+  `sgn(x[n-2])`, of one tracking channel at a time over 256 samples, and starts acquisition again
+  where more than three quarters lean one way, as they do with the null on the weaker of two
+  carriers (`doc/specification.rst`, Coefficient adaptation). The tick count is 5 bits and stops
+  at 23, eight ticks into tracking, before a channel is checked.
+- `make notch-follow` (`tests/notch/follow.py`, in `make ci`) runs the two cases through the
+  model's eight notches at every k and both sampling rates, from `COEF` 0 at MU 5 with the change
+  at sample 40,000: 600 counts joined by 1200 counts at least 8 MHz away, and 1200 counts falling to
+  300 beside 600. With release 2.2's model 42 of its 128 nulls stayed nearer the weaker carrier,
+  and it failed; with the change every null moved, and the new strongest carrier left at -11.0 dB
+  at k = 1 and -21.1 dB at k = 4 at worst, with the coefficient adapting. The bench's case, at the
+  end of `test=delays` (its runs and arrays have room there), runs the first case at k = 4 and
+  MU 7 with the change before the channels are checked, then freezes the coefficients and
+  removes the first carriers: the new strongest carrier leaves 21.0 dB down or more (limit 18 dB),
+  where release 2.2's model leaves it at -0.5 dB.
+- The specification's two-carrier figures are bounds now (L21): after 40,000 samples at MU 5 the
+  coefficient lies within 80, 48, 24 and 14 LSB of the stronger carrier's at k = 1 to 4, and
+  frozen there it leaves the stronger carrier at least 6 dB down. They rest on the draws of
+  `tests/notch/sweep.py`, which now adds pairs with the weaker carrier at `fs/4` and fails where a
+  bound is exceeded; they are not derived.
+- Two requantizations truncated (L22). The accumulator now holds the coefficient plus one half, so
+  `a = acc >>> 8` rounds it half up, and the regressor's products are `v - rnd(v, k)`.
+- The bench's `test=notch_lms` now also tracks at k = 3, 2 and 1, which the bench never did.
+
+Checks of the change, on its own tree: `signoff run signoff/stronsay_bft.toml --only
+lock,design,bench,coverage,mutants` passed every bench run, with lines and branches covered in full
+and mutants 30 of 30 and control 18 of 20 (the two control survivors of release 2.2). Two mutants
+survived an earlier draw and got tests; the final draw catches both: the tick count's limit as 22
+(`u_notch_2`), now caught by the follow case, whose `COEF` writes put channel 2's window of the
+check between the 22nd and 23rd ticks, and a stuck bit of the regressor at k = 3, now caught by the
+tracking at k = 3 in `test=notch_lms`. The bench's new case at the bottom of `acc` in
+`test=notch_carrier` covers the accumulator's lower saturation, which the rounding offset had left
+untaken. In the flow's synthesis in `make ci` the block is 1,718,170 um2 with the SRAMs (release 2.2: 1,713,225),
+and `make check-floorplan` reads 50.91% (50.73%) at global placement against its bound of 51%.
+`bash .ci/run` from a fresh clone of commit f5210d4 ended `ci: 11 passed, 0 failed, 0 listed misses` in
+907 s. Timing, scan, equivalence, power and the rest of sign-off have not been run on the change;
+they wait for the next layout.
 
 ## Release 2.2: what changed and why
 
@@ -366,11 +413,22 @@ values (L10).
 
 Open, none of them a sign-off item:
 
+- The notch change after release 2.2 (L20 to L22, commit f5210d4) is not laid out or signed off;
+  release 2.2's layout has the notch of commit 04817e7, whose null does not follow a change of the
+  strongest carrier once acquisition has ended. The change's paths have not been timed: the
+  check's select runs from every notch to the top and back to each notch's tick count.
+- The bench catches a tick-count limit of 22 in place of 23 only in channel 2, whose check window
+  the follow case places between the 22nd and 23rd ticks; the same fault in another channel would
+  pass the bench. No bench case lands a `COEF` write in the same cycle as a restart; that the
+  write wins rests on the RTL and the model. The check's state (phase, vote sum, flag and restarts) was compared sample by
+  sample between the RTL and the model, by a monitor bound to the bench in a private build, on
+  earlier forms of the follow case and five other bench cases with no mismatch; that comparison is
+  not part of the repository and was not repeated on the final vectors.
 - A second carrier still pulls the tracking equilibrium towards itself through the sign products
-  (L19). With two carriers 6 dB apart, `tests/notch/sweep.py --pairs 60` found every null nearer
-  the stronger carrier, but up to 7 LSB off it at k = 4 and 52 LSB at k = 1, where the stronger
-  carrier left 12.2 dB and 11.0 dB down at worst (medians 28.8 and 14.1 dB). The specification
-  gives these figures; no limit binds them.
+  (L19, L21). The specification's bounds on the offset (80, 48, 24 and 14 LSB at k = 1 to 4) and
+  on the rejection (6 dB, coefficient frozen) rest on `tests/notch/sweep.py`'s random draws, not
+  on a derivation; with 60 pairs and two seeds the largest offsets were 68.3, 41.6, 21.8 and
+  12.1 LSB and the lowest rejection 7.5 dB, the largest with the weaker carrier at `fs/4`.
 - The APB reset still clears `busy` and `apb_pready` at once, so `take`, and with it the holding
   registers' enable, can change between `apb_clk` edges during an APB reset. A load then comes
   only while `request_seen` is low, when the `clk` side can no longer capture a request. This
@@ -404,7 +462,7 @@ Open, none of them a sign-off item:
 | `model/` | bit-exact reference model (Python) |
 | `tests/cases/` | vectors written by `gen_cases.py` from the model |
 | `tb/` | self-checking testbench (locked) |
-| `tests/scan/`, `tests/xcheck/`, `tests/equiv/`, `tests/flow/`, `tests/apb_reset/`, `tests/notch/` | scan shift simulation of a netlist, four-state reset check of the RTL, the detector's proof against release 1.3's, the stage stamp's date order, a `clk` reset skewed at the APB side's flip-flops, the model's notch on random pairs of carriers |
+| `tests/scan/`, `tests/xcheck/`, `tests/equiv/`, `tests/flow/`, `tests/apb_reset/`, `tests/notch/` | scan shift simulation of a netlist, four-state reset check of the RTL, the detector's proof against release 1.3's, the stage stamp's date order, a `clk` reset skewed at the APB side's flip-flops, the model's notch on random pairs of carriers and on a change of the strongest carrier |
 | `tests/run_checks.sh`, `tests/misses.txt` | the runner of `make ci` and `make signoff`'s checks, and the listed misses with the lines that each must print |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | ORFS configuration and the project's Tcl for floorplan, pins, power grid, scan, reset and scan enable trees, clock gate copies, clock tree, repair, the repair ECO, the antenna stage, the build of a release's layout from its commit, studies and hand-off views |
@@ -424,9 +482,10 @@ detector from commit 07f393e.
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 861 s on seven cores (`taskset -c 8-14`, beside run 23's antenna stage) from a fresh clone of commit 2018903 with an empty environment (`ci: 10 passed, 0 failed, 0 listed misses`) |
-| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the notch sweep, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
-| `make notch-sweep` | random pairs of carriers 6 dB apart (`SWEEP_PAIRS`, 20 in `make ci`) through the model's notch at every k, from the reset value, the weaker carrier and the far band edge, failing when a null settles nearer the weaker carrier |
+| `bash .ci/run` | the CI, `make ci`, which took 907 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit f5210d4 with an empty environment (`ci: 11 passed, 0 failed, 0 listed misses`); from a fresh clone of bfef23f, release 2.2's last commit before the notch change, it took 877 s (`ci: 10 passed, 0 failed, 0 listed misses`) |
+| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the notch sweep and follow test, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
+| `make notch-follow` | the strongest carrier changing at sample 40,000 after the null has settled, through the model's eight notches at every k and at 120 and 135 MHz, failing when a null stays nearer the weaker carrier |
+| `make notch-sweep` | random pairs of carriers 6 dB apart (`SWEEP_PAIRS`, 20 in `make ci`) through the model's notch at every k, from the reset value, the weaker carrier and the far band edge, failing when a null settles nearer the weaker carrier or outside the specification's bounds |
 | `make apb-reset-skew` | the RTL synthesized to Yosys's cells, with the D input of `apb_pslverr` or `apb_pready`, or the read-data gate's enable, 0.5 ns late (`APB_LATE_NS`), and a fall of `rst_n` swept around each `apb_clk` edge of a read in flight; 240 cases |
 | `make bench-120` | the locked bench at 8.333 ns, through sign-off with `-D design` and `-D clk_period` |
 | `make stamp-dates` | checks that the stage stamp keeps the date order of kept results, stage by stage as its sync dates them, over 200 rounds (`tests/flow/stamp_dates.sh`) |
