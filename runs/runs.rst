@@ -254,3 +254,13 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,362,302
      - ``23-release-2.2.rst``
+   * - 24
+     - bc45f1c (the RTL of f5210d4)
+     - the notch change after release 2.2 to global routing, to judge it before a layout run
+     - -0.83
+     - -343.44
+     - +0.03
+     - 0
+     - -
+     - -
+     - ``24-notch-follow-grt.rst``

@@ -82,8 +82,11 @@ tracking at k = 3 in `test=notch_lms`. The bench's new case at the bottom of `ac
 untaken. In the flow's synthesis in `make ci` the block is 1,718,170 um2 with the SRAMs (release 2.2: 1,713,225),
 and `make check-floorplan` reads 50.91% (50.73%) at global placement against its bound of 51%.
 `bash .ci/run` from a fresh clone of commit f5210d4 ended `ci: 11 passed, 0 failed, 0 listed misses` in
-907 s. Timing, scan, equivalence, power and the rest of sign-off have not been run on the change;
-they wait for the next layout.
+907 s. Run 24 (`runs/24-notch-follow-grt.rst`) took the change to global routing at seven
+threads: no overflow, setup -0.83 ns and -343.44 ns in total on the estimate without repair
+(release 2.2 in run 23: -0.86 and -332.12 ns), and no failing endpoint in the shared check or at a
+tick count. Detailed routing, timing after extraction, scan, equivalence, power and the rest of
+sign-off have not been run on the change; they wait for the next layout.
 
 ## Release 2.2: what changed and why
 
@@ -415,8 +418,9 @@ Open, none of them a sign-off item:
 
 - The notch change after release 2.2 (L20 to L22, commit f5210d4) is not laid out or signed off;
   release 2.2's layout has the notch of commit 04817e7, whose null does not follow a change of the
-  strongest carrier once acquisition has ended. The change's paths have not been timed: the
-  check's select runs from every notch to the top and back to each notch's tick count.
+  strongest carrier once acquisition has ended. The change's paths have been timed only on the
+  global-route estimate of run 24, where the check's select from every notch to the top and back
+  to each notch's tick count had no failing endpoint.
 - The bench catches a tick-count limit of 22 in place of 23 only in channel 2, whose check window
   the follow case places between the 22nd and 23rd ticks; the same fault in another channel would
   pass the bench. No bench case lands a `COEF` write in the same cycle as a restart; that the
