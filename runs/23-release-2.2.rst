@@ -106,7 +106,7 @@ set_max_delay from the port``) wrote the views and passed its checks: ``views-ch
 ``views-sdc-check: PASS, 124878 slacks within 0.010 ns, largest difference 0.0009 ns``. So the
 views of release 2.2 come from the script of f0cc5f8, a commit after the release's layout commit.
 
-The clone in which the run was made was lost between two sessions, and with it the run's
+The clone in which the run was made was lost, and with it the run's
 ``runs/signoff.csv``; its build folder was kept. In a fresh clone of f0cc5f8 with ``build/`` linked
 to that folder, ``make views`` ran again: it kept every layout stage (ORFS only merged the base GDS
 again, as it does on every ``make final``) and the views written at f0cc5f8, and their checks passed

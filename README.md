@@ -31,8 +31,8 @@ its bound of 51%. Of the project's own checks (`signoff: 9 passed, 1 failed, 0 l
 views failed: `flow/views_sdc.tcl` stopped on the reset pins' new input delay, which has no
 reference register. Commit f0cc5f8 lets the script accept such a delay only on a port that a
 `set_max_delay` from the port bounds, and `make views` on the same layout then passed its checks.
-The views of release 2.2 therefore come from that later script. The clone of run 23 was lost between
-sessions, with its `runs/signoff.csv`; a second sign-off run with `--record` on the same layout gave
+The views of release 2.2 therefore come from that later script. The clone of run 23 was lost, with its
+`runs/signoff.csv`; a second sign-off run with `--record` on the same layout gave
 the same verdict and figures, and `signoff run signoff/stronsay_bft.toml --release -j 8` on the same
 layout then ended `SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults`
 (record 18 of 18). Commit f0cc5f8 mends the views script; the notch change below (commit
