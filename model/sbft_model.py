@@ -62,9 +62,13 @@ class Notch:
         self.clips = {'y+': 0, 'y-': 0, 'u+': 0, 'u-': 0}
         self.limits = {'acc+': 0, 'acc-': 0}
 
+    def step_down_vote(self):
+        """The acquisition rule at this sample: True for a step down, sgn(w[n-1]) == sgn(x[n-2])."""
+        return sgn(self.w1) == sgn(self.x2)
+
     def check_vote(self):
         """The acquisition rule's vote at this sample, +1 for a step down and -1 for a step up."""
-        return 1 if sgn(self.w1) == sgn(self.x2) else -1
+        return 1 if self.step_down_vote() else -1
 
     def step(self, x, k, mu, freeze, tick, restart=False):
         a = self.a_next
@@ -90,7 +94,7 @@ class Notch:
         self.a_next = self.a_reg
         if not freeze:
             if self.acquire_count < ACQUIRE_TICKS:
-                down = sgn(self.w1) == sgn(self.x2)
+                down = self.step_down_vote()
             else:
                 down = sgn(self.y2) == sgn(self.g1)
             if restart:

@@ -737,19 +737,8 @@ def case_notch_follow(case):
         case.read(coef_addr(c))
     case.follow_restarts = [case.model.restarts[c] - restarts[c] for c in range(8)]
 
-    # the coefficients frozen and the first carriers gone, so that the bench's power figure is the
-    # new strongest carrier's own rejection
-    case.config([(ADDR['NOTCH'], 3 | 3 << 4 | 0xFF << 8)])
-    source.clear_carriers()
-    for c in range(8):
-        source.add_carrier(c, case.follow_strong[c], 1200.0)
-    case.run(source, 200)
-    first = case.model.count
-    case.measure(4, first, first + 1024, 18)
-    case.run(source, 1024)
-    case.follow_rejection = rejection(case, first, first + 1024)
-    case.follow_coef = [notch.a_reg for notch in case.model.notch]
-    case.config([(ADDR['NOTCH'], 3 | 3 << 4)])
+    # the first carriers gone, so that the bench's power figure is the new strongest carrier's own
+    case.follow_rejection, case.follow_coef = strong_rejection(case, source, case.follow_strong, 200)
     if max(abs(value) for channels in case.inputs for value in channels) >= 2047:
         raise SystemExit('%s: input beyond 12 bits' % case.name)
     return case
@@ -775,20 +764,26 @@ def case_notch_near(case):
     for c in range(8):
         case.read(coef_addr(c))
 
-    # the coefficients frozen and the weak carriers gone, so that the bench's power figure is the
-    # strong carrier's own rejection
+    # the weak carriers gone, so that the bench's power figure is the strong carrier's own
+    case.near_rejection, case.near_coef = strong_rejection(case, source, case.strong, 300)
+    return case
+
+
+def strong_rejection(case, source, strong, settle):
+    """Freezes the coefficients at k = 4, leaves only 1200 counts at each channel's frequency in
+    strong, and has the bench measure their rejection over 1,024 samples after settle samples,
+    limit 18 dB; unfreezes at the end. Returns the model's rejections and coefficients."""
     case.config([(ADDR['NOTCH'], 3 | 3 << 4 | 0xFF << 8)])
     source.clear_carriers()
     for c in range(8):
-        source.add_carrier(c, case.strong[c], 1200.0)
-    case.run(source, 300)
+        source.add_carrier(c, strong[c], 1200.0)
+    case.run(source, settle)
     first = case.model.count
     case.measure(4, first, first + 1024, 18)
     case.run(source, 1024)
-    case.near_rejection = rejection(case, first, first + 1024)
-    case.near_coef = [notch.a_reg for notch in case.model.notch]
+    result = rejection(case, first, first + 1024), [notch.a_reg for notch in case.model.notch]
     case.config([(ADDR['NOTCH'], 3 | 3 << 4)])
-    return case
+    return result
 
 
 def rejection(case, first, last):

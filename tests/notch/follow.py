@@ -24,15 +24,12 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
 
 import sbft_model as sm  # noqa: E402
+from sweep import coefficient  # noqa: E402
 
 CHANGE = 40000
 TOTAL = 100000
 WINDOW = 4096
 MU = 5
-
-
-def coefficient(freq, fs):
-    return -2.0 * math.cos(2 * math.pi * freq / fs) * 256
 
 
 def amplitude(values, freq, fs):
@@ -73,6 +70,8 @@ def one_run(args):
         if n >= TOTAL - WINDOW:
             for c in range(sm.NUM_CHANNELS):
                 outputs[c].append(u[c] / 4.0)
+    # a model without the shared check (release 2.2's) has no restart count; the test runs on it
+    restarts = getattr(model, 'restarts', [0] * sm.NUM_CHANNELS)
     rows = []
     for c, (f1, f2, _, _) in enumerate(pairs):
         final = model.notch[c].a_reg
@@ -80,7 +79,7 @@ def one_run(args):
         level = 1200.0 if case == 'A' else 600.0
         nearer = abs(final - coefficient(f1, fs)) < abs(final - coefficient(f2, fs))
         rows.append((fs, k, case, c, f1, f2, at_change[c], final, coefficient(f1, fs),
-                     20 * math.log10(max(left, 1e-6) / level), getattr(model, 'restarts', [0] * 8)[c], nearer))
+                     20 * math.log10(max(left, 1e-6) / level), restarts[c], nearer))
     return rows
 
 
