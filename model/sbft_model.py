@@ -14,10 +14,13 @@ HISTORY = 2048
 ACQUIRE_PHASE = 1 << 15
 ACQUIRE_TICKS = 15
 # ticks after which a tracking channel may be checked, and the check's window in samples; one
-# channel is checked in each window, in turn
+# channel is checked in each window, in turn. The window sums 8 |y| - m |x| of the channel, in
+# units of 128 counts, with m of k, saturated to 12 bits, and its last sample reads the sum of the
+# first 255.
 CHECK_TICKS = 23
 CHECK_WINDOW = 256
-CHECK_LIMIT = 128
+CHECK_WEIGHT = {1: 9, 2: 7, 3: 6, 4: 6}
+CHECK_SUM_BITS = 12
 
 
 def rnd(value, shift):
@@ -66,9 +69,13 @@ class Notch:
         """The acquisition rule at this sample: True for a step down, sgn(w[n-1]) == sgn(x[n-2])."""
         return sgn(self.w1) == sgn(self.x2)
 
-    def check_vote(self):
-        """The acquisition rule's vote at this sample, +1 for a step down and -1 for a step up."""
-        return 1 if self.step_down_vote() else -1
+    def check_view(self):
+        """What the shared check reads before this sample's step: |x[n-2]| and |sat_12(y[n-2])| in
+        units of 128 counts, 0 to 15, bits 10 to 7 of the 12-bit value, inverted when negative."""
+        def magnitude(value):
+            high = value >> 7
+            return ~high if value < 0 else high
+        return magnitude(self.x2), magnitude(sat(self.y2, 12))
 
     def step(self, x, k, mu, freeze, tick, restart=False):
         a = self.a_next
@@ -291,16 +298,19 @@ class Model:
         phase = self.acquire_phase + (1 << self.mu)
         tick = phase >= ACQUIRE_PHASE
         self.acquire_phase = phase % ACQUIRE_PHASE
-        # shared check: one tracking channel a window, restarted when the acquisition rule's votes
-        # lean one way in more than three quarters of the window, which they do when the null
-        # lies on a carrier weaker than another
+        # shared check: one tracking channel a window, restarted when its output outweighs its
+        # input by the threshold of k, which it does when the null lies on a carrier weaker than
+        # another
         checked = self.check_phase // CHECK_WINDOW
         index = self.check_phase % CHECK_WINDOW
         notch = self.notch[checked]
-        total = (0 if index == 0 else self.check_sum) + notch.check_vote()
+        x_mag, y_mag = notch.check_view()
+        step = 8 * y_mag - CHECK_WEIGHT[k] * x_mag
+        total = sat((0 if index == 0 else self.check_sum) + step, CHECK_SUM_BITS)
         settled = notch.acquire_count == CHECK_TICKS and not (self.freeze >> checked) & 1
         restart = [False] * NUM_CHANNELS
-        if index == CHECK_WINDOW - 1 and self.check_ok and settled and abs(total) > CHECK_LIMIT:
+        # the decision at the last sample reads the sum of the window's first 255 samples
+        if index == CHECK_WINDOW - 1 and self.check_ok and settled and self.check_sum > 0:
             restart[checked] = True
             self.restarts[checked] += 1
         if index == 0:

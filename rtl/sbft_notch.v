@@ -13,7 +13,9 @@ module sbft_notch (
     input  wire [9:0]  coef_wdata,
     output wire [9:0]  coef,
     output wire        count_full,
-    output wire        vote,
+    output wire [1:0]  check_ksel,
+    output wire [4:0]  check_x,
+    output wire [4:0]  check_y,
     output reg         out_valid,
     output reg  [15:0] out_data
 );
@@ -194,6 +196,12 @@ module sbft_notch (
         endcase
     end
 
+    // the shared check's view of the sample: bits 11 to 7 of x[n-2] and of sat_12(y[n-2]), and the
+    // k of the sample
+    assign check_x = x2[11:7];
+    assign check_y = y_short[11:7];
+    assign check_ksel = ksel_local;
+
     wire signed [13:0] g_sum = x2 - g_error + g_part + $signed({13'd0, g_round});
     wire g_overflow = g_sum[13:11] != 3'b000 && g_sum[13:11] != 3'b111;
     wire signed [11:0] g_next = g_overflow ? {g_sum[13], {11{~g_sum[13]}}} : g_sum[11:0];
@@ -239,8 +247,8 @@ module sbft_notch (
     // has one equilibrium, near the strongest carrier, and the state rule then settles exactly on
     // whichever carrier the null has reached
     // the tick count goes on to 23 in tracking, where the shared check may restart acquisition
-    // from the acquisition rule's votes, which are formed on every sample
     reg  [4:0]  tick_count;
+    wire        vote = w_sign == x2[11];
     wire        acquiring = tick_count < 5'd15;
     wire        step_down = acquiring ? vote : y_older[13] == g1[11];
     wire [17:0] step_size = 18'd1 << mu_local;
@@ -250,7 +258,6 @@ module sbft_notch (
     wire acc_low = acc_sum[18:17] == 2'b10;
     wire signed [17:0] acc_next = acc_high ? 18'sh1FFFF : acc_low ? 18'sh20000 : acc_sum[17:0];
 
-    assign vote = w_sign == x2[11];
     assign count_full = tick_count == 5'd23;
 
     // restart can stay high between valid samples, when coef_clk runs only for a coefficient

@@ -172,7 +172,9 @@ module stronsay_bft #(
     wire [7:0]   notch_valid;
     wire [127:0] notch_data;
     wire [7:0]   notch_full;
-    wire [7:0]   notch_vote;
+    wire [1:0]   notch_ksel;
+    wire [39:0]  notch_x;
+    wire [39:0]  notch_y;
     wire [7:0]   restart;
 
     sbft_notch u_notch_0 (
@@ -190,7 +192,9 @@ module stronsay_bft #(
         .coef_wdata   (coef_wdata),
         .coef         (coef[9:0]),
         .count_full   (notch_full[0]),
-        .vote         (notch_vote[0]),
+        .check_ksel   (notch_ksel[1:0]),
+        .check_x      (notch_x[4:0]),
+        .check_y      (notch_y[4:0]),
         .out_valid    (notch_valid[0]),
         .out_data     (notch_data[15:0])
     );
@@ -210,7 +214,9 @@ module stronsay_bft #(
         .coef_wdata   (coef_wdata),
         .coef         (coef[19:10]),
         .count_full   (notch_full[1]),
-        .vote         (notch_vote[1]),
+        .check_ksel   (),
+        .check_x      (notch_x[9:5]),
+        .check_y      (notch_y[9:5]),
         .out_valid    (notch_valid[1]),
         .out_data     (notch_data[31:16])
     );
@@ -230,7 +236,9 @@ module stronsay_bft #(
         .coef_wdata   (coef_wdata),
         .coef         (coef[29:20]),
         .count_full   (notch_full[2]),
-        .vote         (notch_vote[2]),
+        .check_ksel   (),
+        .check_x      (notch_x[14:10]),
+        .check_y      (notch_y[14:10]),
         .out_valid    (notch_valid[2]),
         .out_data     (notch_data[47:32])
     );
@@ -250,7 +258,9 @@ module stronsay_bft #(
         .coef_wdata   (coef_wdata),
         .coef         (coef[39:30]),
         .count_full   (notch_full[3]),
-        .vote         (notch_vote[3]),
+        .check_ksel   (),
+        .check_x      (notch_x[19:15]),
+        .check_y      (notch_y[19:15]),
         .out_valid    (notch_valid[3]),
         .out_data     (notch_data[63:48])
     );
@@ -270,7 +280,9 @@ module stronsay_bft #(
         .coef_wdata   (coef_wdata),
         .coef         (coef[49:40]),
         .count_full   (notch_full[4]),
-        .vote         (notch_vote[4]),
+        .check_ksel   (),
+        .check_x      (notch_x[24:20]),
+        .check_y      (notch_y[24:20]),
         .out_valid    (notch_valid[4]),
         .out_data     (notch_data[79:64])
     );
@@ -290,7 +302,9 @@ module stronsay_bft #(
         .coef_wdata   (coef_wdata),
         .coef         (coef[59:50]),
         .count_full   (notch_full[5]),
-        .vote         (notch_vote[5]),
+        .check_ksel   (),
+        .check_x      (notch_x[29:25]),
+        .check_y      (notch_y[29:25]),
         .out_valid    (notch_valid[5]),
         .out_data     (notch_data[95:80])
     );
@@ -310,7 +324,9 @@ module stronsay_bft #(
         .coef_wdata   (coef_wdata),
         .coef         (coef[69:60]),
         .count_full   (notch_full[6]),
-        .vote         (notch_vote[6]),
+        .check_ksel   (),
+        .check_x      (notch_x[34:30]),
+        .check_y      (notch_y[34:30]),
         .out_valid    (notch_valid[6]),
         .out_data     (notch_data[111:96])
     );
@@ -330,14 +346,17 @@ module stronsay_bft #(
         .coef_wdata   (coef_wdata),
         .coef         (coef[79:70]),
         .count_full   (notch_full[7]),
-        .vote         (notch_vote[7]),
+        .check_ksel   (),
+        .check_x      (notch_x[39:35]),
+        .check_y      (notch_y[39:35]),
         .out_valid    (notch_valid[7]),
         .out_data     (notch_data[127:112])
     );
 
     // notch check
-    // the check reads the vote and count that the lms step of the same sample reads, and its
-    // restart acts on that step's count update
+    // the check reads x[n-2] and sat_12(y[n-2]) of the channel under check when sample n is in the
+    // input register, as the lms step of the same sample does, and its restart acts on that step's
+    // count update
     wire check_clk;
 
     sbft_clock_gate u_gate_check (
@@ -348,25 +367,48 @@ module stronsay_bft #(
     );
 
     reg  [10:0] check_phase;
-    reg  [7:0]  check_count;
+    reg  signed [11:0] check_sum;
     reg         check_ok;
     wire [2:0]  check_channel = check_phase[10:8];
     wire        check_first = check_phase[7:0] == 8'd0;
     wire        check_last = &check_phase[7:0];
 
     // channel under check
-    wire check_vote = notch_vote[check_channel];
+    wire [4:0] check_x = notch_x[5*check_channel +: 5];
+    wire [4:0] check_y = notch_y[5*check_channel +: 5];
     wire check_settled = notch_full[check_channel] & ~freeze[check_channel];
 
-    // step-down votes in the window
-    // the votes are counted rather than summed as +1 and -1, since over the 256 votes of a window
-    // |sum| > 128 is a count above 192 or below 64. A count of 256 arises only at the last sample,
-    // which the next window clears, so the register keeps 8 bits.
-    wire [7:0] check_base = check_first ? 8'd0 : check_count;
-    wire [8:0] check_total = check_base + check_vote;
+    // magnitudes in units of 128 counts, 0 to 15: bits 10 to 7, inverted when the value is negative
+    wire [3:0] x_mag = check_x[3:0] ^ {4{check_x[4]}};
+    wire [3:0] y_mag = check_y[3:0] ^ {4{check_y[4]}};
 
-    // decision
-    wire check_over = check_total > 9'd192 || check_total < 9'd64;
+    // the window sums 8 |y| - m |x| with m = 9, 7, 6 and 6 at k = 1 to 4, that is
+    // 8 (|y| - |x|) - |x|, + |x| and + 2 |x|
+    // k is channel 0's local copy, the same in every notch, as for the numerator of the same sample
+    reg signed [6:0] x_part;
+
+    always @(*) begin
+        case (notch_ksel[1:0])
+            2'd0: x_part = -$signed({3'd0, x_mag});
+            2'd1: x_part = $signed({3'd0, x_mag});
+            default: x_part = $signed({2'd0, x_mag, 1'b0});
+        endcase
+    end
+
+    wire signed [5:0] mag_diff = $signed({2'd0, y_mag}) - $signed({2'd0, x_mag});
+    wire signed [8:0] check_step = $signed({mag_diff, 3'd0}) + x_part;
+    wire signed [11:0] check_base = check_first ? 12'sd0 : check_sum;
+    wire signed [12:0] check_total = check_base + check_step;
+
+    // the sum saturates to 12 bits
+    wire check_high = check_total[12:11] == 2'b01;
+    wire check_low = check_total[12:11] == 2'b10;
+    wire signed [11:0] check_next = check_high ? 12'sh7FF : check_low ? 12'sh800 : check_total[11:0];
+
+    // decision at the window's last sample, from the registered sum of its first 255 samples: above
+    // 0 where the output's magnitude passes m / 8 of the input's, as it does when a carrier
+    // stronger than the one at the null passes the notch
+    wire check_over = ~check_sum[11] & |check_sum;
     wire check_restart = check_last & check_ok & check_settled & check_over;
 
     assign restart = {7'd0, check_restart} << check_channel;
@@ -374,11 +416,11 @@ module stronsay_bft #(
     always @(posedge check_clk or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
             check_phase <= 11'd0;
-            check_count <= 8'd0;
+            check_sum <= 12'sd0;
             check_ok <= 1'b0;
         end else begin
             check_phase <= check_phase + 11'd1;
-            check_count <= check_total[7:0];
+            check_sum <= check_next;
             if (check_first)
                 check_ok <= check_settled;
         end

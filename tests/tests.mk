@@ -1,4 +1,4 @@
-.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates notch-sweep notch-follow
+.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates notch-sweep notch-follow notch-strongest
 
 ODB ?= build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb
 
@@ -34,3 +34,9 @@ notch-sweep:
 # notches with the shared check, at every k and both sampling rates
 notch-follow:
 	$(PYTHON) tests/notch/follow.py --jobs 2
+
+# two carriers 6 dB apart with the null on the stronger one: the locked pair f1 + 3 f2 = fs at k = 4
+# and MU 5 over 150,000 samples, and drawn pairs, random and phase-locked, at every k and both
+# sampling rates; the shared check must not restart a null that lies on the strongest carrier
+notch-strongest:
+	$(PYTHON) tests/notch/strongest.py --jobs 2

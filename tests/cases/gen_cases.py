@@ -471,7 +471,75 @@ def case_fifo(case):
     case.read(ADDR['COUNT'])
     case.ready(1)
     case.gap(40)
+    # the bench's arrays and its count of runs leave room for the locked-pair case here
+    return case_notch_strongest(case)
+
+
+# a pair whose mix f1 + 3 f2 lies at fs, with the phases of two channels on which the check of
+# release 2.2's successor restarted the null from the stronger carrier
+STRONGEST_F1 = 0.169415
+STRONGEST_F2 = (1.0 - STRONGEST_F1) / 3.0
+STRONGEST_PHASES = [(0.854495, 0.694952), (6.206452, 3.135701)]
+
+
+def case_notch_strongest(case):
+    """1200 counts at 0.169415 fs and 600 counts at (1 - 0.169415) / 3 fs with noise of 8 counts,
+    k = 4, COEF written 0: the null reaches the stronger carrier and the check must leave it there.
+    MU is 7 rather than 5, so that the tick counts reach 23 within the bench's 16,384 delayed
+    outputs of a run; make notch-strongest runs the pair at MU 5 over 150,000 samples on the model.
+    COEF is read every 1,024 samples from the first window in which every count is 23, each read
+    must lie within 14 LSB of -248.3, and the bench measures the rejection of the pair over 3,072
+    samples, limit 5 dB (the stronger carrier's power alone leaves 7.0 dB)."""
+    rng = random.Random(505)
+    target = -2.0 * math.cos(2 * math.pi * STRONGEST_F1) * 256
+    case.config([(ADDR['BEAM_EN'], 0), (ADDR['NOTCH'], 3 | 7 << 4)] +
+                [(delay_addr(c), 0) for c in range(8)] + [(coef_addr(c), 0) for c in range(8)])
+    first = case.model.count
+
+    def traffic(count):
+        for _ in range(count):
+            n = case.model.count - first
+            channels = []
+            for c in range(8):
+                p1, p2 = STRONGEST_PHASES[c % 2]
+                value = (1200.0 * math.sin(2 * math.pi * STRONGEST_F1 * n + p1)
+                         + 600.0 * math.sin(2 * math.pi * STRONGEST_F2 * n + p2) + rng.gauss(0.0, 8.0))
+                channels.append(max(-2048, min(2047, int(round(value)))))
+            if rng.random() < 0.05:
+                case.gap(rng.randrange(1, 4))
+            case.sample(channels)
+
+    # the counts reach 23 after 23 ticks of 256 samples at MU 7, 5,888 samples
+    traffic(6144)
+    if any(notch.acquire_count != sm.CHECK_TICKS for notch in case.model.notch):
+        raise SystemExit('fifo strongest: a tick count is not 23 at sample 6,144 of the case')
+    case.strongest_reads = []
+    for block in range(6):
+        case.gap(16)
+        for c in range(8):
+            case.read(coef_addr(c))
+        case.strongest_reads.append([notch.a_reg for notch in case.model.notch])
+        if block == 2:
+            measure_first = case.model.count
+            case.measure(4, measure_first, measure_first + 3072, 5)
+        traffic(1024)
+    case.strongest_rejection = rejection(case, measure_first, measure_first + 3072)
+    case.strongest_restarts = list(case.model.restarts)
+    outside = [(b, c, a) for b, reads in enumerate(case.strongest_reads) for c, a in enumerate(reads)
+               if abs(a - target) > 14]
+    if outside:
+        raise SystemExit('fifo strongest: COEF reads more than 14 LSB from %.1f: %s' % (target, outside))
+    if min(case.strongest_rejection) < 5.0:
+        raise SystemExit('fifo strongest: rejection %s dB, below 5 dB' % case.strongest_rejection)
     return case
+
+
+def report_strongest(case):
+    print('fifo           strongest k=4 MU 7 COEF reads %s, rejection %s dB, restarts %s' %
+          (' '.join('%d..%d' % (min(r[c] for r in case.strongest_reads), max(r[c] for r in case.strongest_reads))
+                    for c in range(8)),
+           ' '.join('%.1f' % v for v in case.strongest_rejection),
+           ' '.join(str(v) for v in case.strongest_restarts)))
 
 
 def case_apb(case):
@@ -1040,6 +1108,8 @@ def main():
             report_pair(case)
         if name == 'delays':
             report_follow(case)
+        if name == 'fifo':
+            report_strongest(case)
         if name == 'notch_carrier':
             report_near(case)
             for c, clips in enumerate(case.clips):

@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+"""Two carriers 6 dB apart with the null on the stronger one, through the reference model's eight
+notches with the shared check: the check must not restart a channel whose null lies on the
+strongest carrier.
+
+    tests/notch/strongest.py [--jobs J] [--seed S] [--pairs N] [--samples N]
+
+Part 1, the locked pair: 1200 counts at f1 = 0.169415 fs and 600 counts at f2 = (1 - f1) / 3, so
+that f1 + 3 f2 = fs, noise of 8 counts rms, k = 4, MU 5, COEF written 0 and FREEZE 0, on all eight
+channels with phases of their own (channel 6: 0.854495 and 0.694952 rad, channel 5: 6.206452 and
+3.135701 rad, channel 0: 0.298155 and 3.096720 rad, the others drawn). COEF is read every 2,048
+samples from sample 40,000 to 150,000, and every read must lie within 14 LSB of
+-2 cos(2 pi f1) 256 = -248.3.
+
+Part 2, drawn pairs: 1200 and 600 counts anywhere from 5 to 55 MHz and at least 4 MHz apart, at
+120 and 135 MHz and at every k, half of them drawn at random and half phase-locked (f2 = 3 f1,
+f1 = 3 f2, f2 = 2 f1, f1 = 2 f2, f1 + 3 f2 = fs, 3 f1 + f2 = fs, f1 + 2 f2 = fs, 2 f1 + f2 = fs),
+with phases drawn, COEF written 0, MU 5, over --samples samples. A restart by the check while the
+stronger carrier lies more than 6 dB down in the notch's response at the coefficient of that
+sample is a restart on the strongest carrier, and fails the run.
+"""
+
+import argparse
+import cmath
+import math
+import multiprocessing
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.environ.get('SBFT_MODEL_DIR', os.path.join(HERE, '..', '..', 'model')))
+
+import sbft_model as sm  # noqa: E402
+
+F1 = 0.169415
+F2 = (1.0 - F1) / 3.0
+FIXED_PHASES = {6: (0.854495, 0.694952), 5: (6.206452, 3.135701), 0: (0.298155, 3.096720)}
+FIRST_READ = 40000
+LAST_READ = 150000
+READ_EVERY = 2048
+BOUND = 14
+MU = 5
+LOCKED = ['f2=3f1', 'f1=3f2', 'f2=2f1', 'f1=2f2', 'f1+3f2=fs', '3f1+f2=fs', 'f1+2f2=fs', '2f1+f2=fs']
+
+
+def coefficient(freq):
+    """freq in units of fs"""
+    return -2.0 * math.cos(2 * math.pi * freq) * 256
+
+
+def response(a, k, freq):
+    r = 1.0 - 2.0 ** -k
+    z = cmath.exp(-2j * math.pi * freq)
+    return abs((1 + a / 256.0 * z + z * z) / (1 + r * a / 256.0 * z + r * r * z * z))
+
+
+def start_model(k):
+    model = sm.Model()
+    model.ksel = k - 1
+    model.mu = MU
+    model.freeze = 0
+    for c in range(sm.NUM_CHANNELS):
+        model.notch[c].write_coef(0)
+    return model
+
+
+def run_pairs(model, pairs, k, samples, rng, reads=()):
+    """pairs: per channel (f1, f2, p1, p2), f1 the stronger, in units of fs. Returns the reads and
+    the restarts as (channel, sample, coefficient)."""
+    values = {n: [] for n in reads}
+    restarts = []
+    seen = list(model.restarts)
+    for n in range(samples):
+        channels = []
+        for f1, f2, p1, p2 in pairs:
+            value = (1200.0 * math.sin(2 * math.pi * f1 * n + p1) + 600.0 * math.sin(2 * math.pi * f2 * n + p2)
+                     + rng.gauss(0.0, 8.0))
+            channels.append(max(-2048, min(2047, int(round(value)))))
+        model.sample(channels)
+        for c in range(sm.NUM_CHANNELS):
+            if model.restarts[c] != seen[c]:
+                seen[c] = model.restarts[c]
+                restarts.append((c, n, model.notch[c].a_reg))
+        if n in values:
+            values[n] = [notch.a_reg for notch in model.notch]
+    return values, restarts
+
+
+def locked_run(seed):
+    rng = random.Random(seed)
+    pairs = []
+    for c in range(sm.NUM_CHANNELS):
+        p1, p2 = FIXED_PHASES.get(c, (rng.uniform(0, 2 * math.pi), rng.uniform(0, 2 * math.pi)))
+        pairs.append((F1, F2, p1, p2))
+    reads = range(FIRST_READ, LAST_READ + 1, READ_EVERY)
+    values, restarts = run_pairs(start_model(4), pairs, 4, LAST_READ + 1, rng, reads)
+    return pairs, values, restarts
+
+
+def draw_pair(rng, fs, kind):
+    while True:
+        f1, f2 = rng.uniform(5.0, 55.0), rng.uniform(5.0, 55.0)
+        if kind == 'f2=3f1':
+            f2 = 3 * f1
+        elif kind == 'f1=3f2':
+            f1 = 3 * f2
+        elif kind == 'f2=2f1':
+            f2 = 2 * f1
+        elif kind == 'f1=2f2':
+            f1 = 2 * f2
+        elif kind == 'f1+3f2=fs':
+            f2 = (fs - f1) / 3
+        elif kind == '3f1+f2=fs':
+            f2 = fs - 3 * f1
+        elif kind == 'f1+2f2=fs':
+            f2 = (fs - f1) / 2
+        elif kind == '2f1+f2=fs':
+            f2 = fs - 2 * f1
+        if 5.0 <= f1 <= 55.0 and 5.0 <= f2 <= 55.0 and abs(f1 - f2) >= 4.0:
+            return f1 / fs, f2 / fs, rng.uniform(0, 2 * math.pi), rng.uniform(0, 2 * math.pi)
+
+
+def drawn_run(args):
+    fs, k, kinds, samples, seed = args
+    rng = random.Random(seed)
+    pairs = [draw_pair(rng, fs, kind) for kind in kinds]
+    model = start_model(k)
+    _, restarts = run_pairs(model, pairs, k, samples, rng)
+    rows = []
+    for c, (f1, f2, _, _) in enumerate(pairs):
+        mine = [(n, a) for ch, n, a in restarts if ch == c]
+        on_strong = [(n, a) for n, a in mine if response(a, k, f1) < 0.5]
+        final = model.notch[c].a_reg
+        rows.append((fs, k, kinds[c], f1 * fs, f2 * fs, len(mine), on_strong, final,
+                     abs(final - coefficient(f1)) < abs(final - coefficient(f2))))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--seed', type=int, default=4040)
+    parser.add_argument('--pairs', type=int, default=256, help='drawn pairs, a multiple of 128')
+    parser.add_argument('--samples', type=int, default=100000)
+    options = parser.parse_args()
+
+    runs = []
+    per_setting = max(1, options.pairs // (2 * 4 * sm.NUM_CHANNELS))
+    for fs in (120.0, 135.0):
+        for k in (1, 2, 3, 4):
+            for index in range(per_setting):
+                kinds = ['random'] * 4 + [LOCKED[(index * 4 + i) % len(LOCKED)] for i in range(4)]
+                runs.append((fs, k, kinds, options.samples,
+                             options.seed * 1000 + int(fs) * 100 + k * 10 + index))
+    with multiprocessing.Pool(options.jobs) as pool:
+        locked = pool.apply_async(locked_run, (options.seed,))
+        drawn = [row for rows in pool.map(drawn_run, runs) for row in rows]
+        pairs, values, restarts = locked.get()
+
+    failed = 0
+    target = coefficient(F1)
+    print('strongest: part 1, f1 = %.6f fs and f2 = %.6f fs, k = 4, MU %d, target %.1f, bound %d LSB' %
+          (F1, F2, MU, target, BOUND))
+    for c in range(sm.NUM_CHANNELS):
+        reads = [values[n][c] for n in sorted(values)]
+        outside = [a for a in reads if abs(a - target) > BOUND]
+        failed += len(outside)
+        print('strongest: channel %d phases %.6f %.6f: %d reads from %d to %d, outside %d, restarts %d' %
+              (c, pairs[c][2], pairs[c][3], len(reads), min(reads), max(reads), len(outside),
+               sum(1 for ch, _, _ in restarts if ch == c)))
+    on_strong_total = 0
+    for fs in (120.0, 135.0):
+        for k in (1, 2, 3, 4):
+            for kind in ('random', 'locked'):
+                rows = [r for r in drawn if r[0] == fs and r[1] == k and (r[2] == 'random') == (kind == 'random')]
+                on_strong = sum(len(r[6]) for r in rows)
+                on_strong_total += on_strong
+                print('strongest: part 2, %5.1f MHz k=%d %-6s pairs %3d, restarts %3d, on the strongest %d, '
+                      'nulls ending nearer the stronger %d' %
+                      (fs, k, kind, len(rows), sum(r[5] for r in rows), on_strong, sum(r[8] for r in rows)))
+                for r in rows:
+                    for n, a in r[6]:
+                        print('strongest:   restart on the strongest: %s %.2f and %.2f MHz, sample %d, '
+                              'coefficient %d' % (r[2], r[3], r[4], n, a))
+    failed += on_strong_total
+    print('strongest: %s' % ('FAIL, %d reads outside the bound and %d restarts on the strongest carrier' %
+                             (failed - on_strong_total, on_strong_total) if failed else 'PASS'))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
