@@ -401,10 +401,11 @@ added C1 and C2. Faults found by later work are added at the end.
        tracking holds whichever carrier the null has reached, so the null stayed on the weaker
        carrier and the new strongest one left at +0.5 dB.
      - serious
-     - A check shared by the eight channels sums the acquisition rule's votes of one tracking
-       channel at a time over 256 samples and starts acquisition again where more than three
-       quarters of them lean one way, as they do with the null on the weaker carrier
-       (specification, Coefficient adaptation).
+     - A check shared by the eight channels compares the output's and the input's magnitudes of
+       one tracking channel at a time over 256 samples and starts acquisition again where the
+       output outweighs ``m_k / 8`` of the input, as it does with the null on the weaker carrier
+       (specification, Coefficient adaptation; the first form, on the acquisition rule's votes,
+       gave way to L23).
      - the follow case at the end of bench run ``test=delays`` (-0.5 dB on every channel with the
        2.2 model, 21.0 dB or more after the mend, limit 18 dB), ``make notch-follow`` (42 of 128
        nulls stay nearer the weaker carrier with the 2.2 model, none after the mend)
@@ -427,3 +428,27 @@ added C1 and C2. Faults found by later work are added at the end.
        ``r v = v - rnd(v, k)``.
      - bench runs (the model forms both as specified and the bench compares every output and
        ``COEF`` read)
+   * - L23
+     - After the mend of L20: 1200 counts at 0.169415 ``fs`` and 600 at (1 - 0.169415) / 3 ``fs``
+       (the mix ``f1 + 3 f2`` at ``fs``), k = 4 and MU 5. The votes' sum with the null on the
+       stronger carrier is set by the carriers' relative phase and reached about 130 in size, so
+       the check restarted nulls that lay on the stronger carrier; each restart took the
+       coefficient some 65 LSB off for about 14,000 samples.
+     - serious
+     - The check sums ``8 |y[n-2]| - m_k |x[n-2]|`` in units of 128 counts, with ``m_k`` = 9, 7,
+       6, 6 at k = 1 to 4, and restarts where the sum of a window's first 255 samples is above 0
+       (specification, Coefficient adaptation).
+     - ``make notch-strongest`` (153 ``COEF`` reads outside 14 LSB and 17 restarts on the stronger
+       carrier with the previous model, none after the mend), the locked-pair case at the end of
+       bench run ``test=fifo`` (the previous RTL's ``dly_data`` differs from sample 8,451 on; the
+       generator stops on the previous model)
+   * - L24
+     - The two-carrier bounds of L21 failed for phase-locked pairs in their range: 1200 counts at
+       ``fs/12`` and 600 at ``fs/4``, k = 4, left the stronger carrier 3.7 to 5.7 dB down with the
+       coefficient frozen within 14 LSB of it.
+     - minor
+     - The specification holds the bounds to pairs that are not phase-locked and states that no
+       useful bound holds for phase-locked ones, with what ``tests/notch/sweep.py --locked``
+       measured.
+     - ``tests/notch/sweep.py --locked`` (a measurement, not a check: offsets up to 147.4, 70.4,
+       44.4 and 35.4 LSB at k = 1 to 4, rejection down to 0.6 dB)

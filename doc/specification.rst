@@ -97,7 +97,7 @@ cycle.
      -
    * - 2
      - notch numerator ``z``, scaled coefficient ``b``, product ``p``, regressor ``g``, shared
-       acquisition phase, tick counts, the check's count and sum
+       acquisition phase, tick counts, the check's sample count and sum
      - ``KSEL`` (L), ``MU`` (L), ``FREEZE``
    * - 3
      - notch state ``y`` and 16-bit output ``u``
@@ -187,9 +187,9 @@ Coefficient adaptation
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The coefficient follows the strongest carrier by sign-sign LMS in two phases, acquisition and then
-tracking, and a check shared by the eight channels starts acquisition again when the null lies on
-a carrier weaker than another. The accumulator ``acc`` is 18 bits with 8 fraction bits below the
-coefficient and holds the accumulated coefficient plus one half, so that the coefficient
+tracking, and a check shared by the eight channels starts acquisition again when the notch passes
+a carrier stronger than the one at its null. The accumulator ``acc`` is 18 bits with 8 fraction
+bits below the coefficient and holds the accumulated coefficient plus one half, so that the coefficient
 ``a = acc >>> 8`` is the accumulated value rounded half up, ``rnd(acc - 128, 8)``.
 
 Acquisition takes the sign of the numerator output against the input. For a single carrier at
@@ -218,26 +218,39 @@ sample and ticks at each carry out of its 15 bits. Acquisition therefore lasts 1
 ``2^(15 - MU)`` unfrozen samples (7,168 to 7,680 at ``MU`` = 6), in which ``acc`` can travel about
 twice its range. The phase is 0 after reset and is never restarted.
 
-The check reads the acquisition rule's vote of each sample, +1 where ``sgn(w[n-1])`` equals
-``sgn(x[n-2])`` (a step down) and -1 otherwise, in tracking as in acquisition. It looks at one
-channel in each window of 256 valid samples, channel 0 to 7 in turn, from an 11-bit sample count
-that is 0 after reset: the channel is bits 10 to 8 of the count and the sample's place in the window
-bits 7 to 0. It sums the channel's 256 votes of the window, and at the window's last sample it
-restarts the channel when the sum lies above 128 or below -128, its tick count was 23 at the
-window's first sample and is 23 at the last, and ``FREEZE`` is clear at both. A restart sets the
-tick count to 0 and leaves ``acc`` as it is, so acquisition runs again from the present coefficient.
+The check compares the magnitudes of a channel's output and input. It looks at one channel in each
+window of 256 valid samples, channel 0 to 7 in turn, from an 11-bit sample count that is 0 after
+reset: the channel is bits 10 to 8 of the count and the sample's place in the window bits 7 to 0.
+For each sample ``n`` of the window it reads ``|x[n-2]|`` and ``|sat_12(y[n-2])|`` in units of 128
+counts, that is bits 10 to 7 of the 12-bit value, inverted when the value is negative, 0 to 15, and
+adds ``8 |y| - m_k |x|`` to a sum, with ``m_k`` = 9, 7, 6 and 6 at ``k`` = 1, 2, 3 and 4 and ``k``
+as for the numerator of the same sample. The sum starts from 0 at the window's first sample and
+saturates to 12 bits. At the window's last sample the check restarts the channel when the sum of
+the window's first 255 samples is above 0, its tick count was 23 at the window's first sample and
+is 23 at the last, and ``FREEZE`` is clear at both. A restart sets the tick count to 0 and leaves
+``acc`` as it is, so acquisition runs again from the present coefficient.
 
-``w[n-1]`` is ``x[n-2]`` times ``a + 2 cos(w)`` for each carrier at ``w``, in phase with it, so with
-the null on one of two carriers ``sgn(w[n-1])`` follows the other one, or its inverse. The votes
-then lean one way only at the samples where that carrier outweighs the one at the null in
-``x[n-2]``, and split evenly elsewhere. With the null on the stronger of two carriers 6 dB apart
-that is about a fifth of the samples, and the sum lies near 50 in size; with the null on the weaker
-one it is about four fifths, and the sum passes 128. The votes do not depend on
-``k``. A single carrier at the null leaves ``w`` to the noise, whose votes cancel. After a change of
-the strongest carrier the channel is restarted within 2,304 samples of its count reaching 23 or of
-the change, whichever is later, and the null then settles on the new carrier. A channel whose votes
-lean one way without a carrier, on noise alone with the null away from ``fs/4`` for example, acquires
-again each time its count reaches 23.
+With the null on one of two carriers, ``y`` holds the other one, through the notch's gain at its
+frequency, and ``x`` holds both. The sum is above 0 where the output's mean magnitude passes
+``m_k / 8`` of the input's, which it does when the notch passes a carrier stronger than the one at
+its null, and not when the null lies on the stronger one: then the output holds only the weaker
+carrier. For carriers of 1200 and 600 counts at unrelated frequencies and a narrow notch, the
+output's mean magnitude is 0.47 of the input's with the null on the stronger carrier and 0.94 with
+it on the weaker one, against 6/8 at ``k`` = 3 and 4. ``m_k`` is larger at ``k`` = 1, where the wide notch passes carriers far from its null
+with a gain of up to about 1.8 within the band and one near it with a gain well below 1. The
+products of signs that acquisition uses have a mean that the relative phase of a phase-locked pair,
+whose low-order mix lies at zero frequency, sets; the mean magnitudes depend on it far less: for
+carriers of 1200 and 600 counts locked at 1 to 3 the input's mean magnitude varies by up to 30%
+with their phase, and the output's, which holds one carrier, not at all. ``make notch-strongest``
+runs the pair of 0.169415 ``fs`` and a third of the rest of ``fs`` (their mix ``f1 + 3 f2`` lies at
+``fs``) at ``k`` = 4 over 150,000 samples, and 128 phase-locked and 128 random pairs at every ``k``
+and both clock rates, and fails at any restart of a null that lies on the stronger carrier. A single
+carrier at the null leaves the output to the noise, and the sum falls below 0. Magnitudes below
+128 counts read 0, so the check does not judge carriers much weaker than about 150 counts, and the
+null then stays where tracking holds it. After a change of the strongest carrier the channel is
+restarted within 2,304 samples of its count reaching 23 or of the change, whichever is later, and
+the null then settles on the new carrier. A channel whose input is noise alone, well above 128
+counts, can be restarted each time its count reaches 23.
 
 Each valid sample ``n`` in the input register performs one step, in this order of dependence:
 
@@ -249,7 +262,7 @@ Each valid sample ``n`` in the input register performs one step, in this order o
   tick count before this sample,
 * unless ``FREEZE`` is set, a restart at sample ``n`` sets the tick count to 0, and otherwise a tick
   at sample ``n`` adds 1 to a count below 23,
-* the check adds the vote of sample ``n`` of the channel in its window, and a restart that it
+* the check adds ``8 |y[n-2]| - m_k |x[n-2]|`` of the channel in its window, and a restart that it
   decides at sample ``n`` acts in the step of sample ``n``,
 * ``g[n-1]`` is formed with the ``k`` of sample ``n``, whether or not the channel is frozen.
 
@@ -257,8 +270,8 @@ So the coefficient that forms ``p[n+1]`` and ``b_(n+1)`` contains the steps of e
 ``n-1``, whose tracking step used ``y[n-3]``. ``w[n-1]``, ``y[n-2]`` and ``g[n-2]`` are held in
 registers while sample ``n`` is in the input register, so the step starts from registers, and
 ``y[n-2]`` is taken under the same rule as for ``z``. At reset ``acc`` is 128 and ``g``, the tick
-counts and the check's count and sum are 0, and ``a = 0`` places the null at ``fs/4`` (33.75 MHz
-at 135 MHz, 30 MHz at 120 MHz). An APB write to ``COEF[c]`` sets ``acc = COEF * 256 + 128`` and the
+counts and the check's sample count and sum are 0, and ``a = 0`` places the null at ``fs/4``
+(33.75 MHz at 135 MHz, 30 MHz at 120 MHz). An APB write to ``COEF[c]`` sets ``acc = COEF * 256 + 128`` and the
 tick count to 0, and wins over a step and a restart in the same cycle.
 
 One LSB of ``a`` moves the null by at most about 0.0085 rad, at the low band edge at 135 MHz
@@ -267,15 +280,22 @@ leaves about 18 dB of rejection.
 
 A second carrier still pulls the tracking equilibrium towards itself through the sign products.
 For two carriers of 1200 and 600 counts (6 dB apart) with noise of 8 counts rms, anywhere from 5 to
-55 MHz and at least 4 MHz apart, the block is held to these bounds: after 40,000 samples at
-``MU`` = 5, with the coefficient adapting, the null lies nearer the stronger carrier and the
-coefficient within 80, 48, 24 and 14 LSB of the stronger carrier's at ``k`` = 1, 2, 3 and 4, and
-with the coefficient then frozen the stronger carrier leaves at least 6 dB down. The bounds are not
-derived: ``tests/notch/sweep.py`` checks them on random pairs, a fifth of them with the weaker
-carrier within 0.01 MHz of ``fs/4``, from the reset value, the weaker carrier and the far band edge,
-and fails where one is exceeded. With 60 pairs and seeds 2027 and 5 the largest offsets were 68.3,
-41.6, 21.8 and 12.1 LSB and the lowest rejection 7.5 dB; the weaker carrier at ``fs/4``, where the
-null starts, gives the largest offsets.
+55 MHz and at least 4 MHz apart, the block is held to these bounds where the two frequencies are
+not phase-locked: after 40,000 samples at ``MU`` = 5, with the coefficient adapting, the null lies
+nearer the stronger carrier and the coefficient within 80, 48, 24 and 14 LSB of the stronger
+carrier's at ``k`` = 1, 2, 3 and 4, and with the coefficient then frozen the stronger carrier leaves
+at least 6 dB down; where they are phase-locked, with a low-order mix at zero frequency such as
+``f2 = 3 f1`` or ``f1 + 3 f2 = fs``, the carriers' relative phase sets the bias of the sign
+products, and no useful bound on the offset or on the rejection holds. The bounds are not derived:
+``tests/notch/sweep.py`` checks them on random pairs, a fifth of them with the weaker carrier within
+0.01 MHz of ``fs/4``, from the reset value, the weaker carrier and the far band edge, and fails
+where one is exceeded. It runs one notch without the shared check, which does not restart a null
+that lies on the stronger carrier. With 60 pairs and seeds 2027 and 5 the largest offsets were
+68.3, 41.6, 21.8 and 12.1 LSB and the lowest rejection 7.5 dB; the weaker carrier at ``fs/4``, where
+the null starts, gives the largest offsets. With ``--locked`` it draws phase-locked pairs of nine
+kinds instead and only measures: with 72 pairs at seed 2027 the offsets reached 147.4, 70.4, 44.4
+and 35.4 LSB at ``k`` = 1 to 4 and the rejection fell to 0.6 dB, the worst for ``fs/12`` with
+``fs/4``; the null lay nearer the stronger carrier in every run.
 
 Delay buffer
 ~~~~~~~~~~~~

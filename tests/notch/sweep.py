@@ -2,7 +2,7 @@
 """Two carriers through one notch of the reference model: where the null settles, and how far the
 stronger carrier is rejected there, for random carrier pairs at every k and from several starts.
 
-    tests/notch/sweep.py [--pairs N] [--jobs J]
+    tests/notch/sweep.py [--pairs N] [--jobs J] [--seed S] [--locked]
 
 The stronger carrier (1200 counts) and the weaker one (600 counts, 6 dB down) lie anywhere in the
 band from 5 to 55 MHz and at least 4 MHz apart, with noise of 8 counts rms. The null starts at the
@@ -11,6 +11,11 @@ samples at MU 5 the coefficient is frozen, the weaker carrier removed, and the s
 rejection measured over 2048 samples. A quarter as many pairs again put the weaker carrier within
 0.01 MHz of fs/4. The run fails when a null settles nearer the weaker carrier, off the stronger
 carrier's coefficient by more than OFFSET_BOUND, or leaves it less than REJECTION_BOUND down.
+
+With --locked the pairs are phase-locked instead, each with a low-order mix at zero frequency
+(f2 = 3 f1, f1 = 3 f2, f2 = 2 f1, f1 = 2 f2, f1 + 3 f2 = fs, 3 f1 + f2 = fs, f1 + 2 f2 = fs,
+2 f1 + f2 = fs, and fs / 12 with fs / 4), with the phases drawn, and the run only measures: the
+bounds do not hold for such pairs, and it prints how far off they fall.
 """
 
 import argparse
@@ -72,17 +77,38 @@ def one_case(args):
     return fs, k, strong, weak, start, settled, rejection
 
 
+LOCKED = ['f2=3f1', 'f1=3f2', 'f2=2f1', 'f1=2f2', 'f1+3f2=fs', '3f1+f2=fs', 'f1+2f2=fs', '2f1+f2=fs',
+          'fs/12,fs/4']
+
+
+def locked_pair(rng, fs, kind):
+    """(stronger, weaker) in MHz for one kind of phase-locked pair, or None outside the range."""
+    f1 = rng.uniform(5.0, 55.0)
+    f2 = {'f2=3f1': 3 * f1, 'f1=3f2': f1 / 3, 'f2=2f1': 2 * f1, 'f1=2f2': f1 / 2, 'f1+3f2=fs': (fs - f1) / 3,
+          '3f1+f2=fs': fs - 3 * f1, 'f1+2f2=fs': (fs - f1) / 2, '2f1+f2=fs': fs - 2 * f1}.get(kind)
+    if kind == 'fs/12,fs/4':
+        f1, f2 = fs / 12, fs / 4
+    if 5.0 <= f2 <= 55.0 and abs(f1 - f2) >= 4.0:
+        return f1, f2
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--pairs', type=int, default=40)
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--seed', type=int, default=2027)
+    parser.add_argument('--locked', action='store_true', help='phase-locked pairs; measures only')
     options = parser.parse_args()
 
     rng = random.Random(options.seed)
     cases = []
     for fs in (120.0, 135.0):
         pairs = []
+        while options.locked and len(pairs) < options.pairs:
+            pair = locked_pair(rng, fs, LOCKED[len(pairs) % len(LOCKED)])
+            if pair:
+                pairs.append(pair)
         while len(pairs) < options.pairs:
             strong, weak = (rng.uniform(5.0, 55.0) for _ in range(2))
             if abs(strong - weak) >= 4.0:
@@ -90,7 +116,7 @@ def main():
         # the weaker carrier within 0.01 MHz of fs/4, where the null starts, and the stronger one
         # anywhere at least 4 MHz from it
         near = []
-        while len(near) < max(options.pairs // 4, 1):
+        while not options.locked and len(near) < max(options.pairs // 4, 1):
             strong, weak = rng.uniform(5.0, 55.0), fs / 4 + rng.uniform(-0.01, 0.01)
             if abs(strong - weak) >= 4.0:
                 near.append((strong, weak))
@@ -124,6 +150,9 @@ def main():
                   (over, OFFSET_BOUND[k], weak, REJECTION_BOUND))
             if nearer != len(rows) or over or weak:
                 failed = True
+    if options.locked:
+        print('sweep: phase-locked pairs measured; the bounds are not claimed for them')
+        return 0
     print('sweep: %s' % ('FAIL, a null settled nearer the weaker carrier or outside a bound' if failed else 'PASS'))
     return 1 if failed else 0
 
