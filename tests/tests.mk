@@ -1,4 +1,4 @@
-.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates notch-sweep notch-follow notch-strongest
+.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates notch-sweep notch-follow notch-strongest notch-check-trace
 
 ODB ?= build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb
 
@@ -40,3 +40,8 @@ notch-follow:
 # sampling rates; the shared check must not restart a null that lies on the strongest carrier
 notch-strongest:
 	$(PYTHON) tests/notch/strongest.py --jobs 2
+
+# the shared check's sum, restarts and tick counts of the RTL against the model, sample by sample,
+# in Icarus
+notch-check-trace:
+	tests/notch/check_trace.sh build/tests/check_trace
