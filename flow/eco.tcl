@@ -18,6 +18,28 @@ global_route -start_incremental
 
 source [file join [file dirname [info script]] clock_split.tcl]
 
+# clock pads: the clock tree stage pads early leaf groups with sg13g2_buf_4 (flow/clock_tree_post.tcl);
+# a pad that drives one pin, a clock gate's or the next pad's, needs no more than sg13g2_buf_2,
+# which draws less clock power. The SRAM clocks' pads are sg13g2_buf_8 and stay.
+set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
+set pad_trimmed 0
+foreach inst [$block getInsts] {
+  if { ![string match clk_pad_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_4" } {
+    continue
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads == 1 } {
+    $inst swapMaster $pad_master
+    incr pad_trimmed
+  }
+}
+puts "eco: $pad_trimmed clock pads of one load from sg13g2_buf_4 to sg13g2_buf_2"
+
 # The resizer counts the antenna diodes of global routing as fanout and sign-off does not: in
 # run 20 its 12 fanout buffers (sg13g2_buf_1 on long wires) on nets that sign-off passed took
 # setup from +0.150 to -1.30 ns. A net over the Liberty's limit of 8 only through its diodes is

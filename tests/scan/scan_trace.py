@@ -114,6 +114,10 @@ def parse_expression(items, position):
     if token == ")":
         return [], position
     if token.startswith("\\"):
+        # a bit of an escaped vector is written with a space before its select, as in
+        # "\u_notch_1/check_ksel [1]", which names a net of its own
+        if position + 3 < len(items) and items[position + 1] == "[" and items[position + 3] == "]":
+            return ["%s [%s]" % (token, items[position + 2])], position + 4
         return [token], position + 1
     if "'" in token:
         return ["const:" + token], position + 1
