@@ -63,9 +63,11 @@ synthesis, so every view is new; its figures are in the section Figures (run 23)
 
 The views of release 2.2 were written by the script of commit f0cc5f8, a later commit than the
 layout's, since the script of 04817e7 stopped on the reset pins' input delay
-(``runs/23-release-2.2.rst``). Commit f5210d4 changes the notch's adaptation after release 2.2 and
-is not laid out; the views, pins and figures in these notes are release 2.2's, and the
-specification and interface after that commit describe the changed notch, not release 2.2's.
+(``runs/23-release-2.2.rst``). Release 2.3 changes the notch's adaptation again at the same
+grade, pins and outline (a check that restarts acquisition when the notch passes a carrier stronger
+than the one at its null, and rounded coefficient and regressor products); it is being laid out
+and signed off in run 25 and is not signed off yet. The views, pins and figures in these notes are
+release 2.2's; the specification and interface describe release 2.3's notch.
 
 Hand-off views
 --------------

@@ -264,3 +264,15 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - -
      - -
      - ``24-notch-follow-grt.rst``
+   * - 25
+     - b3a702d, then b1b9fc5 from the ECO
+     - release 2.3 from a clean checkout: synthesis to the ECO and the antenna stage, release 1.0
+       rebuilt beside it, views, sign-off with the extra rules and the project's checks; the first
+       pass failed the clock power goal (29.648 mW, goal 29.5)
+     - +0.103
+     - 0.0
+     - +0.040
+     - 0
+     - 0
+     - 1,363,640 (first pass)
+     - ``25-release-2.3.rst``

@@ -17,9 +17,19 @@ drawn by `flow/dump_cells.tcl` and `flow/layout_map.py` as `make flow-map` does)
 red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file pink
 and SRAMs grey.
 
-**Release 2.2, the 135 MHz speed grade with the notch's adaptation mended and the floorplan back within its budget, signed off by run 23; marked at commit 04817e7.**
+**Release 2.2, signed off by run 23 and marked at commit 04817e7, is the last signed-off layout.
+Release 2.3, the notch mends below, is being laid out and signed off in run 25; its first pass
+failed one sign-off goal.**
 
-Run 23 (`runs/23-release-2.2.rst`) built the layout from synthesis with `make signoff NUM_CORES=7`
+Run 25 (`runs/25-release-2.3.rst`) built release 2.3's layout from synthesis with `make signoff
+NUM_CORES=7` in a fresh clone of commit b3a702d. Sign-off passed every group but `goals`: the clock
+network drew 29.648 mW on the workload against the goal of 29.5 mW (release 2.2: 28.811), with
+setup +0.103 ns, hold +0.040 ns, power 134.46 mW and `make check-floorplan` at 50.93% (bound
+51%). Commit b1b9fc5 makes the ECO swap the leaf balance's clock pads, each of which drives one
+pin, from sg13g2_buf_4 to sg13g2_buf_2, and run 25 goes on from the ECO. Until it passes, release
+2.2's layout lacks the three notch mends of release 2.3 (L20, L22, L23).
+
+Release 2.2: Run 23 (`runs/23-release-2.2.rst`) built the layout from synthesis with `make signoff NUM_CORES=7`
 in a fresh clone of commit 04817e7 with an empty build folder, and release 1.0's layout from commit
 a5792c8's own sources beside it, without a stop. Sign-off ended `SIGNOFF PASS stronsay_bft: 30
 passed; not applicable: rebuilt, levels, faults, record` with the kit's extra DRC rules (862 KLayout
@@ -35,58 +45,44 @@ The views of release 2.2 therefore come from that later script. The clone of run
 `runs/signoff.csv`; a second sign-off run with `--record` on the same layout gave
 the same verdict and figures, and `signoff run signoff/stronsay_bft.toml --release -j 8` on the same
 layout then ended `SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults`
-(record 18 of 18). Commit f0cc5f8 mends the views script; the notch change below (commit
-f5210d4), after the release, is not laid out.
+(record 18 of 18). Commit f0cc5f8 mends the views script.
 
-## After release 2.2: the notch follows a change of the strongest carrier (not laid out)
+## Release 2.3: what changed and why
 
-The RTL, model, specification and tests of commit f5210d4 change the notch's adaptation for the
-next release. This change has not been laid out or signed off: the layout, views and figures of
-this README's targets are release 2.2's, from commit 04817e7.
+Release 2.3 mends three faults of release 2.2's notch adaptation at the same speed grade, pins and
+outline, and is laid out again from synthesis (run 25).
 
-- Tracking holds whichever carrier the null has reached, so when a carrier twice as strong
-  appeared after the null had settled on another, or the carrier at the null fell 12 dB, the
-  null stayed where it was and the new strongest carrier left at +0.5 dB (design review L20). A
-  check shared by the eight channels now sums the acquisition rule's votes, `sgn(w[n-1])` against
-  `sgn(x[n-2])`, of one tracking channel at a time over 256 samples, and starts acquisition again
-  where more than three quarters lean one way, as they do with the null on the weaker of two
-  carriers (`doc/specification.rst`, Coefficient adaptation). The tick count is 5 bits and stops
-  at 23, eight ticks into tracking, before a channel is checked.
-- `make notch-follow` (`tests/notch/follow.py`, in `make ci`) runs the two cases through the
-  model's eight notches at every k and both sampling rates, from `COEF` 0 at MU 5 with the change
-  at sample 40,000: 600 counts joined by 1200 counts at least 8 MHz away, and 1200 counts falling to
-  300 beside 600. With release 2.2's model 42 of its 128 nulls stayed nearer the weaker carrier,
-  and it failed; with the change every null moved, and the new strongest carrier left at -11.0 dB
-  at k = 1 and -21.1 dB at k = 4 at worst, with the coefficient adapting. The bench's case, at the
-  end of `test=delays` (its runs and arrays have room there), runs the first case at k = 4 and
-  MU 7 with the change before the channels are checked, then freezes the coefficients and
-  removes the first carriers: the new strongest carrier leaves 21.0 dB down or more (limit 18 dB),
-  where release 2.2's model leaves it at -0.5 dB.
-- The specification's two-carrier figures are bounds now (L21): after 40,000 samples at MU 5 the
-  coefficient lies within 80, 48, 24 and 14 LSB of the stronger carrier's at k = 1 to 4, and
-  frozen there it leaves the stronger carrier at least 6 dB down. They rest on the draws of
-  `tests/notch/sweep.py`, which now adds pairs with the weaker carrier at `fs/4` and fails where a
-  bound is exceeded; they are not derived.
-- Two requantizations truncated (L22). The accumulator now holds the coefficient plus one half, so
+- The null did not follow a change of the strongest carrier (design review L20): tracking holds
+  whichever carrier the null has reached, so when a carrier twice as strong appeared after the
+  null had settled on another, or the carrier at the null fell 12 dB, the new strongest carrier
+  left at +0.5 dB. A check shared by the eight channels now looks at one tracking channel at a
+  time over a window of 256 samples, sums `8 |y[n-2]| - m_k |x[n-2]|` in units of 128 counts
+  (`m_k` = 9, 7, 6 and 6 at k = 1 to 4) and starts acquisition again where the sum of the
+  window's first 255 samples is above 0, which it is when the notch passes a carrier stronger than
+  the one at its null (`doc/specification.rst`, Coefficient adaptation). The tick count is 5 bits
+  and stops at 23, eight ticks into tracking, before a channel is checked.
+- The check must leave a null on the strongest carrier alone (L23). Magnitudes depend little on
+  the carriers' relative phase; signs' products do not cancel for phase-locked pairs, such as
+  `f1 + 3 f2 = fs`, and an earlier form of the check on the acquisition rule's sign votes
+  restarted nulls on the stronger carrier of such pairs (commit f5210d4; b3a702d replaced it).
+- Two requantizations truncated (L22). The accumulator holds the coefficient plus one half, so
   `a = acc >>> 8` rounds it half up, and the regressor's products are `v - rnd(v, k)`.
-- The bench's `test=notch_lms` now also tracks at k = 3, 2 and 1, which the bench never did.
-
-Checks of the change, on its own tree: `signoff run signoff/stronsay_bft.toml --only
-lock,design,bench,coverage,mutants` passed every bench run, with lines and branches covered in full
-and mutants 30 of 30 and control 18 of 20 (the two control survivors of release 2.2). Two mutants
-survived an earlier draw and got tests; the final draw catches both: the tick count's limit as 22
-(`u_notch_2`), now caught by the follow case, whose `COEF` writes put channel 2's window of the
-check between the 22nd and 23rd ticks, and a stuck bit of the regressor at k = 3, now caught by the
-tracking at k = 3 in `test=notch_lms`. The bench's new case at the bottom of `acc` in
-`test=notch_carrier` covers the accumulator's lower saturation, which the rounding offset had left
-untaken. In the flow's synthesis in `make ci` the block is 1,718,170 um2 with the SRAMs (release 2.2: 1,713,225),
-and `make check-floorplan` reads 50.91% (50.73%) at global placement against its bound of 51%.
-`bash .ci/run` from a fresh clone of commit f5210d4 ended `ci: 11 passed, 0 failed, 0 listed misses` in
-907 s. Run 24 (`runs/24-notch-follow-grt.rst`) took the change to global routing at seven
-threads: no overflow, setup -0.83 ns and -343.44 ns in total on the estimate without repair
-(release 2.2 in run 23: -0.86 and -332.12 ns), and no failing endpoint in the shared check or at a
-tick count. Detailed routing, timing after extraction, scan, equivalence, power and the rest of
-sign-off have not been run on the change; they wait for the next layout.
+- The specification's two-carrier figures are bounds (L21, L24): for pairs 6 dB apart whose
+  frequencies are not phase-locked, after 40,000 samples at MU 5 the coefficient lies within 80,
+  48, 24 and 14 LSB of the stronger carrier's at k = 1 to 4, and frozen there it leaves the
+  stronger carrier at least 6 dB down; for phase-locked pairs no useful bound holds, and the
+  specification gives what `tests/notch/sweep.py --locked` measured.
+- Tests. `make notch-follow` runs the two follow cases through the model's eight notches at every
+  k and both rates (42 of 128 nulls stayed nearer the weaker carrier with release 2.2's model).
+  `make notch-strongest` runs the locked pair at k = 4 and MU 5 over 150,000 samples with every
+  `COEF` read within 14 LSB of -248.3, and 256 drawn pairs, half of them phase-locked, with no
+  restart of a null on the stronger carrier (153 reads outside and 17 such restarts with the sign
+  vote check). `make notch-check-trace` compares the RTL's check (its sum, restarts and the eight
+  tick counts) with the model's at every sample of 22,800, in Icarus. The bench's follow case at
+  the end of `test=delays` and its locked-pair case at the end of `test=fifo` (both at MU 7, to
+  fit the bench's 16,384 delayed outputs a run) fail on release 2.2's and on the sign vote
+  check's RTL and model respectively. `test=notch_lms` also tracks at k = 3, 2 and 1, and
+  `test=notch_carrier` drives `acc` to its bottom.
 
 ## Release 2.2: what changed and why
 
@@ -416,23 +412,27 @@ values (L10).
 
 Open, none of them a sign-off item:
 
-- The notch change after release 2.2 (L20 to L22, commit f5210d4) is not laid out or signed off;
-  release 2.2's layout has the notch of commit 04817e7, whose null does not follow a change of the
-  strongest carrier once acquisition has ended. The change's paths have been timed only on the
-  global-route estimate of run 24, where the check's select from every notch to the top and back
-  to each notch's tick count had no failing endpoint.
+- Release 2.3 is not signed off yet: run 25's first pass failed the clock network's power goal
+  (29.648 mW, goal 29.5), and the pass from the ECO of commit b1b9fc5 on is in progress. Release
+  2.2's layout has the notch of commit 04817e7, whose null does not follow a change of the
+  strongest carrier once acquisition has ended.
 - The bench catches a tick-count limit of 22 in place of 23 only in channel 2, whose check window
-  the follow case places between the 22nd and 23rd ticks; the same fault in another channel would
-  pass the bench. No bench case lands a `COEF` write in the same cycle as a restart; that the
-  write wins rests on the RTL and the model. The check's state (phase, vote sum, flag and restarts) was compared sample by
-  sample between the RTL and the model, by a monitor bound to the bench in a private build, on
-  earlier forms of the follow case and five other bench cases with no mismatch; that comparison is
-  not part of the repository and was not repeated on the final vectors.
+  the follow case places between the 22nd and 23rd ticks; `make notch-check-trace` compares every
+  channel's tick count with the model's at every sample and would catch it in any channel. No test
+  lands a `COEF` write in the same cycle as a restart; that the write wins rests on the RTL and the
+  model.
+- The check reads magnitudes in units of 128 counts, so it does not judge carriers much weaker
+  than about 150 counts, and the null then stays where tracking holds it. The bench's locked-pair
+  and follow cases run at MU 7, not the MU 5 of their filed inputs, to fit the bench's 16,384
+  delayed outputs a run; the filed inputs at MU 5 run on the model only (`make notch-strongest`,
+  `make notch-follow`).
 - A second carrier still pulls the tracking equilibrium towards itself through the sign products
-  (L19, L21). The specification's bounds on the offset (80, 48, 24 and 14 LSB at k = 1 to 4) and
-  on the rejection (6 dB, coefficient frozen) rest on `tests/notch/sweep.py`'s random draws, not
-  on a derivation; with 60 pairs and two seeds the largest offsets were 68.3, 41.6, 21.8 and
-  12.1 LSB and the lowest rejection 7.5 dB, the largest with the weaker carrier at `fs/4`.
+  (L19, L21, L24). The specification's bounds on the offset (80, 48, 24 and 14 LSB at k = 1 to 4)
+  and on the rejection (6 dB, coefficient frozen) hold for pairs that are not phase-locked and
+  rest on `tests/notch/sweep.py`'s random draws, not on a derivation; with 60 pairs and two seeds
+  the largest offsets were 68.3, 41.6, 21.8 and 12.1 LSB and the lowest rejection 7.5 dB. For
+  phase-locked pairs no useful bound holds: `tests/notch/sweep.py --locked` measured offsets up to
+  147.4, 70.4, 44.4 and 35.4 LSB and rejection down to 0.6 dB.
 - The APB reset still clears `busy` and `apb_pready` at once, so `take`, and with it the holding
   registers' enable, can change between `apb_clk` edges during an APB reset. A load then comes
   only while `request_seen` is low, when the `clk` side can no longer capture a request. This
@@ -444,8 +444,9 @@ Open, none of them a sign-off item:
   the extracted layout instead.
 - The assertion `response_held`'s window holds for a `clk` of 120 or 135 MHz with `apb_clk` at
   50 MHz (three `clk` edges cover one `apb_clk` period); a slower `clk` would need a wider one.
-- Two control mutants survive in release 2.2's draw: 102 (`u_xpoint.sum_valid` not reset, 103
-  in release 2.0's) and 99 (`u_apb.u_regs.response_pending` not reset). Killing either needs a
+- Two control mutants survive in the draw of run 25's sign-off: 104 (`u_xpoint.sum_valid` not
+  reset; 102 in release 2.2's draw) and 101 (`u_apb.u_regs.response_pending` not reset; 99 in
+  release 2.2's). Killing either needs a
   reset shorter than the specification's minimum of 80 ns with the clocks running, since the
   first `clk` edge in reset loads each from a register that is reset; no test was added.
 - The assertions `access_held` and `response_held` rebuild the synchronizer stages from `$past`
@@ -487,8 +488,10 @@ detector from commit 07f393e.
 | Command | Does |
 | --- | --- |
 | `bash .ci/run` | the CI, `make ci`, which took 907 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit f5210d4 with an empty environment (`ci: 11 passed, 0 failed, 0 listed misses`); from a fresh clone of bfef23f, release 2.2's last commit before the notch change, it took 877 s (`ci: 10 passed, 0 failed, 0 listed misses`) |
-| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the notch sweep and follow test, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
+| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the notch sweep, follow, strongest-carrier and check trace tests, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
 | `make notch-follow` | the strongest carrier changing at sample 40,000 after the null has settled, through the model's eight notches at every k and at 120 and 135 MHz, failing when a null stays nearer the weaker carrier |
+| `make notch-strongest` | the locked pair of 0.169415 `fs` and (1 - 0.169415) / 3 `fs` at k = 4 and MU 5 over 150,000 samples, every `COEF` read from sample 40,000 on within 14 LSB of -248.3, and 256 drawn pairs, half of them phase-locked, at every k and both rates, failing at any restart of a null that lies on the stronger carrier |
+| `make notch-check-trace` | the RTL top in Icarus against the model at every sample of 22,800: the shared check's next sum, its restarts and the eight tick counts |
 | `make notch-sweep` | random pairs of carriers 6 dB apart (`SWEEP_PAIRS`, 20 in `make ci`) through the model's notch at every k, from the reset value, the weaker carrier and the far band edge, failing when a null settles nearer the weaker carrier or outside the specification's bounds |
 | `make apb-reset-skew` | the RTL synthesized to Yosys's cells, with the D input of `apb_pslverr` or `apb_pready`, or the read-data gate's enable, 0.5 ns late (`APB_LATE_NS`), and a fall of `rst_n` swept around each `apb_clk` edge of a read in flight; 240 cases |
 | `make bench-120` | the locked bench at 8.333 ns, through sign-off with `-D design` and `-D clk_period` |
