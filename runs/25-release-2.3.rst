@@ -98,4 +98,11 @@ at 20.8 mW before the swap and 20.2 mW after (a study, not sign-off's figure). I
 pulled to b1b9fc5, ``make antenna NUM_CORES=7`` began at 03:30: the stage stamp kept every base
 stage and built the ECO and the antenna stage again. The ECO swapped 232 pads, held 12 nets over
 the fanout limit only through antenna diodes, added or resized 267 cells, routed 377 nets again
-(pin access 150 s, detailed routing 598 s) and inserted 9 hold buffers.
+(pin access 150 s, detailed routing 598 s) and inserted 9 hold buffers. Before it the extracted
+base layout read setup +0.02 ns and hold +0.01 ns, as in the first pass; its final report read
+setup +0.36 ns. The antenna stage flagged 33 gates on 30 of 96,488 signal nets; round 1 placed 33
+diodes and left 3 gates on 3 nets, round 2 placed 16 and left none, with 49 cells added, 874 nets
+routed again and 0 markers from the router's checker. The stage ended at 04:29, and
+``make signoff-run NUM_CORES=14`` began at once in the same clone: sign-off with ``--record`` at
+14 threads, the views and ``make antenna-strict`` beside it, and the project's other checks after
+it.
