@@ -106,3 +106,33 @@ routed again and 0 markers from the router's checker. The stage ended at 04:29, 
 ``make signoff-run NUM_CORES=14`` began at once in the same clone: sign-off with ``--record`` at
 14 threads, the views and ``make antenna-strict`` beside it, and the project's other checks after
 it.
+
+Sign-off of the second pass, at 14 threads, in the same clone (no lock folder beside it, so
+``lock`` was not applicable; rebuilt not listed). By 05:50 every group but ``drc`` and ``goals``
+had passed: design, size, bench, structure, coverage, placement, parasitics, electrical, slack,
+corners, antenna, equiv, grid, crossings, macros, mutants, clocks, exceptions, constrained, sdc,
+gatesim, frozen, power, rtl, routing, ir and lvs. ``drc`` with the kit's extra rules was still
+running after 80 minutes, and ``goals`` is judged at the end. Beside it the views passed their
+checks (``views-check: PASS``; ``views-sdc-check: PASS, 125658 slacks within 0.010 ns, largest
+difference 0.0004 ns``) and ``make antenna-strict`` found ``31 rules, 0 markers on 0 gates``.
+
+``make power-parts`` on the second pass's power data (sign-off's ``power`` group)::
+
+   flip-flops and latches         8318 cells    44.383 mW
+   SRAMs                             4 cells    38.710 mW
+   other logic                  370657 cells    22.143 mW
+   clock leaf buffers             2333 cells    22.039 mW
+   clock tap buffers                87 cells     2.698 mW
+   clock gates                     374 cells     1.683 mW
+   clock trunk and H-tree           34 cells     1.163 mW
+   clock pad buffers               232 cells     0.902 mW
+   clock SRAM buffers                4 cells     0.083 mW
+   hold buffers                     80 cells     0.073 mW
+   apb_clk buffers                   4 cells     0.017 mW
+   total                        382127 cells   133.896 mW
+
+Against the first pass the pads draw 0.513 mW less and the total 0.560 mW less. Sign-off's
+``clock_power_mw`` of the second pass is not known until its ``goals`` group reports.
+
+``runs/layout.png`` is the unit map of the second pass's antenna-stage database
+(``make flow-map``).

@@ -12,22 +12,25 @@ and four SRAMs.
 
 ![unit map of the routed design](runs/layout.png)
 
-The picture is the unit map of release 2.2's final layout (run 23, the antenna stage's database,
-drawn by `flow/dump_cells.tcl` and `flow/layout_map.py` as `make flow-map` does). The notches are
+The picture is the unit map of release 2.3's layout, the antenna stage's database of run 25's
+second pass (drawn by `flow/dump_cells.tcl` and `flow/layout_map.py` as `make flow-map` does). The notches are
 red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file pink
 and SRAMs grey.
 
 **Release 2.2, signed off by run 23 and marked at commit 04817e7, is the last signed-off layout.
-Release 2.3, the notch mends below, is being laid out and signed off in run 25; its first pass
-failed one sign-off goal.**
+Release 2.3, the notch mends below, is laid out (run 25, commit b1b9fc5); its sign-off was still
+running when this was written.**
 
 Run 25 (`runs/25-release-2.3.rst`) built release 2.3's layout from synthesis with `make signoff
-NUM_CORES=7` in a fresh clone of commit b3a702d. Sign-off passed every group but `goals`: the clock
-network drew 29.648 mW on the workload against the goal of 29.5 mW (release 2.2: 28.811), with
-setup +0.103 ns, hold +0.040 ns, power 134.46 mW and `make check-floorplan` at 50.93% (bound
-51%). Commit b1b9fc5 makes the ECO swap the leaf balance's clock pads, each of which drives one
-pin, from sg13g2_buf_4 to sg13g2_buf_2, and run 25 goes on from the ECO. Until it passes, release
-2.2's layout lacks the three notch mends of release 2.3 (L20, L22, L23).
+NUM_CORES=7` in a fresh clone of commit b3a702d. That first pass's sign-off passed every group but
+`goals`: the clock network drew 29.648 mW on the workload against the goal of 29.5 mW (release
+2.2: 28.811), with setup +0.103 ns, hold +0.040 ns, power 134.46 mW and `make check-floorplan` at
+50.93% (bound 51%). Commit b1b9fc5 makes the ECO swap the leaf balance's clock pads, each of which
+drives one pin, from sg13g2_buf_4 to sg13g2_buf_2, and run 25 built the ECO and antenna stage
+again from the same base layout. On that second pass `make power-parts` reads 0.56 mW less in
+total and 0.51 mW less in the pads; sign-off had passed every group but `drc` (still running) and
+`goals` (judged last) when this was written, and the views and `make antenna-strict` had passed.
+Until release 2.3 is signed off, release 2.2's layout lacks the three notch mends of release 2.3 (L20, L22, L23).
 
 Release 2.2: Run 23 (`runs/23-release-2.2.rst`) built the layout from synthesis with `make signoff NUM_CORES=7`
 in a fresh clone of commit 04817e7 with an empty build folder, and release 1.0's layout from commit
