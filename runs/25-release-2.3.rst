@@ -132,7 +132,29 @@ difference 0.0004 ns``) and ``make antenna-strict`` found ``31 rules, 0 markers 
    total                        382127 cells   133.896 mW
 
 Against the first pass the pads draw 0.513 mW less and the total 0.560 mW less. Sign-off's
-``clock_power_mw`` of the second pass is not known until its ``goals`` group reports.
+``clock_power_mw`` of the second pass is 29.08 mW (below).
 
 ``runs/layout.png`` is the unit map of the second pass's antenna-stage database
 (``make flow-map``).
+
+Sign-off of the second pass ended at 06:06 (``drc`` 5,790 s)::
+
+   figures: bench_cycles=5840 bench_throughput_pct=100 bench_trigger_latency_cycles=11 synth_cells=86565 die_area_um2=3.1223e+06 core_area_um2=3.0446e+06 cell_area_um2=1.3625e+06 wire_length_um=4.0179e+06 power_mw=133.9 period_ns=7.407 setup_slack_ns=0.11586 hold_slack_ns=0.038939 timed_endpoints=54522 exceptions=15 excepted_endpoints=39716 max_delays_ns=61.407
+   SIGNOFF PASS stronsay_bft: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Lines from sign-off's report::
+
+   setup/func/slow_1p08V_125C | 0.11586 ns, beam[4].u_detector/q_local[0]$_DFF_PN0_/Q to beam[4].u_detector/accum[37]$_DFF_PN0_/D
+   hold/func/fast_1p32V_m40C | 0.038939 ns, u_dbuf_2/sram_wdata[0]$_DFF_P_/Q to u_dbuf_2/u_sram.u_macro/A_DIN[0]
+   recovery/func/slow_1p08V_125C | 3.3368 ns, rst_n to u_rst_clk.stage1$_DFF_PN0_/RESET_B
+   removal/func/fast_1p32V_m40C | 0.40636 ns, u_rst_apb.stage2$_DFF_PN0_/Q to u_apb.apb_pready$_DFF_PN0_/RESET_B
+   power_mw | 133.9 (at most 137)
+   clock_power_mw | 29.08 (at most 29.5)
+   clock_arrival_clk_func_slow_1p08V_125C_ns | 1.5699 (at most 2)
+   drop/VDD | 0.079 %, 0.948 mV; drop/VSS | 0.06425 %, 0.771 mV
+   top/stronsay_bft | compared 382127 instances, 96674 nets and 397 ports
+   lines 542 of 542, branches 228 of 228, mutants 30 of 30, control 18 of 20
+
+``runs/signoff.csv`` is this run's record. The project's checks after sign-off (scan shift,
+clock report, floorplan, bench at 8.333 ns, APB reset skew, crosspoint tracks) were running when
+this record was written, and ``signoff run --release`` was not run on the second pass.

@@ -267,12 +267,12 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
    * - 25
      - b3a702d, then b1b9fc5 from the ECO
      - release 2.3 from a clean checkout: synthesis to the ECO and the antenna stage, release 1.0
-       rebuilt beside it, views, sign-off with the extra rules and the project's checks; the first
-       pass failed the clock power goal (29.648 mW, goal 29.5)
-     - +0.103
+       rebuilt beside it, views, sign-off with the extra rules; the first pass failed the clock
+       power goal (29.648 mW, goal 29.5), the second, from the ECO of b1b9fc5, passed (29.08 mW)
+     - +0.116
      - 0.0
-     - +0.040
+     - +0.039
      - 0
      - 0
-     - 1,363,640 (first pass)
+     - 1,362,500
      - ``25-release-2.3.rst``

@@ -17,20 +17,25 @@ second pass (drawn by `flow/dump_cells.tcl` and `flow/layout_map.py` as `make fl
 red, delay buffers orange, crosspoint blue, detectors green, trigger purple, register file pink
 and SRAMs grey.
 
-**Release 2.2, signed off by run 23 and marked at commit 04817e7, is the last signed-off layout.
-Release 2.3, the notch mends below, is laid out (run 25, commit b1b9fc5); its sign-off was still
-running when this was written.**
+**Release 2.3, the notch mends below, signed off by run 25 on the layout of commit b1b9fc5.
+Release 2.2 (run 23, commit 04817e7) is the previous signed-off layout.**
 
 Run 25 (`runs/25-release-2.3.rst`) built release 2.3's layout from synthesis with `make signoff
 NUM_CORES=7` in a fresh clone of commit b3a702d. That first pass's sign-off passed every group but
-`goals`: the clock network drew 29.648 mW on the workload against the goal of 29.5 mW (release
-2.2: 28.811), with setup +0.103 ns, hold +0.040 ns, power 134.46 mW and `make check-floorplan` at
-50.93% (bound 51%). Commit b1b9fc5 makes the ECO swap the leaf balance's clock pads, each of which
-drives one pin, from sg13g2_buf_4 to sg13g2_buf_2, and run 25 built the ECO and antenna stage
-again from the same base layout. On that second pass `make power-parts` reads 0.56 mW less in
-total and 0.51 mW less in the pads; sign-off had passed every group but `drc` (still running) and
-`goals` (judged last) when this was written, and the views and `make antenna-strict` had passed.
-Until release 2.3 is signed off, release 2.2's layout lacks the three notch mends of release 2.3 (L20, L22, L23).
+`goals`: the clock network drew 29.648 mW on the workload against the goal of 29.5 mW. Commit
+b1b9fc5 makes the ECO swap the leaf balance's clock pads, each of which drives one pin, from
+sg13g2_buf_4 to sg13g2_buf_2, and run 25 built the ECO and antenna stage again from the same base
+layout. Sign-off of that layout ended `SIGNOFF PASS stronsay_bft: 29 passed; not applicable: lock,
+rebuilt, levels, faults, record`, with the kit's extra DRC rules (862 KLayout rules) and the
+locked bench at 7.407 ns; the clone had no lock folder beside it, and `signoff run
+signoff/stronsay_bft.toml --only lock` in the project's checkout passed. Setup held +0.116 ns and
+hold +0.039 ns; power 133.9 mW on the workload at 135 MHz (goal 137), 29.08 mW of it in the clock
+network (goal 29.5), mean `clk` insertion 1.570 ns (goal 2.0); LVS compared 382,127 instances,
+96,674 nets and 397 ports; `make check-floorplan` read 50.93% (bound 51%). The views and `make
+antenna-strict` (0 markers) passed beside it. The project's checks after sign-off (scan shift,
+clock report, floorplan, bench at 8.333 ns, APB reset skew, crosspoint tracks) and
+`signoff run --release` had not reported on the second pass when this was written; on the first
+pass, with the mended scan reader, they passed.
 
 Release 2.2: Run 23 (`runs/23-release-2.2.rst`) built the layout from synthesis with `make signoff NUM_CORES=7`
 in a fresh clone of commit 04817e7 with an empty build folder, and release 1.0's layout from commit
@@ -415,10 +420,8 @@ values (L10).
 
 Open, none of them a sign-off item:
 
-- Release 2.3 is not signed off yet: run 25's first pass failed the clock network's power goal
-  (29.648 mW, goal 29.5), and the pass from the ECO of commit b1b9fc5 on is in progress. Release
-  2.2's layout has the notch of commit 04817e7, whose null does not follow a change of the
-  strongest carrier once acquisition has ended.
+- The project's checks after sign-off on run 25's second pass, and `signoff run --release` on it,
+  had not reported when this was written (see the run record).
 - The bench catches a tick-count limit of 22 in place of 23 only in channel 2, whose check window
   the follow case places between the 22nd and 23rd ticks; `make notch-check-trace` compares every
   channel's tick count with the model's at every sample and would catch it in any channel. No test
