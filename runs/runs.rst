@@ -274,5 +274,5 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - +0.039
      - 0
      - 0
-     - 1,362,500
+     - 1,362,520
      - ``25-release-2.3.rst``
