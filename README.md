@@ -32,10 +32,9 @@ signoff/stronsay_bft.toml --only lock` in the project's checkout passed. Setup h
 hold +0.039 ns; power 133.9 mW on the workload at 135 MHz (goal 137), 29.08 mW of it in the clock
 network (goal 29.5), mean `clk` insertion 1.570 ns (goal 2.0); LVS compared 382,127 instances,
 96,674 nets and 397 ports; `make check-floorplan` read 50.93% (bound 51%). The views and `make
-antenna-strict` (0 markers) passed beside it. The project's checks after sign-off (scan shift,
-clock report, floorplan, bench at 8.333 ns, APB reset skew, crosspoint tracks) and
-`signoff run --release` had not reported on the second pass when this was written; on the first
-pass, with the mended scan reader, they passed.
+antenna-strict` (0 markers) passed beside it. The project's checks ended `signoff: 10 passed, 0 failed, 0
+listed misses` (scan shift 1,241 cycles, clock report, floorplan, bench at 8.333 ns, APB reset
+skew, crosspoint tracks, views, antenna-strict). `signoff run --release` was not run on it.
 
 Release 2.2: Run 23 (`runs/23-release-2.2.rst`) built the layout from synthesis with `make signoff NUM_CORES=7`
 in a fresh clone of commit 04817e7 with an empty build folder, and release 1.0's layout from commit
@@ -420,8 +419,7 @@ values (L10).
 
 Open, none of them a sign-off item:
 
-- The project's checks after sign-off on run 25's second pass, and `signoff run --release` on it,
-  had not reported when this was written (see the run record).
+- `signoff run --release` was not run on run 25's layout, for lack of time in the session.
 - The bench catches a tick-count limit of 22 in place of 23 only in channel 2, whose check window
   the follow case places between the 22nd and 23rd ticks; `make notch-check-trace` compares every
   channel's tick count with the model's at every sample and would catch it in any channel. No test
