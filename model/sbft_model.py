@@ -14,13 +14,14 @@ HISTORY = 2048
 ACQUIRE_PHASE = 1 << 15
 ACQUIRE_TICKS = 15
 # ticks after which a tracking channel may be checked, and the check's window in samples; one
-# channel is checked in each window, in turn. The window sums 8 |y| - m |x| of the channel, in
-# units of 128 counts, with m of k, saturated to 12 bits, and its last sample reads the sum of the
-# first 255.
+# channel is checked in each window, in turn. From bits 11 to 7 of x[n-2] and sat_12(y[n-2]),
+# X and Y, the window sums 2 (2 Y + 1)^2 - m (X - Y)^2, which estimates (8 y^2 - m (x - y)^2) / 2^14,
+# with m of k, through a step register, and its last sample reads the sum of the first 254 steps.
+# The sum is exact in 24 bits.
 CHECK_TICKS = 23
 CHECK_WINDOW = 256
-CHECK_WEIGHT = {1: 9, 2: 7, 3: 6, 4: 6}
-CHECK_SUM_BITS = 12
+CHECK_WEIGHT = {1: 32, 2: 20, 3: 17, 4: 18}
+CHECK_SUM_BITS = 24
 
 
 def rnd(value, shift):
@@ -70,12 +71,9 @@ class Notch:
         return sgn(self.w1) == sgn(self.x2)
 
     def check_view(self):
-        """What the shared check reads before this sample's step: |x[n-2]| and |sat_12(y[n-2])| in
-        units of 128 counts, 0 to 15, bits 10 to 7 of the 12-bit value, inverted when negative."""
-        def magnitude(value):
-            high = value >> 7
-            return ~high if value < 0 else high
-        return magnitude(self.x2), magnitude(sat(self.y2, 12))
+        """What the shared check reads before this sample's step: bits 11 to 7 of x[n-2] and of
+        sat_12(y[n-2]), -16 to 15, that is each value in units of 128 counts rounded down."""
+        return self.x2 >> 7, sat(self.y2, 12) >> 7
 
     def step(self, x, k, mu, freeze, tick, restart=False):
         a = self.a_next
@@ -210,6 +208,7 @@ class Model:
         self.acquire_phase = 0
         self.check_phase = 0
         self.check_sum = 0
+        self.check_step = 0
         self.check_ok = False
         self.restarts = [0] * NUM_CHANNELS
         self.count = 0
@@ -298,24 +297,25 @@ class Model:
         phase = self.acquire_phase + (1 << self.mu)
         tick = phase >= ACQUIRE_PHASE
         self.acquire_phase = phase % ACQUIRE_PHASE
-        # shared check: one tracking channel a window, restarted when its output outweighs its
-        # input by the threshold of k, which it does when the null lies on a carrier weaker than
-        # another
+        # shared check: one tracking channel a window, restarted when the power of its output
+        # outweighs that of its input less its output by the ratio of k, which it does when the
+        # null lies on a carrier well below another
         checked = self.check_phase // CHECK_WINDOW
         index = self.check_phase % CHECK_WINDOW
         notch = self.notch[checked]
-        x_mag, y_mag = notch.check_view()
-        step = 8 * y_mag - CHECK_WEIGHT[k] * x_mag
-        total = sat((0 if index == 0 else self.check_sum) + step, CHECK_SUM_BITS)
+        x_q, y_q = notch.check_view()
+        step = 2 * (2 * y_q + 1) ** 2 - CHECK_WEIGHT[k] * (x_q - y_q) ** 2
+        total = sat((0 if index == 0 else self.check_sum + self.check_step), CHECK_SUM_BITS)
         settled = notch.acquire_count == CHECK_TICKS and not (self.freeze >> checked) & 1
         restart = [False] * NUM_CHANNELS
-        # the decision at the last sample reads the sum of the window's first 255 samples
+        # the decision at the last sample reads the sum of the window's first 254 steps
         if index == CHECK_WINDOW - 1 and self.check_ok and settled and self.check_sum > 0:
             restart[checked] = True
             self.restarts[checked] += 1
         if index == 0:
             self.check_ok = settled
         self.check_sum = total
+        self.check_step = step
         self.check_phase = (self.check_phase + 1) % (NUM_CHANNELS * CHECK_WINDOW)
 
         u = [self.notch[c].step(channels[c], k, self.mu, (self.freeze >> c) & 1, tick, restart[c])

@@ -367,48 +367,54 @@ module stronsay_bft #(
     );
 
     reg  [10:0] check_phase;
-    reg  signed [11:0] check_sum;
+    reg  signed [15:0] check_step;
+    reg  signed [23:0] check_sum;
     reg         check_ok;
     wire [2:0]  check_channel = check_phase[10:8];
     wire        check_first = check_phase[7:0] == 8'd0;
     wire        check_last = &check_phase[7:0];
 
-    // channel under check
+    // channel under check: X and Y, x[n-2] and sat_12(y[n-2]) in units of 128 counts rounded down,
+    // -16 to 15
     wire [4:0] check_x = notch_x[5*check_channel +: 5];
     wire [4:0] check_y = notch_y[5*check_channel +: 5];
     wire check_settled = notch_full[check_channel] & ~freeze[check_channel];
 
-    // magnitudes in units of 128 counts, 0 to 15: bits 10 to 7, inverted when the value is negative
-    wire [3:0] x_mag = check_x[3:0] ^ {4{check_x[4]}};
-    wire [3:0] y_mag = check_y[3:0] ^ {4{check_y[4]}};
+    // |2 Y + 1|, 1 to 31: 2 Y + 1 when Y >= 0 and 2 (-1 - Y) + 1 when Y < 0, so Y's low bits
+    // inverted when Y is negative, with a 1 below them
+    wire [4:0] y_odd = {check_y[3:0] ^ {4{check_y[4]}}, 1'b1};
+    // |X - Y|, 0 to 31
+    wire signed [5:0] e_diff = $signed({check_x[4], check_x}) - $signed({check_y[4], check_y});
+    wire [4:0] e_mag = e_diff[5] ? 5'd0 - e_diff[4:0] : e_diff[4:0];
 
-    // the window sums 8 |y| - m |x| with m = 9, 7, 6 and 6 at k = 1 to 4, that is
-    // 8 (|y| - |x|) - |x|, + |x| and + 2 |x|
+    wire [9:0] y_power = y_odd * y_odd;
+    wire [9:0] e_power = e_mag * e_mag;
+
+    // the window sums 2 (2 Y + 1)^2 - m (X - Y)^2 with m = 32, 20, 17 and 18 at k = 1 to 4, that is
+    // 16 (X - Y)^2 plus 16, 4, 1 or 2 times (X - Y)^2
     // k is channel 0's local copy, the same in every notch, as for the numerator of the same sample
-    reg signed [6:0] x_part;
+    reg [14:0] e_part;
 
     always @(*) begin
         case (notch_ksel[1:0])
-            2'd0: x_part = -$signed({3'd0, x_mag});
-            2'd1: x_part = $signed({3'd0, x_mag});
-            default: x_part = $signed({2'd0, x_mag, 1'b0});
+            2'd0: e_part = {1'b0, e_power, 4'd0};
+            2'd1: e_part = {3'd0, e_power, 2'd0};
+            2'd2: e_part = {5'd0, e_power};
+            default: e_part = {4'd0, e_power, 1'd0};
         endcase
     end
 
-    wire signed [5:0] mag_diff = $signed({2'd0, y_mag}) - $signed({2'd0, x_mag});
-    wire signed [8:0] check_step = $signed({mag_diff, 3'd0}) + x_part;
-    wire signed [11:0] check_base = check_first ? 12'sd0 : check_sum;
-    wire signed [12:0] check_total = check_base + check_step;
+    wire [14:0] e_weighted = {1'b0, e_power, 4'd0} + e_part;
+    wire signed [15:0] step_next = $signed({5'd0, y_power, 1'b0}) - $signed({1'b0, e_weighted});
 
-    // the sum saturates to 12 bits
-    wire check_high = check_total[12:11] == 2'b01;
-    wire check_low = check_total[12:11] == 2'b10;
-    wire signed [11:0] check_next = check_high ? 12'sh7FF : check_low ? 12'sh800 : check_total[11:0];
+    // the step register holds the step of the previous sample, so the sum after a window's sample
+    // i holds the steps of its samples 0 to i - 1; 254 steps of -30,750 to 1,922 fit in 24 bits
+    wire signed [23:0] check_next = check_first ? 24'sd0 : check_sum + {{8{check_step[15]}}, check_step};
 
-    // decision at the window's last sample, from the registered sum of its first 255 samples: above
-    // 0 where the output's magnitude passes m / 8 of the input's, as it does when a carrier
-    // stronger than the one at the null passes the notch
-    wire check_over = ~check_sum[11] & |check_sum;
+    // decision at the window's last sample, from the registered sum of the steps of its first 254
+    // samples: above 0 where the output's power passes m / 8 of the power of the input less the
+    // output, as it does when a carrier well above the one at the null passes the notch
+    wire check_over = ~check_sum[23] & |check_sum[22:0];
     wire check_restart = check_last & check_ok & check_settled & check_over;
 
     assign restart = {7'd0, check_restart} << check_channel;
@@ -416,10 +422,12 @@ module stronsay_bft #(
     always @(posedge check_clk or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
             check_phase <= 11'd0;
-            check_sum <= 12'sd0;
+            check_step <= 16'sd0;
+            check_sum <= 24'sd0;
             check_ok <= 1'b0;
         end else begin
             check_phase <= check_phase + 11'd1;
+            check_step <= step_next;
             check_sum <= check_next;
             if (check_first)
                 check_ok <= check_settled;

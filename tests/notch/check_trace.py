@@ -10,7 +10,7 @@ alone until the null has settled, and 1200 counts at another frequency beside th
 check restarts the channels; then the same two carriers at k = 3, 2 and 1. About one sample in
 twenty is followed by a gap of one to three cycles. For every sample the file holds the model's
 eight tick counts before the sample's step, its restart vector and the check's sum after the
-sample, in the order {counts[7..0], restart[7:0], sum[11:0]}.
+sample, in the order {counts[7..0], restart[7:0], sum[23:0]}.
 """
 
 import math
@@ -55,8 +55,8 @@ def main():
         commands.append(OP_SAMPLE << 120 | packed)
         word = 0
         for c in range(8):
-            word |= counts[c] << (20 + 5 * c)
-        expected.append(word | restart << 12 | (model.check_sum & 0xFFF))
+            word |= counts[c] << (32 + 5 * c)
+        expected.append(word | restart << 24 | (model.check_sum & 0xFFFFFF))
         if rng.random() < 0.05:
             commands.append(OP_GAP << 120 | rng.randrange(1, 4))
 
@@ -93,7 +93,7 @@ def main():
     with open(os.path.join(out, 'cmd.hex'), 'w') as handle:
         handle.write(''.join('%032x\n' % word for word in commands))
     with open(os.path.join(out, 'expect.hex'), 'w') as handle:
-        handle.write(''.join('%015x\n' % word for word in expected))
+        handle.write(''.join('%018x\n' % word for word in expected))
     print('check_trace: %d samples, %d commands, %d restarts in the model' %
           (len(expected), len(commands), sum(model.restarts)))
 

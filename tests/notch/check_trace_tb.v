@@ -36,7 +36,7 @@ module check_trace_tb;
 
     reg [127:0] commands [0:MAX_CMD-1];
     // per sample: tick counts before the step (8 x 5 bits), restart vector, next sum (12 bits)
-    reg [59:0] expected [0:MAX_SMP-1];
+    reg [71:0] expected [0:MAX_SMP-1];
 
     integer pc;
     integer samples_seen = 0;
@@ -81,7 +81,7 @@ module check_trace_tb;
     wire [39:0] tick_counts = {dut.u_notch_7.tick_count, dut.u_notch_6.tick_count, dut.u_notch_5.tick_count,
                                dut.u_notch_4.tick_count, dut.u_notch_3.tick_count, dut.u_notch_2.tick_count,
                                dut.u_notch_1.tick_count, dut.u_notch_0.tick_count};
-    wire [59:0] observed = {tick_counts, dut.restart, dut.check_next};
+    wire [71:0] observed = {tick_counts, dut.restart, dut.check_next};
 
     // the input register holds a sample in this cycle: compare in the middle of the cycle
     always @(negedge clk) begin
@@ -95,8 +95,8 @@ module check_trace_tb;
                 if (errors <= 10)
                     $display("check-trace: sample %0d: counts %h restart %b sum %0d, expected counts %h restart %b sum %0d",
                              samples_seen, tick_counts, dut.restart, $signed(dut.check_next),
-                             expected[samples_seen][59:20], expected[samples_seen][19:12],
-                             $signed(expected[samples_seen][11:0]));
+                             expected[samples_seen][71:32], expected[samples_seen][31:24],
+                             $signed(expected[samples_seen][23:0]));
             end
             if (dut.restart != 8'd0)
                 restarts_seen = restarts_seen + 1;

@@ -41,6 +41,10 @@ LAST_READ = 150000
 READ_EVERY = 2048
 BOUND = 14
 MU = 5
+# part 3: 1000 counts at 50 MHz and 800 or 900 at 20 MHz of a 135 MHz clock
+FIXED_F1 = 50.0 / 135.0
+FIXED_F2 = 20.0 / 135.0
+FIXED_SAMPLES = 100000
 LOCKED = ['f2=3f1', 'f1=3f2', 'f2=2f1', 'f1=2f2', 'f1+3f2=fs', '3f1+f2=fs', 'f1+2f2=fs', '2f1+f2=fs']
 
 
@@ -65,16 +69,18 @@ def start_model(k):
     return model
 
 
-def run_pairs(model, pairs, k, samples, rng, reads=()):
-    """pairs: per channel (f1, f2, p1, p2), f1 the stronger, in units of fs. Returns the reads and
-    the restarts as (channel, sample, coefficient)."""
+def run_pairs(model, pairs, k, samples, rng, reads=(), levels=(1200.0, 600.0)):
+    """pairs: per channel (f1, f2, p1, p2), f1 the stronger, in units of fs; levels: the two
+    carriers' amplitudes in counts. Returns the reads and the restarts as (channel, sample,
+    coefficient)."""
     values = {n: [] for n in reads}
     restarts = []
     seen = list(model.restarts)
+    strong, weak = levels
     for n in range(samples):
         channels = []
         for f1, f2, p1, p2 in pairs:
-            value = (1200.0 * math.sin(2 * math.pi * f1 * n + p1) + 600.0 * math.sin(2 * math.pi * f2 * n + p2)
+            value = (strong * math.sin(2 * math.pi * f1 * n + p1) + weak * math.sin(2 * math.pi * f2 * n + p2)
                      + rng.gauss(0.0, 8.0))
             channels.append(max(-2048, min(2047, int(round(value)))))
         model.sample(channels)
@@ -122,19 +128,34 @@ def draw_pair(rng, fs, kind):
 
 
 def drawn_run(args):
-    fs, k, kinds, samples, seed = args
+    fs, k, kinds, samples, seed, levels = args
     rng = random.Random(seed)
     pairs = [draw_pair(rng, fs, kind) for kind in kinds]
     model = start_model(k)
-    _, restarts = run_pairs(model, pairs, k, samples, rng)
+    reads = range(FIRST_READ, samples, READ_EVERY)
+    values, restarts = run_pairs(model, pairs, k, samples, rng, reads, levels)
     rows = []
     for c, (f1, f2, _, _) in enumerate(pairs):
         mine = [(n, a) for ch, n, a in restarts if ch == c]
         on_strong = [(n, a) for n, a in mine if response(a, k, f1) < 0.5]
+        late = [(n, a) for n, a in mine if n >= FIRST_READ]
+        # reads that leave the stronger carrier less than 6 dB down
+        shallow = [values[n][c] for n in reads if response(values[n][c], k, f1) > 0.5]
         final = model.notch[c].a_reg
         rows.append((fs, k, kinds[c], f1 * fs, f2 * fs, len(mine), on_strong, final,
-                     abs(final - coefficient(f1)) < abs(final - coefficient(f2))))
+                     abs(final - coefficient(f1)) < abs(final - coefficient(f2)), late, shallow))
     return rows
+
+
+def fixed_run(args):
+    """Part 3: the same pair on all eight channels, phases 0."""
+    k, weak, seed = args
+    rng = random.Random(seed)
+    pairs = [(FIXED_F1, FIXED_F2, 0.0, 0.0)] * sm.NUM_CHANNELS
+    reads = range(FIRST_READ, FIXED_SAMPLES + 1, READ_EVERY)
+    values, restarts = run_pairs(start_model(k), pairs, k, FIXED_SAMPLES + 1, rng, reads,
+                                 (1000.0, weak))
+    return k, weak, values, restarts
 
 
 def main():
@@ -143,49 +164,81 @@ def main():
     parser.add_argument('--seed', type=int, default=4040)
     parser.add_argument('--pairs', type=int, default=256, help='drawn pairs, a multiple of 128')
     parser.add_argument('--samples', type=int, default=100000)
+    parser.add_argument('--levels', default='1200,600',
+                        help='the drawn pairs\' amplitudes in counts, stronger first')
+    parser.add_argument('--parts', default='123', help='the parts to run')
     options = parser.parse_args()
+    levels = tuple(float(v) for v in options.levels.split(','))
+    # pairs within 6 dB are held to the close-level rule: no restart from the first read on, and
+    # every read leaves the stronger carrier at least 6 dB down
+    close = levels[0] < 2 * levels[1]
 
     runs = []
     per_setting = max(1, options.pairs // (2 * 4 * sm.NUM_CHANNELS))
-    for fs in (120.0, 135.0):
-        for k in (1, 2, 3, 4):
-            for index in range(per_setting):
-                kinds = ['random'] * 4 + [LOCKED[(index * 4 + i) % len(LOCKED)] for i in range(4)]
-                runs.append((fs, k, kinds, options.samples,
-                             options.seed * 1000 + int(fs) * 100 + k * 10 + index))
+    if '2' in options.parts:
+        for fs in (120.0, 135.0):
+            for k in (1, 2, 3, 4):
+                for index in range(per_setting):
+                    kinds = ['random'] * 4 + [LOCKED[(index * 4 + i) % len(LOCKED)] for i in range(4)]
+                    runs.append((fs, k, kinds, options.samples,
+                                 options.seed * 1000 + int(fs) * 100 + k * 10 + index, levels))
+    fixed_runs = []
+    if '3' in options.parts:
+        fixed_runs = [(k, weak, options.seed + 17 * k + int(weak)) for k in (4, 3) for weak in (800.0, 900.0)]
     with multiprocessing.Pool(options.jobs) as pool:
-        locked = pool.apply_async(locked_run, (options.seed,))
+        locked = pool.apply_async(locked_run, (options.seed,)) if '1' in options.parts else None
+        fixed = pool.map_async(fixed_run, fixed_runs)
         drawn = [row for rows in pool.map(drawn_run, runs) for row in rows]
-        pairs, values, restarts = locked.get()
+        fixed = fixed.get()
+        if locked is not None:
+            pairs, values, restarts = locked.get()
 
     failed = 0
-    target = coefficient(F1)
-    print('strongest: part 1, f1 = %.6f fs and f2 = %.6f fs, k = 4, MU %d, target %.1f, bound %d LSB' %
-          (F1, F2, MU, target, BOUND))
-    for c in range(sm.NUM_CHANNELS):
-        reads = [values[n][c] for n in sorted(values)]
-        outside = [a for a in reads if abs(a - target) > BOUND]
-        failed += len(outside)
-        print('strongest: channel %d phases %.6f %.6f: %d reads from %d to %d, outside %d, restarts %d' %
-              (c, pairs[c][2], pairs[c][3], len(reads), min(reads), max(reads), len(outside),
-               sum(1 for ch, _, _ in restarts if ch == c)))
-    on_strong_total = 0
+    if locked is not None:
+        target = coefficient(F1)
+        print('strongest: part 1, f1 = %.6f fs and f2 = %.6f fs, k = 4, MU %d, target %.1f, bound %d LSB' %
+              (F1, F2, MU, target, BOUND))
+        for c in range(sm.NUM_CHANNELS):
+            reads = [values[n][c] for n in sorted(values)]
+            outside = [a for a in reads if abs(a - target) > BOUND]
+            failed += len(outside)
+            print('strongest: channel %d phases %.6f %.6f: %d reads from %d to %d, outside %d, restarts %d' %
+                  (c, pairs[c][2], pairs[c][3], len(reads), min(reads), max(reads), len(outside),
+                   sum(1 for ch, _, _ in restarts if ch == c)))
     for fs in (120.0, 135.0):
         for k in (1, 2, 3, 4):
             for kind in ('random', 'locked'):
                 rows = [r for r in drawn if r[0] == fs and r[1] == k and (r[2] == 'random') == (kind == 'random')]
+                if not rows:
+                    continue
                 on_strong = sum(len(r[6]) for r in rows)
-                on_strong_total += on_strong
-                print('strongest: part 2, %5.1f MHz k=%d %-6s pairs %3d, restarts %3d, on the strongest %d, '
+                late = sum(len(r[9]) for r in rows)
+                shallow = sum(len(r[10]) for r in rows)
+                failed += on_strong + (late + shallow if close else 0)
+                print('strongest: part 2, %.0f and %.0f counts, %5.1f MHz k=%d %-6s pairs %3d, restarts %3d, '
+                      'on the strongest %d, after sample %d %d, reads less than 6 dB down %d, '
                       'nulls ending nearer the stronger %d' %
-                      (fs, k, kind, len(rows), sum(r[5] for r in rows), on_strong, sum(r[8] for r in rows)))
+                      (levels[0], levels[1], fs, k, kind, len(rows), sum(r[5] for r in rows), on_strong,
+                       FIRST_READ, late, shallow, sum(r[8] for r in rows)))
                 for r in rows:
                     for n, a in r[6]:
                         print('strongest:   restart on the strongest: %s %.2f and %.2f MHz, sample %d, '
                               'coefficient %d' % (r[2], r[3], r[4], n, a))
-    failed += on_strong_total
-    print('strongest: %s' % ('FAIL, %d reads outside the bound and %d restarts on the strongest carrier' %
-                             (failed - on_strong_total, on_strong_total) if failed else 'PASS'))
+                    if close and (r[9] or r[10]):
+                        print('strongest:   %s %.2f and %.2f MHz: restarts after sample %d at %s, '
+                              'reads less than 6 dB down %s' % (r[2], r[3], r[4], FIRST_READ,
+                                                                ' '.join(str(n) for n, _ in r[9]) or '-',
+                                                                ' '.join(str(a) for a in r[10]) or '-'))
+    for k, weak, values, restarts in fixed:
+        reads = sorted(values)
+        late = [(c, n, a) for c, n, a in restarts if n >= FIRST_READ]
+        shallow = sum(1 for n in reads for a in values[n] if response(a, k, FIXED_F1) > 0.5)
+        failed += len(late) + shallow
+        print('strongest: part 3, 1000 counts at 50 MHz and %.0f at 20 MHz of 135 MHz, k=%d: restarts %d, '
+              'after sample %d %d, %d reads of 8 channels, less than 6 dB down %d, channel 0 read %s' %
+              (weak, k, len(restarts), FIRST_READ, len(late), len(reads), shallow,
+               ' '.join(str(values[n][0]) for n in reads)))
+    print('strongest: %s' % ('FAIL, %d faults' % failed if failed else 'PASS'))
     return 1 if failed else 0
 
 
