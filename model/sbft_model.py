@@ -15,9 +15,9 @@ ACQUIRE_PHASE = 1 << 15
 ACQUIRE_TICKS = 15
 # ticks after which a tracking channel may be checked, and the check's window in samples; one
 # channel is checked in each window, in turn. From bits 11 to 7 of x[n-2] and sat_12(y[n-2]),
-# X and Y, the window sums 2 (2 Y + 1)^2 - m (X - Y)^2, which estimates (8 y^2 - m (x - y)^2) / 2^14,
+# X and Y, the window sums 8 Y (Y + 1) - m (X - Y)^2, which estimates (8 y^2 - m (x - y)^2) / 2^14,
 # with m of k, through a step register, and its last sample reads the sum of the first 254 steps.
-# The sum is exact in 24 bits.
+# 8 Y (Y + 1) is 2 ((2 Y + 1)^2 - 1): 0 where |y| is below 128 counts. The sum is exact in 24 bits.
 CHECK_TICKS = 23
 CHECK_WINDOW = 256
 CHECK_WEIGHT = {1: 32, 2: 20, 3: 17, 4: 18}
@@ -304,7 +304,7 @@ class Model:
         index = self.check_phase % CHECK_WINDOW
         notch = self.notch[checked]
         x_q, y_q = notch.check_view()
-        step = 2 * (2 * y_q + 1) ** 2 - CHECK_WEIGHT[k] * (x_q - y_q) ** 2
+        step = 8 * y_q * (y_q + 1) - CHECK_WEIGHT[k] * (x_q - y_q) ** 2
         total = sat((0 if index == 0 else self.check_sum + self.check_step), CHECK_SUM_BITS)
         settled = notch.acquire_count == CHECK_TICKS and not (self.freeze >> checked) & 1
         restart = [False] * NUM_CHANNELS

@@ -380,17 +380,18 @@ module stronsay_bft #(
     wire [4:0] check_y = notch_y[5*check_channel +: 5];
     wire check_settled = notch_full[check_channel] & ~freeze[check_channel];
 
-    // |2 Y + 1|, 1 to 31: 2 Y + 1 when Y >= 0 and 2 (-1 - Y) + 1 when Y < 0, so Y's low bits
-    // inverted when Y is negative, with a 1 below them
-    wire [4:0] y_odd = {check_y[3:0] ^ {4{check_y[4]}}, 1'b1};
+    // |Y| rounded down, 0 to 15: Y's low bits, inverted when Y is negative, as Y (Y + 1) is the same
+    // for Y and -1 - Y
+    wire [3:0] y_mag = check_y[3:0] ^ {4{check_y[4]}};
     // |X - Y|, 0 to 31
     wire signed [5:0] e_diff = $signed({check_x[4], check_x}) - $signed({check_y[4], check_y});
     wire [4:0] e_mag = e_diff[5] ? 5'd0 - e_diff[4:0] : e_diff[4:0];
 
-    wire [9:0] y_power = y_odd * y_odd;
+    // Y (Y + 1), 0 to 240
+    wire [7:0] y_power = y_mag * ({1'b0, y_mag} + 5'd1);
     wire [9:0] e_power = e_mag * e_mag;
 
-    // the window sums 2 (2 Y + 1)^2 - m (X - Y)^2 with m = 32, 20, 17 and 18 at k = 1 to 4, that is
+    // the window sums 8 Y (Y + 1) - m (X - Y)^2 with m = 32, 20, 17 and 18 at k = 1 to 4, that is
     // 16 (X - Y)^2 plus 16, 4, 1 or 2 times (X - Y)^2
     // k is channel 0's local copy, the same in every notch, as for the numerator of the same sample
     reg [14:0] e_part;
@@ -405,10 +406,10 @@ module stronsay_bft #(
     end
 
     wire [14:0] e_weighted = {1'b0, e_power, 4'd0} + e_part;
-    wire signed [15:0] step_next = $signed({5'd0, y_power, 1'b0}) - $signed({1'b0, e_weighted});
+    wire signed [15:0] step_next = $signed({5'd0, y_power, 3'd0}) - $signed({1'b0, e_weighted});
 
     // the step register holds the step of the previous sample, so the sum after a window's sample
-    // i holds the steps of its samples 0 to i - 1; 254 steps of -30,750 to 1,922 fit in 24 bits
+    // i holds the steps of its samples 0 to i - 1; 254 steps of -30,752 to 1,920 fit in 24 bits
     wire signed [23:0] check_next = check_first ? 24'sd0 : check_sum + {{8{check_step[15]}}, check_step};
 
     // decision at the window's last sample, from the registered sum of the steps of its first 254
