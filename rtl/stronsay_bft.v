@@ -388,20 +388,19 @@ module stronsay_bft #(
     wire [4:0] e_mag = e_diff[5] ? 5'd0 - e_diff[4:0] : e_diff[4:0];
 
     // Y (Y + 1), 0 to 240
-    wire [7:0] y_power = y_mag * ({1'b0, y_mag} + 5'd1);
+    wire [7:0] y_power = {4'd0, y_mag} * ({4'd0, y_mag} + 8'd1);
     wire [9:0] e_power = e_mag * e_mag;
 
-    // the window sums 8 Y (Y + 1) - m (X - Y)^2 with m = 32, 20, 17 and 18 at k = 1 to 4, that is
-    // 16 (X - Y)^2 plus 16, 4, 1 or 2 times (X - Y)^2
+    // the window sums 8 Y (Y + 1) - m (X - Y)^2 with m = 32, 20, 18 and 20 at k = 1 to 4, that is
+    // 16 (X - Y)^2 plus 16, 4, 2 or 4 times (X - Y)^2
     // k is channel 0's local copy, the same in every notch, as for the numerator of the same sample
     reg [14:0] e_part;
 
     always @(*) begin
         case (notch_ksel[1:0])
             2'd0: e_part = {1'b0, e_power, 4'd0};
-            2'd1: e_part = {3'd0, e_power, 2'd0};
-            2'd2: e_part = {5'd0, e_power};
-            default: e_part = {4'd0, e_power, 1'd0};
+            2'd2: e_part = {4'd0, e_power, 1'd0};
+            default: e_part = {3'd0, e_power, 2'd0};
         endcase
     end
 
@@ -416,7 +415,20 @@ module stronsay_bft #(
     // samples: above 0 where the output's power passes m / 8 of the power of the input less the
     // output, as it does when a carrier well above the one at the null passes the notch
     wire check_over = ~check_sum[23] & |check_sum[22:0];
-    wire check_restart = check_last & check_ok & check_settled & check_over;
+
+    // a restart holds the channel from the next one until one of its judged windows sums to 0 or
+    // less, or its COEF is written, which wins
+    reg  [7:0] check_held;
+    wire check_judged = check_last & check_ok & check_settled;
+    wire check_restart = check_judged & check_over & ~check_held[check_channel];
+    wire [7:0] judged_channel = {7'd0, sample_valid & check_judged} << check_channel;
+
+    always @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n)
+            check_held <= 8'd0;
+        else
+            check_held <= ~coef_write & ((judged_channel & {8{check_over}}) | (~judged_channel & check_held));
+    end
 
     assign restart = {7'd0, check_restart} << check_channel;
 

@@ -7,7 +7,9 @@ check_trace_tb.v, from the reference model.
 The input: at k = 4 and MU 7 from COEF 0, the pair of 0.169415 fs and (1 - 0.169415) / 3 fs,
 1200 and 600 counts, on every channel with two sets of phases; then on each channel 600 counts
 alone until the null has settled, and 1200 counts at another frequency beside them, so that the
-check restarts the channels; then the same two carriers at k = 3, 2 and 1. About one sample in
+check restarts the channels; then the same two carriers at k = 3, 2 and 1; then noise alone at
+k = 4, which the check restarts once on each channel and then holds, and after COEF writes to
+channels 0 to 3 restarts those once more. About one sample in
 twenty is followed by a gap of one to three cycles. For every sample the file holds the model's
 eight tick counts before the sample's step, its restart vector and the check's sum after the
 sample, in the order {counts[7..0], restart[7:0], sum[23:0]}.
@@ -88,6 +90,27 @@ def main():
     for ksel in (2, 1, 0):
         write(NOTCH, ksel | 7 << 4)
         run(1500, both)
+
+    # noise of 400 counts rms alone, whose windows sum above 0: each channel is restarted once and
+    # then held through its later judged windows, until a COEF write on channels 0 to 3 frees them
+    write(NOTCH, 3 | 7 << 4)
+
+    def noise(count):
+        for _ in range(count):
+            sample([max(-2048, min(2047, int(round(rng.gauss(0.0, 400.0))))) for _ in range(8)])
+
+    before = list(model.restarts)
+    noise(16000)
+    once = [a - b for a, b in zip(model.restarts, before)]
+    if once != [1] * 8:
+        raise SystemExit('check_trace: noise alone restarted the channels %s times, not once each' % once)
+    for c in range(4):
+        write(0x040 + 4 * c, 0)
+    before = list(model.restarts)
+    noise(10000)
+    again = [a - b for a, b in zip(model.restarts, before)]
+    if again != [1] * 4 + [0] * 4:
+        raise SystemExit('check_trace: after the COEF writes the channels were restarted %s times' % again)
     commands.append(OP_END << 120)
 
     with open(os.path.join(out, 'cmd.hex'), 'w') as handle:
