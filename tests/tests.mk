@@ -1,4 +1,5 @@
-.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates notch-sweep notch-follow notch-strongest notch-check-trace
+.PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates notch-sweep notch-follow notch-strongest notch-close \
+  notch-check-trace
 
 ODB ?= build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb
 
@@ -35,11 +36,23 @@ notch-sweep:
 notch-follow:
 	$(PYTHON) tests/notch/follow.py --jobs 2
 
-# two carriers 6 dB apart with the null on the stronger one: the locked pair f1 + 3 f2 = fs at k = 4
-# and MU 5 over 150,000 samples, and drawn pairs, random and phase-locked, at every k and both
-# sampling rates; the shared check must not restart a null that lies on the strongest carrier
+# two carriers with the null on the stronger one: the locked pair f1 + 3 f2 = fs at k = 4 and MU 5
+# over 150,000 samples, drawn pairs 6 dB apart, random and phase-locked, at every k and both
+# sampling rates, and 1000 counts at 50 MHz with 800 or 900 at 20 MHz of 135 MHz at k = 4 and 3;
+# the shared check must not restart a null that lies on the strongest carrier
 notch-strongest:
 	$(PYTHON) tests/notch/strongest.py --jobs 2
+
+# drawn pairs of 1000 and 800 and of 1000 and 900 counts, too close in level for the check to tell
+# apart, in the strongest-carrier and follow tests, against tracking alone on the same inputs; every
+# run goes on after a failure and the target fails if one did
+notch-close:
+	status=0; \
+	for levels in 1000,800 1000,900; do \
+	  $(PYTHON) tests/notch/strongest.py --jobs 2 --parts 2 --levels $$levels || status=1; \
+	  $(PYTHON) tests/notch/follow.py --jobs 2 --levels $$levels || status=1; \
+	done; \
+	exit $$status
 
 # the shared check's sum, restarts and tick counts of the RTL against the model, sample by sample,
 # in Icarus

@@ -400,7 +400,8 @@ def case_gaps(case):
     case.gap(16)
     case.read(ADDR['COUNT'])
     case.read(ADDR['XPT'])
-    return case
+    # the bench's arrays and its count of runs leave room for the close-level pair here
+    return case_notch_close(case)
 
 
 def case_delays(case):
@@ -1094,6 +1095,71 @@ def case_resets(case):
     return case
 
 
+# two carriers 1.9 dB apart, 1000 counts at 50 MHz and 800 at 20 MHz of a 135 MHz clock, phases 0
+CLOSE_F1 = 50.0 / 135.0
+CLOSE_F2 = 20.0 / 135.0
+
+
+def case_notch_close(case):
+    """1000 counts at 50/135 fs and 800 counts at 20/135 fs with noise of 8 counts, k = 4, COEF
+    written 0: tracking brings the null onto the stronger carrier and the check must leave it there.
+    MU is 7 rather than 5, so that the tick counts reach 23 within the bench's delayed outputs of a
+    run; make notch-strongest runs the pair at MU 5 over 100,000 samples on the model. COEF is read
+    every 1,024 samples from the first window in which every count is 23, each read must lie within
+    14 LSB of 351.4, and the bench measures the rejection of the pair over 3,072 samples, limit
+    2.5 dB (the model gives 2.7 dB with the null at 340 to 342, where the weaker carrier passes
+    with a gain of about 1.07; a null off both carriers leaves about 0 dB)."""
+    rng = random.Random(707)
+    target = -2.0 * math.cos(2 * math.pi * CLOSE_F1) * 256
+    case.config([(ADDR['BEAM_EN'], 0), (ADDR['NOTCH'], 3 | 7 << 4)] +
+                [(delay_addr(c), 0) for c in range(8)] + [(coef_addr(c), 0) for c in range(8)])
+    first = case.model.count
+
+    def traffic(count):
+        for _ in range(count):
+            n = case.model.count - first
+            value = 1000.0 * math.sin(2 * math.pi * CLOSE_F1 * n) + 800.0 * math.sin(2 * math.pi * CLOSE_F2 * n)
+            channels = [max(-2048, min(2047, int(round(value + rng.gauss(0.0, 8.0))))) for _ in range(8)]
+            if rng.random() < 0.05:
+                case.gap(rng.randrange(1, 4))
+            case.sample(channels)
+
+    # the counts reach 23 after 23 ticks of 256 samples at MU 7, 5,888 samples
+    traffic(6144)
+    if any(notch.acquire_count != sm.CHECK_TICKS for notch in case.model.notch):
+        raise SystemExit('gaps close: a tick count is not 23 at sample 6,144 of the case')
+    case.close_reads = []
+    restarts = list(case.model.restarts)
+    for block in range(6):
+        case.gap(16)
+        for c in range(8):
+            case.read(coef_addr(c))
+        case.close_reads.append([notch.a_reg for notch in case.model.notch])
+        if block == 2:
+            measure_first = case.model.count
+            case.measure(4, measure_first, measure_first + 3072, 2.5)
+        traffic(1024)
+    case.close_rejection = rejection(case, measure_first, measure_first + 3072)
+    case.close_restarts = [a - b for a, b in zip(case.model.restarts, restarts)]
+    outside = [(b, c, a) for b, reads in enumerate(case.close_reads) for c, a in enumerate(reads)
+               if abs(a - target) > 14]
+    if outside:
+        raise SystemExit('gaps close: COEF reads more than 14 LSB from %.1f: %s' % (target, outside[:8]))
+    if min(case.close_rejection) < 2.5:
+        raise SystemExit('gaps close: rejection %s dB, below 2.5 dB' % case.close_rejection)
+    if any(case.close_restarts):
+        raise SystemExit('gaps close: restarts %s after sample 6,144' % case.close_restarts)
+    return case
+
+
+def report_close(case):
+    print('gaps           close k=4 MU 7 COEF reads %s, rejection %s dB, restarts %s' %
+          (' '.join('%d..%d' % (min(r[c] for r in case.close_reads), max(r[c] for r in case.close_reads))
+                    for c in range(8)),
+           ' '.join('%.1f' % v for v in case.close_rejection),
+           ' '.join(str(v) for v in case.close_restarts)))
+
+
 def main():
     num_beams = sm.NUM_BEAMS
     if len(sys.argv) > 1:
@@ -1110,6 +1176,8 @@ def main():
             report_follow(case)
         if name == 'fifo':
             report_strongest(case)
+        if name == 'gaps':
+            report_close(case)
         if name == 'notch_carrier':
             report_near(case)
             for c, clips in enumerate(case.clips):

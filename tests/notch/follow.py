@@ -2,15 +2,20 @@
 """A change of the strongest carrier after the null has settled, through the reference model's
 eight notches with the shared check, at every k and both sampling rates.
 
-    tests/notch/follow.py [--jobs J] [--seed S]
+    tests/notch/follow.py [--jobs J] [--seed S] [--levels S,W]
 
-Case A: 600 counts at f2 alone, then from sample 40,000 on 1200 counts at f1 beside it. Case B:
-1200 counts at f2 and 600 at f1, then from sample 40,000 on 300 counts at f2. In both the carrier
-at f1 is the strongest after the change. f1 and f2 lie anywhere from 6 to 54 MHz, at least 8 MHz
+With the levels S and W, 1200 and 600 counts unless given: case A: W at f2 alone, then from sample
+40,000 on S at f1 beside it. Case B: S at f2 and W at f1, then from sample 40,000 on S / 4 at f2.
+In case B the carrier at f1 is the strongest after the change by W / (S / 4), 6 dB or more, and
+in case A by S / W. f1 and f2 lie anywhere from 6 to 54 MHz, at least 8 MHz
 apart, with noise of 8 counts rms; MU 5, COEF written 0 at the start, FREEZE 0. Each of the eight
 channels has a pair of its own. At sample 100,000 the run reads each coefficient and measures the
 carrier at f1 in the output (u / 4) over the last 4,096 samples, with the coefficient adapting.
-The run fails when a null lies nearer f2 than f1 at sample 100,000.
+The run fails when a null lies nearer f2 than f1 at sample 100,000, except in case A with S below
+2 W, two carriers closer in level than the check tells apart: there the same inputs also run
+through a model whose check never restarts a channel, tracking alone, and the run fails when
+neither carrier leaves the output at least 6 dB down in the last 4,096 samples while one of them
+does so with tracking alone, or when the channel is restarted more than once after the change.
 """
 
 import argparse
@@ -38,8 +43,7 @@ def amplitude(values, freq, fs):
     return 2.0 * math.hypot(re, im) / len(values)
 
 
-def one_run(args):
-    fs, k, case, seed = args
+def simulate(fs, k, case, seed, strong, weak):
     rng = random.Random(seed)
     pairs = []
     while len(pairs) < sm.NUM_CHANNELS:
@@ -54,11 +58,12 @@ def one_run(args):
         model.notch[c].write_coef(0)
     outputs = [[] for _ in range(sm.NUM_CHANNELS)]
     at_change = None
+    restarts_before = None
     for n in range(TOTAL):
         if case == 'A':
-            amp1, amp2 = (0.0, 600.0) if n < CHANGE else (1200.0, 600.0)
+            amp1, amp2 = (0.0, weak) if n < CHANGE else (strong, weak)
         else:
-            amp1, amp2 = (600.0, 1200.0) if n < CHANGE else (600.0, 300.0)
+            amp1, amp2 = (weak, strong) if n < CHANGE else (weak, strong / 4)
         channels = []
         for f1, f2, p1, p2 in pairs:
             value = (amp1 * math.sin(2 * math.pi * f1 / fs * n + p1)
@@ -66,20 +71,52 @@ def one_run(args):
             channels.append(max(-2048, min(2047, int(round(value)))))
         if n == CHANGE:
             at_change = [notch.a_reg for notch in model.notch]
+            restarts_before = list(getattr(model, 'restarts', [0] * sm.NUM_CHANNELS))
         u = model.sample(channels)[4]
         if n >= TOTAL - WINDOW:
             for c in range(sm.NUM_CHANNELS):
                 outputs[c].append(u[c] / 4.0)
+    return pairs, model, outputs, at_change, restarts_before
+
+
+def rests(outputs, f1, f2, fs, strong, weak):
+    """Whether one of the two carriers leaves the output at least 6 dB down."""
+    return min(amplitude(outputs, f1, fs) / strong, amplitude(outputs, f2, fs) / weak) <= 0.5
+
+
+def one_run(args):
+    fs, k, case, seed, levels = args
+    strong, weak = levels
+    pairs, model, outputs, at_change, restarts_before = simulate(fs, k, case, seed, strong, weak)
     # a model without the shared check (release 2.2's) has no restart count; the test runs on it
     restarts = getattr(model, 'restarts', [0] * sm.NUM_CHANNELS)
+    close = case == 'A' and strong < 2 * weak
+    alone = None
+    if close:
+        # tracking alone is the reference: the same inputs through a model without restarts
+        saved = dict(sm.CHECK_WEIGHT)
+        try:
+            for key in sm.CHECK_WEIGHT:
+                # a weight this large keeps every window's sum below 0
+                sm.CHECK_WEIGHT[key] = 1 << 20
+            alone = simulate(fs, k, case, seed, strong, weak)[2]
+        finally:
+            sm.CHECK_WEIGHT.update(saved)
     rows = []
     for c, (f1, f2, _, _) in enumerate(pairs):
         final = model.notch[c].a_reg
         left = amplitude(outputs[c], f1, fs)
-        level = 1200.0 if case == 'A' else 600.0
+        level = strong if case == 'A' else weak
         nearer = abs(final - coefficient(f1, fs)) < abs(final - coefficient(f2, fs))
+        if close:
+            # the null rests on one of the two carriers wherever tracking alone keeps it there,
+            # and is not moved off both again and again
+            ok = ((rests(outputs[c], f1, f2, fs, strong, weak) or not rests(alone[c], f1, f2, fs, strong, weak))
+                  and restarts[c] - restarts_before[c] <= 1)
+        else:
+            ok = nearer
         rows.append((fs, k, case, c, f1, f2, at_change[c], final, coefficient(f1, fs),
-                     20 * math.log10(max(left, 1e-6) / level), restarts[c], nearer))
+                     20 * math.log10(max(left, 1e-6) / level), restarts[c], ok))
     return rows
 
 
@@ -87,12 +124,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--seed', type=int, default=2028)
+    parser.add_argument('--levels', default='1200,600', help='S,W in counts')
     options = parser.parse_args()
+    levels = tuple(float(v) for v in options.levels.split(','))
+    close = levels[0] < 2 * levels[1]
     runs = []
     for fs in (135.0, 120.0):
         for k in (1, 2, 3, 4):
             for case in 'AB':
-                runs.append((fs, k, case, options.seed * 1000 + int(fs) * 10 + k * 2 + (case == 'B')))
+                runs.append((fs, k, case, options.seed * 1000 + int(fs) * 10 + k * 2 + (case == 'B'), levels))
     with multiprocessing.Pool(options.jobs) as pool:
         results = [row for rows in pool.map(one_run, runs) for row in rows]
     failed = 0
@@ -103,14 +143,16 @@ def main():
                 worst = max(rows, key=lambda r: r[9])
                 off = sum(not r[11] for r in rows)
                 failed += off
-                print('follow: %5.1f MHz k=%d case %s  %d of %d nulls nearer the new strongest carrier, '
+                rule = ('resting on one carrier' if close and case == 'A'
+                        else 'nearer the new strongest carrier')
+                print('follow: %.0f and %.0f counts, %5.1f MHz k=%d case %s  %d of %d nulls %s, '
                       'its level worst %+6.1f dB, median %+6.1f dB, restarts %s' %
-                      (fs, k, case, len(rows) - off, len(rows), worst[9],
+                      (levels[0], levels[1], fs, k, case, len(rows) - off, len(rows), rule, worst[9],
                        sorted(r[9] for r in rows)[len(rows) // 2], ' '.join(str(r[10]) for r in rows)))
                 print('follow:                         worst channel %d: %.2f MHz (needs %.1f) with %.2f MHz, '
                       'coefficient %d at the change and %d at the end' %
                       (worst[3], worst[4], worst[8], worst[5], worst[6], worst[7]))
-    print('follow: %s' % ('FAIL, %d nulls stayed nearer the weaker carrier' % failed if failed else 'PASS'))
+    print('follow: %s' % ('FAIL, %d nulls failed their rule' % failed if failed else 'PASS'))
     return 1 if failed else 0
 
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Two carriers 6 dB apart with the null on the stronger one, through the reference model's eight
-notches with the shared check: the check must not restart a channel whose null lies on the
-strongest carrier.
+"""Two carriers with the null on the stronger one, through the reference model's eight notches with
+the shared check: the check must not restart a channel whose null lies on the strongest carrier.
 
-    tests/notch/strongest.py [--jobs J] [--seed S] [--pairs N] [--samples N]
+    tests/notch/strongest.py [--jobs J] [--seed S] [--pairs N] [--samples N] [--levels S,W]
+                             [--parts P]
 
 Part 1, the locked pair: 1200 counts at f1 = 0.169415 fs and 600 counts at f2 = (1 - f1) / 3, so
 that f1 + 3 f2 = fs, noise of 8 counts rms, k = 4, MU 5, COEF written 0 and FREEZE 0, on all eight
@@ -12,12 +12,23 @@ channels with phases of their own (channel 6: 0.854495 and 0.694952 rad, channel
 samples from sample 40,000 to 150,000, and every read must lie within 14 LSB of
 -2 cos(2 pi f1) 256 = -248.3.
 
-Part 2, drawn pairs: 1200 and 600 counts anywhere from 5 to 55 MHz and at least 4 MHz apart, at
+Part 2, drawn pairs: S and W counts, 1200 and 600 unless --levels gives them, anywhere from 5 to
+55 MHz and at least 4 MHz apart, at
 120 and 135 MHz and at every k, half of them drawn at random and half phase-locked (f2 = 3 f1,
 f1 = 3 f2, f2 = 2 f1, f1 = 2 f2, f1 + 3 f2 = fs, 3 f1 + f2 = fs, f1 + 2 f2 = fs, 2 f1 + f2 = fs),
 with phases drawn, COEF written 0, MU 5, over --samples samples. A restart by the check while the
 stronger carrier lies more than 6 dB down in the notch's response at the coefficient of that
-sample is a restart on the strongest carrier, and fails the run.
+sample is a restart on the strongest carrier, and fails the run. Where S is below 2 W, two carriers
+closer in level than the check tells apart, COEF is also read every 2,048 samples from sample
+40,000 on, and the same inputs run through a model whose check never restarts a channel, tracking
+alone; the run then also fails at any restart from sample 40,000 on, and at any read that leaves
+the stronger carrier less than 6 dB down in the notch's response where tracking alone leaves it
+6 dB down or more. It prints the reads less than 6 dB down of both kinds.
+
+Part 3, one pair on all eight channels: 1000 counts at 50 MHz and 800 or 900 counts at 20 MHz of a
+135 MHz clock, phases 0, noise of 8 counts rms, COEF written 0, MU 5, at k = 4 and 3, over 100,000
+samples. COEF is read every 2,048 samples from sample 40,000 on; the run fails at any restart from
+sample 40,000 on and at any read that leaves the 50 MHz carrier less than 6 dB down.
 """
 
 import argparse
@@ -127,23 +138,46 @@ def draw_pair(rng, fs, kind):
             return f1 / fs, f2 / fs, rng.uniform(0, 2 * math.pi), rng.uniform(0, 2 * math.pi)
 
 
+def without_check(run):
+    """Runs run() on a model whose check never restarts a channel: tracking alone."""
+    saved = dict(sm.CHECK_WEIGHT)
+    try:
+        for k in sm.CHECK_WEIGHT:
+            # a weight this large keeps every window's sum below 0
+            sm.CHECK_WEIGHT[k] = 1 << 20
+        return run()
+    finally:
+        sm.CHECK_WEIGHT.update(saved)
+
+
 def drawn_run(args):
-    fs, k, kinds, samples, seed, levels = args
-    rng = random.Random(seed)
-    pairs = [draw_pair(rng, fs, kind) for kind in kinds]
-    model = start_model(k)
+    fs, k, kinds, samples, seed, levels, close = args
     reads = range(FIRST_READ, samples, READ_EVERY)
-    values, restarts = run_pairs(model, pairs, k, samples, rng, reads, levels)
+
+    def run():
+        rng = random.Random(seed)
+        pairs = [draw_pair(rng, fs, kind) for kind in kinds]
+        model = start_model(k)
+        values, restarts = run_pairs(model, pairs, k, samples, rng, reads, levels)
+        return pairs, model, values, restarts
+
+    pairs, model, values, restarts = run()
+    # with two carriers close in level, tracking alone is the reference: the same inputs through a
+    # model without restarts
+    alone = without_check(run)[2] if close else None
     rows = []
     for c, (f1, f2, _, _) in enumerate(pairs):
         mine = [(n, a) for ch, n, a in restarts if ch == c]
         on_strong = [(n, a) for n, a in mine if response(a, k, f1) < 0.5]
         late = [(n, a) for n, a in mine if n >= FIRST_READ]
-        # reads that leave the stronger carrier less than 6 dB down
+        # reads that leave the stronger carrier less than 6 dB down, and of those the ones where
+        # tracking alone leaves it 6 dB down or more
         shallow = [values[n][c] for n in reads if response(values[n][c], k, f1) > 0.5]
+        worse = [values[n][c] for n in reads if alone is not None and response(values[n][c], k, f1) > 0.5
+                 and response(alone[n][c], k, f1) <= 0.5]
         final = model.notch[c].a_reg
         rows.append((fs, k, kinds[c], f1 * fs, f2 * fs, len(mine), on_strong, final,
-                     abs(final - coefficient(f1)) < abs(final - coefficient(f2)), late, shallow))
+                     abs(final - coefficient(f1)) < abs(final - coefficient(f2)), late, shallow, worse))
     return rows
 
 
@@ -170,7 +204,8 @@ def main():
     options = parser.parse_args()
     levels = tuple(float(v) for v in options.levels.split(','))
     # pairs within 6 dB are held to the close-level rule: no restart from the first read on, and
-    # every read leaves the stronger carrier at least 6 dB down
+    # no read that leaves the stronger carrier less than 6 dB down where tracking alone, on the same
+    # inputs, leaves it 6 dB down or more
     close = levels[0] < 2 * levels[1]
 
     runs = []
@@ -181,7 +216,7 @@ def main():
                 for index in range(per_setting):
                     kinds = ['random'] * 4 + [LOCKED[(index * 4 + i) % len(LOCKED)] for i in range(4)]
                     runs.append((fs, k, kinds, options.samples,
-                                 options.seed * 1000 + int(fs) * 100 + k * 10 + index, levels))
+                                 options.seed * 1000 + int(fs) * 100 + k * 10 + index, levels, close))
     fixed_runs = []
     if '3' in options.parts:
         fixed_runs = [(k, weak, options.seed + 17 * k + int(weak)) for k in (4, 3) for weak in (800.0, 900.0)]
@@ -214,21 +249,24 @@ def main():
                 on_strong = sum(len(r[6]) for r in rows)
                 late = sum(len(r[9]) for r in rows)
                 shallow = sum(len(r[10]) for r in rows)
-                failed += on_strong + (late + shallow if close else 0)
+                worse = sum(len(r[11]) for r in rows)
+                failed += on_strong + (late + worse if close else 0)
                 print('strongest: part 2, %.0f and %.0f counts, %5.1f MHz k=%d %-6s pairs %3d, restarts %3d, '
-                      'on the strongest %d, after sample %d %d, reads less than 6 dB down %d, '
+                      'on the strongest %d, after sample %d %d, reads less than 6 dB down %d%s, '
                       'nulls ending nearer the stronger %d' %
                       (levels[0], levels[1], fs, k, kind, len(rows), sum(r[5] for r in rows), on_strong,
-                       FIRST_READ, late, shallow, sum(r[8] for r in rows)))
+                       FIRST_READ, late, shallow,
+                       ' (where tracking alone leaves 6 dB or more %d)' % worse if close else '',
+                       sum(r[8] for r in rows)))
                 for r in rows:
                     for n, a in r[6]:
                         print('strongest:   restart on the strongest: %s %.2f and %.2f MHz, sample %d, '
                               'coefficient %d' % (r[2], r[3], r[4], n, a))
-                    if close and (r[9] or r[10]):
+                    if close and (r[9] or r[11]):
                         print('strongest:   %s %.2f and %.2f MHz: restarts after sample %d at %s, '
-                              'reads less than 6 dB down %s' % (r[2], r[3], r[4], FIRST_READ,
-                                                                ' '.join(str(n) for n, _ in r[9]) or '-',
-                                                                ' '.join(str(a) for a in r[10]) or '-'))
+                              'reads less than 6 dB down where tracking alone leaves 6 dB or more %s' %
+                              (r[2], r[3], r[4], FIRST_READ, ' '.join(str(n) for n, _ in r[9]) or '-',
+                               ' '.join(str(a) for a in r[11]) or '-'))
     for k, weak, values, restarts in fixed:
         reads = sorted(values)
         late = [(c, n, a) for c, n, a in restarts if n >= FIRST_READ]

@@ -81,16 +81,29 @@ LOCKED = ['f2=3f1', 'f1=3f2', 'f2=2f1', 'f1=2f2', 'f1+3f2=fs', '3f1+f2=fs', 'f1+
           'fs/12,fs/4']
 
 
-def locked_pair(rng, fs, kind):
-    """(stronger, weaker) in MHz for one kind of phase-locked pair, or None outside the range."""
+# each kind as (p, q, m): the mix p f1 + q f2 - m fs lies at zero frequency
+MIXES = {'f2=3f1': (3, -1, 0), 'f1=3f2': (1, -3, 0), 'f2=2f1': (2, -1, 0), 'f1=2f2': (1, -2, 0),
+         'f1+3f2=fs': (1, 3, 1), '3f1+f2=fs': (3, 1, 1), 'f1+2f2=fs': (1, 2, 1), '2f1+f2=fs': (2, 1, 1),
+         'fs/12,fs/4': (3, -1, 0)}
+
+
+def locked_pair(rng, fs, kind, mix=0.0):
+    """(stronger, weaker) in MHz for one kind of phase-locked pair, or None outside the range; with
+    mix, in MHz, the pair's mix of that kind lies mix away from zero frequency instead."""
+    p, q, m = MIXES[kind]
     f1 = rng.uniform(5.0, 55.0)
-    f2 = {'f2=3f1': 3 * f1, 'f1=3f2': f1 / 3, 'f2=2f1': 2 * f1, 'f1=2f2': f1 / 2, 'f1+3f2=fs': (fs - f1) / 3,
-          '3f1+f2=fs': fs - 3 * f1, 'f1+2f2=fs': (fs - f1) / 2, '2f1+f2=fs': fs - 2 * f1}.get(kind)
+    f2 = (m * fs + mix - p * f1) / q
     if kind == 'fs/12,fs/4':
-        f1, f2 = fs / 12, fs / 4
-    if 5.0 <= f2 <= 55.0 and abs(f1 - f2) >= 4.0:
+        f2 = fs / 4
+        f1 = (m * fs + mix - q * f2) / p
+    if 5.0 <= f1 <= 55.0 and 5.0 <= f2 <= 55.0 and abs(f1 - f2) >= 4.0:
         return f1, f2
     return None
+
+
+def nearest_mix(fs, strong, weak):
+    """The distance in MHz of the nearest of the kinds' mixes from zero frequency."""
+    return min(abs(p * strong + q * weak - m * fs) for p, q, m in MIXES.values())
 
 
 def main():
@@ -99,7 +112,11 @@ def main():
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--seed', type=int, default=2027)
     parser.add_argument('--locked', action='store_true', help='phase-locked pairs; measures only')
+    parser.add_argument('--near', help='kHz[,kHz...]: pairs whose mix of each locked kind lies that far '
+                        'from zero frequency, on either side; measures only')
     options = parser.parse_args()
+    if options.near:
+        return near_study(options, [float(v) for v in options.near.split(',')])
 
     rng = random.Random(options.seed)
     cases = []
@@ -155,6 +172,52 @@ def main():
         return 0
     print('sweep: %s' % ('FAIL, a null settled nearer the weaker carrier or outside a bound' if failed else 'PASS'))
     return 1 if failed else 0
+
+
+def near_study(options, mixes):
+    """Pairs near each locked kind, with the mix at each distance from zero frequency."""
+    rng = random.Random(options.seed)
+    cases = []
+    for khz in mixes:
+        for fs in (120.0, 135.0):
+            for kind in LOCKED:
+                for sign in (1, -1):
+                    for _ in range(options.pairs):
+                        pair = None
+                        while pair is None:
+                            pair = locked_pair(rng, fs, kind, sign * khz / 1000.0)
+                        strong, weak = pair
+                        edge = -512 if strong > fs / 4 else 511
+                        for k in (1, 2, 3, 4):
+                            for start in (0, int(round(coefficient(weak, fs))), edge):
+                                cases.append((fs, k, strong, weak, max(-512, min(511, start)),
+                                              rng.randrange(1 << 30), khz, kind))
+    with multiprocessing.Pool(options.jobs) as pool:
+        results = pool.map(one_case, [c[:6] for c in cases], chunksize=4)
+    for khz in mixes:
+        rows = [(c, r) for c, r in zip(cases, results) if c[6] == khz]
+        line = []
+        over_total = 0
+        for k in (1, 2, 3, 4):
+            mine = [(c, r) for c, r in rows if c[1] == k]
+            errors = [abs(r[5] - coefficient(r[2], r[0])) for _, r in mine]
+            over = sum(e > OFFSET_BOUND[k] for e in errors) + sum(r[6] < REJECTION_BOUND for _, r in mine)
+            over_total += over
+            line.append('k=%d %5.1f LSB %5.1f dB' % (k, max(errors), min(r[6] for _, r in mine)))
+        worst = max(rows, key=lambda cr: abs(cr[1][5] - coefficient(cr[1][2], cr[1][0])) / OFFSET_BOUND[cr[1][1]])
+        print('sweep: mix %7.2f kHz from zero, %4d runs: %s; outside a bound %d; worst against its bound %s '
+              '%.4f and %.4f MHz at %.1f MHz k=%d' % (khz, len(rows), ', '.join(line), over_total, worst[0][7],
+                                                     worst[1][2], worst[1][3], worst[1][0], worst[1][1]))
+        outside = [(c, r) for c, r in rows if abs(r[5] - coefficient(r[2], r[0])) > OFFSET_BOUND[r[1]]
+                   or r[6] < REJECTION_BOUND]
+        print('sweep:   outside a bound by kind: %s' % ', '.join(
+            '%s %d of %d' % (kind, sum(1 for c, _ in outside if c[7] == kind), sum(1 for c, _ in rows if c[7] == kind))
+            for kind in LOCKED))
+        for c, r in outside[:6]:
+            print('sweep:   outside: %s %.4f and %.4f MHz at %.1f MHz k=%d start %d: coefficient %d against %.1f, '
+                  '%.1f dB' % (c[7], r[2], r[3], r[0], r[1], r[4], r[5], coefficient(r[2], r[0]), r[6]))
+    print('sweep: pairs near phase-locked kinds measured; the run claims nothing')
+    return 0
 
 
 if __name__ == '__main__':
