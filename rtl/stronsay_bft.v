@@ -367,7 +367,9 @@ module stronsay_bft #(
     );
 
     reg  [10:0] check_phase;
-    reg  signed [15:0] check_step;
+    reg  [7:0]  step_y_power;
+    reg  [9:0]  step_e_power;
+    reg  [1:0]  step_ksel;
     reg  signed [23:0] check_sum;
     reg         check_ok;
     wire [2:0]  check_channel = check_phase[10:8];
@@ -391,24 +393,37 @@ module stronsay_bft #(
     wire [7:0] y_power = {4'd0, y_mag} * ({4'd0, y_mag} + 8'd1);
     wire [9:0] e_power = e_mag * e_mag;
 
-    // the window sums 8 Y (Y + 1) - m (X - Y)^2 with m = 32, 20, 18 and 20 at k = 1 to 4, that is
-    // 16 (X - Y)^2 plus 16, 4, 2 or 4 times (X - Y)^2
+    // the step register holds the two powers of the previous sample and its k, so the sum after a
+    // window's sample i holds the steps of its samples 0 to i - 1
     // k is channel 0's local copy, the same in every notch, as for the numerator of the same sample
+    always @(posedge check_clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+            step_y_power <= 8'd0;
+            step_e_power <= 10'd0;
+            step_ksel <= 2'd0;
+        end else begin
+            step_y_power <= y_power;
+            step_e_power <= e_power;
+            step_ksel <= notch_ksel[1:0];
+        end
+    end
+
+    // the step 8 Y (Y + 1) - m (X - Y)^2 with m = 32, 20, 18 and 20 at k = 1 to 4, that is
+    // 16 (X - Y)^2 plus 16, 4, 2 or 4 times (X - Y)^2, from -30,752 to 1,920
     reg [14:0] e_part;
 
     always @(*) begin
-        case (notch_ksel[1:0])
-            2'd0: e_part = {1'b0, e_power, 4'd0};
-            2'd2: e_part = {4'd0, e_power, 1'd0};
-            default: e_part = {3'd0, e_power, 2'd0};
+        case (step_ksel)
+            2'd0: e_part = {1'b0, step_e_power, 4'd0};
+            2'd2: e_part = {4'd0, step_e_power, 1'd0};
+            default: e_part = {3'd0, step_e_power, 2'd0};
         endcase
     end
 
-    wire [14:0] e_weighted = {1'b0, e_power, 4'd0} + e_part;
-    wire signed [15:0] step_next = $signed({5'd0, y_power, 3'd0}) - $signed({1'b0, e_weighted});
+    wire [14:0] e_weighted = {1'b0, step_e_power, 4'd0} + e_part;
+    wire signed [15:0] check_step = $signed({5'd0, step_y_power, 3'd0}) - $signed({1'b0, e_weighted});
 
-    // the step register holds the step of the previous sample, so the sum after a window's sample
-    // i holds the steps of its samples 0 to i - 1; 254 steps of -30,752 to 1,920 fit in 24 bits
+    // 254 steps fit in 24 bits
     wire signed [23:0] check_next = check_first ? 24'sd0 : check_sum + {{8{check_step[15]}}, check_step};
 
     // decision at the window's last sample, from the registered sum of the steps of its first 254
@@ -435,12 +450,10 @@ module stronsay_bft #(
     always @(posedge check_clk or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
             check_phase <= 11'd0;
-            check_step <= 16'sd0;
             check_sum <= 24'sd0;
             check_ok <= 1'b0;
         end else begin
             check_phase <= check_phase + 11'd1;
-            check_step <= step_next;
             check_sum <= check_next;
             if (check_first)
                 check_ok <= check_settled;
