@@ -435,9 +435,8 @@ added C1 and C2. Faults found by later work are added at the end.
        the check restarted nulls that lay on the stronger carrier; each restart took the
        coefficient some 65 LSB off for about 14,000 samples.
      - serious
-     - The check sums ``8 |y[n-2]| - m_k |x[n-2]|`` in units of 128 counts, with ``m_k`` = 9, 7,
-       6, 6 at k = 1 to 4, and restarts where the sum of a window's first 255 samples is above 0
-       (specification, Coefficient adaptation).
+     - The check judged magnitudes, ``8 |y[n-2]| - m_k |x[n-2]|`` in units of 128 counts, with
+       ``m_k`` = 9, 7, 6, 6 at k = 1 to 4; that form gave way to L25.
      - ``make notch-strongest`` (153 ``COEF`` reads outside 14 LSB and 17 restarts on the stronger
        carrier with the previous model, none after the mend), the locked-pair case at the end of
        bench run ``test=fifo`` (the previous RTL's ``dly_data`` differs from sample 8,451 on; the
@@ -452,3 +451,35 @@ added C1 and C2. Faults found by later work are added at the end.
        measured.
      - ``tests/notch/sweep.py --locked`` (a measurement, not a check: offsets up to 147.4, 70.4,
        44.4 and 35.4 LSB at k = 1 to 4, rejection down to 0.6 dB)
+   * - L25
+     - After the mend of L23: 1000 counts at 50 MHz and 800 at 20 MHz of 135 MHz, k = 4 and 3, MU
+       5. With the null on the stronger carrier the output held the weaker one through a gain near
+       1, and its mean magnitude, about 0.76 of the input's, lay near ``m_k / 8``: the check
+       restarted each channel four times in 100,000 samples, and acquisition, whose one equilibrium
+       lies between two carriers close in level, took the null off both each time.
+     - serious
+     - The check compares the output's power with the power of the input less the output, which
+       holds the carrier at the null at unit gain and, unlike a mean magnitude, does not depend
+       on the carriers' phases: it sums ``8 Y (Y + 1) - m_k (X - Y)^2`` with ``m_k`` = 32, 20,
+       18, 20, so a narrow notch is restarted only where the carrier passed is more than 3.5 dB
+       (k = 3) or 4.0 dB (k = 4) above the one at the null. A restart holds the channel until one
+       of its judged windows sums to 0 or less, so a null is not moved off two close carriers
+       again and again (specification, Coefficient adaptation).
+     - ``make notch-strongest`` part 3, the pair above at k = 4 and 3 with 800 and 900 counts (842
+       faults with the previous model, none after the mend), the close-level case at the end of
+       bench run ``test=gaps`` (the previous RTL's ``dly_data`` differs from sample 10,243 on;
+       the generator stops on the previous model), ``make notch-close``, and ``make
+       notch-check-trace`` (noise alone restarted once and held)
+   * - L26
+     - The two-carrier bounds of L24 held for pairs that are not phase-locked, without saying how
+       far from a lock: 1200 counts at (``fs/4`` + 0.5 kHz) / 3 and 600 at ``fs/4``, k = 4, left the
+       coefficient 15.4 LSB off (bound 14) and the stronger carrier 3.4 dB down (bound 6 dB); pairs
+       with the weaker carrier at ``fs/4`` or with the stronger near the band edge left less than
+       6 dB (5.2 dB the lowest) at k = 1 and 2 with their mix 1 MHz from zero frequency.
+     - minor
+     - The specification holds the bounds to pairs with no mix of the listed kinds within 1 MHz
+       of zero frequency, counts nearer pairs as phase-locked, and bounds the rejection at 5 dB
+       at k = 1 and 2 (6 dB at k = 3 and 4).
+     - ``make notch-sweep``, which draws its random pairs outside 1 MHz and adds pairs exactly
+       1 MHz from each kind, and ``tests/notch/sweep.py --near`` (a measurement: 70 of 1,296 runs
+       outside a bound at 0.5 kHz, none at 1 and 3 MHz)

@@ -330,8 +330,9 @@ overlap, because the port completes one before it accepts the next.
      - Outcome
    * - APB write to ``COEF[c]`` and an LMS step of channel ``c`` in the same cycle
      - The write wins. ``acc`` is the written value times 256 plus 128, the step and any restart
-       by the shared check are lost, and acquisition starts again. Adaptation continues from the
-       written value on the next sample unless ``FREEZE`` is set.
+       by the shared check are lost, the channel is free of the check's hold, and acquisition
+       starts again. Adaptation continues from the written value on the next sample unless
+       ``FREEZE`` is set.
    * - APB write to ``NOISE[b]`` and a noise tracker update of beam ``b`` in the cycle of the
        load, two cycles after the write lands
      - The write wins. ``A``, ``N`` and ``FN`` take the written value, and the update is lost,

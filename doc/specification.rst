@@ -97,7 +97,7 @@ cycle.
      -
    * - 2
      - notch numerator ``z``, scaled coefficient ``b``, product ``p``, regressor ``g``, shared
-       acquisition phase, tick counts, the check's sample count and sum
+       acquisition phase, tick counts, the check's sample count, step, sum and hold bits
      - ``KSEL`` (L), ``MU`` (L), ``FREEZE``
    * - 3
      - notch state ``y`` and 16-bit output ``u``
@@ -188,7 +188,7 @@ Coefficient adaptation
 
 The coefficient follows the strongest carrier by sign-sign LMS in two phases, acquisition and then
 tracking, and a check shared by the eight channels starts acquisition again when the notch passes
-a carrier stronger than the one at its null. The accumulator ``acc`` is 18 bits with 8 fraction
+a carrier well above the one at its null. The accumulator ``acc`` is 18 bits with 8 fraction
 bits below the coefficient and holds the accumulated coefficient plus one half, so that the coefficient
 ``a = acc >>> 8`` is the accumulated value rounded half up, ``rnd(acc - 128, 8)``.
 
@@ -218,39 +218,69 @@ sample and ticks at each carry out of its 15 bits. Acquisition therefore lasts 1
 ``2^(15 - MU)`` unfrozen samples (7,168 to 7,680 at ``MU`` = 6), in which ``acc`` can travel about
 twice its range. The phase is 0 after reset and is never restarted.
 
-The check compares the magnitudes of a channel's output and input. It looks at one channel in each
-window of 256 valid samples, channel 0 to 7 in turn, from an 11-bit sample count that is 0 after
-reset: the channel is bits 10 to 8 of the count and the sample's place in the window bits 7 to 0.
-For each sample ``n`` of the window it reads ``|x[n-2]|`` and ``|sat_12(y[n-2])|`` in units of 128
-counts, that is bits 10 to 7 of the 12-bit value, inverted when the value is negative, 0 to 15, and
-adds ``8 |y| - m_k |x|`` to a sum, with ``m_k`` = 9, 7, 6 and 6 at ``k`` = 1, 2, 3 and 4 and ``k``
-as for the numerator of the same sample. The sum starts from 0 at the window's first sample and
-saturates to 12 bits. At the window's last sample the check restarts the channel when the sum of
-the window's first 255 samples is above 0, its tick count was 23 at the window's first sample and
-is 23 at the last, and ``FREEZE`` is clear at both. A restart sets the tick count to 0 and leaves
-``acc`` as it is, so acquisition runs again from the present coefficient.
+The check compares the power of a channel's output with the power of its input less its output.
+It looks at one channel in each window of 256 valid samples, channel 0 to 7 in turn, from an
+11-bit sample count that is 0 after reset: the channel is bits 10 to 8 of the count and the
+sample's place in the window bits 7 to 0. For each sample ``n`` of the window it reads ``X`` and
+``Y``, bits 11 to 7 of ``x[n-2]`` and of ``sat_12(y[n-2])``, that is each value in units of 128
+counts rounded down, -16 to 15, and forms the step ``8 Y (Y + 1) - m_k (X - Y)^2``, with ``m_k`` =
+32, 20, 18 and 20 at ``k`` = 1, 2, 3 and 4 and ``k`` as for the numerator of the same sample.
+``64 (2 Y + 1)`` estimates ``y`` and ``128 (X - Y)`` estimates ``x - y``, and ``8 Y (Y + 1)`` is
+``2 ((2 Y + 1)^2 - 1)``, so the step estimates ``(8 y^2 - m_k (x - y)^2) / 2^14`` and its first
+term is 0 where ``|y|`` is below 128 counts. The step passes through a register. The sum is 0 at
+the window's first sample and adds the registered step at each later one, so after the window's
+sample ``i`` it holds the steps of its samples 0 to ``i - 1``; it is 24 bits, which 254 steps of
+-30,752 to 1,920 never overflow. At the window's last sample the check restarts the channel when
+the sum of the steps of the window's first 254 samples is above 0, its tick count was 23 at the
+window's first sample and is 23 at the last, ``FREEZE`` is clear at both, and the channel is not
+held. Such a window, with the count at 23 at both ends and ``FREEZE`` clear, is judged. A restart
+sets the tick count to 0, leaves ``acc`` as it is, so acquisition runs again from the present
+coefficient, and holds the channel: a held channel is not restarted again until one of its judged
+windows sums to 0 or less, which frees it, or its ``COEF`` is written, which frees it and wins
+over a restart in the same cycle. A channel is free after reset. So where the null does not
+settle on a carrier that the check accepts within the eight ticks of tracking before the next
+judged window, the check does not move it off again, and tracking goes on from where it is.
 
+``x - y`` is the input through ``1 - H(z)``, which passes the carrier at the null with a gain of 1.
 With the null on one of two carriers, ``y`` holds the other one, through the notch's gain at its
-frequency, and ``x`` holds both. The sum is above 0 where the output's mean magnitude passes
-``m_k / 8`` of the input's, which it does when the notch passes a carrier stronger than the one at
-its null, and not when the null lies on the stronger one: then the output holds only the weaker
-carrier. For carriers of 1200 and 600 counts at unrelated frequencies and a narrow notch, the
-output's mean magnitude is 0.47 of the input's with the null on the stronger carrier and 0.94 with
-it on the weaker one, against 6/8 at ``k`` = 3 and 4. ``m_k`` is larger at ``k`` = 1, where the wide notch passes carriers far from its null
-with a gain of up to about 1.8 within the band and one near it with a gain well below 1. The
-products of signs that acquisition uses have a mean that the relative phase of a phase-locked pair,
-whose low-order mix lies at zero frequency, sets; the mean magnitudes depend on it far less: for
-carriers of 1200 and 600 counts locked at 1 to 3 the input's mean magnitude varies by up to 30%
-with their phase, and the output's, which holds one carrier, not at all. ``make notch-strongest``
-runs the pair of 0.169415 ``fs`` and a third of the rest of ``fs`` (their mix ``f1 + 3 f2`` lies at
-``fs``) at ``k`` = 4 over 150,000 samples, and 128 phase-locked and 128 random pairs at every ``k``
-and both clock rates, and fails at any restart of a null that lies on the stronger carrier. A single
-carrier at the null leaves the output to the noise, and the sum falls below 0. Magnitudes below
-128 counts read 0, so the check does not judge carriers much weaker than about 150 counts, and the
-null then stays where tracking holds it. After a change of the strongest carrier the channel is
-restarted within 2,304 samples of its count reaching 23 or of the change, whichever is later, and
-the null then settles on the new carrier. A channel whose input is noise alone, well above 128
-counts, can be restarted each time its count reaches 23.
+frequency, and ``x - y`` holds the one at the null, with some of the other where ``1 - H`` does
+not vanish. The sum is above 0 where the output's power passes ``m_k / 8`` of the power of
+``x - y``. A narrow notch passes the other carrier with a gain near 1 and ``1 - H`` passes it
+little, so the ratio is about the square of the level of the carrier passed over the level of the
+carrier at the null: the check restarts the channel where the carrier passed is more than about
+``sqrt(m_k / 8)`` times the one at the null, 1.5 (3.5 dB) at ``k`` = 3 and 1.58 (4.0 dB) at ``k`` =
+4, and not where the null lies on the stronger of two carriers. Two carriers closer in level than
+that are too close for the check to tell which is stronger; it restarts neither, and the null
+stays where tracking holds it. A carrier's power, unlike its mean magnitude, does not depend on its
+phase against the other carrier or against the sample clock, so phase-locked pairs and carriers
+at ``fs/4`` read as others do. In the reference model, with the coefficient frozen, for 1000 and
+800 counts at 50 and 20 MHz of a 135 MHz clock the ratio reads 0.71 with the null on the stronger
+carrier, 1.10 with the coefficient at 341, where tracking holds it, and 1.75 with the null on the
+weaker carrier, against 20/8 at ``k`` = 4, and 0.84, 1.03 (at 335) and 1.96 against 18/8 at ``k``
+= 3; with 900 counts in place of 800, 0.92, 1.29 and 1.40 at ``k`` = 4 and 1.01, 1.35 and 1.57 at
+``k`` = 3. For 1200 and 600 counts at the same frequencies it reads 0.28 and 4.55 at ``k`` = 4 and
+0.32 and 4.68 at ``k`` = 3. ``m_k`` is larger at ``k`` = 1 and 2, where the wide notch passes
+carriers far from its null with a gain of up to about 1.8 within the band and one near it with a
+gain well below 1, so that the ratio of levels at which the check acts there depends on the two
+frequencies; at ``k`` = 1 it reads 3.07 for 1200 and 600 counts with the null on the weaker
+carrier, below 32/8, and tracking, whose regressor resonates little at ``r = 1/2``, follows such a
+change by itself. A single carrier at the null leaves the output to the noise, and the sum is not
+above 0. The check does not judge outputs below 128 counts, whose first term is 0, and the null
+then stays where tracking holds it. After a change of the strongest carrier to one at least twice
+the level of the carrier at the null a free channel is restarted within 2,304 samples of its count
+reaching 23 or of the change, whichever is later, at ``k`` = 3 and 4 in every case that ``make
+notch-follow`` runs, and the null then settles on the new carrier. A channel whose null lay on the
+strongest carrier before the change is free, since its judged windows summed to 0 or less. A
+channel whose input is noise alone, well above 128 counts, is restarted once and then held.
+
+``make notch-strongest`` runs the pair of 0.169415 ``fs`` and a third of the rest of ``fs`` (their
+mix ``f1 + 3 f2`` lies at ``fs``), 1200 and 600 counts, at ``k`` = 4 over 150,000 samples, 128
+phase-locked and 128 random pairs of 1200 and 600 counts at every ``k`` and both clock rates, and
+1000 counts at 50 MHz with 800 or 900 counts at 20 MHz of 135 MHz at ``k`` = 4 and 3; it fails at
+any restart of a null that lies on the stronger carrier, at any restart of the last pair from
+sample 40,000 on and at any read of it that leaves the 50 MHz carrier less than 6 dB down. ``make
+notch-close`` runs drawn pairs of 1000 and 800 and of 1000 and 900 counts in ``make
+notch-strongest`` and ``make notch-follow`` against tracking alone on the same inputs.
 
 Each valid sample ``n`` in the input register performs one step, in this order of dependence:
 
@@ -262,15 +292,16 @@ Each valid sample ``n`` in the input register performs one step, in this order o
   tick count before this sample,
 * unless ``FREEZE`` is set, a restart at sample ``n`` sets the tick count to 0, and otherwise a tick
   at sample ``n`` adds 1 to a count below 23,
-* the check adds ``8 |y[n-2]| - m_k |x[n-2]|`` of the channel in its window, and a restart that it
-  decides at sample ``n`` acts in the step of sample ``n``,
+* the check registers the step ``8 Y (Y + 1) - m_k (X - Y)^2`` of the channel in its window and adds
+  the step of the window's previous sample to its sum, and a restart that it decides at sample
+  ``n`` acts in the step of sample ``n``,
 * ``g[n-1]`` is formed with the ``k`` of sample ``n``, whether or not the channel is frozen.
 
 So the coefficient that forms ``p[n+1]`` and ``b_(n+1)`` contains the steps of every sample up to
 ``n-1``, whose tracking step used ``y[n-3]``. ``w[n-1]``, ``y[n-2]`` and ``g[n-2]`` are held in
 registers while sample ``n`` is in the input register, so the step starts from registers, and
 ``y[n-2]`` is taken under the same rule as for ``z``. At reset ``acc`` is 128 and ``g``, the tick
-counts and the check's sample count and sum are 0, and ``a = 0`` places the null at ``fs/4``
+counts and the check's sample count, step and sum are 0, every channel is free, and ``a = 0`` places the null at ``fs/4``
 (33.75 MHz at 135 MHz, 30 MHz at 120 MHz). An APB write to ``COEF[c]`` sets ``acc = COEF * 256 + 128`` and the
 tick count to 0, and wins over a step and a restart in the same cycle.
 
@@ -280,22 +311,30 @@ leaves about 18 dB of rejection.
 
 A second carrier still pulls the tracking equilibrium towards itself through the sign products.
 For two carriers of 1200 and 600 counts (6 dB apart) with noise of 8 counts rms, anywhere from 5 to
-55 MHz and at least 4 MHz apart, the block is held to these bounds where the two frequencies are
-not phase-locked: after 40,000 samples at ``MU`` = 5, with the coefficient adapting, the null lies
-nearer the stronger carrier and the coefficient within 80, 48, 24 and 14 LSB of the stronger
-carrier's at ``k`` = 1, 2, 3 and 4, and with the coefficient then frozen the stronger carrier leaves
-at least 6 dB down; where they are phase-locked, with a low-order mix at zero frequency such as
-``f2 = 3 f1`` or ``f1 + 3 f2 = fs``, the carriers' relative phase sets the bias of the sign
-products, and no useful bound on the offset or on the rejection holds. The bounds are not derived:
-``tests/notch/sweep.py`` checks them on random pairs, a fifth of them with the weaker carrier within
-0.01 MHz of ``fs/4``, from the reset value, the weaker carrier and the far band edge, and fails
-where one is exceeded. It runs one notch without the shared check, which does not restart a null
-that lies on the stronger carrier. With 60 pairs and seeds 2027 and 5 the largest offsets were
-68.3, 41.6, 21.8 and 12.1 LSB and the lowest rejection 7.5 dB; the weaker carrier at ``fs/4``, where
-the null starts, gives the largest offsets. With ``--locked`` it draws phase-locked pairs of nine
-kinds instead and only measures: with 72 pairs at seed 2027 the offsets reached 147.4, 70.4, 44.4
-and 35.4 LSB at ``k`` = 1 to 4 and the rejection fell to 0.6 dB, the worst for ``fs/12`` with
-``fs/4``; the null lay nearer the stronger carrier in every run.
+55 MHz and at least 4 MHz apart, the block is held to these bounds where no mix of the two of the
+kinds ``f2 = 3 f1``, ``f1 = 3 f2``, ``f2 = 2 f1``, ``f1 = 2 f2``, ``f1 + 3 f2 = fs``, ``3 f1 + f2 =
+fs``, ``f1 + 2 f2 = fs`` and ``2 f1 + f2 = fs`` lies within 1 MHz of zero frequency (of ``fs``
+for the last four): after 40,000 samples at ``MU`` = 5, with the coefficient adapting, the null
+lies nearer the stronger carrier and the coefficient within 80, 48, 24 and 14 LSB of the stronger
+carrier's at ``k`` = 1, 2, 3 and 4, and with the coefficient then frozen the stronger carrier
+leaves at least 5, 5, 6 and 6 dB down. A pair with such a mix nearer zero frequency than 1 MHz
+counts as phase-locked: over 40,000 samples its relative phase turns too little for the bias that
+it sets in the sign products to average out, and no useful bound on the offset or on the
+rejection holds. The bounds are not derived: ``tests/notch/sweep.py`` checks them on random pairs
+outside that 1 MHz, a fifth of them with the weaker carrier within 0.01 MHz of ``fs/4``, and on
+pairs whose mix of each kind lies exactly 1 MHz from zero frequency on either side, from the reset
+value, the weaker carrier and the far band edge, and fails where one is exceeded. It runs one notch
+without the shared check, which does not restart a null that lies on the stronger carrier. With 60
+pairs and seeds 2027 and 5 the largest offsets were 71.0, 40.0, 22.2 and 11.4 LSB and the lowest
+rejection 6.5 dB. With ``--near`` it measures pairs whose mix of each kind lies a given distance
+from zero frequency: of 1,296 runs at each distance (seed 91), 70 fell outside a bound with the mix
+at 0.5 kHz (offsets up to 150.4, 86.4, 37.1 and 18.4 LSB, rejection down to 0.7 dB), 29 at 10 kHz,
+10 at 100 kHz and 1 at 300 kHz, all of the kinds ``f2 = 3 f1``, ``f1 = 3 f2`` and ``3 f1 + f2 =
+fs`` and every one from 100 kHz on with the weaker carrier at ``fs/4``, and none at 1 MHz or
+3 MHz. With ``--locked`` it
+draws phase-locked pairs of nine kinds instead and only measures: with 72 pairs at seed 2027 the
+offsets reached 147.4, 70.4, 44.4 and 35.4 LSB at ``k`` = 1 to 4 and the rejection fell to 0.6
+dB, the worst for ``fs/12`` with ``fs/4``; the null lay nearer the stronger carrier in every run.
 
 Delay buffer
 ~~~~~~~~~~~~

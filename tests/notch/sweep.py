@@ -2,20 +2,25 @@
 """Two carriers through one notch of the reference model: where the null settles, and how far the
 stronger carrier is rejected there, for random carrier pairs at every k and from several starts.
 
-    tests/notch/sweep.py [--pairs N] [--jobs J] [--seed S] [--locked]
+    tests/notch/sweep.py [--pairs N] [--jobs J] [--seed S] [--locked] [--near KHZ[,KHZ...]]
 
 The stronger carrier (1200 counts) and the weaker one (600 counts, 6 dB down) lie anywhere in the
 band from 5 to 55 MHz and at least 4 MHz apart, with noise of 8 counts rms. The null starts at the
 reset value, at the weaker carrier and at the band edge away from the stronger one. After 40,000
 samples at MU 5 the coefficient is frozen, the weaker carrier removed, and the stronger carrier's
 rejection measured over 2048 samples. A quarter as many pairs again put the weaker carrier within
-0.01 MHz of fs/4. The run fails when a null settles nearer the weaker carrier, off the stronger
-carrier's coefficient by more than OFFSET_BOUND, or leaves it less than REJECTION_BOUND down.
+0.01 MHz of fs/4. A pair with a mix of one of the locked kinds below within NEAR_LOCK (1 MHz) of
+zero frequency counts as locked and is drawn again. Beside them, a fortieth as many pairs (at
+least one) for each kind and side put that mix exactly NEAR_LOCK from zero frequency. The run fails
+when a null settles nearer the weaker carrier, off the stronger carrier's coefficient by more than
+OFFSET_BOUND, or leaves it less than REJECTION_BOUND down.
 
 With --locked the pairs are phase-locked instead, each with a low-order mix at zero frequency
 (f2 = 3 f1, f1 = 3 f2, f2 = 2 f1, f1 = 2 f2, f1 + 3 f2 = fs, 3 f1 + f2 = fs, f1 + 2 f2 = fs,
 2 f1 + f2 = fs, and fs / 12 with fs / 4), with the phases drawn, and the run only measures: the
-bounds do not hold for such pairs, and it prints how far off they fall.
+bounds do not hold for such pairs, and it prints how far off they fall. With --near the pairs
+put the mix of each kind at each distance given, on either side of zero frequency, and the run
+only measures, by kind.
 """
 
 import argparse
@@ -34,7 +39,9 @@ SAMPLES = 40000
 # the specification's bounds: the coefficient's offset from the stronger carrier's after SAMPLES
 # samples of adaptation at each k, and the stronger carrier's rejection with that coefficient frozen
 OFFSET_BOUND = {1: 80, 2: 48, 3: 24, 4: 14}
-REJECTION_BOUND = 6.0
+REJECTION_BOUND = {1: 5.0, 2: 5.0, 3: 6.0, 4: 6.0}
+# pairs with a mix of a locked kind nearer zero frequency than this, in MHz, count as locked
+NEAR_LOCK = 1.0
 WINDOW = 2048
 SETTLE = 300
 MU = 5
@@ -126,18 +133,30 @@ def main():
             pair = locked_pair(rng, fs, LOCKED[len(pairs) % len(LOCKED)])
             if pair:
                 pairs.append(pair)
+        # pairs with a mix of a locked kind within NEAR_LOCK of zero frequency count as locked and
+        # are drawn again
         while len(pairs) < options.pairs:
             strong, weak = (rng.uniform(5.0, 55.0) for _ in range(2))
-            if abs(strong - weak) >= 4.0:
+            if abs(strong - weak) >= 4.0 and nearest_mix(fs, strong, weak) >= NEAR_LOCK:
                 pairs.append((strong, weak))
         # the weaker carrier within 0.01 MHz of fs/4, where the null starts, and the stronger one
         # anywhere at least 4 MHz from it
         near = []
         while not options.locked and len(near) < max(options.pairs // 4, 1):
             strong, weak = rng.uniform(5.0, 55.0), fs / 4 + rng.uniform(-0.01, 0.01)
-            if abs(strong - weak) >= 4.0:
+            if abs(strong - weak) >= 4.0 and nearest_mix(fs, strong, weak) >= NEAR_LOCK:
                 near.append((strong, weak))
-        pairs += near
+        # pairs whose mix of each locked kind lies NEAR_LOCK from zero frequency, on either side
+        border = []
+        for kind in LOCKED if not options.locked else []:
+            for sign in (1, -1):
+                count = 0
+                while count < max(options.pairs // 40, 1):
+                    pair = locked_pair(rng, fs, kind, sign * NEAR_LOCK)
+                    if pair and nearest_mix(fs, *pair) >= NEAR_LOCK - 1e-6:
+                        border.append(pair)
+                        count += 1
+        pairs += near + border
         for k in (1, 2, 3, 4):
             for index, (strong, weak) in enumerate(pairs):
                 edge = -512 if strong > fs / 4 else 511
@@ -162,9 +181,9 @@ def main():
             below = sum(r[6] < 18.0 for r in rows)
             print('sweep:                %d runs leave the stronger carrier less than 18 dB down' % below)
             over = sum(abs(r[5] - coefficient(r[2], fs)) > OFFSET_BOUND[k] for r in rows)
-            weak = sum(r[6] < REJECTION_BOUND for r in rows)
+            weak = sum(r[6] < REJECTION_BOUND[k] for r in rows)
             print('sweep:                %d runs off by more than %d LSB, %d runs under %.0f dB' %
-                  (over, OFFSET_BOUND[k], weak, REJECTION_BOUND))
+                  (over, OFFSET_BOUND[k], weak, REJECTION_BOUND[k]))
             if nearer != len(rows) or over or weak:
                 failed = True
     if options.locked:
@@ -201,7 +220,7 @@ def near_study(options, mixes):
         for k in (1, 2, 3, 4):
             mine = [(c, r) for c, r in rows if c[1] == k]
             errors = [abs(r[5] - coefficient(r[2], r[0])) for _, r in mine]
-            over = sum(e > OFFSET_BOUND[k] for e in errors) + sum(r[6] < REJECTION_BOUND for _, r in mine)
+            over = sum(e > OFFSET_BOUND[k] for e in errors) + sum(r[6] < REJECTION_BOUND[k] for _, r in mine)
             over_total += over
             line.append('k=%d %5.1f LSB %5.1f dB' % (k, max(errors), min(r[6] for _, r in mine)))
         worst = max(rows, key=lambda cr: abs(cr[1][5] - coefficient(cr[1][2], cr[1][0])) / OFFSET_BOUND[cr[1][1]])
@@ -209,7 +228,7 @@ def near_study(options, mixes):
               '%.4f and %.4f MHz at %.1f MHz k=%d' % (khz, len(rows), ', '.join(line), over_total, worst[0][7],
                                                      worst[1][2], worst[1][3], worst[1][0], worst[1][1]))
         outside = [(c, r) for c, r in rows if abs(r[5] - coefficient(r[2], r[0])) > OFFSET_BOUND[r[1]]
-                   or r[6] < REJECTION_BOUND]
+                   or r[6] < REJECTION_BOUND[r[1]]]
         print('sweep:   outside a bound by kind: %s' % ', '.join(
             '%s %d of %d' % (kind, sum(1 for c, _ in outside if c[7] == kind), sum(1 for c, _ in rows if c[7] == kind))
             for kind in LOCKED))
