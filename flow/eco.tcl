@@ -40,6 +40,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $pad_trimmed clock pads of one load from sg13g2_buf_4 to sg13g2_buf_2"
 
+source [file join [file dirname [info script]] clock_trim.tcl]
+
 # The resizer counts the antenna diodes of global routing as fanout and sign-off does not: in
 # run 20 its 12 fanout buffers (sg13g2_buf_1 on long wires) on nets that sign-off passed took
 # setup from +0.150 to -1.30 ns. A net over the Liberty's limit of 8 only through its diodes is

@@ -38,7 +38,7 @@ sram-libs: $(SRAM_VIEWS)
 
 # each stage is stamped with a hash of its inputs, and the flow restarts at the first stage whose
 # inputs changed (flow/stamp.sh)
-ECO_INPUTS := flow/eco.tcl flow/eco_lib.tcl flow/rc.tcl flow/fastroute.tcl constraints/flow.sdc
+ECO_INPUTS := flow/eco.tcl flow/eco_lib.tcl flow/clock_trim.tcl flow/rc.tcl flow/fastroute.tcl constraints/flow.sdc
 ECO_SETTINGS := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 STAMP = FLOW_WORK=$(FLOW_WORK) VIEWS=$(VIEWS) ECO_INPUTS="$(ECO_INPUTS)" ECO_SETTINGS="$(ECO_SETTINGS)" \
   ANTENNA_INPUTS="$(ANTENNA_INPUTS)" CORNER_LIBERTY="$(CORNER_LIBERTY)" flow/stamp.sh
