@@ -2,15 +2,21 @@
 # The tree builder gives every buffer sg13g2_buf_8 (flow/clock_tree.tcl). A leaf buffer whose loads
 # are all register clock pins drives them from sg13g2_buf_4 too, at half the internal power and
 # input capacitance, and the clock network's power is a goal of the release. Every such leaf is
-# trimmed, timed on the sign-off parasitics, and set back to sg13g2_buf_8 wherever a pin of its
-# registers loses slack and ends below the ECO's setup or hold margin; the rounds repeat until no
-# trimmed leaf is set back. A leaf set back stays so.
+# trimmed and timed on the sign-off parasitics, and rounds then set leaves back to sg13g2_buf_8
+# until none is set back:
+# - a trimmed leaf where a pin of its registers loses slack and ends below the ECO's setup or hold
+#   margin;
+# - where a register's clock arrives outside the span of its clock's register arrivals before the
+#   trim, its leaf if trimmed, else the trimmed leaves beside it (on the same net), since a
+#   lighter net arrives earlier and the sign-off limit is on the spread.
+# A leaf set back stays so.
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set trim_small [[ord::get_db] findMaster sg13g2_buf_4]
 set trim_large [[ord::get_db] findMaster sg13g2_buf_8]
 set trim_setup_margin $::env(ECO_SETUP_MARGIN)
 set trim_hold_margin $::env(ECO_HOLD_MARGIN)
-set trim_rounds 4
+set trim_rounds 8
 
 # register cells of the kit that the tree clocks
 proc trim_is_register { master } {
@@ -104,22 +110,68 @@ dict for {name registers} $trim_leaves {
   dict set trim_before $name [trim_slacks $pins]
 }
 
+# span of each clock's register arrivals at the slow corner before the trim
+set trim_span [dict create]
+foreach clock {clk apb_clk} {
+  set times {}
+  foreach {pin inst time} [register_arrivals $clock] {
+    lappend times $time
+  }
+  dict set trim_span $clock [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  puts [format "clock trim: %s registers arrive %.3f to %.3f ns before the trim" $clock {*}[dict get $trim_span $clock]]
+}
+
+# leaves set back for the registers that arrive outside their clock's span
+proc trim_outside { trimmed } {
+  global trim_span
+  set back [dict create]
+  foreach clock {clk apb_clk} {
+    lassign [dict get $trim_span $clock] earliest latest
+    foreach {pin inst time} [register_arrivals $clock] {
+      if { $time >= $earliest - 1e-4 && $time <= $latest + 1e-4 } {
+        continue
+      }
+      set leaf [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+      if { $leaf eq "NULL" } {
+        continue
+      }
+      set leaf [$leaf getInst]
+      if { ![string match sg13g2_buf_* [[$leaf getMaster] getName]] } {
+        continue
+      }
+      if { [$leaf getName] in $trimmed } {
+        dict set back [$leaf getName] 1
+        continue
+      }
+      foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if { [$iterm isInputSignal] && $name in $trimmed } {
+          dict set back $name 1
+        }
+      }
+    }
+  }
+  return [dict keys $back]
+}
+
 set trimmed [dict keys $trim_leaves]
 foreach name $trimmed {
   [$block findInst $name] swapMaster $trim_small
 }
 for { set round 1 } { $round <= $trim_rounds } { incr round } {
-  set back {}
+  set harmed {}
   foreach name $trimmed {
     if { [trim_harms [dict get $trim_before $name] [trim_slacks [dict get $trim_pin_lists $name]]] } {
-      lappend back $name
+      lappend harmed $name
     }
   }
+  set outside [trim_outside $trimmed]
+  set back [lsort -unique [concat $harmed $outside]]
   foreach name $back {
     [$block findInst $name] swapMaster $trim_large
   }
   set trimmed [lmap name $trimmed { expr { $name in $back ? [continue] : $name } }]
-  puts "clock trim: round $round, [llength $back] leaves set back, [llength $trimmed] trimmed"
+  puts "clock trim: round $round, [llength $back] leaves set back ([llength $harmed] for slack, [llength $outside] for arrival), [llength $trimmed] trimmed"
   if { [llength $back] == 0 } {
     break
   }
