@@ -63,11 +63,18 @@ synthesis, so every view is new; its figures are in the section Figures (run 23)
 
 The views of release 2.2 were written by the script of commit f0cc5f8, a later commit than the
 layout's, since the script of 04817e7 stopped on the reset pins' input delay
-(``runs/23-release-2.2.rst``). Release 2.3 changes the notch's adaptation again at the same
-grade, pins and outline (a check that restarts acquisition when the notch passes a carrier stronger
-than the one at its null, and rounded coefficient and regressor products); it is being laid out
-and signed off in run 25 and is not signed off yet. The views, pins and figures in these notes are
-release 2.2's; the specification and interface describe release 2.3's notch.
+(``runs/23-release-2.2.rst``). Release 2.3 changed the notch's adaptation again at the same grade,
+pins and outline (a check that restarts acquisition when the notch passes a carrier stronger than
+the one at its null, and rounded coefficient and regressor products); run 25 signed it off on the
+layout of commit b1b9fc5 (``runs/25-release-2.3.rst``). Release 2.4 mends that check, which
+restarted a null lying on the stronger of two carriers close in level: it now compares powers and
+holds a channel that it has restarted (``doc/specification.rst``, Coefficient adaptation). It keeps
+the grade, pins and outline, and its layout is built from its own synthesis, so every view is new.
+Run 27 built its layout from synthesis (``runs/27-release-2.4.rst``); its sign-off had not
+ended when the run was stopped, so release 2.4 is not signed off.
+
+The views, pins and figures in these notes are release 2.2's (run 23), the last whose figures
+were written here.
 
 Hand-off views
 --------------

@@ -591,7 +591,11 @@ is assigned to the nearest tap. The gates of a tap are split into groups of at m
 group is driven from the tap by one sg13g2_buf_16 at its centroid, with no tree in between. The
 ungated flip-flops of a tap take it through two sg13g2_buf_16. The tree builder then makes the
 leaves under every gate and ungated net from sg13g2_buf_8, with at most 8 sinks a buffer, since
-the kit's fanout limit of 8 also binds clock nets.
+the kit's fanout limit of 8 also binds clock nets. On the routed layout the ECO
+(``flow/clock_trim.tcl``) makes each leaf that drives only register clock pins sg13g2_buf_4, which
+has half the internal power and input capacitance, except where that takes a pin of its registers
+below the ECO's setup margin (0.1 ns) or hold margin (0.05 ns) with a loss of slack, or a
+register's clock outside the span of its clock's register arrivals before the change.
 
 The tree builder balances each of these nets on its own, so after it ``flow/clock_tree_post.tcl``
 balances them against each other before timing repair. It groups the registers by their clock

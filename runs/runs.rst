@@ -276,3 +276,14 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,362,520
      - ``25-release-2.3.rst``
+   * - 27
+     - ebe3e89 to the final report, fb0cf15 from the ECO
+     - release 2.4 from a clean clone: synthesis to the ECO with the clock leaf trim and the
+       antenna stage, release 1.0 rebuilt beside it; sign-off stopped before drc and goals ended
+     - +0.13
+     - 0.00
+     - +0.03
+     - 0
+     - 0
+     - -
+     - ``27-release-2.4.rst``
