@@ -6,8 +6,9 @@ check compares the power of the output with that of the input less the output, a
 it restarts is held until a judged window sums to 0 or less or a ``COEF`` write frees it. The RTL,
 model, vectors and tests are those of commit e0c6f61 (documents to ebe3e89). Commit 86772ff adds
 the clock leaf trim to the ECO (``flow/clock_trim.tcl``) and fb0cf15 bounds it by the registers'
-clock arrivals; without the trim, the layout of ebe3e89 draws more than the goal of 29.5 mW in the
-clock network.
+clock arrivals; without the trim, ``make signoff`` of ebe3e89 read 29.564 mW in the clock network,
+over the goal of 29.5 mW, and ``make power-parts`` on an earlier sign-off of that layout (run 26,
+whose record was not kept) gave 134.600 mW in total and 22.564 mW in the clock leaf buffers.
 
 The run
 -------

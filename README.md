@@ -6,9 +6,10 @@ strongest narrowband carrier from each channel with an adaptive notch, delays th
 samples by up to 1,024 samples in four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs for the readout buffer,
 and forms eight beams whose power is compared with a tracked noise level. A beam that crosses its
 threshold writes a 64-bit trigger record into a four-entry FIFO. Configuration is over a 32-bit APB
-port on its own clock. The block is one flat hard macro in IHP SG13G2 of about 86,600 cells after
-synthesis (86,565 in release 2.3, 85,817 in release 2.2, 89,117 in release 2.1,
-83,802 in release 2.0, 78,732 in release 1.3), and four SRAMs.
+port on its own clock. The block is one flat hard macro in IHP SG13G2 of 86,863 cells after
+synthesis in release 2.4 by run 27's Yosys report (by sign-off's count, not read for release 2.4:
+86,565 in release 2.3, 85,817 in release 2.2, 89,117 in release 2.1, 83,802 in release 2.0, 78,732
+in release 1.3), and four SRAMs.
 
 ![unit map of the routed design](runs/layout.png)
 
@@ -30,7 +31,7 @@ layout. The ECO makes 1,615 clock leaves that drive only register clock pins sg1
 (`flow/clock_trim.tcl`; `doc/specification.rst`, Clocking and timing budget). `make signoff-run
 NUM_CORES=14` then ran sign-off in the same clone: by 02:41 every group that had ended had passed (design, size, bench, coverage, structure, placement, parasitics, electrical, slack, corners, equiv, antenna, mutants, grid, crossings, macros, gatesim, constrained, clocks, exceptions, sdc, frozen, power, rtl, ir, routing, lvs), and drc and goals were still running when the session's time ran out, so release 2.4 is not signed off. The clone had no lock folder beside
 it, and `signoff run signoff/stronsay_bft.toml --only lock` in the project's checkout passed.
-On sign-off's power data, `make power-parts` gives 128.973 mW on the workload at 135 MHz (134.600 mW without the trim), the clock leaf buffers 17.056 mW (22.564), and the instances that sign-off's `power/clocks.log` puts in the clock group sum to 24.05 mW against the goal of 29.5 (this sum is the project's own reading; sign-off's `goals` verdict was not reached). The ECO's final report read setup +0.13 ns and hold +0.03 ns. `signoff run --release` was not run on it.
+On sign-off's power data, `make power-parts` gives 128.973 mW on the workload at 135 MHz and 17.056 mW in the clock leaf buffers (on a sign-off of the same base layout without the trim, run 26, whose record was not kept: 134.600 and 22.564 mW), and the instances that sign-off's `power/clocks.log` puts in the clock group sum to 24.05 mW against the goal of 29.5 (this sum is the project's own reading; sign-off's `goals` verdict was not reached). The ECO's final report read setup +0.13 ns and hold +0.03 ns. `signoff run --release` was not run on it.
 
 Release 2.3: run 25 (`runs/25-release-2.3.rst`) built release 2.3's layout from synthesis in a
 fresh clone of commit b3a702d; after its first sign-off failed the clock power goal (29.648 mW),
