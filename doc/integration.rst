@@ -70,11 +70,13 @@ layout of commit b1b9fc5 (``runs/25-release-2.3.rst``). Release 2.4 mends that c
 restarted a null lying on the stronger of two carriers close in level: it now compares powers and
 holds a channel that it has restarted (``doc/specification.rst``, Coefficient adaptation). It keeps
 the grade, pins and outline, and its layout is built from its own synthesis, so every view is new.
-Run 27 built its layout from synthesis (``runs/27-release-2.4.rst``); its sign-off had not
-ended when the run was stopped, so release 2.4 is not signed off.
+Run 27 built its layout from synthesis (``runs/27-release-2.4.rst``), with the ECO's clock leaf
+trim, and run 28 signed it off (``runs/28-release-2.4-signoff.rst``)::
 
-The views, pins and figures in these notes are release 2.2's (run 23), the last whose figures
-were written here.
+   SIGNOFF PASS stronsay_bft: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The pins and outline of release 2.4 are those of every release since 1.0 (``[frozen]``: 0
+changes). Its figures are in the section Figures (run 28).
 
 Hand-off views
 --------------
@@ -220,10 +222,10 @@ whose gates saw 30.6 um2 of Metal3 before the Metal4 that joins their driver (a 
 230.7 against 200). Release 1.3 moves that Metal3 run to Metal5, and the reading finds no marker
 (run 17). Releases 2.0 and 2.1 have no such hand edit: the flow's antenna stage (``flow/antenna_find.py``,
 ``flow/antenna_mend.py``) reads each gate's cumulative ratio from the database, a macro pin's own
-metal included, and puts a diode beside every gate over 170. In run 23 it flagged 51 gates on 48
-nets, one of them over the deck's 200 (208.1 at an SRAM address input), and left none after 66
-diodes in three rounds (run 22: 25 gates on 23 nets, 27 diodes in two rounds), and the stricter
-reading found no marker on the final GDS. A chip-level check with the same reading sees the block's pins through the abstract's
+metal included, and puts a diode beside every gate over 170. In run 27 (release 2.4) it flagged
+50 gates on 47 nets and left none after 65 diodes in three rounds (run 23: 51 gates on 48 nets,
+one of them over the deck's 200, 66 diodes in three rounds), and the stricter reading found no
+marker on the final GDS (run 28). A chip-level check with the same reading sees the block's pins through the abstract's
 antenna values.
 
 Placement and pins
@@ -332,7 +334,7 @@ of their TopMetal1 straps. The chip feeds them only where its TopMetal2 straps c
 along a TopMetal1 strap between two crossings a pitch ``p`` apart is ``j r p^2 / 8``. With the
 strap's share of the run 15 supply current (``j`` = 2.4 uA/um) and 5.25 mohm/um for a 4 um
 TopMetal1 strap, that adds 0.02 mV at a pitch of 100 um and 0.06 mV at 200 um (an estimate). At
-release 2.2's 133.8 mW (run 23) the current is about 15% higher, 2.8 uA/um, and the same estimate
+release 2.4's 129.0 mW (run 28) the current is about 11% higher, 2.7 uA/um, and the same estimate
 gives 0.02 and 0.07 mV. The measured drop and the power are in the Figures section, and both fit
 the block's share with a wide margin.
 
@@ -447,44 +449,44 @@ the block flat at the chip's own corners.
 Figures
 -------
 
-.. list-table:: Figures of run 23 (release 2.2, ``clk`` at 7.407 ns)
+.. list-table:: Figures of run 28 (release 2.4, ``clk`` at 7.407 ns)
    :header-rows: 1
 
    * - Quantity
      - Value
      - Source
    * - worst setup and recovery slack inside the block, slow corner, maximum RC
-     - +0.164 ns (setup) and +3.430 ns (recovery)
-     - run 23 sign-off
+     - +0.127 ns (setup) and +3.356 ns (recovery)
+     - run 28 sign-off
    * - worst hold slack, every mode and corner
-     - +0.050 ns (fast corner)
-     - run 23 sign-off
-   * - ``scan_en`` in shift mode, 8,635 endpoints
-     - setup +25.26 ns (slow), hold +0.705 ns (fast)
-     - ``make views-sdc-check`` on run 23
+     - +0.035 ns (fast corner)
+     - run 28 sign-off
+   * - ``scan_en`` in shift mode, 8,720 endpoints
+     - setup +24.738 ns (slow), hold +0.7225 ns (fast)
+     - ``make views-sdc-check`` in run 28
    * - port registers from the mean clock arrival, functional mode, every corner
-     - at most 0.081 ns (``clk``) and 0.058 ns (``apb_clk``)
-     - run 23 sign-off
+     - at most 0.095 ns (``clk``) and 0.050 ns (``apb_clk``)
+     - run 28 sign-off
    * - project's SDC on the handed-over parasitics, against sign-off
-     - setup +0.1638 ns (slow), hold +0.0502 ns (fast), both as in sign-off to 0.1 ps
-     - ``make views-sdc-check`` on run 23
+     - setup +0.1271 ns (slow), hold +0.0349 ns (fast), both as in sign-off to 0.1 ps
+     - ``make views-sdc-check`` in run 28
    * - handed-over SDC against the project's SDC, largest slack difference
-     - 0.0009 ns (124,878 endpoint slacks, both modes, three corners)
-     - ``make views-sdc-check`` on run 23
+     - 0.0050 ns (126,105 endpoint slacks, both modes, three corners)
+     - ``make views-sdc-check`` in run 28
    * - power on the sustained workload at 135 MHz, typical corner, functional mode
-     - 133.8 mW (SRAMs 38.7, clock network 28.8, registers 44.0, logic 22.3, leakage 0.02)
-     - run 23 sign-off
+     - 129.0 mW (SRAMs 38.7, clock network 24.1, registers 44.4, logic 21.8, leakage 0.02)
+     - run 28 sign-off
    * - static IR drop, fed over the TopMetal1 straps
-     - ``VDD`` 0.85 mV (0.071%), ``VSS`` 0.913 mV (0.076%)
-     - run 23 sign-off
+     - ``VDD`` 0.672 mV (0.056%), ``VSS`` 0.676 mV (0.056%)
+     - run 28 sign-off
    * - scan chain lengths
-     - chains 0 to 6 1,172 flip-flops (all ``clk``), chain 7 82 (``apb_clk``)
-     - ``make scan-check`` on run 23
+     - chains 0 to 5 1,182 flip-flops and chain 6 1,181 (all ``clk``), chain 7 82 (``apb_clk``)
+     - ``make scan-check`` in run 28
    * - supply straps joined from TopMetal2 at the test top
      - 392 via arrays on each net
-     - ``make views-check`` on run 23
+     - ``make views-check`` in run 28
 
-.. list-table:: Clock insertion delay in ns, run 23 (mean arrival from sign-off; the smallest
+.. list-table:: Clock insertion delay in ns, run 28 (mean arrival from sign-off; the smallest
    ``min_clock_tree_path`` and largest ``max_clock_tree_path`` of the functional models)
    :header-rows: 1
 
@@ -495,35 +497,36 @@ Figures
      - Model ``max_clock_tree_path``
    * - ``clk``
      - slow
-     - 1.549
-     - 0.853
-     - 1.557
+     - 1.561
+     - 0.844
+     - 1.546
    * - ``clk``
      - typical
-     - 1.021
-     - 0.588
-     - 1.030
+     - 1.023
+     - 0.583
+     - 1.022
    * - ``clk``
      - fast
-     - 0.724
-     - 0.441
-     - 0.734
+     - 0.723
+     - 0.435
+     - 0.726
    * - ``apb_clk``
      - slow
-     - 0.919
-     - 0.756
-     - 0.934
+     - 0.944
+     - 0.765
+     - 0.926
    * - ``apb_clk``
      - typical
-     - 0.572
-     - 0.479
-     - 0.600
+     - 0.587
+     - 0.487
+     - 0.595
    * - ``apb_clk``
      - fast
-     - 0.380
-     - 0.320
-     - 0.404
+     - 0.389
+     - 0.327
+     - 0.401
 
+The same tables for release 2.2 (run 23) are in this file as of commit 09cda67.
 The same tables for release 2.1 (run 22) are in this file as of commit f0cc5f8.
 The same tables for release 2.0 (run 21) are in this file as of commit 6523a21.
 

@@ -70,7 +70,8 @@ antenna; by 01:25 also macros, gatesim, constrained, clocks, exceptions, sdc, fr
 ``rebuilt`` and ``lock`` were not applicable (no lock folder beside the clone);
 ``signoff run signoff/stronsay_bft.toml --only lock`` in the project's checkout passed (3 of 3).
 By 02:41 the groups passed were: design, size, bench, coverage, structure, placement, parasitics, electrical, slack, corners, equiv, antenna, mutants, grid, crossings, macros, gatesim, constrained, clocks, exceptions, sdc, frozen, power, rtl, ir, routing, lvs; 0 had failed. drc and goals were still running when the
-session's time ran out, so there is no verdict and the layout is not signed off.
+session's time ran out, so this run has no verdict. Run 28 (``28-release-2.4-signoff.rst``) ran
+sign-off on the same layout to its verdict, ``SIGNOFF PASS``.
 
 ``make power-parts`` on sign-off's power data::
 
@@ -89,4 +90,4 @@ session's time ran out, so there is no verdict and the layout is not signed off.
 
 The instances that sign-off's ``power/clocks.log`` lists in the clock group sum to 24.05 mW in its
 ``power/instances.tsv`` (goal 29.5 mW); this sum is a reading of sign-off's files by the project,
-not sign-off's ``goals`` verdict, which was not reached.
+not sign-off's ``goals`` verdict, which this run did not reach; run 28's ``goals`` read 24.052 mW.

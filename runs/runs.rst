@@ -287,3 +287,14 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - -
      - ``27-release-2.4.rst``
+   * - 28
+     - 09cda67 (the layout of run 27)
+     - sign-off of run 27's layout to its verdict, with the views, the stricter antenna reading and
+       the project's checks: ``SIGNOFF PASS``, clock network 24.052 mW (goal 29.5)
+     - +0.127
+     - 0.0
+     - +0.035
+     - 0
+     - 0
+     - 1,353,096
+     - ``28-release-2.4-signoff.rst``

@@ -6,10 +6,9 @@ strongest narrowband carrier from each channel with an adaptive notch, delays th
 samples by up to 1,024 samples in four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs for the readout buffer,
 and forms eight beams whose power is compared with a tracked noise level. A beam that crosses its
 threshold writes a 64-bit trigger record into a four-entry FIFO. Configuration is over a 32-bit APB
-port on its own clock. The block is one flat hard macro in IHP SG13G2 of 86,863 cells after
-synthesis in release 2.4 by run 27's Yosys report (by sign-off's count, not read for release 2.4:
-86,565 in release 2.3, 85,817 in release 2.2, 89,117 in release 2.1, 83,802 in release 2.0, 78,732
-in release 1.3), and four SRAMs.
+port on its own clock. The block is one flat hard macro in IHP SG13G2 of 86,859 cells after
+synthesis in release 2.4 by sign-off's count (run 28; 86,565 in release 2.3, 85,817 in release 2.2,
+89,117 in release 2.1, 83,802 in release 2.0, 78,732 in release 1.3), and four SRAMs.
 
 ![unit map of the routed design](runs/layout.png)
 
@@ -18,20 +17,30 @@ by `flow/dump_cells.tcl` and `flow/layout_map.py` as `make flow-map` does). The 
 delay buffers orange, crosspoint blue, detectors green, trigger purple, register file pink and
 SRAMs grey.
 
-**Release 2.4, the notch check's mend below, laid out by run 27 from commit fb0cf15: sign-off of this layout had not ended when the run was stopped (see below).
-Release 2.3 (run 25, layout of commit b1b9fc5) is the last layout that sign-off passed in full;
-its check restarts a null that lies on the stronger of two carriers close in level (design review
-L25).**
+**Release 2.4, the notch check's mend below, is signed off: sign-off of run 27's layout (commit
+fb0cf15) ended `SIGNOFF PASS stronsay_bft: 29 passed; not applicable: lock, rebuilt, levels,
+faults, record` in run 28.**
 
 Run 27 (`runs/27-release-2.4.rst`) built release 2.4's layout from synthesis with `make layouts
 NUM_CORES=7` and then `make antenna NUM_CORES=7` in a fresh clone, with release 1.0's layout
 beside it; the base stages are those of commit ebe3e89 and the ECO and antenna stage those of
 fb0cf15, whose stamp keeps the same base stages, so a clean build of fb0cf15 gives the same
 layout. The ECO makes 1,615 clock leaves that drive only register clock pins sg13g2_buf_4
-(`flow/clock_trim.tcl`; `doc/specification.rst`, Clocking and timing budget). `make signoff-run
-NUM_CORES=14` then ran sign-off in the same clone: by 02:41 every group that had ended had passed (design, size, bench, coverage, structure, placement, parasitics, electrical, slack, corners, equiv, antenna, mutants, grid, crossings, macros, gatesim, constrained, clocks, exceptions, sdc, frozen, power, rtl, ir, routing, lvs), and drc and goals were still running when the session's time ran out, so release 2.4 is not signed off. The clone had no lock folder beside
-it, and `signoff run signoff/stronsay_bft.toml --only lock` in the project's checkout passed.
-On sign-off's power data, `make power-parts` gives 128.973 mW on the workload at 135 MHz and 17.056 mW in the clock leaf buffers (on a sign-off of the same base layout without the trim, run 26, whose record was not kept: 134.600 and 22.564 mW), and the instances that sign-off's `power/clocks.log` puts in the clock group sum to 24.05 mW against the goal of 29.5 (this sum is the project's own reading; sign-off's `goals` verdict was not reached). The ECO's final report read setup +0.13 ns and hold +0.03 ns. `signoff run --release` was not run on it.
+(`flow/clock_trim.tcl`; `doc/specification.rst`, Clocking and timing budget). Run 27's sign-off
+was stopped before `drc` and `goals` had ended. Run 28 (`runs/28-release-2.4-signoff.rst`) ran
+`make signoff-run NUM_CORES=14` on the same layout in the same clone, pulled to commit 09cda67
+(documents only; the stage stamp built no stage again), and sign-off passed every group with the
+kit's extra DRC rules (862 KLayout rules, no marker): setup +0.127 ns, hold +0.035 ns, power
+128.97 mW on the workload at 135 MHz (goal 137), clock network 24.052 mW (goal 29.5; 29.564 mW
+without the trim, in `make signoff` of commit ebe3e89), mean `clk` insertion 1.561 ns (goal 2.0),
+IR drop 0.672 mV on VDD and 0.676 mV on VSS, LVS of 385,738 instances, 97,245 nets and 397 ports.
+The clone had no lock folder beside it, so `lock` was not applicable there; `signoff run
+signoff/stronsay_bft.toml --only lock` in the project's checkout passed. The project's checks ended
+`signoff: 9 passed, 0 failed, 1 listed misses`; the miss is `check-floorplan` at 51.13% against
+its bound of 51% (below, Closed and open). `make power-parts` gives 17.056 mW in the clock leaf
+buffers (on a sign-off of the same base layout without the trim, run 26, whose record was not
+kept: 134.600 mW in total and 22.564 mW in the leaves). `signoff run --release` was not run to
+its end on this layout.
 
 Release 2.3: run 25 (`runs/25-release-2.3.rst`) built release 2.3's layout from synthesis in a
 fresh clone of commit b3a702d; after its first sign-off failed the clock power goal (29.648 mW),
@@ -344,27 +353,27 @@ tree of its own from `flow/reset_tree.tcl` (1,215 buffers, fanout 8), and the ha
 shift-mode timing models (L8). The timing models are written without the constraints' driving
 cells, and the abstract has antenna values on its 387 connected signal pins (L10).
 
-| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13, 120 MHz) | Releases 1.2 and 1.3 (runs 15 and 18, 120 MHz) | Release 2.0 (run 21, 135 MHz) | Release 2.1 (run 22, 135 MHz) | Release 2.2 (run 23, 135 MHz) |
-| --- | --- | --- | --- | --- | --- |
-| total | 134.2 | 115.9 | 129.7 | 135.1 | 133.8 |
-| clock network | 43.3 | 25.0 | 28.4 | 29.1 | 28.8 |
-| sequential (flip-flops, clock pins included) | 38.3 | 38.3 | 42.6 | 44.8 | 44.0 |
-| SRAMs | 34.8 | 34.8 | 38.7 | 38.7 | 38.7 |
-| combinational | 17.7 | 17.7 | 19.9 | 22.5 | 22.3 |
-| of it hold buffers | 0.19 (313 cells) | 0.07 (80 cells) | 0.08 (80 cells) | 0.07 (70 cells) | 0.08 (73 cells) |
-| clock leaf buffers (`make power-parts`) | 34.7 (2,263 buf_16) | 19.1 (2,256 buf_8) | 21.6 (2,305 buf_8) | 21.7 (2,286 buf_8) | 21.9 (2,293 buf_8) |
-| clock pad buffers | 3.0 (275) | 0.8 (153) | 1.1 (184) | 1.4 (231) | 1.1 (173) |
-| clock tap buffers | 2.3 (111) | 2.3 (81) | 2.6 (81) | 2.7 (84) | 2.7 (83) |
-| clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) |
-| clock gates | 0.7 (154) | 1.4 (342) | 1.5 (347) | 1.6 (346) | 1.6 (349) |
-
-| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Release 2.0 (run 21) | Release 2.1 (run 22) | Release 2.2 (run 23) | Target |
+| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13, 120 MHz) | Releases 1.2 and 1.3 (runs 15 and 18, 120 MHz) | Release 2.0 (run 21, 135 MHz) | Release 2.1 (run 22, 135 MHz) | Release 2.2 (run 23, 135 MHz) | Release 2.4 (run 28, 135 MHz) |
 | --- | --- | --- | --- | --- | --- | --- |
-| mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | 1.564 ns | 1.556 ns | 1.549 ns | at most 2.0 ns |
-| SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0.546 to 0.632 ns | 0.581 to 0.590 ns | 0.593 to 0.624 ns | 0 to 1.0 ns (2.0: 0.3 to 1.0 ns) |
-| skew over every register (sign-off's `clock_skew_ns`) | 0.239 ns | 0.219 ns | 0.201 ns | 0.251 ns | 0.225 ns | at most 0.3 ns |
-| clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | 69.8 ps | 63.9 ps | 69.1 ps | at most 150 ps |
-| port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | 0.109 ns | 0.153 ns | 0.123 ns | at most 0.5 ns |
+| total | 134.2 | 115.9 | 129.7 | 135.1 | 133.8 | 129.0 |
+| clock network | 43.3 | 25.0 | 28.4 | 29.1 | 28.8 | 24.1 |
+| sequential (flip-flops, clock pins included) | 38.3 | 38.3 | 42.6 | 44.8 | 44.0 | 44.4 |
+| SRAMs | 34.8 | 34.8 | 38.7 | 38.7 | 38.7 | 38.7 |
+| combinational | 17.7 | 17.7 | 19.9 | 22.5 | 22.3 | 21.8 |
+| of it hold buffers | 0.19 (313 cells) | 0.07 (80 cells) | 0.08 (80 cells) | 0.07 (70 cells) | 0.08 (73 cells) | 0.06 (63 cells) |
+| clock leaf buffers (`make power-parts`) | 34.7 (2,263 buf_16) | 19.1 (2,256 buf_8) | 21.6 (2,305 buf_8) | 21.7 (2,286 buf_8) | 21.9 (2,293 buf_8) | 17.1 (1,615 buf_4, 748 buf_8) |
+| clock pad buffers | 3.0 (275) | 0.8 (153) | 1.1 (184) | 1.4 (231) | 1.1 (173) | 0.95 (244) |
+| clock tap buffers | 2.3 (111) | 2.3 (81) | 2.6 (81) | 2.7 (84) | 2.7 (83) | 2.7 (86) |
+| clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) |
+| clock gates | 0.7 (154) | 1.4 (342) | 1.5 (347) | 1.6 (346) | 1.6 (349) | 1.6 (365) |
+
+| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Release 2.0 (run 21) | Release 2.1 (run 22) | Release 2.2 (run 23) | Release 2.4 (run 28) | Target |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | 1.564 ns | 1.556 ns | 1.549 ns | 1.561 ns | at most 2.0 ns |
+| SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0.546 to 0.632 ns | 0.581 to 0.590 ns | 0.593 to 0.624 ns | 0.576 to 0.636 ns | 0 to 1.0 ns (2.0: 0.3 to 1.0 ns) |
+| skew over every register (sign-off's `clock_skew_ns`) | 0.239 ns | 0.219 ns | 0.201 ns | 0.251 ns | 0.225 ns | 0.189 ns | at most 0.3 ns |
+| clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | 69.8 ps | 63.9 ps | 69.1 ps | 110.7 ps | at most 150 ps |
+| port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | 0.109 ns | 0.153 ns | 0.123 ns | 0.110 ns | at most 0.5 ns |
 
 Releases 1.0 (commit a5792c8, run 11), 1.1 (commit 221029a, run 13) and 1.2 (commit c3fb2d6,
 runs 15 and 16) stay buildable from their commits. The outline was fixed at RTL freeze (commit
@@ -375,40 +384,41 @@ write and the APB access phase were changed after the freeze, for the setup miss
 
 ## Targets and measured results
 
-Release 2.2's figures are from run 23 (`make signoff` from a clean checkout of commit 04817e7),
-release 2.1's from run 22 (completed from the ECO at commit 9e94db2). Limits are release 2.2's,
-which are those of releases 2.1 and 2.0. Release 2.0's column (run 21) is in this file as of commit
-f0cc5f8.
+Release 2.4's figures are from run 28 (sign-off of run 27's layout, built from synthesis in a clean
+clone), release 2.2's from run 23 (`make signoff` from a clean checkout of commit 04817e7). Release
+2.3's figures are in its run record (`runs/25-release-2.3.rst`). Limits are those of releases 2.0
+to 2.4. The columns of release 2.1 (run 22) and release 2.0 (run 21) are in this file as of commits
+09cda67 and f0cc5f8.
 
-| Target | Limit | Release 2.2 (run 23) | Release 2.1 (run 22) | Source |
+| Target | Limit | Release 2.4 (run 28) | Release 2.2 (run 23) | Source |
 | --- | --- | --- | --- | --- |
-| Compute clock, setup at the slow corner | 7.407 ns, slack at least 0 | +0.164 ns (`u_notch_1/stage2_valid` to `g1[0]`) | +0.134 ns (`u_notch_5/stage2_valid` to `z[18]`) | sign-off |
-| Hold, every mode and corner | slack at least 0 | +0.050 ns worst (fast) | +0.049 ns worst (fast) | sign-off |
-| Recovery and removal, both modes | slack at least 0 | +3.43 ns recovery (slow), +0.46 ns removal (fast) | +3.49 ns recovery (slow), +0.38 ns removal (fast) | sign-off |
-| Timing exceptions | a reason for each | 15, covering 39,474 endpoints | 15, covering 28,904 endpoints | sign-off `exceptions` |
+| Compute clock, setup at the slow corner | 7.407 ns, slack at least 0 | +0.127 ns (`beam[4].u_detector/noise_load` to `threshold[23]`) | +0.164 ns (`u_notch_1/stage2_valid` to `g1[0]`) | sign-off |
+| Hold, every mode and corner | slack at least 0 | +0.035 ns worst (fast) | +0.050 ns worst (fast) | sign-off |
+| Recovery and removal, both modes | slack at least 0 | +3.36 ns recovery (slow), +0.27 ns removal (fast) | +3.43 ns recovery (slow), +0.46 ns removal (fast) | sign-off |
+| Timing exceptions | a reason for each | 15, covering 39,920 endpoints | 15, covering 39,474 endpoints | sign-off `exceptions` |
 | APB clock | 50 MHz | met in both modes | met in both modes | sign-off |
-| Scan shift | 25 MHz | met, with `scan_en` timed (setup +25.26 ns slow, hold +0.705 ns fast, 8,635 endpoints); eight chains shift 1,236 cycles at 40 ns in simulation | met, with `scan_en` timed (setup +25.45 ns slow, hold +0.679 ns fast, 8,718 endpoints); eight chains shift 1,249 cycles at 40 ns in simulation | sign-off, `make views-sdc-check`, `make scan-check` |
-| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated, in ns at both grades | held by sign-off's sdc and slack checks; port registers within 0.123 ns of the mean clock arrival (`port_skew_ns`; 0.081 ns in functional mode) | held by sign-off's sdc and slack checks; port registers within 0.153 ns of the mean clock arrival (`port_skew_ns`; 0.096 ns in functional mode) | sign-off |
+| Scan shift | 25 MHz | met, with `scan_en` timed (setup +24.738 ns slow, hold +0.7225 ns fast, 8,720 endpoints); eight chains shift 1,246 cycles at 40 ns in simulation | met, with `scan_en` timed (setup +25.26 ns slow, hold +0.705 ns fast, 8,635 endpoints); eight chains shift 1,236 cycles at 40 ns in simulation | sign-off, `make views-sdc-check`, `make scan-check` |
+| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated, in ns at both grades | held by sign-off's sdc and slack checks; port registers within 0.110 ns of the mean clock arrival (`port_skew_ns`; 0.095 ns in functional mode) | held by sign-off's sdc and slack checks; port registers within 0.123 ns of the mean clock arrival (`port_skew_ns`; 0.081 ns in functional mode) | sign-off |
 | Slew, capacitance, fanout | kit limits, fanout 8 | met | met | sign-off |
-| Power on `test=workload`, typical corner | at most 137 mW, clock network at most 29.5 mW | 133.8 mW, clock network 28.8 mW, at 135 MHz | 135.1 mW, clock network 29.1 mW, at 135 MHz | sign-off goals |
-| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.549 ns | 1.556 ns | sign-off goal, `make clock-report` |
-| SRAM clock ahead of its capture flip-flops | at least 0.3 ns (2.0, S3) and at most 1.0 ns at the slow corner, never behind | 0.593 to 0.624 ns (slow), 0.238 to 0.263 ns (fast) | 0.581 to 0.590 ns (slow), 0.244 to 0.248 ns (fast) | `make clock-report` |
-| Skew over every register | at most 0.3 ns | 0.225 ns | 0.251 ns | sign-off `clock_skew_ns` |
+| Power on `test=workload`, typical corner | at most 137 mW, clock network at most 29.5 mW | 129.0 mW, clock network 24.1 mW, at 135 MHz | 133.8 mW, clock network 28.8 mW, at 135 MHz | sign-off goals |
+| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.561 ns | 1.549 ns | sign-off goal, `make clock-report` |
+| SRAM clock ahead of its capture flip-flops | at least 0.3 ns (2.0, S3) and at most 1.0 ns at the slow corner, never behind | 0.576 to 0.636 ns (slow), 0.241 to 0.256 ns (fast) | 0.593 to 0.624 ns (slow), 0.238 to 0.263 ns (fast) | `make clock-report` |
+| Skew over every register | at most 0.3 ns | 0.189 ns | 0.225 ns | sign-off `clock_skew_ns` |
 | Throughput | every beam on every sample | 100% of workload samples bit-exact | 100% of workload samples bit-exact | bench `test=workload` |
 | Trigger latency at zero tap delay | at most 14 cycles | 11 cycles | 11 cycles | bench `test=workload` |
 | APB latency | `apb_pready` in cycle 7 at 7.407 and 8.333 ns | cycle 7 at both; the locked bench passes at both periods | cycle 7 at both; the locked bench passes at both periods | sign-off `bench`, `make bench-120` |
-| Outline and utilization | about 1.5:1; 45 to 51% at the floorplan | aspect 1.499, 50.73% (0.510 in the floorplan stage's log) | aspect 1.499, 52.04% (52.3% in the floorplan stage's log): missed (L17) | `make check-floorplan` |
+| Outline and utilization | about 1.5:1; 45 to 51% at the floorplan | aspect 1.499, 51.13%: missed (S4), a listed miss (see Closed and open) | aspect 1.499, 50.73% (0.510 in the floorplan stage's log) | `make check-floorplan` |
 | Die area | at most 3,122,300 um2 | 3,122,254 um2 | 3,122,254 um2 | sign-off goal |
 | Ports, pins, pin order, outline | those of the released layouts | `[frozen]` against release 1.0: 0 changes in each | `[frozen]` against release 1.0: 0 changes in each | sign-off `frozen` |
 | Signal layers | Metal1 to Metal5 | pass | pass | sign-off routing check |
-| Static IR drop | at most 3% per rail | VDD 0.85 mV (0.071%), VSS 0.913 mV (0.076%) | VDD 1.12 mV (0.093%), VSS 0.654 mV (0.055%) | sign-off |
+| Static IR drop | at most 3% per rail | VDD 0.672 mV (0.056%), VSS 0.676 mV (0.056%) | VDD 0.85 mV (0.071%), VSS 0.913 mV (0.076%) | sign-off |
 | DRC | no marker | none, with the kit's main and extra rules (862 KLayout rules) | none, with the kit's main and extra rules (862 KLayout rules) | sign-off |
-| LVS | no difference | pass, 382,265 instances, 96,769 nets, 397 ports | pass, 378,772 instances, 98,440 nets, 397 ports | sign-off |
-| Antennas | no marker | none in sign-off's check and none in the stricter reading; the antenna stage flagged 51 gates and left none | none in sign-off's check and none in the stricter reading; the antenna stage flagged 25 gates and left none | sign-off, `make antenna-strict`, flow log |
+| LVS | no difference | pass, 385,738 instances, 97,245 nets, 397 ports | pass, 382,265 instances, 96,769 nets, 397 ports | sign-off |
+| Antennas | no marker | none in sign-off's check and none in the stricter reading; the antenna stage flagged 50 gates and left none | none in sign-off's check and none in the stricter reading; the antenna stage flagged 51 gates and left none | sign-off, `make antenna-strict`, flow log |
 | Equivalence | the layout against its synthesis, and the RTL | proved (`equiv`, `rtl`) | proved (`equiv`, `rtl`) | sign-off |
-| Gate simulation, coverage, mutants | sign-off's bars | pass: 24 gate-level runs, lines and branches 100%, mutants 30 of 30 and control 18 of 20 | pass: 24 gate-level runs, lines 100% and branches 99.5%, mutants 30 of 30 and control 18 of 20 | sign-off |
-| Crosspoint track usage | reported | Metal2 22.1%, Metal3 30.3%, Metal4 17.6%, Metal5 16.9% | Metal2 21.8%, Metal3 29.8%, Metal4 18.5%, Metal5 14.7% | `make xpoint-tracks` |
-| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 85,817 cells after synthesis, against which `equiv` proves the layout | 89,117 cells after synthesis, against which `equiv` proves the layout | sign-off; run 01 |
+| Gate simulation, coverage, mutants | sign-off's bars | pass: 24 gate-level runs, lines and branches 100%, mutants 30 of 30 and control 18 of 20 | pass: 24 gate-level runs, lines and branches 100%, mutants 30 of 30 and control 18 of 20 | sign-off |
+| Crosspoint track usage | reported | Metal2 21.8%, Metal3 29.9%, Metal4 19.4%, Metal5 13.8% | Metal2 22.1%, Metal3 30.3%, Metal4 17.6%, Metal5 16.9% | `make xpoint-tracks` |
+| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 86,859 cells after synthesis, against which `equiv` proves the layout | 85,817 cells after synthesis, against which `equiv` proves the layout | sign-off; run 01 |
 
 The beam count is 8, the smallest of the planned range, because the first synthesis (run 01)
 found even that far above the planned 32,000 cells, and the planned size stands corrected to the
@@ -418,6 +428,12 @@ limits, and `make clock-report` fails where either clocking target of the specif
 lead floor of release 2.0, is missed.
 
 ### Closed and open
+
+Closed in release 2.4 (runs 27 and 28): the restart of a null lying on the stronger of two
+carriers close in level (L25, L26), and the clock network's power, which `make signoff` of commit
+ebe3e89 read as 29.564 mW against the goal of 29.5 mW. The ECO's clock leaf trim
+(`flow/clock_trim.tcl`) brings it to 24.052 mW on the layout of run 27, and sign-off passed in
+run 28.
 
 Closed in release 2.2 (run 23): a weaker carrier near the null's start that held the notch (L19),
 with a bench case that fails on release 2.1's RTL and model and `make notch-sweep`; the
@@ -455,7 +471,8 @@ values (L10).
 
 Open, none of them a sign-off item:
 
-- `signoff run --release` was not run on run 25's layout, for lack of time in the session.
+- `signoff run --release` was not run to its end on run 27's layout, nor on run 25's; sign-off's
+  `drc` group with the extra rules alone took 2 h 58 min in run 28.
 - The bench catches a tick-count limit of 22 in place of 23 only in channel 2, whose check window
   the follow case places between the 22nd and 23rd ticks; `make notch-check-trace` compares every
   channel's tick count with the model's at every sample and would catch it in any channel. No test
@@ -498,15 +515,22 @@ Open, none of them a sign-off item:
   only while `request_seen` is low, when the `clk` side can no longer capture a request. This
   rests on reading the RTL: `make apb-reset-skew` skews the `clk` reset on reads only, and no
   test skews the APB reset.
-- The hold margin is +0.050 ns at the fast corner, from `scan_in[7]` to the scan input of
-  `u_rst_apb.stage1`; the ECO's hold margin is 0.05 ns on its own estimate.
+- The hold margin is +0.035 ns at the fast corner in run 28's sign-off, from
+  `u_dbuf_3/sram_wdata[5]` to the SRAM's `A_DIN[5]`, below the ECO's own hold margin of 0.05 ns;
+  the ECO's final report read +0.03 ns.
+- The clock leaf trim bounds each register's clock arrival by the span before the trim at the
+  slow corner only; the typical and fast corners are left to sign-off's clock checks, which
+  passed in run 28. The trim raised the worst clock pin slew at the typical corner from 69.1 ps
+  (run 23) to 110.7 ps, under the limit of 150 ps. The leaf size and the pads' size are chosen in
+  the ECO on the routed layout; the clock tree stage, global and detailed routing see
+  sg13g2_buf_8 leaves and sg13g2_buf_4 pads.
 - The flow's repair after global routing is left out (it did not end in run 20); the ECO repairs
   the extracted layout instead.
 - The assertion `response_held`'s window holds for a `clk` of 120 or 135 MHz with `apb_clk` at
   50 MHz (three `clk` edges cover one `apb_clk` period); a slower `clk` would need a wider one.
-- Two control mutants survive in the draw of run 25's sign-off: 104 (`u_xpoint.sum_valid` not
-  reset; 102 in release 2.2's draw) and 101 (`u_apb.u_regs.response_pending` not reset; 99 in
-  release 2.2's). Killing either needs a
+- Two control mutants survive in the draw of run 28's sign-off, as in run 25's: 104
+  (`u_xpoint.sum_valid` not reset; 102 in release 2.2's draw) and 101
+  (`u_apb.u_regs.response_pending` not reset; 99 in release 2.2's). Killing either needs a
   reset shorter than the specification's minimum of 80 ns with the clocks running, since the
   first `clk` edge in reset loads each from a register that is reset; no test was added.
 - The assertions `access_held` and `response_held` rebuild the synchronizer stages from `$past`
@@ -516,8 +540,8 @@ Open, none of them a sign-off item:
 - No RTL clock gate was added; the study did not look for registers that load unchanged data.
 - The timing models give each setup and hold value at an ideal input transition, since they are
   written without the SDC's driving cells.
-- Release 2.2's layout was not signed off at 8.333 ns; the bench runs at that period as
-  `make bench-120`. Releases 2.1, 2.0 and 1.3 were not rebuilt in run 23.
+- Release 2.4's layout was not signed off at 8.333 ns; the bench runs at that period as
+  `make bench-120`. Releases 2.3, 2.2, 2.1, 2.0 and 1.3 were not rebuilt in run 27.
 
 ## Repository
 
@@ -547,7 +571,7 @@ detector from commit 07f393e.
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 907 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit f5210d4 with an empty environment (`ci: 11 passed, 0 failed, 0 listed misses`); from a fresh clone of bfef23f, release 2.2's last commit before the notch change, it took 877 s (`ci: 10 passed, 0 failed, 0 listed misses`) |
+| `bash .ci/run` | the CI, `make ci`, which took 907 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit f5210d4 with an empty environment (`ci: 11 passed, 0 failed, 0 listed misses`); from a fresh clone of bfef23f, release 2.2's last commit before the notch change, it took 877 s (`ci: 10 passed, 0 failed, 0 listed misses`); from a fresh clone of fb0cf15 (release 2.4 with the clock leaf trim), with an empty HOME and beside a layout run on the same fifteen cores, it took 2,232 s (`ci: 12 passed, 0 failed, 1 listed misses`) |
 | `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the notch sweep, follow, strongest-carrier and check trace tests, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
 | `make notch-follow` | the strongest carrier changing at sample 40,000 after the null has settled, through the model's eight notches at every k and at 120 and 135 MHz, failing when a null stays nearer the weaker carrier |
 | `make notch-strongest` | the locked pair of 0.169415 `fs` and (1 - 0.169415) / 3 `fs` at k = 4 and MU 5 over 150,000 samples, every `COEF` read from sample 40,000 on within 14 LSB of -248.3; 256 drawn pairs, half of them phase-locked, at every k and both rates, failing at any restart of a null that lies on the stronger carrier; and 1000 counts at 50 MHz with 800 or 900 at 20 MHz of 135 MHz at k = 4 and 3, failing at any restart from sample 40,000 on or any read that leaves the 50 MHz carrier less than 6 dB down |
@@ -571,7 +595,7 @@ detector from commit 07f393e.
 | `make clock-report` | insertion, skew, port registers and SRAM clock lead on a routed database, failing on the specification's clocking targets |
 | `make power-parts` | sign-off's power of every cell summed by part of the design |
 | `make antenna-strict` | the final GDS against a stricter reading of the kit's antenna deck, which credits a diffusion only from the metal step that joins it; 26 minutes at six threads (run 17) |
-| `make signoff` | the layout from synthesis through `make antenna` and, beside it, `make release-1.0`; then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.0 digests, the bench at 8.333 ns, the APB reset skew test, scan shift, floorplan, clock report, crosspoint track usage). It took 4 h 38 min on fifteen cores in run 23: the layout 2 h 27 min through the ECO and antenna stage (about 1 h 12 min of it to the base stages' final report), and sign-off with the checks 2 h 11 min. Release 1.3's `make signoff` (its metal ECO of release 1.2) runs from commit 07f393e; it took 4 h 50 min in run 18 |
+| `make signoff` | the layout from synthesis through `make antenna` and, beside it, `make release-1.0`; then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.0 digests, the bench at 8.333 ns, the APB reset skew test, scan shift, floorplan, clock report, crosspoint track usage). It took 4 h 38 min on fifteen cores in run 23: the layout 2 h 27 min through the ECO and antenna stage (about 1 h 12 min of it to the base stages' final report), and sign-off with the checks 2 h 11 min. For release 2.4, the ECO and antenna stage took 3 h 2 min at seven threads in run 27, and sign-off with the checks 3 h 12 min at 14 threads in run 28, 2 h 58 min of it in sign-off's `drc` group with the extra rules. Release 1.3's `make signoff` (its metal ECO of release 1.2) runs from commit 07f393e; it took 4 h 50 min in run 18 |
 
 `build/` may be a link to a folder elsewhere; everything under it is rebuilt from the
 committed files.
