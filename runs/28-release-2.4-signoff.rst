@@ -20,9 +20,15 @@ the kit's extra rules took 10,650 s; two of its six extra decks ran on one threa
 applicable there; ``signoff run signoff/stronsay_bft.toml --only lock`` in the project's checkout
 at 09cda67 with the documents of this run passed (3 of 3 items).
 
-``signoff run signoff/stronsay_bft.toml --release -j 10 --out build/signoff/release`` began at
-07:28 in the same clone, beside the project's last checks; it had not ended when this record was
-written.
+``signoff run signoff/stronsay_bft.toml --release -j 10 --out build/signoff/release`` ran from
+07:28 to 07:53 in the same clone, beside the project's last checks, and ended::
+
+   SIGNOFF PASS stronsay_bft: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its ``record`` group compared the run's figures with this run's ``runs/signoff.csv`` (18 of 18
+within bounds). Its ``drc`` ran the kit's main rules only (590 KLayout rules, no marker, 1,498 s)
+and noted ``the kit's extra rules were not run: this is a release of over 10,000 cells``; the
+extra rules were judged in the sign-off run above.
 
 Sign-off
 --------

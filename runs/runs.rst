@@ -290,7 +290,8 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
    * - 28
      - 09cda67 (the layout of run 27)
      - sign-off of run 27's layout to its verdict, with the views, the stricter antenna reading and
-       the project's checks: ``SIGNOFF PASS``, clock network 24.052 mW (goal 29.5)
+       the project's checks: ``SIGNOFF PASS``, clock network 24.052 mW (goal 29.5); then
+       ``--release``: ``SIGNOFF PASS``, record 18 of 18
      - +0.127
      - 0.0
      - +0.035

@@ -39,8 +39,10 @@ signoff/stronsay_bft.toml --only lock` in the project's checkout passed. The pro
 `signoff: 9 passed, 0 failed, 1 listed misses`; the miss is `check-floorplan` at 51.13% against
 its bound of 51% (below, Closed and open). `make power-parts` gives 17.056 mW in the clock leaf
 buffers (on a sign-off of the same base layout without the trim, run 26, whose record was not
-kept: 134.600 mW in total and 22.564 mW in the leaves). `signoff run --release` was not run to
-its end on this layout.
+kept: 134.600 mW in total and 22.564 mW in the leaves). `signoff run --release -j 10` on the same
+layout then ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable: lock, rebuilt, levels,
+faults` (record 18 of 18; its DRC ran the kit's main rules only, as sign-off does for a release of
+over 10,000 cells).
 
 Release 2.3: run 25 (`runs/25-release-2.3.rst`) built release 2.3's layout from synthesis in a
 fresh clone of commit b3a702d; after its first sign-off failed the clock power goal (29.648 mW),
@@ -471,8 +473,6 @@ values (L10).
 
 Open, none of them a sign-off item:
 
-- `signoff run --release` was not run to its end on run 27's layout, nor on run 25's; sign-off's
-  `drc` group with the extra rules alone took 2 h 58 min in run 28.
 - The bench catches a tick-count limit of 22 in place of 23 only in channel 2, whose check window
   the follow case places between the 22nd and 23rd ticks; `make notch-check-trace` compares every
   channel's tick count with the model's at every sample and would catch it in any channel. No test
@@ -571,7 +571,7 @@ detector from commit 07f393e.
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 907 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit f5210d4 with an empty environment (`ci: 11 passed, 0 failed, 0 listed misses`); from a fresh clone of bfef23f, release 2.2's last commit before the notch change, it took 877 s (`ci: 10 passed, 0 failed, 0 listed misses`); from a fresh clone of fb0cf15 (release 2.4 with the clock leaf trim), with an empty HOME and beside a layout run on the same fifteen cores, it took 2,232 s (`ci: 12 passed, 0 failed, 1 listed misses`) |
+| `bash .ci/run` | the CI, `make ci`, which took 907 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit f5210d4 with an empty environment (`ci: 11 passed, 0 failed, 0 listed misses`); from a fresh clone of bfef23f, release 2.2's last commit before the notch change, it took 877 s (`ci: 10 passed, 0 failed, 0 listed misses`); from a fresh clone of fb0cf15 (release 2.4 with the clock leaf trim), with an empty HOME and beside a layout run on the same fifteen cores, it took 2,232 s (`ci: 12 passed, 0 failed, 1 listed misses`); from a fresh clone of 7d6e907 (run 28's documents), with an empty HOME on cores 7 to 14 (`taskset -c 7-14`) beside sign-off's release run, it took 1,693 s by its checks' times (`ci: 12 passed, 0 failed, 1 listed misses`) |
 | `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the notch sweep, follow, strongest-carrier and check trace tests, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
 | `make notch-follow` | the strongest carrier changing at sample 40,000 after the null has settled, through the model's eight notches at every k and at 120 and 135 MHz, failing when a null stays nearer the weaker carrier |
 | `make notch-strongest` | the locked pair of 0.169415 `fs` and (1 - 0.169415) / 3 `fs` at k = 4 and MU 5 over 150,000 samples, every `COEF` read from sample 40,000 on within 14 LSB of -248.3; 256 drawn pairs, half of them phase-locked, at every k and both rates, failing at any restart of a null that lies on the stronger carrier; and 1000 counts at 50 MHz with 800 or 900 at 20 MHz of 135 MHz at k = 4 and 3, failing at any restart from sample 40,000 on or any read that leaves the 50 MHz carrier less than 6 dB down |
