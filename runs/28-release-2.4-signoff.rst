@@ -10,10 +10,10 @@ The run
 
 The clone of run 27 (``/var/cache/run27``, ``build/`` linked to ``/var/cache/run27-build``) was
 pulled from commit fb0cf15 to 09cda67, which changes documents only. ``make signoff-run
-NUM_CORES=14`` builds the views after the antenna stage, and the stage stamp printed ``stamp:
-unchanged: synth floorplan place cts route final eco antenna views; to build: none``, so no stage
-of run 27 was built again. ``make signoff-run NUM_CORES=14`` began on 2026-12-31 at 04:19 on fifteen cores and ended at
-07:31: sign-off with ``--record`` at 14 threads, the views with their checks and ``make
+NUM_CORES=14`` began on 2026-12-31 at 04:19 on fifteen cores and ended at 07:31. It builds the
+views after the antenna stage, and the stage stamp printed ``stamp: unchanged: synth floorplan
+place cts route final eco antenna views; to build: none``, so no stage of run 27 was built again.
+The run held sign-off with ``--record`` at 14 threads, the views with their checks and ``make
 antenna-strict`` beside it, and the project's other checks after it. Sign-off's ``drc`` group with
 the kit's extra rules took 10,650 s; two of its six extra decks ran on one thread each from
 04:36 to 07:00 and 07:17. The clone had no lock folder beside it, so sign-off's ``lock`` group was not
@@ -99,8 +99,11 @@ sign-off (the layout and the workload are the same)::
 
 Of the 2,363 clock leaf buffers, 1,615 are sg13g2_buf_4 (the trim) and 748 sg13g2_buf_8.
 
-The trim raised the worst clock pin slew at the typical corner from 69.1 ps (release 2.2, run 23)
-to 110.75 ps, under the limit of 150 ps. The 748 leaf buffers that stay sg13g2_buf_8 are the 696 that
-drive a pin other than a register's clock and the 52 that the trim's rounds set back (run 27).
+The worst clock pin slew at the typical corner is 110.75 ps, under the limit of 150 ps, against
+69.1 ps in release 2.2 (run 23, a layout without the trim). That the rise comes from the
+sg13g2_buf_4 leaves is inferred, not measured on this layout with and without the trim. Of the
+748 leaf buffers that stay sg13g2_buf_8, 52 are those that the trim's rounds set back in run 27;
+the other 696 are the 2,363 leaves less the 1,667 that the trim found driving only register
+clock pins, a difference of counts, not a listing.
 
 ``runs/signoff.csv`` is the file that this run's ``--record`` wrote.

@@ -520,8 +520,9 @@ Open, none of them a sign-off item:
   the ECO's final report read +0.03 ns.
 - The clock leaf trim bounds each register's clock arrival by the span before the trim at the
   slow corner only; the typical and fast corners are left to sign-off's clock checks, which
-  passed in run 28. The trim raised the worst clock pin slew at the typical corner from 69.1 ps
-  (run 23) to 110.7 ps, under the limit of 150 ps. The leaf size and the pads' size are chosen in
+  passed in run 28. The worst clock pin slew at the typical corner is 110.7 ps in run 28, under
+  the limit of 150 ps, against 69.1 ps in run 23 (release 2.2, without the trim); that the
+  sg13g2_buf_4 leaves cause the rise is inferred, not measured on one layout. The leaf size and the pads' size are chosen in
   the ECO on the routed layout; the clock tree stage, global and detailed routing see
   sg13g2_buf_8 leaves and sg13g2_buf_4 pads.
 - The flow's repair after global routing is left out (it did not end in run 20); the ECO repairs
