@@ -33,7 +33,7 @@ early: place-gp
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
 # every check runs, also after one has failed, and the closing line counts them
-CI_CHECKS := function bench-120 apb-reset-skew detector-equiv stamp-dates xcheck notch-sweep notch-follow notch-strongest notch-check-trace check-place \
+CI_CHECKS := function bench-120 apb-reset-skew detector-equiv stamp-dates xcheck notch-sweep notch-follow notch-strongest notch-noise notch-check-trace check-place \
   "check-floorplan FLOW_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb" early
 
 ci:

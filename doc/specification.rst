@@ -97,7 +97,7 @@ cycle.
      -
    * - 2
      - notch numerator ``z``, scaled coefficient ``b``, product ``p``, regressor ``g``, shared
-       acquisition phase, tick counts, the check's sample count, step, sum and hold bits
+       acquisition phase, tick counts, the check's sample count, step and sum
      - ``KSEL`` (L), ``MU`` (L), ``FREEZE``
    * - 3
      - notch state ``y`` and 16-bit output ``u``
@@ -211,8 +211,8 @@ carrier that has ceased to be the strongest.
 
 A tick count of each channel, 5 bits, is 0 after reset, after every APB write to ``COEF[c]`` and
 after a restart by the check. It counts the ticks that the channel takes while not frozen and stops
-at 23. The channel acquires while the count is below 15 and tracks from 15 on, so acquisition ends
-at the fifteenth tick and tracking has run for eight ticks before the check may restart it. The
+at 31. The channel acquires while the count is below 15 and tracks from 15 on, so acquisition ends
+at the fifteenth tick and tracking has run for sixteen ticks before the check judges the channel. The
 ticks come from a phase register shared by the eight channels, which gains ``2^MU`` with each valid
 sample and ticks at each carry out of its 15 bits. Acquisition therefore lasts 14 to 15 times
 ``2^(15 - MU)`` unfrozen samples (7,168 to 7,680 at ``MU`` = 6), in which ``acc`` can travel about
@@ -229,17 +229,20 @@ counts rounded down, -16 to 15, and forms the step ``8 Y (Y + 1) - m_k (X - Y)^2
 ``2 ((2 Y + 1)^2 - 1)``, so the step estimates ``(8 y^2 - m_k (x - y)^2) / 2^14`` and its first
 term is 0 where ``|y|`` is below 128 counts. The step passes through a register. The sum is 0 at
 the window's first sample and adds the registered step at each later one, so after the window's
-sample ``i`` it holds the steps of its samples 0 to ``i - 1``; it is 24 bits, which 254 steps of
--30,752 to 1,920 never overflow. At the window's last sample the check restarts the channel when
-the sum of the steps of the window's first 254 samples is above 0, its tick count was 23 at the
-window's first sample and is 23 at the last, ``FREEZE`` is clear at both, and the channel is not
-held. Such a window, with the count at 23 at both ends and ``FREEZE`` clear, is judged. A restart
-sets the tick count to 0, leaves ``acc`` as it is, so acquisition runs again from the present
-coefficient, and holds the channel: a held channel is not restarted again until one of its judged
-windows sums to 0 or less, which frees it, or its ``COEF`` is written, which frees it and wins
-over a restart in the same cycle. A channel is free after reset. So where the null does not
-settle on a carrier that the check accepts within the eight ticks of tracking before the next
-judged window, the check does not move it off again, and tracking goes on from where it is.
+sample ``i`` it holds the steps of its samples 0 to ``i - 1``. The sum is 20 bits and stops at
+``-2^19``: the steps lie from -30,752 to 1,920, so the window's later steps, at most 253 of 1,920,
+cannot bring it from there above 0, and its sign at the decision is that of the exact sum. At the
+window's last sample the check restarts the channel when the sum of the steps of the window's
+first 254 samples is above 0, its tick count was 31 at the window's first sample and is 31 at the
+last, and ``FREEZE`` is clear at both. Such a window, with the count at 31 at both ends and
+``FREEZE`` clear, is judged, and a channel whose count is at 31 is judged in every eighth window,
+once in 2,048 samples. A restart sets the tick count to 0 and leaves ``acc`` as it is, so
+acquisition runs again from the present coefficient, and the channel is not judged again until
+its count is back at 31, after fifteen ticks of acquisition and sixteen of tracking. The check
+keeps no other state of a channel: every channel whose count is at 31 is judged alike, whatever
+restarted it before, and a ``COEF`` write, which sets the count to 0, wins over a restart in the
+same cycle. So where a restart leaves the null between two carriers, tracking has sixteen ticks
+to bring it onto one of them before the channel is judged again.
 
 ``x - y`` is the input through ``1 - H(z)``, which passes the carrier at the null with a gain of 1.
 With the null on one of two carriers, ``y`` holds the other one, through the notch's gain at its
@@ -267,11 +270,14 @@ carrier, below 32/8, and tracking, whose regressor resonates little at ``r = 1/2
 change by itself. A single carrier at the null leaves the output to the noise, and the sum is not
 above 0. The check does not judge outputs below 128 counts, whose first term is 0, and the null
 then stays where tracking holds it. After a change of the strongest carrier to one at least twice
-the level of the carrier at the null a free channel is restarted within 2,304 samples of its count
-reaching 23 or of the change, whichever is later, at ``k`` = 3 and 4 in every case that ``make
-notch-follow`` runs, and the null then settles on the new carrier. A channel whose null lay on the
-strongest carrier before the change is free, since its judged windows summed to 0 or less. A
-channel whose input is noise alone, well above 128 counts, is restarted once and then held.
+the level of the carrier at the null, the check restarts the channel at one of its judged windows
+after the change, and the null then settles on the new carrier; ``make notch-follow`` checks this
+at every ``k`` and both clock rates. A channel whose input is noise alone, well above 128 counts,
+sums above 0 in its judged windows and is restarted each time its count is back at 31, so when two
+carriers then appear with the weaker at the null that the noise left, a channel that is tracking
+is restarted at its next judged window, one still in acquisition settles by itself, and the null
+ends on the stronger carrier: ``make notch-noise`` runs this at ``k`` = 4 with noise of 300 and of
+100 counts rms.
 
 ``make notch-strongest`` runs the pair of 0.169415 ``fs`` and a third of the rest of ``fs`` (their
 mix ``f1 + 3 f2`` lies at ``fs``), 1200 and 600 counts, at ``k`` = 4 over 150,000 samples, 128
@@ -291,7 +297,7 @@ Each valid sample ``n`` in the input register performs one step, in this order o
   ``sgn(x[n-2])`` in acquisition and ``sgn(y[n-2])`` and ``sgn(g[n-2])`` in tracking, chosen by the
   tick count before this sample,
 * unless ``FREEZE`` is set, a restart at sample ``n`` sets the tick count to 0, and otherwise a tick
-  at sample ``n`` adds 1 to a count below 23,
+  at sample ``n`` adds 1 to a count below 31,
 * the check registers the step ``8 Y (Y + 1) - m_k (X - Y)^2`` of the channel in its window and adds
   the step of the window's previous sample to its sum, and a restart that it decides at sample
   ``n`` acts in the step of sample ``n``,
@@ -301,7 +307,7 @@ So the coefficient that forms ``p[n+1]`` and ``b_(n+1)`` contains the steps of e
 ``n-1``, whose tracking step used ``y[n-3]``. ``w[n-1]``, ``y[n-2]`` and ``g[n-2]`` are held in
 registers while sample ``n`` is in the input register, so the step starts from registers, and
 ``y[n-2]`` is taken under the same rule as for ``z``. At reset ``acc`` is 128 and ``g``, the tick
-counts and the check's sample count, step and sum are 0, every channel is free, and ``a = 0`` places the null at ``fs/4``
+counts and the check's sample count, step and sum are 0, and ``a = 0`` places the null at ``fs/4``
 (33.75 MHz at 135 MHz, 30 MHz at 120 MHz). An APB write to ``COEF[c]`` sets ``acc = COEF * 256 + 128`` and the
 tick count to 0, and wins over a step and a restart in the same cycle.
 

@@ -17,13 +17,14 @@ ACQUIRE_TICKS = 15
 # channel is checked in each window, in turn. From bits 11 to 7 of x[n-2] and sat_12(y[n-2]),
 # X and Y, the window sums 8 Y (Y + 1) - m (X - Y)^2, which estimates (8 y^2 - m (x - y)^2) / 2^14,
 # with m of k, through a step register, and its last sample reads the sum of the first 254 steps.
-# 8 Y (Y + 1) is 2 ((2 Y + 1)^2 - 1): 0 where |y| is below 128 counts. The sum is exact in 24 bits.
-# A channel that the check has restarted is held from a further restart until one of its judged
-# windows sums to 0 or less, or its COEF is written.
-CHECK_TICKS = 23
+# 8 Y (Y + 1) is 2 ((2 Y + 1)^2 - 1): 0 where |y| is below 128 counts. The sum is 20 bits and stops
+# at -2^19, from where the window's other steps, at most 253 of 1,920, cannot bring it above 0.
+# The check judges a channel once its tick count has reached 31, 16 ticks after acquisition ended.
+CHECK_TICKS = 31
 CHECK_WINDOW = 256
 CHECK_WEIGHT = {1: 32, 2: 20, 3: 18, 4: 20}
-CHECK_SUM_BITS = 24
+CHECK_SUM_BITS = 20
+CHECK_SUM_FLOOR = -(1 << (CHECK_SUM_BITS - 1))
 
 
 def rnd(value, shift):
@@ -212,7 +213,6 @@ class Model:
         self.check_sum = 0
         self.check_step = 0
         self.check_ok = False
-        self.check_held = [False] * NUM_CHANNELS
         self.restarts = [0] * NUM_CHANNELS
         self.count = 0
 
@@ -258,7 +258,6 @@ class Model:
             self.beam_enable = data & ((1 << self.num_beams) - 1)
         elif name == 'COEF':
             self.notch[index].write_coef(data & 0x3FF)
-            self.check_held[index] = False
         elif name == 'DELAY':
             self.delay[index] = min(1024, data & 0x7FF)
             self.refill[index] = DBUF_REFILL
@@ -309,18 +308,13 @@ class Model:
         notch = self.notch[checked]
         x_q, y_q = notch.check_view()
         step = 8 * y_q * (y_q + 1) - CHECK_WEIGHT[k] * (x_q - y_q) ** 2
-        total = sat((0 if index == 0 else self.check_sum + self.check_step), CHECK_SUM_BITS)
+        total = 0 if index == 0 else max(CHECK_SUM_FLOOR, self.check_sum + self.check_step)
         settled = notch.acquire_count == CHECK_TICKS and not (self.freeze >> checked) & 1
         restart = [False] * NUM_CHANNELS
-        # the decision at the last sample reads the sum of the window's first 254 steps; a restart
-        # holds the channel from the next one until a judged window sums to 0 or less
-        if index == CHECK_WINDOW - 1 and self.check_ok and settled:
-            if self.check_sum <= 0:
-                self.check_held[checked] = False
-            elif not self.check_held[checked]:
-                restart[checked] = True
-                self.restarts[checked] += 1
-                self.check_held[checked] = True
+        # the decision at the last sample reads the sum of the window's first 254 steps
+        if index == CHECK_WINDOW - 1 and self.check_ok and settled and self.check_sum > 0:
+            restart[checked] = True
+            self.restarts[checked] += 1
         if index == 0:
             self.check_ok = settled
         self.check_sum = total

@@ -246,7 +246,7 @@ module sbft_notch (
     // acquisition on the numerator output, then tracking on the notch state; the numerator rule
     // has one equilibrium, near the strongest carrier, and the state rule then settles exactly on
     // whichever carrier the null has reached
-    // the tick count goes on to 23 in tracking, where the shared check may restart acquisition
+    // the tick count goes on to 31 in tracking, and the shared check judges the channel there
     reg  [4:0]  tick_count;
     wire        vote = w_sign == x2[11];
     wire        acquiring = tick_count < 5'd15;
@@ -258,7 +258,7 @@ module sbft_notch (
     wire acc_low = acc_sum[18:17] == 2'b10;
     wire signed [17:0] acc_next = acc_high ? 18'sh1FFFF : acc_low ? 18'sh20000 : acc_sum[17:0];
 
-    assign count_full = tick_count == 5'd23;
+    assign count_full = tick_count >= 5'd31;
 
     // restart can stay high between valid samples, when coef_clk runs only for a coefficient
     // write, which wins
@@ -273,7 +273,7 @@ module sbft_notch (
             acc <= acc_next;
             if (restart)
                 tick_count <= 5'd0;
-            else if (acquire_tick && !count_full)
+            else if (acquire_tick && !(tick_count >= 5'd31))
                 tick_count <= tick_count + 5'd1;
         end
     end

@@ -367,10 +367,10 @@ module stronsay_bft #(
     );
 
     reg  [10:0] check_phase;
-    reg  [7:0]  step_y_power;
+    reg  [3:0]  step_y_mag;
     reg  [9:0]  step_e_power;
     reg  [1:0]  step_ksel;
-    reg  signed [23:0] check_sum;
+    reg  signed [19:0] check_sum;
     reg         check_ok;
     wire [2:0]  check_channel = check_phase[10:8];
     wire        check_first = check_phase[7:0] == 8'd0;
@@ -389,20 +389,20 @@ module stronsay_bft #(
     wire signed [5:0] e_diff = $signed({check_x[4], check_x}) - $signed({check_y[4], check_y});
     wire [4:0] e_mag = e_diff[5] ? 5'd0 - e_diff[4:0] : e_diff[4:0];
 
-    // Y (Y + 1), 0 to 240
-    wire [7:0] y_power = {4'd0, y_mag} * ({4'd0, y_mag} + 8'd1);
+    // (X - Y)^2, 0 to 961
     wire [9:0] e_power = e_mag * e_mag;
 
-    // the step register holds the two powers of the previous sample and its k, so the sum after a
-    // window's sample i holds the steps of its samples 0 to i - 1
+    // the step register holds |Y| and (X - Y)^2 of the previous sample and its k, so the sum after
+    // a window's sample i holds the steps of its samples 0 to i - 1; Y (Y + 1) is formed after the
+    // register, beside the weighting of (X - Y)^2
     // k is channel 0's local copy, the same in every notch, as for the numerator of the same sample
     always @(posedge check_clk or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
-            step_y_power <= 8'd0;
+            step_y_mag <= 4'd0;
             step_e_power <= 10'd0;
             step_ksel <= 2'd0;
         end else begin
-            step_y_power <= y_power;
+            step_y_mag <= y_mag;
             step_e_power <= e_power;
             step_ksel <= notch_ksel[1:0];
         end
@@ -421,36 +421,29 @@ module stronsay_bft #(
     end
 
     wire [14:0] e_weighted = {1'b0, step_e_power, 4'd0} + e_part;
+    // Y (Y + 1), 0 to 240
+    wire [7:0] step_y_power = {4'd0, step_y_mag} * ({4'd0, step_y_mag} + 8'd1);
     wire signed [15:0] check_step = $signed({5'd0, step_y_power, 3'd0}) - $signed({1'b0, e_weighted});
 
-    // 254 steps fit in 24 bits
-    wire signed [23:0] check_next = check_first ? 24'sd0 : check_sum + {{8{check_step[15]}}, check_step};
+    // the sum is 20 bits and stops at -2^19: the window's other steps, at most 253 of 1,920, cannot
+    // bring it from there above 0, so its sign at the decision is that of the exact sum
+    wire signed [20:0] check_add = {check_sum[19], check_sum} + {{5{check_step[15]}}, check_step};
+    wire check_floor = check_add[20] & ~check_add[19];
+    wire signed [19:0] check_next = check_first ? 20'sd0 : check_floor ? -20'sd524288 : check_add[19:0];
 
     // decision at the window's last sample, from the registered sum of the steps of its first 254
     // samples: above 0 where the output's power passes m / 8 of the power of the input less the
     // output, as it does when a carrier well above the one at the null passes the notch
-    wire check_over = ~check_sum[23] & |check_sum[22:0];
+    wire check_over = ~check_sum[19] & |check_sum[18:0];
 
-    // a restart holds the channel from the next one until one of its judged windows sums to 0 or
-    // less, or its COEF is written, which wins
-    reg  [7:0] check_held;
-    wire check_judged = check_last & check_ok & check_settled;
-    wire check_restart = check_judged & check_over & ~check_held[check_channel];
-    wire [7:0] judged_channel = {7'd0, sample_valid & check_judged} << check_channel;
-
-    always @(posedge clk or negedge clk_rst_n) begin
-        if (!clk_rst_n)
-            check_held <= 8'd0;
-        else
-            check_held <= ~coef_write & ((judged_channel & {8{check_over}}) | (~judged_channel & check_held));
-    end
+    wire check_restart = check_last & check_ok & check_settled & check_over;
 
     assign restart = {7'd0, check_restart} << check_channel;
 
     always @(posedge check_clk or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
             check_phase <= 11'd0;
-            check_sum <= 24'sd0;
+            check_sum <= 20'sd0;
             check_ok <= 1'b0;
         end else begin
             check_phase <= check_phase + 11'd1;

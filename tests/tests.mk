@@ -1,5 +1,5 @@
 .PHONY: scan-check xcheck apb-reset-skew detector-equiv stamp-dates notch-sweep notch-follow notch-strongest notch-close \
-  notch-check-trace
+  notch-check-trace notch-noise
 
 ODB ?= build/flow/results/ihp-sg13g2/stronsay_bft/base/6_final.odb
 
@@ -42,6 +42,11 @@ notch-follow:
 # the shared check must not restart a null that lies on the strongest carrier
 notch-strongest:
 	$(PYTHON) tests/notch/strongest.py --jobs 2
+
+# noise alone, then 1200 counts beside 600 counts at the null that the noise left, at k = 4 with noise
+# of 300 and 100 counts rms: every null must end on the 1200 counts
+notch-noise:
+	$(PYTHON) tests/notch/noise_first.py --jobs 4
 
 # drawn pairs of 1000 and 800 and of 1000 and 900 counts, too close in level for the check to tell
 # apart, in the strongest-carrier and follow tests, against tracking alone on the same inputs; every

@@ -486,9 +486,9 @@ STRONGEST_PHASES = [(0.854495, 0.694952), (6.206452, 3.135701)]
 def case_notch_strongest(case):
     """1200 counts at 0.169415 fs and 600 counts at (1 - 0.169415) / 3 fs with noise of 8 counts,
     k = 4, COEF written 0: the null reaches the stronger carrier and the check must leave it there.
-    MU is 7 rather than 5, so that the tick counts reach 23 within the bench's 16,384 delayed
+    MU is 7 rather than 5, so that the tick counts reach 31 within the bench's 16,384 delayed
     outputs of a run; make notch-strongest runs the pair at MU 5 over 150,000 samples on the model.
-    COEF is read every 1,024 samples from the first window in which every count is 23, each read
+    COEF is read every 1,024 samples from the first window in which every count is 31, each read
     must lie within 14 LSB of -248.3, and the bench measures the rejection of the pair over 3,072
     samples, limit 5 dB (the stronger carrier's power alone leaves 7.0 dB)."""
     rng = random.Random(505)
@@ -510,10 +510,10 @@ def case_notch_strongest(case):
                 case.gap(rng.randrange(1, 4))
             case.sample(channels)
 
-    # the counts reach 23 after 23 ticks of 256 samples at MU 7, 5,888 samples
-    traffic(6144)
+    # the counts reach 31 after 31 ticks of 256 samples at MU 7, 7,936 samples
+    traffic(8192)
     if any(notch.acquire_count != sm.CHECK_TICKS for notch in case.model.notch):
-        raise SystemExit('fifo strongest: a tick count is not 23 at sample 6,144 of the case')
+        raise SystemExit('fifo strongest: a tick count is not 31 at sample 8,192 of the case')
     case.strongest_reads = []
     for block in range(6):
         case.gap(16)
@@ -777,13 +777,13 @@ def case_notch_follow(case):
         source.add_carrier(c, first_carrier[c], 600.0)
 
     # 600 counts alone until the null has settled on them and the channel tracks, then a carrier of
-    # 1200 counts at least 8 MHz away beside them, before the tick count reaches the check's 23
-    # (5,888 samples at MU 7), so that the first check of each channel decides; the shared check
-    # restarts acquisition within 2,304 samples of the count's 23rd tick, acquisition takes up to
+    # 1200 counts at least 8 MHz away beside them, before the tick count reaches the check's 31
+    # (7,936 samples at MU 7), so that the first check of each channel decides; the shared check
+    # restarts acquisition within 2,304 samples of the count's 31st tick, acquisition takes up to
     # 3,840, and MU 3 then narrows the coefficient's dither
     # the delays at 0, so that the bench measures the outputs of the window itself; the COEF
-    # writes land where the 256 samples between the 22nd and 23rd ticks after them are channel 2's
-    # window of the check, so that a check from the 22nd tick on would restart channel 2 one round
+    # writes land where the 256 samples between the 30th and 31st ticks after them are channel 2's
+    # window of the check, so that a check from the 30th tick on would restart channel 2 one round
     # of 2,048 samples early
     case.config([(ADDR['NOTCH'], 3 | 7 << 4)] + [(delay_addr(c), 0) for c in range(8)])
     case.run(source, 768)
@@ -798,7 +798,7 @@ def case_notch_follow(case):
     restarts = list(case.model.restarts)
     for c in range(8):
         source.add_carrier(c, case.follow_strong[c], 1200.0)
-    case.run(source, 8300)
+    case.run(source, 10300)
     case.config([(ADDR['NOTCH'], 3 | 3 << 4)])
     case.run(source, 400)
     case.gap(16)
@@ -1103,9 +1103,9 @@ CLOSE_F2 = 20.0 / 135.0
 def case_notch_close(case):
     """1000 counts at 50/135 fs and 800 counts at 20/135 fs with noise of 8 counts, k = 4, COEF
     written 0: tracking brings the null onto the stronger carrier and the check must leave it there.
-    MU is 7 rather than 5, so that the tick counts reach 23 within the bench's delayed outputs of a
+    MU is 7 rather than 5, so that the tick counts reach 31 within the bench's delayed outputs of a
     run; make notch-strongest runs the pair at MU 5 over 100,000 samples on the model. COEF is read
-    every 1,024 samples from the first window in which every count is 23, each read must lie within
+    every 1,024 samples from the first window in which every count is 31, each read must lie within
     14 LSB of 351.4, and the bench measures the rejection of the pair over 3,072 samples, limit
     2.5 dB (the model gives 2.7 dB with the null at 340 to 342, where the weaker carrier passes
     with a gain of about 1.07; a null off both carriers leaves about 0 dB)."""
@@ -1124,10 +1124,10 @@ def case_notch_close(case):
                 case.gap(rng.randrange(1, 4))
             case.sample(channels)
 
-    # the counts reach 23 after 23 ticks of 256 samples at MU 7, 5,888 samples
-    traffic(6144)
+    # the counts reach 31 after 31 ticks of 256 samples at MU 7, 7,936 samples
+    traffic(8192)
     if any(notch.acquire_count != sm.CHECK_TICKS for notch in case.model.notch):
-        raise SystemExit('gaps close: a tick count is not 23 at sample 6,144 of the case')
+        raise SystemExit('gaps close: a tick count is not 31 at sample 8,192 of the case')
     case.close_reads = []
     restarts = list(case.model.restarts)
     for block in range(6):
@@ -1148,7 +1148,7 @@ def case_notch_close(case):
     if min(case.close_rejection) < 2.5:
         raise SystemExit('gaps close: rejection %s dB, below 2.5 dB' % case.close_rejection)
     if any(case.close_restarts):
-        raise SystemExit('gaps close: restarts %s after sample 6,144' % case.close_restarts)
+        raise SystemExit('gaps close: restarts %s after sample 8,192' % case.close_restarts)
     return case
 
 

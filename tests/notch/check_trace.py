@@ -8,8 +8,10 @@ The input: at k = 4 and MU 7 from COEF 0, the pair of 0.169415 fs and (1 - 0.169
 1200 and 600 counts, on every channel with two sets of phases; then on each channel 600 counts
 alone until the null has settled, and 1200 counts at another frequency beside them, so that the
 check restarts the channels; then the same two carriers at k = 3, 2 and 1; then noise alone at
-k = 4, which the check restarts once on each channel and then holds, and after COEF writes to
-channels 0 to 3 restarts those once more. About one sample in
+k = 4, which the check restarts on each channel whenever its tick count is back at 31, with COEF
+writes to channels 0 to 3 that set their counts to 0; then 600 counts at each channel's null and
+1200 counts away from it: every channel that tracks the 600 counts is restarted, and every null
+settles on the 1200 counts. About one sample in
 twenty is followed by a gap of one to three cycles. For every sample the file holds the model's
 eight tick counts before the sample's step, its restart vector and the check's sum after the
 sample, in the order {counts[7..0], restart[7:0], sum[23:0]}.
@@ -91,8 +93,9 @@ def main():
         write(NOTCH, ksel | 7 << 4)
         run(1500, both)
 
-    # noise of 400 counts rms alone, whose windows sum above 0: each channel is restarted once and
-    # then held through its later judged windows, until a COEF write on channels 0 to 3 frees them
+    # noise of 400 counts rms alone, whose windows sum above 0: the check restarts each channel
+    # whenever its tick count has come back to 31; COEF writes to channels 0 to 3 set their counts to
+    # 0, so those are not judged in the next 7,936 samples
     write(NOTCH, 3 | 7 << 4)
 
     def noise(count):
@@ -100,17 +103,43 @@ def main():
             sample([max(-2048, min(2047, int(round(rng.gauss(0.0, 400.0))))) for _ in range(8)])
 
     before = list(model.restarts)
-    noise(16000)
-    once = [a - b for a, b in zip(model.restarts, before)]
-    if once != [1] * 8:
-        raise SystemExit('check_trace: noise alone restarted the channels %s times, not once each' % once)
+    noise(20000)
+    again = [a - b for a, b in zip(model.restarts, before)]
+    if min(again) < 2:
+        raise SystemExit('check_trace: noise alone restarted the channels %s times, not twice or more each' % again)
     for c in range(4):
         write(0x040 + 4 * c, 0)
     before = list(model.restarts)
-    noise(10000)
-    again = [a - b for a, b in zip(model.restarts, before)]
-    if again != [1] * 4 + [0] * 4:
-        raise SystemExit('check_trace: after the COEF writes the channels were restarted %s times' % again)
+    noise(7000)
+    after = [a - b for a, b in zip(model.restarts, before)]
+    if any(after[:4]):
+        raise SystemExit('check_trace: channels restarted within 7,000 samples of their COEF writes: %s' % after)
+
+    # then, on each channel, 600 counts at its present null and 1200 counts 12 MHz or more away:
+    # the check restarts every channel, whatever restarted it before, and the null settles on the
+    # 1200 counts within 14 LSB
+    nulls = []
+    for c in range(8):
+        coef = model.notch[c].a_reg
+        coef = coef - 1024 if coef >= 512 else coef
+        nulls.append(math.acos(max(-1.0, min(1.0, -coef / 512.0))) / (2 * math.pi))
+    strong = [(nulls[c] + (0.15 if nulls[c] < 0.25 else -0.15)) for c in range(8)]
+    pair = [[(1200.0, strong[c], 0.7 * c), (600.0, nulls[c], 0.0)] for c in range(8)]
+    # a channel still in acquisition when the carriers appear may settle on the 1200 counts by
+    # itself; every channel that tracks then, on the 600 counts at its null, must be restarted
+    tracking = [notch.acquire_count >= sm.ACQUIRE_TICKS for notch in model.notch]
+    before = list(model.restarts)
+    run(14000, pair)
+    after = [a - b for a, b in zip(model.restarts, before)]
+    if not any(tracking) or any(t and not r for t, r in zip(tracking, after)):
+        raise SystemExit('check_trace: tracking channels %s, restarted by the 1200-count carrier %s times'
+                         % (tracking, after))
+    for c in range(8):
+        coef = model.notch[c].a_reg
+        coef = coef - 1024 if coef >= 512 else coef
+        need = -2.0 * math.cos(2 * math.pi * strong[c]) * 256
+        if abs(coef - need) > 14:
+            raise SystemExit('check_trace: channel %d ended at COEF %d, %.1f for the 1200 counts' % (c, coef, need))
     commands.append(OP_END << 120)
 
     with open(os.path.join(out, 'cmd.hex'), 'w') as handle:

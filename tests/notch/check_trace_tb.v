@@ -81,7 +81,8 @@ module check_trace_tb;
     wire [39:0] tick_counts = {dut.u_notch_7.tick_count, dut.u_notch_6.tick_count, dut.u_notch_5.tick_count,
                                dut.u_notch_4.tick_count, dut.u_notch_3.tick_count, dut.u_notch_2.tick_count,
                                dut.u_notch_1.tick_count, dut.u_notch_0.tick_count};
-    wire [71:0] observed = {tick_counts, dut.restart, dut.check_next};
+    // the sum is 20 bits, sign-extended to the 24 bits of the expected file
+    wire [71:0] observed = {tick_counts, dut.restart, {4{dut.check_next[19]}}, dut.check_next};
 
     // the input register holds a sample in this cycle: compare in the middle of the cycle
     always @(negedge clk) begin
