@@ -53,7 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=2",
-      "+test=delays",
+      "+test=notch_follow",
       "+test=fifo +seed=3",
       "+test=apb",
       "+test=notch_carrier",

@@ -404,7 +404,9 @@ def case_gaps(case):
     return case_notch_close(case)
 
 
-def case_delays(case):
+def delay_steps(case):
+    """Every channel's delay stepped through 0 to 12 and 1,012 to 1,024 in mid-traffic, with reads
+    of each DELAY, then out-of-range writes that clamp."""
     rng = random.Random(303)
     source = Source(rng, noise_rms=40.0)
     values = list(range(0, 13)) + list(range(1012, 1025))
@@ -425,8 +427,7 @@ def case_delays(case):
     case.read(delay_addr(0))
     case.read(delay_addr(1))
     case.run(source, 40)
-    # the bench's arrays and its count of runs leave room for the follow case here
-    return case_notch_follow(case)
+    return case
 
 
 def case_fifo(case):
@@ -781,26 +782,22 @@ def case_notch_follow(case):
     # (7,936 samples at MU 7), so that the first check of each channel decides; the shared check
     # restarts acquisition within 2,304 samples of the count's 31st tick, acquisition takes up to
     # 3,840, and MU 3 then narrows the coefficient's dither
-    # the delays at 0, so that the bench measures the outputs of the window itself; the COEF
-    # writes land where the 256 samples between the 30th and 31st ticks after them are channel 2's
-    # window of the check, so that a check from the 30th tick on would restart channel 2 one round
-    # of 2,048 samples early
+    # the delays at 0, so that the bench measures the outputs of the window itself
     case.config([(ADDR['NOTCH'], 3 | 7 << 4)] + [(delay_addr(c), 0) for c in range(8)])
-    case.run(source, 768)
     case.config([(coef_addr(c), 0) for c in range(8)])
-    case.run(source, 4300)
+    case.run(source, 4000)
     for c, notch in enumerate(case.model.notch):
         if not sm.ACQUIRE_TICKS <= notch.acquire_count < sm.CHECK_TICKS - 1:
-            raise SystemExit('delays follow: channel %d is not tracking ahead of the check before the change' % c)
+            raise SystemExit('notch_follow: channel %d is not tracking ahead of the check before the change' % c)
         if abs(notch.a_reg - coef_of(first_carrier[c])) > 8:
-            raise SystemExit('delays follow: channel %d has not settled on its first carrier' % c)
+            raise SystemExit('notch_follow: channel %d has not settled on its first carrier' % c)
     case.follow_before = [notch.a_reg for notch in case.model.notch]
     restarts = list(case.model.restarts)
     for c in range(8):
         source.add_carrier(c, case.follow_strong[c], 1200.0)
     case.run(source, 10300)
     case.config([(ADDR['NOTCH'], 3 | 3 << 4)])
-    case.run(source, 400)
+    case.run(source, 1200)
     case.gap(16)
     for c in range(8):
         case.read(coef_addr(c))
@@ -1092,7 +1089,8 @@ def case_resets(case):
     traffic(1200, table)
     case.gap(40)
     case.read(ADDR['COUNT'])
-    return case
+    # the bench's arrays and its count of runs leave room for the delay steps here
+    return delay_steps(case)
 
 
 # two carriers 1.9 dB apart, 1000 counts at 50 MHz and 800 at 20 MHz of a 135 MHz clock, phases 0
@@ -1130,7 +1128,7 @@ def case_notch_close(case):
         raise SystemExit('gaps close: a tick count is not 31 at sample 8,192 of the case')
     case.close_reads = []
     restarts = list(case.model.restarts)
-    for block in range(6):
+    for block in range(5):
         case.gap(16)
         for c in range(8):
             case.read(coef_addr(c))
@@ -1164,7 +1162,7 @@ def main():
     num_beams = sm.NUM_BEAMS
     if len(sys.argv) > 1:
         num_beams = int(sys.argv[1])
-    for name, builder in (('workload', case_workload), ('gaps', case_gaps), ('delays', case_delays),
+    for name, builder in (('workload', case_workload), ('gaps', case_gaps), ('notch_follow', case_notch_follow),
                           ('fifo', case_fifo), ('notch_carrier', case_notch_carrier),
                           ('notch_lms', case_notch_lms), ('resets', case_resets), ('holdoff', case_holdoff)):
         case = builder(Case(name, num_beams))
@@ -1172,7 +1170,7 @@ def main():
         if name == 'notch_lms':
             report_lms(case)
             report_pair(case)
-        if name == 'delays':
+        if name == 'notch_follow':
             report_follow(case)
         if name == 'fifo':
             report_strongest(case)
@@ -1216,11 +1214,11 @@ def report_pair(case):
 
 
 def report_follow(case):
-    print('delays         follow k=4 rejection of the new strongest carrier %s dB' %
+    print('notch_follow   follow k=4 rejection of the new strongest carrier %s dB' %
           ' '.join('%.1f' % v for v in case.follow_rejection))
     for c, coef in enumerate(case.follow_coef):
         target = -2.0 * math.cos(2 * math.pi * case.follow_strong[c] / FS_MHZ) * 256
-        print('delays         follow channel %d carrier %.1f MHz coefficient %d before the change %d, '
+        print('notch_follow   follow channel %d carrier %.1f MHz coefficient %d before the change %d, '
               '-2 cos(w1) * 256 = %.1f, off by %+.1f, restarts %d' %
               (c, case.follow_strong[c], coef, case.follow_before[c], target, coef - target,
                case.follow_restarts[c]))

@@ -6,8 +6,8 @@
 // compared with the model's values for that sample in expect.hex.
 module check_trace_tb;
 
-    localparam MAX_CMD = 65536;
-    localparam MAX_SMP = 65536;
+    localparam MAX_CMD = 131072;
+    localparam MAX_SMP = 131072;
     localparam OP_SAMPLE = 0;
     localparam OP_GAP = 1;
     localparam OP_WRITE = 2;
