@@ -95,7 +95,8 @@ added C1 and C2. Faults found by later work are added at the end.
      - minor
      - Each channel's word is aligned two slots after its read, channel A's waiting in the
        capture register, and both channels are selected in the same stage.
-     - bench run ``test=delays``, delays 0 to 12 and 1,012 to 1,024 on every channel
+     - bench run ``test=resets``, after its last reset, delays 0 to 12 and 1,012 to 1,024 on every
+       channel
    * - C1
      - The 6-bit beam sample had no defined scale. Rounding 16 bits to 6 made one beam LSB 256
        ADC counts, so a 100-count pulse on all channels summed to 0.
@@ -406,7 +407,7 @@ added C1 and C2. Faults found by later work are added at the end.
        output outweighs ``m_k / 8`` of the input, as it does with the null on the weaker carrier
        (specification, Coefficient adaptation; the first form, on the acquisition rule's votes,
        gave way to L23).
-     - the follow case at the end of bench run ``test=delays`` (-0.5 dB on every channel with the
+     - the follow case, now bench run ``test=notch_follow`` (-0.5 dB on every channel with the
        2.2 model, 21.0 dB or more after the mend, limit 18 dB), ``make notch-follow`` (42 of 128
        nulls stay nearer the weaker carrier with the 2.2 model, none after the mend)
    * - L21
@@ -462,14 +463,14 @@ added C1 and C2. Faults found by later work are added at the end.
        holds the carrier at the null at unit gain and, unlike a mean magnitude, does not depend
        on the carriers' phases: it sums ``8 Y (Y + 1) - m_k (X - Y)^2`` with ``m_k`` = 32, 20,
        18, 20, so a narrow notch is restarted only where the carrier passed is more than 3.5 dB
-       (k = 3) or 4.0 dB (k = 4) above the one at the null. A restart holds the channel until one
-       of its judged windows sums to 0 or less, so a null is not moved off two close carriers
-       again and again (specification, Coefficient adaptation).
+       (k = 3) or 4.0 dB (k = 4) above the one at the null. A restart held the channel until one
+       of its judged windows summed to 0 or less, so that a null was not moved off two close
+       carriers again and again; that hold gave way to L27.
      - ``make notch-strongest`` part 3, the pair above at k = 4 and 3 with 800 and 900 counts (842
        faults with the previous model, none after the mend), the close-level case at the end of
        bench run ``test=gaps`` (the previous RTL's ``dly_data`` differs from sample 10,243 on;
        the generator stops on the previous model), ``make notch-close``, and ``make
-       notch-check-trace`` (noise alone restarted once and held)
+       notch-check-trace``
    * - L26
      - The two-carrier bounds of L24 held for pairs that are not phase-locked, without saying how
        far from a lock: 1200 counts at (``fs/4`` + 0.5 kHz) / 3 and 600 at ``fs/4``, k = 4, left the
@@ -483,3 +484,22 @@ added C1 and C2. Faults found by later work are added at the end.
      - ``make notch-sweep``, which draws its random pairs outside 1 MHz and adds pairs exactly
        1 MHz from each kind, and ``tests/notch/sweep.py --near`` (a measurement: 70 of 1,296 runs
        outside a bound at 0.5 kHz, none at 1 and 3 MHz)
+   * - L27
+     - After the mend of L25: noise of 300 counts rms alone on every channel, then 1200 counts beside
+       600 counts at the null that the noise left, k = 4, MU 5, 120 MHz. Noise sums above 0 in
+       every judged window, so the check restarted each channel once and then held it; held, the
+       channel was never restarted when the carriers appeared, and the null stayed on the 600
+       counts (in one draw six of eight channels 294 to 432 LSB from the 1200 counts' coefficient,
+       which passed at +0.5 dB). Noise of 100 counts rms left five to seven of eight channels so.
+     - serious
+     - The check keeps no state of a channel beside its tick count, which stops at 31: a channel
+       is judged only at 31, after fifteen ticks of acquisition and sixteen of tracking, so a null
+       that a restart leaves between two close carriers has sixteen ticks to reach one before it
+       is judged again, and every channel at 31 is judged alike, whatever restarted it before
+       (specification, Coefficient adaptation). The sum is 20 bits with a floor at ``-2^19``,
+       which leaves every decision as it was.
+     - ``make notch-noise``, both cases above (28 of 32 channels off the 1200 counts with the
+       previous model, none after the mend), ``make notch-check-trace`` (noise, then 1200 counts
+       beside 600 at each null; the generator stops on the previous model), ``make
+       notch-strongest`` part 3 and ``make notch-follow`` (both pass), ``make notch-close`` (fails
+       on locked pairs only, as before the mend; README, Closed and open)

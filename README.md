@@ -71,6 +71,39 @@ the same verdict and figures, and `signoff run signoff/stronsay_bft.toml --relea
 layout then ended `SIGNOFF PASS stronsay_bft: 31 passed; not applicable: rebuilt, levels, faults`
 (record 18 of 18). Commit f0cc5f8 mends the views script.
 
+## Release 2.5: what changed and why
+
+Release 2.5 mends a fault of release 2.4's notch check (design review L27) at the same speed grade,
+pins and outline, and brings the floorplan's utilization back within its bound.
+
+- Release 2.4's check held a channel that it had restarted until one of its judged windows
+  summed to 0 or less. Noise alone well above 128 counts sums above 0 in every window, so such a
+  channel was restarted once and then held, and when 1200 counts then appeared beside 600 counts
+  at the null that the noise had left, the hold kept the null on the 600 counts: with noise of
+  300 counts rms first, every channel of every draw stayed there, and the 1200 counts passed at
+  +0.5 dB. The check now keeps no state of a channel beside its tick count: the count stops at 31
+  instead of 23, and a channel is judged only at 31, after fifteen ticks of acquisition and
+  sixteen of tracking. A restart sets the count to 0, so a null that a restart leaves between two
+  close carriers has sixteen ticks of tracking to reach one of them before it is judged again
+  (the hold's purpose in release 2.4), and every channel at 31 is judged alike, whatever
+  restarted it before.
+- The check's sum is 20 bits and stops at `-2^19`, from where the window's later steps cannot
+  bring it above 0, so every decision is that of release 2.4's 24-bit sum; the step register
+  holds `|Y|` in place of `Y (Y + 1)`. With the hold's eight flip-flops gone, the floorplan holds
+  1,197,268 um2 of cells, 51.00% (bound 45 to 51%; release 2.4: 51.13%). The count's stop is
+  written as `tick_count >= 31`: of the equivalent forms synthesized, this one gave the smallest
+  notch (synthesis moved the notch by up to about 1,300 um2 with the form, eight times over).
+- Tests. `make notch-noise` (`tests/notch/noise_first.py`, in `make ci`) runs noise of 300 or
+  100 counts rms alone, then 1200 counts beside 600 at the null that the noise left, at k = 4,
+  MU 5 and 120 MHz, and fails when a `COEF` ends more than 14 LSB from the 1200 counts' or leaves
+  them less than 6 dB down with the coefficient frozen: on release 2.4's model 28 of 32 channels
+  failed (the 1200 counts at +0.5 dB), on release 2.5's none. `make notch-check-trace` now runs
+  noise alone, restarted whenever a count is back at 31, and then 1200 counts beside 600 at each
+  null, which restarts every tracking channel; its generator stops on release 2.4's model, and the
+  RTL equals the model at every one of 63,800 samples. The bench's follow case runs alone as
+  `test=notch_follow` (release 2.4's RTL differs from sample 6,148 on), and the delay steps follow
+  the last reset of `test=resets`.
+
 ## Release 2.4: what changed and why
 
 Release 2.4 mends a fault of release 2.3's notch check (design review L25) at the same speed grade,
@@ -473,18 +506,14 @@ values (L10).
 
 Open, none of them a sign-off item:
 
-- The bench catches a tick-count limit of 22 in place of 23 only in channel 2, whose check window
-  the follow case places between the 22nd and 23rd ticks; `make notch-check-trace` compares every
-  channel's tick count with the model's at every sample and would catch it in any channel. No test
-  lands a `COEF` write in the same cycle as a restart; that the write wins rests on the RTL and the
-  model.
-- `make check-floorplan` reads 51.13% against its bound of 51% (45 to 51%, S4), a listed miss in
-  `tests/misses.txt`. The power check of release 2.4 synthesizes to 8,564 um2 against 4,411 um2
-  for release 2.3's magnitude check (Yosys and ABC on the check alone, typical Liberty), and
-  release 2.3 had 1,535 um2 of room under the bound. Narrower forms of the check were synthesized
-  the same way and none fits: without the step register, the hold bits and the exact weights, with
-  `|X - Y|` clamped at 15 and a 16-bit saturating sum, it still took 5,898 um2, about 51.01% at the
-  floorplan. Meeting the bound needs area found elsewhere in the block.
+- The bench's follow case starts from reset in `test=notch_follow`, and no case places a check
+  window between a channel's 30th and 31st ticks, so the bench alone may not catch a tick-count
+  stop of 30 in place of 31; `make notch-check-trace` compares every channel's tick count with the
+  model's at every sample and would catch it in any channel. No test lands a `COEF` write in the
+  same cycle as a restart; that the write wins rests on the RTL and the model.
+- The floorplan's utilization, 51.00%, sits 43 um2 of cells under its bound of 51%. Synthesis
+  moves the notch's area by hundreds of um2 with equivalent forms of its RTL, eight times over, so
+  any later change of the notch may take the floorplan over the bound again.
 - The check reads `x` and `y` in units of 128 counts, so it does not judge outputs below 128
   counts, and the null then stays where tracking holds it. The bench's locked-pair, follow and
   close-level cases run at MU 7, not the MU 5 of their filed inputs, to fit the bench's 16,384
@@ -492,15 +521,18 @@ Open, none of them a sign-off item:
   `make notch-follow`).
 - `make notch-close` fails on phase-locked pairs and on one follow case, and is not in `make ci`
   (it takes about 40 minutes at two jobs). Against tracking alone on the same inputs, the random
-  pairs of 1000 and 800 and of 1000 and 900 counts pass at every k and rate. Phase-locked pairs
-  do not: at 1000 and 800 counts, 120 MHz, two pairs at k = 3 (`f2 = 3 f1`, 11.48 and 34.44 MHz,
-  and 14.99 and 44.97 MHz) and one at k = 4 (`3 f1 + f2 = fs`, 28.12 and 35.63 MHz) were restarted
-  before sample 40,000 where tracking alone held the stronger carrier, and 14 reads lay less than
-  6 dB down for a while after; one of them was restarted three times more, each after a judged
-  window had freed it; at 1000 and 900 counts 55 such reads fell on locked pairs at k = 1 to 4.
-  In the follow test at 1000 and 800 counts one null at k = 2 (135 MHz, case A) ended on neither
-  carrier where tracking alone kept it on one. The specification claims no bound for
+  pairs of 1000 and 800 and of 1000 and 900 counts pass at every k and rate. Phase-locked pairs do
+  not. With release 2.5's model, at 1000 and 800 counts the strongest-carrier part had 4 faults,
+  all restarts after sample 40,000 of locked pairs at 120 MHz and k = 3 (17 faults with release
+  2.4's model); at 1000 and 900 counts it had 51 faults (55 before): 16 restarts after sample
+  40,000 on locked pairs at k = 1 to 4, which release 2.4's hold had prevented, and 35 reads less
+  than 6 dB down where tracking alone left the stronger carrier 6 dB down. In the follow test at
+  1000 and 800 counts one null at k = 2 (135 MHz, case A) ended on neither carrier where tracking
+  alone kept it on one, as with release 2.4's model. The specification claims no bound for
   phase-locked pairs.
+- The bench's case of release 2.5's mend is the follow case's timing; the case of the filed fault
+  itself, noise first and then two carriers, runs on the model (`make notch-noise`) and through
+  the RTL only in `make notch-check-trace`, which holds the RTL to the model sample by sample.
 - A second carrier still pulls the tracking equilibrium towards itself through the sign products
   (L19, L21, L24, L26). The specification's bounds on the offset (80, 48, 24 and 14 LSB at k = 1
   to 4) and on the rejection (5, 5, 6 and 6 dB, coefficient frozen) hold for pairs with no mix of
@@ -573,11 +605,12 @@ detector from commit 07f393e.
 | Command | Does |
 | --- | --- |
 | `bash .ci/run` | the CI, `make ci`, which took 907 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit f5210d4 with an empty environment (`ci: 11 passed, 0 failed, 0 listed misses`); from a fresh clone of bfef23f, release 2.2's last commit before the notch change, it took 877 s (`ci: 10 passed, 0 failed, 0 listed misses`); from a fresh clone of fb0cf15 (release 2.4 with the clock leaf trim), with an empty HOME and beside a layout run on the same fifteen cores, it took 2,232 s (`ci: 12 passed, 0 failed, 1 listed misses`); from a fresh clone of 7d6e907 (run 28's documents), with an empty HOME on cores 7 to 14 (`taskset -c 7-14`) beside sign-off's release run, it took 1,693 s by its checks' times (`ci: 12 passed, 0 failed, 1 listed misses`) |
-| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the notch sweep, follow, strongest-carrier and check trace tests, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
+| `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the notch sweep, follow, strongest-carrier, noise-first and check trace tests, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
 | `make notch-follow` | the strongest carrier changing at sample 40,000 after the null has settled, through the model's eight notches at every k and at 120 and 135 MHz, failing when a null stays nearer the weaker carrier |
 | `make notch-strongest` | the locked pair of 0.169415 `fs` and (1 - 0.169415) / 3 `fs` at k = 4 and MU 5 over 150,000 samples, every `COEF` read from sample 40,000 on within 14 LSB of -248.3; 256 drawn pairs, half of them phase-locked, at every k and both rates, failing at any restart of a null that lies on the stronger carrier; and 1000 counts at 50 MHz with 800 or 900 at 20 MHz of 135 MHz at k = 4 and 3, failing at any restart from sample 40,000 on or any read that leaves the 50 MHz carrier less than 6 dB down |
 | `make notch-close` | drawn pairs of 1000 and 800 and of 1000 and 900 counts through the strongest-carrier and follow tests, each against tracking alone on the same inputs; not in `make ci` (about 40 minutes) |
-| `make notch-check-trace` | the RTL top in Icarus against the model at every sample of 48,800: the shared check's next sum, its restarts and the eight tick counts, with noise alone restarted once and held |
+| `make notch-check-trace` | the RTL top in Icarus against the model at every sample of 63,800: the shared check's next sum, its restarts and the eight tick counts, with noise alone restarted whenever a count is back at 31, and 1200 counts then joining 600 at each null |
+| `make notch-noise` | noise of 300 or 100 counts rms alone, then 1200 counts beside 600 at the null that the noise left, at k = 4, MU 5 and 120 MHz, failing when a `COEF` ends more than 14 LSB from the 1200 counts' or leaves them less than 6 dB down when frozen |
 | `make notch-sweep` | random pairs of carriers 6 dB apart (`SWEEP_PAIRS`, 20 in `make ci`) with no mix of a locked kind within 1 MHz of zero frequency, and pairs with that mix exactly 1 MHz away, through the model's notch at every k, from the reset value, the weaker carrier and the far band edge, failing when a null settles nearer the weaker carrier or outside the specification's bounds |
 | `make apb-reset-skew` | the RTL synthesized to Yosys's cells, with the D input of `apb_pslverr` or `apb_pready`, or the read-data gate's enable, 0.5 ns late (`APB_LATE_NS`), and a fall of `rst_n` swept around each `apb_clk` edge of a read in flight; 240 cases |
 | `make bench-120` | the locked bench at 8.333 ns, through sign-off with `-D design` and `-D clk_period` |
