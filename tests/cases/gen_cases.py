@@ -527,6 +527,16 @@ def case_notch_strongest(case):
         traffic(1024)
     case.strongest_rejection = rejection(case, measure_first, measure_first + 3072)
     case.strongest_restarts = list(case.model.restarts)
+
+    # noise of 8 counts rms alone, below the check's 128 counts: X and Y are 0 or -1, so each step
+    # is 0 or -20, and no judged window of the 600 samples (at least one) may restart a channel;
+    # a |Y| of 1 in place of 0 would add 16 a step and restart it
+    if any(notch.acquire_count != sm.CHECK_TICKS for notch in case.model.notch):
+        raise SystemExit('fifo strongest: a tick count is not 31 before the quiet stretch')
+    for _ in range(600):
+        case.sample([max(-2048, min(2047, int(round(rng.gauss(0.0, 8.0))))) for _ in range(8)])
+    if case.model.restarts != case.strongest_restarts:
+        raise SystemExit('fifo strongest: the quiet stretch restarted a channel')
     outside = [(b, c, a) for b, reads in enumerate(case.strongest_reads) for c, a in enumerate(reads)
                if abs(a - target) > 14]
     if outside:
@@ -805,6 +815,7 @@ def case_notch_follow(case):
 
     # the first carriers gone, so that the bench's power figure is the new strongest carrier's own
     case.follow_rejection, case.follow_coef = strong_rejection(case, source, case.follow_strong, 200)
+
     if max(abs(value) for channels in case.inputs for value in channels) >= 2047:
         raise SystemExit('%s: input beyond 12 bits' % case.name)
     return case
