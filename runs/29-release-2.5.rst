@@ -1,0 +1,48 @@
+Run 29: release 2.5 from synthesis
+==================================
+
+Release 2.5 is release 2.4 with the notch check's hold removed (design review L27): a channel is
+judged only once its tick count has reached 31, and the check's sum is 20 bits with a floor. The
+RTL is that of commit f163247; later commits change tests, vectors and documents only.
+
+The run
+-------
+
+The run began on 2026-12-31 at 10:51 as ``make layouts NUM_CORES=7`` on fifteen cores in a fresh
+clone of commit f163247 (``/var/cache/run29``), with ``build/`` linked to an empty folder. It built
+release 2.5's layout from synthesis through the ECO and the antenna stage, and release 1.0's
+layout from commit a5792c8's own sources beside it at eight threads. Other work shared the
+machine: model tests, synthesis trials, ``make function`` at two jobs and, from 11:44, CI at
+``nice 19`` in another clone, so the stage times below are longer than a quiet machine's.
+
+Stage times at seven threads, from the logs: synthesis 31 s, floorplan 62 s, global placement
+7.7 min, placement repair 3.3 min, detailed placement 3.4 min, clock tree 8.5 min, global routing
+13.1 min, detailed routing 105.3 min with its antenna round, the final report 8.7 min.
+
+* Floorplan: core 2136.48 x 1425.06 um, 1,197,268 um2 of cells, 51.00% (``make check-floorplan``
+  on the floorplan stage's database; bound 45 to 51%).
+* Clock tree: 314 pad buffers from the leaf balance; the SRAM clocks lead their capture flip-flops
+  by 0.593 to 0.625 ns at the stage's own estimate (floor 0.3 ns).
+* Global routing: no overflow (Metal2 62.10%, Metal3 57.46%, Metal4 16.39%, Metal5 15.78% of their
+  resources), setup -1.02 ns and -355.72 ns in total on the estimate, hold +0.05 ns.
+* Detailed routing: 0 violations after the last iteration. The final report of the base stages
+  read setup +0.31 ns.
+* ECO: before it, setup +0.16 ns and hold +0.02 ns on the extracted base layout. It swapped 236
+  one-load clock pads to sg13g2_buf_2. The clock trim found 1,659 leaves of sg13g2_buf_8 that
+  drive only register clock pins (6 of two registers, 68 of three, 1,016 of four, 100 of five, 462
+  of six, 7 of seven), took ``clk``'s register arrivals before it as 1.573 to 1.755 ns and
+  ``apb_clk``'s as 0.930 to 1.040 ns at the slow corner, and set back 18, 11 and 7 leaves in
+  three rounds (a fourth set back none), so 1,623 are sg13g2_buf_4; setup read +0.12 ns and hold
+  +0.02 ns after it. The ECO held 10 nets that are over the fanout limit only through antenna
+  diodes, found no setup violation, inserted 4 hold buffers, changed or added 1,884 cells with
+  95,172 locked, and routed 2,399 nets again (0 violations after five iterations).
+* Antenna stage and sign-off: running when this record was written.
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit 415acf2 (``/var/cache/ci29``) with an empty
+environment apart from ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT``, at ``nice 19`` beside the layout,
+ended ``ci: 14 passed, 0 failed, 0 listed misses``; among the checks' times, ``function`` 1,845 s,
+``notch-noise`` 25 s, ``notch-check-trace`` 270 s, ``check-place`` 1,883 s and
+``check-floorplan`` 9 s.
