@@ -36,7 +36,17 @@ Stage times at seven threads, from the logs: synthesis 31 s, floorplan 62 s, glo
   +0.02 ns after it. The ECO held 10 nets that are over the fanout limit only through antenna
   diodes, found no setup violation, inserted 4 hold buffers, changed or added 1,884 cells with
   95,172 locked, and routed 2,399 nets again (0 violations after five iterations).
-* Antenna stage and sign-off: running when this record was written.
+* Antenna stage: 34 gates over 170 (metal) or 17.0 (via) without a diffusion, on 31 of 97,207
+  signal nets; round 1 left 4 gates on 3 nets, round 2 left none (its detailed routing of round 1
+  started from 3,442 violations and ended with 0). At 15:32 the stage was writing its final report
+  and GDS.
+
+Sign-off
+--------
+
+Sign-off began after the antenna stage (``signoff run --release -j 10`` and, beside it, ``--only
+drc`` with the kit's extra rules), and had not ended when this record was committed. The layout
+therefore has no sign-off verdict here.
 
 CI
 --

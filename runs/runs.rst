@@ -299,3 +299,13 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,353,096
      - ``28-release-2.4-signoff.rst``
+   * - 29
+     - f163247
+     - antenna stage (sign-off not ended)
+     - +0.12 (ECO)
+     - 0
+     - +0.02 (ECO)
+     - 0
+     - 0
+     - 1,197,268 at the floorplan
+     - ``29-release-2.5.rst``

@@ -17,6 +17,18 @@ by `flow/dump_cells.tcl` and `flow/layout_map.py` as `make flow-map` does). The 
 delay buffers orange, crosspoint blue, detectors green, trigger purple, register file pink and
 SRAMs grey.
 
+**Release 2.5 (the notch check's mend of design review L27, RTL of commit f163247) is laid out
+but not signed off.** Run 29 (`runs/29-release-2.5.rst`) built its layout from synthesis with `make
+layouts NUM_CORES=7` in a fresh clone: no overflow at global routing, 0 violations after detailed
+routing, the ECO with the clock leaf trim (1,623 leaves at sg13g2_buf_4, 4 hold buffers, setup
++0.12 ns and hold +0.02 ns on its own timing), and the antenna stage (34 gates on 31 nets before
+it, none after two rounds). `make check-floorplan` reads 51.00% (bound 51%) and CI of commit
+415acf2 passed with `check-floorplan` and `check-place`. Sign-off of this layout had not ended
+when these documents were committed, so release 2.5 lacks every sign-off figure: timing,
+power and the clock power goal, IR, DRC, LVS and the rest. The last signed-off layout is release
+2.4's, of commit fb0cf15 (run 28), which has release 2.4's RTL with the hold that L27 removes;
+the figures in the tables below and in `doc/integration.rst` are that layout's.
+
 **Release 2.4, the notch check's mend below, is signed off: sign-off of run 27's layout (commit
 fb0cf15) ended `SIGNOFF PASS stronsay_bft: 29 passed; not applicable: lock, rebuilt, levels,
 faults, record` in run 28.**
@@ -503,6 +515,12 @@ results on run 16's layout (the parasitics differ in their date line). Closed in
 the clock power and both clocking targets of the specification (L9), the untimed scan enable
 (L8), shift-mode timing models, the driving cells in the timing models and the abstract's antenna
 values (L10).
+
+Open:
+
+- Release 2.5's layout (run 29) has no sign-off verdict yet: sign-off was started after its
+  antenna stage and had not ended when these documents were committed. Its clock network power
+  against the goal of 29.5 mW is therefore not measured; release 2.4's layout read 24.052 mW.
 
 Open, none of them a sign-off item:
 
