@@ -38,15 +38,16 @@ Stage times at seven threads, from the logs: synthesis 31 s, floorplan 62 s, glo
   95,172 locked, and routed 2,399 nets again (0 violations after five iterations).
 * Antenna stage: 34 gates over 170 (metal) or 17.0 (via) without a diffusion, on 31 of 97,207
   signal nets; round 1 left 4 gates on 3 nets, round 2 left none (its detailed routing of round 1
-  started from 3,442 violations and ended with 0). At 15:32 the stage was writing its final report
-  and GDS.
+  started from 3,442 violations and ended with 0). The stage wrote its final GDS at 15:51, and
+  ``make layouts`` ended then, release 1.0's layout having ended earlier.
 
 Sign-off
 --------
 
-Sign-off began after the antenna stage (``signoff run --release -j 10`` and, beside it, ``--only
-drc`` with the kit's extra rules), and had not ended when this record was committed. The layout
-therefore has no sign-off verdict here.
+``signoff run signoff/stronsay_bft.toml --release -j 14 --out build/signoff/release`` began at
+16:03 in the clone, pulled to commit 1be24b7 (documents only; no stage is built again by a sign-off
+run). It had not ended when this record was committed, and sign-off's normal run with the kit's
+extra DRC rules was not started for lack of time, so the layout has no sign-off verdict here.
 
 CI
 --
