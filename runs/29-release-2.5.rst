@@ -44,16 +44,16 @@ Stage times at seven threads, from the logs: synthesis 31 s, floorplan 62 s, glo
 Sign-off
 --------
 
-``signoff run signoff/stronsay_bft.toml --release -j 14 --out build/signoff/release`` began at
-16:03 in the clone, pulled to commit 1be24b7 (documents only; no stage is built again by a sign-off
-run). It had not ended when this record was committed, and sign-off's normal run with the kit's
-extra DRC rules was not started for lack of time, so the layout has no sign-off verdict here.
+``signoff run signoff/stronsay_bft.toml --release -j 14 --out build/signoff/release`` ran from
+16:03 to about 17:00 in the clone, pulled to commit 1be24b7 (documents only), and ended::
 
-CI
---
+   figures: ... synth_cells=86712 ... cell_area_um2=1.3509e+06 wire_length_um=3.9721e+06 power_mw=128.8 period_ns=7.407 setup_slack_ns=0.11378 hold_slack_ns=0.041558 timed_endpoints=54622 exceptions=15 excepted_endpoints=39812 max_delays_ns=61.407
+   SIGNOFF FAIL stronsay_bft (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
 
-``bash .ci/run`` in a fresh clone of commit 415acf2 (``/var/cache/ci29``) with an empty
-environment apart from ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT``, at ``nice 19`` beside the layout,
-ended ``ci: 14 passed, 0 failed, 0 listed misses``; among the checks' times, ``function`` 1,845 s,
-``notch-noise`` 25 s, ``notch-check-trace`` 270 s, ``check-place`` 1,883 s and
-``check-floorplan`` 9 s.
+Every group but ``record`` passed, ``goals`` among them: power 128.80 mW (goal 137), clock network
+23.582 mW (goal 29.5), mean ``clk`` insertion 1.601 ns (goal 2.0); ``drc`` ran the kit's main rules
+only, as sign-off does for a release of over 10,000 cells, and ``lvs`` passed. ``record`` failed on
+one item: ``excepted_endpoints: 39812, recorded as 39920 (within 0.02)``, since
+``runs/signoff.csv`` holds run 28's figures of release 2.4's layout. Renewing it needs sign-off's
+normal run with ``--record`` (with the kit's extra DRC rules, about three hours), which was not
+run for lack of time. So release 2.5's layout is not signed off.

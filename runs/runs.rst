@@ -301,7 +301,7 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - ``28-release-2.4-signoff.rst``
    * - 29
      - f163247
-     - antenna stage (sign-off not ended)
+     - release sign-off: FAIL on record only
      - +0.12 (ECO)
      - 0
      - +0.02 (ECO)

@@ -23,9 +23,13 @@ layouts NUM_CORES=7` in a fresh clone: no overflow at global routing, 0 violatio
 routing, the ECO with the clock leaf trim (1,623 leaves at sg13g2_buf_4, 4 hold buffers, setup
 +0.12 ns and hold +0.02 ns on its own timing), and the antenna stage (34 gates on 31 nets before
 it, none after two rounds). `make check-floorplan` reads 51.00% (bound 51%) and CI of commit
-415acf2 passed with `check-floorplan` and `check-place`. Sign-off of this layout had not ended
-when these documents were committed, so release 2.5 lacks every sign-off figure: timing,
-power and the clock power goal, IR, DRC, LVS and the rest. The last signed-off layout is release
+415acf2 passed with `check-floorplan` and `check-place`. `signoff run --release` on it ended
+`SIGNOFF FAIL stronsay_bft (not signed off): 29 passed; failed: record`: every other group
+passed, goals among them (power 128.80 mW, clock network 23.582 mW against 29.5, setup +0.114 ns,
+hold +0.042 ns, DRC with the kit's main rules only), and `record` failed because
+`runs/signoff.csv` still holds run 28's figures (`excepted_endpoints` 39,812 against 39,920).
+Release 2.5 lacks sign-off's normal run with `--record` and the kit's extra DRC rules, which was
+not run. The last signed-off layout is release
 2.4's, of commit fb0cf15 (run 28), which has release 2.4's RTL with the hold that L27 removes;
 the figures in the tables below and in `doc/integration.rst` are that layout's.
 
@@ -518,9 +522,9 @@ values (L10).
 
 Open:
 
-- Release 2.5's layout (run 29) has no sign-off verdict yet: sign-off was started after its
-  antenna stage and had not ended when these documents were committed. Its clock network power
-  against the goal of 29.5 mW is therefore not measured; release 2.4's layout read 24.052 mW.
+- Release 2.5's layout (run 29) is not signed off: its `--release` run failed only `record`
+  (the committed `runs/signoff.csv` is run 28's), and the normal run with `--record` and the
+  kit's extra DRC rules was not run.
 
 Open, none of them a sign-off item:
 
