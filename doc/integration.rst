@@ -80,9 +80,9 @@ changes). Its figures are in the section Figures (run 28).
 
 Release 2.5 removes the check's hold (a channel is judged only once its tick count has reached
 31; ``doc/specification.rst``, Coefficient adaptation) at the same grade and pins. Run 29 laid it
-out from synthesis (``runs/29-release-2.5.rst``), but its sign-off had not ended when these notes
-were written, so its views are not for hand-off: the views, pins and figures in these notes are
-release 2.4's.
+out from synthesis (``runs/29-release-2.5.rst``), but it is not signed off (its ``--release`` run
+failed ``record``, and the normal run with the kit's extra DRC rules was not run), so its views
+are not for hand-off: the views, pins and figures in these notes are release 2.4's.
 
 Hand-off views
 --------------

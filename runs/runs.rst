@@ -302,9 +302,9 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
    * - 29
      - f163247
      - release sign-off: FAIL on record only
-     - +0.12 (ECO)
+     - +0.114
      - 0
-     - +0.02 (ECO)
+     - +0.042
      - 0
      - 0
      - 1,197,268 at the floorplan
