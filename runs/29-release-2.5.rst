@@ -41,6 +41,9 @@ Stage times at seven threads, from the logs: synthesis 31 s, floorplan 62 s, glo
   started from 3,442 violations and ended with 0). The stage wrote its final GDS at 15:51, and
   ``make layouts`` ended then, release 1.0's layout having ended earlier.
 
+``runs/layout.png`` is the unit map of the antenna stage's ``6_final.odb``, drawn by ``make
+flow-map FLOW_MAP_ODB=build/flow/results/ihp-sg13g2/stronsay_bft/antenna/6_final.odb`` in the clone.
+
 Sign-off
 --------
 

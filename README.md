@@ -12,8 +12,8 @@ synthesis in release 2.4 by sign-off's count (run 28; 86,565 in release 2.3, 85,
 
 ![unit map of the routed design](runs/layout.png)
 
-The picture is the unit map of release 2.4's layout, the antenna stage's database of run 27 (drawn
-by `flow/dump_cells.tcl` and `flow/layout_map.py` as `make flow-map` does). The notches are red,
+The picture is the unit map of release 2.5's layout, the antenna stage's database of run 29 (drawn
+by `flow/dump_cells.tcl` and `flow/layout_map.py` with `make flow-map FLOW_MAP_ODB=...`). The notches are red,
 delay buffers orange, crosspoint blue, detectors green, trigger purple, register file pink and
 SRAMs grey.
 
