@@ -71,18 +71,16 @@ restarted a null lying on the stronger of two carriers close in level: it now co
 holds a channel that it has restarted (``doc/specification.rst``, Coefficient adaptation). It keeps
 the grade, pins and outline, and its layout is built from its own synthesis, so every view is new.
 Run 27 built its layout from synthesis (``runs/27-release-2.4.rst``), with the ECO's clock leaf
-trim, and run 28 signed it off (``runs/28-release-2.4-signoff.rst``)::
+trim, and run 28 signed it off (``runs/28-release-2.4-signoff.rst``). Release 2.5 removes the
+check's hold (a channel is judged only once its tick count has reached 31;
+``doc/specification.rst``, Coefficient adaptation) at the same grade, pins and outline. Its layout
+is built from its own synthesis, so every view is new. Run 29 built it from synthesis
+(``runs/29-release-2.5.rst``), and run 30 signed it off (``runs/30-release-2.5-signoff.rst``)::
 
    SIGNOFF PASS stronsay_bft: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-The pins and outline of release 2.4 are those of every release since 1.0 (``[frozen]``: 0
-changes). Its figures are in the section Figures (run 28).
-
-Release 2.5 removes the check's hold (a channel is judged only once its tick count has reached
-31; ``doc/specification.rst``, Coefficient adaptation) at the same grade and pins. Run 29 laid it
-out from synthesis (``runs/29-release-2.5.rst``), but it is not signed off (its ``--release`` run
-failed ``record``, and the normal run with the kit's extra DRC rules was not run), so its views
-are not for hand-off: the views, pins and figures in these notes are release 2.4's.
+The pins and outline of release 2.5 are those of every release since 1.0 (``[frozen]``: 0
+changes). Its figures are in the section Figures (run 30).
 
 Hand-off views
 --------------
@@ -228,11 +226,10 @@ whose gates saw 30.6 um2 of Metal3 before the Metal4 that joins their driver (a 
 230.7 against 200). Release 1.3 moves that Metal3 run to Metal5, and the reading finds no marker
 (run 17). Releases 2.0 and 2.1 have no such hand edit: the flow's antenna stage (``flow/antenna_find.py``,
 ``flow/antenna_mend.py``) reads each gate's cumulative ratio from the database, a macro pin's own
-metal included, and puts a diode beside every gate over 170. In run 27 (release 2.4) it flagged
-50 gates on 47 nets and left none after 65 diodes in three rounds (run 23: 51 gates on 48 nets,
-one of them over the deck's 200, 66 diodes in three rounds), and the stricter reading found no
-marker on the final GDS (run 28). A chip-level check with the same reading sees the block's pins through the abstract's
-antenna values.
+metal included, and puts a diode beside every gate over 170. In run 29 (release 2.5) it flagged 34
+gates on 31 nets and left none after 53 diodes in two rounds (run 27: 50 gates on 47 nets, 65 diodes
+in three rounds), and the stricter reading found no marker on the final GDS (run 30). A chip-level
+check with the same reading sees the block's pins through the abstract's antenna values.
 
 Placement and pins
 ------------------
@@ -340,7 +337,7 @@ of their TopMetal1 straps. The chip feeds them only where its TopMetal2 straps c
 along a TopMetal1 strap between two crossings a pitch ``p`` apart is ``j r p^2 / 8``. With the
 strap's share of the run 15 supply current (``j`` = 2.4 uA/um) and 5.25 mohm/um for a 4 um
 TopMetal1 strap, that adds 0.02 mV at a pitch of 100 um and 0.06 mV at 200 um (an estimate). At
-release 2.4's 129.0 mW (run 28) the current is about 11% higher, 2.7 uA/um, and the same estimate
+release 2.5's 128.8 mW (run 30) the current is about 11% higher, 2.7 uA/um, and the same estimate
 gives 0.02 and 0.07 mV. The measured drop and the power are in the Figures section, and both fit
 the block's share with a wide margin.
 
@@ -455,44 +452,44 @@ the block flat at the chip's own corners.
 Figures
 -------
 
-.. list-table:: Figures of run 28 (release 2.4, ``clk`` at 7.407 ns)
+.. list-table:: Figures of run 30 (release 2.5, ``clk`` at 7.407 ns)
    :header-rows: 1
 
    * - Quantity
      - Value
      - Source
    * - worst setup and recovery slack inside the block, slow corner, maximum RC
-     - +0.127 ns (setup) and +3.356 ns (recovery)
-     - run 28 sign-off
+     - +0.114 ns (setup) and +3.300 ns (recovery)
+     - run 30 sign-off
    * - worst hold slack, every mode and corner
-     - +0.035 ns (fast corner)
-     - run 28 sign-off
-   * - ``scan_en`` in shift mode, 8,720 endpoints
-     - setup +24.738 ns (slow), hold +0.7225 ns (fast)
-     - ``make views-sdc-check`` in run 28
+     - +0.042 ns (fast corner, from the input ``apb_pwdata[14]``)
+     - run 30 sign-off
+   * - ``scan_en`` in shift mode, 8,696 endpoints
+     - setup +25.249 ns (slow), hold +0.6734 ns (fast)
+     - ``make views-sdc-check`` in run 30
    * - port registers from the mean clock arrival, functional mode, every corner
-     - at most 0.095 ns (``clk``) and 0.050 ns (``apb_clk``)
-     - run 28 sign-off
+     - at most 0.079 ns (``clk``) and 0.046 ns (``apb_clk``)
+     - run 30 sign-off
    * - project's SDC on the handed-over parasitics, against sign-off
-     - setup +0.1271 ns (slow), hold +0.0349 ns (fast), both as in sign-off to 0.1 ps
-     - ``make views-sdc-check`` in run 28
+     - setup +0.1138 ns (slow), hold +0.0416 ns (fast), both as in sign-off to 0.1 ps
+     - ``make views-sdc-check`` in run 30
    * - handed-over SDC against the project's SDC, largest slack difference
-     - 0.0050 ns (126,105 endpoint slacks, both modes, three corners)
-     - ``make views-sdc-check`` in run 28
+     - 0.0020 ns (125,760 endpoint slacks, both modes, three corners)
+     - ``make views-sdc-check`` in run 30
    * - power on the sustained workload at 135 MHz, typical corner, functional mode
-     - 129.0 mW (SRAMs 38.7, clock network 24.1, registers 44.4, logic 21.8, leakage 0.02)
-     - run 28 sign-off
+     - 128.8 mW (SRAMs 38.7, clock network 23.6, registers 44.3, logic 22.2, leakage 0.02)
+     - run 30 sign-off
    * - static IR drop, fed over the TopMetal1 straps
-     - ``VDD`` 0.672 mV (0.056%), ``VSS`` 0.676 mV (0.056%)
-     - run 28 sign-off
+     - ``VDD`` 0.854 mV (0.071%), ``VSS`` 0.72 mV (0.060%)
+     - run 30 sign-off
    * - scan chain lengths
-     - chains 0 to 5 1,182 flip-flops and chain 6 1,181 (all ``clk``), chain 7 82 (``apb_clk``)
-     - ``make scan-check`` in run 28
+     - chains 0 to 5 1,180 flip-flops and chain 6 1,178 (all ``clk``), chain 7 82 (``apb_clk``)
+     - ``make scan-check`` in run 30
    * - supply straps joined from TopMetal2 at the test top
      - 392 via arrays on each net
-     - ``make views-check`` in run 28
+     - ``make views-check`` in run 30
 
-.. list-table:: Clock insertion delay in ns, run 28 (mean arrival from sign-off; the smallest
+.. list-table:: Clock insertion delay in ns, run 30 (mean arrival from sign-off; the smallest
    ``min_clock_tree_path`` and largest ``max_clock_tree_path`` of the functional models)
    :header-rows: 1
 
@@ -503,35 +500,36 @@ Figures
      - Model ``max_clock_tree_path``
    * - ``clk``
      - slow
-     - 1.561
-     - 0.844
-     - 1.546
+     - 1.601
+     - 0.888
+     - 1.578
    * - ``clk``
      - typical
-     - 1.023
-     - 0.583
-     - 1.022
+     - 1.052
+     - 0.612
+     - 1.041
    * - ``clk``
      - fast
-     - 0.723
-     - 0.435
-     - 0.726
+     - 0.745
+     - 0.459
+     - 0.742
    * - ``apb_clk``
      - slow
-     - 0.944
-     - 0.765
-     - 0.926
+     - 0.945
+     - 0.769
+     - 0.933
    * - ``apb_clk``
      - typical
      - 0.587
-     - 0.487
-     - 0.595
+     - 0.489
+     - 0.600
    * - ``apb_clk``
      - fast
      - 0.389
      - 0.327
-     - 0.401
+     - 0.404
 
+The same tables for release 2.4 (run 28) are in this file as of commit 699f737.
 The same tables for release 2.2 (run 23) are in this file as of commit 09cda67.
 The same tables for release 2.1 (run 22) are in this file as of commit f0cc5f8.
 The same tables for release 2.0 (run 21) are in this file as of commit 6523a21.

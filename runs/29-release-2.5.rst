@@ -59,4 +59,5 @@ only, as sign-off does for a release of over 10,000 cells, and ``lvs`` passed. `
 one item: ``excepted_endpoints: 39812, recorded as 39920 (within 0.02)``, since
 ``runs/signoff.csv`` holds run 28's figures of release 2.4's layout. Renewing it needs sign-off's
 normal run with ``--record`` (with the kit's extra DRC rules, about three hours), which was not
-run for lack of time. So release 2.5's layout is not signed off.
+run in this run. Run 30 (``30-release-2.5-signoff.rst``) ran it on the same layout, and sign-off
+passed.

@@ -301,7 +301,8 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - ``28-release-2.4-signoff.rst``
    * - 29
      - f163247
-     - release sign-off: FAIL on record only
+     - release 2.5 from a clean clone: synthesis to the ECO with the clock leaf trim and the
+       antenna stage, release 1.0 rebuilt beside it; ``--release`` sign-off: FAIL on record only
      - +0.114
      - 0
      - +0.042
@@ -309,3 +310,15 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 0
      - 1,197,268 at the floorplan
      - ``29-release-2.5.rst``
+   * - 30
+     - 46ecd4e (the layout of run 29)
+     - sign-off of run 29's layout with ``--record`` and the kit's extra DRC rules, with the views,
+       the stricter antenna reading and the project's checks: ``SIGNOFF PASS``, clock network
+       23.582 mW (goal 29.5), floorplan 51.00%
+     - +0.114
+     - 0.0
+     - +0.042
+     - 0
+     - 0
+     - 1,350,917
+     - ``30-release-2.5-signoff.rst``

@@ -1,13 +1,13 @@
 # Stronsay-BFT
 
 Stronsay-BFT is the beamformed self-trigger of an air-shower radio station chip. It takes eight
-channels of 12-bit samples at 135 MHz (releases 2.0 to 2.4) or 120 MHz (release 1.3), removes the
+channels of 12-bit samples at 135 MHz (releases 2.0 to 2.5) or 120 MHz (release 1.3), removes the
 strongest narrowband carrier from each channel with an adaptive notch, delays the filtered
 samples by up to 1,024 samples in four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs for the readout buffer,
 and forms eight beams whose power is compared with a tracked noise level. A beam that crosses its
 threshold writes a 64-bit trigger record into a four-entry FIFO. Configuration is over a 32-bit APB
-port on its own clock. The block is one flat hard macro in IHP SG13G2 of 86,859 cells after
-synthesis in release 2.4 by sign-off's count (run 28; 86,565 in release 2.3, 85,817 in release 2.2,
+port on its own clock. The block is one flat hard macro in IHP SG13G2 of 86,712 cells after
+synthesis in release 2.5 by sign-off's count (run 30; 86,859 in release 2.4, 86,565 in release 2.3, 85,817 in release 2.2,
 89,117 in release 2.1, 83,802 in release 2.0, 78,732 in release 1.3), and four SRAMs.
 
 ![unit map of the routed design](runs/layout.png)
@@ -17,25 +17,28 @@ by `flow/dump_cells.tcl` and `flow/layout_map.py` with `make flow-map FLOW_MAP_O
 delay buffers orange, crosspoint blue, detectors green, trigger purple, register file pink and
 SRAMs grey.
 
-**Release 2.5 (the notch check's mend of design review L27, RTL of commit f163247) is laid out
-but not signed off.** Run 29 (`runs/29-release-2.5.rst`) built its layout from synthesis with `make
-layouts NUM_CORES=7` in a fresh clone: no overflow at global routing, 0 violations after detailed
-routing, the ECO with the clock leaf trim (1,623 leaves at sg13g2_buf_4, 4 hold buffers, setup
-+0.12 ns and hold +0.02 ns on its own timing), and the antenna stage (34 gates on 31 nets before
-it, none after two rounds). `make check-floorplan` reads 51.00% (bound 51%) and CI of commit
-415acf2 passed with `check-floorplan` and `check-place`. `signoff run --release` on it ended
-`SIGNOFF FAIL stronsay_bft (not signed off): 29 passed; failed: record`: every other group
-passed, goals among them (power 128.80 mW, clock network 23.582 mW against 29.5, setup +0.114 ns,
-hold +0.042 ns, DRC with the kit's main rules only), and `record` failed because
-`runs/signoff.csv` still holds run 28's figures (`excepted_endpoints` 39,812 against 39,920).
-Release 2.5 lacks sign-off's normal run with `--record` and the kit's extra DRC rules, which was
-not run. The last signed-off layout is release
-2.4's, of commit fb0cf15 (run 28), which has release 2.4's RTL with the hold that L27 removes;
-the figures in the tables below and in `doc/integration.rst` are that layout's.
+**Release 2.5, the notch check's mend of design review L27, is signed off: sign-off of run 29's
+layout ended `SIGNOFF PASS stronsay_bft: 29 passed; not applicable: lock, rebuilt, levels, faults,
+record` in run 30.**
 
-**Release 2.4, the notch check's mend below, is signed off: sign-off of run 27's layout (commit
-fb0cf15) ended `SIGNOFF PASS stronsay_bft: 29 passed; not applicable: lock, rebuilt, levels,
-faults, record` in run 28.**
+Run 29 (`runs/29-release-2.5.rst`) built release 2.5's layout from synthesis with `make layouts
+NUM_CORES=7` in a fresh clone of commit f163247, with release 1.0's layout beside it: no overflow at
+global routing, 0 violations after detailed routing, the ECO with the clock leaf trim (1,623 leaves
+at sg13g2_buf_4, 4 hold buffers), and the antenna stage (34 gates on 31 nets before it, none after
+two rounds). The commits after f163247 change tests, vectors, the bench's run list in `design.json`
+and documents only. Run 30 (`runs/30-release-2.5-signoff.rst`) ran `make signoff-run NUM_CORES=14`
+on that layout in the same clone, pulled to commit 46ecd4e (the stage stamp built no stage again),
+and sign-off passed every group with the kit's extra DRC rules (862 KLayout rules, no marker): setup
++0.114 ns, hold +0.042 ns, power 128.80 mW on the workload at 135 MHz (goal 137), clock network
+23.582 mW (goal 29.5), mean `clk` insertion 1.601 ns (goal 2.0), IR drop 0.854 mV on VDD and 0.72 mV
+on VSS, LVS of 386,473 instances, 97,389 nets and 397 ports. The project's checks ended `signoff: 10
+passed, 0 failed, 0 listed misses`, `make check-floorplan` among them at 51.00% (bound 45 to 51%).
+The clone had no lock folder beside it, so `lock` was not applicable there; `signoff run
+signoff/stronsay_bft.toml --only lock` in the project's checkout passed (3 of 3 items). The tables
+below and `doc/integration.rst` give this layout's figures.
+
+Release 2.4 (commit fb0cf15) was signed off by run 28, whose sign-off ended `SIGNOFF PASS
+stronsay_bft: 29 passed; not applicable: lock, rebuilt, levels, faults, record`.
 
 Run 27 (`runs/27-release-2.4.rst`) built release 2.4's layout from synthesis with `make layouts
 NUM_CORES=7` and then `make antenna NUM_CORES=7` in a fresh clone, with release 1.0's layout
@@ -404,27 +407,27 @@ tree of its own from `flow/reset_tree.tcl` (1,215 buffers, fanout 8), and the ha
 shift-mode timing models (L8). The timing models are written without the constraints' driving
 cells, and the abstract has antenna values on its 387 connected signal pins (L10).
 
-| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13, 120 MHz) | Releases 1.2 and 1.3 (runs 15 and 18, 120 MHz) | Release 2.0 (run 21, 135 MHz) | Release 2.1 (run 22, 135 MHz) | Release 2.2 (run 23, 135 MHz) | Release 2.4 (run 28, 135 MHz) |
-| --- | --- | --- | --- | --- | --- | --- |
-| total | 134.2 | 115.9 | 129.7 | 135.1 | 133.8 | 129.0 |
-| clock network | 43.3 | 25.0 | 28.4 | 29.1 | 28.8 | 24.1 |
-| sequential (flip-flops, clock pins included) | 38.3 | 38.3 | 42.6 | 44.8 | 44.0 | 44.4 |
-| SRAMs | 34.8 | 34.8 | 38.7 | 38.7 | 38.7 | 38.7 |
-| combinational | 17.7 | 17.7 | 19.9 | 22.5 | 22.3 | 21.8 |
-| of it hold buffers | 0.19 (313 cells) | 0.07 (80 cells) | 0.08 (80 cells) | 0.07 (70 cells) | 0.08 (73 cells) | 0.06 (63 cells) |
-| clock leaf buffers (`make power-parts`) | 34.7 (2,263 buf_16) | 19.1 (2,256 buf_8) | 21.6 (2,305 buf_8) | 21.7 (2,286 buf_8) | 21.9 (2,293 buf_8) | 17.1 (1,615 buf_4, 748 buf_8) |
-| clock pad buffers | 3.0 (275) | 0.8 (153) | 1.1 (184) | 1.4 (231) | 1.1 (173) | 0.95 (244) |
-| clock tap buffers | 2.3 (111) | 2.3 (81) | 2.6 (81) | 2.7 (84) | 2.7 (83) | 2.7 (86) |
-| clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) |
-| clock gates | 0.7 (154) | 1.4 (342) | 1.5 (347) | 1.6 (346) | 1.6 (349) | 1.6 (365) |
-
-| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Release 2.0 (run 21) | Release 2.1 (run 22) | Release 2.2 (run 23) | Release 2.4 (run 28) | Target |
+| Power on `test=workload`, typical corner (mW) | Release 1.1 (run 13, 120 MHz) | Releases 1.2 and 1.3 (runs 15 and 18, 120 MHz) | Release 2.0 (run 21, 135 MHz) | Release 2.1 (run 22, 135 MHz) | Release 2.2 (run 23, 135 MHz) | Release 2.4 (run 28, 135 MHz) | Release 2.5 (run 30, 135 MHz) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | 1.564 ns | 1.556 ns | 1.549 ns | 1.561 ns | at most 2.0 ns |
-| SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0.546 to 0.632 ns | 0.581 to 0.590 ns | 0.593 to 0.624 ns | 0.576 to 0.636 ns | 0 to 1.0 ns (2.0: 0.3 to 1.0 ns) |
-| skew over every register (sign-off's `clock_skew_ns`) | 0.239 ns | 0.219 ns | 0.201 ns | 0.251 ns | 0.225 ns | 0.189 ns | at most 0.3 ns |
-| clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | 69.8 ps | 63.9 ps | 69.1 ps | 110.7 ps | at most 150 ps |
-| port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | 0.109 ns | 0.153 ns | 0.123 ns | 0.110 ns | at most 0.5 ns |
+| total | 134.2 | 115.9 | 129.7 | 135.1 | 133.8 | 129.0 | 128.8 |
+| clock network | 43.3 | 25.0 | 28.4 | 29.1 | 28.8 | 24.1 | 23.6 |
+| sequential (flip-flops, clock pins included) | 38.3 | 38.3 | 42.6 | 44.8 | 44.0 | 44.4 | 44.3 |
+| SRAMs | 34.8 | 34.8 | 38.7 | 38.7 | 38.7 | 38.7 | 38.7 |
+| combinational | 17.7 | 17.7 | 19.9 | 22.5 | 22.3 | 21.8 | 22.2 |
+| of it hold buffers | 0.19 (313 cells) | 0.07 (80 cells) | 0.08 (80 cells) | 0.07 (70 cells) | 0.08 (73 cells) | 0.06 (63 cells) | 0.08 (71 cells) |
+| clock leaf buffers (`make power-parts`) | 34.7 (2,263 buf_16) | 19.1 (2,256 buf_8) | 21.6 (2,305 buf_8) | 21.7 (2,286 buf_8) | 21.9 (2,293 buf_8) | 17.1 (1,615 buf_4, 748 buf_8) | 16.7 (1,623 buf_4, 706 buf_8) |
+| clock pad buffers | 3.0 (275) | 0.8 (153) | 1.1 (184) | 1.4 (231) | 1.1 (173) | 0.95 (244) | 0.92 (236) |
+| clock tap buffers | 2.3 (111) | 2.3 (81) | 2.6 (81) | 2.7 (84) | 2.7 (83) | 2.7 (86) | 2.6 (82) |
+| clock trunk and H-tree | 0.8 (18 buf_16) | 1.0 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) | 1.1 (34 inv_16) |
+| clock gates | 0.7 (154) | 1.4 (342) | 1.5 (347) | 1.6 (346) | 1.6 (349) | 1.6 (365) | 1.6 (356) |
+
+| `clk`, slow corner unless stated | Release 1.1 (run 13) | Releases 1.2 and 1.3 (runs 15 and 18) | Release 2.0 (run 21) | Release 2.1 (run 22) | Release 2.2 (run 23) | Release 2.4 (run 28) | Release 2.5 (run 30) | Target |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| mean insertion delay (sign-off, between early and late arrival) | 2.548 ns | 1.534 ns | 1.564 ns | 1.556 ns | 1.549 ns | 1.561 ns | 1.601 ns | at most 2.0 ns |
+| SRAM `A_CLK` ahead of its capture flip-flops (`make clock-report`) | 1.262 to 1.283 ns | 0.539 to 0.615 ns | 0.546 to 0.632 ns | 0.581 to 0.590 ns | 0.593 to 0.624 ns | 0.576 to 0.636 ns | 0.576 to 0.627 ns | 0 to 1.0 ns (2.0: 0.3 to 1.0 ns) |
+| skew over every register (sign-off's `clock_skew_ns`) | 0.239 ns | 0.219 ns | 0.201 ns | 0.251 ns | 0.225 ns | 0.189 ns | 0.172 ns | at most 0.3 ns |
+| clock pin slew, typical corner (sign-off) | 76.9 ps | 70.5 ps | 69.8 ps | 63.9 ps | 69.1 ps | 110.7 ps | 113.8 ps | at most 150 ps |
+| port registers from the mean arrival (sign-off's `port_skew_ns`) | 0.071 ns | 0.118 ns | 0.109 ns | 0.153 ns | 0.123 ns | 0.110 ns | 0.099 ns | at most 0.5 ns |
 
 Releases 1.0 (commit a5792c8, run 11), 1.1 (commit 221029a, run 13) and 1.2 (commit c3fb2d6,
 runs 15 and 16) stay buildable from their commits. The outline was fixed at RTL freeze (commit
@@ -435,41 +438,41 @@ write and the APB access phase were changed after the freeze, for the setup miss
 
 ## Targets and measured results
 
-Release 2.4's figures are from run 28 (sign-off of run 27's layout, built from synthesis in a clean
-clone), release 2.2's from run 23 (`make signoff` from a clean checkout of commit 04817e7). Release
-2.3's figures are in its run record (`runs/25-release-2.3.rst`). Limits are those of releases 2.0
-to 2.4. The columns of release 2.1 (run 22) and release 2.0 (run 21) are in this file as of commits
-09cda67 and f0cc5f8.
+Release 2.5's figures are from run 30 (sign-off of run 29's layout, built from synthesis in a clean
+clone), release 2.4's from run 28 (sign-off of run 27's layout, likewise). Release 2.3's figures
+are in its run record (`runs/25-release-2.3.rst`). Limits are those of releases 2.0 to 2.5. The
+columns of release 2.2 (run 23), release 2.1 (run 22) and release 2.0 (run 21) are in this file as
+of commits 699f737, 09cda67 and f0cc5f8.
 
-| Target | Limit | Release 2.4 (run 28) | Release 2.2 (run 23) | Source |
+| Target | Limit | Release 2.5 (run 30) | Release 2.4 (run 28) | Source |
 | --- | --- | --- | --- | --- |
-| Compute clock, setup at the slow corner | 7.407 ns, slack at least 0 | +0.127 ns (`beam[4].u_detector/noise_load` to `threshold[23]`) | +0.164 ns (`u_notch_1/stage2_valid` to `g1[0]`) | sign-off |
-| Hold, every mode and corner | slack at least 0 | +0.035 ns worst (fast) | +0.050 ns worst (fast) | sign-off |
-| Recovery and removal, both modes | slack at least 0 | +3.36 ns recovery (slow), +0.27 ns removal (fast) | +3.43 ns recovery (slow), +0.46 ns removal (fast) | sign-off |
-| Timing exceptions | a reason for each | 15, covering 39,920 endpoints | 15, covering 39,474 endpoints | sign-off `exceptions` |
+| Compute clock, setup at the slow corner | 7.407 ns, slack at least 0 | +0.114 ns (`u_notch_1/y1[2]` to `y1[7]`) | +0.127 ns (`beam[4].u_detector/noise_load` to `threshold[23]`) | sign-off |
+| Hold, every mode and corner | slack at least 0 | +0.042 ns worst (fast, `apb_pwdata[14]` to `u_apb.hold_wdata[14]`) | +0.035 ns worst (fast) | sign-off |
+| Recovery and removal, both modes | slack at least 0 | +3.30 ns recovery (slow), +0.31 ns removal (fast) | +3.36 ns recovery (slow), +0.27 ns removal (fast) | sign-off |
+| Timing exceptions | a reason for each | 15, covering 39,812 endpoints | 15, covering 39,920 endpoints | sign-off `exceptions` |
 | APB clock | 50 MHz | met in both modes | met in both modes | sign-off |
-| Scan shift | 25 MHz | met, with `scan_en` timed (setup +24.738 ns slow, hold +0.7225 ns fast, 8,720 endpoints); eight chains shift 1,246 cycles at 40 ns in simulation | met, with `scan_en` timed (setup +25.26 ns slow, hold +0.705 ns fast, 8,635 endpoints); eight chains shift 1,236 cycles at 40 ns in simulation | sign-off, `make views-sdc-check`, `make scan-check` |
-| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated, in ns at both grades | held by sign-off's sdc and slack checks; port registers within 0.110 ns of the mean clock arrival (`port_skew_ns`; 0.095 ns in functional mode) | held by sign-off's sdc and slack checks; port registers within 0.123 ns of the mean clock arrival (`port_skew_ns`; 0.081 ns in functional mode) | sign-off |
+| Scan shift | 25 MHz | met, with `scan_en` timed (setup +25.249 ns slow, hold +0.6734 ns fast, 8,696 endpoints); eight chains shift 1,244 cycles at 40 ns in simulation | met, with `scan_en` timed (setup +24.738 ns slow, hold +0.7225 ns fast, 8,720 endpoints); eight chains shift 1,246 cycles at 40 ns in simulation | sign-off, `make views-sdc-check`, `make scan-check` |
+| Port budgets (3.3, 3.8, 4.6, 10 ns) | as stated, in ns at both grades | held by sign-off's sdc and slack checks; port registers within 0.099 ns of the mean clock arrival (`port_skew_ns`; 0.079 ns in functional mode) | held by sign-off's sdc and slack checks; port registers within 0.110 ns of the mean clock arrival (`port_skew_ns`; 0.095 ns in functional mode) | sign-off |
 | Slew, capacitance, fanout | kit limits, fanout 8 | met | met | sign-off |
-| Power on `test=workload`, typical corner | at most 137 mW, clock network at most 29.5 mW | 129.0 mW, clock network 24.1 mW, at 135 MHz | 133.8 mW, clock network 28.8 mW, at 135 MHz | sign-off goals |
-| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.561 ns | 1.549 ns | sign-off goal, `make clock-report` |
-| SRAM clock ahead of its capture flip-flops | at least 0.3 ns (2.0, S3) and at most 1.0 ns at the slow corner, never behind | 0.576 to 0.636 ns (slow), 0.241 to 0.256 ns (fast) | 0.593 to 0.624 ns (slow), 0.238 to 0.263 ns (fast) | `make clock-report` |
-| Skew over every register | at most 0.3 ns | 0.189 ns | 0.225 ns | sign-off `clock_skew_ns` |
+| Power on `test=workload`, typical corner | at most 137 mW, clock network at most 29.5 mW | 128.8 mW, clock network 23.6 mW, at 135 MHz | 129.0 mW, clock network 24.1 mW, at 135 MHz | sign-off goals |
+| Mean `clk` insertion, slow corner (specification) | at most 2.0 ns | 1.601 ns | 1.561 ns | sign-off goal, `make clock-report` |
+| SRAM clock ahead of its capture flip-flops | at least 0.3 ns (2.0, S3) and at most 1.0 ns at the slow corner, never behind | 0.576 to 0.627 ns (slow), 0.245 to 0.259 ns (fast) | 0.576 to 0.636 ns (slow), 0.241 to 0.256 ns (fast) | `make clock-report` |
+| Skew over every register | at most 0.3 ns | 0.172 ns | 0.189 ns | sign-off `clock_skew_ns` |
 | Throughput | every beam on every sample | 100% of workload samples bit-exact | 100% of workload samples bit-exact | bench `test=workload` |
 | Trigger latency at zero tap delay | at most 14 cycles | 11 cycles | 11 cycles | bench `test=workload` |
 | APB latency | `apb_pready` in cycle 7 at 7.407 and 8.333 ns | cycle 7 at both; the locked bench passes at both periods | cycle 7 at both; the locked bench passes at both periods | sign-off `bench`, `make bench-120` |
-| Outline and utilization | about 1.5:1; 45 to 51% at the floorplan | aspect 1.499, 51.13%: missed (S4), a listed miss (see Closed and open) | aspect 1.499, 50.73% (0.510 in the floorplan stage's log) | `make check-floorplan` |
+| Outline and utilization | about 1.5:1; 45 to 51% at the floorplan | aspect 1.499, 51.00% | aspect 1.499, 51.13%: missed (S4), a listed miss (see Closed and open) | `make check-floorplan` |
 | Die area | at most 3,122,300 um2 | 3,122,254 um2 | 3,122,254 um2 | sign-off goal |
 | Ports, pins, pin order, outline | those of the released layouts | `[frozen]` against release 1.0: 0 changes in each | `[frozen]` against release 1.0: 0 changes in each | sign-off `frozen` |
 | Signal layers | Metal1 to Metal5 | pass | pass | sign-off routing check |
-| Static IR drop | at most 3% per rail | VDD 0.672 mV (0.056%), VSS 0.676 mV (0.056%) | VDD 0.85 mV (0.071%), VSS 0.913 mV (0.076%) | sign-off |
+| Static IR drop | at most 3% per rail | VDD 0.854 mV (0.071%), VSS 0.72 mV (0.060%) | VDD 0.672 mV (0.056%), VSS 0.676 mV (0.056%) | sign-off |
 | DRC | no marker | none, with the kit's main and extra rules (862 KLayout rules) | none, with the kit's main and extra rules (862 KLayout rules) | sign-off |
-| LVS | no difference | pass, 385,738 instances, 97,245 nets, 397 ports | pass, 382,265 instances, 96,769 nets, 397 ports | sign-off |
-| Antennas | no marker | none in sign-off's check and none in the stricter reading; the antenna stage flagged 50 gates and left none | none in sign-off's check and none in the stricter reading; the antenna stage flagged 51 gates and left none | sign-off, `make antenna-strict`, flow log |
+| LVS | no difference | pass, 386,473 instances, 97,389 nets, 397 ports | pass, 385,738 instances, 97,245 nets, 397 ports | sign-off |
+| Antennas | no marker | none in sign-off's check and none in the stricter reading; the antenna stage flagged 34 gates and left none | none in sign-off's check and none in the stricter reading; the antenna stage flagged 50 gates and left none | sign-off, `make antenna-strict`, flow log |
 | Equivalence | the layout against its synthesis, and the RTL | proved (`equiv`, `rtl`) | proved (`equiv`, `rtl`) | sign-off |
 | Gate simulation, coverage, mutants | sign-off's bars | pass: 24 gate-level runs, lines and branches 100%, mutants 30 of 30 and control 18 of 20 | pass: 24 gate-level runs, lines and branches 100%, mutants 30 of 30 and control 18 of 20 | sign-off |
-| Crosspoint track usage | reported | Metal2 21.8%, Metal3 29.9%, Metal4 19.4%, Metal5 13.8% | Metal2 22.1%, Metal3 30.3%, Metal4 17.6%, Metal5 16.9% | `make xpoint-tracks` |
-| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 86,859 cells after synthesis, against which `equiv` proves the layout | 85,817 cells after synthesis, against which `equiv` proves the layout | sign-off; run 01 |
+| Crosspoint track usage | reported | Metal2 22.3%, Metal3 30.0%, Metal4 20.1%, Metal5 13.5% | Metal2 21.8%, Metal3 29.9%, Metal4 19.4%, Metal5 13.8% | `make xpoint-tracks` |
+| Size | 78,900 cells at 10 beams and 70,312 at 8 in the first synthesis, which corrected the planned 32,000 (run 01) | 86,712 cells after synthesis, against which `equiv` proves the layout | 86,859 cells after synthesis, against which `equiv` proves the layout | sign-off; run 01 |
 
 The beam count is 8, the smallest of the planned range, because the first synthesis (run 01)
 found even that far above the planned 32,000 cells, and the planned size stands corrected to the
@@ -479,6 +482,13 @@ limits, and `make clock-report` fails where either clocking target of the specif
 lead floor of release 2.0, is missed.
 
 ### Closed and open
+
+Closed in release 2.5 (runs 29 and 30): the hold of the notch check, which kept a channel that
+noise had restarted on a weaker carrier when a carrier twice as strong appeared (L27), with
+`make notch-noise` in `make ci`, which fails on release 2.4's model; and the floorplan's
+utilization, 51.00% within 45 to 51% (S4), with `make check-floorplan` no longer a listed miss.
+Both and the clock power goal (23.582 mW against 29.5 mW) hold on one layout, run 29's, which
+run 30 signed off.
 
 Closed in release 2.4 (runs 27 and 28): the restart of a null lying on the stronger of two
 carriers close in level (L25, L26), and the clock network's power, which `make signoff` of commit
@@ -522,12 +532,6 @@ values (L10).
 
 Open:
 
-- Release 2.5's layout (run 29) is not signed off: its `--release` run failed only `record`
-  (the committed `runs/signoff.csv` is run 28's), and the normal run with `--record` and the
-  kit's extra DRC rules was not run.
-
-Open, none of them a sign-off item:
-
 - The bench's follow case starts from reset in `test=notch_follow`, and no case places a check
   window between a channel's 30th and 31st ticks, so the bench alone may not catch a tick-count
   stop of 30 in place of 31; `make notch-check-trace` compares every channel's tick count with the
@@ -569,13 +573,13 @@ Open, none of them a sign-off item:
   only while `request_seen` is low, when the `clk` side can no longer capture a request. This
   rests on reading the RTL: `make apb-reset-skew` skews the `clk` reset on reads only, and no
   test skews the APB reset.
-- The hold margin is +0.035 ns at the fast corner in run 28's sign-off, from
-  `u_dbuf_3/sram_wdata[5]` to the SRAM's `A_DIN[5]`, below the ECO's own hold margin of 0.05 ns;
-  the ECO's final report read +0.03 ns.
+- The hold margin is +0.042 ns at the fast corner in run 30's sign-off, from the input
+  `apb_pwdata[14]` to `u_apb.hold_wdata[14]`, below the ECO's own hold margin of 0.05 ns; the
+  ECO's own timing read +0.02 ns.
 - The clock leaf trim bounds each register's clock arrival by the span before the trim at the
   slow corner only; the typical and fast corners are left to sign-off's clock checks, which
-  passed in run 28. The worst clock pin slew at the typical corner is 110.7 ps in run 28, under
-  the limit of 150 ps, against 69.1 ps in run 23 (release 2.2, without the trim); that the
+  passed in run 30. The worst clock pin slew at the typical corner is 113.8 ps in run 30 (110.7 ps
+  in run 28), under the limit of 150 ps, against 69.1 ps in run 23 (release 2.2, without the trim); that the
   sg13g2_buf_4 leaves cause the rise is inferred, not measured on one layout. The leaf size and the pads' size are chosen in
   the ECO on the routed layout; the clock tree stage, global and detailed routing see
   sg13g2_buf_8 leaves and sg13g2_buf_4 pads.
@@ -583,7 +587,7 @@ Open, none of them a sign-off item:
   the extracted layout instead.
 - The assertion `response_held`'s window holds for a `clk` of 120 or 135 MHz with `apb_clk` at
   50 MHz (three `clk` edges cover one `apb_clk` period); a slower `clk` would need a wider one.
-- Two control mutants survive in the draw of run 28's sign-off, as in run 25's: 104
+- Two control mutants survive in the draw of run 30's sign-off, as in runs 25 and 28: 104
   (`u_xpoint.sum_valid` not reset; 102 in release 2.2's draw) and 101
   (`u_apb.u_regs.response_pending` not reset; 99 in release 2.2's). Killing either needs a
   reset shorter than the specification's minimum of 80 ns with the clocks running, since the
@@ -595,8 +599,8 @@ Open, none of them a sign-off item:
 - No RTL clock gate was added; the study did not look for registers that load unchanged data.
 - The timing models give each setup and hold value at an ideal input transition, since they are
   written without the SDC's driving cells.
-- Release 2.4's layout was not signed off at 8.333 ns; the bench runs at that period as
-  `make bench-120`. Releases 2.3, 2.2, 2.1, 2.0 and 1.3 were not rebuilt in run 27.
+- Release 2.5's layout was not signed off at 8.333 ns; the bench runs at that period as
+  `make bench-120`. Releases 2.4, 2.3, 2.2, 2.1, 2.0 and 1.3 were not rebuilt in run 29.
 
 ## Repository
 
@@ -651,7 +655,7 @@ detector from commit 07f393e.
 | `make clock-report` | insertion, skew, port registers and SRAM clock lead on a routed database, failing on the specification's clocking targets |
 | `make power-parts` | sign-off's power of every cell summed by part of the design |
 | `make antenna-strict` | the final GDS against a stricter reading of the kit's antenna deck, which credits a diffusion only from the metal step that joins it; 26 minutes at six threads (run 17) |
-| `make signoff` | the layout from synthesis through `make antenna` and, beside it, `make release-1.0`; then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.0 digests, the bench at 8.333 ns, the APB reset skew test, scan shift, floorplan, clock report, crosspoint track usage). It took 4 h 38 min on fifteen cores in run 23: the layout 2 h 27 min through the ECO and antenna stage (about 1 h 12 min of it to the base stages' final report), and sign-off with the checks 2 h 11 min. For release 2.4, the ECO and antenna stage took 3 h 2 min at seven threads in run 27, and sign-off with the checks 3 h 12 min at 14 threads in run 28, 2 h 58 min of it in sign-off's `drc` group with the extra rules. Release 1.3's `make signoff` (its metal ECO of release 1.2) runs from commit 07f393e; it took 4 h 50 min in run 18 |
+| `make signoff` | the layout from synthesis through `make antenna` and, beside it, `make release-1.0`; then `signoff run signoff/stronsay_bft.toml --record` with the kit's extra rules, and beside it the views with their checks and `make antenna-strict`, then the project's other checks (release 1.0 digests, the bench at 8.333 ns, the APB reset skew test, scan shift, floorplan, clock report, crosspoint track usage). It took 4 h 38 min on fifteen cores in run 23: the layout 2 h 27 min through the ECO and antenna stage (about 1 h 12 min of it to the base stages' final report), and sign-off with the checks 2 h 11 min. For release 2.4, the ECO and antenna stage took 3 h 2 min at seven threads in run 27, and sign-off with the checks 3 h 12 min at 14 threads in run 28, 2 h 58 min of it in sign-off's `drc` group with the extra rules. For release 2.5, the layout from synthesis through the antenna stage took 5 h 0 min at seven threads in run 29 beside other work, and sign-off with the checks 4 h 15 min at 14 threads in run 30, 3 h 58 min of it in `drc`. Release 1.3's `make signoff` (its metal ECO of release 1.2) runs from commit 07f393e; it took 4 h 50 min in run 18 |
 
 `build/` may be a link to a folder elsewhere; everything under it is rebuilt from the
 committed files.
