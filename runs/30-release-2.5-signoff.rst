@@ -16,13 +16,13 @@ builds the views after the antenna stage, and the stage stamp printed ``stamp: u
 floorplan place cts route final eco antenna; to build: views``, so no stage of run 29 was built
 again. The run held sign-off with ``--record`` at 14 threads, the views with their checks and
 ``make antenna-strict`` beside it, and the project's other checks after it. Sign-off's ``drc``
-group with the kit's extra rules took 14,270 s; two of its six extra decks ran on one thread
-each from 18:20 to 21:51 and 21:58. The clone had no lock folder beside it, so sign-off's ``lock`` group
-was not applicable there; ``signoff run signoff/stronsay_bft.toml --only lock`` in the project's
+group with the kit's extra rules took 14,270 s; two of its six extra decks ran on one thread each
+from 18:20 to 21:51 and 21:58 (in run 28 two decks took until 07:00 and 07:17 from 04:36). The
+clone had no lock folder beside it, so sign-off's ``lock`` group was not applicable there; ``signoff run signoff/stronsay_bft.toml --only lock`` in the project's
 checkout at 7892ae4, with this run's ``runs/signoff.csv``, passed (3 of 3 items).
 
-Before the run, ``runs/layout.png`` was drawn from the antenna stage's database in the same clone
-(``29-release-2.5.rst``).
+At 18:38, during the run, ``runs/layout.png`` was drawn from the antenna stage's database in the
+same clone (``29-release-2.5.rst``).
 
 Sign-off
 --------
