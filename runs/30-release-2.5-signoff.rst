@@ -21,6 +21,16 @@ from 18:20 to 21:51 and 21:58 (in run 28 two decks took until 07:00 and 07:17 fr
 clone had no lock folder beside it, so sign-off's ``lock`` group was not applicable there; ``signoff run signoff/stronsay_bft.toml --only lock`` in the project's
 checkout at 7892ae4, with this run's ``runs/signoff.csv``, passed (3 of 3 items).
 
+``signoff run signoff/stronsay_bft.toml --release -j 8 --out build/signoff/release`` ran from
+21:58 to 22:33 in the same clone, beside the project's last checks, and ended::
+
+   SIGNOFF PASS stronsay_bft: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its ``record`` group compared the run's figures with this run's ``runs/signoff.csv`` (18 of 18
+within bounds), and its figures line equals the one below. Its ``drc`` ran the kit's main rules
+only (590 KLayout rules, no marker, 2,052 s) and noted ``the kit's extra rules were not run: this
+is a release of over 10,000 cells``; the extra rules were judged in the sign-off run above.
+
 At 18:38, during the run, ``runs/layout.png`` was drawn from the antenna stage's database in the
 same clone (``29-release-2.5.rst``).
 

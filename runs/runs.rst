@@ -314,7 +314,7 @@ Each row is one run of the project flow at the slow corner (1.08 V, 125 C). Slac
      - 46ecd4e (the layout of run 29)
      - sign-off of run 29's layout with ``--record`` and the kit's extra DRC rules, with the views,
        the stricter antenna reading and the project's checks: ``SIGNOFF PASS``, clock network
-       23.582 mW (goal 29.5), floorplan 51.00%
+       23.582 mW (goal 29.5), floorplan 51.00%; then ``--release``: ``SIGNOFF PASS``, record 18 of 18
      - +0.114
      - 0.0
      - +0.042

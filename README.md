@@ -34,8 +34,11 @@ and sign-off passed every group with the kit's extra DRC rules (862 KLayout rule
 on VSS, LVS of 386,473 instances, 97,389 nets and 397 ports. The project's checks ended `signoff: 10
 passed, 0 failed, 0 listed misses`, `make check-floorplan` among them at 51.00% (bound 45 to 51%).
 The clone had no lock folder beside it, so `lock` was not applicable there; `signoff run
-signoff/stronsay_bft.toml --only lock` in the project's checkout passed (3 of 3 items). The tables
-below and `doc/integration.rst` give this layout's figures.
+signoff/stronsay_bft.toml --only lock` in the project's checkout passed (3 of 3 items). `signoff run
+--release -j 8` on the same layout then ended `SIGNOFF PASS stronsay_bft: 30 passed; not applicable:
+lock, rebuilt, levels, faults` (record 18 of 18; its DRC ran the kit's main rules only, as sign-off
+does for a release of over 10,000 cells). The tables below and `doc/integration.rst` give this
+layout's figures.
 
 Release 2.4 (commit fb0cf15) was signed off by run 28, whose sign-off ended `SIGNOFF PASS
 stronsay_bft: 29 passed; not applicable: lock, rebuilt, levels, faults, record`.
