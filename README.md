@@ -490,7 +490,7 @@ Closed in release 2.5 (runs 29 and 30): the hold of the notch check, which kept 
 noise had restarted on a weaker carrier when a carrier twice as strong appeared (L27), with
 `make notch-noise` in `make ci`, which fails on release 2.4's model; and the floorplan's
 utilization, 51.00% within 45 to 51% (S4), with `make check-floorplan` no longer a listed miss.
-Both and the clock power goal (23.582 mW against 29.5 mW) hold on one layout, run 29's, which
+Both mends and the clock power goal (23.582 mW against 29.5 mW) hold on one layout, run 29's, which
 run 30 signed off.
 
 Closed in release 2.4 (runs 27 and 28): the restart of a null lying on the stronger of two
