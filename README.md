@@ -633,7 +633,7 @@ detector from commit 07f393e.
 
 | Command | Does |
 | --- | --- |
-| `bash .ci/run` | the CI, `make ci`, which took 907 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit f5210d4 with an empty environment (`ci: 11 passed, 0 failed, 0 listed misses`); from a fresh clone of bfef23f, release 2.2's last commit before the notch change, it took 877 s (`ci: 10 passed, 0 failed, 0 listed misses`); from a fresh clone of fb0cf15 (release 2.4 with the clock leaf trim), with an empty HOME and beside a layout run on the same fifteen cores, it took 2,232 s (`ci: 12 passed, 0 failed, 1 listed misses`); from a fresh clone of 7d6e907 (run 28's documents), with an empty HOME on cores 7 to 14 (`taskset -c 7-14`) beside sign-off's release run, it took 1,693 s by its checks' times (`ci: 12 passed, 0 failed, 1 listed misses`); from a fresh clone of 415acf2 (release 2.5's RTL, vectors and tests), with an empty HOME at `nice 19` beside run 29's layout on the same fifteen cores, it ended `ci: 14 passed, 0 failed, 0 listed misses`, `check-floorplan` and `check-place` among them; from a fresh clone of 587b7df (run 30's sign-off record), with an empty HOME at `nice 19` on cores 8 to 14 beside sign-off's release run, it took 1,912 s by its checks' times (`ci: 14 passed, 0 failed, 0 listed misses`) |
+| `bash .ci/run` | the CI, `make ci`, which took 907 s on seven cores (`taskset -c 0-6`) from a fresh clone of commit f5210d4 with an empty environment (`ci: 11 passed, 0 failed, 0 listed misses`); from a fresh clone of bfef23f, release 2.2's last commit before the notch change, it took 877 s (`ci: 10 passed, 0 failed, 0 listed misses`); from a fresh clone of fb0cf15 (release 2.4 with the clock leaf trim), with an empty HOME and beside a layout run on the same fifteen cores, it took 2,232 s (`ci: 12 passed, 0 failed, 1 listed misses`); from a fresh clone of 7d6e907 (run 28's documents), with an empty HOME on cores 7 to 14 (`taskset -c 7-14`) beside sign-off's release run, it took 1,693 s by its checks' times (`ci: 12 passed, 0 failed, 1 listed misses`); from a fresh clone of 415acf2 (release 2.5's RTL, vectors and tests), with an empty HOME at `nice 19` beside run 29's layout on the same fifteen cores, it ended `ci: 14 passed, 0 failed, 0 listed misses`, `check-floorplan` and `check-place` among them; from a fresh clone of 587b7df (run 30's sign-off record), with an empty HOME at `nice 19` on cores 8 to 14, its first five minutes beside sign-off's release run, it took 1,912 s by its checks' times (`ci: 14 passed, 0 failed, 0 listed misses`) |
 | `make ci` | function checks (bench, coverage, mutants), the bench at 8.333 ns, the APB reset skew test, the notch sweep, follow, strongest-carrier, noise-first and check trace tests, the detector's proof, the stamp's date order, reset X check, flow to global placement with its checks, early sign-off; a check listed in `tests/misses.txt` counts as a listed miss while it fails with its listed lines |
 | `make notch-follow` | the strongest carrier changing at sample 40,000 after the null has settled, through the model's eight notches at every k and at 120 and 135 MHz, failing when a null stays nearer the weaker carrier |
 | `make notch-strongest` | the locked pair of 0.169415 `fs` and (1 - 0.169415) / 3 `fs` at k = 4 and MU 5 over 150,000 samples, every `COEF` read from sample 40,000 on within 14 LSB of -248.3; 256 drawn pairs, half of them phase-locked, at every k and both rates, failing at any restart of a null that lies on the stronger carrier; and 1000 counts at 50 MHz with 800 or 900 at 20 MHz of 135 MHz at k = 4 and 3, failing at any restart from sample 40,000 on or any read that leaves the 50 MHz carrier less than 6 dB down |
