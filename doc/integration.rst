@@ -56,8 +56,9 @@ after reset and after every ``COEF`` write before it tracks, so that a weaker ca
 null's start no longer holds it, and a ``COEF`` read returns the accumulator's integer part
 (``doc/specification.rst``, Coefficient adaptation). The reset pins now have an input delay of 0
 on ``apb_clk`` in the handed-over SDC (section Constraints). The layout is built from its own
-synthesis, so every view is new; its figures are in the section Figures (run 23). Run 23 ran
-``make signoff`` from a clean checkout of commit 04817e7, and sign-off ended with this verdict::
+synthesis, so every view is new; its figures (run 23) are in this file as of commit 09cda67.
+Run 23 ran ``make signoff`` from a clean checkout of commit 04817e7, and sign-off ended with
+this verdict::
 
    SIGNOFF PASS stronsay_bft: 30 passed; not applicable: rebuilt, levels, faults, record
 
